@@ -1,0 +1,365 @@
+Laugharne-IBUF specification
+============================
+
+Laugharne-IBUF is the ingress buffer of four InfiniBand NDR ports. Each port's
+link layer delivers 256-bit beats on its own receive clock. We check every
+packet, store it in a shared buffer of 2,048 blocks of 64 bytes, keep one
+queue and one credit count per data VL, and hand packets to the switch
+crossbar on a credit link when the crossbar grants them. Everything past the
+receive front ends runs on ``core_clk`` at 1.5625 GHz (640 ps) in ASAP7.
+
+The design has two levels. ``ibuf_port`` is one hardened partition, placed four
+times as ``u_port0`` to ``u_port3``. ``ibuf_top`` holds the 64 SRAMs, the
+buffer manager, the bank crossbars and the AHB-Lite slave. The sizing constant
+``DATA_VLS`` (2 to 8, built with 8) sits in ``ibuf_pkg`` and no instance
+overrides it. The constants named below in capitals are in ``ibuf_pkg``.
+
+Packet formats
+--------------
+
+Bytes are numbered in wire order. Byte ``i`` of a beat is ``data[8i+7:8i]``,
+and a packet's first byte is byte 0 of its start beat. Multi-byte fields are
+big-endian, as on the wire, except the CRC fields described below.
+
+Local route header (LRH), bytes 0 to 7 of every data packet:
+
+======  =========================================================
+byte    content
+======  =========================================================
+0       VL in bits 7:4, LVer in bits 3:0
+1       SL in bits 7:4, reserved 3:2, LNH in bits 1:0
+2, 3    DLID
+4, 5    reserved in bits 15:11, PktLen (4-byte words) in bits 10:0
+6, 7    SLID
+======  =========================================================
+
+A data packet has ``4*PktLen + 2`` bytes: PktLen counts from the LRH to the
+end of the ICRC (or of the payload when there is no ICRC), and the 2-byte VCRC
+follows. LNH 2 (IBA local) puts a BTH at byte 8, LNH 3 (IBA global) a 40-byte
+GRH at byte 8 and the BTH at byte 48. Both carry a 4-byte ICRC in front of the
+VCRC. LNH 0 and 1 (raw) carry no ICRC.
+
+CRCs:
+
+* ICRC is CRC-32 with the IEEE 802.3 polynomial, reflected, initial value
+  all ones and final complement (the same function as the Ethernet FCS and
+  ``zlib.crc32``). It covers byte 0 to the byte before the ICRC, with these
+  bits set to one first: LRH byte 0 bits 7:4 (VL), BTH byte 4 (resv8a), and
+  for LNH 3 the GRH's TClass, FlowLabel and HopLmt (GRH byte 0 bits 3:0,
+  bytes 1 to 3, byte 7). The ICRC field holds the 32-bit value least
+  significant byte first.
+* VCRC is CRC-16 with polynomial 0x100B, reflected, initial value all ones and
+  final complement. It covers byte 0 to the byte before the VCRC, unmasked and
+  including the ICRC. The field holds the value least significant byte first.
+* A flow-control packet is 6 bytes on one beat (start, end and flow set, end
+  offset 5). Byte 0: Op in bits 7:4, FCTBS[11:8] in bits 3:0. Byte 1:
+  FCTBS[7:0]. Byte 2: VL in bits 7:4, FCCL[11:8] in bits 3:0. Byte 3:
+  FCCL[7:0]. Bytes 4 and 5: LPCRC, the VCRC function over bytes 0 to 3. Op 0
+  (normal) and 1 (initialization) are accepted, and the FCCL field is not used.
+
+Check bits use a SEC-DED (72,64) Hsiao code on each 64-bit lane. Data bit
+``i`` of a lane has the H-matrix column ``col[i]``: the 56 eight-bit values
+of weight three in ascending order, then the first eight values of weight
+five in ascending order. Check bit ``j`` is the XOR of the data bits whose
+column has bit ``j`` set. Lane ``k`` is ``data[64k+63:64k]`` and its check
+byte is bits ``8k+7:8k`` of the beat's 32 check bits.
+
+Receive path
+------------
+
+Each port's beats are registered at the south pins on ``rx_clk`` and written
+into a 16-entry asynchronous FIFO with Gray-coded pointers. The FIFO's core
+side reads one beat in every cycle that one is there, and never stalls.
+
+Packet pipeline, per port on ``core_clk``:
+
+1. Parse the start beat: VL, LNH, PktLen, or the flow-control fields.
+2. Check ICRC and VCRC (LPCRC for a flow-control packet) over 256-bit beats,
+   with the end beat cut at 2-byte granularity. The check may take as many
+   pipeline stages as the XOR depth needs.
+3. Count bytes. A length error is a count that differs from ``4*PktLen+2``,
+   or one above MAX_PKT_BYTES (4,224). Storage stops at 66 blocks.
+4. Add the 32 check bits.
+5. Stage each block (two beats, the packet's last block one or two) and ask
+   the buffer manager for a bank. A block is asked for only once both beats
+   or the end beat are in hand, and its beats then leave in consecutive
+   cycles.
+6. At the end beat, commit the packet to its VL queue or discard it.
+
+Packet outcomes (each outcome adds one to its counter):
+
+============  ===============================================================
+outcome       condition and action
+============  ===============================================================
+good          CRCs and length correct; committed to its VL
+crc error     ICRC or VCRC wrong; discarded, blocks freed
+length error  length wrong or over the maximum; discarded, blocks freed
+VL drop       VL 15 or VL at or above DATA_VLS; never stored
+cut           the packet was open when a reset hit the FIFO, or a start beat
+              arrived before its end beat; discarded, blocks freed
+overflow      a block could not be staged (STAGE_BLOCKS full); rest of the
+              packet dropped, discarded, blocks freed
+fc good       flow-control packet with good LPCRC and VL below DATA_VLS
+fc bad        any other flow-control beat
+============  ===============================================================
+
+Beats outside a packet (no start beat since the last end beat) are dropped
+without a count. Every packet starts a new block, so a block holds two beats
+and the second beat of a packet's last block may be unused.
+
+Per-VL state
+------------
+
+For each data VL the partition keeps:
+
+* ABR, blocks received modulo 4096. It is loaded from FCTBS by every good
+  flow-control packet and grows by a packet's blocks (``ceil(bytes/64)``) at
+  the end beat of every data packet on that VL, good or not.
+* In use, the blocks that the VL holds. It grows with ABR at the end beat by
+  the blocks actually allocated to the packet, and falls by one for every
+  freed block.
+* The quota (register) and the last FCCL sent.
+* FCCL = (ABR + min(max(quota - in use, 0), 2048)) mod 4096.
+* An update is sent on ``link_credit_*`` when the VL is valid and either no
+  FCCL was sent since it became valid, or ``(FCCL - last) mod 4096`` lies in
+  1 to 2047. After ``core_rst_n`` or ``rx_rst_n`` a VL is invalid, and sends
+  nothing, until a good flow-control packet loads its ABR. One update leaves
+  per cycle, the VLs taken in rotation.
+
+Queues:
+
+* A descriptor is {first block, bytes, output port}. Committed packets of a
+  VL form one queue in commit order. The oldest DESC_SLOTS (8) packets that
+  are not yet requested sit in the VL's descriptor FIFO in the partition.
+* A packet committed while the FIFO is full, or while earlier packets of the
+  VL are still linked, is linked: its descriptor is written by a chain write
+  into the link entry of the first block of the packet eight places ahead
+  of it in the queue. So the VL forms eight interleaved chains, and up to
+  eight prefetch reads can be in flight.
+* When packet ``n`` leaves the FIFO (its head request is sent) and linked
+  packets remain, the prefetch engine reads the link entry of packet ``n``'s
+  first block, and the descriptor of packet ``n+8`` fills the slot that ``n``
+  left.
+* Sent requests wait in order per VL for their grant. A grant takes the VL's
+  oldest requested packet, and its descriptor goes to the port's walker.
+
+VL arbitration selects the next head request among VLs that have a
+descriptor in the FIFO, following the InfiniBand VLArbitrationTable:
+
+* Two tables of 64 entries each, high and low. An entry holds a VL and a
+  weight in 64-byte units. Entries of weight 0 or for a VL at or above
+  DATA_VLS are skipped.
+* Each table keeps its current entry and the weight left in it. A table
+  serves its current entry's VL while the VL has a descriptor and weight is
+  left; the packet's blocks are taken off the weight, down to zero, and at
+  zero the table moves to the next entry and loads its weight. An entry whose
+  VL has no descriptor is passed over in the same cycle.
+* The high table is served when it has a VL to serve and the high-priority
+  blocks sent since a low-priority packet was last served (or passed up for
+  lack of a candidate) are under ``64 * limit``. Limit 255 means no limit.
+  Otherwise the low table is served, and the count restarts.
+* One head request leaves per cycle at most. A port has at most WALK_QUEUE
+  (16) packets that are requested and not yet taken by its walker.
+
+Buffer manager (top)
+--------------------
+
+Block number ``{bank[3:0], index[6:0]}``; its two beats are words
+``{index, 0}`` and ``{index, 1}`` of the bank. The strip has four regions,
+region ``r`` above partition ``r`` with banks ``4r`` to ``4r+3``. The hop
+count between bank ``b`` and port ``p`` is ``|b/4 - p| + 1``.
+
+Schedule. Decisions are made at the strip centre; call ``d`` the clock edge
+that registers a decision.
+
+* Write. The allocator gives port ``p`` bank ``b`` at ``d``. The block number
+  reaches the partition input register at ``d+2``; beat 0 leaves the
+  partition's output register at ``d+3`` and beat 1 at ``d+4``. The write
+  crossbar has one station in each region on each port's bus, so beat 0 is
+  written at SRAM edge ``d + WRITE_BASE + hops(b,p)`` (5 to 8).
+* Read. A walker's read of a beat for port ``q`` from bank ``b``, decided at
+  ``d``, is at SRAM edge ``d + READ_LEAD - 1 - hops(b,q)`` (8 to 11), and the
+  beat is on ``xbar{q}_*`` after edge ``d + READ_LEAD`` (13). Read commands
+  leave the centre READ_CMD (3) edges ahead of the SRAM edge.
+* Every read is therefore decided no later than any write to the same bank
+  and SRAM edge. In each cycle the scheduler first places the walkers'
+  reads, two walkers on one bank and edge resolved by rotating priority, and
+  then the allocator gives each port that needs a block a bank whose one or
+  two edges hold no access and that has a free block. Writes never wait for
+  reads, and a read waits only for another read.
+* Allocation. In cycle ``c`` port ``p`` may take only the banks
+  ``4r + ((p + c) mod 4)``, searched from its own region ``r = p`` outwards
+  (``p``, ``p+1``, ``p+2``, ``p+3`` modulo 4). The four ports' sets are
+  disjoint, so each bank is popped at most once a cycle.
+* A block is freed in the cycle that the scheduler decides the read of its
+  last beat. It returns to its free list FREE_DELAY (7) cycles later, so its
+  next write lands after that read.
+
+Free lists. Each bank's free list chains through the free-link field of the
+link entries. Its head and next free block are held in registers and
+refilled through idle link-read slots. After ``core_rst_n`` the lists are
+rebuilt in 128 cycles of link writes, during which no block is allocated.
+
+Link SRAMs. One per bank, entry ``i`` for block ``{b, i}``. Layout:
+
+=======  ===============================================
+bits     field
+=======  ===============================================
+10:0     next block of the packet
+21:11    next block of the free list
+32:22    chained packet: first block
+45:33    chained packet: bytes
+51:46    chained packet: output port
+55:52    chained packet: VL
+63:56    zero
+=======  ===============================================
+
+Each field is written alone under the macro's bit mask. Read-port priority:
+walkers first (rotating among walkers), then prefetch reads, then free-list
+refills. Each link SRAM has a short write queue, and a read compares its
+address against the queue and takes the newest queued value of the field. A
+prefetch read that arrives in the same cycle as a chain write to the same
+entry sees the write.
+
+Walkers. One per port. A walker keeps a queue of WALK_QUEUE descriptors
+(granted packets and discards). For each block it places the read of one or
+two beats, needs one read-link credit for a granted packet's block, and
+follows the next-block field through the link read loop: the walker's
+next-pointer register addresses the link SRAM and the read data returns
+through at most five gates of bank select into the same register at the
+next edge, so a walker moves to the next block of a packet every two cycles.
+It stops at the packet's length, frees each block after deciding its last
+beat's read, and starts the next packet's first block in the cycle after the
+previous packet's last block. A discard walks and frees the blocks with no
+bank read and no credit.
+
+Bank crossbars (top)
+--------------------
+
+Write crossbar: each port's bus (valid, block, beat, 256 data bits, 32 check
+bits) runs east and west along the write channel with one station a region.
+The station in a bank's region feeds the bank's SRAMs through a select, with
+no separate bank input register. Read crossbar: each port has a read chain of
+one station a region, gathering its beats towards its north output registers.
+Each bank drives the chain of the port that its read command names.
+
+Read links and requests
+-----------------------
+
+The read link sends a packet's beats in order, with start, end, and end
+offset (index of the last valid byte in the end beat). Bits 287:256 of
+``xbar{p}_data`` are the check bits. The link is counted in blocks: a credit
+counter starts at XBAR_CREDITS (32) after ``core_rst_n``, loses one at the
+first beat of each block and gains one for each ``xbar{p}_credit`` pulse.
+
+Head requests name the VL, output port and blocks of one packet. Grants
+(``xbar{p}_grant_valid``, ``_grant_vl``) take the oldest requested packet of
+that VL. The crossbar grants only requested packets.
+
+Latencies
+---------
+
+``credit_cycles`` is counted from the decision of the read of a block's last
+beat, which lies exactly READ_LEAD (13) cycles before that beat leaves on
+``xbar{p}_*``, to the cycle in which ``link{p}_credit_*`` carries the FCCL
+that includes the freed block. With no other update waiting it is 6: the
+centre register, one in transit, the partition input, FCCL, VL select and
+the south output register.
+
+The streaming latency is counted from ``xbar{p}_grant_valid`` at the pins to
+the packet's first beat on ``xbar{p}_valid``. Its beats then leave back to
+back, one a cycle, while the read-link credit lasts and no bank read
+collides.
+
+Resets
+------
+
+All resets are asserted low. Flops use synchronous reset behind one reset
+synchronizer per domain (two flops with asynchronous clear), which also
+releases each reset cleanly. Minimum lengths:
+
+=================  =========  ====================================================
+reset              minimum    what it clears
+=================  =========  ====================================================
+``core_rst_n``     16 cycles  core logic of all ports and the top, free lists
+                   of core    (rebuilt in 128 cycles), queues, credit state,
+                   and rx     read-link credits, both receive FIFO pointers
+``rx_rst_n{p}``    16 cycles  port p's receive capture, both FIFO pointers,
+                   of core    port p's ABR and last FCCL (the VLs turn invalid)
+                   and rx
+``hresetn``        2 cycles   the AHB slave's ``hclk`` logic
+                   of hclk
+=================  =========  ====================================================
+
+* Either of ``rx_rst_n{p}`` and ``core_rst_n`` clears both pointers of port
+  p's FIFO. Each reset is carried into the other domain by a reset
+  synchronizer, and both sides hold their pointers at zero until both are out
+  of reset. Beats are dropped until the next start beat, and a packet cut by
+  a reset is discarded and counted.
+* ``rx_rst_n{p}`` alone also turns port p's VLs invalid (issue of a link
+  restart: the peer restarts its block count at link initialization).
+* Beats are accepted from the fourth ``rx_clk`` edge after both resets are
+  high in the receive domain. A start beat before that is dropped with its
+  packet.
+* ``core_rst_n`` must be asserted together with the crossbar's own reset,
+  since the read-link credit counter returns to XBAR_CREDITS.
+* While ``core_rst_n`` is low, grants and credit returns are ignored, and
+  AHB accesses complete with an ERROR response.
+* ``hresetn`` resets only the slave's ``hclk`` logic, released directly (AMBA
+  makes its deassertion synchronous to ``hclk``). A transfer in the first
+  cycle after ``hresetn`` rises is accepted, with wait states if a crossing
+  is still settling.
+
+Registers
+---------
+
+AHB-Lite, 32-bit word accesses only (``ahb_size`` 2, address bits 1:0 zero),
+single transfers or bursts treated as singles. Other sizes, unmapped
+addresses, a refused quota write, and any access while the core is in reset
+complete with a two-cycle ERROR response. Top registers at 0x0000; port p's
+at ``0x1000 * (p + 1)``.
+
+======  ======  ==============  ==================================================
+offset  access  name            content
+======  ======  ==============  ==================================================
+0x000   RO      ID              0x1BF0_0100
+0x004   RO      CONFIG          DATA_VLS in bits 3:0, banks 15:8, blocks/16 31:16
+0x008   RO      FREE_BLOCKS     free blocks in all banks, bits 11:0
+0x00C   RO      QUOTA_CHARGE    sum over ports of the charged quota, bits 11:0
+======  ======  ==============  ==================================================
+
+Port registers (offset in the port's page):
+
+=============  ======  ============  =============================================
+offset         access  name          content
+=============  ======  ============  =============================================
+0x000 + 4i     RW      VLARB_HIGH i  VL 3:0, weight 15:8; reset 0
+0x100 + 4i     RW      VLARB_LOW i   VL 3:0, weight 15:8; reset entry i < DATA_VLS
+                                     is VL i with weight 64, others 0
+0x200 + 4v     RW      QUOTA v       bits 11:0; reset QUOTA_DEFAULT (52)
+0x240          RW      HIGH_LIMIT    bits 7:0; reset 0
+0x280 + 4v     RO      CREDIT v      valid 31, ABR 27:16, last FCCL 11:0
+0x2C0 + 4v     RO      IN_USE v      bits 11:0
+0x300 to 0x31C RO      counters      good, crc error, length error, VL drop,
+                                     cut, overflow, fc good, fc bad (32 bits,
+                                     wrap, cleared by core_rst_n)
+=============  ======  ============  =============================================
+
+Quota writes. A VL's charge is the larger of its quota and its commitment
+``in use + ((last FCCL - ABR) mod 4096)`` (commitment 0 while invalid). A
+quota write is refused when the sum of all charges of all ports, with the
+new quota in place of the old, would exceed QUOTA_LIMIT (1,664). A lower
+quota is always accepted. QUOTA_LIMIT keeps three banks' worth of blocks
+unpromised, so that free blocks always lie in at least four banks and each
+port can find a bank.
+
+Clocks, modes and scan
+----------------------
+
+``core_clk`` 640 ps; ``rx_clk0`` to ``rx_clk3`` 639.93 ps, asynchronous,
+driving only each partition's receive front end; ``hclk`` 3.2 ns,
+asynchronous; ``scan_clk`` 10 ns in mode ``shift``. Each level muxes its own
+clocks to ``scan_clk`` behind a clock-mux wrapper selected by ``scan_mode``.
+Scan ports stand in the RTL with outputs tied low, and the flow stitches
+eight chains a partition (``scan_in[8p+7:8p]``) and eight at the top
+(``scan_in[39:32]``).
