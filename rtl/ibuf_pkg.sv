@@ -20,20 +20,20 @@ package ibuf_pkg;
   // QUEUES AND CREDITS
   localparam int DESC_SLOTS = 8;          // descriptor FIFO per VL, also the number of chains
   localparam int WALK_QUEUE = 16;         // walker queue per port
-  localparam int CHAIN_CREDITS = 4;       // chain writes in flight per port
-  localparam int PF_CREDITS = 4;          // prefetch reads in flight per port
+  localparam int CHAIN_CREDITS = 8;       // chain writes in flight per port
+  localparam int PF_CREDITS = 8;          // prefetch reads in flight per port
   localparam int XBAR_CREDITS = 32;       // read-link blocks after core reset
   localparam int QUOTA_LIMIT = 1664;      // 2048 less three banks
   localparam int QUOTA_DEFAULT = QUOTA_LIMIT / (PORTS * DATA_VLS);
   localparam int STAGE_BLOCKS = 8;        // blocks waiting for a bank in the partition
 
   // SCHEDULE
-  // Decision at the centre in the cycle after edge d. A write of port p to bank b
-  // reaches the SRAM at edge d + WRITE_BASE + hops(p,b). A read for port q from
-  // bank b reaches the SRAM at edge d + READ_LEAD - hops(b,q), and its beat is on
-  // the xbar pins after edge d + READ_LEAD + 1 ... see the specification.
+  // A decision is registered at the centre at edge d. A write of port p to bank
+  // b reaches the SRAM at edge d + WRITE_BASE + hops(b,p). A read for port q
+  // from bank b reaches the SRAM at edge d + READ_LEAD - 1 - hops(b,q), and its
+  // beat is on the xbar pins after edge d + READ_LEAD.
   localparam int WRITE_BASE = 4;
-  localparam int READ_LEAD = 13;          // decision to beat on the xbar pins
+  localparam int READ_LEAD = 14;          // decision to beat on the xbar pins
   localparam int READ_CMD = 3;            // centre output register to SRAM edge
   localparam int FREE_DELAY = 7;          // decision of a last read to free-list push
   localparam int MAX_HOPS = 4;
@@ -59,9 +59,7 @@ package ibuf_pkg;
   endfunction
 
   function automatic logic [6:0] blocks_of(input logic [BYTES_W-1:0] bytes);
-    logic [BYTES_W-1:0] rounded;
-    rounded = bytes + 13'd63;
-    return rounded[12:6];
+    return 7'((bytes + 13'd63) >> 6);
   endfunction
 
 endpackage

@@ -178,6 +178,7 @@ module ibuf_port
   logic                 link_restart;
 
   ibuf_ingress u_ingress (
+    .test_enable    (scan_en),
     .core_clk       (core_clk_m),
     .rx_clk         (rx_clk_m),
     .core_rst_n     (core_rst_n),
@@ -219,6 +220,7 @@ module ibuf_port
   ibuf_queues u_queues (
     .clk              (core_clk_m),
     .rst_n            (core_rst_sync_n),
+    .test_enable      (scan_en),
     .end_valid        (end_valid),
     .end_commit       (end_commit),
     .end_vl           (end_vl),

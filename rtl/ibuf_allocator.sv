@@ -1,0 +1,169 @@
+// Block allocator: request queues per port, bank search over disjoint sets, next-block links.
+module ibuf_allocator
+  import ibuf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [1:0]                    turn,
+  input  logic                          init_done,
+
+  // REQUESTS AND GRANTS
+  input  logic [PORTS-1:0]              alloc_req,
+  input  logic [PORTS-1:0]              alloc_two,
+  input  logic [PORTS-1:0]              alloc_first,
+  output logic [PORTS-1:0]              alloc_gnt,
+  output logic [PORTS-1:0][BLK_W-1:0]   alloc_block,
+
+  // FREE LISTS AND SLOTS
+  input  logic [BANKS-1:0]              pop_ready,
+  input  logic [BANKS-1:0][IDX_W-1:0]   head_index,
+  input  logic [PORTS-1:0][BANKS-1:0]   write_one_ok,
+  input  logic [PORTS-1:0][BANKS-1:0]   write_two_ok,
+  input  logic [BANKS-1:0]              link_room,
+  output logic [BANKS-1:0]              pop,
+  output logic [PORTS-1:0]              write_valid,
+  output logic [PORTS-1:0][3:0]         write_bank,
+  output logic [PORTS-1:0]              write_two,
+
+  // NEXT-BLOCK WRITES, ONE CYCLE AFTER THE GRANT
+  output logic [PORTS-1:0]              link_valid,
+  output logic [PORTS-1:0][BLK_W-1:0]   link_block,
+  output logic [PORTS-1:0][BLK_W-1:0]   link_value
+);
+
+  localparam int QUEUE_DEPTH = STAGE_BLOCKS;
+
+  // REQUEST QUEUES
+  logic [PORTS-1:0][QUEUE_DEPTH-1:0] queue_two;
+  logic [PORTS-1:0][QUEUE_DEPTH-1:0] queue_first;
+  logic [PORTS-1:0][3:0]             queue_count;
+  logic [PORTS-1:0][BLK_W-1:0]       previous_block;
+
+  logic [PORTS-1:0]                  grant;
+  logic [PORTS-1:0][3:0]             grant_bank;
+  logic [PORTS-1:0][IDX_W-1:0]       grant_index;
+  logic [PORTS-1:0]                  head_two;
+  logic [PORTS-1:0]                  head_first;
+
+  // LINKING PORTS
+  // Only one next-block write may enter a bank's queue per cycle, so of the ports whose
+  // previous blocks share a bank, only the first in rotating order may ask.
+  logic [PORTS-1:0] linking;
+  logic [PORTS-1:0] asking;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      head_two[p] = queue_two[p][0];
+      head_first[p] = queue_first[p][0];
+      linking[p] = init_done && (queue_count[p] != 4'd0) && !head_first[p];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      logic yield;
+      yield = 1'b0;
+      for (int q = 0; q < PORTS; q++) begin
+        if (((q - int'(turn) + PORTS) % PORTS) < ((p - int'(turn) + PORTS) % PORTS)) begin
+          yield = yield || (linking[q] && previous_block[q][BLK_W-1:IDX_W] == previous_block[p][BLK_W-1:IDX_W]);
+        end
+      end
+      asking[p] = init_done && (queue_count[p] != 4'd0)
+               && (head_first[p] || (link_room[previous_block[p][BLK_W-1:IDX_W]] && !yield));
+    end
+  end
+
+  // SEARCH
+  // Port p looks at column (p + turn) mod 4 of each region, its own region first.
+  always_comb begin
+    pop = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [PORTS-1:0]            usable;
+      logic [PORTS-1:0][3:0]       bank;
+      logic [PORTS-1:0][IDX_W-1:0] index;
+      logic                        taken;
+      for (int k = 0; k < PORTS; k++) begin
+        bank[k] = '0;
+        for (int phase = 0; phase < 4; phase++) begin
+          if (turn == 2'(phase)) begin
+            bank[k] = 4'(4 * ((p + k) % REGIONS) + (p + phase) % 4);
+          end
+        end
+        index[k] = head_index[bank[k]];
+        usable[k] = pop_ready[bank[k]] && (head_two[p] ? write_two_ok[p][bank[k]] : write_one_ok[p][bank[k]]);
+      end
+
+      // First usable bank in search order, selected one-hot.
+      grant[p] = asking[p] && (usable != '0);
+      grant_bank[p] = '0;
+      grant_index[p] = '0;
+      taken = 1'b0;
+      for (int k = 0; k < PORTS; k++) begin
+        logic chosen;
+        chosen = usable[k] && !taken;
+        taken = taken || usable[k];
+        grant_bank[p] = grant_bank[p] | ({4{chosen}} & bank[k]);
+        grant_index[p] = grant_index[p] | ({IDX_W{chosen}} & index[k]);
+      end
+
+      for (int b = 0; b < BANKS; b++) begin
+        pop[b] = pop[b] || (grant[p] && grant_bank[p] == 4'(b));
+      end
+      write_valid[p] = grant[p];
+      write_bank[p] = grant_bank[p];
+      write_two[p] = head_two[p];
+    end
+  end
+
+  // QUEUES, GRANTS AND LINKS
+  // The request queue shifts, so its head needs no read pointer in the search.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!rst_n) begin
+        queue_count[p] <= '0;
+        queue_two[p] <= '0;
+        queue_first[p] <= '0;
+        alloc_gnt[p] <= 1'b0;
+        alloc_block[p] <= '0;
+        link_valid[p] <= 1'b0;
+        link_block[p] <= '0;
+        link_value[p] <= '0;
+        previous_block[p] <= '0;
+      end else begin
+        logic [QUEUE_DEPTH-1:0] two;
+        logic [QUEUE_DEPTH-1:0] first;
+        logic [3:0]             kept;
+        two = queue_two[p];
+        first = queue_first[p];
+        kept = queue_count[p];
+        if (grant[p]) begin
+          two = two >> 1;
+          first = first >> 1;
+          kept = kept - 4'd1;
+        end
+        for (int k = 0; k < QUEUE_DEPTH; k++) begin
+          if (alloc_req[p] && kept == 4'(k)) begin
+            two[k] = alloc_two[p];
+            first[k] = alloc_first[p];
+          end
+        end
+        queue_two[p] <= two;
+        queue_first[p] <= first;
+        queue_count[p] <= kept + {3'd0, alloc_req[p]};
+
+        alloc_gnt[p] <= grant[p];
+        link_valid[p] <= grant[p] && !head_first[p];
+        if (grant[p]) begin
+          alloc_block[p] <= {grant_bank[p], grant_index[p]};
+          link_block[p] <= previous_block[p];
+          link_value[p] <= {grant_bank[p], grant_index[p]};
+          previous_block[p] <= {grant_bank[p], grant_index[p]};
+        end
+      end
+    end
+  end
+
+  // INVARIANTS
+  for (genvar p = 0; p < PORTS; p++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(alloc_req[p] && queue_count[p] == 4'(QUEUE_DEPTH) && !grant[p]));
+  end
+
+endmodule

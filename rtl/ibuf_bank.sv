@@ -1,0 +1,101 @@
+// One data bank: the select from its region's write stations and its read command station into the SRAMs.
+module ibuf_bank
+  import ibuf_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  // WRITE STATIONS OF THIS REGION
+  input  logic [PORTS-1:0]                wr_valid,
+  input  logic [PORTS-1:0]                wr_beat,
+  input  logic [PORTS-1:0][BLK_W-1:0]     wr_block,
+  input  logic [PORTS-1:0][DATA_W-1:0]    wr_data,
+  input  logic [PORTS-1:0][CHECK_W-1:0]   wr_check,
+
+  // READ COMMAND, AFTER THE TRANSIT REGISTER
+  input  logic                            cmd_valid,
+  input  logic [7:0]                      cmd_addr,     // {index, beat}
+  input  logic [1:0]                      cmd_port,
+
+  // READ OUTPUT, IN THE CYCLE AFTER THE SRAM EDGE
+  output logic [PORTS-1:0]                rd_port,      // one-hot destination, zero when idle
+  output logic [DATA_W-1:0]               rd_data,
+  output logic [CHECK_W-1:0]              rd_check
+);
+
+  // READ COMMAND STATION
+  logic       read_valid;
+  logic [7:0] read_addr;
+  logic [1:0] read_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= cmd_valid;
+    end
+    read_addr <= cmd_addr;
+    read_port <= cmd_port;
+  end
+
+  // WRITE SELECT
+  logic [PORTS-1:0]   hit;
+  logic               write;
+  logic [7:0]         write_addr;
+  logic [DATA_W-1:0]  write_data;
+  logic [CHECK_W-1:0] write_check;
+  logic [BLK_W-1:0]   block;
+
+  always_comb begin
+    write_addr = '0;
+    write_data = '0;
+    write_check = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      block = wr_block[p];
+      hit[p] = wr_valid[p] && (block[BLK_W-1:IDX_W] == 4'(BANK));
+      if (hit[p]) begin
+        write_addr = write_addr | {block[IDX_W-1:0], wr_beat[p]};
+        write_data = write_data | wr_data[p];
+        write_check = write_check | wr_check[p];
+      end
+    end
+  end
+
+  assign write = |hit;
+
+  // SRAMS
+  logic       sram_enable;
+  logic [7:0] sram_addr;
+
+  assign sram_enable = write | read_valid;
+  assign sram_addr = write ? write_addr : read_addr;
+
+  ibuf_sram_data u_sram (
+    .clk     (clk),
+    .enable  (sram_enable),
+    .write   (write),
+    .addr    (sram_addr),
+    .wr_data (write_data),
+    .wr_check(write_check),
+    .rd_data (rd_data),
+    .rd_check(rd_check)
+  );
+
+  // READ DESTINATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_port <= '0;
+    end else begin
+      for (int q = 0; q < PORTS; q++) begin
+        rd_port[q] <= read_valid && !write && (32'(read_port) == q);
+      end
+    end
+  end
+
+  // SCHEDULE CHECKS
+  a_one_writer: assert property (@(posedge clk) disable iff (!rst_n) (hit & (hit - 1)) == 0);
+  a_no_read_under_write: assert property (@(posedge clk) disable iff (!rst_n) !(write && read_valid));
+
+endmodule

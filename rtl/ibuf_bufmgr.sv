@@ -1,0 +1,447 @@
+// Buffer manager: free lists, allocator, bank scheduler, link SRAMs and read walkers.
+module ibuf_bufmgr
+  import ibuf_pkg::*;
+#(
+  parameter int LINK_DEPTH = 6            // link write queue, at least 2
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,          // synchronized core reset
+  input  logic                      test_enable,    // scan_en, for clock gates
+
+  // PARTITIONS, AFTER THE TOP'S TRANSIT REGISTERS
+  input  logic [PORTS-1:0]          alloc_req,
+  input  logic [PORTS-1:0]          alloc_two,
+  input  logic [PORTS-1:0]          alloc_first,
+  output logic [PORTS-1:0]          alloc_gnt,      // decision register, edge d
+  output logic [PORTS-1:0][BLK_W-1:0] alloc_block,
+
+  input  logic [PORTS-1:0]          chain_valid,
+  input  logic [PORTS-1:0][BLK_W-1:0] chain_block,
+  input  logic [PORTS-1:0][VL_W-1:0] chain_vl,
+  input  logic [PORTS-1:0][DESC_W-1:0] chain_desc,
+  output logic [PORTS-1:0]          chain_credit,
+
+  input  logic [PORTS-1:0]          pf_valid,
+  input  logic [PORTS-1:0][BLK_W-1:0] pf_block,
+  input  logic [PORTS-1:0][5:0]     pf_tag,
+  output logic [PORTS-1:0]          pf_credit,
+  output logic [PORTS-1:0]          pf_rsp_valid,
+  output logic [PORTS-1:0][5:0]     pf_rsp_tag,
+  output logic [PORTS-1:0][DESC_W-1:0] pf_rsp_desc,
+
+  input  logic [PORTS-1:0]          wk_valid,
+  input  logic [PORTS-1:0][BLK_W-1:0] wk_first,
+  input  logic [PORTS-1:0][BYTES_W-1:0] wk_bytes,
+  input  logic [PORTS-1:0][VL_W-1:0] wk_vl,
+  input  logic [PORTS-1:0]          wk_drop,
+  output logic [PORTS-1:0]          wk_taken,
+  output logic [PORTS-1:0]          fr_valid,       // edge d+1 for a last read decided at d
+  output logic [PORTS-1:0][VL_W-1:0] fr_vl,
+
+  // NORTH: READ-LINK CREDIT RETURNS, AFTER THE INPUT REGISTER
+  input  logic [PORTS-1:0]          xbar_credit,
+
+  // BANKS: READ COMMANDS, REGISTERED READ_CMD EDGES BEFORE THE SRAM EDGE
+  output logic [BANKS-1:0]          bank_rd_valid,
+  output logic [BANKS-1:0][7:0]     bank_rd_addr,   // {index, beat}
+  output logic [BANKS-1:0][1:0]     bank_rd_port,
+
+  // NORTH: FRAMING OF EACH READ BEAT, REGISTERED AT EDGE d + READ_LEAD - 1
+  output logic [PORTS-1:0]          frame_valid,
+  output logic [PORTS-1:0]          frame_sop,
+  output logic [PORTS-1:0]          frame_eop,
+  output logic [PORTS-1:0][4:0]     frame_end,
+
+  // REGISTERS
+  output logic [11:0]               free_blocks
+);
+
+  localparam int CHAIN_W = 34;
+  localparam int PUSH_LANES = 2;
+  localparam int QUEUE_LANES = 1 + PUSH_LANES;
+  localparam int ROOM_LIMIT = LINK_DEPTH - 1;
+
+  // CYCLE PHASE AND LIST BUILD
+  logic [1:0]       turn;
+  logic [7:0]       init_count;
+  logic             init_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+      init_count <= '0;
+    end else begin
+      turn <= turn + 2'd1;
+      if (!init_done) begin
+        init_count <= init_count + 8'd1;
+      end
+    end
+  end
+
+  assign init_done = init_count[7];
+
+  // ALLOCATOR
+  logic [BANKS-1:0]                  pop;
+  logic [BANKS-1:0]                  pop_ready;
+  logic [BANKS-1:0][IDX_W-1:0]       head_index;
+  logic [PORTS-1:0][BANKS-1:0]       write_one_ok;
+  logic [PORTS-1:0][BANKS-1:0]       write_two_ok;
+  logic [BANKS-1:0]                  link_room;
+  logic [PORTS-1:0]                  write_valid;
+  logic [PORTS-1:0][3:0]             write_bank;
+  logic [PORTS-1:0]                  write_two;
+  logic [PORTS-1:0]                  next_valid;
+  logic [PORTS-1:0][BLK_W-1:0]       next_block;
+  logic [PORTS-1:0][BLK_W-1:0]       next_value;
+
+  ibuf_allocator u_allocator (
+    .clk(clk),
+    .rst_n(rst_n),
+    .turn(turn),
+    .init_done(init_done),
+    .alloc_req(alloc_req),
+    .alloc_two(alloc_two),
+    .alloc_first(alloc_first),
+    .alloc_gnt(alloc_gnt),
+    .alloc_block(alloc_block),
+    .pop_ready(pop_ready),
+    .head_index(head_index),
+    .write_one_ok(write_one_ok),
+    .write_two_ok(write_two_ok),
+    .link_room(link_room),
+    .pop(pop),
+    .write_valid(write_valid),
+    .write_bank(write_bank),
+    .write_two(write_two),
+    .link_valid(next_valid),
+    .link_block(next_block),
+    .link_value(next_value)
+  );
+
+  // WALKERS
+  logic [PORTS-1:0]                  read_request;
+  logic [PORTS-1:0][BLK_W-1:0]       read_block;
+  logic [PORTS-1:0]                  read_two;
+  logic [PORTS-1:0]                  read_slot;
+  logic [PORTS-1:0]                  read_link;
+  logic [PORTS-1:0]                  read_win;
+  logic [BANKS-1:0][BLK_W-1:0]       link_next;
+  logic [PORTS-1:0]                  push_valid;
+  logic [PORTS-1:0][BLK_W-1:0]       push_block;
+  logic [PORTS-1:0]                  push_accept;
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_walker
+    ibuf_walker u_walker (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(test_enable),
+      .wk_valid(wk_valid[p]),
+      .wk_first(wk_first[p]),
+      .wk_bytes(wk_bytes[p]),
+      .wk_vl(wk_vl[p]),
+      .wk_drop(wk_drop[p]),
+      .wk_taken(wk_taken[p]),
+      .fr_valid(fr_valid[p]),
+      .fr_vl(fr_vl[p]),
+      .xbar_credit(xbar_credit[p]),
+      .read_request(read_request[p]),
+      .read_block(read_block[p]),
+      .read_two(read_two[p]),
+      .read_slot(read_slot[p]),
+      .read_link(read_link[p]),
+      .read_win(read_win[p]),
+      .link_next(link_next),
+      .push_valid(push_valid[p]),
+      .push_block(push_block[p]),
+      .push_accept(push_accept[p]),
+      .frame_valid(frame_valid[p]),
+      .frame_sop(frame_sop[p]),
+      .frame_eop(frame_eop[p]),
+      .frame_end(frame_end[p])
+    );
+  end
+
+  // SCHEDULER
+  logic [BANKS-1:0]                  walker_link_valid;
+  logic [BANKS-1:0][IDX_W-1:0]       walker_link_index;
+  logic [BANKS-1:0]                  walker_link_busy;
+
+  ibuf_scheduler u_scheduler (
+    .clk(clk),
+    .rst_n(rst_n),
+    .turn(turn),
+    .read_request(read_request),
+    .read_block(read_block),
+    .read_two(read_two),
+    .read_slot(read_slot),
+    .read_link(read_link),
+    .read_win(read_win),
+    .link_valid(walker_link_valid),
+    .link_index(walker_link_index),
+    .link_busy(walker_link_busy),
+    .write_one_ok(write_one_ok),
+    .write_two_ok(write_two_ok),
+    .write_valid(write_valid),
+    .write_bank(write_bank),
+    .write_two(write_two),
+    .bank_rd_valid(bank_rd_valid),
+    .bank_rd_addr(bank_rd_addr),
+    .bank_rd_port(bank_rd_port)
+  );
+
+  // CHAIN WRITE QUEUES
+  logic [PORTS-1:0]                  chain_head_valid;
+  logic [PORTS-1:0][BLK_W-1:0]       chain_head_block;
+  logic [PORTS-1:0][CHAIN_W-1:0]     chain_head_value;
+  logic [PORTS-1:0]                  chain_pop;
+  logic [PORTS-1:0][CHAIN_CREDITS-1:0]            chain_entry_valid;
+  logic [PORTS-1:0][CHAIN_CREDITS-1:0][BLK_W-1:0] chain_entry_block;
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_chain
+    ibuf_bufmgr_fifo #(
+      .WIDTH(BLK_W + CHAIN_W),
+      .DEPTH(CHAIN_CREDITS)
+    ) u_fifo (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(test_enable),
+      .push(chain_valid[p]),
+      .push_data({chain_block[p], 1'b0, chain_vl[p], chain_desc[p][OPORT_W-1:0],
+                  chain_desc[p][OPORT_W +: BYTES_W], chain_desc[p][OPORT_W + BYTES_W +: BLK_W]}),
+      .pop(chain_pop[p]),
+      .head_valid(chain_head_valid[p]),
+      .head_data({chain_head_block[p], chain_head_value[p]}),
+      .entry_valid(chain_entry_valid[p]),
+      .entry_block(chain_entry_block[p])
+    );
+  end
+
+  // PREFETCH QUEUES
+  // A prefetch waits while its own port still holds a chain write to the same entry.
+  logic [PORTS-1:0]                  pf_head_valid;
+  logic [PORTS-1:0][BLK_W-1:0]       pf_head_block;
+  logic [PORTS-1:0][5:0]             pf_head_tag;
+  logic [PORTS-1:0]                  pf_ready;
+  logic [PORTS-1:0]                  pf_pop;
+  logic [PORTS-1:0]                  pf_issued;
+  logic [PORTS-1:0][3:0]             pf_bank;
+  logic [PORTS-1:0][5:0]             pf_issued_tag;
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_prefetch
+    logic [PF_CREDITS-1:0]            entry_valid;
+    logic [PF_CREDITS-1:0][BLK_W-1:0] entry_block;
+    logic                             pending_chain;
+
+    ibuf_bufmgr_fifo #(
+      .WIDTH(BLK_W + 6),
+      .DEPTH(PF_CREDITS)
+    ) u_fifo (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(test_enable),
+      .push(pf_valid[p]),
+      .push_data({pf_block[p], pf_tag[p]}),
+      .pop(pf_pop[p]),
+      .head_valid(pf_head_valid[p]),
+      .head_data({pf_head_block[p], pf_head_tag[p]}),
+      .entry_valid(entry_valid),
+      .entry_block(entry_block)
+    );
+
+    always_comb begin
+      pending_chain = 1'b0;
+      for (int k = 0; k < CHAIN_CREDITS; k++) begin
+        if (chain_entry_valid[p][k] && chain_entry_block[p][k] == pf_head_block[p]) begin
+          pending_chain = 1'b1;
+        end
+      end
+      pf_ready[p] = pf_head_valid[p] && !pending_chain;
+    end
+  end
+
+  // BANKS: FREE LISTS AND LINK SRAMS
+  logic [BANKS-1:0][3:0]             queue_count;
+  logic [BANKS-1:0][BLK_W-1:0]       read_free;
+  logic [BANKS-1:0][CHAIN_W-1:0]     read_chain;
+  logic [BANKS-1:0][PORTS-1:0]       bank_chain_take;
+  logic [BANKS-1:0][PORTS-1:0]       bank_pf_take;
+  logic [BANKS-1:0][PORTS-1:0]       bank_push;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    logic [QUEUE_LANES-1:0]            enqueue_valid;
+    logic [QUEUE_LANES-1:0]            enqueue_free;
+    logic [QUEUE_LANES-1:0][IDX_W-1:0] enqueue_index;
+    logic [QUEUE_LANES-1:0][BLK_W-1:0] enqueue_value;
+    logic [PUSH_LANES-1:0]             list_link_valid;
+    logic [PUSH_LANES-1:0][IDX_W-1:0]  list_link_index;
+    logic [PUSH_LANES-1:0][BLK_W-1:0]  list_link_value;
+    logic [PORTS-1:0][IDX_W-1:0]       push_index;
+    logic [PORTS-1:0]                  chain_here;
+    logic [PORTS-1:0][IDX_W-1:0]       chain_index;
+    logic [PORTS-1:0]                  pf_here;
+    logic [PORTS-1:0][IDX_W-1:0]       pf_index;
+    logic                              refill_request;
+    logic [IDX_W-1:0]                  refill_index;
+    logic                              refill_done;
+    logic [2:0]                        push_lanes;
+    logic                              push_here;
+
+    // The allocator lets at most one next-block write into each bank per cycle. It is
+    // queued a cycle after its grant and cannot wait, so one entry is kept free for it.
+    always_comb begin
+      enqueue_valid[0] = 1'b0;
+      enqueue_free[0] = 1'b0;
+      enqueue_index[0] = '0;
+      enqueue_value[0] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        logic here;
+        here = next_valid[p] && next_block[p][BLK_W-1:IDX_W] == 4'(b);
+        enqueue_valid[0] = enqueue_valid[0] || here;
+        enqueue_index[0] = enqueue_index[0] | ({IDX_W{here}} & next_block[p][IDX_W-1:0]);
+        enqueue_value[0] = enqueue_value[0] | ({BLK_W{here}} & next_value[p]);
+        push_index[p] = push_block[p][IDX_W-1:0];
+        chain_here[p] = chain_head_valid[p] && chain_head_block[p][BLK_W-1:IDX_W] == 4'(b);
+        chain_index[p] = chain_head_block[p][IDX_W-1:0];
+        pf_here[p] = pf_ready[p] && pf_head_block[p][BLK_W-1:IDX_W] == 4'(b);
+        pf_index[p] = pf_head_block[p][IDX_W-1:0];
+      end
+      link_room[b] = ({1'b0, queue_count[b]} + {4'd0, enqueue_valid[0]}) <= 5'(ROOM_LIMIT);
+      push_lanes = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        push_here = push_valid[p] && push_block[p][BLK_W-1:IDX_W] == 4'(b);
+        push_lanes = push_lanes + {2'd0, push_here};
+        bank_push[b][p] = push_here && push_lanes <= 3'(PUSH_LANES)
+                       && ({1'b0, queue_count[b]} + {4'd0, enqueue_valid[0]} + {2'd0, push_lanes}) <= 5'(ROOM_LIMIT);
+      end
+    end
+
+    assign enqueue_valid[QUEUE_LANES-1:1] = list_link_valid;
+    assign enqueue_free[QUEUE_LANES-1:1] = '1;
+    assign enqueue_index[QUEUE_LANES-1:1] = list_link_index;
+    assign enqueue_value[QUEUE_LANES-1:1] = list_link_value;
+
+    ibuf_free_list #(
+      .BANK(b),
+      .LANES(PUSH_LANES)
+    ) u_free_list (
+      .clk(clk),
+      .rst_n(rst_n),
+      .pop(pop[b]),
+      .push_valid(bank_push[b]),
+      .push_index(push_index),
+      .head_index(head_index[b]),
+      .pop_ready(pop_ready[b]),
+      .link_valid(list_link_valid),
+      .link_index(list_link_index),
+      .link_value(list_link_value),
+      .refill_request(refill_request),
+      .refill_index(refill_index),
+      .refill_done(refill_done),
+      .refill_value(read_free[b])
+    );
+
+    ibuf_link_bank #(
+      .BANK(b),
+      .DEPTH(LINK_DEPTH),
+      .LANES(QUEUE_LANES),
+      .CHAIN_W(CHAIN_W)
+    ) u_link_bank (
+      .clk(clk),
+      .rst_n(rst_n),
+      .turn(turn),
+      .init_valid(!init_done),
+      .init_index(init_count[IDX_W-1:0]),
+      .enqueue_valid(enqueue_valid),
+      .enqueue_free(enqueue_free),
+      .enqueue_index(enqueue_index),
+      .enqueue_value(enqueue_value),
+      .queue_count(queue_count[b]),
+      .chain_valid(chain_here),
+      .chain_index(chain_index),
+      .chain_value(chain_head_value),
+      .chain_take(bank_chain_take[b]),
+      .walker_valid(walker_link_valid[b]),
+      .walker_index(walker_link_index[b]),
+      .walker_busy(walker_link_busy[b]),
+      .prefetch_valid(pf_here),
+      .prefetch_index(pf_index),
+      .prefetch_take(bank_pf_take[b]),
+      .refill_valid(refill_request),
+      .refill_index(refill_index),
+      .read_next(link_next[b]),
+      .read_free(read_free[b]),
+      .read_chain(read_chain[b]),
+      .refill_done(refill_done)
+    );
+  end
+
+  // TAKES, CREDITS AND PREFETCH RESPONSES
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      chain_pop[p] = 1'b0;
+      pf_pop[p] = 1'b0;
+      push_accept[p] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        chain_pop[p] = chain_pop[p] || bank_chain_take[b][p];
+        pf_pop[p] = pf_pop[p] || bank_pf_take[b][p];
+        push_accept[p] = push_accept[p] || bank_push[b][p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!rst_n) begin
+        chain_credit[p] <= 1'b0;
+        pf_credit[p] <= 1'b0;
+        pf_issued[p] <= 1'b0;
+        pf_bank[p] <= '0;
+        pf_issued_tag[p] <= '0;
+        pf_rsp_valid[p] <= 1'b0;
+        pf_rsp_tag[p] <= '0;
+        pf_rsp_desc[p] <= '0;
+      end else begin
+        chain_credit[p] <= chain_pop[p];
+        pf_credit[p] <= pf_pop[p];
+        pf_issued[p] <= pf_pop[p];
+        if (pf_pop[p]) begin
+          pf_bank[p] <= pf_head_block[p][BLK_W-1:IDX_W];
+          pf_issued_tag[p] <= pf_head_tag[p];
+        end
+        pf_rsp_valid[p] <= pf_issued[p];
+        if (pf_issued[p]) begin
+          pf_rsp_tag[p] <= pf_issued_tag[p];
+          pf_rsp_desc[p] <= {read_chain[pf_bank[p]][BLK_W-1:0],
+                             read_chain[pf_bank[p]][BLK_W +: BYTES_W],
+                             read_chain[pf_bank[p]][BLK_W + BYTES_W +: OPORT_W]};
+        end
+      end
+    end
+  end
+
+  // FREE BLOCK COUNT
+  // The counts of one cycle are registered first, so the register lags the lists by a cycle.
+  logic [2:0] popped;
+  logic [2:0] pushed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= '0;
+      pushed <= '0;
+      free_blocks <= 12'(BLOCKS);
+    end else begin
+      logic [2:0] pop_sum;
+      logic [2:0] push_sum;
+      pop_sum = '0;
+      push_sum = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        pop_sum = pop_sum + {2'd0, write_valid[p]};
+        push_sum = push_sum + {2'd0, push_accept[p]};
+      end
+      popped <= pop_sum;
+      pushed <= push_sum;
+      free_blocks <= free_blocks + {9'd0, pushed} - {9'd0, popped};
+    end
+  end
+
+endmodule

@@ -1,0 +1,75 @@
+// Small input queue of the buffer manager, with every entry's block visible for compares.
+module ibuf_bufmgr_fifo
+  import ibuf_pkg::*;
+#(
+  parameter int WIDTH = 16,
+  parameter int DEPTH = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_enable,
+  input  logic                        push,
+  input  logic [WIDTH-1:0]            push_data,
+  input  logic                        pop,
+  output logic                        head_valid,
+  output logic [WIDTH-1:0]            head_data,
+  output logic [DEPTH-1:0]            entry_valid,
+  output logic [DEPTH-1:0][BLK_W-1:0] entry_block   // top bits of each entry
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]     entry [DEPTH];
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+
+  assign head_valid = entry_valid[read_pointer];
+  assign head_data = entry[read_pointer];
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      entry_block[k] = entry[k][WIDTH-1 -: BLK_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      entry_valid <= '0;
+    end else begin
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+        entry_valid[read_pointer] <= 1'b0;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+        entry_valid[write_pointer] <= 1'b1;
+      end
+    end
+  end
+
+  // ENTRIES BEHIND CLOCK GATES
+  for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
+    logic             entry_clock;
+    logic [WIDTH-1:0] stored;
+
+    ibuf_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_pointer == POINTER_W'(k)),
+      .test_enable(test_enable),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= push_data;
+    end
+
+    assign entry[k] = stored;
+  end
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && entry_valid[write_pointer] && !(pop && write_pointer == read_pointer)));
+  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+
+endmodule

@@ -1,0 +1,259 @@
+// Link SRAM of one bank with its write queue, read-port arbiter and queue compare.
+module ibuf_link_bank
+  import ibuf_pkg::*;
+#(
+  parameter int BANK = 0,
+  parameter int DEPTH = 8,
+  parameter int LANES = 3,
+  parameter int CHAIN_W = 34
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [1:0]                    turn,
+
+  // LIST BUILD AFTER RESET
+  input  logic                          init_valid,
+  input  logic [IDX_W-1:0]              init_index,
+
+  // WRITE QUEUE LANES
+  input  logic [LANES-1:0]              enqueue_valid,
+  input  logic [LANES-1:0]              enqueue_free,   // free-link field, else next block
+  input  logic [LANES-1:0][IDX_W-1:0]   enqueue_index,
+  input  logic [LANES-1:0][BLK_W-1:0]   enqueue_value,
+  output logic [3:0]                    queue_count,
+
+  // CHAIN WRITES
+  input  logic [PORTS-1:0]              chain_valid,
+  input  logic [PORTS-1:0][IDX_W-1:0]   chain_index,
+  input  logic [PORTS-1:0][CHAIN_W-1:0] chain_value,  // bits 55:22 of the entry
+  output logic [PORTS-1:0]              chain_take,
+
+  // READ REQUESTS
+  input  logic                          walker_valid,
+  input  logic [IDX_W-1:0]              walker_index,
+  input  logic                          walker_busy,
+  input  logic [PORTS-1:0]              prefetch_valid,
+  input  logic [PORTS-1:0][IDX_W-1:0]   prefetch_index,
+  output logic [PORTS-1:0]              prefetch_take,
+  input  logic                          refill_valid,
+  input  logic [IDX_W-1:0]              refill_index,
+
+  // READ DATA, IN THE CYCLE AFTER THE READ
+  output logic [BLK_W-1:0]              read_next,
+  output logic [BLK_W-1:0]              read_free,
+  output logic [CHAIN_W-1:0]            read_chain,
+  output logic                          refill_done
+);
+
+  function automatic logic [PORTS-1:0] rotate_pick(input logic [PORTS-1:0] request, input logic [1:0] start);
+    logic [PORTS-1:0] grant;
+    logic             found;
+    grant = '0;
+    found = 1'b0;
+    for (int k = 0; k < PORTS; k++) begin
+      if (request[(int'(start) + k) % PORTS] && !found) begin
+        grant[(int'(start) + k) % PORTS] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  // QUEUE STATE
+  logic [3:0]       count;
+  logic             queue_free  [DEPTH];
+  logic [IDX_W-1:0] queue_index [DEPTH];
+  logic [BLK_W-1:0] queue_value [DEPTH];
+
+  logic [3:0]       count_next;
+  logic             queue_free_next  [DEPTH];
+  logic [IDX_W-1:0] queue_index_next [DEPTH];
+  logic [BLK_W-1:0] queue_value_next [DEPTH];
+  logic [3:0]       lane_position [LANES];
+  logic             dequeue;
+  logic             refill_take;
+
+  // SRAM PORTS
+  logic             read_enable;
+  logic [IDX_W-1:0] read_address;
+  logic [63:0]      read_data;
+  logic             write_enable;
+  logic [IDX_W-1:0] write_address;
+  logic [63:0]      write_data;
+  logic [63:0]      write_mask;
+
+  // LAST WRITE AND READ ADDRESS
+  logic             last_valid;
+  logic             last_free;
+  logic [IDX_W-1:0] last_index;
+  logic [BLK_W-1:0] last_value;
+  logic [IDX_W-1:0] read_index;
+
+  assign queue_count = count;
+  assign dequeue = (count != 4'd0) && !init_valid;
+
+  // WRITE PORT
+  always_comb begin
+    logic [BLK_W-1:0] init_link;
+    write_enable = 1'b0;
+    write_address = '0;
+    write_data = '0;
+    write_mask = '0;
+    chain_take = '0;
+    init_link = {4'(BANK), init_index + 7'd1};
+    if (init_index == 7'd127) begin
+      init_link = {4'(BANK), init_index};
+    end
+
+    if (init_valid) begin
+      write_enable = 1'b1;
+      write_address = init_index;
+      write_data[LINK_FREE_LSB +: BLK_W] = init_link;
+      write_mask = '1;
+    end else if (dequeue) begin
+      write_enable = 1'b1;
+      write_address = queue_index[0];
+      if (queue_free[0]) begin
+        write_data[LINK_FREE_LSB +: BLK_W] = queue_value[0];
+        write_mask[LINK_FREE_LSB +: BLK_W] = '1;
+      end else begin
+        write_data[LINK_NEXT_LSB +: BLK_W] = queue_value[0];
+        write_mask[LINK_NEXT_LSB +: BLK_W] = '1;
+      end
+    end else begin
+      chain_take = rotate_pick(chain_valid, turn);
+      for (int p = 0; p < PORTS; p++) begin
+        if (chain_take[p]) begin
+          write_enable = 1'b1;
+          write_address = chain_index[p];
+          write_data[LINK_CHAIN_LSB +: CHAIN_W] = chain_value[p];
+          write_mask[LINK_CHAIN_LSB +: CHAIN_W] = '1;
+        end
+      end
+    end
+  end
+
+  // QUEUE UPDATE
+  always_comb begin
+    logic [3:0] base;
+    base = count - {3'd0, dequeue};
+    for (int l = 0; l < LANES; l++) begin
+      lane_position[l] = base;
+      base = base + {3'd0, enqueue_valid[l]};
+    end
+    count_next = base;
+
+    for (int s = 0; s < DEPTH; s++) begin
+      if (dequeue && s < DEPTH - 1) begin
+        queue_free_next[s] = queue_free[s + 1];
+        queue_index_next[s] = queue_index[s + 1];
+        queue_value_next[s] = queue_value[s + 1];
+      end else begin
+        queue_free_next[s] = queue_free[s];
+        queue_index_next[s] = queue_index[s];
+        queue_value_next[s] = queue_value[s];
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (enqueue_valid[l] && lane_position[l] == 4'(s)) begin
+          queue_free_next[s] = enqueue_free[l];
+          queue_index_next[s] = enqueue_index[l];
+          queue_value_next[s] = enqueue_value[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      last_valid <= 1'b0;
+    end else begin
+      count <= count_next;
+      last_valid <= dequeue;
+    end
+    for (int s = 0; s < DEPTH; s++) begin
+      queue_free[s] <= queue_free_next[s];
+      queue_index[s] <= queue_index_next[s];
+      queue_value[s] <= queue_value_next[s];
+    end
+    last_free <= queue_free[0];
+    last_index <= queue_index[0];
+    last_value <= queue_value[0];
+  end
+
+  // READ PORT: WALKERS, THEN PREFETCH, THEN REFILL
+  always_comb begin
+    logic open;
+    open = !walker_busy && !walker_valid;
+    prefetch_take = '0;
+    if (open) begin
+      prefetch_take = rotate_pick(prefetch_valid, turn);
+    end
+    refill_take = refill_valid && open && (prefetch_valid == '0);
+
+    read_enable = walker_valid || (prefetch_take != '0) || refill_take;
+    read_address = ({IDX_W{walker_valid}} & walker_index) | ({IDX_W{refill_take}} & refill_index);
+    for (int p = 0; p < PORTS; p++) begin
+      read_address = read_address | ({IDX_W{prefetch_take[p]}} & prefetch_index[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_done <= 1'b0;
+    end else begin
+      refill_done <= refill_take;
+    end
+    read_index <= read_address;
+  end
+
+  ibuf_sram_link u_sram (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(write_data),
+    .write_mask(write_mask)
+  );
+
+  // QUEUE COMPARE ON THE RETURNING READ
+  // The compare runs from registers while the SRAM access is under way, so only the
+  // final select sits behind the SRAM output. The write at the read's own edge is in
+  // the last-write register, since the macro returns the old data then.
+  always_comb begin
+    logic [DEPTH-1:0] next_match;
+    logic [DEPTH-1:0] free_match;
+    logic [DEPTH-1:0] younger_next;
+    logic [DEPTH-1:0] younger_free;
+    logic [BLK_W-1:0] next_value;
+    logic [BLK_W-1:0] free_value;
+    logic             last_match;
+    for (int s = 0; s < DEPTH; s++) begin
+      next_match[s] = 4'(s) < count && queue_index[s] == read_index && !queue_free[s];
+      free_match[s] = 4'(s) < count && queue_index[s] == read_index && queue_free[s];
+    end
+    younger_next[DEPTH-1] = 1'b0;
+    younger_free[DEPTH-1] = 1'b0;
+    for (int s = DEPTH - 2; s >= 0; s--) begin
+      younger_next[s] = younger_next[s + 1] || next_match[s + 1];
+      younger_free[s] = younger_free[s + 1] || free_match[s + 1];
+    end
+    last_match = last_valid && last_index == read_index;
+    next_value = {BLK_W{last_match && !last_free && next_match == '0}} & last_value;
+    free_value = {BLK_W{last_match && last_free && free_match == '0}} & last_value;
+    for (int s = 0; s < DEPTH; s++) begin
+      next_value = next_value | ({BLK_W{next_match[s] && !younger_next[s]}} & queue_value[s]);
+      free_value = free_value | ({BLK_W{free_match[s] && !younger_free[s]}} & queue_value[s]);
+    end
+    read_next = (next_match != '0 || (last_match && !last_free)) ? next_value : read_data[LINK_NEXT_LSB +: BLK_W];
+    read_free = (free_match != '0 || (last_match && last_free)) ? free_value : read_data[LINK_FREE_LSB +: BLK_W];
+    read_chain = read_data[LINK_CHAIN_LSB +: CHAIN_W];
+  end
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !(init_valid && (enqueue_valid != '0)));
+
+endmodule

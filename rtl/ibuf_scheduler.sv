@@ -1,0 +1,251 @@
+// Bank timelines: walker read placement, write slots for the allocator, bank read commands.
+module ibuf_scheduler
+  import ibuf_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [1:0]                    turn,
+
+  // WALKER READS
+  input  logic [PORTS-1:0]              read_request,
+  input  logic [PORTS-1:0][BLK_W-1:0]   read_block,
+  input  logic [PORTS-1:0]              read_two,
+  input  logic [PORTS-1:0]              read_slot,     // places bank reads (not a discard)
+  input  logic [PORTS-1:0]              read_link,     // reads the next-block field
+  output logic [PORTS-1:0]              read_win,
+  output logic [BANKS-1:0]              link_valid,
+  output logic [BANKS-1:0][IDX_W-1:0]   link_index,
+  output logic [BANKS-1:0]              link_busy,
+
+  // ALLOCATOR WRITES
+  output logic [PORTS-1:0][BANKS-1:0]   write_one_ok,
+  output logic [PORTS-1:0][BANKS-1:0]   write_two_ok,
+  input  logic [PORTS-1:0]              write_valid,
+  input  logic [PORTS-1:0][3:0]         write_bank,
+  input  logic [PORTS-1:0]              write_two,
+
+  // BANK READ COMMANDS
+  output logic [BANKS-1:0]              bank_rd_valid,
+  output logic [BANKS-1:0][7:0]         bank_rd_addr,
+  output logic [BANKS-1:0][1:0]         bank_rd_port
+);
+
+  localparam int FIRST_SLOT = READ_CMD;
+  localparam int LAST_SLOT = READ_LEAD - 2;
+
+  // TIMELINES
+  // Slot k holds SRAM edge d + k, d being the edge that registers this cycle's decisions.
+  logic [LAST_SLOT:FIRST_SLOT] slot_read  [BANKS];
+  logic [LAST_SLOT:FIRST_SLOT] slot_write [BANKS];
+  logic [7:0]                  slot_address [BANKS][LAST_SLOT:FIRST_SLOT];
+  logic [1:0]                  slot_port    [BANKS][LAST_SLOT:FIRST_SLOT];
+
+  logic [LAST_SLOT:FIRST_SLOT] slot_read_next  [BANKS];
+  logic [LAST_SLOT:FIRST_SLOT] slot_write_next [BANKS];
+  logic [7:0]                  slot_address_next [BANKS][LAST_SLOT:FIRST_SLOT];
+  logic [1:0]                  slot_port_next    [BANKS][LAST_SLOT:FIRST_SLOT];
+
+  logic [PORTS-1:0]            read_ready;
+  logic [PORTS-1:0][3:0]       read_bank;
+  logic [PORTS-1:0][PORTS-1:0] read_conflict;
+  logic [BANKS-1:0]            maybe_read_early;
+  logic                        double_booking;
+  logic                        read_meets_write;
+
+  function automatic logic slot_busy(input logic [LAST_SLOT:FIRST_SLOT] reads,
+                                     input logic [LAST_SLOT:FIRST_SLOT] writes,
+                                     input int slot);
+    if (slot > LAST_SLOT) begin
+      return 1'b0;
+    end
+    return reads[slot] | writes[slot];
+  endfunction
+
+  // Offsets of two walkers on one bank differ only by their distance to its region.
+  function automatic logic [2:0] offset_overlap(input int region, input int first, input int second);
+    int first_offset;
+    int second_offset;
+    first_offset = READ_LEAD - 1 - hops(4 * region, first);
+    second_offset = READ_LEAD - 1 - hops(4 * region, second);
+    return {first_offset + 1 == second_offset, second_offset + 1 == first_offset, first_offset == second_offset};
+  endfunction
+
+  // READ PLACEMENT
+  logic [PORTS-1:0][BANKS-1:0] one_free_at;
+  logic [PORTS-1:0][BANKS-1:0] two_free_at;
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        one_free_at[q][b] = !slot_busy(slot_read[b], slot_write[b], READ_LEAD - 1 - hops(b, q));
+        two_free_at[q][b] = one_free_at[q][b] && !slot_busy(slot_read[b], slot_write[b], READ_LEAD - hops(b, q));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      logic one_free;
+      logic two_free;
+      read_bank[q] = read_block[q][BLK_W-1:IDX_W];
+      one_free = one_free_at[q][read_bank[q]];
+      two_free = two_free_at[q][read_bank[q]];
+      read_ready[q] = read_request[q] && (!read_slot[q] || (read_two[q] ? two_free : one_free));
+    end
+
+    for (int q = 0; q < PORTS; q++) begin
+      for (int v = 0; v < PORTS; v++) begin
+        logic [2:0] pattern;
+        logic       overlap;
+        pattern = '0;
+        for (int r = 0; r < REGIONS; r++) begin
+          if (read_bank[q][3:2] == 2'(r)) begin
+            pattern = offset_overlap(r, q, v);
+          end
+        end
+        overlap = pattern[0] || (read_two[v] && pattern[1]) || (read_two[q] && pattern[2]);
+        read_conflict[q][v] = (q != v) && (read_bank[q] == read_bank[v])
+                           && ((read_link[q] && read_link[v]) || (read_slot[q] && read_slot[v] && overlap));
+      end
+    end
+
+    // Rotating priority: the walker at turn goes first.
+    for (int q = 0; q < PORTS; q++) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int v = 0; v < PORTS; v++) begin
+        if (((v - int'(turn) + PORTS) % PORTS) < ((q - int'(turn) + PORTS) % PORTS)) begin
+          beaten = beaten || (read_ready[v] && read_conflict[q][v]);
+        end
+      end
+      read_win[q] = read_ready[q] && !beaten;
+    end
+  end
+
+  // LINK READS OF THE WALKERS
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      link_valid[b] = 1'b0;
+      link_index[b] = '0;
+      link_busy[b] = 1'b0;
+      maybe_read_early[b] = 1'b0;
+      for (int q = 0; q < PORTS; q++) begin
+        logic here;
+        logic taken;
+        here = (read_bank[q] == 4'(b));
+        taken = here && read_win[q] && read_link[q];
+        link_busy[b] = link_busy[b] || (here && read_request[q] && read_link[q]);
+        link_valid[b] = link_valid[b] || taken;
+        link_index[b] = link_index[b] | ({IDX_W{taken}} & read_block[q][IDX_W-1:0]);
+        if (hops(b, q) == MAX_HOPS) begin
+          maybe_read_early[b] = maybe_read_early[b] || (here && read_request[q] && read_slot[q]);
+        end
+      end
+    end
+  end
+
+  // WRITE SLOTS FOR THE ALLOCATOR
+  // A write slot at the earliest read offset is kept clear of any walker asking for that
+  // bank, since the read may be placed in this same cycle. A two-beat block never goes to a
+  // bank four hops away: its second beat would take the slot that a read decided in the
+  // next cycle needs.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int beat0;
+        int beat1;
+        beat0 = WRITE_BASE + hops(b, p);
+        beat1 = beat0 + 1;
+        write_one_ok[p][b] = !slot_busy(slot_read[b], slot_write[b], beat0)
+                          && !(beat0 == READ_LEAD - 1 - MAX_HOPS && maybe_read_early[b]);
+        write_two_ok[p][b] = write_one_ok[p][b] && (hops(b, p) != MAX_HOPS)
+                          && !slot_busy(slot_read[b], slot_write[b], beat1)
+                          && !(beat1 == READ_LEAD - 1 - MAX_HOPS && maybe_read_early[b]);
+      end
+    end
+  end
+
+  // TIMELINE UPDATE
+  always_comb begin
+    double_booking = 1'b0;
+    read_meets_write = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = FIRST_SLOT; k <= LAST_SLOT; k++) begin
+        if (k < LAST_SLOT) begin
+          slot_read_next[b][k] = slot_read[b][k + 1];
+          slot_write_next[b][k] = slot_write[b][k + 1];
+          slot_address_next[b][k] = slot_address[b][k + 1];
+          slot_port_next[b][k] = slot_port[b][k + 1];
+        end else begin
+          slot_read_next[b][k] = 1'b0;
+          slot_write_next[b][k] = 1'b0;
+          slot_address_next[b][k] = slot_address[b][k];
+          slot_port_next[b][k] = slot_port[b][k];
+        end
+      end
+
+      for (int q = 0; q < PORTS; q++) begin
+        int first;
+        first = READ_LEAD - 1 - hops(b, q) - 1;
+        if (read_bank[q] == 4'(b)) begin
+          if (read_request[q] && read_slot[q]) begin
+            read_meets_write = read_meets_write || slot_write[b][first + 1]
+                            || (read_two[q] && first + 2 <= LAST_SLOT && slot_write[b][first + 2]);
+          end
+          if (read_win[q] && read_slot[q]) begin
+            double_booking = double_booking || slot_read_next[b][first] || slot_write_next[b][first];
+            slot_read_next[b][first] = 1'b1;
+            slot_address_next[b][first] = {read_block[q][IDX_W-1:0], 1'b0};
+            slot_port_next[b][first] = 2'(q);
+            if (read_two[q]) begin
+              double_booking = double_booking || slot_read_next[b][first + 1] || slot_write_next[b][first + 1];
+              slot_read_next[b][first + 1] = 1'b1;
+              slot_address_next[b][first + 1] = {read_block[q][IDX_W-1:0], 1'b1};
+              slot_port_next[b][first + 1] = 2'(q);
+            end
+          end
+        end
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        int first;
+        first = WRITE_BASE + hops(b, p) - 1;
+        if (write_valid[p] && write_bank[p] == 4'(b)) begin
+          double_booking = double_booking || slot_read_next[b][first] || slot_write_next[b][first];
+          slot_write_next[b][first] = 1'b1;
+          if (write_two[p]) begin
+            double_booking = double_booking || slot_read_next[b][first + 1] || slot_write_next[b][first + 1];
+            slot_write_next[b][first + 1] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!rst_n) begin
+        slot_read[b] <= '0;
+        slot_write[b] <= '0;
+        bank_rd_valid[b] <= 1'b0;
+        bank_rd_addr[b] <= '0;
+        bank_rd_port[b] <= '0;
+      end else begin
+        slot_read[b] <= slot_read_next[b];
+        slot_write[b] <= slot_write_next[b];
+        bank_rd_valid[b] <= slot_read[b][FIRST_SLOT];
+        bank_rd_addr[b] <= slot_read[b][FIRST_SLOT] ? slot_address[b][FIRST_SLOT] : 8'd0;
+        bank_rd_port[b] <= slot_read[b][FIRST_SLOT] ? slot_port[b][FIRST_SLOT] : 2'd0;
+      end
+      for (int k = FIRST_SLOT; k <= LAST_SLOT; k++) begin
+        slot_address[b][k] <= slot_address_next[b][k];
+        slot_port[b][k] <= slot_port_next[b][k];
+      end
+    end
+  end
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) !double_booking);
+  assert property (@(posedge clk) disable iff (!rst_n) !read_meets_write);
+
+endmodule

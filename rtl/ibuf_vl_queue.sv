@@ -1,0 +1,405 @@
+// Descriptor FIFOs, chain writes and prefetch reads of the data VLs.
+module ibuf_vl_queue
+  import ibuf_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               test_enable,
+
+  // COMMITS
+  input  logic                               commit_valid,
+  input  logic [VL_W-1:0]                    commit_vl,
+  input  logic [DESC_W-1:0]                  commit_desc,
+
+  // HEAD REQUESTS
+  input  logic [DATA_VLS-1:0]                pop,            // one-hot
+  output logic [DATA_VLS-1:0]                head_valid,
+  output logic [DATA_VLS-1:0][DESC_W-1:0]    head_desc,
+  output logic [DATA_VLS-1:0][6:0]           head_blocks,
+
+  // CHAIN WRITES
+  output logic                               chain_valid,
+  output logic [BLK_W-1:0]                   chain_block,
+  output logic [VL_W-1:0]                    chain_vl,
+  output logic [DESC_W-1:0]                  chain_desc,
+  input  logic                               chain_credit,
+
+  // PREFETCH
+  output logic                               pf_valid,
+  output logic [BLK_W-1:0]                   pf_block,
+  output logic [5:0]                         pf_tag,
+  input  logic                               pf_credit,
+  input  logic                               pf_rsp_valid,
+  input  logic [5:0]                         pf_rsp_tag,
+  input  logic [DESC_W-1:0]                  pf_rsp_desc
+);
+
+  localparam int SLOT_W = $clog2(DESC_SLOTS);
+  localparam int CHAIN_DEPTH = 16;
+  localparam int CHAIN_PTR_W = $clog2(CHAIN_DEPTH);
+  localparam int LINKED_W = 12;
+  localparam int CHAIN_ENTRY_W = VL_W + BLK_W + DESC_W;
+  localparam int CHAIN_CREDIT_W = $clog2(CHAIN_CREDITS + 1);
+  localparam int PF_CREDIT_W = $clog2(PF_CREDITS + 1);
+
+  // PER-VL STATE
+  // The window of a VL is the DESC_SLOTS oldest packets not yet requested. Its slots
+  // are filled, or wait for a prefetch that is due or in flight.
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0][DESC_W-1:0] slot_desc;
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0]             filled;
+  logic [DATA_VLS-1:0][SLOT_W-1:0]                 head;
+  logic [DATA_VLS-1:0][SLOT_W-1:0]                 after;          // head plus one
+  logic [DATA_VLS-1:0][SLOT_W:0]                   count;          // packets in the window
+  logic [DATA_VLS-1:0][LINKED_W-1:0]               linked;         // linked, not yet due
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0]             due;            // left, prefetch not sent
+  logic [DATA_VLS-1:0][CHAIN_PTR_W:0]              chain_pending;
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0][BLK_W-1:0]  tail_block;     // first blocks of the last eight commits
+  logic [DATA_VLS-1:0][SLOT_W-1:0]                 tail_next;
+
+  // EVENT DECODE
+  logic [DATA_VLS-1:0] commit_hit;
+  logic [DATA_VLS-1:0] direct;
+  logic [DATA_VLS-1:0] link_now;
+  logic [DATA_VLS-1:0] pop_hit;
+  logic [DATA_VLS-1:0] pop_due;
+  logic [DATA_VLS-1:0] pf_hit;
+  logic [DATA_VLS-1:0] chain_sent_hit;
+  logic [DATA_VLS-1:0] pf_ready;
+  logic [DATA_VLS-1:0][SLOT_W-1:0] pf_slot;
+
+  logic                chain_send;
+  logic [VL_W-1:0]     chain_send_vl;
+  logic                pf_send;
+  logic [DATA_VLS-1:0] pf_grant;
+
+  always_comb begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      commit_hit[v] = commit_valid && commit_vl == VL_W'(v);
+      direct[v] = linked[v] == '0 && count[v] < (SLOT_W+1)'(DESC_SLOTS);
+      link_now[v] = commit_hit[v] && !direct[v];
+      pop_hit[v] = pop[v];
+      pop_due[v] = pop_hit[v] && (linked[v] != '0 || link_now[v]);
+      pf_hit[v] = pf_grant[v];
+      chain_sent_hit[v] = chain_send && chain_send_vl == VL_W'(v);
+      pf_slot[v] = head[v];
+      for (int k = DESC_SLOTS - 1; k >= 0; k--) begin
+        if (due[v][head[v] + SLOT_W'(k)]) begin
+          pf_slot[v] = head[v] + SLOT_W'(k);
+        end
+      end
+      pf_ready[v] = due[v] != '0 && (LINKED_W+1)'(chain_pending[v]) <= (LINKED_W+1)'(linked[v]);
+      head_desc[v] = slot_desc[v][head[v]];
+    end
+  end
+
+  // COUNT STEPS
+  // Head requests are decided late in the cycle, so the counts are stepped in both
+  // directions ahead and the request only selects.
+  logic [DATA_VLS-1:0][SLOT_W:0]   count_up;
+  logic [DATA_VLS-1:0][SLOT_W:0]   count_down;
+  logic [DATA_VLS-1:0][LINKED_W-1:0] linked_up;
+  logic [DATA_VLS-1:0][LINKED_W-1:0] linked_down;
+
+  always_comb begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      count_up[v] = count[v] + (SLOT_W+1)'(1);
+      count_down[v] = count[v] - (SLOT_W+1)'(1);
+      linked_up[v] = linked[v] + LINKED_W'(1);
+      linked_down[v] = linked[v] - LINKED_W'(1);
+    end
+  end
+
+  // SLOT WRITES
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0] fill_commit;
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0] fill_prefetch;
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0] leave;
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0] tail_write;
+  always_comb begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      for (int k = 0; k < DESC_SLOTS; k++) begin
+        fill_commit[v][k] = commit_hit[v] && direct[v] && head[v] + count[v][SLOT_W-1:0] == SLOT_W'(k);
+        fill_prefetch[v][k] = pf_rsp_valid && pf_rsp_tag == {3'(v), 3'(k)};
+        leave[v][k] = pop_hit[v] && head[v] == SLOT_W'(k);
+        tail_write[v][k] = commit_hit[v] && tail_next[v] == SLOT_W'(k);
+      end
+    end
+  end
+
+  // WINDOW AND LINK COUNTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= '0;
+      head <= '0;
+      after <= {DATA_VLS{SLOT_W'(1)}};
+      count <= '0;
+      linked <= '0;
+      due <= '0;
+      chain_pending <= '0;
+      tail_next <= '0;
+    end else begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        for (int k = 0; k < DESC_SLOTS; k++) begin
+          if (fill_commit[v][k] || fill_prefetch[v][k]) begin
+            filled[v][k] <= 1'b1;
+          end else if (leave[v][k]) begin
+            filled[v][k] <= 1'b0;
+          end
+          if (leave[v][k] && pop_due[v]) begin
+            due[v][k] <= 1'b1;
+          end else if (pf_hit[v] && pf_slot[v] == SLOT_W'(k)) begin
+            due[v][k] <= 1'b0;
+          end
+        end
+        if (pop_hit[v]) begin
+          head[v] <= after[v];
+          after[v] <= after[v] + SLOT_W'(1);
+        end
+        if (commit_hit[v] && direct[v] && !(pop_hit[v] && !pop_due[v])) begin
+          count[v] <= count_up[v];
+        end else if (pop_hit[v] && !pop_due[v] && !(commit_hit[v] && direct[v])) begin
+          count[v] <= count_down[v];
+        end
+        if (link_now[v] && !pop_due[v]) begin
+          linked[v] <= linked_up[v];
+        end else if (pop_due[v] && !link_now[v]) begin
+          linked[v] <= linked_down[v];
+        end
+        chain_pending[v] <= chain_pending[v] + (CHAIN_PTR_W+1)'(link_now[v])
+                            - (CHAIN_PTR_W+1)'(chain_sent_hit[v]);
+        if (commit_hit[v]) begin
+          tail_next[v] <= tail_next[v] + SLOT_W'(1);
+        end
+      end
+    end
+  end
+
+  // SLOT AND TAIL DATA
+  for (genvar v = 0; v < DATA_VLS; v++) begin : g_vl
+    for (genvar k = 0; k < DESC_SLOTS; k++) begin : g_slot
+      logic              slot_clk;
+      logic              tail_clk;
+      logic [DESC_W-1:0] desc_q;
+      logic [BLK_W-1:0]  block_q;
+
+      ibuf_clock_gate u_slot_gate (
+        .clk        (clk),
+        .enable     (fill_commit[v][k] || fill_prefetch[v][k]),
+        .test_enable(test_enable),
+        .gclk       (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        desc_q <= fill_commit[v][k] ? commit_desc : pf_rsp_desc;
+      end
+
+      assign slot_desc[v][k] = desc_q;
+
+      ibuf_clock_gate u_tail_gate (
+        .clk        (clk),
+        .enable     (tail_write[v][k]),
+        .test_enable(test_enable),
+        .gclk       (tail_clk)
+      );
+
+      always_ff @(posedge tail_clk) begin
+        block_q <= commit_desc[DESC_W-1 -: BLK_W];
+      end
+
+      assign tail_block[v][k] = block_q;
+    end
+  end
+
+  // HEAD REGISTERS
+  // The arbiter reads the head flag and blocks of every VL at the start of its
+  // cycle, so both are registered. The next value is prepared for the current head
+  // and for the one after it, and the head request picks between them. Blocks are
+  // counted before these selects to keep the adders off the request path.
+  logic [DATA_VLS-1:0]      stay_valid;
+  logic [DATA_VLS-1:0]      next_valid;
+  logic [DATA_VLS-1:0][6:0] stay_blocks;
+  logic [DATA_VLS-1:0][6:0] next_blocks;
+  logic [6:0]               commit_blocks;
+  logic [6:0]               prefetch_blocks;
+
+  assign commit_blocks = blocks_of(commit_desc[OPORT_W +: BYTES_W]);
+  assign prefetch_blocks = blocks_of(pf_rsp_desc[OPORT_W +: BYTES_W]);
+
+  always_comb begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      stay_valid[v] = filled[v][head[v]] || fill_commit[v][head[v]] || fill_prefetch[v][head[v]];
+      next_valid[v] = filled[v][after[v]] || fill_commit[v][after[v]] || fill_prefetch[v][after[v]];
+      stay_blocks[v] = fill_commit[v][head[v]] ? commit_blocks
+                       : (fill_prefetch[v][head[v]] ? prefetch_blocks
+                          : blocks_of(slot_desc[v][head[v]][OPORT_W +: BYTES_W]));
+      next_blocks[v] = fill_commit[v][after[v]] ? commit_blocks
+                       : (fill_prefetch[v][after[v]] ? prefetch_blocks
+                          : blocks_of(slot_desc[v][after[v]][OPORT_W +: BYTES_W]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+    end else begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        head_valid[v] <= pop_hit[v] ? next_valid[v] : stay_valid[v];
+      end
+    end
+    for (int v = 0; v < DATA_VLS; v++) begin
+      head_blocks[v] <= pop_hit[v] ? next_blocks[v] : stay_blocks[v];
+    end
+  end
+
+  // CHAIN QUEUE
+  logic [CHAIN_DEPTH-1:0][CHAIN_ENTRY_W-1:0] chain_queue;
+  logic [CHAIN_PTR_W-1:0]                    chain_write;
+  logic [CHAIN_PTR_W-1:0]                    chain_read;
+  logic [CHAIN_PTR_W:0]                      chain_used;
+  logic [CHAIN_CREDIT_W-1:0]                 chain_credits;
+  logic                                      chain_push;
+  logic [CHAIN_ENTRY_W-1:0]                  chain_entry;
+
+  assign chain_push = commit_valid && link_now[commit_vl];
+  assign chain_entry = {commit_vl, tail_block[commit_vl][tail_next[commit_vl]], commit_desc};
+  assign chain_send = chain_used != '0 && chain_credits != '0;
+  assign chain_send_vl = chain_queue[chain_read][CHAIN_ENTRY_W-1 -: VL_W];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_write <= '0;
+      chain_read <= '0;
+      chain_used <= '0;
+      chain_credits <= CHAIN_CREDIT_W'(CHAIN_CREDITS);
+      chain_valid <= 1'b0;
+    end else begin
+      if (chain_push) begin
+        chain_write <= chain_write + CHAIN_PTR_W'(1);
+      end
+      if (chain_send) begin
+        chain_read <= chain_read + CHAIN_PTR_W'(1);
+      end
+      chain_used <= chain_used + (CHAIN_PTR_W+1)'(chain_push) - (CHAIN_PTR_W+1)'(chain_send);
+      chain_credits <= chain_credits - CHAIN_CREDIT_W'(chain_send) + CHAIN_CREDIT_W'(chain_credit);
+      chain_valid <= chain_send;
+    end
+  end
+
+  for (genvar i = 0; i < CHAIN_DEPTH; i++) begin : g_chain
+    logic                     entry_clk;
+    logic [CHAIN_ENTRY_W-1:0] entry_q;
+
+    ibuf_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (chain_push && chain_write == CHAIN_PTR_W'(i)),
+      .test_enable(test_enable),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= chain_entry;
+    end
+
+    assign chain_queue[i] = entry_q;
+  end
+
+  logic chain_out_clk;
+
+  ibuf_clock_gate u_chain_out_gate (
+    .clk        (clk),
+    .enable     (chain_send),
+    .test_enable(test_enable),
+    .gclk       (chain_out_clk)
+  );
+
+  always_ff @(posedge chain_out_clk) begin
+    {chain_vl, chain_block, chain_desc} <= chain_queue[chain_read];
+  end
+
+  // PREFETCH READS
+  // The VLs take turns through a mask of those after the last one served. The
+  // grant is one-hot, and the block of each VL's oldest due slot is selected
+  // alongside the search, so only an AND-OR select follows the grant.
+  logic [PF_CREDIT_W-1:0]           pf_credits;
+  logic [DATA_VLS-1:0]              pf_turn;      // VLs after the last one served
+  logic [DATA_VLS-1:0][BLK_W-1:0]   pf_vl_block;
+  logic [BLK_W-1:0]                 pf_send_block;
+  logic [VL_W-1:0]                  pf_send_vl;
+  logic [SLOT_W-1:0]                pf_send_slot;
+  logic [DATA_VLS-1:0]              pf_after;
+
+  always_comb begin
+    logic [DATA_VLS-1:0] ready;
+    logic [DATA_VLS-1:0] pick;
+    logic                seen;
+    ready = pf_credits != '0 ? pf_ready : '0;
+    pick = (ready & pf_turn) != '0 ? ready & pf_turn : ready;
+    seen = 1'b0;
+    for (int v = 0; v < DATA_VLS; v++) begin
+      pf_grant[v] = pick[v] && !seen;
+      pf_after[v] = seen;
+      seen = seen || pick[v];
+      pf_vl_block[v] = slot_desc[v][pf_slot[v]][DESC_W-1 -: BLK_W];
+    end
+    pf_send = ready != '0;
+    pf_send_block = '0;
+    pf_send_vl = '0;
+    pf_send_slot = '0;
+    for (int v = 0; v < DATA_VLS; v++) begin
+      pf_send_block = pf_send_block | (pf_grant[v] ? pf_vl_block[v] : '0);
+      pf_send_vl = pf_send_vl | (pf_grant[v] ? VL_W'(v) : '0);
+      pf_send_slot = pf_send_slot | (pf_grant[v] ? pf_slot[v] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pf_credits <= PF_CREDIT_W'(PF_CREDITS);
+      pf_turn <= '0;
+      pf_valid <= 1'b0;
+    end else begin
+      pf_credits <= pf_credits - PF_CREDIT_W'(pf_send) + PF_CREDIT_W'(pf_credit);
+      pf_valid <= pf_send;
+      if (pf_send) begin
+        pf_turn <= pf_after;
+      end
+    end
+  end
+
+  // The oldest due slot is the first one after the head. A due slot still holds the
+  // descriptor of the packet that left it, whose link entry names the packet eight
+  // places behind.
+  logic pf_out_clk;
+
+  ibuf_clock_gate u_pf_out_gate (
+    .clk        (clk),
+    .enable     (pf_send),
+    .test_enable(test_enable),
+    .gclk       (pf_out_clk)
+  );
+
+  always_ff @(posedge pf_out_clk) begin
+    pf_block <= pf_send_block;
+    pf_tag <= {3'(pf_send_vl), 3'(pf_send_slot)};
+  end
+
+  // INVARIANTS
+  logic [DATA_VLS-1:0] head_filled;
+  logic [DATA_VLS-1:0] after_ok;
+
+  always_comb begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      head_filled[v] = filled[v][head[v]];
+      after_ok[v] = after[v] == head[v] + SLOT_W'(1);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) head_valid == head_filled);
+  assert property (@(posedge clk) disable iff (!rst_n) after_ok == '1);
+  assert property (@(posedge clk) disable iff (!rst_n) (pop & ~head_valid) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (pop & (pop - DATA_VLS'(1))) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !chain_push || chain_used < (CHAIN_PTR_W+1)'(CHAIN_DEPTH) || chain_send);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !pf_rsp_valid || !filled[pf_rsp_tag[5:3]][pf_rsp_tag[SLOT_W-1:0]]);
+
+endmodule

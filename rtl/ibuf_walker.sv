@@ -1,0 +1,288 @@
+// Read walker of one port: descriptor queue, block walk, framing and free delay lines.
+module ibuf_walker
+  import ibuf_pkg::*;
+#(
+  parameter int HOLD_DEPTH = 10
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_enable,
+
+  // DESCRIPTORS AND FREES
+  input  logic                        wk_valid,
+  input  logic [BLK_W-1:0]            wk_first,
+  input  logic [BYTES_W-1:0]          wk_bytes,
+  input  logic [VL_W-1:0]             wk_vl,
+  input  logic                        wk_drop,
+  output logic                        wk_taken,
+  output logic                        fr_valid,
+  output logic [VL_W-1:0]             fr_vl,
+  input  logic                        xbar_credit,
+
+  // SCHEDULER
+  output logic                        read_request,
+  output logic [BLK_W-1:0]            read_block,
+  output logic                        read_two,
+  output logic                        read_slot,
+  output logic                        read_link,
+  input  logic                        read_win,
+  input  logic [BANKS-1:0][BLK_W-1:0] link_next,
+
+  // FREE-LIST PUSH
+  output logic                        push_valid,
+  output logic [BLK_W-1:0]            push_block,
+  input  logic                        push_accept,
+
+  // FRAMING
+  output logic                        frame_valid,
+  output logic                        frame_sop,
+  output logic                        frame_eop,
+  output logic [4:0]                  frame_end
+);
+
+  localparam int FRAME_STAGES = READ_LEAD - 1;
+  localparam int ENTRY_W = BLK_W + 7 + 1 + 5 + VL_W + 1;
+
+  // DESCRIPTOR QUEUE
+  logic [ENTRY_W-1:0] queue_entry [WALK_QUEUE];
+  logic [3:0]         queue_read;
+  logic [3:0]         queue_write;
+  logic [4:0]         queue_count;
+  logic [ENTRY_W-1:0] incoming;
+  logic [ENTRY_W-1:0] head;
+  logic [BYTES_W-1:0] bytes_less_one;
+
+  // PACKET IN PROGRESS
+  logic               active;
+  logic               link_wait;
+  logic [BLK_W-1:0]   pointer;
+  logic [6:0]         remaining;
+  logic               last;
+  logic               first_block;
+  logic               last_two;
+  logic [4:0]         packet_end;
+  logic [VL_W-1:0]    packet_vl;
+  logic               packet_drop;
+  logic [5:0]         credit;
+
+  // SECOND BEAT OF THE LAST PLACED BLOCK
+  logic               second_pending;
+  logic [BLK_W-1:0]   second_block;
+  logic               second_eop;
+  logic [4:0]         second_end;
+  logic [VL_W-1:0]    second_vl;
+
+  // DELAY LINES
+  logic [7:0]         frame_line [FRAME_STAGES];
+  logic               free_valid [FREE_DELAY];
+  logic [BLK_W-1:0]   free_block [FREE_DELAY];
+  logic [VL_W-1:0]    free_vl;
+  logic [BLK_W-1:0]   hold_block [HOLD_DEPTH];
+  logic [3:0]         hold_count;
+
+  logic               can_issue;
+  logic               go;
+  logic               finish;
+  logic               load;
+  logic               free_now;
+  logic               free_any;
+  logic [BLK_W-1:0]   free_which;
+  logic [VL_W-1:0]    free_which_vl;
+  logic [7:0]         frame_now;
+  logic               hold_empty;
+
+  assign bytes_less_one = wk_bytes - 13'd1;
+  assign incoming = {wk_drop, wk_vl, bytes_less_one[4:0], bytes_less_one[5], bytes_less_one[12:6] + 7'd1, wk_first};
+  assign head = queue_entry[queue_read];
+
+  // ISSUE
+  assign hold_empty = (hold_count == 4'd0);
+  assign can_issue = active && !link_wait && !second_pending && hold_empty && (packet_drop || credit != 6'd0);
+  assign read_request = can_issue;
+  assign read_block = pointer;
+  assign read_two = !last || last_two;
+  assign read_slot = !packet_drop;
+  assign read_link = !last;
+  assign go = can_issue && read_win;
+  assign finish = go && last;
+  assign load = (queue_count != 5'd0) && (!active || finish);
+
+  // FREES AND FRAMES OF THIS CYCLE
+  always_comb begin
+    free_now = go && (packet_drop || !read_two);
+    free_any = free_now || second_pending;
+    free_which = free_now ? pointer : second_block;
+    free_which_vl = free_now ? packet_vl : second_vl;
+    frame_now = '0;
+    if (go && !packet_drop) begin
+      frame_now = {1'b1, first_block, last && !last_two, (last && !last_two) ? packet_end : 5'd0};
+    end else if (second_pending) begin
+      frame_now = {1'b1, 1'b0, second_eop, second_eop ? second_end : 5'd0};
+    end
+  end
+
+  // QUEUE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+      wk_taken <= 1'b0;
+    end else begin
+      if (wk_valid) begin
+        queue_write <= queue_write + 4'd1;
+      end
+      if (load) begin
+        queue_read <= queue_read + 4'd1;
+      end
+      queue_count <= queue_count + {4'd0, wk_valid} - {4'd0, load};
+      wk_taken <= load;
+    end
+  end
+
+  // Each queue entry is written once per descriptor, so it sits behind its own clock gate.
+  for (genvar k = 0; k < WALK_QUEUE; k++) begin : gen_entry
+    logic               entry_clock;
+    logic [ENTRY_W-1:0] stored;
+
+    ibuf_clock_gate u_gate (
+      .clk(clk),
+      .enable(wk_valid && queue_write == 4'(k)),
+      .test_enable(test_enable),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= incoming;
+    end
+
+    assign queue_entry[k] = stored;
+  end
+
+  // WALK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      link_wait <= 1'b0;
+      pointer <= '0;
+      remaining <= '0;
+      last <= 1'b0;
+      first_block <= 1'b0;
+      last_two <= 1'b0;
+      packet_end <= '0;
+      packet_vl <= '0;
+      packet_drop <= 1'b0;
+      credit <= 6'(XBAR_CREDITS);
+      second_pending <= 1'b0;
+      second_block <= '0;
+      second_eop <= 1'b0;
+      second_end <= '0;
+      second_vl <= '0;
+    end else begin
+      credit <= credit + {5'd0, xbar_credit} - {5'd0, go && !packet_drop};
+
+      second_pending <= go && !packet_drop && read_two;
+      if (go) begin
+        second_block <= pointer;
+        second_eop <= last;
+        second_end <= packet_end;
+        second_vl <= packet_vl;
+      end
+
+      // The link data returns into the pointer in the cycle after the read.
+      if (link_wait) begin
+        pointer <= link_next[pointer[BLK_W-1:IDX_W]];
+        link_wait <= 1'b0;
+      end
+
+      if (go && !last) begin
+        link_wait <= 1'b1;
+        remaining <= remaining - 7'd1;
+        last <= (remaining == 7'd2);
+        first_block <= 1'b0;
+      end
+
+      if (load) begin
+        active <= 1'b1;
+        pointer <= head[BLK_W-1:0];
+        remaining <= head[BLK_W +: 7];
+        last <= (head[BLK_W +: 7] == 7'd1);
+        first_block <= 1'b1;
+        last_two <= head[BLK_W + 7];
+        packet_end <= head[BLK_W + 8 +: 5];
+        packet_vl <= head[BLK_W + 13 +: VL_W];
+        packet_drop <= head[ENTRY_W-1];
+      end else if (finish) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // FRAMING DELAY LINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < FRAME_STAGES; k++) begin
+        frame_line[k] <= '0;
+      end
+      frame_valid <= 1'b0;
+      frame_sop <= 1'b0;
+      frame_eop <= 1'b0;
+      frame_end <= '0;
+    end else begin
+      frame_line[0] <= frame_now;
+      for (int k = 1; k < FRAME_STAGES; k++) begin
+        frame_line[k] <= frame_line[k - 1];
+      end
+      {frame_valid, frame_sop, frame_eop, frame_end} <= frame_line[FRAME_STAGES - 1];
+    end
+  end
+
+  // FREE DELAY LINE AND PUSH HOLD
+  // A push that finds its bank's write queue too full waits in the hold queue, and the
+  // walker stops placing blocks until the hold queue is empty again.
+  assign push_valid = hold_empty ? free_valid[FREE_DELAY - 1] : 1'b1;
+  assign push_block = hold_empty ? free_block[FREE_DELAY - 1] : hold_block[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < FREE_DELAY; k++) begin
+        free_valid[k] <= 1'b0;
+      end
+      fr_valid <= 1'b0;
+      fr_vl <= '0;
+      hold_count <= '0;
+    end else begin
+      logic [3:0] kept;
+      free_valid[0] <= free_any;
+      for (int k = 1; k < FREE_DELAY; k++) begin
+        free_valid[k] <= free_valid[k - 1];
+      end
+      fr_valid <= free_valid[0];
+      fr_vl <= free_valid[0] ? free_vl : '0;
+
+      kept = hold_count;
+      if (!hold_empty && push_accept) begin
+        kept = hold_count - 4'd1;
+        for (int k = 0; k < HOLD_DEPTH - 1; k++) begin
+          hold_block[k] <= hold_block[k + 1];
+        end
+      end
+      if (free_valid[FREE_DELAY - 1] && (!hold_empty || !push_accept)) begin
+        hold_block[kept] <= free_block[FREE_DELAY - 1];
+        kept = kept + 4'd1;
+      end
+      hold_count <= kept;
+    end
+    free_block[0] <= free_which;
+    free_vl <= free_which_vl;
+    for (int k = 1; k < FREE_DELAY; k++) begin
+      free_block[k] <= free_block[k - 1];
+    end
+  end
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == 5'(WALK_QUEUE) && !load));
+  assert property (@(posedge clk) disable iff (!rst_n) hold_count <= 4'(HOLD_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !(go && !packet_drop && second_pending));
+
+endmodule
