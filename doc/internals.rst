@@ -56,6 +56,8 @@ Rules:
 * Allocation grants come back in request order. The partition launches
   beat 0 in the cycle after alloc_gnt reaches its input register, and
   beat 1 (if any) in the next cycle. wr_valid is low in every other cycle.
+* The allocator never grants a port in the cycle after a two-beat grant to
+  that port, since the beats of the two blocks would meet on the port's bus.
 * At most one chain write and one prefetch read leave per cycle.
 * The partition sends a descriptor to the walker only while its requested
   packets plus the walker queue's entries stay at or below WALK_QUEUE.

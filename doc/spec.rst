@@ -178,10 +178,11 @@ that registers a decision.
   crossbar has one station in each region on each port's bus, so beat 0 is
   written at SRAM edge ``d + WRITE_BASE + hops(b,p)`` (5 to 8).
 * Read. A walker's read of a beat for port ``q`` from bank ``b``, decided at
-  ``d``, is at SRAM edge ``d + READ_LEAD - 1 - hops(b,q)`` (8 to 11), and the
-  beat is on ``xbar{q}_*`` after edge ``d + READ_LEAD`` (13). Read commands
+  ``d``, is at SRAM edge ``d + READ_LEAD - 1 - hops(b,q)`` (9 to 12), and the
+  beat is on ``xbar{q}_*`` after edge ``d + READ_LEAD`` (14). Read commands
   leave the centre READ_CMD (3) edges ahead of the SRAM edge.
-* Every read is therefore decided no later than any write to the same bank
+* The second beat of a two-beat write lands at most at ``d + 9``, so
+  every read is decided no later than any write to the same bank
   and SRAM edge. In each cycle the scheduler first places the walkers'
   reads, two walkers on one bank and edge resolved by rotating priority, and
   then the allocator gives each port that needs a block a bank whose one or
@@ -260,7 +261,7 @@ Latencies
 ---------
 
 ``credit_cycles`` is counted from the decision of the read of a block's last
-beat, which lies exactly READ_LEAD (13) cycles before that beat leaves on
+beat, which lies exactly READ_LEAD (14) cycles before that beat leaves on
 ``xbar{p}_*``, to the cycle in which ``link{p}_credit_*`` carries the FCCL
 that includes the freed block. With no other update waiting it is 6: the
 centre register, one in transit, the partition input, FCCL, VL select and

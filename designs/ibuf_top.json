@@ -1,0 +1,159 @@
+{
+  "top": "ibuf_top",
+  "files": [
+    "rtl/ibuf_pkg.sv",
+    "rtl/ibuf_crc_pkg.sv",
+    "rtl/ibuf_sync2.sv",
+    "rtl/ibuf_reset_sync.sv",
+    "rtl/ibuf_clock_mux.sv",
+    "rtl/ibuf_clock_gate.sv",
+    "rtl/ibuf_rx_capture.sv",
+    "rtl/ibuf_rx_fifo.sv",
+    "rtl/ibuf_parse.sv",
+    "rtl/ibuf_crc_check.sv",
+    "rtl/ibuf_secded_encode.sv",
+    "rtl/ibuf_write_control.sv",
+    "rtl/ibuf_packet_end.sv",
+    "rtl/ibuf_ingress.sv",
+    "rtl/ibuf_credit.sv",
+    "rtl/ibuf_vl_queue.sv",
+    "rtl/ibuf_vl_arbiter.sv",
+    "rtl/ibuf_request.sv",
+    "rtl/ibuf_port_regs.sv",
+    "rtl/ibuf_queues.sv",
+    "rtl/ibuf_port.sv",
+    "rtl/ibuf_pipe.sv",
+    "rtl/ibuf_bufmgr_fifo.sv",
+    "rtl/ibuf_sram_link.sv",
+    "rtl/ibuf_link_bank.sv",
+    "rtl/ibuf_free_list.sv",
+    "rtl/ibuf_scheduler.sv",
+    "rtl/ibuf_allocator.sv",
+    "rtl/ibuf_walker.sv",
+    "rtl/ibuf_bufmgr.sv",
+    "rtl/ibuf_sram_data.sv",
+    "rtl/ibuf_bank.sv",
+    "rtl/ibuf_wxbar.sv",
+    "rtl/ibuf_rxbar.sv",
+    "rtl/ibuf_north.sv",
+    "rtl/ibuf_regbus.sv",
+    "rtl/ibuf_ahb.sv",
+    "rtl/ibuf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 0.63993,
+      "target_ns": 0.63993
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 0.63993,
+      "target_ns": 0.63993
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 0.63993,
+      "target_ns": 0.63993
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 0.63993,
+      "target_ns": 0.63993
+    },
+    {
+      "port": "hclk",
+      "period_ns": 3.2,
+      "target_ns": 3.2
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ibuf_tb",
+    "files": [
+      "tb/ibuf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ibuf_model.py",
+  "macros": [
+    {
+      "name": "fakeram_256x128"
+    },
+    {
+      "name": "fakeram7_256x32"
+    },
+    {
+      "name": "fakeregfile_128x64"
+    },
+    {
+      "name": "ibuf_port"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/ibuf_top.tcl",
+    "sdc": [
+      "constraints/ibuf_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_out_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
