@@ -44,7 +44,12 @@ module ibuf_vl_queue
 
   // PER-VL STATE
   // The window of a VL is the DESC_SLOTS oldest packets not yet requested. Its slots
-  // are filled, or wait for a prefetch that is due or in flight.
+  // are filled, or wait for a prefetch that is due or in flight. A prefetch must not
+  // pass the chain write of the entry it reads. A linked commit adds one to both the
+  // linked count and the chain writes not sent, so their difference (settled) moves
+  // only on pops and sent chain writes, and prefetch waits while it is negative.
+  // A chain write is counted from the output register, a cycle after it leaves,
+  // which keeps the chain queue's read select off this path.
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0][DESC_W-1:0] slot_desc;
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0]             filled;
   logic [DATA_VLS-1:0][SLOT_W-1:0]                 head;
@@ -52,7 +57,7 @@ module ibuf_vl_queue
   logic [DATA_VLS-1:0][SLOT_W:0]                   count;          // packets in the window
   logic [DATA_VLS-1:0][LINKED_W-1:0]               linked;         // linked, not yet due
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0]             due;            // left, prefetch not sent
-  logic [DATA_VLS-1:0][CHAIN_PTR_W:0]              chain_pending;
+  logic [DATA_VLS-1:0][LINKED_W:0]                 settled;        // linked less chain writes not sent
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0][BLK_W-1:0]  tail_block;     // first blocks of the last eight commits
   logic [DATA_VLS-1:0][SLOT_W-1:0]                 tail_next;
 
@@ -63,12 +68,11 @@ module ibuf_vl_queue
   logic [DATA_VLS-1:0] pop_hit;
   logic [DATA_VLS-1:0] pop_due;
   logic [DATA_VLS-1:0] pf_hit;
-  logic [DATA_VLS-1:0] chain_sent_hit;
+  logic [DATA_VLS-1:0] chain_sent;
   logic [DATA_VLS-1:0] pf_ready;
   logic [DATA_VLS-1:0][SLOT_W-1:0] pf_slot;
 
   logic                chain_send;
-  logic [VL_W-1:0]     chain_send_vl;
   logic                pf_send;
   logic [DATA_VLS-1:0] pf_grant;
 
@@ -80,32 +84,36 @@ module ibuf_vl_queue
       pop_hit[v] = pop[v];
       pop_due[v] = pop_hit[v] && (linked[v] != '0 || link_now[v]);
       pf_hit[v] = pf_grant[v];
-      chain_sent_hit[v] = chain_send && chain_send_vl == VL_W'(v);
+      chain_sent[v] = chain_valid && chain_vl == VL_W'(v);
       pf_slot[v] = head[v];
       for (int k = DESC_SLOTS - 1; k >= 0; k--) begin
         if (due[v][head[v] + SLOT_W'(k)]) begin
           pf_slot[v] = head[v] + SLOT_W'(k);
         end
       end
-      pf_ready[v] = due[v] != '0 && (LINKED_W+1)'(chain_pending[v]) <= (LINKED_W+1)'(linked[v]);
+      pf_ready[v] = due[v] != '0 && !settled[v][LINKED_W];
       head_desc[v] = slot_desc[v][head[v]];
     end
   end
 
   // COUNT STEPS
-  // Head requests are decided late in the cycle, so the counts are stepped in both
-  // directions ahead and the request only selects.
-  logic [DATA_VLS-1:0][SLOT_W:0]   count_up;
-  logic [DATA_VLS-1:0][SLOT_W:0]   count_down;
-  logic [DATA_VLS-1:0][LINKED_W-1:0] linked_up;
-  logic [DATA_VLS-1:0][LINKED_W-1:0] linked_down;
+  // Head requests are decided late in the cycle, so each count is stepped ahead for
+  // a cycle with and without the pop, and the request only selects.
+  logic [DATA_VLS-1:0][SLOT_W:0]     count_stay;
+  logic [DATA_VLS-1:0][SLOT_W:0]     count_pop;      // popped packet leaves the window
+  logic [DATA_VLS-1:0][LINKED_W-1:0] linked_stay;
+  logic [DATA_VLS-1:0][LINKED_W-1:0] linked_pop;     // popped with a prefetch due
+  logic [DATA_VLS-1:0][LINKED_W:0]   settled_stay;
+  logic [DATA_VLS-1:0][LINKED_W:0]   settled_pop;
 
   always_comb begin
     for (int v = 0; v < DATA_VLS; v++) begin
-      count_up[v] = count[v] + (SLOT_W+1)'(1);
-      count_down[v] = count[v] - (SLOT_W+1)'(1);
-      linked_up[v] = linked[v] + LINKED_W'(1);
-      linked_down[v] = linked[v] - LINKED_W'(1);
+      count_stay[v] = (commit_hit[v] && direct[v]) ? count[v] + (SLOT_W+1)'(1) : count[v];
+      count_pop[v] = (commit_hit[v] && direct[v]) ? count[v] : count[v] - (SLOT_W+1)'(1);
+      linked_stay[v] = link_now[v] ? linked[v] + LINKED_W'(1) : linked[v];
+      linked_pop[v] = link_now[v] ? linked[v] : linked[v] - LINKED_W'(1);
+      settled_stay[v] = chain_sent[v] ? settled[v] + (LINKED_W+1)'(1) : settled[v];
+      settled_pop[v] = chain_sent[v] ? settled[v] : settled[v] - (LINKED_W+1)'(1);
     end
   end
 
@@ -134,7 +142,7 @@ module ibuf_vl_queue
       count <= '0;
       linked <= '0;
       due <= '0;
-      chain_pending <= '0;
+      settled <= '0;
       tail_next <= '0;
     end else begin
       for (int v = 0; v < DATA_VLS; v++) begin
@@ -154,18 +162,9 @@ module ibuf_vl_queue
           head[v] <= after[v];
           after[v] <= after[v] + SLOT_W'(1);
         end
-        if (commit_hit[v] && direct[v] && !(pop_hit[v] && !pop_due[v])) begin
-          count[v] <= count_up[v];
-        end else if (pop_hit[v] && !pop_due[v] && !(commit_hit[v] && direct[v])) begin
-          count[v] <= count_down[v];
-        end
-        if (link_now[v] && !pop_due[v]) begin
-          linked[v] <= linked_up[v];
-        end else if (pop_due[v] && !link_now[v]) begin
-          linked[v] <= linked_down[v];
-        end
-        chain_pending[v] <= chain_pending[v] + (CHAIN_PTR_W+1)'(link_now[v])
-                            - (CHAIN_PTR_W+1)'(chain_sent_hit[v]);
+        count[v] <= (pop_hit[v] && !pop_due[v]) ? count_pop[v] : count_stay[v];
+        linked[v] <= pop_due[v] ? linked_pop[v] : linked_stay[v];
+        settled[v] <= pop_due[v] ? settled_pop[v] : settled_stay[v];
         if (commit_hit[v]) begin
           tail_next[v] <= tail_next[v] + SLOT_W'(1);
         end
@@ -262,7 +261,6 @@ module ibuf_vl_queue
   assign chain_push = commit_valid && link_now[commit_vl];
   assign chain_entry = {commit_vl, tail_block[commit_vl][tail_next[commit_vl]], commit_desc};
   assign chain_send = chain_used != '0 && chain_credits != '0;
-  assign chain_send_vl = chain_queue[chain_read][CHAIN_ENTRY_W-1 -: VL_W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
