@@ -297,8 +297,9 @@ reset              minimum    what it clears
   synchronizer, and both sides hold their pointers at zero until both are out
   of reset. Beats are dropped until the next start beat, and a packet cut by
   a reset is discarded and counted.
-* ``rx_rst_n{p}`` alone also turns port p's VLs invalid (issue of a link
-  restart: the peer restarts its block count at link initialization).
+* ``rx_rst_n{p}`` alone also turns port p's VLs invalid (the case of a
+  link restart, where the peer restarts its block count at link
+  initialization).
 * Beats are accepted from the fourth ``rx_clk`` edge after both resets are
   high in the receive domain. A start beat before that is dropped with its
   packet.
@@ -331,23 +332,23 @@ offset  access  name            content
 
 Port registers (offset in the port's page):
 
-=============  ======  ============  =============================================
-offset         access  name          content
-=============  ======  ============  =============================================
-0x000 + 4i     RW      VLARB_HIGH i  VL 3:0, weight 15:8; reset 0
-0x100 + 4i     RW      VLARB_LOW i   VL 3:0, weight 15:8; reset entry i < DATA_VLS
-                                     is VL i with weight 64, others 0
-0x200 + 4v     RW      QUOTA v       bits 11:0; reset QUOTA_DEFAULT (52)
-0x240          RW      HIGH_LIMIT    bits 7:0; reset 0
-0x280 + 4v     RO      CREDIT v      valid 31, ABR 27:16, last FCCL 11:0
-0x2C0 + 4v     RO      IN_USE v      bits 11:0
-0x300 to 0x31C RO      counters      good, crc error, length error, VL drop,
-                                     cut, overflow, fc good, fc bad (32 bits,
-                                     wrap, cleared by core_rst_n)
-=============  ======  ============  =============================================
+==============  ======  ============  =============================================
+offset          access  name          content
+==============  ======  ============  =============================================
+0x000 + 4i      RW      VLARB_HIGH i  VL 3:0, weight 15:8; reset 0
+0x100 + 4i      RW      VLARB_LOW i   VL 3:0, weight 15:8; reset entry i < DATA_VLS
+                                      is VL i with weight 64, others 0
+0x200 + 4v      RW      QUOTA v       bits 11:0; reset QUOTA_DEFAULT (52)
+0x240           RW      HIGH_LIMIT    bits 7:0; reset 0
+0x280 + 4v      RO      CREDIT v      valid 31, ABR 27:16, last FCCL 11:0
+0x2C0 + 4v      RO      IN_USE v      bits 11:0
+0x300 to 0x31C  RO      counters      good, crc error, length error, VL drop,
+                                      cut, overflow, fc good, fc bad (32 bits,
+                                      wrap, cleared by core_rst_n)
+==============  ======  ============  =============================================
 
 Quota writes. A VL's charge is the larger of its quota and its commitment
-``in use + ((last FCCL - ABR) mod 4096)`` (commitment 0 while invalid). A
+``in use + ((last FCCL - ABR) mod 4096)`` (in use alone while invalid). A
 quota write is refused when the sum of all charges of all ports, with the
 new quota in place of the old, would exceed QUOTA_LIMIT (1,664). A lower
 quota is always accepted. QUOTA_LIMIT keeps three banks' worth of blocks

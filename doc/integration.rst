@@ -1,0 +1,165 @@
+Integration notes
+=================
+
+Laugharne-IBUF is delivered as one hard block, ``ibuf_top``, which contains
+four instances of the hardened partition ``ibuf_port``. The switch top level
+places ``ibuf_top`` between the port link layers to its south and the crossbar
+to its north, and takes it unchanged. These notes list what the chip
+integrator must provide and what it receives.
+
+Levels
+------
+
+=============  =========  ==================================================
+level          instances  content
+=============  =========  ==================================================
+``ibuf_top``   one        64 SRAMs, buffer manager, bank crossbars, AHB-Lite
+                          slave, partitions ``u_port0`` to ``u_port3``
+``ibuf_port``  four       receive front end, packet pipeline, VL queues,
+                          credits, VL arbiter
+=============  =========  ==================================================
+
+The partition is one block placed four times, so the four instances share one
+set of views. ``DATA_VLS`` is a package constant (built with 8) and no
+instance overrides it. The top routes on M1 to M7 and the partition on M1 to
+M6. The outline is 4:1 with its long edges east and west (about 940 x
+235 um). The floorplan note derives it.
+
+Pin sides
+---------
+
+=======  ==========================================================================
+edge     pins
+=======  ==========================================================================
+south    ``link{p}_*`` and ``link{p}_credit_*`` under partition p, ``rx_clk{p}``
+         under partition p's receive front end, port 0 at the west
+north    ``xbar{p}_*`` above partition p, ``core_clk`` at the centre
+west     ``ahb_*``, ``hclk``, ``hresetn``, ``core_rst_n``, ``rx_rst_n0..3``,
+         ``scan_*``
+east     none
+=======  ==========================================================================
+
+Clocks
+------
+
+===============  ==========  =========================================================
+clock            period      notes
+===============  ==========  =========================================================
+``core_clk``     640 ps      switch core PLL. Setup uncertainty 20 ps, hold 8 ps
+``rx_clk0..3``   639.93 ps   each port PHY's receive clock, asynchronous to the rest,
+                             drives only its partition's receive front end
+``hclk``         3.2 ns      management fabric, asynchronous
+``scan_clk``     10 ns       shift mode only
+===============  ==========  =========================================================
+
+Every crossing between these clocks is inside the block (receive FIFOs with
+Gray pointers, two-flop synchronizers, the AHB request and acknowledge
+handshake). The integrator adds no synchronizer and declares the clocks
+asynchronous to each other. ``core_clk`` reaches the latest register within
+650 ps of the pin, and the block's timing views carry that latency. The
+integrator balances the north and south link registers outside the block to
+the mean arrival given in the views.
+
+Resets
+------
+
+All resets are asserted low and may be asserted asynchronously. Each domain
+has its own reset synchronizer, and ``hresetn`` must be released on an
+``hclk`` edge as AMBA requires.
+
+=================  =================================  =====================================
+reset              minimum length                     partner
+=================  =================================  =====================================
+``core_rst_n``     16 cycles of ``core_clk`` and of   the crossbar's own reset, asserted
+                   every ``rx_clk``                   and released together
+``rx_rst_n{p}``    16 cycles of ``core_clk`` and of   asserted by the link layer at every
+                   ``rx_clk{p}``                      link restart of port p
+``hresetn``        2 cycles of ``hclk``               the management fabric
+=================  =================================  =====================================
+
+Sequencing:
+
+* ``core_rst_n`` and the crossbar's reset must be asserted together and
+  released together, because the read-link credit counters return to
+  XBAR_CREDITS (32) and any packet then in flight on the read links is cut.
+* ``rx_rst_n{p}`` must be asserted at every link restart of port p, for at least
+  its minimum length, before the link layer passes any beat of the new link.
+  It turns the port's VLs invalid, so the block waits for the peer's first
+  flow-control packet before it gives credit. Without it the peer's block
+  count (restarted at 0) would meet our old ABR and last FCCL.
+* ``core_rst_n`` alone, with the links up, is safe only while every VL's
+  quota charge is at most QUOTA_DEFAULT when the reset is asserted, and
+  software writes no quota until the VLs read valid again. In any other case
+  the link layer must restart every link (``rx_rst_n{p}``) together with the
+  core reset, because the transmitters keep the credit they held before it.
+* Beats are accepted from the fourth ``rx_clk`` edge after both resets are
+  high. No AHB access succeeds while ``core_rst_n`` is low (each completes
+  with ERROR), and software must wait 128 ``core_clk`` cycles after its
+  release, while the free lists are rebuilt, before relying on FREE_BLOCKS.
+* ``hresetn`` resets only the AHB slave. The first transfer after it rises is
+  accepted.
+
+Link layer obligations
+----------------------
+
+* Leave at least one idle beat (``link{p}_valid`` low) in every 4,096
+  ``rx_clk{p}`` cycles. The receive clock can run slightly faster than
+  ``core_clk``, and the idle beats keep the 16-entry FIFO from filling.
+* Never send more data blocks on a VL than the newest credit limit received
+  from the block allows, counted as in the InfiniBand flow-control rules
+  modulo 4,096.
+* Send flow-control packets for every data VL as the link protocol requires,
+  carrying FCTBS. The block grants no credit on a VL until the first good one
+  after a reset.
+* Repeat the newest ``link{p}_credit_limit`` of each VL in the flow-control
+  packets sent to the peer. The block sends each new limit once.
+* Assert ``rx_rst_n{p}`` at every link restart, as above.
+* Present ``link{p}_oport`` with each start beat, already resolved.
+
+Crossbar obligations
+--------------------
+
+* Grant only packets that were requested, one grant naming a VL, and return
+  one ``xbar{p}_credit`` pulse per block received, never more than it
+  received.
+* Hold its reset together with ``core_rst_n``.
+
+Scan
+----
+
+Scan is mux-D with a single ``scan_en`` and ``scan_mode``. The block stitches
+40 chains: eight in each partition (``scan_in[8p+7:8p]`` to
+``scan_out[8p+7:8p]``) and eight in the top (``scan_in[39:32]``). Chains
+invert, because the scan flops have only an inverted output, so the pattern
+generator must use the netlist to predict the shifted values. In shift mode
+(``scan_mode`` and ``scan_en`` high) every clock of the block is muxed to
+``scan_clk``. The reset synchronizer flops are not on any chain. The
+integrator connects ``scan_in`` and ``scan_out`` to its test controller at the
+west edge and holds ``scan_mode`` low in functional mode.
+
+Hand-off views
+--------------
+
+``make views`` builds every view below from a clean checkout, for both levels,
+after routing. The partition's views are used inside the top's build and are
+also handed over, since the top's GDS contains the partition cells by
+reference.
+
+==============  =========================================  =====================================
+view            file under ``build/<level>/``              use
+==============  =========================================  =====================================
+GDS             ``final.gds``                              layout, merged with the standard
+                                                           cells and SRAM macros
+LEF             ``views/<level>.lef``                      abstract: outline, pins, blockages
+Liberty         ``views/<level>_slow.lib``,                timing at SS, TT and FF, with the
+                ``views/<level>_typical.lib``,             clock latency to the mean register
+                ``views/<level>_fast.lib``
+netlist         ``views/<level>.v``                        routed netlist with power pins
+SPEF            ``views/<level>_slow.spef``,               extracted parasitics
+                ``views/<level>_fast.spef``
+SDC             ``views/<level>.sdc``                      constraints of the ``func`` and
+                                                           ``shift`` modes for the integrator
+==============  =========================================  =====================================
+
+Figures that rest on the typical-only SRAM views (SRAM timing, SRAM power)
+are estimates.
