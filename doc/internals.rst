@@ -97,7 +97,8 @@ Buffer manager and datapath (inside the top)
 ``{index, beat}``, destination port) READ_CMD edges before the SRAM edge:
 its own output register, one transit register, and the bank station. It also
 sends each port the framing of each read beat (valid, start, end, end offset)
-registered one edge before the north output register, which captures it with
-the beat's data. ``ibuf_bufmgr`` owns the 16 link SRAMs. The datapath units
+registered two edges before the north output register, with one transit
+register between, so that the north register captures it with the beat's
+data. ``ibuf_bufmgr`` owns the 16 link SRAMs. The datapath units
 own the 48 data SRAMs, the write and read crossbars, the north registers and
 the AHB slave.

@@ -44,10 +44,13 @@ module ibuf_allocator
   logic [PORTS-1:0][IDX_W-1:0]       grant_index;
   logic [PORTS-1:0]                  head_two;
   logic [PORTS-1:0]                  head_first;
+  logic [PORTS-1:0]                  after_two;     // granted a two-beat block last cycle
 
   // LINKING PORTS
   // Only one next-block write may enter a bank's queue per cycle, so of the ports whose
-  // previous blocks share a bank, only the first in rotating order may ask.
+  // previous blocks share a bank, only the first in rotating order may ask. A port also
+  // skips the cycle after a two-beat grant, because the partition sends that block's
+  // second beat then and the next block's first beat would meet it on the port's bus.
   logic [PORTS-1:0] linking;
   logic [PORTS-1:0] asking;
 
@@ -65,7 +68,7 @@ module ibuf_allocator
           yield = yield || (linking[q] && previous_block[q][BLK_W-1:IDX_W] == previous_block[p][BLK_W-1:IDX_W]);
         end
       end
-      asking[p] = init_done && (queue_count[p] != 4'd0)
+      asking[p] = init_done && (queue_count[p] != 4'd0) && !after_two[p]
                && (head_first[p] || (link_room[previous_block[p][BLK_W-1:IDX_W]] && !yield));
     end
   end
@@ -113,13 +116,15 @@ module ibuf_allocator
   end
 
   // QUEUES, GRANTS AND LINKS
-  // The request queue shifts, so its head needs no read pointer in the search.
+  // A request is written at the count position first, and the grant then shifts the
+  // queue, so the grant drives only the last select of each queue bit.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (!rst_n) begin
         queue_count[p] <= '0;
         queue_two[p] <= '0;
         queue_first[p] <= '0;
+        after_two[p] <= 1'b0;
         alloc_gnt[p] <= 1'b0;
         alloc_block[p] <= '0;
         link_valid[p] <= 1'b0;
@@ -127,27 +132,31 @@ module ibuf_allocator
         link_value[p] <= '0;
         previous_block[p] <= '0;
       end else begin
-        logic [QUEUE_DEPTH-1:0] two;
-        logic [QUEUE_DEPTH-1:0] first;
-        logic [3:0]             kept;
-        two = queue_two[p];
-        first = queue_first[p];
-        kept = queue_count[p];
-        if (grant[p]) begin
-          two = two >> 1;
-          first = first >> 1;
-          kept = kept - 4'd1;
-        end
-        for (int k = 0; k < QUEUE_DEPTH; k++) begin
-          if (alloc_req[p] && kept == 4'(k)) begin
+        logic [QUEUE_DEPTH:0] two;
+        logic [QUEUE_DEPTH:0] first;
+        logic [3:0]           count_up;
+        logic [3:0]           count_down;
+        two = {1'b0, queue_two[p]};
+        first = {1'b0, queue_first[p]};
+        for (int k = 0; k <= QUEUE_DEPTH; k++) begin
+          if (alloc_req[p] && queue_count[p] == 4'(k)) begin
             two[k] = alloc_two[p];
             first[k] = alloc_first[p];
           end
         end
-        queue_two[p] <= two;
-        queue_first[p] <= first;
-        queue_count[p] <= kept + {3'd0, alloc_req[p]};
+        count_up = alloc_req[p] ? queue_count[p] + 4'd1 : queue_count[p];
+        count_down = alloc_req[p] ? queue_count[p] : queue_count[p] - 4'd1;
+        if (grant[p]) begin
+          queue_two[p] <= two[QUEUE_DEPTH:1];
+          queue_first[p] <= first[QUEUE_DEPTH:1];
+          queue_count[p] <= count_down;
+        end else begin
+          queue_two[p] <= two[QUEUE_DEPTH-1:0];
+          queue_first[p] <= first[QUEUE_DEPTH-1:0];
+          queue_count[p] <= count_up;
+        end
 
+        after_two[p] <= grant[p] && head_two[p];
         alloc_gnt[p] <= grant[p];
         link_valid[p] <= grant[p] && !head_first[p];
         if (grant[p]) begin
@@ -164,6 +173,8 @@ module ibuf_allocator
   for (genvar p = 0; p < PORTS; p++) begin : gen_check
     assert property (@(posedge clk) disable iff (!rst_n)
       !(alloc_req[p] && queue_count[p] == 4'(QUEUE_DEPTH) && !grant[p]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      after_two[p] |=> !alloc_gnt[p]);
   end
 
 endmodule

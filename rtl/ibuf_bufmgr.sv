@@ -46,7 +46,7 @@ module ibuf_bufmgr
   output logic [BANKS-1:0][7:0]     bank_rd_addr,   // {index, beat}
   output logic [BANKS-1:0][1:0]     bank_rd_port,
 
-  // NORTH: FRAMING OF EACH READ BEAT, REGISTERED AT EDGE d + READ_LEAD - 1
+  // NORTH: FRAMING OF EACH READ BEAT, REGISTERED AT EDGE d + READ_LEAD - 2
   output logic [PORTS-1:0]          frame_valid,
   output logic [PORTS-1:0]          frame_sop,
   output logic [PORTS-1:0]          frame_eop,
@@ -126,6 +126,8 @@ module ibuf_bufmgr
   logic [PORTS-1:0]                  read_link;
   logic [PORTS-1:0]                  read_win;
   logic [BANKS-1:0][BLK_W-1:0]       link_next;
+  logic [BANKS-1:0]                  link_hit;
+  logic [BANKS-1:0][BLK_W-1:0]       link_hit_value;
   logic [PORTS-1:0]                  push_valid;
   logic [PORTS-1:0][BLK_W-1:0]       push_block;
   logic [PORTS-1:0]                  push_accept;
@@ -151,6 +153,8 @@ module ibuf_bufmgr
       .read_link(read_link[p]),
       .read_win(read_win[p]),
       .link_next(link_next),
+      .link_hit(link_hit),
+      .link_hit_value(link_hit_value),
       .push_valid(push_valid[p]),
       .push_block(push_block[p]),
       .push_accept(push_accept[p]),
@@ -218,9 +222,12 @@ module ibuf_bufmgr
 
   // PREFETCH QUEUES
   // A prefetch waits while its own port still holds a chain write to the same entry.
+  // The queue head moves into a head register first, with a mask of the chain writes
+  // it waits for, so the read-port arbiters see only registers.
   logic [PORTS-1:0]                  pf_head_valid;
   logic [PORTS-1:0][BLK_W-1:0]       pf_head_block;
   logic [PORTS-1:0][5:0]             pf_head_tag;
+  logic [PORTS-1:0][CHAIN_CREDITS-1:0] pf_head_wait;
   logic [PORTS-1:0]                  pf_ready;
   logic [PORTS-1:0]                  pf_pop;
   logic [PORTS-1:0]                  pf_issued;
@@ -228,9 +235,13 @@ module ibuf_bufmgr
   logic [PORTS-1:0][5:0]             pf_issued_tag;
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_prefetch
-    logic [PF_CREDITS-1:0]            entry_valid;
-    logic [PF_CREDITS-1:0][BLK_W-1:0] entry_block;
-    logic                             pending_chain;
+    logic                             queue_valid;
+    logic [BLK_W-1:0]                 queue_block;
+    logic [5:0]                       queue_tag;
+    logic                             fill;
+    logic [CHAIN_CREDITS-1:0]         wait_new;
+    logic [PF_CREDITS-1:0]            unused_entry_valid;
+    logic [PF_CREDITS-1:0][BLK_W-1:0] unused_entry_block;
 
     ibuf_bufmgr_fifo #(
       .WIDTH(BLK_W + 6),
@@ -241,27 +252,42 @@ module ibuf_bufmgr
       .test_enable(test_enable),
       .push(pf_valid[p]),
       .push_data({pf_block[p], pf_tag[p]}),
-      .pop(pf_pop[p]),
-      .head_valid(pf_head_valid[p]),
-      .head_data({pf_head_block[p], pf_head_tag[p]}),
-      .entry_valid(entry_valid),
-      .entry_block(entry_block)
+      .pop(fill),
+      .head_valid(queue_valid),
+      .head_data({queue_block, queue_tag}),
+      .entry_valid(unused_entry_valid),
+      .entry_block(unused_entry_block)
     );
 
+    assign fill = queue_valid && (!pf_head_valid[p] || pf_pop[p]);
+
     always_comb begin
-      pending_chain = 1'b0;
       for (int k = 0; k < CHAIN_CREDITS; k++) begin
-        if (chain_entry_valid[p][k] && chain_entry_block[p][k] == pf_head_block[p]) begin
-          pending_chain = 1'b1;
-        end
+        wait_new[k] = chain_entry_valid[p][k] && chain_entry_block[p][k] == queue_block;
       end
-      pf_ready[p] = pf_head_valid[p] && !pending_chain;
+      pf_ready[p] = pf_head_valid[p] && (pf_head_wait[p] & chain_entry_valid[p]) == '0;
+    end
+
+    // A chain slot that empties clears its wait bit for good.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pf_head_valid[p] <= 1'b0;
+        pf_head_wait[p] <= '0;
+      end else begin
+        pf_head_valid[p] <= fill || (pf_head_valid[p] && !pf_pop[p]);
+        pf_head_wait[p] <= fill ? wait_new : (pf_head_wait[p] & chain_entry_valid[p]);
+      end
+      if (fill) begin
+        pf_head_block[p] <= queue_block;
+        pf_head_tag[p] <= queue_tag;
+      end
     end
   end
 
   // BANKS: FREE LISTS AND LINK SRAMS
   logic [BANKS-1:0][3:0]             queue_count;
   logic [BANKS-1:0][BLK_W-1:0]       read_free;
+  logic [BANKS-1:0]                  free_end;
   logic [BANKS-1:0][CHAIN_W-1:0]     read_chain;
   logic [BANKS-1:0][PORTS-1:0]       bank_chain_take;
   logic [BANKS-1:0][PORTS-1:0]       bank_pf_take;
@@ -275,7 +301,8 @@ module ibuf_bufmgr
     logic [PUSH_LANES-1:0]             list_link_valid;
     logic [PUSH_LANES-1:0][IDX_W-1:0]  list_link_index;
     logic [PUSH_LANES-1:0][BLK_W-1:0]  list_link_value;
-    logic [PORTS-1:0][IDX_W-1:0]       push_index;
+    logic [PUSH_LANES-1:0]             lane_valid;
+    logic [PUSH_LANES-1:0][IDX_W-1:0]  lane_index;
     logic [PORTS-1:0]                  chain_here;
     logic [PORTS-1:0][IDX_W-1:0]       chain_index;
     logic [PORTS-1:0]                  pf_here;
@@ -283,8 +310,10 @@ module ibuf_bufmgr
     logic                              refill_request;
     logic [IDX_W-1:0]                  refill_index;
     logic                              refill_done;
-    logic [2:0]                        push_lanes;
+    logic [1:0]                        push_lanes;
     logic                              push_here;
+    logic                              room_one;
+    logic                              room_two;
 
     // The allocator lets at most one next-block write into each bank per cycle. It is
     // queued a cycle after its grant and cannot wait, so one entry is kept free for it.
@@ -299,19 +328,29 @@ module ibuf_bufmgr
         enqueue_valid[0] = enqueue_valid[0] || here;
         enqueue_index[0] = enqueue_index[0] | ({IDX_W{here}} & next_block[p][IDX_W-1:0]);
         enqueue_value[0] = enqueue_value[0] | ({BLK_W{here}} & next_value[p]);
-        push_index[p] = push_block[p][IDX_W-1:0];
         chain_here[p] = chain_head_valid[p] && chain_head_block[p][BLK_W-1:IDX_W] == 4'(b);
         chain_index[p] = chain_head_block[p][IDX_W-1:0];
         pf_here[p] = pf_ready[p] && pf_head_block[p][BLK_W-1:IDX_W] == 4'(b);
         pf_index[p] = pf_head_block[p][IDX_W-1:0];
       end
-      link_room[b] = ({1'b0, queue_count[b]} + {4'd0, enqueue_valid[0]}) <= 5'(ROOM_LIMIT);
+      // Room for one or two pushes next to the next-block write, from registers.
+      room_one = enqueue_valid[0] ? int'(queue_count[b]) <= ROOM_LIMIT - 2 : int'(queue_count[b]) <= ROOM_LIMIT - 1;
+      room_two = enqueue_valid[0] ? int'(queue_count[b]) <= ROOM_LIMIT - 3 : int'(queue_count[b]) <= ROOM_LIMIT - 2;
+      link_room[b] = enqueue_valid[0] ? int'(queue_count[b]) <= ROOM_LIMIT - 1 : int'(queue_count[b]) <= ROOM_LIMIT;
+      // Accepted pushes are a prefix of the ports that push here, each on its own lane.
       push_lanes = '0;
+      lane_valid = '0;
+      lane_index = '0;
       for (int p = 0; p < PORTS; p++) begin
         push_here = push_valid[p] && push_block[p][BLK_W-1:IDX_W] == 4'(b);
-        push_lanes = push_lanes + {2'd0, push_here};
-        bank_push[b][p] = push_here && push_lanes <= 3'(PUSH_LANES)
-                       && ({1'b0, queue_count[b]} + {4'd0, enqueue_valid[0]} + {2'd0, push_lanes}) <= 5'(ROOM_LIMIT);
+        bank_push[b][p] = push_here && ((push_lanes == 2'd0 && room_one) || (push_lanes == 2'd1 && room_two));
+        for (int l = 0; l < PUSH_LANES; l++) begin
+          if (bank_push[b][p] && push_lanes == 2'(l)) begin
+            lane_valid[l] = 1'b1;
+            lane_index[l] = push_block[p][IDX_W-1:0];
+          end
+        end
+        push_lanes = push_lanes + {1'b0, push_here};
       end
     end
 
@@ -327,8 +366,8 @@ module ibuf_bufmgr
       .clk(clk),
       .rst_n(rst_n),
       .pop(pop[b]),
-      .push_valid(bank_push[b]),
-      .push_index(push_index),
+      .push_valid(lane_valid),
+      .push_index(lane_index),
       .head_index(head_index[b]),
       .pop_ready(pop_ready[b]),
       .link_valid(list_link_valid),
@@ -337,7 +376,8 @@ module ibuf_bufmgr
       .refill_request(refill_request),
       .refill_index(refill_index),
       .refill_done(refill_done),
-      .refill_value(read_free[b])
+      .refill_value(read_free[b]),
+      .refill_end(free_end[b])
     );
 
     ibuf_link_bank #(
@@ -369,7 +409,10 @@ module ibuf_bufmgr
       .refill_valid(refill_request),
       .refill_index(refill_index),
       .read_next(link_next[b]),
+      .next_hit(link_hit[b]),
+      .next_hit_value(link_hit_value[b]),
       .read_free(read_free[b]),
+      .free_end(free_end[b]),
       .read_chain(read_chain[b]),
       .refill_done(refill_done)
     );

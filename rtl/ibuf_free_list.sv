@@ -10,8 +10,8 @@ module ibuf_free_list
 
   // POP AND PUSHES
   input  logic                        pop,
-  input  logic [PORTS-1:0]            push_valid,
-  input  logic [PORTS-1:0][IDX_W-1:0] push_index,
+  input  logic [LANES-1:0]            push_valid,   // in port order
+  input  logic [LANES-1:0][IDX_W-1:0] push_index,
   output logic [IDX_W-1:0]            head_index,
   output logic                        pop_ready,
 
@@ -24,7 +24,8 @@ module ibuf_free_list
   output logic                        refill_request,
   output logic [IDX_W-1:0]            refill_index,
   input  logic                        refill_done,
-  input  logic [BLK_W-1:0]            refill_value
+  input  logic [BLK_W-1:0]            refill_value,
+  input  logic                        refill_end     // the refilled link points at the head itself
 );
 
   // A free link that points at its own block ends the list.
@@ -42,7 +43,6 @@ module ibuf_free_list
   logic [IDX_W-1:0] next_index_new;
   logic             head_valid_new;
   logic [IDX_W-1:0] head_index_new;
-  logic [2:0]       lane;
 
   assign pop_ready = head_valid && (next_state != NEXT_UNKNOWN);
   assign refill_request = head_valid && (next_state == NEXT_UNKNOWN) && !refill_done;
@@ -66,24 +66,18 @@ module ibuf_free_list
     link_valid = '0;
     link_index = '0;
     link_value = '0;
-    lane = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (push_valid[p]) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (lane == 3'(l)) begin
-            link_valid[l] = 1'b1;
-            link_index[l] = push_index[p];
-            link_value[l] = head_valid_new ? {4'(BANK), head_index_new} : {4'(BANK), push_index[p]};
-          end
-        end
-        lane = lane + 3'd1;
+    for (int l = 0; l < LANES; l++) begin
+      if (push_valid[l]) begin
+        link_valid[l] = 1'b1;
+        link_index[l] = push_index[l];
+        link_value[l] = head_valid_new ? {4'(BANK), head_index_new} : {4'(BANK), push_index[l]};
         next_state_new = NEXT_NONE;
         if (head_valid_new) begin
           next_state_new = NEXT_VALID;
         end
         next_index_new = head_index_new;
         head_valid_new = 1'b1;
-        head_index_new = push_index[p];
+        head_index_new = push_index[l];
       end
     end
 
@@ -91,7 +85,7 @@ module ibuf_free_list
     // A push in the same cycle already names the next block, so the read is dropped.
     if (refill_done && next_state == NEXT_UNKNOWN && push_valid == '0) begin
       next_state_new = NEXT_VALID;
-      if (refill_value[IDX_W-1:0] == head_index) begin
+      if (refill_end) begin
         next_state_new = NEXT_NONE;
       end
       next_index_new = refill_value[IDX_W-1:0];
@@ -113,7 +107,9 @@ module ibuf_free_list
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) lane <= 3'(LANES));
+  for (genvar l = 1; l < LANES; l++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n) !push_valid[l] || push_valid[l - 1]);
+  end
   assert property (@(posedge clk) disable iff (!rst_n) !pop || pop_ready);
   assert property (@(posedge clk) disable iff (!rst_n)
     !(refill_done && next_state == NEXT_UNKNOWN) || refill_value[BLK_W-1:IDX_W] == 4'(BANK));

@@ -39,22 +39,27 @@ module ibuf_link_bank
   input  logic [IDX_W-1:0]              refill_index,
 
   // READ DATA, IN THE CYCLE AFTER THE READ
-  output logic [BLK_W-1:0]              read_next,
+  output logic [BLK_W-1:0]              read_next,      // straight from the macro
+  output logic                          next_hit,       // the write queue holds a newer next field
+  output logic [BLK_W-1:0]              next_hit_value,
   output logic [BLK_W-1:0]              read_free,
+  output logic                          free_end,       // the free field points at its own block
   output logic [CHAIN_W-1:0]            read_chain,
   output logic                          refill_done
 );
 
+  // First requester from start onwards, each grant a flat AND-OR of the requests.
   function automatic logic [PORTS-1:0] rotate_pick(input logic [PORTS-1:0] request, input logic [1:0] start);
     logic [PORTS-1:0] grant;
-    logic             found;
-    grant = '0;
-    found = 1'b0;
-    for (int k = 0; k < PORTS; k++) begin
-      if (request[(int'(start) + k) % PORTS] && !found) begin
-        grant[(int'(start) + k) % PORTS] = 1'b1;
-        found = 1'b1;
+    for (int i = 0; i < PORTS; i++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < PORTS; j++) begin
+        if (((j - int'(start) + PORTS) % PORTS) < ((i - int'(start) + PORTS) % PORTS)) begin
+          blocked = blocked || request[j];
+        end
       end
+      grant[i] = request[i] && !blocked;
     end
     return grant;
   endfunction
@@ -182,20 +187,22 @@ module ibuf_link_bank
   end
 
   // READ PORT: WALKERS, THEN PREFETCH, THEN REFILL
+  // The walker's address joins at the last select, so the walker issue path does not
+  // pass the prefetch arbiter.
   always_comb begin
-    logic open;
-    open = !walker_busy && !walker_valid;
-    prefetch_take = '0;
-    if (open) begin
-      prefetch_take = rotate_pick(prefetch_valid, turn);
-    end
-    refill_take = refill_valid && open && (prefetch_valid == '0);
-
-    read_enable = walker_valid || (prefetch_take != '0) || refill_take;
-    read_address = ({IDX_W{walker_valid}} & walker_index) | ({IDX_W{refill_take}} & refill_index);
+    logic [PORTS-1:0] prefetch_pick;
+    logic [IDX_W-1:0] other_address;
+    prefetch_pick = rotate_pick(prefetch_valid, turn);
+    other_address = refill_index;
     for (int p = 0; p < PORTS; p++) begin
-      read_address = read_address | ({IDX_W{prefetch_take[p]}} & prefetch_index[p]);
+      if (prefetch_pick[p]) begin
+        other_address = prefetch_index[p];
+      end
     end
+    prefetch_take = walker_busy ? '0 : prefetch_pick;
+    refill_take = refill_valid && !walker_busy && (prefetch_valid == '0);
+    read_enable = walker_valid || (!walker_busy && (prefetch_valid != '0 || refill_valid));
+    read_address = walker_valid ? walker_index : other_address;
   end
 
   always_ff @(posedge clk) begin
@@ -219,9 +226,10 @@ module ibuf_link_bank
   );
 
   // QUEUE COMPARE ON THE RETURNING READ
-  // The compare runs from registers while the SRAM access is under way, so only the
-  // final select sits behind the SRAM output. The write at the read's own edge is in
-  // the last-write register, since the macro returns the old data then.
+  // The compare runs from registers while the SRAM access is under way. The free field
+  // is selected here, and the next field is selected in the walker, so that the walker's
+  // pointer sees only its own bank select behind the macro. The write at the read's own
+  // edge is in the last-write register, since the macro returns the old data then.
   always_comb begin
     logic [DEPTH-1:0] next_match;
     logic [DEPTH-1:0] free_match;
@@ -247,10 +255,18 @@ module ibuf_link_bank
       next_value = next_value | ({BLK_W{next_match[s] && !younger_next[s]}} & queue_value[s]);
       free_value = free_value | ({BLK_W{free_match[s] && !younger_free[s]}} & queue_value[s]);
     end
-    read_next = (next_match != '0 || (last_match && !last_free)) ? next_value : read_data[LINK_NEXT_LSB +: BLK_W];
+    next_hit = next_match != '0 || (last_match && !last_free);
+    next_hit_value = next_value;
+    read_next = read_data[LINK_NEXT_LSB +: BLK_W];
     read_free = (free_match != '0 || (last_match && last_free)) ? free_value : read_data[LINK_FREE_LSB +: BLK_W];
+    // Both sources are compared before the select, to keep the compare off the macro path.
+    free_end = (free_match != '0 || (last_match && last_free)) ? free_value[IDX_W-1:0] == read_index
+                                                                : read_data[LINK_FREE_LSB +: IDX_W] == read_index;
     read_chain = read_data[LINK_CHAIN_LSB +: CHAIN_W];
   end
+
+  logic [63:LINK_CHAIN_LSB + CHAIN_W] unused_read_data;
+  assign unused_read_data = read_data[63:LINK_CHAIN_LSB + CHAIN_W];
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'(DEPTH));

@@ -32,22 +32,35 @@ module ibuf_scheduler
 
   localparam int FIRST_SLOT = READ_CMD;
   localparam int LAST_SLOT = READ_LEAD - 2;
+  localparam int LAST_AGE = LAST_SLOT - FIRST_SLOT;
 
   // TIMELINES
   // Slot k holds SRAM edge d + k, d being the edge that registers this cycle's decisions.
   logic [LAST_SLOT:FIRST_SLOT] slot_read  [BANKS];
   logic [LAST_SLOT:FIRST_SLOT] slot_write [BANKS];
-  logic [7:0]                  slot_address [BANKS][LAST_SLOT:FIRST_SLOT];
+  logic [LAST_SLOT:FIRST_SLOT] slot_beat [BANKS];
   logic [1:0]                  slot_port    [BANKS][LAST_SLOT:FIRST_SLOT];
 
   logic [LAST_SLOT:FIRST_SLOT] slot_read_next  [BANKS];
   logic [LAST_SLOT:FIRST_SLOT] slot_write_next [BANKS];
-  logic [7:0]                  slot_address_next [BANKS][LAST_SLOT:FIRST_SLOT];
+  logic [LAST_SLOT:FIRST_SLOT] slot_beat_next [BANKS];
   logic [1:0]                  slot_port_next    [BANKS][LAST_SLOT:FIRST_SLOT];
+
+  // DECIDED INDEXES
+  // A slot keeps only its port and beat. The block index stays in the port's delay line,
+  // at an age fixed by the bank's distance to the port.
+  logic [IDX_W-1:0]            decided_index [PORTS][LAST_AGE + 1];
+  logic [BANKS-1:0][IDX_W-1:0] command_index;
+
+  function automatic int index_age(input int bank, input int port, input int beat);
+    return READ_LEAD - 1 - hops(bank, port) + beat - FIRST_SLOT - 1;
+  endfunction
 
   logic [PORTS-1:0]            read_ready;
   logic [PORTS-1:0][3:0]       read_bank;
   logic [PORTS-1:0][PORTS-1:0] read_conflict;
+  logic [PORTS-1:0]            link_ask;
+  logic [PORTS-1:0]            link_first;
   logic [BANKS-1:0]            maybe_read_early;
   logic                        double_booking;
   logic                        read_meets_write;
@@ -93,6 +106,25 @@ module ibuf_scheduler
       read_ready[q] = read_request[q] && (!read_slot[q] || (read_two[q] ? two_free : one_free));
     end
 
+    // The link port goes to the first walker in rotating order that asks for it on its
+    // bank, whether or not its bank reads find room, so the link read address depends
+    // only on walker registers. A walker that gets the port but loses on the bank reads
+    // wastes that link read. Prefetch and refill lose nothing, since they yield to any
+    // asking walker.
+    for (int q = 0; q < PORTS; q++) begin
+      link_ask[q] = read_request[q] && read_link[q];
+    end
+    for (int q = 0; q < PORTS; q++) begin
+      logic behind;
+      behind = 1'b0;
+      for (int v = 0; v < PORTS; v++) begin
+        if (((v - int'(turn) + PORTS) % PORTS) < ((q - int'(turn) + PORTS) % PORTS)) begin
+          behind = behind || (link_ask[v] && read_bank[v] == read_bank[q]);
+        end
+      end
+      link_first[q] = link_ask[q] && !behind;
+    end
+
     for (int q = 0; q < PORTS; q++) begin
       for (int v = 0; v < PORTS; v++) begin
         logic [2:0] pattern;
@@ -104,8 +136,7 @@ module ibuf_scheduler
           end
         end
         overlap = pattern[0] || (read_two[v] && pattern[1]) || (read_two[q] && pattern[2]);
-        read_conflict[q][v] = (q != v) && (read_bank[q] == read_bank[v])
-                           && ((read_link[q] && read_link[v]) || (read_slot[q] && read_slot[v] && overlap));
+        read_conflict[q][v] = (q != v) && (read_bank[q] == read_bank[v]) && read_slot[q] && read_slot[v] && overlap;
       end
     end
 
@@ -118,7 +149,7 @@ module ibuf_scheduler
           beaten = beaten || (read_ready[v] && read_conflict[q][v]);
         end
       end
-      read_win[q] = read_ready[q] && !beaten;
+      read_win[q] = read_ready[q] && (!read_link[q] || link_first[q]) && !beaten;
     end
   end
 
@@ -133,8 +164,8 @@ module ibuf_scheduler
         logic here;
         logic taken;
         here = (read_bank[q] == 4'(b));
-        taken = here && read_win[q] && read_link[q];
-        link_busy[b] = link_busy[b] || (here && read_request[q] && read_link[q]);
+        taken = here && link_first[q];
+        link_busy[b] = link_busy[b] || (here && link_ask[q]);
         link_valid[b] = link_valid[b] || taken;
         link_index[b] = link_index[b] | ({IDX_W{taken}} & read_block[q][IDX_W-1:0]);
         if (hops(b, q) == MAX_HOPS) begin
@@ -146,9 +177,7 @@ module ibuf_scheduler
 
   // WRITE SLOTS FOR THE ALLOCATOR
   // A write slot at the earliest read offset is kept clear of any walker asking for that
-  // bank, since the read may be placed in this same cycle. A two-beat block never goes to a
-  // bank four hops away: its second beat would take the slot that a read decided in the
-  // next cycle needs.
+  // bank, since the read may be placed in this same cycle.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -158,7 +187,7 @@ module ibuf_scheduler
         beat1 = beat0 + 1;
         write_one_ok[p][b] = !slot_busy(slot_read[b], slot_write[b], beat0)
                           && !(beat0 == READ_LEAD - 1 - MAX_HOPS && maybe_read_early[b]);
-        write_two_ok[p][b] = write_one_ok[p][b] && (hops(b, p) != MAX_HOPS)
+        write_two_ok[p][b] = write_one_ok[p][b]
                           && !slot_busy(slot_read[b], slot_write[b], beat1)
                           && !(beat1 == READ_LEAD - 1 - MAX_HOPS && maybe_read_early[b]);
       end
@@ -174,12 +203,12 @@ module ibuf_scheduler
         if (k < LAST_SLOT) begin
           slot_read_next[b][k] = slot_read[b][k + 1];
           slot_write_next[b][k] = slot_write[b][k + 1];
-          slot_address_next[b][k] = slot_address[b][k + 1];
+          slot_beat_next[b][k] = slot_beat[b][k + 1];
           slot_port_next[b][k] = slot_port[b][k + 1];
         end else begin
           slot_read_next[b][k] = 1'b0;
           slot_write_next[b][k] = 1'b0;
-          slot_address_next[b][k] = slot_address[b][k];
+          slot_beat_next[b][k] = slot_beat[b][k];
           slot_port_next[b][k] = slot_port[b][k];
         end
       end
@@ -195,12 +224,12 @@ module ibuf_scheduler
           if (read_win[q] && read_slot[q]) begin
             double_booking = double_booking || slot_read_next[b][first] || slot_write_next[b][first];
             slot_read_next[b][first] = 1'b1;
-            slot_address_next[b][first] = {read_block[q][IDX_W-1:0], 1'b0};
+            slot_beat_next[b][first] = 1'b0;
             slot_port_next[b][first] = 2'(q);
             if (read_two[q]) begin
               double_booking = double_booking || slot_read_next[b][first + 1] || slot_write_next[b][first + 1];
               slot_read_next[b][first + 1] = 1'b1;
-              slot_address_next[b][first + 1] = {read_block[q][IDX_W-1:0], 1'b1};
+              slot_beat_next[b][first + 1] = 1'b1;
               slot_port_next[b][first + 1] = 2'(q);
             end
           end
@@ -234,12 +263,34 @@ module ibuf_scheduler
         slot_read[b] <= slot_read_next[b];
         slot_write[b] <= slot_write_next[b];
         bank_rd_valid[b] <= slot_read[b][FIRST_SLOT];
-        bank_rd_addr[b] <= slot_read[b][FIRST_SLOT] ? slot_address[b][FIRST_SLOT] : 8'd0;
+        bank_rd_addr[b] <= slot_read[b][FIRST_SLOT] ? {command_index[b], slot_beat[b][FIRST_SLOT]} : 8'd0;
         bank_rd_port[b] <= slot_read[b][FIRST_SLOT] ? slot_port[b][FIRST_SLOT] : 2'd0;
       end
       for (int k = FIRST_SLOT; k <= LAST_SLOT; k++) begin
-        slot_address[b][k] <= slot_address_next[b][k];
+        slot_beat[b][k] <= slot_beat_next[b][k];
         slot_port[b][k] <= slot_port_next[b][k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      command_index[b] = '0;
+      for (int q = 0; q < PORTS; q++) begin
+        for (int beat = 0; beat < 2; beat++) begin
+          if (slot_port[b][FIRST_SLOT] == 2'(q) && slot_beat[b][FIRST_SLOT] == 1'(beat)) begin
+            command_index[b] = decided_index[q][index_age(b, q, beat)];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PORTS; q++) begin
+      decided_index[q][0] <= read_block[q][IDX_W-1:0];
+      for (int a = 1; a <= LAST_AGE; a++) begin
+        decided_index[q][a] <= decided_index[q][a - 1];
       end
     end
   end

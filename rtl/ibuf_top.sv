@@ -519,6 +519,10 @@ module ibuf_top
   logic [PORTS-1:0]                 mgr_frame_sop;
   logic [PORTS-1:0]                 mgr_frame_eop;
   logic [PORTS-1:0][4:0]            mgr_frame_end;
+  logic [PORTS-1:0]                 frame_valid;
+  logic [PORTS-1:0]                 frame_sop;
+  logic [PORTS-1:0]                 frame_eop;
+  logic [PORTS-1:0][4:0]            frame_end;
   logic [11:0]                      mgr_free_blocks;
 
   // TRANSIT TO THE CENTRE
@@ -606,6 +610,14 @@ module ibuf_top
     .frame_eop    (mgr_frame_eop),
     .frame_end    (mgr_frame_end),
     .free_blocks  (mgr_free_blocks)
+  );
+
+  // FRAMING TRANSIT
+  // Buffer manager register at d+READ_LEAD-2, this transit at d+READ_LEAD-1, north register at d+READ_LEAD.
+  ibuf_pipe #(.WIDTH(PORTS * 8)) u_frame_transit (
+    .clk(clk),
+    .d  ({mgr_frame_valid, mgr_frame_sop, mgr_frame_eop, mgr_frame_end}),
+    .q  ({frame_valid, frame_sop, frame_eop, frame_end})
   );
 
   // READ COMMAND TRANSIT
@@ -704,10 +716,10 @@ module ibuf_top
     .chain_valid     (chain_valid),
     .chain_data      (chain_data),
     .chain_check     (chain_check),
-    .frame_valid     (mgr_frame_valid),
-    .frame_sop       (mgr_frame_sop),
-    .frame_eop       (mgr_frame_eop),
-    .frame_end       (mgr_frame_end),
+    .frame_valid     (frame_valid),
+    .frame_sop       (frame_sop),
+    .frame_eop       (frame_eop),
+    .frame_end       (frame_end),
     .hreq_valid      (port_hreq_valid),
     .hreq_vl         (port_hreq_vl),
     .hreq_oport      (port_hreq_oport),

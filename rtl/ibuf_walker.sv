@@ -26,7 +26,9 @@ module ibuf_walker
   output logic                        read_slot,
   output logic                        read_link,
   input  logic                        read_win,
-  input  logic [BANKS-1:0][BLK_W-1:0] link_next,
+  input  logic [BANKS-1:0][BLK_W-1:0] link_next,     // macro output of each bank
+  input  logic [BANKS-1:0]            link_hit,      // the bank's write queue answers instead
+  input  logic [BANKS-1:0][BLK_W-1:0] link_hit_value,
 
   // FREE-LIST PUSH
   output logic                        push_valid,
@@ -40,7 +42,7 @@ module ibuf_walker
   output logic [4:0]                  frame_end
 );
 
-  localparam int FRAME_STAGES = READ_LEAD - 1;
+  localparam int FRAME_STAGES = READ_LEAD - 2;
   localparam int ENTRY_W = BLK_W + 7 + 1 + 5 + VL_W + 1;
 
   // DESCRIPTOR QUEUE
@@ -56,6 +58,12 @@ module ibuf_walker
   logic               active;
   logic               link_wait;
   logic [BLK_W-1:0]   pointer;
+  logic [BLK_W-1:0]   held_pointer;
+  logic               from_link;
+  logic [BANKS-1:0]   link_select;   // one-hot bank of the link read in flight
+  logic [BLK_W-1:0]   link_pointer;
+  logic               link_forwarded;
+  logic [BLK_W-1:0]   link_forward;
   logic [6:0]         remaining;
   logic               last;
   logic               first_block;
@@ -81,6 +89,11 @@ module ibuf_walker
   logic [3:0]         hold_count;
 
   logic               can_issue;
+  logic [5:0]         credit_up;
+  logic [5:0]         credit_down;
+  logic [BLK_W-1:0]   link_pointer_next;
+  logic [BLK_W-1:0]   link_forward_next;
+  logic               link_forwarded_next;
   logic               go;
   logic               finish;
   logic               load;
@@ -89,15 +102,37 @@ module ibuf_walker
   logic [BLK_W-1:0]   free_which;
   logic [VL_W-1:0]    free_which_vl;
   logic [7:0]         frame_now;
-  logic               hold_empty;
+  logic               hold_empty;    // hold_count is zero
+  logic               credit_left;   // credit is not zero
 
   assign bytes_less_one = wk_bytes - 13'd1;
   assign incoming = {wk_drop, wk_vl, bytes_less_one[4:0], bytes_less_one[5], bytes_less_one[12:6] + 7'd1, wk_first};
   assign head = queue_entry[queue_read];
 
+  // NEXT-BLOCK RETURN
+  // The macro output passes only an AND and the OR tree of the bank select into
+  // link_pointer. The queue forward, selected by the bank of the held pointer, and the
+  // hold of the pointer are chosen a cycle later.
+  always_comb begin
+    link_pointer_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      link_pointer_next = link_pointer_next | ({BLK_W{link_select[b]}} & link_next[b]);
+    end
+    link_forwarded_next = link_wait && link_hit[held_pointer[BLK_W-1:IDX_W]];
+    link_forward_next = link_hit_value[held_pointer[BLK_W-1:IDX_W]];
+  end
+
+  always_comb begin
+    pointer = held_pointer;
+    if (from_link) begin
+      pointer = link_forwarded ? link_forward : link_pointer;
+    end
+  end
+
   // ISSUE
-  assign hold_empty = (hold_count == 4'd0);
-  assign can_issue = active && !link_wait && !second_pending && hold_empty && (packet_drop || credit != 6'd0);
+  assign credit_up = credit + 6'd1;
+  assign credit_down = credit - 6'd1;
+  assign can_issue = active && !link_wait && !second_pending && hold_empty && (packet_drop || credit_left);
   assign read_request = can_issue;
   assign read_block = pointer;
   assign read_two = !last || last_two;
@@ -135,7 +170,11 @@ module ibuf_walker
       if (load) begin
         queue_read <= queue_read + 4'd1;
       end
-      queue_count <= queue_count + {4'd0, wk_valid} - {4'd0, load};
+      if (wk_valid && !load) begin
+        queue_count <= queue_count + 5'd1;
+      end else if (!wk_valid && load) begin
+        queue_count <= queue_count - 5'd1;
+      end
       wk_taken <= load;
     end
   end
@@ -164,7 +203,12 @@ module ibuf_walker
     if (!rst_n) begin
       active <= 1'b0;
       link_wait <= 1'b0;
-      pointer <= '0;
+      from_link <= 1'b0;
+      link_select <= '0;
+      link_pointer <= '0;
+      link_forward <= '0;
+      link_forwarded <= 1'b0;
+      held_pointer <= '0;
       remaining <= '0;
       last <= 1'b0;
       first_block <= 1'b0;
@@ -173,13 +217,21 @@ module ibuf_walker
       packet_vl <= '0;
       packet_drop <= 1'b0;
       credit <= 6'(XBAR_CREDITS);
+      credit_left <= 1'b1;
       second_pending <= 1'b0;
       second_block <= '0;
       second_eop <= 1'b0;
       second_end <= '0;
       second_vl <= '0;
     end else begin
-      credit <= credit + {5'd0, xbar_credit} - {5'd0, go && !packet_drop};
+      // Both counts are formed from registers, so the issue decision only selects.
+      if (xbar_credit && !(go && !packet_drop)) begin
+        credit <= credit_up;
+        credit_left <= 1'b1;
+      end else if (!xbar_credit && go && !packet_drop) begin
+        credit <= credit_down;
+        credit_left <= (credit != 6'd1);
+      end
 
       second_pending <= go && !packet_drop && read_two;
       if (go) begin
@@ -189,14 +241,20 @@ module ibuf_walker
         second_vl <= packet_vl;
       end
 
-      // The link data returns into the pointer in the cycle after the read.
+      // The link data returns in the cycle after the read.
+      link_pointer <= link_pointer_next;
+      link_forward <= link_forward_next;
+      link_forwarded <= link_forwarded_next;
+      from_link <= link_wait;
+      held_pointer <= pointer;
+      link_select <= '0;
       if (link_wait) begin
-        pointer <= link_next[pointer[BLK_W-1:IDX_W]];
         link_wait <= 1'b0;
       end
 
       if (go && !last) begin
         link_wait <= 1'b1;
+        link_select[pointer[BLK_W-1:IDX_W]] <= 1'b1;
         remaining <= remaining - 7'd1;
         last <= (remaining == 7'd2);
         first_block <= 1'b0;
@@ -204,7 +262,7 @@ module ibuf_walker
 
       if (load) begin
         active <= 1'b1;
-        pointer <= head[BLK_W-1:0];
+        held_pointer <= head[BLK_W-1:0];
         remaining <= head[BLK_W +: 7];
         last <= (head[BLK_W +: 7] == 7'd1);
         first_block <= 1'b1;
@@ -251,6 +309,7 @@ module ibuf_walker
       fr_valid <= 1'b0;
       fr_vl <= '0;
       hold_count <= '0;
+      hold_empty <= 1'b1;
     end else begin
       logic [3:0] kept;
       free_valid[0] <= free_any;
@@ -272,6 +331,7 @@ module ibuf_walker
         kept = kept + 4'd1;
       end
       hold_count <= kept;
+      hold_empty <= (kept == 4'd0);
     end
     free_block[0] <= free_which;
     free_vl <= free_which_vl;
