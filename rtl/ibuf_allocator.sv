@@ -1,4 +1,4 @@
-// Block allocator: request queues per port, bank search over disjoint sets, next-block links.
+// Block allocator: request queues per port, bank search over two columns, next-block links.
 module ibuf_allocator
   import ibuf_pkg::*;
 (
@@ -48,7 +48,8 @@ module ibuf_allocator
 
   // LINKING PORTS
   // Only one next-block write may enter a bank's queue per cycle, so of the ports whose
-  // previous blocks share a bank, only the first in rotating order may ask. A port also
+  // previous blocks share a bank, only the first in rotating order may ask. A port in the
+  // cycle after a two-beat grant cannot be granted, so it makes no one yield. A port also
   // skips the cycle after a two-beat grant, because the partition sends that block's
   // second beat then and the next block's first beat would meet it on the port's bus.
   logic [PORTS-1:0] linking;
@@ -58,7 +59,7 @@ module ibuf_allocator
     for (int p = 0; p < PORTS; p++) begin
       head_two[p] = queue_two[p][0];
       head_first[p] = queue_first[p][0];
-      linking[p] = init_done && (queue_count[p] != 4'd0) && !head_first[p];
+      linking[p] = init_done && (queue_count[p] != 4'd0) && !head_first[p] && !after_two[p];
     end
     for (int p = 0; p < PORTS; p++) begin
       logic yield;
@@ -74,40 +75,77 @@ module ibuf_allocator
   end
 
   // SEARCH
-  // Port p looks at column (p + turn) mod 4 of each region, its own region first.
+  // Port p looks first at its own column (p + turn) mod 4 of each region, its own region
+  // first, then at the column of port p + 2. A bank of the second column is skipped when
+  // that port picks it in its own search, so each bank is still popped at most once. The
+  // skip ignores whether the other port is held back by a link write, to keep its ask off
+  // this path.
+  logic [PORTS-1:0][REGIONS-1:0] own_usable;
+  logic [PORTS-1:0][REGIONS-1:0] other_usable;
+  logic [PORTS-1:0][REGIONS-1:0] own_pick;        // by region, one-hot
+  logic [PORTS-1:0]              present;         // may ask, before the link-write checks
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int r = 0; r < REGIONS; r++) begin
+        logic [3:0] own_bank;
+        logic [3:0] other_bank;
+        own_bank = {2'(r), 2'(p) + turn};
+        other_bank = {2'(r), 2'(p) + turn + 2'd2};
+        own_usable[p][r] = pop_ready[own_bank]
+                        && (head_two[p] ? write_two_ok[p][own_bank] : write_one_ok[p][own_bank]);
+        other_usable[p][r] = pop_ready[other_bank]
+                          && (head_two[p] ? write_two_ok[p][other_bank] : write_one_ok[p][other_bank]);
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      logic taken;
+      present[p] = init_done && (queue_count[p] != 4'd0) && !after_two[p];
+      taken = 1'b0;
+      own_pick[p] = '0;
+      for (int k = 0; k < REGIONS; k++) begin
+        own_pick[p][(p + k) % REGIONS] = own_usable[p][(p + k) % REGIONS] && !taken;
+        taken = taken || own_usable[p][(p + k) % REGIONS];
+      end
+    end
+  end
+
   always_comb begin
     pop = '0;
     for (int p = 0; p < PORTS; p++) begin
-      logic [PORTS-1:0]            usable;
-      logic [PORTS-1:0][3:0]       bank;
-      logic [PORTS-1:0][IDX_W-1:0] index;
-      logic                        taken;
-      for (int k = 0; k < PORTS; k++) begin
-        bank[k] = '0;
-        for (int phase = 0; phase < 4; phase++) begin
-          if (turn == 2'(phase)) begin
-            bank[k] = 4'(4 * ((p + k) % REGIONS) + (p + phase) % 4);
-          end
-        end
-        index[k] = head_index[bank[k]];
-        usable[k] = pop_ready[bank[k]] && (head_two[p] ? write_two_ok[p][bank[k]] : write_one_ok[p][bank[k]]);
-      end
-
-      // First usable bank in search order, selected one-hot.
-      grant[p] = asking[p] && (usable != '0);
-      grant_bank[p] = '0;
-      grant_index[p] = '0;
+      logic [REGIONS-1:0] spare;
+      logic [REGIONS-1:0] other_pick;
+      logic               own_any;
+      logic               taken;
+      spare = other_usable[p] & ~({REGIONS{present[(p + 2) % PORTS]}} & own_pick[(p + 2) % PORTS]);
+      own_any = own_usable[p] != '0;
       taken = 1'b0;
-      for (int k = 0; k < PORTS; k++) begin
-        logic chosen;
-        chosen = usable[k] && !taken;
-        taken = taken || usable[k];
-        grant_bank[p] = grant_bank[p] | ({4{chosen}} & bank[k]);
-        grant_index[p] = grant_index[p] | ({IDX_W{chosen}} & index[k]);
+      other_pick = '0;
+      for (int k = 0; k < REGIONS; k++) begin
+        other_pick[(p + k) % REGIONS] = spare[(p + k) % REGIONS] && !taken;
+        taken = taken || spare[(p + k) % REGIONS];
       end
 
-      for (int b = 0; b < BANKS; b++) begin
-        pop[b] = pop[b] || (grant[p] && grant_bank[p] == 4'(b));
+      grant[p] = asking[p] && (own_any || spare != '0);
+      grant_bank[p][3:2] = '0;
+      grant_bank[p][1:0] = own_any ? 2'(p) + turn : 2'(p) + turn + 2'd2;
+      grant_index[p] = '0;
+      for (int r = 0; r < REGIONS; r++) begin
+        logic chosen_own;
+        logic chosen_other;
+        chosen_own = own_pick[p][r];
+        chosen_other = other_pick[r] && !own_any;
+        grant_bank[p][3:2] = grant_bank[p][3:2] | ({2{chosen_own || chosen_other}} & 2'(r));
+        grant_index[p] = grant_index[p]
+                       | ({IDX_W{chosen_own}} & head_index[{2'(r), 2'(p) + turn}])
+                       | ({IDX_W{chosen_other}} & head_index[{2'(r), 2'(p) + turn + 2'd2}]);
+      end
+
+      for (int r = 0; r < REGIONS; r++) begin
+        pop[{2'(r), 2'(p) + turn}] = pop[{2'(r), 2'(p) + turn}] || (asking[p] && own_pick[p][r]);
+        pop[{2'(r), 2'(p) + turn + 2'd2}] = pop[{2'(r), 2'(p) + turn + 2'd2}]
+                                           || (asking[p] && !own_any && other_pick[r]);
       end
       write_valid[p] = grant[p];
       write_bank[p] = grant_bank[p];
@@ -175,6 +213,13 @@ module ibuf_allocator
       !(alloc_req[p] && queue_count[p] == 4'(QUEUE_DEPTH) && !grant[p]));
     assert property (@(posedge clk) disable iff (!rst_n)
       after_two[p] |=> !alloc_gnt[p]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !grant[p] || pop[grant_bank[p]]);
+    for (genvar q = p + 1; q < PORTS; q++) begin : gen_pair
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(grant[p] && grant[q] && grant_bank[p] == grant_bank[q]));
+    end
   end
+  assert property (@(posedge clk) disable iff (!rst_n) $countones(pop) == $countones(grant));
 
 endmodule

@@ -1,4 +1,4 @@
-// Free list of one bank: head and next registers, pushes chained per cycle, refill requests.
+// Free list of one bank: three cached entries, pushes chained per cycle, refill requests.
 module ibuf_free_list
   import ibuf_pkg::*;
 #(
@@ -37,59 +37,112 @@ module ibuf_free_list
 
   next_state_t      next_state;
   logic [IDX_W-1:0] next_index;
+  next_state_t      third_state;             // link of the next block
+  logic [IDX_W-1:0] third_index;
   logic             head_valid;
+  logic [IDX_W-1:0] refill_address;          // block whose link the returning read holds
 
   next_state_t      next_state_new;
   logic [IDX_W-1:0] next_index_new;
+  next_state_t      third_state_new;
+  logic [IDX_W-1:0] third_index_new;
   logic             head_valid_new;
   logic [IDX_W-1:0] head_index_new;
 
+  // A pop needs the next block known. The third block lets a second pop follow before
+  // the refill of the first has returned.
   assign pop_ready = head_valid && (next_state != NEXT_UNKNOWN);
-  assign refill_request = head_valid && (next_state == NEXT_UNKNOWN) && !refill_done;
-  assign refill_index = head_index;
+  assign refill_request = !refill_done
+                       && ((head_valid && next_state == NEXT_UNKNOWN)
+                        || (next_state == NEXT_VALID && third_state == NEXT_UNKNOWN));
+  assign refill_index = (next_state == NEXT_UNKNOWN) ? head_index : next_index;
+
+  // REFILL TARGET
+  // The returning link fills the entry after the block that was read, found from the
+  // registers. Pops and pushes in the same cycle then move that entry, so its position is
+  // tracked through them and the value joins at the last select.
+  logic refill_to_next;
+  logic refill_to_third;
+
+  assign refill_to_next = refill_done && head_valid && next_state == NEXT_UNKNOWN
+                       && head_index == refill_address;
+  assign refill_to_third = refill_done && next_state == NEXT_VALID && third_state == NEXT_UNKNOWN
+                        && next_index == refill_address;
+
+  // Both outcomes of the pop are built and the pop selects between them last, since it
+  // arrives late from the bank search.
+  logic [1:0]                        case_head_valid;
+  logic [1:0][IDX_W-1:0]             case_head_index;
+  next_state_t [1:0]                 case_next_state;
+  logic [1:0][IDX_W-1:0]             case_next_index;
+  next_state_t [1:0]                 case_third_state;
+  logic [1:0][IDX_W-1:0]             case_third_index;
+  logic [1:0][LANES-1:0][BLK_W-1:0]  case_link_value;
 
   always_comb begin
-    // POP
-    if (pop) begin
-      head_valid_new = (next_state == NEXT_VALID);
-      head_index_new = next_index;
-      next_state_new = NEXT_UNKNOWN;
-      next_index_new = next_index;
-    end else begin
-      head_valid_new = head_valid;
-      head_index_new = head_index;
-      next_state_new = next_state;
-      next_index_new = next_index;
-    end
+    for (int c = 0; c < 2; c++) begin
+      logic refill_next;
+      logic refill_third;
 
-    // PUSHES IN PORT ORDER
-    link_valid = '0;
-    link_index = '0;
-    link_value = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (push_valid[l]) begin
-        link_valid[l] = 1'b1;
-        link_index[l] = push_index[l];
-        link_value[l] = head_valid_new ? {4'(BANK), head_index_new} : {4'(BANK), push_index[l]};
-        next_state_new = NEXT_NONE;
-        if (head_valid_new) begin
-          next_state_new = NEXT_VALID;
+      // POP
+      if (c == 1) begin
+        case_head_valid[c] = (next_state == NEXT_VALID);
+        case_head_index[c] = next_index;
+        case_next_state[c] = third_state;
+        case_next_index[c] = third_index;
+        case_third_state[c] = NEXT_UNKNOWN;
+        case_third_index[c] = third_index;
+        refill_next = refill_to_third;
+        refill_third = 1'b0;
+      end else begin
+        case_head_valid[c] = head_valid;
+        case_head_index[c] = head_index;
+        case_next_state[c] = next_state;
+        case_next_index[c] = next_index;
+        case_third_state[c] = third_state;
+        case_third_index[c] = third_index;
+        refill_next = refill_to_next;
+        refill_third = refill_to_third;
+      end
+
+      // PUSHES IN PORT ORDER
+      case_link_value[c] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (push_valid[l]) begin
+          case_link_value[c][l] = case_head_valid[c] ? {4'(BANK), case_head_index[c]} : {4'(BANK), push_index[l]};
+          case_third_state[c] = case_head_valid[c] ? case_next_state[c] : NEXT_NONE;
+          case_third_index[c] = case_next_index[c];
+          case_next_state[c] = case_head_valid[c] ? NEXT_VALID : NEXT_NONE;
+          case_next_index[c] = case_head_index[c];
+          case_head_valid[c] = 1'b1;
+          case_head_index[c] = push_index[l];
+          refill_third = refill_next;
+          refill_next = 1'b0;
         end
-        next_index_new = head_index_new;
-        head_valid_new = 1'b1;
-        head_index_new = push_index[l];
       end
-    end
 
-    // REFILL
-    // A push in the same cycle already names the next block, so the read is dropped.
-    if (refill_done && next_state == NEXT_UNKNOWN && push_valid == '0) begin
-      next_state_new = NEXT_VALID;
-      if (refill_end) begin
-        next_state_new = NEXT_NONE;
+      // REFILL
+      if (refill_next) begin
+        case_next_state[c] = refill_end ? NEXT_NONE : NEXT_VALID;
+        case_next_index[c] = refill_value[IDX_W-1:0];
       end
-      next_index_new = refill_value[IDX_W-1:0];
+      if (refill_third) begin
+        case_third_state[c] = refill_end ? NEXT_NONE : NEXT_VALID;
+        case_third_index[c] = refill_value[IDX_W-1:0];
+      end
     end
+  end
+
+  assign head_valid_new = case_head_valid[pop];
+  assign head_index_new = case_head_index[pop];
+  assign next_state_new = case_next_state[pop];
+  assign next_index_new = case_next_index[pop];
+  assign third_state_new = case_third_state[pop];
+  assign third_index_new = case_third_index[pop];
+  assign link_value = case_link_value[pop];
+  assign link_valid = push_valid;
+  for (genvar l = 0; l < LANES; l++) begin : gen_link
+    assign link_index[l] = push_valid[l] ? push_index[l] : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -98,11 +151,17 @@ module ibuf_free_list
       head_index <= '0;
       next_state <= NEXT_VALID;
       next_index <= 7'd1;
+      third_state <= NEXT_VALID;
+      third_index <= 7'd2;
+      refill_address <= '0;
     end else begin
       head_valid <= head_valid_new;
       head_index <= head_index_new;
       next_state <= next_state_new;
       next_index <= next_index_new;
+      third_state <= third_state_new;
+      third_index <= third_index_new;
+      refill_address <= refill_index;
     end
   end
 
@@ -111,7 +170,10 @@ module ibuf_free_list
     assert property (@(posedge clk) disable iff (!rst_n) !push_valid[l] || push_valid[l - 1]);
   end
   assert property (@(posedge clk) disable iff (!rst_n) !pop || pop_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !(refill_done && next_state == NEXT_UNKNOWN) || refill_to_next);
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(refill_done && next_state == NEXT_UNKNOWN) || refill_value[BLK_W-1:IDX_W] == 4'(BANK));
+    !refill_done || refill_value[BLK_W-1:IDX_W] == 4'(BANK));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(head_valid && next_state == NEXT_VALID) || next_index != head_index);
 
 endmodule
