@@ -54,8 +54,9 @@ quota_charge         out    sum of this port's VL charges
 Rules:
 
 * Allocation grants come back in request order. The partition launches
-  beat 0 in the cycle after alloc_gnt reaches its input register, and
-  beat 1 (if any) in the next cycle. wr_valid is low in every other cycle.
+  beat 0 exactly LAUNCH_DELAY + 1 cycles after alloc_gnt reaches its input
+  register, and beat 1 (if any) in the next cycle. wr_valid is low in every
+  other cycle.
 * The allocator never grants a port in the cycle after a two-beat grant to
   that port, since the beats of the two blocks would meet on the port's bus.
 * At most one chain write and one prefetch read leave per cycle.

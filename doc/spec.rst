@@ -173,33 +173,58 @@ Schedule. Decisions are made at the strip centre; call ``d`` the clock edge
 that registers a decision.
 
 * Write. The allocator gives port ``p`` bank ``b`` at ``d``. The block number
-  reaches the partition input register at ``d+2``; beat 0 leaves the
-  partition's output register at ``d+3`` and beat 1 at ``d+4``. The write
-  crossbar has one station in each region on each port's bus, so beat 0 is
-  written at SRAM edge ``d + WRITE_BASE + hops(b,p)`` (5 to 8).
+  reaches the partition input register at ``d+2``. The partition holds the
+  block for LAUNCH_DELAY (8) cycles, so beat 0 leaves its output register at
+  ``d+3+LAUNCH_DELAY`` and beat 1 one cycle later. The write crossbar has one
+  station in each region on each port's bus, so beat 0 is written at SRAM
+  edge ``d + WRITE_BASE + hops(b,p)`` (13 to 16).
 * Read. A walker's read of a beat for port ``q`` from bank ``b``, decided at
   ``d``, is at SRAM edge ``d + READ_LEAD - 1 - hops(b,q)`` (9 to 12), and the
   beat is on ``xbar{q}_*`` after edge ``d + READ_LEAD`` (14). Read commands
   leave the centre READ_CMD (3) edges ahead of the SRAM edge.
-* The second beat of a two-beat write lands at most at ``d + 9``, so
-  every read is decided no later than any write to the same bank
-  and SRAM edge. In each cycle the scheduler first places the walkers'
-  reads, two walkers on one bank and edge resolved by rotating priority, and
-  then the allocator gives each port that needs a block a bank whose one or
-  two edges hold no access and that has a free block. Writes never wait for
-  reads, and a read waits only for another read.
-* Allocation. In cycle ``c`` port ``p`` may take only the banks
-  ``4r + ((p + c) mod 4)``, searched from its own region ``r = p`` outwards
-  (``p``, ``p+1``, ``p+2``, ``p+3`` modulo 4). The four ports' sets are
-  disjoint, so each bank is popped at most once a cycle.
+* Order. Beat 0 of a write lands 13 to 16 edges after its decision and beat 1
+  one edge later, while the beats of a read land 9 to 13 edges after its
+  decision. Writes are therefore decided first. In each cycle the allocator
+  gives each port that needs a block a bank whose one or two edges hold no
+  write and that has a free block, and it never looks at reads, since none
+  is placed that far ahead. The scheduler then places the walkers' reads on
+  edges that hold no access. A read waits for a write or for another read
+  and tries again in the next cycle, and two walkers on one bank and edge
+  are resolved by rotating priority. Note that beat 1 of a read from a bank
+  one hop away lands at ``d + 13``, where a write of the region's own port
+  granted in the same cycle can land, so that read also waits while the
+  port may take the bank in this cycle. A read that slips only delays the
+  beats on the port's read link, because the framing and the free follow
+  the cycle in which the read is placed.
+* Allocation. In cycle ``c`` the primary column of port ``p`` is
+  ``(p + c) mod 4`` and its secondary column is ``(p + 2 + c) mod 4``, the
+  primary column of port ``p+2``. Port ``p`` takes the first usable bank
+  ``4r + column`` of its primary column, searching regions from its own
+  region ``r = p`` outwards (``p``, ``p+1``, ``p+2``, ``p+3`` modulo 4). Only
+  when no bank of that column is usable does it search its secondary column
+  in the same order, skipping the bank that port ``p+2`` picks in its own
+  primary search. The primary columns are disjoint, so each bank is popped
+  at most once a cycle.
+* A port is not granted in the cycle after a two-beat grant, because the
+  partition sends that block's beat 1 then. Only one next-block write may
+  enter a bank's link write queue per cycle, so of the ports whose previous
+  blocks share a bank, only the first in rotating order may take a block
+  that continues a packet.
 * A block is freed in the cycle that the scheduler decides the read of its
-  last beat. It returns to its free list FREE_DELAY (7) cycles later, so its
-  next write lands after that read.
+  last beat, and that read lands at most 12 edges later. The block returns
+  to its free list FREE_DELAY (1) cycle after the free, is granted again
+  one cycle after that at the earliest, and its next write lands at least
+  13 edges after that grant, so the write always follows the read.
 
 Free lists. Each bank's free list chains through the free-link field of the
-link entries. Its head and next free block are held in registers and
-refilled through idle link-read slots. After ``core_rst_n`` the lists are
-rebuilt in 128 cycles of link writes, during which no block is allocated.
+link entries, with the newest block at the head. Its first three entries
+(head, next and third) are held in registers. A pop takes the head and
+needs the next entry known, either a block or the end of the list, and the
+third entry lets a second pop follow before the link read of the first has
+returned. Missing entries are refilled through idle link-read slots, and up
+to two pushes a cycle are chained onto the head in port order, each writing
+its free link. After ``core_rst_n`` the lists are rebuilt in 128 cycles of
+link writes, during which no block is allocated.
 
 Link SRAMs. One per bank, entry ``i`` for block ``{b, i}``. Layout:
 
@@ -269,8 +294,8 @@ the south output register.
 
 The streaming latency is counted from ``xbar{p}_grant_valid`` at the pins to
 the packet's first beat on ``xbar{p}_valid``. Its beats then leave back to
-back, one a cycle, while the read-link credit lasts and no bank read
-collides.
+back, one a cycle, while the read-link credit lasts and no read has to
+wait for its bank edge.
 
 Resets
 ------

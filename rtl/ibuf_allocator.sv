@@ -24,6 +24,7 @@ module ibuf_allocator
   output logic [PORTS-1:0]              write_valid,
   output logic [PORTS-1:0][3:0]         write_bank,
   output logic [PORTS-1:0]              write_two,
+  output logic [BANKS-1:0]              write_near,    // may be written by its region's port
 
   // NEXT-BLOCK WRITES, ONE CYCLE AFTER THE GRANT
   output logic [PORTS-1:0]              link_valid,
@@ -32,11 +33,12 @@ module ibuf_allocator
 );
 
   localparam int QUEUE_DEPTH = STAGE_BLOCKS;
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
   // REQUEST QUEUES
   logic [PORTS-1:0][QUEUE_DEPTH-1:0] queue_two;
   logic [PORTS-1:0][QUEUE_DEPTH-1:0] queue_first;
-  logic [PORTS-1:0][3:0]             queue_count;
+  logic [PORTS-1:0][COUNT_W-1:0]     queue_count;
   logic [PORTS-1:0][BLK_W-1:0]       previous_block;
 
   logic [PORTS-1:0]                  grant;
@@ -59,7 +61,7 @@ module ibuf_allocator
     for (int p = 0; p < PORTS; p++) begin
       head_two[p] = queue_two[p][0];
       head_first[p] = queue_first[p][0];
-      linking[p] = init_done && (queue_count[p] != 4'd0) && !head_first[p] && !after_two[p];
+      linking[p] = init_done && (queue_count[p] != '0) && !head_first[p] && !after_two[p];
     end
     for (int p = 0; p < PORTS; p++) begin
       logic yield;
@@ -69,7 +71,7 @@ module ibuf_allocator
           yield = yield || (linking[q] && previous_block[q][BLK_W-1:IDX_W] == previous_block[p][BLK_W-1:IDX_W]);
         end
       end
-      asking[p] = init_done && (queue_count[p] != 4'd0) && !after_two[p]
+      asking[p] = init_done && (queue_count[p] != '0) && !after_two[p]
                && (head_first[p] || (link_room[previous_block[p][BLK_W-1:IDX_W]] && !yield));
     end
   end
@@ -101,7 +103,7 @@ module ibuf_allocator
 
     for (int p = 0; p < PORTS; p++) begin
       logic taken;
-      present[p] = init_done && (queue_count[p] != 4'd0) && !after_two[p];
+      present[p] = init_done && (queue_count[p] != '0) && !after_two[p];
       taken = 1'b0;
       own_pick[p] = '0;
       for (int k = 0; k < REGIONS; k++) begin
@@ -111,8 +113,12 @@ module ibuf_allocator
     end
   end
 
+  // The near-write flag tells the scheduler which banks of its own region a port may
+  // write at slot 13 in this cycle. It takes the port as asking whenever it has a request,
+  // to keep the link-write checks off the walkers' read path, so a read may wait needlessly.
   always_comb begin
     pop = '0;
+    write_near = '0;
     for (int p = 0; p < PORTS; p++) begin
       logic [REGIONS-1:0] spare;
       logic [REGIONS-1:0] other_pick;
@@ -147,6 +153,8 @@ module ibuf_allocator
         pop[{2'(r), 2'(p) + turn + 2'd2}] = pop[{2'(r), 2'(p) + turn + 2'd2}]
                                            || (asking[p] && !own_any && other_pick[r]);
       end
+      write_near[{2'(p), 2'(p) + turn}] = present[p] && own_pick[p][p];
+      write_near[{2'(p), 2'(p) + turn + 2'd2}] = present[p] && !own_any && other_pick[p];
       write_valid[p] = grant[p];
       write_bank[p] = grant_bank[p];
       write_two[p] = head_two[p];
@@ -172,18 +180,18 @@ module ibuf_allocator
       end else begin
         logic [QUEUE_DEPTH:0] two;
         logic [QUEUE_DEPTH:0] first;
-        logic [3:0]           count_up;
-        logic [3:0]           count_down;
+        logic [COUNT_W-1:0]   count_up;
+        logic [COUNT_W-1:0]   count_down;
         two = {1'b0, queue_two[p]};
         first = {1'b0, queue_first[p]};
         for (int k = 0; k <= QUEUE_DEPTH; k++) begin
-          if (alloc_req[p] && queue_count[p] == 4'(k)) begin
+          if (alloc_req[p] && queue_count[p] == COUNT_W'(k)) begin
             two[k] = alloc_two[p];
             first[k] = alloc_first[p];
           end
         end
-        count_up = alloc_req[p] ? queue_count[p] + 4'd1 : queue_count[p];
-        count_down = alloc_req[p] ? queue_count[p] : queue_count[p] - 4'd1;
+        count_up = alloc_req[p] ? queue_count[p] + COUNT_W'(1) : queue_count[p];
+        count_down = alloc_req[p] ? queue_count[p] : queue_count[p] - COUNT_W'(1);
         if (grant[p]) begin
           queue_two[p] <= two[QUEUE_DEPTH:1];
           queue_first[p] <= first[QUEUE_DEPTH:1];
@@ -210,7 +218,7 @@ module ibuf_allocator
   // INVARIANTS
   for (genvar p = 0; p < PORTS; p++) begin : gen_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(alloc_req[p] && queue_count[p] == 4'(QUEUE_DEPTH) && !grant[p]));
+      !(alloc_req[p] && queue_count[p] == COUNT_W'(QUEUE_DEPTH) && !grant[p]));
     assert property (@(posedge clk) disable iff (!rst_n)
       after_two[p] |=> !alloc_gnt[p]);
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -221,5 +229,9 @@ module ibuf_allocator
     end
   end
   assert property (@(posedge clk) disable iff (!rst_n) $countones(pop) == $countones(grant));
+  for (genvar b = 0; b < BANKS; b++) begin : gen_near
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(grant[b / 4] && grant_bank[b / 4] == 4'(b) && !write_near[b]));
+  end
 
 endmodule

@@ -90,6 +90,7 @@ module ibuf_bufmgr
   logic [PORTS-1:0]                  write_valid;
   logic [PORTS-1:0][3:0]             write_bank;
   logic [PORTS-1:0]                  write_two;
+  logic [BANKS-1:0]                  write_near;
   logic [PORTS-1:0]                  next_valid;
   logic [PORTS-1:0][BLK_W-1:0]       next_block;
   logic [PORTS-1:0][BLK_W-1:0]       next_value;
@@ -113,6 +114,7 @@ module ibuf_bufmgr
     .write_valid(write_valid),
     .write_bank(write_bank),
     .write_two(write_two),
+    .write_near(write_near),
     .link_valid(next_valid),
     .link_block(next_block),
     .link_value(next_value)
@@ -188,6 +190,7 @@ module ibuf_bufmgr
     .write_valid(write_valid),
     .write_bank(write_bank),
     .write_two(write_two),
+    .write_near(write_near),
     .bank_rd_valid(bank_rd_valid),
     .bank_rd_addr(bank_rd_addr),
     .bank_rd_port(bank_rd_port)

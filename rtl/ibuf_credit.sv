@@ -48,11 +48,30 @@ module ibuf_credit
     end
   endfunction
 
+  // The room sums are split in two halves, with the upper half formed for both
+  // carries. Synthesis otherwise builds a ripple adder that misses the cycle once
+  // placed.
+  function automatic logic [ROOM_W-1:0] room_sum(
+    input logic [ROOM_W-1:0] a,
+    input logic [ROOM_W-1:0] b,
+    input logic              carry
+  );
+    logic [7:0] low;
+    logic [6:0] high;
+    logic [6:0] high_carry;
+    low = {1'b0, a[6:0]} + {1'b0, b[6:0]} + 8'(carry);
+    high = a[13:7] + b[13:7];
+    high_carry = a[13:7] + b[13:7] + 7'd1;
+    return {({7{low[7]}} & high_carry) | ({7{!low[7]}} & high), low[6:0]};
+  endfunction
+
   // EVENT STAGE
   // End and flow-control events are registered once before they reach ABR and the
   // room, so both move in the same cycle. Freed blocks skip this stage to keep the
-  // credit latency.
+  // credit latency. A quota change reaches the room a cycle after the event stage
+  // sees it, which keeps the allocation to a two-input sum.
   logic [DATA_VLS-1:0][11:0]       quota_seen;
+  logic [DATA_VLS-1:0][ROOM_W-1:0] quota_step;
   logic [DATA_VLS-1:0][ROOM_W-1:0] adjust;
   logic [DATA_VLS-1:0][ROOM_W-1:0] adjust_plus;
   logic [DATA_VLS-1:0][6:0]        blocks_add;
@@ -60,9 +79,11 @@ module ibuf_credit
   logic [DATA_VLS-1:0]             load;
   logic [11:0]                     fctbs_q;
 
+  // The end VL only selects between sums prepared with and without the allocation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quota_seen <= '0;
+      quota_step <= '0;
       adjust <= '0;
       adjust_plus <= '0;
       blocks_add <= '0;
@@ -70,15 +91,15 @@ module ibuf_credit
       load <= '0;
     end else begin
       for (int v = 0; v < DATA_VLS; v++) begin
-        logic [ROOM_W-1:0] alloc_term;
-        logic [ROOM_W-1:0] delta;
-        alloc_term = (end_valid && end_vl == VL_W'(v)) ? ROOM_W'(end_alloc) : '0;
-        delta = ROOM_W'(quota[v]) - ROOM_W'(quota_seen[v]);
+        logic ended;
+        ended = end_valid && end_vl == VL_W'(v);
         quota_seen[v] <= quota[v];
-        adjust[v] <= delta - alloc_term;
-        adjust_plus[v] <= delta - alloc_term + ROOM_W'(1);
-        blocks_add[v] <= (end_valid && end_vl == VL_W'(v)) ? end_blocks : 7'd0;
-        alloc_add[v] <= (end_valid && end_vl == VL_W'(v)) ? end_alloc : 7'd0;
+        quota_step[v] <= ROOM_W'(quota[v]) - ROOM_W'(quota_seen[v]);
+        adjust[v] <= ended ? quota_step[v] - ROOM_W'(end_alloc) : quota_step[v];
+        adjust_plus[v] <= ended ? quota_step[v] - ROOM_W'(end_alloc) + ROOM_W'(1)
+                          : quota_step[v] + ROOM_W'(1);
+        blocks_add[v] <= ended ? end_blocks : 7'd0;
+        alloc_add[v] <= ended ? end_alloc : 7'd0;
         load[v] <= fc_valid && fc_vl == VL_W'(v) && !link_restart;
       end
     end
@@ -86,6 +107,9 @@ module ibuf_credit
   end
 
   // ABR, IN USE AND ROOM
+  // A freed block arrives late from the partition edge, so every sum is prepared
+  // with and without it, and the freed VL only selects. The selects are written
+  // as AND-OR so that synthesis does not move the adders behind them.
   logic [DATA_VLS-1:0][ROOM_W-1:0] room;        // quota less in use
   logic [DATA_VLS-1:0][11:0]       room_now;    // clamp of room
   logic [DATA_VLS-1:0][11:0]       room_freed;  // clamp of room plus one
@@ -110,14 +134,21 @@ module ibuf_credit
       valid_seen <= '0;
     end else begin
       for (int v = 0; v < DATA_VLS; v++) begin
-        logic [ROOM_W-1:0] next_room;
-        logic [ROOM_W-1:0] next_room_plus;
-        next_room = room[v] + adjust[v] + ROOM_W'(freed[v]);
-        next_room_plus = room[v] + adjust_plus[v] + ROOM_W'(freed[v]);
-        room[v] <= next_room;
-        room_now[v] <= clamp_room(next_room);
-        room_freed[v] <= clamp_room(next_room_plus);
-        in_use[v] <= in_use[v] + 12'(alloc_add[v]) - 12'(freed[v]);
+        logic [ROOM_W-1:0] kept;
+        logic [ROOM_W-1:0] kept_plus;
+        logic [ROOM_W-1:0] kept_plus_two;
+        logic [11:0]       used;
+        logic [11:0]       used_less;
+        kept = room_sum(room[v], adjust[v], 1'b0);
+        kept_plus = room_sum(room[v], adjust_plus[v], 1'b0);
+        kept_plus_two = room_sum(room[v], adjust_plus[v], 1'b1);
+        used = in_use[v] + 12'(alloc_add[v]);
+        used_less = in_use[v] + 12'(alloc_add[v]) + 12'hFFF;
+        room[v] <= ({ROOM_W{freed[v]}} & kept_plus) | ({ROOM_W{!freed[v]}} & kept);
+        room_now[v] <= ({12{freed[v]}} & clamp_room(kept_plus)) | ({12{!freed[v]}} & clamp_room(kept));
+        room_freed[v] <= ({12{freed[v]}} & clamp_room(kept_plus_two))
+                         | ({12{!freed[v]}} & clamp_room(kept_plus));
+        in_use[v] <= ({12{freed[v]}} & used_less) | ({12{!freed[v]}} & used);
         if (link_restart) begin
           abr[v] <= '0;
           valid[v] <= 1'b0;
@@ -137,7 +168,11 @@ module ibuf_credit
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < DATA_VLS; v++) begin
-      fccl[v] <= abr[v] + (freed[v] ? room_freed[v] : room_now[v]);
+      logic [11:0] limit_now;
+      logic [11:0] limit_freed;
+      limit_now = abr[v] + room_now[v];
+      limit_freed = abr[v] + room_freed[v];
+      fccl[v] <= ({12{freed[v]}} & limit_freed) | ({12{!freed[v]}} & limit_now);
     end
   end
 

@@ -25,17 +25,23 @@ package ibuf_pkg;
   localparam int XBAR_CREDITS = 32;       // read-link blocks after core reset
   localparam int QUOTA_LIMIT = 1664;      // 2048 less three banks
   localparam int QUOTA_DEFAULT = QUOTA_LIMIT / (PORTS * DATA_VLS);
-  localparam int STAGE_BLOCKS = 8;        // blocks waiting for a bank in the partition
+  localparam int STAGE_BLOCKS = 16;       // blocks staged in the partition, asking or granted
 
   // SCHEDULE
   // A decision is registered at the centre at edge d. A write of port p to bank
   // b reaches the SRAM at edge d + WRITE_BASE + hops(b,p). A read for port q
   // from bank b reaches the SRAM at edge d + READ_LEAD - 1 - hops(b,q), and its
   // beat is on the xbar pins after edge d + READ_LEAD.
-  localparam int WRITE_BASE = 4;
+  // The partition holds a granted block LAUNCH_DELAY cycles before its beats
+  // leave, so that every write is decided before any read of its bank edge.
+  localparam int LAUNCH_DELAY = 8;
+  localparam int WRITE_BASE = 4 + LAUNCH_DELAY;
   localparam int READ_LEAD = 14;          // decision to beat on the xbar pins
   localparam int READ_CMD = 3;            // centre output register to SRAM edge
-  localparam int FREE_DELAY = 7;          // decision of a last read to free-list push
+  // A freed block's last read lands at most 12 edges after the free decision, and
+  // its next write lands 13 or more edges after a grant that follows the push, so
+  // one cycle would do. Four keeps the free-list paths short enough for 640 ps.
+  localparam int FREE_DELAY = 4;          // decision of a last read to free-list push
   localparam int MAX_HOPS = 4;
 
   // LINK ENTRY

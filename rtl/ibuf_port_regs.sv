@@ -24,6 +24,7 @@ module ibuf_port_regs
   // CONTROL
   output logic [1:0][63:0][3:0]         table_vl,       // 0 high, 1 low
   output logic [1:0][63:0][7:0]         table_weight,
+  output logic [1:0][63:0][DATA_VLS-1:0] table_hot,     // VL one-hot, zero if never served
   output logic [7:0]                    high_limit,
   output logic [DATA_VLS-1:0][11:0]     quota,
 
@@ -48,11 +49,19 @@ module ibuf_port_regs
 
   // COUNTERS
   // Reset is part of the gate enable, so the counters clear with their clock off.
+  // Each byte steps when the bytes below it are all ones, so no carry ripples
+  // across the whole word.
   logic [7:0][31:0] counter;
 
   for (genvar i = 0; i < 8; i++) begin : g_counter
     logic        counter_clk;
     logic [31:0] counter_q;
+    logic [3:0]  step;
+
+    assign step[0] = 1'b1;
+    assign step[1] = counter_q[7:0] == '1;
+    assign step[2] = counter_q[15:0] == '1;
+    assign step[3] = counter_q[23:0] == '1;
 
     ibuf_clock_gate u_gate (
       .clk        (clk),
@@ -65,7 +74,11 @@ module ibuf_port_regs
       if (!rst_n) begin
         counter_q <= '0;
       end else begin
-        counter_q <= counter_q + 32'd1;
+        for (int b = 0; b < 4; b++) begin
+          if (step[b]) begin
+            counter_q[8*b +: 8] <= counter_q[8*b +: 8] + 8'd1;
+          end
+        end
       end
     end
 
@@ -117,7 +130,8 @@ module ibuf_port_regs
   logic [31:0] table_word2;
   logic [31:0] vl_word2;
   logic [12:0] commitment2;
-  logic [15:0] others2;                   // this port's charges less the VL's own
+  logic [15:0] total2;
+  logic [12:0] own2;                      // the VL's own charge
   logic [11:0] quota2;
 
   always_ff @(posedge clk) begin
@@ -145,7 +159,8 @@ module ibuf_port_regs
       default: vl_word2 <= counter[vl];
     endcase
     commitment2 <= commitment[vl];
-    others2 <= charge_total - 16'(charge[vl]);
+    total2 <= charge_total;
+    own2 <= charge[vl];
     quota2 <= quota[vl];
   end
 
@@ -154,10 +169,10 @@ module ibuf_port_regs
   logic        write3;
   logic [6:0]  addr3;
   logic [15:0] wdata3;
-  logic [11:0] budget3;
   logic [3:0]  group3;
   logic [31:0] rdata3;
-  logic [15:0] others3;
+  logic [15:0] total3;
+  logic [16:0] allowed3;                  // budget plus the VL's own charge
   logic [12:0] new_charge3;
   logic        lower3;
 
@@ -170,7 +185,6 @@ module ibuf_port_regs
     write3 <= write2;
     addr3 <= addr2;
     wdata3 <= wdata2;
-    budget3 <= budget2;
     group3 <= group2;
     case (group2)
       GROUP_TABLE: rdata3 <= table_word2;
@@ -178,20 +192,23 @@ module ibuf_port_regs
       GROUP_NONE: rdata3 <= 32'd0;
       default: rdata3 <= vl_word2;
     endcase
-    others3 <= others2;
+    total3 <= total2;
+    allowed3 <= 17'(budget2) + 17'(own2);
     new_charge3 <= (13'(wdata2[11:0]) > commitment2) ? 13'(wdata2[11:0]) : commitment2;
     lower3 <= wdata2[11:0] <= quota2;
   end
 
-  // STAGE 4: QUOTA SUM
+  // STAGE 4: QUOTA SPARE
+  // The budget less the other charges is formed here, so the last stage has a
+  // compare alone.
   logic        valid4;
   logic        write4;
   logic [6:0]  addr4;
   logic [15:0] wdata4;
-  logic [11:0] budget4;
   logic [3:0]  group4;
   logic [31:0] rdata4;
-  logic [16:0] quota_sum4;
+  logic [17:0] spare4;                    // signed
+  logic [12:0] new_charge4;
   logic        lower4;
 
   always_ff @(posedge clk) begin
@@ -203,10 +220,10 @@ module ibuf_port_regs
     write4 <= write3;
     addr4 <= addr3;
     wdata4 <= wdata3;
-    budget4 <= budget3;
     group4 <= group3;
     rdata4 <= rdata3;
-    quota_sum4 <= 17'(others3) + 17'(new_charge3);
+    spare4 <= 18'(allowed3) - 18'(total3);
+    new_charge4 <= new_charge3;
     lower4 <= lower3;
   end
 
@@ -215,7 +232,7 @@ module ibuf_port_regs
   logic refused;
 
   assign writable = group4 == GROUP_TABLE || group4 == GROUP_QUOTA || group4 == GROUP_LIMIT;
-  assign refused = group4 == GROUP_QUOTA && !lower4 && quota_sum4 > 17'(budget4);
+  assign refused = group4 == GROUP_QUOTA && !lower4 && $signed(18'(new_charge4)) > $signed(spare4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,6 +256,7 @@ module ibuf_port_regs
       logic       entry_clk;
       logic [3:0] vl_q;
       logic [7:0] weight_q;
+      logic [DATA_VLS-1:0] hot_q;
 
       ibuf_clock_gate u_gate (
         .clk        (clk),
@@ -251,14 +269,17 @@ module ibuf_port_regs
         if (!rst_n) begin
           vl_q <= (t == 1 && j < DATA_VLS) ? 4'(j) : 4'd0;
           weight_q <= (t == 1 && j < DATA_VLS) ? 8'd64 : 8'd0;
+          hot_q <= (t == 1 && j < DATA_VLS) ? DATA_VLS'(1) << j : '0;
         end else begin
           vl_q <= wdata4[3:0];
           weight_q <= wdata4[15:8];
+          hot_q <= (wdata4[15:8] != 8'd0 && wdata4[3:0] < 4'(DATA_VLS)) ? DATA_VLS'(1) << wdata4[3:0] : '0;
         end
       end
 
       assign table_vl[t][j] = vl_q;
       assign table_weight[t][j] = weight_q;
+      assign table_hot[t][j] = hot_q;
     end
   end
 

@@ -73,6 +73,7 @@ module ibuf_queues
   // REGISTER PAGE
   logic [1:0][63:0][3:0]      table_vl;
   logic [1:0][63:0][7:0]      table_weight;
+  logic [1:0][63:0][DATA_VLS-1:0] table_hot;
   logic [7:0]                 high_limit;
   logic [DATA_VLS-1:0][11:0]  quota;
   logic [DATA_VLS-1:0]        credit_valid;
@@ -98,6 +99,7 @@ module ibuf_queues
     .count_inc   (count_inc),
     .table_vl    (table_vl),
     .table_weight(table_weight),
+    .table_hot   (table_hot),
     .high_limit  (high_limit),
     .quota       (quota),
     .credit_valid(credit_valid),
@@ -140,6 +142,7 @@ module ibuf_queues
   // DESCRIPTOR FIFOS, CHAINS AND PREFETCH
   logic [DATA_VLS-1:0]              pop;
   logic [DATA_VLS-1:0]              head_valid;
+  logic [1:0][DATA_VLS-1:0]         head_copy;
   logic [DATA_VLS-1:0][DESC_W-1:0]  head_desc;
   logic [DATA_VLS-1:0][6:0]         head_blocks;
 
@@ -152,6 +155,7 @@ module ibuf_queues
     .commit_desc ({end_first, end_bytes, end_oport}),
     .pop         (pop),
     .head_valid  (head_valid),
+    .head_copy   (head_copy),
     .head_desc   (head_desc),
     .head_blocks (head_blocks),
     .chain_valid (chain_valid),
@@ -179,8 +183,10 @@ module ibuf_queues
     .test_enable (test_enable),
     .table_vl    (table_vl),
     .table_weight(table_weight),
+    .table_hot   (table_hot),
     .high_limit  (high_limit),
     .head_valid  (head_valid),
+    .head_copy   (head_copy),
     .head_desc   (head_desc),
     .head_blocks (head_blocks),
     .allow       (allow),

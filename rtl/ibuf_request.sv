@@ -58,9 +58,7 @@ module ibuf_request
     granted_entry = '0;
     for (int i = 0; i < SLOTS; i++) begin
       match[i] = grant_valid && used[i] && 4'(entry[i][ENTRY_W-1 -: VL_W]) == grant_vl;
-      if (match[i] && !seen) begin
-        granted_entry = entry[i];
-      end
+      granted_entry = granted_entry | ((match[i] && !seen) ? entry[i] : '0);
       seen = seen || match[i];
       shift[i] = seen;
     end

@@ -23,6 +23,7 @@ module ibuf_scheduler
   input  logic [PORTS-1:0]              write_valid,
   input  logic [PORTS-1:0][3:0]         write_bank,
   input  logic [PORTS-1:0]              write_two,
+  input  logic [BANKS-1:0]              write_near,    // may take slot 13 in this cycle
 
   // BANK READ COMMANDS
   output logic [BANKS-1:0]              bank_rd_valid,
@@ -33,18 +34,23 @@ module ibuf_scheduler
   localparam int FIRST_SLOT = READ_CMD;
   localparam int LAST_SLOT = READ_LEAD - 2;
   localparam int LAST_AGE = LAST_SLOT - FIRST_SLOT;
+  localparam int WRITE_FIRST = READ_LEAD - 1 - MAX_HOPS;
+  localparam int WRITE_LAST = WRITE_BASE + MAX_HOPS;
+  localparam int NEAR_SLOT = WRITE_BASE + 1;
 
   // TIMELINES
   // Slot k holds SRAM edge d + k, d being the edge that registers this cycle's decisions.
-  logic [LAST_SLOT:FIRST_SLOT] slot_read  [BANKS];
-  logic [LAST_SLOT:FIRST_SLOT] slot_write [BANKS];
-  logic [LAST_SLOT:FIRST_SLOT] slot_beat [BANKS];
-  logic [1:0]                  slot_port    [BANKS][LAST_SLOT:FIRST_SLOT];
+  // Reads are kept up to slot 12, and writes from slot 9, the earliest a read can take,
+  // up to slot 16. Nothing is ever held in slot 17 at the start of a cycle.
+  logic [LAST_SLOT:FIRST_SLOT]     slot_read  [BANKS];
+  logic [WRITE_LAST:WRITE_FIRST]   slot_write [BANKS];
+  logic [LAST_SLOT:FIRST_SLOT]     slot_beat [BANKS];
+  logic [1:0]                      slot_port    [BANKS][LAST_SLOT:FIRST_SLOT];
 
-  logic [LAST_SLOT:FIRST_SLOT] slot_read_next  [BANKS];
-  logic [LAST_SLOT:FIRST_SLOT] slot_write_next [BANKS];
-  logic [LAST_SLOT:FIRST_SLOT] slot_beat_next [BANKS];
-  logic [1:0]                  slot_port_next    [BANKS][LAST_SLOT:FIRST_SLOT];
+  logic [LAST_SLOT:FIRST_SLOT]     slot_read_next  [BANKS];
+  logic [WRITE_LAST:WRITE_FIRST]   slot_write_next [BANKS];
+  logic [LAST_SLOT:FIRST_SLOT]     slot_beat_next [BANKS];
+  logic [1:0]                      slot_port_next    [BANKS][LAST_SLOT:FIRST_SLOT];
 
   // DECIDED INDEXES
   // A slot keeps only its port and beat. The block index stays in the port's delay line,
@@ -61,17 +67,21 @@ module ibuf_scheduler
   logic [PORTS-1:0][PORTS-1:0] read_conflict;
   logic [PORTS-1:0]            link_ask;
   logic [PORTS-1:0]            link_first;
-  logic [BANKS-1:0]            maybe_read_early;
+  logic [PORTS-1:0]            read_waits_write;
   logic                        double_booking;
-  logic                        read_meets_write;
 
-  function automatic logic slot_busy(input logic [LAST_SLOT:FIRST_SLOT] reads,
-                                     input logic [LAST_SLOT:FIRST_SLOT] writes,
-                                     input int slot);
+  function automatic logic read_busy(input logic [LAST_SLOT:FIRST_SLOT] reads, input int slot);
     if (slot > LAST_SLOT) begin
       return 1'b0;
     end
-    return reads[slot] | writes[slot];
+    return reads[slot];
+  endfunction
+
+  function automatic logic write_busy(input logic [WRITE_LAST:WRITE_FIRST] writes, input int slot);
+    if (slot > WRITE_LAST) begin
+      return 1'b0;
+    end
+    return writes[slot];
   endfunction
 
   // Offsets of two walkers on one bank differ only by their distance to its region.
@@ -84,14 +94,26 @@ module ibuf_scheduler
   endfunction
 
   // READ PLACEMENT
+  // Writes are decided first. The second beat of a read one hop away takes slot 13, which a
+  // write of the region's own port decided in this same cycle can also take, so that read
+  // also waits for the allocator's near-write flag.
   logic [PORTS-1:0][BANKS-1:0] one_free_at;
   logic [PORTS-1:0][BANKS-1:0] two_free_at;
+  logic [PORTS-1:0][BANKS-1:0] one_written_at;
+  logic [PORTS-1:0][BANKS-1:0] two_written_at;
 
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
       for (int b = 0; b < BANKS; b++) begin
-        one_free_at[q][b] = !slot_busy(slot_read[b], slot_write[b], READ_LEAD - 1 - hops(b, q));
-        two_free_at[q][b] = one_free_at[q][b] && !slot_busy(slot_read[b], slot_write[b], READ_LEAD - hops(b, q));
+        int beat0;
+        int beat1;
+        beat0 = READ_LEAD - 1 - hops(b, q);
+        beat1 = beat0 + 1;
+        one_written_at[q][b] = write_busy(slot_write[b], beat0);
+        two_written_at[q][b] = one_written_at[q][b] || write_busy(slot_write[b], beat1)
+                            || (beat1 == NEAR_SLOT && write_near[b]);
+        one_free_at[q][b] = !read_busy(slot_read[b], beat0) && !one_written_at[q][b];
+        two_free_at[q][b] = one_free_at[q][b] && !read_busy(slot_read[b], beat1) && !two_written_at[q][b];
       end
     end
   end
@@ -104,6 +126,8 @@ module ibuf_scheduler
       one_free = one_free_at[q][read_bank[q]];
       two_free = two_free_at[q][read_bank[q]];
       read_ready[q] = read_request[q] && (!read_slot[q] || (read_two[q] ? two_free : one_free));
+      read_waits_write[q] = read_request[q] && read_slot[q]
+                         && (read_two[q] ? two_written_at[q][read_bank[q]] : one_written_at[q][read_bank[q]]);
     end
 
     // The link port goes to the first walker in rotating order that asks for it on its
@@ -159,7 +183,6 @@ module ibuf_scheduler
       link_valid[b] = 1'b0;
       link_index[b] = '0;
       link_busy[b] = 1'b0;
-      maybe_read_early[b] = 1'b0;
       for (int q = 0; q < PORTS; q++) begin
         logic here;
         logic taken;
@@ -168,16 +191,12 @@ module ibuf_scheduler
         link_busy[b] = link_busy[b] || (here && link_ask[q]);
         link_valid[b] = link_valid[b] || taken;
         link_index[b] = link_index[b] | ({IDX_W{taken}} & read_block[q][IDX_W-1:0]);
-        if (hops(b, q) == MAX_HOPS) begin
-          maybe_read_early[b] = maybe_read_early[b] || (here && read_request[q] && read_slot[q]);
-        end
       end
     end
   end
 
   // WRITE SLOTS FOR THE ALLOCATOR
-  // A write slot at the earliest read offset is kept clear of any walker asking for that
-  // bank, since the read may be placed in this same cycle.
+  // Writes land at slots 13 to 17, beyond any read, so only writes are checked.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -185,11 +204,8 @@ module ibuf_scheduler
         int beat1;
         beat0 = WRITE_BASE + hops(b, p);
         beat1 = beat0 + 1;
-        write_one_ok[p][b] = !slot_busy(slot_read[b], slot_write[b], beat0)
-                          && !(beat0 == READ_LEAD - 1 - MAX_HOPS && maybe_read_early[b]);
-        write_two_ok[p][b] = write_one_ok[p][b]
-                          && !slot_busy(slot_read[b], slot_write[b], beat1)
-                          && !(beat1 == READ_LEAD - 1 - MAX_HOPS && maybe_read_early[b]);
+        write_one_ok[p][b] = !write_busy(slot_write[b], beat0);
+        write_two_ok[p][b] = write_one_ok[p][b] && !write_busy(slot_write[b], beat1);
       end
     end
   end
@@ -197,37 +213,33 @@ module ibuf_scheduler
   // TIMELINE UPDATE
   always_comb begin
     double_booking = 1'b0;
-    read_meets_write = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       for (int k = FIRST_SLOT; k <= LAST_SLOT; k++) begin
         if (k < LAST_SLOT) begin
           slot_read_next[b][k] = slot_read[b][k + 1];
-          slot_write_next[b][k] = slot_write[b][k + 1];
           slot_beat_next[b][k] = slot_beat[b][k + 1];
           slot_port_next[b][k] = slot_port[b][k + 1];
         end else begin
           slot_read_next[b][k] = 1'b0;
-          slot_write_next[b][k] = 1'b0;
           slot_beat_next[b][k] = slot_beat[b][k];
           slot_port_next[b][k] = slot_port[b][k];
         end
+      end
+      for (int k = WRITE_FIRST; k <= WRITE_LAST; k++) begin
+        slot_write_next[b][k] = (k < WRITE_LAST) ? slot_write[b][k + 1] : 1'b0;
       end
 
       for (int q = 0; q < PORTS; q++) begin
         int first;
         first = READ_LEAD - 1 - hops(b, q) - 1;
         if (read_bank[q] == 4'(b)) begin
-          if (read_request[q] && read_slot[q]) begin
-            read_meets_write = read_meets_write || slot_write[b][first + 1]
-                            || (read_two[q] && first + 2 <= LAST_SLOT && slot_write[b][first + 2]);
-          end
           if (read_win[q] && read_slot[q]) begin
-            double_booking = double_booking || slot_read_next[b][first] || slot_write_next[b][first];
+            double_booking = double_booking || slot_read_next[b][first] || write_busy(slot_write[b], first + 1);
             slot_read_next[b][first] = 1'b1;
             slot_beat_next[b][first] = 1'b0;
             slot_port_next[b][first] = 2'(q);
             if (read_two[q]) begin
-              double_booking = double_booking || slot_read_next[b][first + 1] || slot_write_next[b][first + 1];
+              double_booking = double_booking || slot_read_next[b][first + 1] || write_busy(slot_write[b], first + 2);
               slot_read_next[b][first + 1] = 1'b1;
               slot_beat_next[b][first + 1] = 1'b1;
               slot_port_next[b][first + 1] = 2'(q);
@@ -240,10 +252,10 @@ module ibuf_scheduler
         int first;
         first = WRITE_BASE + hops(b, p) - 1;
         if (write_valid[p] && write_bank[p] == 4'(b)) begin
-          double_booking = double_booking || slot_read_next[b][first] || slot_write_next[b][first];
+          double_booking = double_booking || read_busy(slot_read_next[b], first) || slot_write_next[b][first];
           slot_write_next[b][first] = 1'b1;
           if (write_two[p]) begin
-            double_booking = double_booking || slot_read_next[b][first + 1] || slot_write_next[b][first + 1];
+            double_booking = double_booking || slot_write_next[b][first + 1];
             slot_write_next[b][first + 1] = 1'b1;
           end
         end
@@ -297,6 +309,8 @@ module ibuf_scheduler
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) !double_booking);
-  assert property (@(posedge clk) disable iff (!rst_n) !read_meets_write);
+  for (genvar q = 0; q < PORTS; q++) begin : gen_cover
+    cover property (@(posedge clk) disable iff (!rst_n) read_waits_write[q]);
+  end
 
 endmodule

@@ -9,10 +9,12 @@ module ibuf_vl_arbiter
   // TABLES AND LIMIT
   input  logic [1:0][63:0][3:0]              table_vl,       // 0 high, 1 low
   input  logic [1:0][63:0][7:0]              table_weight,
+  input  logic [1:0][63:0][DATA_VLS-1:0]     table_hot,      // VL one-hot, zero if never served
   input  logic [7:0]                         high_limit,
 
   // VL HEADS
   input  logic [DATA_VLS-1:0]                head_valid,
+  input  logic [1:0][DATA_VLS-1:0]           head_copy,      // head_valid, one per table
   input  logic [DATA_VLS-1:0][DESC_W-1:0]    head_desc,
   input  logic [DATA_VLS-1:0][6:0]           head_blocks,
   input  logic                               allow,          // room for one more request
@@ -29,19 +31,20 @@ module ibuf_vl_arbiter
 
   localparam int HIGH = 0;
   localparam int LOW = 1;
-  localparam int FOUND_W = 1 + 6 + VL_W + 8;   // {any, entry, VL, weight}
+  localparam int FOUND_W = 1 + 6 + VL_W + DATA_VLS + 8;   // {any, entry, VL, VL one-hot, weight}
 
   // TREE SEARCH
   // The first set bit is found by a six-level tree that carries the entry's VL and
   // weight with it, so no 64-way select follows the search.
   function automatic logic [FOUND_W-1:0] first_entry(
-    input logic [63:0]           hit,
-    input logic [63:0][VL_W-1:0] vls,
-    input logic [63:0][7:0]      weights
+    input logic [63:0]               hit,
+    input logic [63:0][VL_W-1:0]     vls,
+    input logic [63:0][DATA_VLS-1:0] hots,
+    input logic [63:0][7:0]          weights
   );
     logic [63:0][FOUND_W-1:0] node;
     for (int i = 0; i < 64; i++) begin
-      node[i] = {hit[i], 6'(i), vls[i], weights[i]};
+      node[i] = {hit[i], 6'(i), vls[i], hots[i], weights[i]};
     end
     for (int width = 32; width >= 1; width = width / 2) begin
       for (int i = 0; i < width; i++) begin
@@ -52,6 +55,8 @@ module ibuf_vl_arbiter
   endfunction
 
   // ENTRY ELIGIBILITY
+  // The register page keeps each entry's VL as a one-hot that is zero for a zero
+  // weight or an absent VL, so eligibility is one AND-OR with the head flags.
   logic [1:0][63:0][VL_W-1:0] entry_vl;
   logic [1:0][63:0]           eligible;
 
@@ -59,8 +64,7 @@ module ibuf_vl_arbiter
     for (int t = 0; t < 2; t++) begin
       for (int j = 0; j < 64; j++) begin
         entry_vl[t][j] = table_vl[t][j][VL_W-1:0];
-        eligible[t][j] = table_weight[t][j] != 8'd0 && table_vl[t][j] < 4'(DATA_VLS)
-                         && head_valid[entry_vl[t][j]];
+        eligible[t][j] = (table_hot[t][j] & head_copy[t]) != '0;
       end
     end
   end
@@ -77,17 +81,19 @@ module ibuf_vl_arbiter
   logic [1:0]           candidate_ok;
   logic [1:0][5:0]      candidate_entry;
   logic [1:0][VL_W-1:0] candidate_vl;
+  logic [1:0][DATA_VLS-1:0] candidate_hot;   // candidate_vl as a one-hot
   logic [1:0][7:0]      candidate_left;
 
   logic [1:0]           candidate_ready;
   logic [1:0]           candidate_lost;
   logic [1:0][6:0]      candidate_blocks;
-  logic [1:0][8:0]      remain;
+  logic [1:0][7:0]      remain;
   logic [1:0]           stay;
+  logic [1:0][DATA_VLS-1:0] longer;      // candidate_left above the VL's head blocks
   logic [1:0]           serve;
   logic [1:0][FOUND_W-1:0] found_stay;
   logic [1:0][FOUND_W-1:0] found_move;
-  logic [1:0]           same;
+  logic [1:0][63:0][7:0] weight_stay;   // table weights, the served entry holding what is left
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
@@ -99,16 +105,24 @@ module ibuf_vl_arbiter
         from_entry[j] = 6'(j) >= entry[t];
         past_candidate[j] = 6'(j) > candidate_entry[t];
       end
-      wrap_stay = first_entry(eligible[t] & from_entry, entry_vl[t], table_weight[t]);
-      wrap_move = first_entry(eligible[t] & past_candidate, entry_vl[t], table_weight[t]);
-      found_stay[t] = wrap_stay[FOUND_W-1] ? wrap_stay : first_entry(eligible[t], entry_vl[t], table_weight[t]);
-      found_move[t] = wrap_move[FOUND_W-1] ? wrap_move : first_entry(eligible[t], entry_vl[t], table_weight[t]);
-      same[t] = !fresh[t] && eligible[t][entry[t]];
-      candidate_ready[t] = candidate_ok[t] && head_valid[candidate_vl[t]];
-      candidate_lost[t] = candidate_ok[t] && !head_valid[candidate_vl[t]];
-      candidate_blocks[t] = head_blocks[candidate_vl[t]];
-      remain[t] = {1'b0, candidate_left[t]} - {2'b0, candidate_blocks[t]};
-      stay[t] = !remain[t][8] && remain[t] != 9'd0;
+      for (int j = 0; j < 64; j++) begin
+        weight_stay[t][j] = (!fresh[t] && entry[t] == 6'(j)) ? left[t] : table_weight[t][j];
+      end
+      wrap_stay = first_entry(eligible[t] & from_entry, entry_vl[t], table_hot[t], weight_stay[t]);
+      wrap_move = first_entry(eligible[t] & past_candidate, entry_vl[t], table_hot[t], table_weight[t]);
+      found_stay[t] = wrap_stay[FOUND_W-1] ? wrap_stay
+                      : first_entry(eligible[t], entry_vl[t], table_hot[t], table_weight[t]);
+      found_move[t] = wrap_move[FOUND_W-1] ? wrap_move
+                      : first_entry(eligible[t], entry_vl[t], table_hot[t], table_weight[t]);
+      candidate_ready[t] = candidate_ok[t] && (candidate_hot[t] & head_valid) != '0;
+      candidate_lost[t] = candidate_ok[t] && (candidate_hot[t] & head_valid) == '0;
+      candidate_blocks[t] = '0;
+      for (int v = 0; v < DATA_VLS; v++) begin
+        candidate_blocks[t] = candidate_blocks[t] | (candidate_hot[t][v] ? head_blocks[v] : 7'd0);
+        longer[t][v] = candidate_left[t] > 8'(head_blocks[v]);
+      end
+      remain[t] = candidate_left[t] - 8'(candidate_blocks[t]);
+      stay[t] = (candidate_hot[t] & longer[t]) != '0;
     end
   end
 
@@ -144,8 +158,7 @@ module ibuf_vl_arbiter
       end
     end
     for (int v = 0; v < DATA_VLS; v++) begin
-      pop[v] = (serve[HIGH] && candidate_vl[HIGH] == VL_W'(v))
-               || (serve[LOW] && candidate_vl[LOW] == VL_W'(v));
+      pop[v] = (serve[HIGH] && candidate_hot[HIGH][v]) || (serve[LOW] && candidate_hot[LOW][v]);
     end
     pop_valid = |serve;
     pop_vl = serve[HIGH] ? candidate_vl[HIGH] : candidate_vl[LOW];
@@ -160,24 +173,25 @@ module ibuf_vl_arbiter
       candidate_ok <= '0;
       candidate_entry <= '0;
       candidate_vl <= '0;
+      candidate_hot <= '0;
       candidate_left <= '0;
       high_blocks <= '0;
     end else begin
       for (int t = 0; t < 2; t++) begin
         if (serve[t] && stay[t]) begin
           entry[t] <= candidate_entry[t];
-          left[t] <= remain[t][7:0];
+          left[t] <= remain[t];
           fresh[t] <= 1'b0;
-          candidate_left[t] <= remain[t][7:0];
+          candidate_left[t] <= remain[t];
         end else if (serve[t]) begin
           entry[t] <= candidate_entry[t] + 6'd1;
           fresh[t] <= 1'b1;
           candidate_ok[t] <= found_move[t][FOUND_W-1];
-          {candidate_entry[t], candidate_vl[t], candidate_left[t]} <= found_move[t][FOUND_W-2:0];
+          {candidate_entry[t], candidate_vl[t], candidate_hot[t], candidate_left[t]} <= found_move[t][FOUND_W-2:0];
         end else begin
           candidate_ok[t] <= found_stay[t][FOUND_W-1];
-          {candidate_entry[t], candidate_vl[t]} <= found_stay[t][FOUND_W-2:8];
-          candidate_left[t] <= same[t] ? left[t] : found_stay[t][7:0];
+          {candidate_entry[t], candidate_vl[t], candidate_hot[t]} <= found_stay[t][FOUND_W-2:8];
+          candidate_left[t] <= found_stay[t][7:0];
         end
       end
       if (!stall && !candidate_ready[LOW]) begin
@@ -223,6 +237,12 @@ module ibuf_vl_arbiter
     hreq_blocks <= served_blocks;
     hreq_first <= pop_desc[DESC_W-1 -: BLK_W];
     hreq_bytes <= pop_desc[OPORT_W +: BYTES_W];
+  end
+
+  // INVARIANTS
+  for (genvar t = 0; t < 2; t++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !candidate_ok[t] || candidate_hot[t] == DATA_VLS'(1) << candidate_vl[t]);
   end
 
 endmodule

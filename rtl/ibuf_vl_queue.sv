@@ -14,6 +14,7 @@ module ibuf_vl_queue
   // HEAD REQUESTS
   input  logic [DATA_VLS-1:0]                pop,            // one-hot
   output logic [DATA_VLS-1:0]                head_valid,
+  output logic [1:0][DATA_VLS-1:0]           head_copy,      // head_valid, one per table
   output logic [DATA_VLS-1:0][DESC_W-1:0]    head_desc,
   output logic [DATA_VLS-1:0][6:0]           head_blocks,
 
@@ -66,7 +67,6 @@ module ibuf_vl_queue
   logic [DATA_VLS-1:0] direct;
   logic [DATA_VLS-1:0] link_now;
   logic [DATA_VLS-1:0] pop_hit;
-  logic [DATA_VLS-1:0] pop_due;
   logic [DATA_VLS-1:0] pf_hit;
   logic [DATA_VLS-1:0] chain_sent;
   logic [DATA_VLS-1:0] pf_ready;
@@ -82,7 +82,6 @@ module ibuf_vl_queue
       direct[v] = linked[v] == '0 && count[v] < (SLOT_W+1)'(DESC_SLOTS);
       link_now[v] = commit_hit[v] && !direct[v];
       pop_hit[v] = pop[v];
-      pop_due[v] = pop_hit[v] && (linked[v] != '0 || link_now[v]);
       pf_hit[v] = pf_grant[v];
       chain_sent[v] = chain_valid && chain_vl == VL_W'(v);
       pf_slot[v] = head[v];
@@ -98,7 +97,9 @@ module ibuf_vl_queue
 
   // COUNT STEPS
   // Head requests are decided late in the cycle, so each count is stepped ahead for
-  // a cycle with and without the pop, and the request only selects.
+  // a cycle with and without the pop, and the request only selects. The pop selects
+  // through an AND-OR so that synthesis keeps the steps ahead of it.
+  logic [DATA_VLS-1:0]               due_next;       // a pop now leaves a prefetch due
   logic [DATA_VLS-1:0][SLOT_W:0]     count_stay;
   logic [DATA_VLS-1:0][SLOT_W:0]     count_pop;      // popped packet leaves the window
   logic [DATA_VLS-1:0][LINKED_W-1:0] linked_stay;
@@ -108,12 +109,16 @@ module ibuf_vl_queue
 
   always_comb begin
     for (int v = 0; v < DATA_VLS; v++) begin
+      due_next[v] = linked[v] != '0 || link_now[v];
       count_stay[v] = (commit_hit[v] && direct[v]) ? count[v] + (SLOT_W+1)'(1) : count[v];
-      count_pop[v] = (commit_hit[v] && direct[v]) ? count[v] : count[v] - (SLOT_W+1)'(1);
+      count_pop[v] = due_next[v] ? count_stay[v]
+                     : ((commit_hit[v] && direct[v]) ? count[v] : count[v] - (SLOT_W+1)'(1));
       linked_stay[v] = link_now[v] ? linked[v] + LINKED_W'(1) : linked[v];
-      linked_pop[v] = link_now[v] ? linked[v] : linked[v] - LINKED_W'(1);
+      linked_pop[v] = !due_next[v] ? linked_stay[v]
+                      : (link_now[v] ? linked[v] : linked[v] - LINKED_W'(1));
       settled_stay[v] = chain_sent[v] ? settled[v] + (LINKED_W+1)'(1) : settled[v];
-      settled_pop[v] = chain_sent[v] ? settled[v] : settled[v] - (LINKED_W+1)'(1);
+      settled_pop[v] = !due_next[v] ? settled_stay[v]
+                       : (chain_sent[v] ? settled[v] : settled[v] - (LINKED_W+1)'(1));
     end
   end
 
@@ -152,7 +157,7 @@ module ibuf_vl_queue
           end else if (leave[v][k]) begin
             filled[v][k] <= 1'b0;
           end
-          if (leave[v][k] && pop_due[v]) begin
+          if (leave[v][k] && due_next[v]) begin
             due[v][k] <= 1'b1;
           end else if (pf_hit[v] && pf_slot[v] == SLOT_W'(k)) begin
             due[v][k] <= 1'b0;
@@ -162,9 +167,12 @@ module ibuf_vl_queue
           head[v] <= after[v];
           after[v] <= after[v] + SLOT_W'(1);
         end
-        count[v] <= (pop_hit[v] && !pop_due[v]) ? count_pop[v] : count_stay[v];
-        linked[v] <= pop_due[v] ? linked_pop[v] : linked_stay[v];
-        settled[v] <= pop_due[v] ? settled_pop[v] : settled_stay[v];
+        count[v] <= ({(SLOT_W+1){pop_hit[v]}} & count_pop[v])
+                    | ({(SLOT_W+1){!pop_hit[v]}} & count_stay[v]);
+        linked[v] <= ({LINKED_W{pop_hit[v]}} & linked_pop[v])
+                     | ({LINKED_W{!pop_hit[v]}} & linked_stay[v]);
+        settled[v] <= ({(LINKED_W+1){pop_hit[v]}} & settled_pop[v])
+                      | ({(LINKED_W+1){!pop_hit[v]}} & settled_stay[v]);
         if (commit_hit[v]) begin
           tail_next[v] <= tail_next[v] + SLOT_W'(1);
         end
@@ -210,7 +218,8 @@ module ibuf_vl_queue
 
   // HEAD REGISTERS
   // The arbiter reads the head flag and blocks of every VL at the start of its
-  // cycle, so both are registered. The next value is prepared for the current head
+  // cycle, so both are registered. Each table search has its own copy of the head
+  // flags, to halve the load on them. The next value is prepared for the current head
   // and for the one after it, and the head request picks between them. Blocks are
   // counted before these selects to keep the adders off the request path.
   logic [DATA_VLS-1:0]      stay_valid;
@@ -239,9 +248,12 @@ module ibuf_vl_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= '0;
+      head_copy <= '0;
     end else begin
       for (int v = 0; v < DATA_VLS; v++) begin
         head_valid[v] <= pop_hit[v] ? next_valid[v] : stay_valid[v];
+        head_copy[0][v] <= pop_hit[v] ? next_valid[v] : stay_valid[v];
+        head_copy[1][v] <= pop_hit[v] ? next_valid[v] : stay_valid[v];
       end
     end
     for (int v = 0; v < DATA_VLS; v++) begin
@@ -392,6 +404,7 @@ module ibuf_vl_queue
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) head_valid == head_filled);
+  assert property (@(posedge clk) disable iff (!rst_n) head_copy == {2{head_valid}});
   assert property (@(posedge clk) disable iff (!rst_n) after_ok == '1);
   assert property (@(posedge clk) disable iff (!rst_n) (pop & ~head_valid) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) (pop & (pop - DATA_VLS'(1))) == '0);

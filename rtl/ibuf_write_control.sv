@@ -45,6 +45,9 @@ module ibuf_write_control
 );
 
   localparam int SLOT_W = CHECK_W + DATA_W;
+  localparam int PTR_W = $clog2(STAGE_BLOCKS);
+  localparam int COUNT_W = PTR_W + 1;
+  localparam int DELAY_W = $clog2(LAUNCH_DELAY);
 
   // CHECK BITS
   logic [CHECK_W-1:0] in_check;
@@ -81,9 +84,10 @@ module ibuf_write_control
   logic [SLOT_W-1:0]       slot_beat1 [STAGE_BLOCKS];
   logic [STAGE_BLOCKS-1:0] slot_two;
   logic [STAGE_BLOCKS-1:0] slot_first;
-  logic [2:0]              fill_ptr;
-  logic [2:0]              launch_ptr;
-  logic [3:0]              requested;      // asked for, not yet fully launched
+  logic [PTR_W-1:0]        fill_ptr;
+  logic [PTR_W-1:0]        grant_ptr;
+  logic [PTR_W-1:0]        launch_ptr;
+  logic [COUNT_W-1:0]      requested;      // asked for, not yet fully launched
   logic                    partial;        // beat 0 of an open block is in fill_ptr
   logic                    packet_over;
   logic [6:0]              packet_reqs;
@@ -93,32 +97,33 @@ module ibuf_write_control
   // BLOCK ENTRY
   // A cut drops the open block of the old packet, and a new start beat can
   // take the same slot in the same cycle.
-  logic       partial_kept;
-  logic [3:0] taken;
-  logic       over_before;
-  logic [6:0] reqs_before;
-  logic       want0;
-  logic       take0;
-  logic       take1;
-  logic       overflow_hit;
-  logic       complete;
-  logic       launch_last;
+  logic               partial_kept;
+  logic [COUNT_W-1:0] taken;
+  logic               over_before;
+  logic [6:0]         reqs_before;
+  logic               want0;
+  logic               take0;
+  logic               take1;
+  logic               overflow_hit;
+  logic               complete;
+  logic               launch_gnt;
+  logic               launch_last;
 
   assign partial_kept = partial & ~e_cut;
-  assign taken = requested + {3'd0, partial_kept};
+  assign taken = requested + COUNT_W'(partial_kept);
   assign over_before = ~e_sop & packet_over;
   assign reqs_before = e_sop ? 7'd0 : packet_reqs;
   assign want0 = e_valid & ~e_odd & e_store & ~over_before;
-  assign take0 = want0 & (taken != 4'(STAGE_BLOCKS));
-  assign overflow_hit = want0 & (taken == 4'(STAGE_BLOCKS));
+  assign take0 = want0 & (taken != COUNT_W'(STAGE_BLOCKS));
+  assign overflow_hit = want0 & (taken == COUNT_W'(STAGE_BLOCKS));
   assign take1 = e_valid & e_odd & e_store & ~over_before & partial_kept;
   assign complete = (take0 & e_eop) | take1;
-  assign launch_last = (alloc_gnt & ~slot_two[launch_ptr]) | launch_second;
+  assign launch_last = (launch_gnt & ~slot_two[launch_ptr]) | launch_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_ptr <= 3'd0;
-      requested <= 4'd0;
+      fill_ptr <= '0;
+      requested <= '0;
       partial <= 1'b0;
       packet_over <= 1'b0;
       packet_reqs <= 7'd0;
@@ -127,14 +132,14 @@ module ibuf_write_control
       alloc_two <= 1'b0;
       alloc_first <= 1'b0;
     end else begin
-      requested <= requested + {3'd0, complete} - {3'd0, launch_last};
+      requested <= requested + COUNT_W'(complete) - COUNT_W'(launch_last);
       partial <= (partial_kept & ~take1) | (take0 & ~e_eop);
       if (e_valid) begin
         packet_over <= over_before | overflow_hit;
         packet_reqs <= reqs_before + {6'd0, complete};
       end
       if (complete) begin
-        fill_ptr <= fill_ptr + 3'd1;
+        fill_ptr <= fill_ptr + 1'b1;
         req_total <= req_total + 8'd1;
       end
       alloc_req <= complete;
@@ -152,14 +157,14 @@ module ibuf_write_control
 
     ibuf_clock_gate u_beat0_gate (
       .clk        (clk),
-      .enable     (take0 && fill_ptr == 3'(i)),
+      .enable     (take0 && fill_ptr == PTR_W'(i)),
       .test_enable(test_enable),
       .gclk       (beat0_clk)
     );
 
     ibuf_clock_gate u_beat1_gate (
       .clk        (clk),
-      .enable     (take1 && fill_ptr == 3'(i)),
+      .enable     (take1 && fill_ptr == PTR_W'(i)),
       .test_enable(test_enable),
       .gclk       (beat1_clk)
     );
@@ -199,22 +204,72 @@ module ibuf_write_control
     close_overflow <= over_before | overflow_hit;
   end
 
+  // GRANTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_ptr <= '0;
+      grant_seen <= 1'b0;
+    end else begin
+      if (alloc_gnt) begin
+        grant_ptr <= grant_ptr + 1'b1;
+      end
+      grant_seen <= alloc_gnt;
+    end
+    grant_first <= slot_first[grant_ptr];
+    grant_block <= alloc_block;
+  end
+
+  // LAUNCH DELAY
+  // The block number of a grant is written into a ring at the current phase
+  // and read back LAUNCH_DELAY cycles later, when the phase has come round.
+  logic [LAUNCH_DELAY-1:0] gnt_delay;
+  logic [DELAY_W-1:0]      phase;
+  logic [BLK_W-1:0]        delay_block [LAUNCH_DELAY];
+
+  assign launch_gnt = gnt_delay[LAUNCH_DELAY-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gnt_delay <= '0;
+      phase <= '0;
+    end else begin
+      gnt_delay <= {gnt_delay[LAUNCH_DELAY-2:0], alloc_gnt};
+      phase <= (phase == DELAY_W'(LAUNCH_DELAY - 1)) ? '0 : phase + 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < LAUNCH_DELAY; i++) begin : g_delay
+    logic             delay_clk;
+    logic [BLK_W-1:0] block_q;
+
+    ibuf_clock_gate u_delay_gate (
+      .clk        (clk),
+      .enable     (alloc_gnt && phase == DELAY_W'(i)),
+      .test_enable(test_enable),
+      .gclk       (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+      block_q <= alloc_block;
+    end
+
+    assign delay_block[i] = block_q;
+  end
+
   // LAUNCH
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      launch_ptr <= 3'd0;
+      launch_ptr <= '0;
       launch_second <= 1'b0;
       wr_valid <= 1'b0;
       wr_beat <= 1'b0;
-      grant_seen <= 1'b0;
     end else begin
-      launch_second <= alloc_gnt & slot_two[launch_ptr];
+      launch_second <= launch_gnt & slot_two[launch_ptr];
       if (launch_last) begin
-        launch_ptr <= launch_ptr + 3'd1;
+        launch_ptr <= launch_ptr + 1'b1;
       end
-      wr_valid <= alloc_gnt | launch_second;
-      wr_beat <= ~alloc_gnt & launch_second;
-      grant_seen <= alloc_gnt;
+      wr_valid <= launch_gnt | launch_second;
+      wr_beat <= ~launch_gnt & launch_second;
     end
   end
 
@@ -222,26 +277,35 @@ module ibuf_write_control
 
   ibuf_clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     (alloc_gnt || launch_second),
+    .enable     (launch_gnt || launch_second),
     .test_enable(test_enable),
     .gclk       (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    {wr_check, wr_data} <= alloc_gnt ? slot_beat0[launch_ptr] : slot_beat1[launch_ptr];
+    {wr_check, wr_data} <= launch_gnt ? slot_beat0[launch_ptr] : slot_beat1[launch_ptr];
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_gnt) begin
-      wr_block <= alloc_block;
+    if (launch_gnt) begin
+      wr_block <= delay_block[phase];
     end
-    grant_first <= slot_first[launch_ptr];
-    grant_block <= alloc_block;
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_gnt && launch_second));
+  logic [COUNT_W-1:0] asking;              // requested, not yet granted
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      asking <= '0;
+    end else begin
+      asking <= asking + COUNT_W'(complete) - COUNT_W'(alloc_gnt);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(launch_gnt && launch_second));
   assert property (@(posedge clk) disable iff (!rst_n) !(e_valid && e_odd && e_store && !over_before && !partial_kept));
-  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_gnt && requested == 4'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_gnt && asking == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(launch_gnt && requested == '0));
 
 endmodule
