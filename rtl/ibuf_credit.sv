@@ -48,9 +48,9 @@ module ibuf_credit
     end
   endfunction
 
-  // The room sums are split in two halves, with the upper half formed for both
-  // carries. Synthesis otherwise builds a ripple adder that misses the cycle once
-  // placed.
+  // SPLIT SUMS
+  // Wide sums are split in two halves, with the upper half formed for both carries.
+  // Synthesis otherwise builds ripple adders that miss the cycle once placed.
   function automatic logic [ROOM_W-1:0] room_sum(
     input logic [ROOM_W-1:0] a,
     input logic [ROOM_W-1:0] b,
@@ -63,6 +63,16 @@ module ibuf_credit
     high = a[13:7] + b[13:7];
     high_carry = a[13:7] + b[13:7] + 7'd1;
     return {({7{low[7]}} & high_carry) | ({7{!low[7]}} & high), low[6:0]};
+  endfunction
+
+  function automatic logic [15:0] charge_sum(input logic [15:0] a, input logic [15:0] b);
+    logic [8:0] low;
+    logic [7:0] high;
+    logic [7:0] high_carry;
+    low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
+    high = a[15:8] + b[15:8];
+    high_carry = a[15:8] + b[15:8] + 8'd1;
+    return {({8{low[8]}} & high_carry) | ({8{!low[8]}} & high), low[7:0]};
   endfunction
 
   // EVENT STAGE
@@ -170,8 +180,8 @@ module ibuf_credit
     for (int v = 0; v < DATA_VLS; v++) begin
       logic [11:0] limit_now;
       logic [11:0] limit_freed;
-      limit_now = abr[v] + room_now[v];
-      limit_freed = abr[v] + room_freed[v];
+      limit_now = 12'(room_sum(ROOM_W'(abr[v]), ROOM_W'(room_now[v]), 1'b0));
+      limit_freed = 12'(room_sum(ROOM_W'(abr[v]), ROOM_W'(room_freed[v]), 1'b0));
       fccl[v] <= ({12{freed[v]}} & limit_freed) | ({12{!freed[v]}} & limit_now);
     end
   end
@@ -281,12 +291,12 @@ module ibuf_credit
       quota_charge <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        pair_sum[p] <= ((2*p) < DATA_VLS ? 14'(charge[(2*p) % DATA_VLS]) : 14'd0)
-                       + ((2*p+1) < DATA_VLS ? 14'(charge[(2*p+1) % DATA_VLS]) : 14'd0);
+        pair_sum[p] <= 14'(charge_sum(((2*p) < DATA_VLS ? 16'(charge[(2*p) % DATA_VLS]) : 16'd0),
+                                      ((2*p+1) < DATA_VLS ? 16'(charge[(2*p+1) % DATA_VLS]) : 16'd0)));
       end
-      quad_sum[0] <= 15'(pair_sum[0]) + 15'(pair_sum[1]);
-      quad_sum[1] <= 15'(pair_sum[2]) + 15'(pair_sum[3]);
-      charge_total <= 16'(quad_sum[0]) + 16'(quad_sum[1]);
+      quad_sum[0] <= 15'(charge_sum(16'(pair_sum[0]), 16'(pair_sum[1])));
+      quad_sum[1] <= 15'(charge_sum(16'(pair_sum[2]), 16'(pair_sum[3])));
+      charge_total <= charge_sum(16'(quad_sum[0]), 16'(quad_sum[1]));
       quota_charge <= (charge_total > 16'h0FFF) ? 12'hFFF : charge_total[11:0];
     end
   end

@@ -208,6 +208,21 @@ module ibuf_port_regs
   logic [3:0]  group4;
   logic [31:0] rdata4;
   logic [17:0] spare4;                    // signed
+  logic [9:0]  spare_low;
+  logic [8:0]  spare_high;
+
+  // The subtraction is split in two halves, with the upper half formed for both
+  // borrows, because a ripple adder of 18 bits does not fit the cycle once placed.
+  always_comb begin
+    logic [17:0] minus_total;
+    logic [8:0]  high;
+    logic [8:0]  high_carry;
+    minus_total = ~18'(total3);
+    spare_low = {1'b0, allowed3[8:0]} + {1'b0, minus_total[8:0]} + 10'd1;
+    high = 9'(allowed3[16:9]) + minus_total[17:9];
+    high_carry = 9'(allowed3[16:9]) + minus_total[17:9] + 9'd1;
+    spare_high = ({9{spare_low[9]}} & high_carry) | ({9{!spare_low[9]}} & high);
+  end
   logic [12:0] new_charge4;
   logic        lower4;
 
@@ -222,7 +237,7 @@ module ibuf_port_regs
     wdata4 <= wdata3;
     group4 <= group3;
     rdata4 <= rdata3;
-    spare4 <= 18'(allowed3) - 18'(total3);
+    spare4 <= {spare_high, spare_low[8:0]};
     new_charge4 <= new_charge3;
     lower4 <= lower3;
   end

@@ -171,10 +171,6 @@ module ibuf_vl_arbiter
       left <= '0;
       fresh <= '1;
       candidate_ok <= '0;
-      candidate_entry <= '0;
-      candidate_vl <= '0;
-      candidate_hot <= '0;
-      candidate_left <= '0;
       high_blocks <= '0;
     end else begin
       for (int t = 0; t < 2; t++) begin
@@ -182,16 +178,12 @@ module ibuf_vl_arbiter
           entry[t] <= candidate_entry[t];
           left[t] <= remain[t];
           fresh[t] <= 1'b0;
-          candidate_left[t] <= remain[t];
         end else if (serve[t]) begin
           entry[t] <= candidate_entry[t] + 6'd1;
           fresh[t] <= 1'b1;
           candidate_ok[t] <= found_move[t][FOUND_W-1];
-          {candidate_entry[t], candidate_vl[t], candidate_hot[t], candidate_left[t]} <= found_move[t][FOUND_W-2:0];
         end else begin
           candidate_ok[t] <= found_stay[t][FOUND_W-1];
-          {candidate_entry[t], candidate_vl[t], candidate_hot[t]} <= found_stay[t][FOUND_W-2:8];
-          candidate_left[t] <= found_stay[t][7:0];
         end
       end
       if (!stall && !candidate_ready[LOW]) begin
@@ -200,6 +192,20 @@ module ibuf_vl_arbiter
         high_blocks <= 14'd0;
       end else if (serve[HIGH] && high_blocks < 14'h3F80) begin   // stop above 254 x 64
         high_blocks <= high_sum;
+      end
+    end
+  end
+
+  // The candidate fields have no reset, to keep it off their select. They are
+  // read only while candidate_ok is set, which reset clears.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 2; t++) begin
+      if (serve[t] && stay[t]) begin
+        candidate_left[t] <= remain[t];
+      end else if (serve[t]) begin
+        {candidate_entry[t], candidate_vl[t], candidate_hot[t], candidate_left[t]} <= found_move[t][FOUND_W-2:0];
+      end else begin
+        {candidate_entry[t], candidate_vl[t], candidate_hot[t], candidate_left[t]} <= found_stay[t][FOUND_W-2:0];
       end
     end
   end

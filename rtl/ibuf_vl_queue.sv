@@ -62,6 +62,27 @@ module ibuf_vl_queue
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0][BLK_W-1:0]  tail_block;     // first blocks of the last eight commits
   logic [DATA_VLS-1:0][SLOT_W-1:0]                 tail_next;
 
+  // The oldest due slot is the first at or above the head, else the first below it.
+  function automatic logic [DESC_SLOTS-1:0] oldest_due(
+    input logic [DESC_SLOTS-1:0] slots,
+    input logic [SLOT_W-1:0]     start
+  );
+    logic [DESC_SLOTS-1:0] upper;
+    logic [DESC_SLOTS-1:0] hit;
+    logic [DESC_SLOTS-1:0] pick;
+    logic                  seen;
+    for (int k = 0; k < DESC_SLOTS; k++) begin
+      upper[k] = SLOT_W'(k) >= start;
+    end
+    hit = (slots & upper) != '0 ? slots & upper : slots;
+    seen = 1'b0;
+    for (int k = 0; k < DESC_SLOTS; k++) begin
+      pick[k] = hit[k] && !seen;
+      seen = seen || hit[k];
+    end
+    return pick;
+  endfunction
+
   // EVENT DECODE
   logic [DATA_VLS-1:0] commit_hit;
   logic [DATA_VLS-1:0] direct;
@@ -71,6 +92,7 @@ module ibuf_vl_queue
   logic [DATA_VLS-1:0] chain_sent;
   logic [DATA_VLS-1:0] pf_ready;
   logic [DATA_VLS-1:0][SLOT_W-1:0] pf_slot;
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0] pf_pick;   // oldest due slot, one-hot
 
   logic                chain_send;
   logic                pf_send;
@@ -84,11 +106,10 @@ module ibuf_vl_queue
       pop_hit[v] = pop[v];
       pf_hit[v] = pf_grant[v];
       chain_sent[v] = chain_valid && chain_vl == VL_W'(v);
-      pf_slot[v] = head[v];
-      for (int k = DESC_SLOTS - 1; k >= 0; k--) begin
-        if (due[v][head[v] + SLOT_W'(k)]) begin
-          pf_slot[v] = head[v] + SLOT_W'(k);
-        end
+      pf_pick[v] = oldest_due(due[v], head[v]);
+      pf_slot[v] = '0;
+      for (int k = 0; k < DESC_SLOTS; k++) begin
+        pf_slot[v] = pf_slot[v] | (pf_pick[v][k] ? SLOT_W'(k) : '0);
       end
       pf_ready[v] = due[v] != '0 && !settled[v][LINKED_W];
       head_desc[v] = slot_desc[v][head[v]];
@@ -159,7 +180,7 @@ module ibuf_vl_queue
           end
           if (leave[v][k] && due_next[v]) begin
             due[v][k] <= 1'b1;
-          end else if (pf_hit[v] && pf_slot[v] == SLOT_W'(k)) begin
+          end else if (pf_hit[v] && pf_pick[v][k]) begin
             due[v][k] <= 1'b0;
           end
         end
@@ -348,7 +369,10 @@ module ibuf_vl_queue
       pf_grant[v] = pick[v] && !seen;
       pf_after[v] = seen;
       seen = seen || pick[v];
-      pf_vl_block[v] = slot_desc[v][pf_slot[v]][DESC_W-1 -: BLK_W];
+      pf_vl_block[v] = '0;
+      for (int k = 0; k < DESC_SLOTS; k++) begin
+        pf_vl_block[v] = pf_vl_block[v] | (pf_pick[v][k] ? slot_desc[v][k][DESC_W-1 -: BLK_W] : '0);
+      end
     end
     pf_send = ready != '0;
     pf_send_block = '0;
