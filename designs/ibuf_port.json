@@ -37,7 +37,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -83,7 +83,16 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=one_vl_5beat",
+      "+test=one_vl_1beat",
+      "+test=errors",
+      "+test=fc_resync",
+      "+test=quota",
+      "+test=arbitration",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

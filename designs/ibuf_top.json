@@ -74,7 +74,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -122,7 +122,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=one_vl_5beat",
+      "+test=one_vl_1beat",
+      "+test=errors",
+      "+test=fc_resync",
+      "+test=quota",
+      "+test=arbitration",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

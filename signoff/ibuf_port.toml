@@ -20,3 +20,30 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# PARTITION BOUNDARY
+# South pins keep 15 ps of the top's budget for its pin wire. Every other
+# pin is registered inside and meets a transit register of the top, which
+# takes 460 ps of the cycle and leaves the partition 180 ps.
+[[timing.port]]
+name = "link_credit_*"
+modes = ["func"]
+output_ns = [0.0, 0.275]
+
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+input_ns = [0.030, 0.265]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

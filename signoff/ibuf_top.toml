@@ -31,10 +31,32 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "ibuf_port"
 lef = "build/ibuf_port/views/ibuf_port.lef"
 gds = "build/ibuf_port/final.gds"
-lib = { slow = "build/ibuf_port/views/ibuf_port_slow.lib", fast = "build/ibuf_port/views/ibuf_port_fast.lib" }
+lib = { slow = "build/ibuf_port/views/ibuf_port_slow.lib", typical = "build/ibuf_port/views/ibuf_port_typical.lib", fast = "build/ibuf_port/views/ibuf_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# PORTS BEYOND THE LOCKED INTERFACES
+# hresetn is timed like the AHB bus it resets. Scan pins are idle in the
+# functional mode and get 320 ps against core_clk there. The rest (clocks
+# and resets) take the south budget with the driver and load of the switch.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.26]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,54 @@
+SHELL := /bin/bash
+THREADS ?= 8
+LEVELS := ibuf_port ibuf_top
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include flow/flow.mk
+include model/murphi/model.mk
+
+.PHONY: test ci function early floorplan-check flow-gate lec sim cases signoff help
+
+help:
+	@echo "make test       the CI checks (README)"
+	@echo "make sim        every bench run in the simulator"
+	@echo "make model      the Murphi models (outside CI)"
+	@echo "make place      both levels through placement"
+	@echo "make signoff    every level from a clean build, then the sign-off command"
+
+test: ci
+
+# CI
+# Each step runs even when an earlier one failed, and the summary line
+# counts them.
+CI_STEPS := function-ibuf_port function-ibuf_top place early-ibuf_port early-ibuf_top floorplan-check flow-gate lec
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# FUNCTION
+# The bench runs on the RTL at both levels, with the lock compared.
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.function
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+early-%: build/%/placed.def
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def --out build/signoff/$*.early
+
+# PLACED DESIGN AGAINST THE FLOORPLAN AND SCAN TARGETS
+floorplan-check: $(foreach level,$(LEVELS),build/$(level)/placed.def)
+	python3 checks/floorplan_check.py $(LEVELS)
+
+# FLOW REPORTS AGAINST THE PENDING LIST
+flow-gate:
+	python3 checks/flow_gate.py $(LEVELS)
+
+# EQUIVALENCE OF THE LAST NETLIST WITH THE RTL

@@ -1,0 +1,184 @@
+# MODE
+# The flow leaves the test inputs free (mode "flow"), so that shift paths get
+# hold repair. Sign-off sets SIGNOFF_MODE to func or shift.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+set ports {0 1 2 3}
+
+# CLOCKS
+if {$mode ne "shift"} {
+  create_clock -name core_clk -period 640 [get_ports core_clk]
+  # 1.5625 GHz at +100 ppm
+  foreach p $ports {
+    create_clock -name rx_clk$p -period 639.93 [get_ports rx_clk$p]
+  }
+  create_clock -name hclk -period 3200 [get_ports hclk]
+}
+if {$mode eq "flow"} {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+}
+
+# The partitions' views are written in functional mode, so their clock pins
+# are core_clk and rx_clk. In shift the tester drives these pins with the
+# shift clock too, which the partitions' own muxes select anyway.
+if {$mode eq "shift"} {
+  create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+}
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# The clock muxes of both levels pass either clock while scan_mode is free,
+# and a register sees exactly one of them at a time.
+if {$mode eq "flow"} {
+  set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
+    -group [get_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}]
+}
+
+# TEST MODE
+# Shift holds scan_mode and scan_en at 1, functional operation at 0.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have typical views only, so they take 10% both ways.
+set srams [get_lib_cells {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+set_timing_derate -early -cell_check 1.10 $srams
+set_timing_derate -late -cell_check 1.10 $srams
+
+# DRIVERS AND LOADS
+# The switch drives each pin with an x4 buffer. The load is the next buffer
+# (0.5 fF) behind up to 50 um of wire at 0.17 fF/um, about 9 fF, so 10 fF.
+# Timing views are written without the driver, which the model would
+# otherwise count into every arc.
+if {![info exists ::env(VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PORT GROUPS
+set functional_in {}
+set functional_out {}
+foreach p $ports {
+  set south_in($p) [get_ports "link${p}_valid link${p}_sop link${p}_eop link${p}_end* link${p}_flow link${p}_oport* link${p}_data*"]
+  set south_out($p) [get_ports "link${p}_credit_*"]
+  set north_in($p) [get_ports "xbar${p}_credit xbar${p}_grant_*"]
+  set north_out($p) [get_ports "xbar${p}_valid xbar${p}_sop xbar${p}_eop xbar${p}_end* xbar${p}_data* xbar${p}_req_*"]
+  lappend functional_in {*}$south_in($p) {*}$north_in($p)
+  lappend functional_out {*}$south_out($p) {*}$north_out($p)
+}
+set ahb_in [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_burst* ahb_prot* ahb_wdata* ahb_ready hresetn}]
+set ahb_out [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
+lappend functional_in {*}$ahb_in
+lappend functional_out {*}$ahb_out
+
+if {$mode ne "shift"} {
+
+  # SOUTH: BEATS IN ON RX_CLK0-3
+  # The receive registers are inside the partition, which the mean arrival
+  # leaves out, so these count from the rx_clk pin.
+  foreach p $ports {
+    set rx [at_mean_arrival rx_clk$p]
+    set_input_delay {*}$rx -max 250 $south_in($p)
+    set_input_delay {*}$rx -min 30 $south_in($p)
+  }
+
+  # SOUTH: CREDIT UPDATES, NORTH: READ LINKS, REQUESTS, CREDITS AND GRANTS
+  set core [at_mean_arrival core_clk]
+  foreach p $ports {
+    set_output_delay {*}$core -max 260 $south_out($p)
+    set_output_delay {*}$core -min 0 $south_out($p)
+    set_output_delay {*}$core -max 320 $north_out($p)
+    set_output_delay {*}$core -min 0 $north_out($p)
+    set_input_delay {*}$core -max 300 $north_in($p)
+    set_input_delay {*}$core -min 0 $north_in($p)
+  }
+
+  # WEST: AHB-LITE ON HCLK
+  # hresetn is released synchronously to hclk, as AMBA requires, and is timed
+  # like the bus.
+  set bus [at_mean_arrival hclk]
+  set_input_delay {*}$bus -max 1400 $ahb_in
+  set_input_delay {*}$bus -min 0 $ahb_in
+  set_output_delay {*}$bus -max 1400 $ahb_out
+  set_output_delay {*}$bus -min 0 $ahb_out
+
+  # CLOCK DOMAIN CROSSINGS
+  # The AHB slave crosses each access to core_clk by a request and acknowledge
+  # handshake, and holds the address and data still until the other side has
+  # taken them. Each crossing is bounded by one core period. Hold does not
+  # apply between asynchronous clocks.
+  set_max_delay 640 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+  set_max_delay 640 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+}
+
+if {$mode eq "shift"} {
+
+  # FUNCTIONAL PORTS IN SHIFT
+  # Every register runs on scan_clk, so the functional ports are given a
+  # tester's budget of a fifth of the period.
+  set_input_delay -clock scan_clk -max 2000 $functional_in
+  set_input_delay -clock scan_clk -min 0 $functional_in
+  set_output_delay -clock scan_clk -max 2000 $functional_out
+  set_output_delay -clock scan_clk -min 0 $functional_out
+}
+
+# SCAN
+# A fifth of the 10 ns shift period on each side for the tester.
+if {$mode ne "func"} {
+  set_input_delay -clock scan_clk -max 2000 [get_ports {scan_in* scan_en}]
+  set_input_delay -clock scan_clk -min 0 [get_ports {scan_in* scan_en}]
+  set_output_delay -clock scan_clk -max 2000 [get_ports scan_out*]
+  set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+}
+
+# IDLE TEST AND CLOCK PORTS
+# In functional mode the scan ports carry nothing, and scan_clk stops at the
+# clock muxes that case analysis holds, as hclk does in shift. They get the
+# running clock's budget so that every port stays constrained.
+if {$mode eq "func"} {
+  set_input_delay -clock core_clk -max 320 [get_ports {scan_in* scan_clk}]
+  set_input_delay -clock core_clk -min 0 [get_ports {scan_in* scan_clk}]
+  set_output_delay -clock core_clk -max 320 [get_ports scan_out*]
+  set_output_delay -clock core_clk -min 0 [get_ports scan_out*]
+}
+if {$mode eq "shift"} {
+  set_input_delay -clock scan_clk -max 2000 [get_ports hclk]
+  set_input_delay -clock scan_clk -min 0 [get_ports hclk]
+}
+
+# RESETS
+# core_rst_n reaches the asynchronous clears of the top's reset synchronizers
+# and, through each partition's pin, those inside it. rx_rst_n0-3 go straight
+# to their partitions. Assertion is bounded by half a core period at this
+# level, and removal is the synchronizers' job, so hold is not checked.
+set_max_delay 320 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+foreach p $ports {
+  set_max_delay 320 -ignore_clock_latency -from [get_ports rx_rst_n$p] -to [get_pins u_port$p/rx_rst_n]
+  set_false_path -hold -from [get_ports rx_rst_n$p]
+}
