@@ -52,3 +52,8 @@ flow-gate:
 	python3 checks/flow_gate.py $(LEVELS)
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
+
+# EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
+# Both levels run, and the step fails if either does.
+lec: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
+	@status=0; for level in $(LEVELS); do $(call lec_level,$$level) || status=1; done; exit $$status

@@ -22,9 +22,6 @@ pnr_script = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 sim_command = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
 # EQUIVALENCE
-# $(call lec_command,JOB)
-lec_command = $(LEC) --config $(1)
-
 # $(call lec_level,LEVEL)
 # The netlist written from 5_place.odb against rtl/, in build/LEVEL/lec.
 lec_level = SYNTH=$(SYNTH) PNR=$(PNR) LEC=$(LEC) tools/lec.sh $(1) build/$(1)/lec
