@@ -77,7 +77,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_port0",
@@ -93,7 +93,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ibuf_model.py",

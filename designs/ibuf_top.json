@@ -117,7 +117,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -132,7 +132,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ibuf_model.py",

@@ -1,0 +1,2011 @@
+module ibuf_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ibuf_pkg::*;
+
+  // CONSTANTS
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_PACKETS = 4096;
+  localparam int MAX_OPS = 1024;
+  localparam int SET_WORKLOAD = 0;
+  localparam int SET_FIVE_BEAT = 1;
+  localparam int SET_ONE_BEAT = 2;
+  localparam int SET_LATENCY = 3;
+  localparam int CODE_GOOD = 0;
+  localparam int COUNT_GOOD = 0;
+  localparam int COUNT_CUT = 4;
+  localparam int COUNT_OVERFLOW = 5;
+  localparam int COUNT_FC_GOOD = 6;
+  localparam int COUNT_FC_BAD = 7;
+  localparam int ITEM_DATA = 0;
+  localparam int ITEM_FC = 1;
+  localparam int ITEM_STRAY = 2;
+  localparam int ITEM_CUT = 3;
+  localparam int ITEM_SKIP = 4;
+  localparam int GRANT_RANDOM = 0;
+  localparam int GRANT_SLOW = 1;
+  localparam int GRANT_NOW = 2;
+  localparam int IDLE_SPACING = 4090;     // rx cycles between the clock-compensation idles
+  localparam int QUIET_CYCLES = 96;
+  localparam int RESET_GRACE = 12;        // core cycles for updates already in flight at a reset
+  localparam int UNCERTAIN_CYCLES = 40;   // packets ending this close to an rx reset may be cut
+  localparam int REBUILD_CYCLES = 320;    // after core_rst_n: free lists, then a flow-control round
+  localparam logic [31:0] ID_VALUE = 32'h1BF0_0100;
+
+  typedef struct packed {
+    logic [15:0] first;
+    logic [7:0]  beats;
+    logic [4:0]  last_end;
+    logic [3:0]  vl;
+    logic [2:0]  code;
+    logic [12:0] bytes;
+    logic [7:0]  blocks;
+  } packet_t;
+
+  typedef struct packed {
+    logic [15:0] packet;
+    logic [5:0]  oport;
+    logic [3:0]  vl;
+    logic [7:0]  blocks;
+    logic        uncertain;
+    logic [31:0] started;
+    logic [31:0] ended;
+    logic [31:0] ripe;
+    logic [31:0] requested;
+  } record_t;
+
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [15:0] packet;
+    logic [3:0]  vl;
+    logic [11:0] fctbs;
+    logic        explicit_fctbs;
+    logic [3:0]  op;
+    logic        corrupt;
+    logic [7:0]  beats;
+    logic        first_cycle;    // sent right after a reset, so dropped
+  } item_t;
+
+  typedef struct packed {
+    logic         valid;
+    logic         sop;
+    logic         eop;
+    logic [4:0]   last_end;
+    logic         flow;
+    logic [5:0]   oport;
+    logic [255:0] data;
+  } beat_t;
+
+  // CLOCKS AND RESETS
+  real core_period = 0.64;
+  real rx_period = 0.63993;
+  real hclk_period = 3.2;
+  logic core_clk = 1'b0;
+  logic rx_clk [PORTS];
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic rx_rst_n [PORTS];
+  logic hresetn = 1'b0;
+  longint cycle = 0;
+
+  // SOUTH PINS
+  logic         link_valid [PORTS];
+  logic         link_sop [PORTS];
+  logic         link_eop [PORTS];
+  logic [4:0]   link_end [PORTS];
+  logic         link_flow [PORTS];
+  logic [5:0]   link_oport [PORTS];
+  logic [255:0] link_data [PORTS];
+  logic         link_credit_valid [PORTS];
+  logic [3:0]   link_credit_vl [PORTS];
+  logic [11:0]  link_credit_limit [PORTS];
+
+  // NORTH PINS
+  logic         xbar_valid [PORTS];
+  logic         xbar_sop [PORTS];
+  logic         xbar_eop [PORTS];
+  logic [4:0]   xbar_end [PORTS];
+  logic [287:0] xbar_data [PORTS];
+  logic         xbar_req_valid [PORTS];
+  logic [3:0]   xbar_req_vl [PORTS];
+  logic [5:0]   xbar_req_oport [PORTS];
+  logic [6:0]   xbar_req_blocks [PORTS];
+  logic         xbar_credit [PORTS];
+  logic         xbar_grant_valid [PORTS];
+  logic [3:0]   xbar_grant_vl [PORTS];
+
+  // WEST PINS
+  logic         ahb_sel = 1'b0;
+  logic [15:0]  ahb_addr = '0;
+  logic [1:0]   ahb_trans = '0;
+  logic         ahb_write = 1'b0;
+  logic [2:0]   ahb_size = 3'd2;
+  logic [2:0]   ahb_burst = '0;
+  logic [3:0]   ahb_prot = 4'b0011;
+  logic [31:0]  ahb_wdata = '0;
+  logic         ahb_ready;
+  logic         ahb_readyout;
+  logic [31:0]  ahb_rdata;
+  logic         ahb_resp;
+  logic [39:0]  scan_out;
+
+  // single slave on the bus
+  assign ahb_ready = ahb_readyout;
+
+  // TEST DATA
+  logic [287:0] beat_mem [MAX_BEATS];
+  logic [63:0]  packet_mem [MAX_PACKETS];
+  logic [31:0]  set_mem [16];
+  logic [63:0]  secded_mask [8];
+  logic [31:0]  arb_mem [512];
+  logic [127:0] op_mem [MAX_OPS];
+  logic [47:0]  fc_vectors [16];
+
+  // TRANSMITTER STATE
+  item_t        tx_ctrl [PORTS][$];
+  int           tx_stream [PORTS][DATA_VLS][$];
+  item_t        tx_cur [PORTS];
+  packet_t      tx_packet [PORTS];
+  bit           tx_busy [PORTS];
+  int           tx_beat [PORTS];
+  int           tx_total [PORTS];
+  logic [11:0]  tx_count [PORTS][DATA_VLS];
+  logic [11:0]  tx_limit [PORTS][DATA_VLS];
+  bit           tx_limit_valid [PORTS][DATA_VLS];
+  bit           link_up [PORTS];
+  bit           stream_on [PORTS];
+  int           stream_next [PORTS];
+  int           idle_gap [PORTS];
+  int           fc_period [PORTS];
+  int           fc_timer [PORTS];
+  int           fc_round [PORTS];
+  int           oport_seq [PORTS][DATA_VLS];
+  longint       uncertain_until [PORTS];
+  bit           tx_record_open [PORTS];
+  int           tx_record_vl [PORTS];
+  int           tx_beats_sent [PORTS];
+  int           packets_started [PORTS];
+  bit           tx_certain [PORTS];
+
+  // CREDIT MONITOR STATE
+  logic [11:0]  seen_last [PORTS][DATA_VLS];
+  bit           seen_valid [PORTS][DATA_VLS];
+  bit           expect_invalid [PORTS][DATA_VLS];
+  longint       grace_until [PORTS];
+  int           quota [PORTS][DATA_VLS];
+  int           quota_bound [PORTS][DATA_VLS];
+  longint       quota_settle [PORTS][DATA_VLS];
+
+  // CROSSBAR MODEL STATE
+  record_t      expect_q [PORTS][DATA_VLS][$];
+  record_t      request_q [PORTS][DATA_VLS][$];
+  record_t      deliver_q [PORTS][$];
+  record_t      deliver_cur [PORTS];
+  bit           deliver_active [PORTS];
+  int           deliver_beat [PORTS];
+  int           blocks_started [PORTS];
+  int           returns_driven [PORTS];
+  bit           return_last [PORTS];
+  longint       return_due [PORTS][$];
+  int           grant_mode [PORTS];
+  bit           hold [PORTS];
+  bit           grant_now [PORTS];
+  longint       last_grant [PORTS];
+  int           delivered_good [PORTS];
+  int           request_log [PORTS][$];
+  bit           request_log_on = 1'b0;
+  longint       xbar_reset_until = 0;
+
+  // EXPECTED COUNTERS
+  int           count_min [PORTS][8];
+  int           count_max [PORTS][8];
+
+  // MEASUREMENT
+  bit           window_on = 1'b0;
+  real          window_start = 0.0;
+  real          window_end = 0.0;
+  longint       window_in_beats = 0;
+  longint       window_out_beats = 0;
+  bit           probe_on [PORTS];
+  int           probe_vl [PORTS];
+  longint       probe_grant [PORTS];
+  longint       probe_first [PORTS];
+  longint       probe_eop [PORTS];
+  longint       probe_update [PORTS];
+  int           probe_stream [PORTS];
+  bit           probe_done [PORTS];
+
+  // RUN CONTROL
+  bit           checks_on = 1'b0;
+  int           errors = 0;
+  longint       last_activity = 0;
+  int unsigned  rng_state = 32'h1234_5678;
+  int           seed = 1;
+  string        test_name = "workload";
+  bit           trace = 1'b0;
+  int           max_errors = 40;
+  bit           ahb_busy = 1'b0;
+  logic [31:0]  forked_value = '0;
+  bit           forked_error = 1'b0;
+  bit           forked_aborted = 1'b0;
+  longint       core_reset_at = 0;
+
+  // DESIGN UNDER TEST
+  ibuf_top dut (
+    .core_clk           (core_clk),
+    .rx_clk0            (rx_clk[0]),
+    .rx_clk1            (rx_clk[1]),
+    .rx_clk2            (rx_clk[2]),
+    .rx_clk3            (rx_clk[3]),
+    .hclk               (hclk),
+    .scan_clk           (scan_clk),
+    .core_rst_n         (core_rst_n),
+    .rx_rst_n0          (rx_rst_n[0]),
+    .rx_rst_n1          (rx_rst_n[1]),
+    .rx_rst_n2          (rx_rst_n[2]),
+    .rx_rst_n3          (rx_rst_n[3]),
+    .hresetn            (hresetn),
+    .scan_mode          (1'b0),
+    .scan_en            (1'b0),
+    .scan_in            (40'd0),
+    .scan_out           (scan_out),
+    .link0_valid        (link_valid[0]),
+    .link0_sop          (link_sop[0]),
+    .link0_eop          (link_eop[0]),
+    .link0_end          (link_end[0]),
+    .link0_flow         (link_flow[0]),
+    .link0_oport        (link_oport[0]),
+    .link0_data         (link_data[0]),
+    .link0_credit_valid (link_credit_valid[0]),
+    .link0_credit_vl    (link_credit_vl[0]),
+    .link0_credit_limit (link_credit_limit[0]),
+    .xbar0_valid        (xbar_valid[0]),
+    .xbar0_sop          (xbar_sop[0]),
+    .xbar0_eop          (xbar_eop[0]),
+    .xbar0_end          (xbar_end[0]),
+    .xbar0_data         (xbar_data[0]),
+    .xbar0_req_valid    (xbar_req_valid[0]),
+    .xbar0_req_vl       (xbar_req_vl[0]),
+    .xbar0_req_oport    (xbar_req_oport[0]),
+    .xbar0_req_blocks   (xbar_req_blocks[0]),
+    .xbar0_credit       (xbar_credit[0]),
+    .xbar0_grant_valid  (xbar_grant_valid[0]),
+    .xbar0_grant_vl     (xbar_grant_vl[0]),
+    .link1_valid        (link_valid[1]),
+    .link1_sop          (link_sop[1]),
+    .link1_eop          (link_eop[1]),
+    .link1_end          (link_end[1]),
+    .link1_flow         (link_flow[1]),
+    .link1_oport        (link_oport[1]),
+    .link1_data         (link_data[1]),
+    .link1_credit_valid (link_credit_valid[1]),
+    .link1_credit_vl    (link_credit_vl[1]),
+    .link1_credit_limit (link_credit_limit[1]),
+    .xbar1_valid        (xbar_valid[1]),
+    .xbar1_sop          (xbar_sop[1]),
+    .xbar1_eop          (xbar_eop[1]),
+    .xbar1_end          (xbar_end[1]),
+    .xbar1_data         (xbar_data[1]),
+    .xbar1_req_valid    (xbar_req_valid[1]),
+    .xbar1_req_vl       (xbar_req_vl[1]),
+    .xbar1_req_oport    (xbar_req_oport[1]),
+    .xbar1_req_blocks   (xbar_req_blocks[1]),
+    .xbar1_credit       (xbar_credit[1]),
+    .xbar1_grant_valid  (xbar_grant_valid[1]),
+    .xbar1_grant_vl     (xbar_grant_vl[1]),
+    .link2_valid        (link_valid[2]),
+    .link2_sop          (link_sop[2]),
+    .link2_eop          (link_eop[2]),
+    .link2_end          (link_end[2]),
+    .link2_flow         (link_flow[2]),
+    .link2_oport        (link_oport[2]),
+    .link2_data         (link_data[2]),
+    .link2_credit_valid (link_credit_valid[2]),
+    .link2_credit_vl    (link_credit_vl[2]),
+    .link2_credit_limit (link_credit_limit[2]),
+    .xbar2_valid        (xbar_valid[2]),
+    .xbar2_sop          (xbar_sop[2]),
+    .xbar2_eop          (xbar_eop[2]),
+    .xbar2_end          (xbar_end[2]),
+    .xbar2_data         (xbar_data[2]),
+    .xbar2_req_valid    (xbar_req_valid[2]),
+    .xbar2_req_vl       (xbar_req_vl[2]),
+    .xbar2_req_oport    (xbar_req_oport[2]),
+    .xbar2_req_blocks   (xbar_req_blocks[2]),
+    .xbar2_credit       (xbar_credit[2]),
+    .xbar2_grant_valid  (xbar_grant_valid[2]),
+    .xbar2_grant_vl     (xbar_grant_vl[2]),
+    .link3_valid        (link_valid[3]),
+    .link3_sop          (link_sop[3]),
+    .link3_eop          (link_eop[3]),
+    .link3_end          (link_end[3]),
+    .link3_flow         (link_flow[3]),
+    .link3_oport        (link_oport[3]),
+    .link3_data         (link_data[3]),
+    .link3_credit_valid (link_credit_valid[3]),
+    .link3_credit_vl    (link_credit_vl[3]),
+    .link3_credit_limit (link_credit_limit[3]),
+    .xbar3_valid        (xbar_valid[3]),
+    .xbar3_sop          (xbar_sop[3]),
+    .xbar3_eop          (xbar_eop[3]),
+    .xbar3_end          (xbar_end[3]),
+    .xbar3_data         (xbar_data[3]),
+    .xbar3_req_valid    (xbar_req_valid[3]),
+    .xbar3_req_vl       (xbar_req_vl[3]),
+    .xbar3_req_oport    (xbar_req_oport[3]),
+    .xbar3_req_blocks   (xbar_req_blocks[3]),
+    .xbar3_credit       (xbar_credit[3]),
+    .xbar3_grant_valid  (xbar_grant_valid[3]),
+    .xbar3_grant_vl     (xbar_grant_vl[3]),
+    .ahb_sel            (ahb_sel),
+    .ahb_addr           (ahb_addr),
+    .ahb_trans          (ahb_trans),
+    .ahb_write          (ahb_write),
+    .ahb_size           (ahb_size),
+    .ahb_burst          (ahb_burst),
+    .ahb_prot           (ahb_prot),
+    .ahb_wdata          (ahb_wdata),
+    .ahb_ready          (ahb_ready),
+    .ahb_readyout       (ahb_readyout),
+    .ahb_rdata          (ahb_rdata),
+    .ahb_resp           (ahb_resp)
+  );
+
+  // HELPERS
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned random_next();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic packet_t packet_of(input int index);
+    logic [63:0] word;
+    packet_t result;
+    word = packet_mem[index];
+    result.first = word[15:0];
+    result.beats = word[23:16];
+    result.last_end = word[28:24];
+    result.vl = word[32:29];
+    result.code = word[36:34];
+    result.bytes = word[49:37];
+    result.blocks = word[57:50];
+    return result;
+  endfunction
+
+  function automatic logic [31:0] secded(input logic [255:0] data);
+    logic [31:0] check;
+    check = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        check[8*lane+bit_index] = ^(data[64*lane +: 64] & secded_mask[bit_index]);
+      end
+    end
+    return check;
+  endfunction
+
+  function automatic logic [15:0] crc16(input logic [31:0] bytes);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = 0; i < 4; i++) begin
+      crc ^= {8'h00, bytes[8*i +: 8]};
+      for (int k = 0; k < 8; k++) begin
+        crc = crc[0] ? ((crc >> 1) ^ 16'hD008) : (crc >> 1);
+      end
+    end
+    return ~crc;
+  endfunction
+
+  function automatic int blocks_of_beats(input int beats);
+    return (beats + 1) / 2;
+  endfunction
+
+  function automatic int quota_addr(input int port, input int vl);
+    return 32'h1000 * (port + 1) + 32'h200 + 4 * vl;
+  endfunction
+
+  function automatic int credit_addr(input int port, input int vl);
+    return 32'h1000 * (port + 1) + 32'h280 + 4 * vl;
+  endfunction
+
+  function automatic int counter_addr(input int port, input int outcome);
+    return 32'h1000 * (port + 1) + 32'h300 + 4 * outcome;
+  endfunction
+
+  function automatic void expect_count(input int port, input int outcome, input bit certain);
+    count_max[port][outcome]++;
+    if (certain) begin
+      count_min[port][outcome]++;
+    end
+  endfunction
+
+  // A packet that may be cut or lost: any count from none to its own outcome or cut.
+  function automatic void make_uncertain(input int port, input int outcome);
+    count_min[port][outcome]--;
+    count_max[port][COUNT_CUT]++;
+  endfunction
+
+  function automatic void push_item(input int port, input item_t item);
+    tx_ctrl[port].push_back(item);
+  endfunction
+
+  function automatic item_t data_item(input int index);
+    item_t item;
+    item = '0;
+    item.kind = ITEM_DATA;
+    item.packet = index;
+    return item;
+  endfunction
+
+  function automatic item_t fc_item(input int vl, input bit explicit_fctbs, input int fctbs,
+                                    input int op, input bit corrupt);
+    item_t item;
+    item = '0;
+    item.kind = ITEM_FC;
+    item.vl = vl;
+    item.explicit_fctbs = explicit_fctbs;
+    item.fctbs = fctbs;
+    item.op = op;
+    item.corrupt = corrupt;
+    return item;
+  endfunction
+
+  // TRANSMITTERS
+
+  function automatic bit credit_ok(input int port, input int vl, input int blocks);
+    logic [11:0] room;
+    if (vl >= DATA_VLS) begin
+      return 1'b1;
+    end
+    if (!tx_limit_valid[port][vl]) begin
+      return 1'b0;
+    end
+    room = tx_limit[port][vl] - tx_count[port][vl] - blocks;
+    return room <= 12'd2048;
+  endfunction
+
+  // A start beat of a data packet: records, counts and the block count of the transmitter.
+  function automatic void start_packet(input int port, input item_t item, input packet_t packet,
+                                       input int beats);
+    record_t record;
+    bit certain;
+    certain = cycle >= uncertain_until[port];
+    tx_certain[port] = certain;
+    tx_record_open[port] = 1'b0;
+    if (packet.vl < DATA_VLS) begin
+      tx_count[port][packet.vl] += blocks_of_beats(beats);
+    end
+    if (item.kind == ITEM_CUT) begin
+      expect_count(port, COUNT_CUT, certain);
+      return;
+    end
+    expect_count(port, int'(packet.code), certain);
+    if (!certain) begin
+      count_max[port][COUNT_CUT]++;
+      count_max[port][COUNT_OVERFLOW]++;
+    end
+    if (packet.code != CODE_GOOD) begin
+      return;
+    end
+    record = '0;
+    record.packet = item.packet;
+    record.oport = oport_seq[port][packet.vl][5:0];
+    record.vl = packet.vl;
+    record.blocks = packet.blocks;
+    record.uncertain = !certain;
+    record.started = cycle;
+    record.ended = '1;
+    oport_seq[port][packet.vl]++;
+    expect_q[port][packet.vl].push_back(record);
+    if (trace) begin
+      $display("%0d: port %0d send VL %0d oport %0d blocks %0d packet %0d, may be lost %0b", cycle,
+               port, packet.vl, record.oport, packet.blocks, item.packet, !certain);
+    end
+    tx_record_open[port] = 1'b1;
+    tx_record_vl[port] = packet.vl;
+  endfunction
+
+  function automatic void end_packet(input int port);
+    int last;
+    if (tx_record_open[port]) begin
+      last = expect_q[port][tx_record_vl[port]].size() - 1;
+      if (last >= 0) begin
+        expect_q[port][tx_record_vl[port]][last].ended = cycle;
+      end
+    end
+    tx_record_open[port] = 1'b0;
+  endfunction
+
+  // The link goes down in the middle of a packet: its end never comes.
+  function automatic void abort_packet(input int port);
+    int last;
+    if (tx_busy[port] && tx_cur[port].kind == ITEM_DATA) begin
+      if (tx_record_open[port]) begin
+        last = expect_q[port][tx_record_vl[port]].size() - 1;
+        if (last >= 0) begin
+          if (!expect_q[port][tx_record_vl[port]][last].uncertain) begin
+            make_uncertain(port, COUNT_GOOD);
+          end
+          void'(expect_q[port][tx_record_vl[port]].pop_back());
+        end
+      end else if (tx_certain[port] && tx_packet[port].code != CODE_GOOD) begin
+        make_uncertain(port, int'(tx_packet[port].code));
+      end
+    end
+    if (tx_busy[port] && tx_cur[port].kind == ITEM_CUT && tx_certain[port]) begin
+      make_uncertain(port, COUNT_CUT);
+    end
+    tx_busy[port] = 1'b0;
+    tx_record_open[port] = 1'b0;
+  endfunction
+
+  function automatic beat_t fc_beat(input int port, input item_t item);
+    beat_t beat;
+    logic [11:0] fctbs;
+    logic [31:0] body;
+    logic [15:0] lpcrc;
+    bit good;
+    bit certain;
+    fctbs = item.explicit_fctbs ? item.fctbs : (item.vl < DATA_VLS ? tx_count[port][item.vl] : 12'd0);
+    if (item.vl < DATA_VLS) begin
+      tx_count[port][item.vl] = fctbs;
+    end
+    body = {8'h00, item.vl, 4'h0, fctbs[7:0], item.op, fctbs[11:8]};
+    lpcrc = crc16(body);
+    if (item.corrupt) begin
+      lpcrc ^= 16'h0001;
+    end
+    beat = '0;
+    beat.valid = 1'b1;
+    beat.sop = 1'b1;
+    beat.eop = 1'b1;
+    beat.flow = 1'b1;
+    beat.last_end = 5'd5;
+    beat.data[47:0] = {lpcrc[15:8], lpcrc[7:0], body};
+    good = !item.corrupt && item.op < 2 && item.vl < DATA_VLS;
+    certain = cycle >= uncertain_until[port];
+    if (trace) begin
+      $display("%0d: port %0d flow control VL %0d FCTBS %0d op %0d good %0b first cycle %0b", cycle,
+               port, item.vl, fctbs, item.op, good, item.first_cycle);
+    end
+    if (!item.first_cycle) begin
+      expect_count(port, good ? COUNT_FC_GOOD : COUNT_FC_BAD, certain);
+      if (good) begin
+        expect_invalid[port][item.vl] = 1'b0;
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic item_t next_stream_item(input int port);
+    item_t item;
+    int vl;
+    packet_t packet;
+    item = '0;
+    item.kind = 4'hF;
+    if (fc_period[port] > 0 && fc_timer[port] >= fc_period[port]) begin
+      item = fc_item(fc_round[port], 1'b0, 0, 0, 1'b0);
+      fc_round[port]++;
+      if (fc_round[port] == DATA_VLS) begin
+        fc_round[port] = 0;
+        fc_timer[port] = 0;
+      end
+      return item;
+    end
+    for (int step = 0; step < DATA_VLS; step++) begin
+      vl = (stream_next[port] + step) % DATA_VLS;
+      if (tx_stream[port][vl].size() > 0) begin
+        packet = packet_of(tx_stream[port][vl][0]);
+        if (credit_ok(port, vl, packet.blocks) && idle_gap[port] + packet.beats < IDLE_SPACING) begin
+          item = data_item(tx_stream[port][vl].pop_front());
+          stream_next[port] = (vl + 1) % DATA_VLS;
+          return item;
+        end
+      end
+    end
+    return item;
+  endfunction
+
+  // One rx_clk edge of a transmitter: the beat it drives for the next edge.
+  function automatic beat_t tx_step(input int port);
+    beat_t beat;
+    item_t item;
+    packet_t packet;
+    logic [287:0] word;
+    beat = '0;
+    fc_timer[port]++;
+    if (!link_up[port]) begin
+      abort_packet(port);
+      idle_gap[port] = 0;
+      return beat;
+    end
+    if (!tx_busy[port]) begin
+      item = '0;
+      item.kind = 4'hF;
+      while (tx_ctrl[port].size() > 0 && tx_ctrl[port][0].kind == ITEM_SKIP) begin
+        item = tx_ctrl[port].pop_front();
+        tx_count[port][item.vl] += item.fctbs;
+        item.kind = 4'hF;
+      end
+      if (tx_ctrl[port].size() > 0) begin
+        item = tx_ctrl[port][0];
+        if (item.kind == ITEM_DATA || item.kind == ITEM_CUT) begin
+          packet = packet_of(item.packet);
+          if (!credit_ok(port, packet.vl, packet.blocks)) begin
+            item.kind = 4'hF;
+          end
+        end
+        if (item.kind != 4'hF) begin
+          void'(tx_ctrl[port].pop_front());
+        end
+      end else if (stream_on[port]) begin
+        item = next_stream_item(port);
+      end
+      if (item.kind == 4'hF) begin
+        idle_gap[port] = 0;
+        return beat;
+      end
+      tx_cur[port] = item;
+      tx_busy[port] = 1'b1;
+      tx_beat[port] = 0;
+      if (item.kind == ITEM_FC) begin
+        beat = fc_beat(port, item);
+        tx_busy[port] = 1'b0;
+        idle_gap[port]++;
+        tx_beats_sent[port]++;
+        return beat;
+      end
+      if (item.kind == ITEM_STRAY) begin
+        tx_total[port] = item.packet;
+      end else begin
+        tx_packet[port] = packet_of(item.packet);
+        tx_total[port] = item.kind == ITEM_CUT ? int'(item.beats) : int'(tx_packet[port].beats);
+        start_packet(port, item, tx_packet[port], tx_total[port]);
+        packets_started[port]++;
+      end
+    end
+    item = tx_cur[port];
+    beat.valid = 1'b1;
+    if (item.kind == ITEM_STRAY) begin
+      beat.data = {random_next(), random_next(), random_next(), random_next(),
+                   random_next(), random_next(), random_next(), random_next()};
+    end else begin
+      packet = tx_packet[port];
+      word = beat_mem[int'(packet.first) + tx_beat[port]];
+      beat.data = word[255:0];
+      beat.sop = tx_beat[port] == 0;
+      beat.eop = item.kind == ITEM_DATA && tx_beat[port] == int'(packet.beats) - 1;
+      beat.last_end = beat.eop ? packet.last_end : 5'd31;
+      beat.oport = beat.sop ? oport_seq[port][packet.vl < DATA_VLS ? packet.vl : 0][5:0] - 6'd1 : 6'd0;
+    end
+    tx_beat[port]++;
+    idle_gap[port]++;
+    tx_beats_sent[port]++;
+    if (tx_beat[port] == tx_total[port]) begin
+      tx_busy[port] = 1'b0;
+      if (item.kind == ITEM_DATA) begin
+        end_packet(port);
+      end
+    end
+    return beat;
+  endfunction
+
+  // CREDIT MONITOR
+
+  function automatic void credit_step(input int port);
+    int vl;
+    logic [11:0] limit;
+    logic [11:0] ahead;
+    logic [11:0] credit;
+    if (!link_credit_valid[port]) begin
+      return;
+    end
+    last_activity = cycle;
+    vl = link_credit_vl[port];
+    limit = link_credit_limit[port];
+    if (trace) begin
+      $display("%0d: port %0d credit VL %0d FCCL %0d (blocks sent %0d)", cycle, port, vl, limit,
+               tx_count[port][vl]);
+    end
+    if (!checks_on || !core_rst_n || cycle < grace_until[port]) begin
+      return;
+    end
+    if ($isunknown({link_credit_vl[port], link_credit_limit[port]})) begin
+      fail($sformatf("port %0d: unknown credit update", port));
+      return;
+    end
+    if (vl >= DATA_VLS) begin
+      fail($sformatf("port %0d: credit update for VL %0d", port, vl));
+      return;
+    end
+    if (expect_invalid[port][vl]) begin
+      fail($sformatf("port %0d VL %0d: credit update %0d before a flow-control packet was taken",
+                     port, vl, limit));
+    end
+    if (seen_valid[port][vl]) begin
+      ahead = limit - seen_last[port][vl];
+      if (ahead == 12'd0 || ahead > 12'd2047) begin
+        fail($sformatf("port %0d VL %0d: update %0d is not ahead of the last FCCL %0d",
+                       port, vl, limit, seen_last[port][vl]));
+      end
+    end
+    credit = limit - tx_count[port][vl];
+    if (credit <= 12'd2048 && int'(credit) > quota_bound[port][vl]) begin
+      fail($sformatf("port %0d VL %0d: FCCL %0d gives %0d blocks of credit over quota %0d",
+                     port, vl, limit, credit, quota_bound[port][vl]));
+    end
+    seen_last[port][vl] = limit;
+    seen_valid[port][vl] = 1'b1;
+    tx_limit[port][vl] = limit;
+    tx_limit_valid[port][vl] = 1'b1;
+    // The update can come before the last beat shows, since the read is decided READ_LEAD early.
+    if (probe_on[port] && vl == probe_vl[port] && !probe_done[port]) begin
+      probe_update[port] = cycle;
+      probe_done[port] = 1'b1;
+      if (credit != quota[port][vl]) begin
+        fail($sformatf("port %0d VL %0d: credit %0d after the packet left, quota %0d",
+                       port, vl, credit, quota[port][vl]));
+      end
+    end
+  endfunction
+
+  // CROSSBAR MODEL
+
+  function automatic void xbar_flush(input int port);
+    for (int vl = 0; vl < DATA_VLS; vl++) begin
+      expect_q[port][vl].delete();
+      request_q[port][vl].delete();
+    end
+    deliver_q[port].delete();
+    return_due[port].delete();
+    deliver_active[port] = 1'b0;
+    blocks_started[port] = 0;
+    returns_driven[port] = 0;
+    return_last[port] = 1'b0;
+  endfunction
+
+  function automatic void request_step(input int port);
+    int vl;
+    record_t record;
+    int pending;
+    int match;
+    if (!xbar_req_valid[port]) begin
+      return;
+    end
+    last_activity = cycle;
+    vl = xbar_req_vl[port];
+    if (trace) begin
+      $display("%0d: port %0d request VL %0d oport %0d blocks %0d", cycle, port, vl,
+               xbar_req_oport[port], xbar_req_blocks[port]);
+    end
+    if (request_log_on) begin
+      request_log[port].push_back(vl);
+    end
+    if (vl >= DATA_VLS) begin
+      fail($sformatf("port %0d: request on VL %0d", port, vl));
+      return;
+    end
+    match = -1;
+    for (int i = 0; i < expect_q[port][vl].size() && i < 63; i++) begin
+      if (expect_q[port][vl][i].oport == xbar_req_oport[port]
+          && expect_q[port][vl][i].blocks == 8'(xbar_req_blocks[port])) begin
+        match = i;
+        break;
+      end
+    end
+    if (match < 0) begin
+      fail($sformatf("port %0d VL %0d: request (oport %0d, %0d blocks) for no packet sent", port, vl,
+                     xbar_req_oport[port], xbar_req_blocks[port]));
+      return;
+    end
+    for (int i = 0; i < match; i++) begin
+      record = expect_q[port][vl].pop_front();
+      if (!record.uncertain) begin
+        fail($sformatf("port %0d VL %0d: packet %0d (oport %0d, %0d blocks) skipped by the requests",
+                       port, vl, record.packet, record.oport, record.blocks));
+      end
+    end
+    record = expect_q[port][vl][0];
+    void'(expect_q[port][vl].pop_front());
+    record.requested = cycle;
+    record.ripe = cycle + random_range(2, 6);
+    request_q[port][vl].push_back(record);
+    pending = 0;
+    for (int v = 0; v < DATA_VLS; v++) begin
+      pending += request_q[port][v].size();
+    end
+    if (pending > WALK_QUEUE) begin
+      fail($sformatf("port %0d: %0d requests waiting for a grant, above WALK_QUEUE", port, pending));
+    end
+  endfunction
+
+  function automatic void beat_step(input int port);
+    packet_t packet;
+    logic [287:0] expected;
+    logic [255:0] mask;
+    int index;
+    if (!xbar_valid[port]) begin
+      return;
+    end
+    last_activity = cycle;
+    if (window_on) begin
+      window_out_beats++;
+    end
+    if (!deliver_active[port]) begin
+      if (!xbar_sop[port]) begin
+        fail($sformatf("port %0d: read-link beat outside a packet", port));
+        return;
+      end
+      if (deliver_q[port].size() == 0) begin
+        fail($sformatf("port %0d: read-link packet that was never granted", port));
+        return;
+      end
+      deliver_cur[port] = deliver_q[port].pop_front();
+      deliver_active[port] = 1'b1;
+      deliver_beat[port] = 0;
+      if (probe_on[port] && probe_first[port] == 0) begin
+        probe_first[port] = cycle;
+        probe_stream[port] = int'(cycle - 1 - probe_grant[port]);
+      end
+    end else if (xbar_sop[port]) begin
+      fail($sformatf("port %0d: start beat inside a packet", port));
+    end
+    packet = packet_of(deliver_cur[port].packet);
+    index = deliver_beat[port];
+    expected = beat_mem[int'(packet.first) + index];
+    mask = '1;
+    if (index == int'(packet.beats) - 1) begin
+      mask = {256{1'b1}} >> (8 * (31 - int'(packet.last_end)));
+    end
+    if ((xbar_data[port][255:0] & mask) !== (expected[255:0] & mask)) begin
+      for (int i = 0; i < 32; i++) begin
+        if (mask[8*i] && xbar_data[port][8*i +: 8] !== expected[8*i +: 8]) begin
+          fail($sformatf("port %0d VL %0d oport %0d: beat %0d of packet %0d, byte %0d is %02h, expected %02h",
+                         port, deliver_cur[port].vl, deliver_cur[port].oport, index,
+                         deliver_cur[port].packet, i, xbar_data[port][8*i +: 8], expected[8*i +: 8]));
+          break;
+        end
+      end
+    end
+    if (xbar_data[port][287:256] !== secded(xbar_data[port][255:0])) begin
+      fail($sformatf("port %0d: beat %0d of packet %0d has check bits %08h, expected %08h",
+                     port, index, deliver_cur[port].packet, xbar_data[port][287:256],
+                     secded(xbar_data[port][255:0])));
+    end
+    if (xbar_eop[port] !== (index == int'(packet.beats) - 1)) begin
+      fail($sformatf("port %0d: end flag %0b on beat %0d of a %0d-beat packet", port,
+                     xbar_eop[port], index, packet.beats));
+    end
+    if (xbar_eop[port] && xbar_end[port] !== packet.last_end) begin
+      fail($sformatf("port %0d: end offset %0d, expected %0d", port, xbar_end[port], packet.last_end));
+    end
+    if (index % 2 == 0) begin
+      blocks_started[port]++;
+      if (blocks_started[port] > XBAR_CREDITS + returns_driven[port] - int'(return_last[port])) begin
+        fail($sformatf("port %0d: block sent with no read-link credit", port));
+      end
+      return_due[port].push_back(cycle + random_range(2, 6));
+    end
+    deliver_beat[port]++;
+    if (xbar_eop[port] || deliver_beat[port] >= int'(packet.beats)) begin
+      deliver_active[port] = 1'b0;
+      delivered_good[port]++;
+      if (trace) begin
+        $display("%0d: port %0d delivered VL %0d oport %0d", cycle, port, deliver_cur[port].vl,
+                 deliver_cur[port].oport);
+      end
+      if (probe_on[port]) begin
+        probe_eop[port] = cycle;
+      end
+    end
+  endfunction
+
+  function automatic int pick_grant(input int port);
+    int choices [$];
+    longint oldest;
+    int vl;
+    vl = -1;
+    if (grant_mode[port] == GRANT_SLOW) begin
+      if (cycle - last_grant[port] < 16) begin
+        return -1;
+      end
+      oldest = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (request_q[port][v].size() > 0 && request_q[port][v][0].requested < oldest) begin
+          oldest = request_q[port][v][0].requested;
+          vl = v;
+        end
+      end
+      return vl;
+    end
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (request_q[port][v].size() > 0) begin
+        if (grant_mode[port] == GRANT_NOW || grant_now[port] || request_q[port][v][0].ripe <= cycle) begin
+          choices.push_back(v);
+        end
+      end
+    end
+    if (choices.size() == 0) begin
+      return -1;
+    end
+    return choices[random_range(0, choices.size() - 1)];
+  endfunction
+
+  // One core_clk edge on the north side: grant and credit return for the next edge.
+  function automatic logic [5:0] xbar_step(input int port);
+    int vl;
+    logic grant;
+    logic credit;
+    grant = 1'b0;
+    credit = 1'b0;
+    vl = 0;
+    if (!core_rst_n || cycle < xbar_reset_until) begin
+      if (checks_on && xbar_valid[port] && cycle > core_reset_at + 4) begin
+        fail($sformatf("port %0d: read-link beat during core reset", port));
+      end
+      xbar_flush(port);
+      delivered_good[port] = 0;
+      return '0;
+    end
+    if (checks_on) begin
+      if ($isunknown({xbar_valid[port], xbar_req_valid[port], link_credit_valid[port]})
+          || (xbar_valid[port] && $isunknown({xbar_sop[port], xbar_eop[port], xbar_end[port]}))
+          || (xbar_req_valid[port] && $isunknown({xbar_req_vl[port], xbar_req_oport[port],
+                                                   xbar_req_blocks[port]}))) begin
+        fail($sformatf("port %0d: unknown control output", port));
+      end
+      credit_step(port);
+      request_step(port);
+      beat_step(port);
+    end
+    return_last[port] = 1'b0;
+    if (return_due[port].size() > 0 && return_due[port][0] <= cycle) begin
+      void'(return_due[port].pop_front());
+      credit = 1'b1;
+      returns_driven[port]++;
+      return_last[port] = 1'b1;
+    end
+    if (!hold[port]) begin
+      vl = pick_grant(port);
+      if (vl >= 0) begin
+        grant = 1'b1;
+        deliver_q[port].push_back(request_q[port][vl].pop_front());
+        if (trace) begin
+          $display("%0d: port %0d grant VL %0d", cycle, port, vl);
+        end
+        last_grant[port] = cycle;
+        grant_now[port] = 1'b0;
+        if (probe_on[port] && probe_grant[port] == 0) begin
+          probe_grant[port] = cycle;
+        end
+      end
+    end
+    return {credit, grant, vl[3:0]};
+  endfunction
+
+  // CLOCKS
+
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(0.37 * hclk_period);
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  for (genvar gp = 0; gp < PORTS; gp++) begin : g_port
+    // Edges at exact multiples of the rx period, so the 0.07 ps drift against core_clk adds up.
+    initial begin
+      real next_edge;
+      rx_clk[gp] = 1'b0;
+      next_edge = core_period * (0.13 + 0.21 * gp);
+      forever begin
+        #(next_edge - $realtime);
+        rx_clk[gp] = ~rx_clk[gp];
+        next_edge = next_edge + rx_period / 2.0;
+      end
+    end
+
+    always @(posedge rx_clk[gp]) begin
+      beat_t beat;
+      beat = tx_step(gp);
+      if (beat.valid && window_on) begin
+        window_in_beats++;
+      end
+      if (beat.valid) begin
+        last_activity = cycle;
+      end
+      link_valid[gp] <= beat.valid;
+      link_sop[gp] <= beat.sop;
+      link_eop[gp] <= beat.eop;
+      link_end[gp] <= beat.last_end;
+      link_flow[gp] <= beat.flow;
+      link_oport[gp] <= beat.oport;
+      link_data[gp] <= beat.data;
+    end
+
+    always @(posedge core_clk) begin
+      logic [5:0] north;
+      north = xbar_step(gp);
+      xbar_credit[gp] <= north[5];
+      xbar_grant_valid[gp] <= north[4];
+      xbar_grant_vl[gp] <= north[3:0];
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // AHB-LITE MASTER AND CHECKS
+
+  task automatic ahb_access(input bit write, input int addr, input logic [31:0] wdata,
+                            input int size, input bit aligned, output logic [31:0] rdata,
+                            output bit error, output bit aborted);
+    while (ahb_busy) begin
+      @(posedge hclk);
+    end
+    ahb_busy = 1'b1;
+    aborted = 1'b0;
+    error = 1'b0;
+    rdata = '0;
+    if (!aligned) begin
+      @(posedge hclk);
+    end
+    ahb_sel <= 1'b1;
+    ahb_trans <= 2'b10;
+    ahb_addr <= addr[15:0];
+    ahb_write <= write;
+    ahb_size <= size[2:0];
+    @(posedge hclk);
+    ahb_sel <= 1'b0;
+    ahb_trans <= 2'b00;
+    ahb_write <= 1'b0;
+    ahb_wdata <= write ? wdata : 32'h0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (ahb_readyout) begin
+        rdata = ahb_rdata;
+        error = ahb_resp;
+        break;
+      end
+    end
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input int addr, input logic [31:0] value, input bit expect_error);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int port;
+    int vl;
+    bit is_quota;
+    port = addr / 32'h1000 - 1;
+    vl = (addr % 32'h1000 - 32'h200) / 4;
+    is_quota = addr >= 32'h1000 && port < PORTS && addr % 32'h1000 >= 32'h200
+               && addr % 32'h1000 < 32'h200 + 4 * DATA_VLS && addr % 4 == 0;
+    if (is_quota) begin
+      quota_settle[port][vl] = 0;
+      if (int'(value[11:0]) > quota_bound[port][vl]) begin
+        quota_bound[port][vl] = int'(value[11:0]);
+      end
+    end
+    ahb_access(1'b1, addr, value, 2, 1'b0, rdata, error, aborted);
+    if (error != expect_error) begin
+      fail($sformatf("write %04h = %08h: response %s, expected %s", addr, value,
+                     error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    end
+    if (is_quota && !error) begin
+      quota[port][vl] = int'(value[11:0]);
+    end
+    if (is_quota) begin
+      quota_settle[port][vl] = cycle + 16;
+    end
+  endtask
+
+  task automatic reg_read(input int addr, output logic [31:0] value, output bit error);
+    bit aborted;
+    ahb_access(1'b0, addr, 32'h0, 2, 1'b0, value, error, aborted);
+  endtask
+
+  task automatic reg_expect(input int addr, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    bit error;
+    reg_read(addr, value, error);
+    if (error) begin
+      fail($sformatf("read %04h: ERROR response", addr));
+    end else if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("read %04h: %08h, expected %08h (mask %08h)", addr, value, expected, mask));
+    end
+  endtask
+
+  // Quota bounds fall back to the register value once an update with the old quota has left.
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (quota_settle[p][v] != 0 && cycle >= quota_settle[p][v]) begin
+          quota_bound[p][v] = quota[p][v];
+          quota_settle[p][v] = 0;
+        end
+      end
+    end
+  end
+
+  logic ahb_data_phase = 1'b0;
+  logic ahb_error_first = 1'b0;
+  int   hreset_cycles = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      hreset_cycles <= hreset_cycles + 1;
+      ahb_data_phase <= 1'b0;
+      ahb_error_first <= 1'b0;
+      if (checks_on && hreset_cycles > 1 && ahb_readyout !== 1'b1) begin
+        fail("HREADYOUT not high during hresetn");
+      end
+    end else begin
+      hreset_cycles <= 0;
+      if (trace && (ahb_sel || ahb_data_phase || !ahb_readyout || ahb_resp)) begin
+        $display("%0d: AHB sel %0b trans %0d addr %04h write %0b size %0d | readyout %0b resp %0b rdata %08h",
+                 cycle, ahb_sel, ahb_trans, ahb_addr, ahb_write, ahb_size, ahb_readyout, ahb_resp,
+                 ahb_rdata);
+      end
+      if (checks_on) begin
+        if ($isunknown({ahb_readyout, ahb_resp})) begin
+          fail("unknown HREADYOUT or HRESP");
+        end
+        if (ahb_error_first && !(ahb_resp && ahb_readyout)) begin
+          fail("ERROR response not completed in its second cycle");
+        end
+        if (ahb_resp && ahb_readyout && !ahb_error_first) begin
+          fail("ERROR response of one cycle");
+        end
+        if (!ahb_data_phase && (!ahb_readyout || ahb_resp)) begin
+          fail("wait state or ERROR with no transfer in its data phase");
+        end
+      end
+      ahb_error_first <= ahb_resp && !ahb_readyout;
+      if (ahb_readyout) begin
+        ahb_data_phase <= ahb_sel && ahb_trans[1];
+      end
+    end
+  end
+
+  property error_two_cycles;
+    @(posedge hclk) disable iff (!hresetn || !checks_on)
+      (ahb_resp && !ahb_readyout) |=> (ahb_resp && ahb_readyout);
+  endproperty
+
+  property no_credit_on_bad_vl;
+    @(posedge core_clk) disable iff (!core_rst_n || !checks_on)
+      link_credit_valid[0] |-> link_credit_vl[0] < 4'(DATA_VLS);
+  endproperty
+
+  property grant_on_request;
+    @(posedge core_clk) disable iff (!core_rst_n || !checks_on)
+      xbar_grant_valid[0] |-> xbar_grant_vl[0] < 4'(DATA_VLS);
+  endproperty
+
+  assert property (error_two_cycles);
+  assert property (no_credit_on_bad_vl);
+  assert property (grant_on_request);
+
+  // SEQUENCING HELPERS
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit tx_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (tx_busy[p] || tx_ctrl[p].size() > 0) begin
+        return 1'b0;
+      end
+      if (stream_on[p]) begin
+        for (int v = 0; v < DATA_VLS; v++) begin
+          if (tx_stream[p][v].size() > 0) begin
+            return 1'b0;
+          end
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit xbar_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (deliver_q[p].size() > 0 || deliver_active[p] || return_due[p].size() > 0) begin
+        return 1'b0;
+      end
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (!hold[p] && (request_q[p][v].size() > 0 || expect_q[p][v].size() > 0)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Waits until nothing has moved for QUIET_CYCLES, then checks that every packet has left.
+  task automatic wait_quiet();
+    longint start;
+    start = cycle;
+    @(posedge core_clk);
+    while (!tx_idle() || ahb_busy || cycle - last_activity < QUIET_CYCLES
+           || (!xbar_idle() && cycle - last_activity < 4 * QUIET_CYCLES)) begin
+      @(posedge core_clk);
+      if (cycle - start > 40000) begin
+        fail("no quiet point within 40000 cycles");
+        return;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (hold[p]) begin
+        continue;
+      end
+      for (int v = 0; v < DATA_VLS; v++) begin
+        while (expect_q[p][v].size() > 0 && expect_q[p][v][0].uncertain) begin
+          void'(expect_q[p][v].pop_front());
+        end
+        if (expect_q[p][v].size() > 0 || request_q[p][v].size() > 0) begin
+          fail($sformatf("port %0d VL %0d: %0d packets never requested, %0d never granted", p, v,
+                         expect_q[p][v].size(), request_q[p][v].size()));
+          expect_q[p][v].delete();
+          request_q[p][v].delete();
+        end
+      end
+      if (deliver_q[p].size() > 0 || deliver_active[p]) begin
+        fail($sformatf("port %0d: %0d granted packets never delivered", p, deliver_q[p].size()));
+        deliver_q[p].delete();
+        deliver_active[p] = 1'b0;
+      end
+      if (blocks_started[p] != returns_driven[p]) begin
+        fail($sformatf("port %0d: %0d read-link credits not returned", p,
+                       blocks_started[p] - returns_driven[p]));
+      end
+    end
+  endtask
+
+  task automatic link_init(input int port);
+    for (int v = 0; v < DATA_VLS; v++) begin
+      push_item(port, fc_item(v, 1'b1, 0, 1, 1'b0));
+    end
+  endtask
+
+  task automatic fc_round_now(input int port);
+    for (int v = 0; v < DATA_VLS; v++) begin
+      push_item(port, fc_item(v, 1'b0, 0, 0, 1'b0));
+    end
+  endtask
+
+  task automatic wait_credit_valid();
+    longint start;
+    bit ready;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      ready = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < DATA_VLS; v++) begin
+          ready &= tx_limit_valid[p][v];
+        end
+      end
+      if (cycle - start > 2000) begin
+        fail("no credit update on some VL within 2000 cycles of link initialization");
+        return;
+      end
+    end while (!ready);
+  endtask
+
+  function automatic void first_cycle_fc(input int port);
+    item_t item;
+    item = fc_item(0, 1'b1, 0, 1, 1'b0);
+    item.first_cycle = 1'b1;
+    tx_ctrl[port].push_front(item);
+    fc_timer[port] = 0;
+    fc_round[port] = 0;
+  endfunction
+
+  task automatic assert_core_reset(input int length, input int first_cycle_port);
+    core_reset_at = cycle;
+    core_rst_n <= 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        expect_invalid[p][v] = 1'b1;
+        seen_valid[p][v] = 1'b0;
+      end
+      for (int k = 0; k < 8; k++) begin
+        count_min[p][k] = 0;
+        count_max[p][k] = 0;
+      end
+      grace_until[p] = cycle + RESET_GRACE;
+      uncertain_until[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+      if (tx_busy[p] && tx_cur[p].kind != ITEM_FC) begin
+        count_max[p][COUNT_CUT]++;
+      end
+    end
+    wait_cycles(length);
+    core_rst_n <= 1'b1;
+    if (first_cycle_port >= 0) begin
+      first_cycle_fc(first_cycle_port);
+    end
+    @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      uncertain_until[p] = cycle + REBUILD_CYCLES;
+    end
+  endtask
+
+  task automatic link_down(input int port);
+    link_up[port] = 1'b0;
+    rx_rst_n[port] <= 1'b0;
+    grace_until[port] = cycle + RESET_GRACE;
+    for (int v = 0; v < DATA_VLS; v++) begin
+      for (int i = 0; i < expect_q[port][v].size(); i++) begin
+        if (!expect_q[port][v][i].uncertain
+            && (expect_q[port][v][i].ended == '1 || cycle - expect_q[port][v][i].ended < UNCERTAIN_CYCLES)) begin
+          expect_q[port][v][i].uncertain = 1'b1;
+          make_uncertain(port, COUNT_GOOD);
+        end
+      end
+      expect_invalid[port][v] = 1'b1;
+      seen_valid[port][v] = 1'b0;
+      tx_count[port][v] = '0;
+      tx_limit_valid[port][v] = 1'b0;
+    end
+  endtask
+
+  task automatic link_release(input int port);
+    uncertain_until[port] = cycle + 16;
+    rx_rst_n[port] <= 1'b1;
+    link_up[port] = 1'b1;
+  endtask
+
+  // RUN
+
+  task automatic load_data();
+    $readmemh("tests/cases/beats.hex", beat_mem);
+    $readmemh("tests/cases/packets.hex", packet_mem);
+    $readmemh("tests/cases/sets.hex", set_mem);
+    $readmemh("tests/cases/secded.hex", secded_mask);
+    $readmemh("tests/cases/arbitration.hex", arb_mem);
+    $readmemh("tests/cases/flow_control.hex", fc_vectors);
+    for (int i = 0; i < 16; i++) begin
+      if (crc16(fc_vectors[i][31:0]) != fc_vectors[i][47:32]) begin
+        fail($sformatf("bench LPCRC function disagrees with the model on vector %0d", i));
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      if (secded(beat_mem[i][255:0]) != beat_mem[i][287:256]) begin
+        fail($sformatf("bench SEC-DED function disagrees with the model on beat %0d", i));
+      end
+    end
+  endtask
+
+  task automatic initialise();
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p] = 1'b0;
+      link_valid[p] = 1'b0;
+      link_sop[p] = 1'b0;
+      link_eop[p] = 1'b0;
+      link_end[p] = '0;
+      link_flow[p] = 1'b0;
+      link_oport[p] = '0;
+      link_data[p] = '0;
+      xbar_credit[p] = 1'b0;
+      xbar_grant_valid[p] = 1'b0;
+      xbar_grant_vl[p] = '0;
+      tx_cur[p] = '0;
+      tx_packet[p] = '0;
+      tx_busy[p] = 1'b0;
+      tx_beat[p] = 0;
+      tx_total[p] = 0;
+      link_up[p] = 1'b0;
+      stream_on[p] = 1'b0;
+      stream_next[p] = 0;
+      idle_gap[p] = 0;
+      fc_period[p] = 0;
+      fc_timer[p] = 0;
+      fc_round[p] = 0;
+      uncertain_until[p] = 0;
+      tx_record_open[p] = 1'b0;
+      tx_record_vl[p] = 0;
+      tx_beats_sent[p] = 0;
+      packets_started[p] = 0;
+      tx_certain[p] = 1'b0;
+      grace_until[p] = 0;
+      deliver_cur[p] = '0;
+      deliver_active[p] = 1'b0;
+      deliver_beat[p] = 0;
+      blocks_started[p] = 0;
+      returns_driven[p] = 0;
+      return_last[p] = 1'b0;
+      grant_mode[p] = GRANT_RANDOM;
+      hold[p] = 1'b0;
+      grant_now[p] = 1'b0;
+      last_grant[p] = 0;
+      delivered_good[p] = 0;
+      probe_on[p] = 1'b0;
+      probe_vl[p] = 0;
+      probe_grant[p] = 0;
+      probe_first[p] = 0;
+      probe_eop[p] = 0;
+      probe_update[p] = 0;
+      probe_stream[p] = 0;
+      probe_done[p] = 1'b0;
+      for (int v = 0; v < DATA_VLS; v++) begin
+        tx_count[p][v] = '0;
+        tx_limit[p][v] = '0;
+        tx_limit_valid[p][v] = 1'b0;
+        oport_seq[p][v] = 0;
+        seen_last[p][v] = '0;
+        seen_valid[p][v] = 1'b0;
+        expect_invalid[p][v] = 1'b1;
+        quota[p][v] = QUOTA_DEFAULT;
+        quota_bound[p][v] = QUOTA_DEFAULT;
+        quota_settle[p][v] = 0;
+      end
+      for (int k = 0; k < 8; k++) begin
+        count_min[p][k] = 0;
+        count_max[p][k] = 0;
+      end
+    end
+  endtask
+
+  // Every reset low together for 20 core cycles, then the free lists are rebuilt.
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(20);
+    checks_on = 1'b1;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      @(posedge rx_clk[p]);
+      link_release(p);
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    wait_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      uncertain_until[p] = 0;
+    end
+  endtask
+
+  task automatic check_final(input bit full);
+    logic [31:0] value;
+    bit error;
+    reg_expect(32'h0008, BLOCKS, 32'hFFF);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (!full && k != COUNT_GOOD && k != COUNT_CUT && k != COUNT_OVERFLOW && k != COUNT_FC_GOOD) begin
+          continue;
+        end
+        reg_read(counter_addr(p, k), value, error);
+        if (error) begin
+          fail($sformatf("port %0d counter %0d: ERROR response", p, k));
+        end else if (k == COUNT_GOOD && int'(value) != delivered_good[p]) begin
+          fail($sformatf("port %0d: good counter %0d, %0d packets delivered", p, value,
+                         delivered_good[p]));
+        end else if (int'(value) < count_min[p][k] || int'(value) > count_max[p][k]) begin
+          fail($sformatf("port %0d counter %0d: %0d, expected %0d to %0d", p, k, value,
+                         count_min[p][k], count_max[p][k]));
+        end
+      end
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (!tx_limit_valid[p][v]) begin
+          continue;
+        end
+        if (tx_limit[p][v] != 12'(tx_count[p][v] + quota[p][v])) begin
+          fail($sformatf("port %0d VL %0d: FCCL %0d at rest, expected blocks sent %0d + quota %0d",
+                         p, v, tx_limit[p][v], tx_count[p][v], quota[p][v]));
+        end
+        if (full || v == p) begin
+          reg_expect(credit_addr(p, v), {1'b1, 3'b000, tx_count[p][v], 4'h0, tx_limit[p][v]},
+                     32'h8FFF_0FFF);
+        end
+      end
+    end
+  endtask
+
+  task automatic load_streams(input int set, input int repeats, input int only_vl);
+    int start;
+    int count;
+    packet_t packet;
+    start = set_mem[2 + 2 * set];
+    count = set_mem[3 + 2 * set];
+    for (int r = 0; r < repeats; r++) begin
+      for (int i = 0; i < count; i++) begin
+        packet = packet_of(start + i);
+        if (only_vl < 0 || int'(packet.vl) == only_vl) begin
+          tx_stream[i % PORTS][packet.vl].push_back(start + i);
+        end
+      end
+    end
+  endtask
+
+  task automatic measure(input int settle, input int length, input string label);
+    real in_gbps;
+    real out_gbps;
+    wait_cycles(settle);
+    window_in_beats = 0;
+    window_out_beats = 0;
+    window_start = $realtime;
+    window_on = 1'b1;
+    wait_cycles(length);
+    window_on = 1'b0;
+    window_end = $realtime;
+    in_gbps = 256.0 * real'(window_in_beats) / (window_end - window_start);
+    out_gbps = 256.0 * real'(window_out_beats) / (window_end - window_start);
+    $display("FIGURE in_gbps %0.1f", in_gbps);
+    $display("FIGURE out_gbps %0.1f", out_gbps);
+    if (label != "") begin
+      if (in_gbps < 1590.0) begin
+        fail($sformatf("%s: input at %0.1f Gb/s, below line rate", label, in_gbps));
+      end
+      if (out_gbps < 1590.0) begin
+        fail($sformatf("%s: output at %0.1f Gb/s, below line rate", label, out_gbps));
+      end
+    end
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    load_streams(SET_WORKLOAD, 1, -1);
+    for (int p = 0; p < PORTS; p++) begin
+      idle_gap[p] = 0;
+      stream_on[p] = 1'b1;
+    end
+    measure(500, 2800, "");
+  endtask
+
+  task automatic test_one_vl(input int set, input int repeats);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 1; v < DATA_VLS; v++) begin
+        reg_write(quota_addr(p, v), 16, 1'b0);
+      end
+      reg_write(quota_addr(p, 0), 300, 1'b0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      link_init(p);
+    end
+    wait_credit_valid();
+    load_streams(set, repeats, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      idle_gap[p] = 0;
+      stream_on[p] = 1'b1;
+    end
+    measure(500, 2000, test_name);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        tx_stream[p][v].delete();
+      end
+    end
+  endtask
+
+  task automatic test_latency();
+    int start;
+    int credit_cycles;
+    int worst_credit;
+    int worst_stream;
+    start = set_mem[2 + 2 * SET_LATENCY];
+    worst_credit = 0;
+    worst_stream = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      grant_mode[p] = GRANT_NOW;
+    end
+    for (int k = 0; k < DATA_VLS; k += 2) begin
+      for (int p = 0; p < PORTS; p++) begin
+        probe_on[p] = 1'b1;
+        probe_vl[p] = (k + p) % DATA_VLS;
+        probe_grant[p] = 0;
+        probe_first[p] = 0;
+        probe_eop[p] = 0;
+        probe_done[p] = 1'b0;
+        push_item(p, data_item(start + probe_vl[p]));
+      end
+      wait_quiet();
+      for (int p = 0; p < PORTS; p++) begin
+        if (!probe_done[p] || probe_eop[p] == 0) begin
+          fail($sformatf("port %0d VL %0d: no credit update after the packet left", p, probe_vl[p]));
+        end else begin
+          credit_cycles = int'(probe_update[p] - probe_eop[p]) + READ_LEAD;
+          worst_credit = credit_cycles > worst_credit ? credit_cycles : worst_credit;
+          worst_stream = probe_stream[p] > worst_stream ? probe_stream[p] : worst_stream;
+        end
+        probe_on[p] = 1'b0;
+      end
+    end
+    $display("FIGURE credit_cycles %0d", worst_credit);
+    $display("FIGURE stream_cycles %0d", worst_stream);
+  endtask
+
+  task automatic test_arbitration();
+    int limit;
+    int first_count;
+    int second_count;
+    int expected_count;
+    int base;
+    logic [31:0] value;
+    bit error;
+    limit = arb_mem[0];
+    first_count = arb_mem[129];
+    second_count = arb_mem[130];
+    expected_count = arb_mem[131];
+    base = 132 + first_count + second_count + expected_count;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (int'(arb_mem[base + v]) < quota[p][v]) begin
+          reg_write(quota_addr(p, v), arb_mem[base + v], 1'b0);
+        end
+      end
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (int'(arb_mem[base + v]) > quota[p][v]) begin
+          reg_write(quota_addr(p, v), arb_mem[base + v], 1'b0);
+        end
+      end
+      for (int e = 0; e < 64; e++) begin
+        if (arb_mem[1 + e] != 0) begin
+          reg_write(32'h1000 * (p + 1) + 4 * e, arb_mem[1 + e], 1'b0);
+        end
+        if (arb_mem[65 + e] != 32'(e < DATA_VLS ? (64 << 8) | e : 0)) begin
+          reg_write(32'h1000 * (p + 1) + 32'h100 + 4 * e, arb_mem[65 + e], 1'b0);
+        end
+      end
+      reg_write(32'h1000 * (p + 1) + 32'h240, limit, 1'b0);
+      reg_expect(32'h1000 * (p + 1) + 32'h240, limit, 32'hFF);
+      hold[p] = 1'b1;
+      grant_mode[p] = GRANT_SLOW;
+      link_init(p);
+    end
+    wait_credit_valid();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < first_count; i++) begin
+        push_item(p, data_item(arb_mem[132 + i]));
+      end
+    end
+    wait_quiet();
+    request_log_on = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < second_count; i++) begin
+        push_item(p, data_item(arb_mem[132 + first_count + i]));
+      end
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(counter_addr(p, COUNT_GOOD), value, error);
+      if (value != 32'(first_count + second_count)) begin
+        fail($sformatf("port %0d: %0d packets committed before the grants, expected %0d", p,
+                       value, first_count + second_count));
+      end
+      if (request_log[p].size() != 0) begin
+        fail($sformatf("port %0d: %0d requests above WALK_QUEUE before any grant", p,
+                       request_log[p].size()));
+      end
+      hold[p] = 1'b0;
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      if (request_log[p].size() != expected_count) begin
+        fail($sformatf("port %0d: %0d requests after the grants began, expected %0d", p,
+                       request_log[p].size(), expected_count));
+      end
+      for (int i = 0; i < expected_count && i < request_log[p].size(); i++) begin
+        if (request_log[p][i] != int'(arb_mem[132 + first_count + second_count + i])) begin
+          fail($sformatf("port %0d: request %0d of the arbitration sequence on VL %0d, expected VL %0d",
+                         p, i, request_log[p][i], arb_mem[132 + first_count + second_count + i]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Runs a script of the model: accesses, packets and checks at quiet points.
+  task automatic run_script(input string file);
+    logic [127:0] op;
+    int code;
+    int port;
+    int vl;
+    int flags;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    item_t item;
+    for (int i = 0; i < MAX_OPS; i++) begin
+      op_mem[i] = '0;
+    end
+    $readmemh(file, op_mem);
+    for (int i = 0; i < MAX_OPS; i++) begin
+      op = op_mem[i];
+      code = op[127:120];
+      port = op[113:112];
+      vl = op[107:104];
+      flags = op[103:96];
+      a = op[95:64];
+      b = op[63:32];
+      c = op[31:0];
+      case (code)
+        8'h00: break;
+        8'h01: begin
+          if (vl == 2 && a[1:0] == 2'b00) begin
+            if (flags[1]) begin
+              ahb_access(1'b1, a, b, vl, 1'b0, rdata, error, aborted);
+            end else begin
+              reg_write(a, b, flags[0]);
+            end
+          end else begin
+            ahb_access(1'b1, a, b, vl, 1'b0, rdata, error, aborted);
+            if (!flags[1] && error != flags[0]) begin
+              fail($sformatf("op %0d: write %04h size %0d: response %0d, expected %0d", i, a, vl,
+                             error, flags[0]));
+            end
+          end
+        end
+        8'h02: begin
+          ahb_access(1'b0, a, 32'h0, vl, 1'b0, rdata, error, aborted);
+          if (!flags[1] && error != flags[0]) begin
+            fail($sformatf("op %0d: read %04h size %0d: response %0d, expected %0d", i, a, vl,
+                           error, flags[0]));
+          end else if (!error && (rdata & c) !== (b & c)) begin
+            fail($sformatf("op %0d: read %04h = %08h, the model has %08h (mask %08h)", i, a,
+                           rdata, b, c));
+          end
+        end
+        8'h03: begin
+          push_item(port, data_item(a));
+        end
+        8'h04: begin
+          push_item(port, fc_item(vl, 1'b1, a, b, flags[0]));
+        end
+        8'h05: begin
+          item = '0;
+          item.kind = ITEM_STRAY;
+          item.packet = a;
+          push_item(port, item);
+        end
+        8'h06: begin
+          item = data_item(a);
+          item.kind = ITEM_CUT;
+          item.beats = b;
+          push_item(port, item);
+        end
+        8'h07: begin
+          item = '0;
+          item.kind = ITEM_SKIP;
+          item.vl = vl;
+          item.fctbs = a;
+          push_item(port, item);
+        end
+        8'h08: begin
+          hold[port] = flags[0];
+        end
+        8'h09: begin
+          wait_quiet();
+        end
+        8'h0A: begin
+          wait_cycles(a);
+        end
+        8'h0B: begin
+          if (b[0] != tx_limit_valid[port][vl] || (b[0] && seen_last[port][vl] != a[11:0])) begin
+            fail($sformatf("op %0d: port %0d VL %0d last FCCL %0d (valid %0b), the model has %0d (valid %0b)",
+                           i, port, vl, seen_last[port][vl], tx_limit_valid[port][vl], a, b[0]));
+          end
+        end
+        default: begin
+          fail($sformatf("op %0d: unknown code %0h", i, code));
+        end
+      endcase
+    end
+  endtask
+
+  // One reset of port `port`'s receive side, asserted `offset` rx cycles into a packet.
+  task automatic rx_reset_in_packet(input int port, input int offset);
+    int started;
+    started = packets_started[port];
+    while (packets_started[port] == started) begin
+      @(posedge rx_clk[port]);
+    end
+    repeat (offset) @(posedge rx_clk[port]);
+    hold[port] = 1'b1;
+    link_down(port);
+    wait_cycles(16);
+    @(posedge rx_clk[port]);
+    first_cycle_fc(port);
+    link_release(port);
+    @(posedge core_clk);
+    hold[port] = 1'b0;
+    grant_now[port] = 1'b1;
+    wait_cycles(60);
+    link_init(port);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int port;
+    load_streams(SET_WORKLOAD, 2, -1);
+    for (int p = 0; p < PORTS; p++) begin
+      fc_period[p] = 300;
+      stream_on[p] = 1'b1;
+    end
+    wait_cycles(400 + 40 * (seed % 8));
+
+    // each receive reset alone, at a different place in a packet
+    for (int p = 0; p < PORTS; p++) begin
+      rx_reset_in_packet(p, (seed * 5 + p * 3) % 12);
+      wait_cycles(150 + 13 * (seed % 5));
+    end
+
+    // hresetn during a transfer, then a transfer in its first cycle
+    fork
+      begin
+        ahb_access(1'b0, counter_addr(0, COUNT_GOOD), 32'h0, 2, 1'b0, forked_value, forked_error,
+                   forked_aborted);
+      end
+    join_none
+    @(posedge hclk);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    @(posedge hclk);
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    ahb_access(1'b0, 32'h0000, 32'h0, 2, 1'b1, value, error, aborted);
+    if (error || value != ID_VALUE) begin
+      fail($sformatf("read of ID in the first cycle after hresetn: %08h, response %0d", value, error));
+    end
+    reg_write(32'h2240, 32'h0000_0007, 1'b0);
+    reg_expect(32'h2240, 32'h7, 32'hFF);
+    reg_write(32'h2240, 32'h0, 1'b0);
+    wait_cycles(100 + 7 * (seed % 9));
+
+    // core reset alone at its minimum length
+    assert_core_reset(16, -1);
+    wait_cycles(350);
+
+    // a longer core reset with an access inside it and a beat in its first cycle
+    port = seed % PORTS;
+    stream_on[port] = 1'b0;
+    while (tx_busy[port] || tx_ctrl[port].size() > 0) begin
+      @(posedge core_clk);
+    end
+    fork
+      assert_core_reset(80, port);
+    join_none
+    wait_cycles(30);
+    ahb_access(1'b0, 32'h0000, 32'h0, 2, 1'b0, value, error, aborted);
+    if (!error) begin
+      fail("register read during core_rst_n completed without ERROR");
+    end
+    while (!core_rst_n) begin
+      @(posedge hclk);
+    end
+    ahb_access(1'b0, 32'h0000, 32'h0, 2, 1'b1, value, error, aborted);
+    if (!error && value != ID_VALUE) begin
+      fail($sformatf("read of ID in the first cycle after core_rst_n: %08h", value));
+    end
+    wait_cycles(60);
+    stream_on[port] = 1'b1;
+    wait_cycles(REBUILD_CYCLES);
+    reg_expect(32'h0000, ID_VALUE, 32'hFFFF_FFFF);
+
+    // everything together, then a link restart on every port
+    for (int p = 0; p < PORTS; p++) begin
+      link_down(p);
+    end
+    hresetn <= 1'b0;
+    fork
+      assert_core_reset(16, -1);
+    join_none
+    wait_cycles(17);
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      @(posedge rx_clk[p]);
+      first_cycle_fc(p);
+      link_release(p);
+    end
+    wait_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      link_init(p);
+    end
+    wait_cycles(600);
+
+    // drain and resynchronize every VL before the final checks
+    for (int p = 0; p < PORTS; p++) begin
+      stream_on[p] = 1'b0;
+      fc_period[p] = 0;
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      fc_round_now(p);
+    end
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    real period_ns;
+    initialise();
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period = period_ns;
+      rx_period = period_ns * 639.93 / 640.0;
+      hclk_period = period_ns * 5.0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("max_errors=%d", max_errors));
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    load_data();
+    fork
+      begin
+        #(core_period * 60000.0);
+        fail("watchdog: the run did not finish in 60000 core cycles");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    power_on();
+    if (test_name != "one_vl_5beat" && test_name != "one_vl_1beat" && test_name != "arbitration"
+        && test_name != "errors" && test_name != "fc_resync" && test_name != "quota") begin
+      for (int p = 0; p < PORTS; p++) begin
+        link_init(p);
+      end
+      wait_credit_valid();
+    end
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "one_vl_5beat": test_one_vl(SET_FIVE_BEAT, 9);
+      "one_vl_1beat": test_one_vl(SET_ONE_BEAT, 44);
+      "arbitration": test_arbitration();
+      "errors": run_script("tests/cases/errors.hex");
+      "fc_resync": run_script("tests/cases/fc_resync.hex");
+      "quota": run_script("tests/cases/quota.hex");
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+    check_final(test_name == "errors" || test_name == "fc_resync");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
