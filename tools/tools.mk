@@ -21,6 +21,9 @@ pnr_script = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 # $(call sim_command,FILE_LIST,TOP,SEED)
 sim_command = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call sim_all,DESIGN_JSON,OUT_DIR)
+sim_all = SIM=$(SIM) tools/sim.sh $(1) $(2)
+
 # EQUIVALENCE
 # $(call lec_level,LEVEL)
 # The netlist written from 5_place.odb against rtl/, in build/LEVEL/lec.
