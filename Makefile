@@ -7,11 +7,12 @@ include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
 
-.PHONY: test ci function early floorplan-check flow-gate lec sim cases signoff help
+.PHONY: test ci floorplan-check flow-gate lec sim cases signoff help
 
 help:
 	@echo "make test       the CI checks (README)"
-	@echo "make sim        every bench run in the simulator"
+	@echo "make sim        every bench run in the four-state simulator"
+	@echo "make cases      the bench's inputs from the reference model"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make place      both levels through placement"
 	@echo "make signoff    every level from a clean build, then the sign-off command"
@@ -52,8 +53,22 @@ flow-gate:
 	python3 checks/flow_gate.py $(LEVELS)
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
-
-# EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
 # Both levels run, and the step fails if either does.
 lec: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
 	@status=0; for level in $(LEVELS); do $(call lec_level,$$level) || status=1; done; exit $$status
+
+# BENCH INPUTS
+# The cases are committed; this remakes them from the reference model.
+cases:
+	python3 model/generate_cases.py
+
+# FOUR-STATE SIMULATION OF EVERY BENCH RUN
+sim:
+	$(call sim_all,designs/ibuf_top.json,build/sim)
+
+# SIGN-OFF
+# Every level from a clean build, partition first, then the command.
+signoff:
+	rm -rf $(foreach level,$(LEVELS),build/$(level))
+	$(MAKE) --no-print-directory place
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out build/signoff/$(level) &&) true

@@ -1,0 +1,9 @@
+run,level,stage,commit,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,record
+r01,ibuf_port,synthesis,c439a87,-563,-1134023,,,,88848,13023,r01_first_synthesis.rst
+r01,ibuf_top,synthesis,c439a87,-962,-3849783,,,,102951,68908,r01_first_synthesis.rst
+r02,ibuf_port,place,0798878,-224.1,-49713.6,0,,,60920,12767,r02_partition_repair.rst
+r02b,ibuf_port,place+repair,0798878,-36.8,-3975.6,0,,,60920,12951,r02_partition_repair.rst
+r03,ibuf_top,place,0ca3836,-1664.7,-4894293.9,0,,,90156,168859,r03_top_spread.rst
+r03b,ibuf_top,place (regions),0ca3836,,,,,,90156,,r03_top_spread.rst
+r04,ibuf_port,place+repair,830557d,10.9,0,0,,,72426,15631,r04_partition_closure.rst
+r05,ibuf_top,bufmgr bench,4bcc65d,,,,,,,,r05_write_priority.rst
