@@ -3,96 +3,117 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who worked concrete cases through it. A second review of the
-specification found five further cases, and the two Murphi models found four
+specification found five further cases, and the Murphi models found five
 more. Each row gives the failing case, its severity, the fix now in the
-specification (or the reason for none), and the test or run that covers it.
-Bench runs are named as in the test plan (``doc/verification.rst``).
+specification (or the reason for none), and what covers it. Bench runs are
+named by their ``+test`` value as listed in ``doc/verification.rst``, and a
+cover that does not exist yet is called missing.
 
-=====  ==========================================  ========  ==========================================  ============================================
-case   failing case                                severity  fix                                         cover
-=====  ==========================================  ========  ==========================================  ============================================
-R1     Back-to-back 5-beat packets on one VL       serious   Descriptor FIFO per VL filled at commit,    ``test=one_vl_5beat``, ``test=one_vl_1beat``
-       start about 12 cycles apart, because the              prefetch of linked packets, pipelined       ``out_gbps`` in ``test=workload``
-       next head is found only at the end of the             head requests, walker queue
+=====  ==========================================  ========  ============================================  ============================================
+case   failing case                                severity  fix                                           cover
+=====  ==========================================  ========  ============================================  ============================================
+R1     Back-to-back 5-beat packets on one VL       serious   Descriptor FIFO per VL filled at commit,      ``one_vl_5beat``, ``one_vl_1beat``,
+       start about 12 cycles apart, because the              prefetch of linked packets, pipelined head    ``out_gbps`` of ``workload``
+       next head is found only at the end of the             requests, walker queue
        packet, so the port runs at 31%
-R2     With prefetch inside the walker a 5-beat    serious   Prefetch moved out of the walker, which     ``test=one_vl_1beat``, ``test=workload``
-       packet needs four two-cycle trips (62%)               starts the next packet's first block in
-                                                             the cycle after the last
-R3     The allocator fixes a write's bank 6        serious   Every access decided ahead of its SRAM      RTL assertion that no read meets a write,
-       cycles ahead but a read is known 3 cycles             edge, reads placed first and then the       ``bufmgr.m``, ``out_gbps`` in
-       ahead, so a quarter to a half of reads                allocator in the same cycle                 ``test=workload``
-       collide and slip
-R4     A walker read and a free-list pop, or a     moderate  Free-list head and next in registers,       ``bufmgr.m``, ``test=collision``
-       free push and a commit, meet on one link              refilled in idle read slots, walker reads
+R2     With prefetch inside the walker a 5-beat    serious   Prefetch moved out of the walker, which       ``one_vl_1beat``, ``workload``
+       packet needs four two-cycle trips (62%)               starts the next packet's first block in the
+                                                             cycle after the last
+R3     The allocator fixes a write's bank 6        serious   Every access decided ahead of its SRAM edge,  RTL assertions ``a_no_read_under_write`` and
+       cycles ahead but a read is known 3 cycles             writes first: a write is decided 13 to 16     ``double_booking``, ``bufmgr.m``, run record
+       ahead, so a quarter to a half of reads                edges ahead and a read 9 to 12, so a read     r05 (the buffer manager's line-rate bench,
+       collide and slip                                      that meets a write waits a cycle. At gapless  not in the repository), ``workload``
+                                                             line rate a write miss loses data, since the
+                                                             write bus has no spare cycle, while a read
+                                                             slip only delays the credit-controlled read
+                                                             link. This reverses the plan, in which reads
+                                                             came first and waited only for other reads
+R4     A walker read and a free-list pop, or a     moderate  Free-list head, next and third in registers,  ``bufmgr.m``. Missing in the bench
+       free push and a commit, meet on one link              refilled in idle read slots, walker reads     (``collision`` is not written)
        SRAM port in one cycle                                first, write queue with address compare
-R5     A commit writes a last block's next field   moderate  The walker stops at the packet length and   ``bufmgr.m``, ``test=one_vl_5beat``
-       while the walker reads it, and blocks of              takes descriptors only from the
-       other packets are freed                               partition, links read only by prefetch
-R6     A reset of one domain leaves the receive    serious   Either reset clears both pointers, held     ``test=resets``, ``test=reset_random``
-       FIFO pointers apart, so old packets are               at zero until both domains are out of
-       replayed with good CRCs                               reset, the cut packet is counted
-R7     Core reset alone sets ABR to 0 while the    serious   No update on a VL until a good              ``credit.m``, ``test=resets``
-       peer's FCTBS is 3,000, handing out credit             flow-control packet loads ABR, read-link
-       the buffer cannot hold                                credits reset only with the crossbar
-R8     Quota lowered below use wraps               serious   FCCL = ABR + min(max(quota - in use, 0),    ``credit.m``, ``test=quota``
-       ``quota - in use`` to 4,052, and the peer             2048), never behind the last FCCL
-       gets 2,048 blocks of credit
-R9     A transfer in the first cycle after         moderate  ``hresetn`` releases the slave directly,    ``test=resets``
-       ``hresetn`` (or a start beat just after               the first transfer or beat accepted is
-       ``rx_rst_n``) is lost                                 specified
-R10    32 VLs x 65 blocks exceed 2,048, so a       moderate  Quota sum limited and refused beyond it,    ``test=quota``, ``test=largest``
-       4,096-byte MTU cannot be served on every              equal default serves a 2,048-byte MTU
+R5     A commit writes a last block's next field   moderate  The walker stops at the packet length and     ``bufmgr.m``, ``one_vl_5beat``
+       while the walker reads it, and blocks of              takes descriptors only from the partition,
+       other packets are freed                               links read only by prefetch
+R6     A reset of one domain leaves the receive    serious   Either reset clears both pointers, held at    ``resets`` (seeds 1 to 3). Missing: resets
+       FIFO pointers apart, so old packets are               zero until both domains are out of reset,     from random states (``reset_random`` is not
+       replayed with good CRCs                               the cut packet is counted                     written)
+R7     Core reset alone sets ABR to 0 while the    serious   No update on a VL until a good flow-control   ``credit.m``, ``resets``
+       peer's FCTBS is 3,000, handing out credit             packet loads ABR, read-link credits reset
+       the buffer cannot hold                                only with the crossbar
+R8     Quota lowered below use wraps ``quota - in  serious   FCCL = ABR + min(max(quota - in use, 0),      ``credit.m``, ``quota``
+       use`` to 4,052, and the peer gets 2,048               2048), never behind the last FCCL
+       blocks of credit
+R9     A transfer in the first cycle after         moderate  ``hresetn`` releases the slave directly, the  ``resets``
+       ``hresetn`` (or a start beat just after               first transfer or beat accepted is specified
+       ``rx_rst_n``) is lost
+R10    32 VLs x 65 blocks exceed 2,048, so a       moderate  Quota sum limited and refused beyond it,      ``quota``. Missing: the largest packet on
+       4,096-byte MTU cannot be served on every              equal default serves a 2,048-byte MTU         each VL (``largest`` is not written)
        VL
-R11    At x = 380 um the buses need over 90% of    serious   Link SRAMs at the row centre, 25 um write   Global route of the top without overflow,
-       the tracks                                            channel, a track budget per cut at 60%      cut table in ``doc/floorplan.rst``
-R12    South inputs miss hold at the top at FF     serious   Input registers on an early receive         Top sign-off hold at FF, hold-buffer share
-       by about 73 ps on 1,084 inputs                        branch, remaining hold fixed inside the     script at both levels
-                                                             partition
-R13    A partition sized at 68% at synthesis       moderate  Sized so that the routed partition is 68%   Utilization script on the routed partition
-       lands at 74% to 85% after routing                     (225 x 65 um)
-R14    The far trunk and partition tree reach      moderate  Top balanced to the partitions' registers   Insertion and skew scripts on the routed
-       660 ps against 650, and balancing to                  through the timing view, split derived      hierarchy
-       the partition pins gives 280 ps of skew               again with 30 ps margin
-R15    The top's register list gives about         moderate  No separate bank input register, top        Cell count at first synthesis, in the run
-       87,000 cells against a 72,000 ceiling                 counted again at first synthesis            table
-a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of      ``test=quota`` (quota at the limit),
-       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always    ``test=workload``
-       empty cannot stage, and loses packets                 span at least four banks
-       that were within credit
-b      A gap between a block's two beats lets      serious   A block is asked for only when both         ``bufmgr.m``, ``test=collision``
-       another access take the bank edge in                  beats or the end beat are in hand, and
-       between, and the second beat collides                 its beats leave in consecutive cycles
-c      A link restart leaves the old ABR and       serious   ``rx_rst_n`` also invalidates ABR and the   ``credit.m``, ``test=resets``
-       last FCCL. The new FCCL looks behind and              last FCCL
-       is never sent (no credit), or the old
-       ABR overstates the room (overrun)
-d      Serial prefetch cannot keep up with short   serious   Eight interleaved chains and an 8-entry     ``test=one_vl_1beat``, ``bufmgr.m``
-       packets on one VL                                     descriptor FIFO, up to eight prefetch
-                                                             reads in flight
-e      Moving quota from one VL to another         serious   The quota check charges max(quota,          ``credit.m``, ``test=quota_moves``
-       while the first still holds credit                    commitment)
-       promises the same blocks twice
-W      Design choice: the write lead grows with    none      Reads are decided no later than any write   RTL assertion that no read meets a write,
-       the hop count (5 to 8 edges) while                    to the same bank and edge, so the           ``bufmgr.m``
-       READ_LEAD is fixed, so a write from a                 allocator sees every read before it
-       near port is decided up to three cycles               places a write
-       later than one from a far port
-F1     The second beat of a two-beat write to a    serious   READ_LEAD 14 (reads at edges 9 to 12),      ``bufmgr.m`` (fails at the scaled
-       bank 4 hops away lands one edge after the             so a read is decided no later than the      READ_LEAD), RTL assertion,
-       beat 0 edge of a read decided a cycle                 second beat of any write. FREE_DELAY        ``test=collision``
-       later at 4 hops, so a read meets a write              stays 7, since the edge reservation
-       (READ_LEAD 13)                                        keeps the next write off the read's edge
-F2     An invalid VL charged 0 lets software       serious   In use counts in the commitment while the   ``credit.m``, ``test=quota_moves``
-       give its blocks still in use to another               VL is invalid
-       VL after a link restart
-F3     A discard enters the walker queue outside   moderate  A discard takes a walker queue place like   ``bufmgr.m``, ``test=collision``
-       the WALK_QUEUE count, so a grant in the               a head request
-       same cycle overflows the queue
-F4     Core reset alone with the links up: the     serious   Allowed only with every charge at most      ``credit.m``, ``test=resets``
-       peer keeps credit given under quotas                  QUOTA_DEFAULT, and no quota write until
-       above the default, and the new defaults               the VLs are valid, otherwise the link
-       promise the same blocks again                         layer restarts the links with the core
-=====  ==========================================  ========  ==========================================  ============================================
+R11    At x = 380 um the buses need over 90% of    serious   Link SRAMs at the row centre, 25 um write     Cut table in ``doc/floorplan.rst`` (an
+       the tracks                                            channel, a track budget per cut at 60%        estimate). Missing: the top's global route,
+                                                                                                           since the flow stops at placement
+R12    South inputs miss hold at the top at FF by  serious   Input registers on an early receive branch,   Missing: the top's hold at FF needs the
+       about 73 ps on 1,084 inputs                           remaining hold fixed inside the partition     clock tree, which the flow does not build
+                                                                                                           yet
+R13    A partition sized at 68% at synthesis       moderate  Sized from the placed area so that the        ``checks/floorplan_check.py`` (placed
+       lands at 74% to 85% after routing                     routed partition is 68% (core 253.2 x 95.31   utilization). Routed utilization is missing
+                                                             um)
+R14    The far trunk and partition tree reach 660  moderate  Top balanced to the partitions' registers     Missing: no clock tree is built yet
+       ps against 650, and balancing to the                  through the timing view, split derived again
+       partition pins gives 280 ps of skew                   with 30 ps margin
+R15    The top's register list gives about 87,000  moderate  No separate bank input register, top counted  Cell counts in ``runs/runs.csv`` (r01
+       cells against a 72,000 ceiling                        again at first synthesis                      onwards)
+a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``quota`` (quota at the limit), ``workload``
+       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always
+       empty cannot stage, and loses packets that            span at least four banks
+       were within credit
+b      A gap between a block's two beats lets      serious   A block is asked for only when both beats or  ``bufmgr.m``, RTL assertion
+       another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``. Missing in the
+       between, and the second beat collides                 leave in consecutive cycles                   bench (``collision`` is not written)
+c      A link restart leaves the old ABR and last  serious   ``rx_rst_n`` also invalidates ABR and the     ``credit.m``, ``resets``
+       FCCL. The new FCCL looks behind and is                last FCCL
+       never sent (no credit), or the old ABR
+       overstates the room (overrun)
+d      Serial prefetch cannot keep up with short   serious   Eight interleaved chains and an 8-entry       ``one_vl_1beat``, ``bufmgr.m``
+       packets on one VL                                     descriptor FIFO, up to eight prefetch reads
+                                                             in flight
+e      Moving quota from one VL to another while   serious   The quota check charges max(quota,            ``credit.m``. Missing in the bench
+       the first still holds credit promises the             commitment)                                   (``quota_moves`` is not written)
+       same blocks twice
+W      Design choice: the write lead grows with    none      Every write is decided before any read of     RTL assertions ``a_no_read_under_write`` and
+       the hop count (13 to 16 edges) while                  its bank edge, so the allocator looks only    ``double_booking``, ``bufmgr.m``
+       READ_LEAD is fixed, so writes of near and             at writes, and the scheduler places reads
+       far ports are decided at different                    around them
+       distances from their edge
+F1     With reads first, the second beat of a      serious   READ_LEAD 14 (reads at edges 9 to 12). With   ``bufmgr.m``, RTL assertion
+       two-beat write to a bank 4 hops away lands            writes first the case is gone, since a read   ``a_no_read_under_write``. Missing in the
+       one edge after the beat 0 edge of a read              waits for any write on its edges. FREE_DELAY  bench (``collision`` is not written)
+       decided a cycle later at 4 hops, so a read            is 4, where 1 would do
+       meets a write (READ_LEAD 13)
+F2     An invalid VL charged 0 lets software give  serious   In use alone counts in the commitment while   ``credit.m``. Missing in the bench
+       its blocks still in use to another VL                 the VL is invalid                             (``quota_moves`` is not written)
+       after a link restart
+F3     A discard enters the walker queue outside   moderate  A discard takes a walker queue place like a   ``bufmgr.m``, RTL assertions on the walker
+       the WALK_QUEUE count, so a grant in the               head request                                  queue count. Missing in the bench
+       same cycle overflows the queue                                                                      (``collision`` is not written)
+F4     Core reset alone with the links up: the     serious   Allowed only with every charge at most        ``credit.m``, ``resets``
+       peer keeps credit given under quotas above            QUOTA_DEFAULT, and no quota write until the
+       the default, and the new defaults promise             VLs are valid, otherwise the link layer
+       the same blocks again                                 restarts the links with the core
+F5     With writes first, a packet whose first     serious   The specification requires the first read of  ``bufmgr.m`` (fails with no wait),
+       read is decided soon after its last grant             a packet to follow its last grant by at       ``latency`` (immediate grants on an idle
+       reads a bank 4 hops away before its own               least 7 cycles (``2 * MAX_HOPS - 1``). The    block, every beat compared). No RTL
+       write lands                                           path through commit, request, crossbar grant  assertion
+                                                             and walker queue is expected to be longer,
+                                                             and has not been counted
+=====  ==========================================  ========  ============================================  ============================================
+
+Row R3 was changed after the first full-rate runs of the buffer manager. The
+plan's failing case still holds for the plan. Its fix (reads first) left
+820 to 988 stall cycles from staging overflow in each run of 20,000 cycles
+of gapless traffic on four ports, and 51 to 112 once the allocator searched
+a second column. With writes first the same bench showed no allocator miss
+and no staging overflow (run record r05).
 
 Figures corrected in review:
 

@@ -1,53 +1,63 @@
 Floorplan and clocking
 ======================
 
-The die is a strip of about 940 x 235 um, 4:1 with its long edges east and
+The die is a strip of 1,064.4 x 266.1 um, 4:1 with its long edges east and
 west. Packets enter at the south edge, are written into a row of SRAMs across
 the middle, and leave at the north edge, so the floorplan is a stack of bands
 that follow that flow. The buffer manager sits at the centre of the strip,
-because every port can write and read every bank.
+because every port can write and read every bank. The plan's first estimate
+was a 940 x 235 um die with 225 x 65 um partitions. The figures below come
+from the placed partition and the flow settings (``flow/settings/*.tcl``).
 
 Bands
 -----
 
-============  ==========  ============================================================
-band          y (um)      content
-============  ==========  ============================================================
-partitions    5 to 70     ``u_port0`` to ``u_port3`` west to east, 225 x 65 um each,
-                          with 10 um channels between them
-write         70 to 95    write crossbar stations, one per region on every port's bus
-channel
-macro row     95 to 179   16 data banks (bank 0 at the west) and the 16 link SRAMs in
-                          a cluster at the centre
-north band    179 to 230  read chain stations and north output registers above each
-                          partition, buffer manager logic at the centre, AHB slave at
-                          the west end
-============  ==========  ============================================================
+============  ==============  =========================================================
+band          y (um)          content
+============  ==============  =========================================================
+partitions    5.13 to 103.14  ``u_port0`` to ``u_port3`` west to east, 255.36 x 98.01
+                              um each, at x = 6.48, 271.87, 537.22 and 802.56, with
+                              10 um channels between them
+write         103.14 to       write crossbar stations, one per region on every port's
+channel       128.25          bus
+macro row     128.25 to       16 data banks (bank 0 at the west) and the 16 link SRAMs
+              212.25          in a cluster at the centre
+north band    212.25 to       read chain stations and north output registers above
+              266.1           each partition, in a 10 um band under its pins, buffer
+                              manager logic at the centre (260 um wide), AHB slave at
+                              the west end
+============  ==============  =========================================================
 
-The 5 um margins at the south and north edges hold the pins. Region ``r`` is
-the part of the write channel, macro row and north band above partition ``r``,
-and it holds banks ``4r`` to ``4r+3``.
+The south pins sit in the 5.13 um margin under the partitions. A 4 um strip
+above the partitions and a 10 um strip under the north edge are left out of
+the placement fences. Region ``r`` is the part of the write channel,
+macro row and north band above partition ``r``, and it holds banks ``4r`` to
+``4r+3``.
 
 Partition outline
 -----------------
 
 We size the partition so that it is 68% utilized once routed:
 
-* Cell area at synthesis: 62,000 cells x 0.14 um2 = 8,680 um2 (the average
-  includes a fifth of the cells as 0.36 um2 scan flops).
-* Growth from scan insertion, clock tree, hold buffers and repair to the
-  routed result: 15%, giving 9,982 um2.
-* Outline at 68%: 9,982 / 0.68 = 14,680 um2.
+* At synthesis: 72,426 cells in 13,030 um2, of which 27,204 are flops.
+* Placed, with the scan swap, port buffers and setup repair: 15,631 um2
+  (run r04).
+* Clock tree and hold repair add about 5% (an estimate until the partition
+  is routed), giving about 16,400 um2.
+* Core at 68%: 16,400 / 0.68 = 24,130 um2.
 
-225 x 65 um gives 14,625 um2, so the routed partition lands at 68.3% and is
-59.4% at synthesis. The height of 65 um is the partition band, and the width
-follows. Four partitions and three channels take 4 x 225 + 3 x 10 = 930 um,
-which with two 5 um margins sets the die width of 940 um. The channels stay
-under the 12 um limit with 2 um to spare, which leaves room to widen the
-partition to 227 um if the first routed partition comes in above 68%.
+The core is 4,689 sites of 0.054 um by 353 rows of 0.27 um, 253.2 x 95.31 um
+(24,133 um2). With margins of 1.35 um south and north and 1.08 um east and
+west the partition is 255.36 x 98.01 um. Placed, it is 64.8% utilized, under
+the 68% that the floorplan check allows. The 68% after routing is an
+estimate until the partition is routed.
 
-The outline is resized once, at first synthesis, from the measured cell area
-and the same 15% growth, and then frozen with the RTL.
+The area is fixed by utilization, and the shape by the die. The partition's
+height sets the die's height (5.13 + 98.01 + 25.11 + 84 + 53.85 = 266.1 um),
+and four partitions and three channels (4 x 255.36 + 3 x 10 = 1,051.44 um)
+must fit in four times that height. At 98.01 um the die is 1,064.4 um wide,
+which leaves 6.48 um at each end. The channels stay under the 12 um limit
+with 2 um to spare.
 
 Partition pins:
 
@@ -65,33 +75,43 @@ Macro row
 ---------
 
 A data bank is two ``fakeram_256x128`` (16.72 x 84 um) and one
-``fakeram7_256x32`` (8.36 x 42 um). The check-bit macros of banks ``2k`` and
-``2k+1`` stack in one 84 um column between the two banks. Macro pins are on M4
-on one vertical edge, so neighbouring columns are paired with MY and R0 so
-that their pin edges face each other across a shared 7 um pin channel. The
-channel holds the bank's write station select, its read output register and
-any hold buffers. The backs of two pairs abut with a 2 um halo. No macro is
-rotated by 90 degrees.
+``fakeram7_256x32`` (8.36 x 42 um). A bank pair (banks ``2k`` and ``2k+1``)
+is five columns: the two halves of the even bank, one column with both
+check-bit macros stacked (84 um), and the two halves of the odd bank. Macro
+pins are on M4 on one vertical edge, so the columns alternate MY and R0 from
+the west, and their pin edges face each other across 7 um pin channels while
+their backs meet across 2 um gaps. The pin channels hold the bank's write
+station select, its read output register and any hold buffers. Macros keep a
+1 um halo. No macro is rotated by 90 degrees.
 
-Width of one half of the row (banks 0 to 7, and likewise 8 to 15):
+Width of one region (two bank pairs, ten columns):
 
-=============================================  =========
+=============================================  ==========
 item                                           width (um)
-=============================================  =========
-16 data macros x 16.72                         267.5
-4 check-bit columns x 8.36                     33.4
-10 pin channels x 7                            70.0
-9 halos x 2                                    18.0
-total                                          388.9
-=============================================  =========
+=============================================  ==========
+8 data macros x 16.72                          133.76
+2 check-bit columns x 8.36                     16.72
+5 pin channels x 7                             35.0
+4 back gaps x 2                                8.0
+total                                          193.48
+=============================================  ==========
 
 The 16 ``fakeregfile_128x64`` link SRAMs (8.36 x 33.6 um) stack two high
-(67.2 um of the 84 um row) in 8 columns with 4 shared pin channels, which is
-8 x 8.36 + 4 x 7 = 94.9 um. The row is therefore 2 x 388.9 + 94.9 = 873 um
-wide, centred on x = 470 with 33 um spare at each end. Bank pairs sit at
-about x = 33, 130, 228 and 325 um (west) and 517, 614, 712 and 809 um
-(east), so each region's four banks lie over their partition. The macros take
-55,056 um2.
+(67.2 um, against the top of the 84 um row) in 8 columns with 4 pin
+channels and 3 back gaps, which is 8 x 8.36 + 4 x 7 + 3 x 2 = 100.88 um,
+centred on x = 532.2 (481.7 to 582.6). Each region is centred over its
+partition, except that regions 1 and 2 keep 4 um from the cluster:
+
+======  ======  ================  ======================
+region  banks   x (um)            partition centre (um)
+======  ======  ================  ======================
+0       0-3     37.4 to 230.9     134.2
+1       4-7     284.3 to 477.8    399.5
+2       8-11    586.5 to 780.0    664.9
+3       12-15   833.5 to 1,027.0  930.2
+======  ======  ================  ======================
+
+The macros take 55,056 um2.
 
 Track budget
 ------------
@@ -113,49 +133,55 @@ over the macros.
 =============  ===========  ======  =====  =====  =====
 band           height (um)  layers  M2     M4     M6
 =============  ===========  ======  =====  =====  =====
-write channel  25           2 4 6   694    520    390
+write channel  25.11        2 4 6   697    523    392
 macro row      84           6       0      0      1312
-north band     51           2 4 6   1416   1062   796
-total                               2110   1582   2498
+north band     53.85        2 4 6   1495   1121   841
+total                               2192   1644   2545
 =============  ===========  ======  =====  =====  =====
 
-The M1 rails take one M2 track in every 0.27 um row (7.5 tracks), and the M6
-straps (a 0.288 um pair every 10.8 um) take 7% of M6. That leaves 1,829 M2,
-1,582 M4 and 2,323 M6 tracks, 5,734 in all.
+The M2 rails take one M2 track in every 0.27 um row (7.5 tracks). The M6
+straps are pairs of 0.288 um wires every 5.4 um at this level, and we count
+them as taking 14% of M6 (twice the 7% of the plan's 10.8 um pitch). That
+leaves 1,900 M2, 1,644 M4 and 2,189 M6 tracks, 5,733 in all. The rail and
+strap shares are estimates.
 
-Demand at each cut (the buffer manager's wires counted only where they cross
-it, with the partitions' top-side pins at the centre of their north edges):
+Demand at each cut, with the buffer manager's wires counted only where they
+cross it, the partitions' top-side pins at the centres of their north edges,
+and each bank's wires at the centre of the bank. The cuts lie at each
+partition's centre (on the side towards the die centre), in the channels
+between partitions 0 and 1 and between 2 and 3, and at the die centre:
 
 ======  =====  =====  =======  =======  =========  ========  =====  =====  ======
 x (um)  write  read   command  framing  partition  register  other  total  demand
 ======  =====  =====  =======  =======  =========  ========  =====  =====  ======
-120     1204   1152   22       8        151        221       54     2812   49.0%
-240     1204   1152   55       8        151        221       54     2845   49.6%
-380     1204   1152   88       16       302        162       36     2960   51.6%
-470     1204   1152   88       16       302        162       36     2960   51.6%
-560     1204   1152   88       16       302        162       36     2960   51.6%
-700     1204   1152   55       8        151        103       18     2691   46.9%
-820     1204   1152   22       8        151        103       18     2658   46.4%
+140     1204   1152   22       8        151        221       54     2812   49.0%
+269     1204   1152   44       8        151        221       54     2834   49.4%
+405     1204   1152   77       16       302        162       36     2949   51.4%
+532     1204   1152   88       16       302        162       36     2960   51.6%
+659     1204   1152   66       16       302        162       18     2920   50.9%
+795     1204   1152   44       8        151        103       18     2680   46.7%
+924     1204   1152   22       8        151        103       0      2640   46.0%
 ======  =====  =====  =======  =======  =========  ========  =====  =====  ======
 
-"Other" is scan and reset wires from the west edge to the partitions. Every
-cut stays under the 60% limit, with the centre at 51.6%.
+"Other" is scan and reset wires from the west edge to the partitions (18 a
+partition). Every cut stays under the 60% limit, with the centre at 51.6%.
 
-Note that M4 and M6 alone hold 3,905 tracks, so without M2 the centre cuts
-would reach 76%. The plan counts M2 in the two cell bands because the top's
-own cells are sparse there: about 36,000 cells x 0.14 um2 = 5,040 um2 in
-about 70,700 um2 of band, so 7%, and few M2 tracks go to pin access. The
-global route of the top checks this, and a widened write channel is the fix
-if it overflows.
+Note that M4 and M6 alone hold 3,833 tracks, so without M2 the centre cut
+would reach 77%. The budget counts M2 in the two cell bands because the top's
+own cells are sparse there: about 13,900 um2 of cells at first synthesis
+(68,908 um2 less the macros) in about 84,000 um2 of band, so 17%, before
+repair buffers. This is the least certain part of the budget. The global
+route of the top checks it, and the flow does not route yet. A wider write
+channel is the fix if it overflows.
 
 Clock plan
 ----------
 
-``core_clk`` enters at the north edge centre (x = 470 um). The top builds a
+``core_clk`` enters at the north edge centre (x = 532.2 um). The top builds a
 trunk to the four partition ``core_clk`` pins at the centres of their north
-edges. The far pins (``u_port0`` and ``u_port3``) are 353 um east-west and
-165 um north-south from the root, 518 um of trunk that crosses the macro row
-on M7. The near pins are 283 um away, and their branches are delayed to match.
+edges. The far pins (``u_port0`` and ``u_port3``) are 398 um east-west and
+163 um north-south from the root, 561 um of trunk that crosses the macro row
+on M7. The near pins are 296 um away, and their branches are delayed to match.
 
 Insertion delay:
 
@@ -168,10 +194,11 @@ margin under the cap                            at least 30 ps
 insertion cap at the latest register            650 ps
 ==============================================  ==========
 
-We estimate the trunk at about 320 ps at SS (seven repeaters of about 35 ps
-over 518 um, plus the mux and root buffer), which leaves 30 ps inside its
-share. The split is derived again from the placed trunk and the partition's
-tree at first placement.
+We estimate the trunk at about 355 ps at SS (eight repeaters of about 35 ps
+over 561 um, plus 75 ps for the mux and root buffer). That is 5 ps over its
+share on the grown die, taken from the margin, which leaves 25 ps. The
+partition's tree also grows with the taller partition. Both are estimates,
+and the split is derived again once the clock tree is built.
 
 The top's own registers are balanced to the mean arrival at the partitions'
 registers, which the partition's timing view gives as its clock latency, and
@@ -216,21 +243,24 @@ Static IR drop is limited to 2% of each rail in total. The drops of the two
 levels add, so we share the limit as 0.8% in the partition and 1.2% at the
 top. At the 0.63 V slow corner that is 5.0 mV and 7.6 mV. The top takes the
 larger share because it carries the current of all four partitions and of the
-64 macros (32 x 4 mW + 32 x 2 mW = 192 mW) along the 940 um strip, while the
+64 macros (32 x 4 mW + 32 x 2 mW = 192 mW) along the 1,064 um strip, while the
 partition's drop is local below its own straps.
 
 ==========  ============================  ======================================
 layer       partition                     top
 ==========  ============================  ======================================
 M1 and M2   rails under every cell row    rails in the cell bands
-M5          straps, north-south           straps, and the feed to each macro's
-                                          M4 pins over the macro
+M5          straps, north-south, 0.12 um  straps as in the partition, and over
+            pairs every 5.4 um            each macro pairs every 2.7 um on its
+                                          M4 bars
 M6          straps, east-west, 0.288 um   straps, east-west, 0.288 um pairs
-            pairs every 10.8 um           every 10.8 um, not over partitions
-M7          not used                      north-south straps over the whole die,
-                                          feeding the partitions' M6 straps
+            pairs every 5.4 um            every 5.4 um, not over partitions
+M7          not used                      north-south straps of 0.544 um every
+                                          5.4 um over the whole die, feeding
+                                          the partitions' M6 straps
 ==========  ============================  ======================================
 
-The strap widths are the starting point. The power grid script widens the
-top's M7 straps if the first IR-drop run misses its 1.2%, and that run rests
-on the macro powers above, not on the SRAM views.
+The strap widths are the starting point. We widen the top's M7 straps if
+the first IR-drop run misses its 1.2%, and that run rests on the macro powers
+above, not on the SRAM views. No IR-drop run is recorded yet, so the shares
+are a budget, not a result.

@@ -22,8 +22,8 @@ level          instances  content
 The partition is one block placed four times, so the four instances share one
 set of views. ``DATA_VLS`` is a package constant (built with 8) and no
 instance overrides it. The top routes on M1 to M7 and the partition on M1 to
-M6. The outline is 4:1 with its long edges east and west (about 940 x
-235 um). The floorplan note derives it.
+M6. The outline is 4:1 with its long edges east and west (1,064.4 x 266.1 um),
+and the partition is 255.36 x 98.01 um. The floorplan note derives both.
 
 Pin sides
 ---------
@@ -140,10 +140,12 @@ west edge and holds ``scan_mode`` low in functional mode.
 Hand-off views
 --------------
 
-``make views`` builds every view below from a clean checkout, for both levels,
-after routing. The partition's views are used inside the top's build and are
-also handed over, since the top's GDS contains the partition cells by
-reference.
+The views below are handed over for both levels once they are routed. The
+partition's views are used inside the top's build and are also handed over,
+since the top's GDS contains the partition cells by reference. The flow now
+runs through placement, and ``make views`` builds the partition's LEF and
+Liberty views from the placed partition for the top's build. The other views
+come with routing.
 
 ==============  =========================================  =====================================
 view            file under ``build/<level>/``              use

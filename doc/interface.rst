@@ -135,7 +135,7 @@ Read link
 ---------
 
 A packet leaves on ``xbar{p}_*`` as consecutive beats, one per cycle while the
-read-link credit lasts and no bank read collides. Beats of two packets never
+read-link credit lasts and no read has to wait for its bank edge. Beats of two packets never
 interleave, and packets of one VL leave in their grant order.
 
 ===================  =================================================================
@@ -270,12 +270,13 @@ meeting                               outcome
 ====================================  ==========================================================
 two walkers read one bank at one      rotating priority between the walkers, the other waits a
 SRAM edge                             cycle. Only the order of the two ports' beats changes
-a read and a write on one bank and    never happens. Reads are placed first and the allocator
-edge                                  only gives banks whose edges are free, so a write never
-                                      waits and a read never meets a write (an RTL assertion
-                                      checks this)
-two ports want the same bank          never happens. In each cycle the ports may take disjoint
-                                      sets of banks
+a read and a write on one bank and    never happens. Writes are decided first, 13 to 16 edges
+edge                                  ahead, and reads 9 to 12. A read whose edges hold a write
+                                      waits a cycle, which only delays the port's read link (an
+                                      RTL assertion checks that no read meets a write)
+two ports want the same bank          never happens. In each cycle the ports' primary columns
+                                      are disjoint, and a port that searches its partner's
+                                      column skips the bank the partner takes
 a block's two beats                   the block is allocated only when both beats (or the end
                                       beat) are staged, and its beats use two consecutive edges
                                       of the bank, so no other access falls between them

@@ -97,7 +97,7 @@ length error  length wrong or over the maximum; discarded, blocks freed
 VL drop       VL 15 or VL at or above DATA_VLS; never stored
 cut           the packet was open when a reset hit the FIFO, or a start beat
               arrived before its end beat; discarded, blocks freed
-overflow      a block could not be staged (STAGE_BLOCKS full); rest of the
+overflow      a block could not be staged (STAGE_BLOCKS, 16, full); rest of the
               packet dropped, discarded, blocks freed
 fc good       flow-control packet with good LPCRC and VL below DATA_VLS
 fc bad        any other flow-control beat
@@ -177,7 +177,7 @@ that registers a decision.
   block for LAUNCH_DELAY (8) cycles, so beat 0 leaves its output register at
   ``d+3+LAUNCH_DELAY`` and beat 1 one cycle later. The write crossbar has one
   station in each region on each port's bus, so beat 0 is written at SRAM
-  edge ``d + WRITE_BASE + hops(b,p)`` (13 to 16).
+  edge ``d + WRITE_BASE + hops(b,p)`` (13 to 16, with WRITE_BASE 12).
 * Read. A walker's read of a beat for port ``q`` from bank ``b``, decided at
   ``d``, is at SRAM edge ``d + READ_LEAD - 1 - hops(b,q)`` (9 to 12), and the
   beat is on ``xbar{q}_*`` after edge ``d + READ_LEAD`` (14). Read commands
@@ -196,6 +196,9 @@ that registers a decision.
   port may take the bank in this cycle. A read that slips only delays the
   beats on the port's read link, because the framing and the free follow
   the cycle in which the read is placed.
+* A packet's first read must be decided at least ``2 * MAX_HOPS - 1`` (7)
+  cycles after the grant of its last block, so that no read of a bank four
+  hops away lands before the block's own write.
 * Allocation. In cycle ``c`` the primary column of port ``p`` is
   ``(p + c) mod 4`` and its secondary column is ``(p + 2 + c) mod 4``, the
   primary column of port ``p+2``. Port ``p`` takes the first usable bank
@@ -211,10 +214,12 @@ that registers a decision.
   blocks share a bank, only the first in rotating order may take a block
   that continues a packet.
 * A block is freed in the cycle that the scheduler decides the read of its
-  last beat, and that read lands at most 12 edges later. The block returns
-  to its free list FREE_DELAY (1) cycle after the free, is granted again
+  last beat, and that read lands at most 13 edges later. The block returns
+  to its free list FREE_DELAY (4) cycles after the free, is granted again
   one cycle after that at the earliest, and its next write lands at least
-  13 edges after that grant, so the write always follows the read.
+  13 edges after that grant, so the write always follows the read. One
+  cycle of FREE_DELAY would be enough, and 4 keeps the free-list paths
+  within the clock period.
 
 Free lists. Each bank's free list chains through the free-link field of the
 link entries, with the newest block at the head. Its first three entries

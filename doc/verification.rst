@@ -2,86 +2,137 @@ Verification plan
 =================
 
 The block is verified at the top level. The partitions are tested where they
-stand, inside ``ibuf_top``, by one self-checking testbench written from the
-specification and the interface note. A Python reference model predicts every
-packet, counter, credit update and register read, and the bench compares the
-design's ports against it cycle by cycle where the interface fixes the cycle,
-and in order elsewhere. The two protocols at the heart of the block, the
-credit exchange and the buffer manager's pipeline, were also model-checked in
-Murphi before their RTL.
+stand, inside ``ibuf_top``, by one self-checking testbench (``tb/ibuf_tb.sv``)
+written from the specification and the interface note. A Python reference
+model (``model/ibuf_model.py``) generates the bench's inputs and expected
+values in ``tests/cases/``, and the bench compares the design's ports against
+them cycle by cycle where the interface fixes the cycle, and in order
+elsewhere. The two protocols at the heart of the block, the credit exchange
+and the buffer manager's pipeline, are also model-checked in Murphi. The same
+runs serve the partition, with the bench's instance ``dut.u_port0`` as its
+scope.
 
 Bench runs
 ----------
 
-Each run is selected with ``+test=NAME`` and is short enough for CI. Every run
-ends with the reference model's checks and prints its figures. The runs in the
-first table are in ``tb/ibuf_tb.sv`` now. Those in the second are still to be
-written, and until they are, their cases are not covered.
+The runs are listed under ``plusargs`` in ``designs/ibuf_top.json`` and
+``designs/ibuf_port.json``. ``make sim`` runs each of them in the four-state
+simulator, and CI runs them through the sign-off command at both levels.
+Every run compares every read-link beat (data, check bits, start, end and end
+offset) with the packet sent, checks each credit update, head request and
+register read, and ends with these checks: FREE_BLOCKS back at 2,048, the
+counters within their expected ranges, every requested packet granted and
+delivered, every read-link credit returned, and each valid VL's FCCL at rest
+equal to the blocks sent plus its quota. A watchdog fails any run that takes
+more than 60,000 core cycles.
 
-================  ==========================================================================
-run               what it covers
-================  ==========================================================================
-``workload``      all four ports at full rate, mixed lengths and VLs. Prints
-                  ``FIGURE in_gbps`` and ``FIGURE out_gbps`` (aggregate, target 1600) and
-                  gives the activity for power
-``latency``       one packet at a time on an idle block. Prints ``FIGURE credit_cycles``
-                  (target at most 6) and ``FIGURE stream_cycles``
-``one_vl_5beat``  one VL on one port at full rate with 5-beat packets, enough of them to
-                  fill the descriptor FIFO and the chains
-``one_vl_1beat``  the same with 1-beat packets
-``arbitration``   both VLArbitration tables, weight 0 entries, VLs at or above DATA_VLS
-                  and the high-priority limit
-``errors``        every outcome of the specification (good, CRC, length, VL drop, cut,
-                  overflow, flow-control good and bad) and beats outside a packet, with the
-                  counters read back
-``fc_resync``     flow-control packets with FCTBS ahead of and behind ABR, lost
-                  flow-control and data packets. The transmitter model checks that it
-                  never holds more credit than the quota
-``quota``         quota writes accepted and refused at the limit, and a quota lowered
-                  below use in mid-traffic
-``resets``        each receive reset alone at a different place in a packet, ``hresetn``
-                  during a transfer and a transfer in its first cycle, core reset alone at
-                  its minimum length, a core reset with an access inside it and a beat in
-                  its first cycle, all resets together, then a link restart on every port
-================  ==========================================================================
+========================  ======================================================================
+run                       what it covers
+========================  ======================================================================
+``+test=workload``        all four ports at full rate with mixed lengths and VLs, grants as the
+                          crossbar model chooses. Prints ``FIGURE in_gbps`` and ``FIGURE
+                          out_gbps`` (aggregate, target 1600), the goal figure, and gives the
+                          activity for power
+``+test=latency``         one packet at a time on each port on an idle block, four rounds over
+                          the VLs, each grant given at once. Prints ``FIGURE credit_cycles``
+                          (target at most 6) and ``FIGURE stream_cycles``. It also takes the
+                          shortest path from a packet's last grant to its first read
+``+test=one_vl_5beat``    every port on VL 0 alone (quota 300) with 5-beat packets, enough of
+                          them to fill the descriptor FIFO and the chains. Fails below 1590 Gb/s
+                          in or out
+``+test=one_vl_1beat``    the same with 1-beat packets
+``+test=errors``          every outcome of the specification (good, CRC, length, VL drop, cut,
+                          overflow, flow-control good and bad) and beats outside a packet, from
+                          ``tests/cases/errors.hex``, with every counter read back
+``+test=fc_resync``       flow-control packets with FCTBS ahead of and behind ABR, lost
+                          flow-control and data packets (``tests/cases/fc_resync.hex``). The
+                          transmitter model checks that it never holds more credit than the
+                          quota
+``+test=quota``           quota writes accepted and refused at the limit, and a quota lowered
+                          below use in mid-traffic (``tests/cases/quota.hex``)
+``+test=arbitration``     both VLArbitration tables, weight 0 entries, VLs at or above DATA_VLS
+                          and the high-priority limit, checked as the order of head requests
+``+test=resets`` with     each receive reset alone at a different place in a packet, ``hresetn``
+``+seed=1`` to ``3``      during a transfer and a transfer in its first cycle, core reset alone
+                          at its minimum length, a core reset with an access inside it and a
+                          beat in its first cycle, all resets together, then a link restart on
+                          every port. The seed moves the offsets and the port
+========================  ======================================================================
 
-================  ==========================================================================
-run to write      what it must cover
-================  ==========================================================================
-``collision``     traffic shaped to put two walkers on one bank and edge, two-beat blocks
-                  written at 4 hops while the same port reads that bank, prefetch reads
-                  in the cycle of the chain write to the same entry, and a discard that
-                  meets a grant with the walker queue full
-``largest``       a largest packet (4,224 bytes, 66 blocks) on each VL, and one byte more
-``registers``     every register after reset, RW registers written and read back, ERROR on
-                  each bad size, alignment, unmapped address and per-VL register above
-                  DATA_VLS, writes to read-only registers, IDLE and BUSY transfers
-``quota_moves``   quota moved between VLs while the first still holds credit, and quota
-                  moved off a VL after its link restart (its blocks still in use)
-``reset_random``  each reset at its minimum length from a random start state, in every
-                  cycle of a receive crossing
-================  ==========================================================================
+The bench also asserts in every run that an ERROR response takes two cycles,
+that no credit update or grant names a VL at or above DATA_VLS, and that no
+``core_clk`` control output is X after reset. The RTL's own assertions run with
+it, among them that no read meets a write on a bank edge
+(``a_no_read_under_write`` in each bank and ``double_booking`` in the
+scheduler), that each bank's free list pops only a known block, and that no
+queue overflows.
 
-The bench also holds assertions that run in every test: no read meets a write
-on a bank edge (also an RTL assertion), no block is allocated twice, every
-block returns to its free list, and no ``core_clk`` output is X after reset in
-the four-state simulator.
+These runs are not written yet, and until they are their cases are not
+covered by the bench:
+
+========================  ======================================================================
+run to write              what it must cover
+========================  ======================================================================
+``collision``             traffic shaped to put two walkers on one bank and edge, a read that
+                          meets a write of its bank edge (the near-write case of one hop),
+                          prefetch reads in the cycle of the chain write to the same entry, and
+                          a discard that meets a grant with the walker queue full
+``largest``               a largest packet (4,224 bytes, 66 blocks) on each VL, and one byte
+                          more
+``registers``             every register after reset, RW registers written and read back, ERROR
+                          on each bad size, alignment, unmapped address and per-VL register
+                          above DATA_VLS, writes to read-only registers, IDLE and BUSY transfers
+``quota_moves``           quota moved between VLs while the first still holds credit, and quota
+                          moved off a VL after its link restart (its blocks still in use)
+``reset_random``          each reset at its minimum length from a random start state, in every
+                          cycle of a receive crossing
+========================  ======================================================================
+
+Run record r05 comes from a bench of the buffer manager alone, which drove
+all four ports at one beat per cycle with no gap between packets for 20,000
+cycles a seed and counted allocator misses and staging overflow. That bench
+is not in the repository, so the record cannot be repeated from a clean
+checkout. ``workload`` is the nearest run that is.
+
+Checks on the layout
+--------------------
+
+=================================  ==========================================================
+check                              what it covers
+=================================  ==========================================================
+``checks/floorplan_check.py``      on each level's placed DEF: placed utilization at most 68%,
+                                   the four partitions and the channels between them (at most
+                                   12 um), macro orientation (R0 or MY only), every pin placed
+                                   on its edge and at or below the level's top layer, the
+                                   routing layers in the flow settings, the scan swap (no
+                                   plain flop left) and eight chains traced from ``scan_in``
+                                   to ``scan_out`` covering every scan flop. It was seen to
+                                   fail on a layout with one link SRAM turned by 90 degrees
+``checks/flow_gate.py``            the flow's summary of each level (setup and hold slack,
+                                   unconstrained endpoints, unmatched constraints, placement
+                                   errors, unconnected supply pins, and at the route stage
+                                   unrouted nets and router violations) against
+                                   ``signoff/pending``
+``make lec``                       equivalence of each level's placed netlist with ``rtl/``,
+                                   with scan held off and the partitions and SRAMs as boxes
+                                   at the top (``tools/README.rst``)
+=================================  ==========================================================
 
 Murphi models
 -------------
 
 Both models are in ``model/murphi`` and run with ``make model`` (the fragment
 ``model/murphi/model.mk``), which translates them with rumur, compiles the
-verifier with ``cc -O2 -mcx16 -pthread`` and runs it with four threads. The
-target fails on any error and keeps the trace in ``build/model/NAME.trace``. It
-runs outside CI.
+verifier with ``cc -O2 -mcx16 -pthread`` and runs it with four threads, each
+model under a five-minute limit. The target fails on any error and keeps the
+trace in ``build/model/NAME.trace``. It runs outside CI. The last run:
 
-=============  =========  ==========  =========
-model          states     rules run   time
-=============  =========  ==========  =========
-``credit.m``   222,747    2,634,759   about 2 s
-``bufmgr.m``   2,402,524  4,503,616   about 35 s
-=============  =========  ==========  =========
+=============  ==========  ============  ===========
+model          states      rules fired   time
+=============  ==========  ============  ===========
+``credit.m``   222,747     2,634,759     about 1 s
+``bufmgr.m``   2,181,325   4,007,196     about 31 s
+=============  ==========  ============  ===========
 
 Credit model
 ^^^^^^^^^^^^
@@ -94,10 +145,11 @@ sends data packets of one or two blocks within its credit and flow-control
 packets with FCTBS. Our link layer keeps the newest FCCL and repeats it.
 Messages travel in two ordered channels (two places towards us, two towards
 the peer), and either channel may lose a message. Software may write our
-quota or the other VLs' charge at any time, under the refusal rule. Three
-resets are modelled: core reset alone, link restart (``rx_rst_n`` with FCTBS
-back to 0 and both channels emptied), and both together, at most two in a
-trace so that liveness cannot lean on them.
+quota or the other VLs' charge at any time, under the refusal rule, which
+charges each VL the larger of its quota and its commitment (in use alone
+while the VL is invalid). Three resets are modelled: core reset alone, link
+restart (``rx_rst_n`` with FCTBS back to 0 and both channels emptied), and
+both together, at most two in a trace so that liveness cannot lean on them.
 
 Properties:
 
@@ -117,10 +169,10 @@ What it found, each shown by a variant of the model:
   another's promises the same blocks twice (case e).
 * If ``rx_rst_n`` leaves ABR and the last FCCL valid, the old FCCL goes out
   after the restart and the peer sends data it has no credit for (case c).
-* With the specification's rule that an invalid VL's commitment is 0, a link
-  restart followed by lowering that VL's quota lets software give its blocks
-  still in use to another VL (finding F2). We now count the blocks in use while
-  the VL is invalid.
+* With an invalid VL's commitment taken as 0, a link restart followed by
+  lowering that VL's quota lets software give its blocks still in use to
+  another VL (finding F2). The blocks in use now count while the VL is
+  invalid.
 * A core reset alone while a VL's charge is above its default leaves the peer
   with credit that the reset defaults promise again (finding F4). With
   quota writes allowed before the VL is valid again, the same happens even at
@@ -142,62 +194,75 @@ Buffer manager model
 two blocks, two ports and one VL. Each cycle runs, in order: the SRAM edge
 (writes land, reads are checked), one link SRAM write per bank from its write
 queue, returning link reads, free-list pushes, the partitions (commit or
-discard, grant, head request with prefetch), the walkers in rotating priority,
-prefetch reads and free-list refills on idle link read slots, the allocator
-(which skips a port in the cycle after a two-beat grant to it, whose second
-beat holds the port's bus), and new packets. It keeps the specification's tables: bank timelines of
-reserved edges, link entries with their three fields, per-bank write queues
-with address compare, free lists with head and next registers, descriptor
-FIFO slots with pending prefetch answers, chains into the packet
-DESC_SLOTS places ahead, requested packets, walker queues and walkers with
-the two-cycle next-pointer loop. Idle fields are undefined, and freed blocks
-forget their data and links, so a read of stale contents is an error.
+discard, grant, head request with prefetch), the allocator, the walkers in
+rotating priority, and prefetch reads and free-list refills on idle link read
+slots. The allocator runs ahead of the walkers, because writes are decided
+first. It gives each port the bank of its primary column when that bank is
+usable, or else the other port's primary bank when the other port does not
+take it, and it skips a port in the cycle after a two-beat grant to it,
+whose second beat holds the port's bus. A read then waits for any write or
+read on its edges, including a write granted in the same cycle.
+
+The model keeps the specification's tables: bank timelines of reserved edges,
+link entries with their three fields, per-bank write queues with address
+compare, free lists with head and next registers, descriptor FIFO slots with
+pending prefetch answers, chains into the packet DESC_SLOTS places ahead,
+requested packets, walker queues and walkers with the two-cycle next-pointer
+loop. Idle fields are undefined, and freed blocks forget their data and
+links, so a read of stale or unwritten contents is an error.
 
 Scaled constants:
 
-==============  ======  =========  ==============================================
+==============  ======  =========  ====================================================
 constant        model   design     rule
-==============  ======  =========  ==============================================
+==============  ======  =========  ====================================================
 hops            1, 2    1 to 4     ``|bank region - port| + 1``
-WRITE_BASE      1       4          beat 0 written at WRITE_BASE + hops
-READ_LEAD       6       14         beat 0 read at READ_LEAD - hops in the model
-                                   (the design's READ_LEAD - 1 - hops)
-FREE_DELAY      4       7          latest read edge less earliest write edge,
-                                   plus one
+WRITE_BASE      2       12         beat 0 written at WRITE_BASE + hops
+READ_LEAD       3       14         beat 0 read at READ_LEAD - hops in the model (the
+                                   design's READ_LEAD - 1 - hops)
+FREE_DELAY      1       4          latest read edge less earliest write edge, plus one
+                                   (1 in both)
+COMMIT_WAIT     1       none       extra cycles from a packet's last grant to its end.
+                                   One is the least that puts its first read twice the
+                                   largest hop count less one cycles after that grant
+                                   (3 in the model, 7 in the design)
 DESC_SLOTS      2       8
 WALK_QUEUE      1       16
-==============  ======  =========  ==============================================
+==============  ======  =========  ====================================================
 
 Properties:
 
 * A block is never allocated while held, and never freed twice.
-* A read never meets a write, and waits only for another read.
-* Every beat read holds the data of the walked packet's own block.
+* A read never meets a write, and a write never finds a read on its edges.
+* Every beat read holds the data of the walked packet's own block, which is
+  also how a read that lands before its block's write shows.
 * Packets reach the walker in commit order, and no queue overflows.
 * Once the packets are spent the pipeline drains. A watchdog fails after 8
   cycles without progress.
 
-What it found:
+What the writes-first model shows, each by a variant that fails:
 
-* A read can meet the second beat of a two-beat write (finding F1). Beat 1 of
-  a write decided at ``d`` to a bank at the greatest hop count lands at edge
-  ``d + WRITE_BASE + hops + 1``, which a read at the greatest hop count
-  decided at ``d + 1`` also takes. In the design this is port 0 writing a
-  two-beat block into region 3 while a read for port 0 from that bank is
-  decided one cycle later. The model passes with READ_LEAD raised by one, and
-  the design now has READ_LEAD 14 for the same reason.
-* A discard entered the walker queue outside the WALK_QUEUE count, so a grant
-  in the same cycle overflowed the queue (finding F3). A discard now takes a
-  walker queue place like a head request.
-* Variants confirm that the checks bite. Without the write queue's address
-  compare, or with a chain written into the wrong packet, a prefetch returns
-  a descriptor that was never written. With FREE_DELAY 2 a walker reads
-  another packet's data. With a gap between a block's two beats, or with the
-  allocator placed before the walkers, a read meets a write.
-* FREE_DELAY one below the rule also passes, because the edge reservation
-  keeps the next write off the read's edge. That is why the design's
-  FREE_DELAY of 7 stays safe with READ_LEAD 14, one below the rule's 8.
-* A link write queue of two entries was never exceeded.
+* With the walkers placed before the allocator, as in the plan, a write
+  finds a read on its edge.
+* With READ_LEAD one higher, a read can land beyond the earliest write edge,
+  and a write decided a cycle later finds it there.
+* With no wait between a packet's last grant and its end (COMMIT_WAIT 0), a
+  read of the far bank lands before the block's write (finding F5). In the
+  design this is the rule that the first read of a packet follows its last
+  grant by at least seven cycles.
+* With beat 1 of a two-beat write not reserved, a walker reads a beat that
+  was never written.
+
+The model of the earlier reads-first schedule found the case of finding F1
+(a read meeting the second beat of a far two-beat write, fixed by
+READ_LEAD 14) and finding F3 (a discard outside the WALK_QUEUE count). Its
+variants showed that the write queue's address compare, the chain target,
+FREE_DELAY and the two consecutive beats of a block are each needed, and
+that a link write queue of two entries was never exceeded. In the
+writes-first model, a variant without the address compare on the
+chained-packet field passes, so the model no longer reaches a prefetch read
+that meets a queued chain write. That case rests on the RTL and the
+``collision`` run, which is missing.
 
 Decisions the model needed:
 
@@ -206,14 +271,18 @@ Decisions the model needed:
 * A discard waits in the partition for a walker queue place, and the port
   takes no new packet while one waits.
 * A free-list pop while the refill read is outstanding leaves the bank
-  without a free block until the answer returns.
+  without a free block until the answer returns, and a refill address set
+  by a pop is read from the next cycle.
 
-It leaves out, to finish in under a minute: more than four packets in a trace,
-packets of more than two blocks, more than one VL (so VL arbitration), the
-read-link credit, the STAGE_BLOCKS overflow, chain and prefetch credits, and
-the transit registers between the partitions and the centre (every latency is
-one cycle unless stated above). With five packets in a trace the check runs
-past five minutes.
+It leaves out, to finish in well under five minutes: more than four packets
+in a trace, packets of more than two blocks, more than one VL (so VL
+arbitration), the read-link credit, the STAGE_BLOCKS overflow, chain and
+prefetch credits, the third free-list entry, the rule that only one
+next-block write enters a bank's link write queue a cycle, the transit
+registers between the partitions and the centre (every latency is one cycle
+unless stated above), the partition's launch delay (folded into
+WRITE_BASE), and the allocator's conservative near-write flag, for which the
+model lets a read see the same cycle's write exactly.
 
 Counterexamples as bench cases
 ------------------------------
@@ -222,12 +291,17 @@ Counterexamples as bench cases
 model trace                                            bench run
 =====================================================  ==================
 quota lowered below use, update with wrapped margin    ``quota``
-quota moved between VLs with credit outstanding        ``quota_moves``
-link restart, quota moved off the restarted VL         ``quota_moves``
+quota moved between VLs with credit outstanding        missing
+                                                       (``quota_moves``)
+link restart, quota moved off the restarted VL         missing
+                                                       (``quota_moves``)
 link restart with old ABR and FCCL kept                ``resets``
 core reset alone with a quota above its default        ``resets``
-two-beat write at 4 hops, read decided a cycle later   ``collision``
-discard and grant in one cycle with a full walker      ``collision``
-queue
-prefetch read in the cycle of the chain write          ``collision``
+two-beat write at 4 hops, read decided a cycle later   missing
+                                                       (``collision``)
+discard and grant in one cycle with a full walker      missing
+queue                                                  (``collision``)
+prefetch read in the cycle of the chain write          missing
+                                                       (``collision``)
+first read right after the last grant                  ``latency``
 =====================================================  ==================

@@ -38,9 +38,9 @@ package ibuf_pkg;
   localparam int WRITE_BASE = 4 + LAUNCH_DELAY;
   localparam int READ_LEAD = 14;          // decision to beat on the xbar pins
   localparam int READ_CMD = 3;            // centre output register to SRAM edge
-  // A freed block's last read lands at most 12 edges after the free decision, and
-  // its next write lands 13 or more edges after a grant that follows the push, so
-  // one cycle would do. Four keeps the free-list paths short enough for 640 ps.
+  // A freed block's last read lands at most 13 edges after the free decision, and
+  // its next write 13 or more edges after a grant that follows the push, so two
+  // cycles would do. Four keeps the free-list paths short enough for 640 ps.
   localparam int FREE_DELAY = 4;          // decision of a last read to free-list push
   localparam int MAX_HOPS = 4;
 

@@ -9,12 +9,15 @@ const
   WALK_QUEUE: 1;
   LINK_QUEUE: 3;          -- link SRAM write queue entries
   PF_QUEUE: 2;            -- prefetch reads waiting for a link read slot
-  WRITE_BASE: 1;          -- beat 0 written at WRITE_BASE + hops edges after the decision
-  -- READ_LEAD must exceed WRITE_BASE plus twice the largest hop count, or a read
-  -- can meet the second beat of a far write decided in an earlier cycle.
-  READ_LEAD: 6;           -- beat 0 read at READ_LEAD - hops edges after the decision
-  FREE_DELAY: 4;          -- latest read edge less earliest write edge, plus one
-  HORIZON: 6;             -- latest edge any decision reserves
+  -- Writes are decided first. The earliest write edge (WRITE_BASE + 1) is the latest
+  -- read edge (READ_LEAD), and a read decided in the same cycle sees that write.
+  WRITE_BASE: 2;          -- beat 0 written at WRITE_BASE + hops edges after the decision
+  READ_LEAD: 3;           -- beat 0 read at READ_LEAD - hops edges after the decision
+  FREE_DELAY: 1;          -- latest read edge less earliest write edge, plus one
+  HORIZON: 5;             -- latest edge any decision reserves
+  -- Extra cycles from a packet's last grant to its end. One is the least that keeps
+  -- the first read of a far bank from landing ahead of the write.
+  COMMIT_WAIT: 1;
   PACKETS: 4;             -- packets in one trace, so that the checker ends
   STALL_LIMIT: 8;         -- cycles without progress while draining
 
@@ -111,6 +114,7 @@ var
     kind: arrival_t;
     id: id_t;
     done: 0..2;
+    wait: 0..COMMIT_WAIT;
     first: block_t;
     last: block_t;
   end;
@@ -550,7 +554,6 @@ begin
   beats := beats_of(kind, walker[port].seq);
   edge := READ_LEAD - hops(bank, port);
   if !walker[port].entry.drop & !edges_free(bank, edge, beats) then
-    assert timeline[bank][edge].kind != WRITE & (beats = 1 | timeline[bank][edge+1].kind != WRITE) "read waits for a write";
     return;
   endif;
   if !last & link_port_busy[bank] then
@@ -641,9 +644,59 @@ begin
   return true;
 end;
 
+-- ALLOCATOR
+-- A bank is usable when the port wants a block, its bus is free, the bank has a free
+-- block and the write's edges hold no write. No read is placed that far ahead.
+function usable(port: port_t; bank: bank_t): boolean;
+var edge: slot_t; beats: 1..2;
+begin
+  if !staging[port].active | staging[port].done >= blocks_of(staging[port].kind) then
+    return false;
+  endif;
+  -- no grant right after a two-beat grant, whose second beat holds the port's bus
+  if bus_taken[port] | !free_head_valid[bank] then
+    return false;
+  endif;
+  beats := beats_of(staging[port].kind, staging[port].done);
+  edge := WRITE_BASE + hops(bank, port);
+  for beat: 0..1 do
+    if beat < beats then
+      assert timeline[bank][edge + beat].kind != READ "write waits for a read";
+    endif;
+  endfor;
+  return edges_free(bank, edge, beats);
+end;
+
+procedure allocate(port: port_t; bank: bank_t; var granted_two: array [port_t] of boolean; var popped: array [bank_t] of boolean);
+var edge: slot_t; beats: 1..2; block: block_t; tag: tag_t;
+begin
+  beats := beats_of(staging[port].kind, staging[port].done);
+  edge := WRITE_BASE + hops(bank, port);
+  block := bank * INDEXES + free_head[bank];
+  tag.port := port;
+  tag.id := staging[port].id;
+  tag.seq := staging[port].done;
+  pop_free(bank, tag);
+  popped[bank] := true;
+  for beat: 0..1 do
+    if beat < beats then
+      reserve(bank, edge + beat, WRITE, block, beat, tag);
+    endif;
+  endfor;
+  if staging[port].done = 0 then
+    staging[port].first := block;
+  else
+    queue_next(staging[port].last, block);
+  endif;
+  staging[port].last := block;
+  staging[port].done := staging[port].done + 1;
+  staging[port].wait := COMMIT_WAIT;
+  granted_two[port] := beats = 2;
+end;
+
 -- CYCLE
 procedure cycle(arrival: array [port_t] of arrival_t; grants: array [port_t] of boolean);
-var granted_two: array [port_t] of boolean; tag: tag_t; bank: bank_t; port: port_t; desc: desc_t; edge: slot_t; beats: 1..2; block: block_t;
+var granted_two: array [port_t] of boolean; popped: array [bank_t] of boolean; picked: array [port_t] of boolean; bank: bank_t; port: port_t; desc: desc_t; block: block_t;
 begin
   -- SRAM edge
   moved := false;
@@ -714,8 +767,10 @@ begin
       push_free(free_pipe[0][p].block);
     endif;
   endfor;
-  for s: 1..FREE_DELAY-1 do
-    free_pipe[s-1] := free_pipe[s];
+  for s: 0..FREE_DELAY-1 do
+    if s + 1 < FREE_DELAY then
+      free_pipe[s] := free_pipe[s+1];
+    endif;
   endfor;
   for p: port_t do
     free_pipe[FREE_DELAY-1][p].valid := false;
@@ -724,7 +779,9 @@ begin
 
   -- partitions: end of packet, grants, head requests
   for p: port_t do
-    if staging[p].active & staging[p].done = blocks_of(staging[p].kind) then
+    if staging[p].active & staging[p].done = blocks_of(staging[p].kind) & staging[p].wait > 0 then
+      staging[p].wait := staging[p].wait - 1;
+    elsif staging[p].active & staging[p].done = blocks_of(staging[p].kind) then
       desc.first := staging[p].first;
       desc.blocks := blocks_of(staging[p].kind);
       desc.id := staging[p].id;
@@ -752,6 +809,32 @@ begin
         head_request(p);
       endif;
     endif;
+  endfor;
+
+  -- allocator, ahead of the walkers: primary column (p + cycle) mod 2, then the
+  -- other port's primary bank when the other port does not take it
+  for b: bank_t do
+    popped[b] := false;
+  endfor;
+  for p: port_t do
+    granted_two[p] := false;
+    picked[p] := false;
+  endfor;
+  for p: port_t do
+    if cycle_odd then bank := (p + 1) % BANKS; else bank := p; endif;
+    if usable(p, bank) then
+      picked[p] := true;
+      allocate(p, bank, granted_two, popped);
+    endif;
+  endfor;
+  for p: port_t do
+    if cycle_odd then bank := p; else bank := (p + 1) % BANKS; endif;
+    if !picked[p] & !picked[1 - p] & usable(p, bank) then
+      allocate(p, bank, granted_two, popped);
+    endif;
+  endfor;
+  for p: port_t do
+    bus_taken[p] := granted_two[p];
   endfor;
 
   -- walkers, rotating priority
@@ -784,48 +867,12 @@ begin
     endif;
   endfor;
   for b: bank_t do
-    if refill[b] = WAITING & !link_port_busy[b] then
+    -- a refill address set by this cycle's pop is read from the next cycle
+    if refill[b] = WAITING & !link_port_busy[b] & !popped[b] then
       link_port_busy[b] := true;
       refill[b] := READING;
       refill_value[b] := read_free(b * INDEXES + refill_entry[b]);
     endif;
-  endfor;
-
-  -- allocator: port p may take bank (p + cycle) mod 2
-  for p: port_t do
-    granted_two[p] := false;
-  endfor;
-  for p: port_t do
-    if staging[p].active & staging[p].done < blocks_of(staging[p].kind) then
-      if cycle_odd then bank := (p + 1) % BANKS; else bank := p; endif;
-      beats := beats_of(staging[p].kind, staging[p].done);
-      edge := WRITE_BASE + hops(bank, p);
-      -- no grant right after a two-beat grant, whose second beat holds the port's bus
-      if !bus_taken[p] & free_head_valid[bank] & edges_free(bank, edge, beats) then
-        block := bank * INDEXES + free_head[bank];
-        tag.port := p;
-        tag.id := staging[p].id;
-        tag.seq := staging[p].done;
-        pop_free(bank, tag);
-        for beat: 0..1 do
-          if beat < beats then
-            reserve(bank, edge + beat, WRITE, block, beat, tag);
-          endif;
-        endfor;
-        if staging[p].done = 0 then
-          staging[p].first := block;
-        else
-          queue_next(staging[p].last, block);
-        endif;
-        staging[p].last := block;
-        staging[p].done := staging[p].done + 1;
-        granted_two[p] := beats = 2;
-      endif;
-    endif;
-  endfor;
-
-  for p: port_t do
-    bus_taken[p] := granted_two[p];
   endfor;
 
   -- new packets
