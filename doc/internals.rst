@@ -91,6 +91,12 @@ link_restart     level: the receive side is in reset (port VLs turn invalid)
 A packet discarded with no block allocated gives end_valid with end_alloc 0,
 and no walker descriptor follows.
 
+On each VL, fc_valid leaves in link order with that VL's end records, so
+that an ABR load never overtakes the blocks of a packet that arrived before
+it. A newer flow-control packet on a VL replaces one that is still waiting,
+a dropped packet with no block that arrives behind a waiting one is added
+into its FCTBS, and a receive reset discards waiting flow-control packets.
+
 Buffer manager and datapath (inside the top)
 --------------------------------------------
 

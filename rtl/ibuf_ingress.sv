@@ -128,6 +128,9 @@ module ibuf_ingress
   logic [6:0]          p_cut_blocks;
   logic [OPORT_W-1:0]  p_cut_oport;
   logic                vl_drop;
+  logic                fc_parsed;
+  logic [VL_W-1:0]     fc_parsed_vl;
+  logic [11:0]         fc_parsed_fctbs;
   logic                fc_good;
   logic                fc_bad;
 
@@ -159,9 +162,9 @@ module ibuf_ingress
     .p_cut_blocks(p_cut_blocks),
     .p_cut_oport (p_cut_oport),
     .vl_drop     (vl_drop),
-    .fc_valid    (fc_valid),
-    .fc_vl       (fc_vl),
-    .fc_fctbs    (fc_fctbs),
+    .fc_valid    (fc_parsed),
+    .fc_vl       (fc_parsed_vl),
+    .fc_fctbs    (fc_parsed_fctbs),
     .fc_good     (fc_good),
     .fc_bad      (fc_bad)
   );
@@ -244,6 +247,7 @@ module ibuf_ingress
     .test_enable   (test_enable),
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .restart       (link_restart),
     .p_vl          (p_vl),
     .p_oport       (p_oport),
     .p_length_ok   (p_length_ok),
@@ -263,6 +267,9 @@ module ibuf_ingress
     .crc_done      (crc_done),
     .vcrc_ok       (vcrc_ok),
     .icrc_ok       (icrc_ok),
+    .fc_in_valid   (fc_parsed),
+    .fc_in_vl      (fc_parsed_vl),
+    .fc_in_fctbs   (fc_parsed_fctbs),
     .grant_seen    (grant_seen),
     .grant_first   (grant_first),
     .grant_block   (grant_block),
@@ -274,6 +281,9 @@ module ibuf_ingress
     .end_first     (end_first),
     .end_bytes     (end_bytes),
     .end_oport     (end_oport),
+    .fc_valid      (fc_valid),
+    .fc_vl         (fc_vl),
+    .fc_fctbs      (fc_fctbs),
     .count_good    (count_good),
     .count_crc     (count_crc),
     .count_length  (count_length),

@@ -1,10 +1,11 @@
-// Packet outcome, counter pulses and end records released once every block has its grant.
+// Packet outcome, counter pulses, and end and flow-control records released in link order.
 module ibuf_packet_end
   import ibuf_pkg::*;
 (
   input  logic                test_enable,
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                restart,        // receive side in reset
 
   // PARSER CONTEXT, STAGE 1
   input  logic [VL_W-1:0]     p_vl,
@@ -31,6 +32,11 @@ module ibuf_packet_end
   input  logic                vcrc_ok,
   input  logic                icrc_ok,
 
+  // GOOD FLOW-CONTROL PACKET, STAGE 2
+  input  logic                fc_in_valid,
+  input  logic [VL_W-1:0]     fc_in_vl,
+  input  logic [11:0]         fc_in_fctbs,
+
   // GRANTS
   input  logic                grant_seen,
   input  logic                grant_first,
@@ -45,6 +51,9 @@ module ibuf_packet_end
   output logic [BLK_W-1:0]    end_first,
   output logic [BYTES_W-1:0]  end_bytes,
   output logic [OPORT_W-1:0]  end_oport,
+  output logic                fc_valid,
+  output logic [VL_W-1:0]     fc_vl,
+  output logic [11:0]         fc_fctbs,
   output logic                count_good,
   output logic                count_crc,
   output logic                count_length,
@@ -269,19 +278,26 @@ module ibuf_packet_end
   logic [1:0] blockless_write_ptr;
   logic [1:0] blockless_read_ptr;
   logic [2:0] blockless_queued;
+  logic       cut_folded;
+  logic       close_folded;
+  logic       cut_queued;
+  logic       close_queued;
   logic [1:0] blockless_pushes;
+  logic       ordered_held;
   logic       take_blockless;
 
-  assign blockless_pushes = {1'b0, cut_blockless} + {1'b0, close_blockless};
+  assign cut_queued = cut_blockless & ~cut_folded;
+  assign close_queued = close_blockless & ~close_folded;
+  assign blockless_pushes = {1'b0, cut_queued} + {1'b0, close_queued};
   assign take_blockless = blockless_queued != 3'd0;
-  assign take_ordered = ready & ~take_blockless;
+  assign take_ordered = ready & ~take_blockless & ~ordered_held;
 
   always_ff @(posedge clk) begin
-    if (cut_blockless) begin
+    if (cut_queued) begin
       blockless_records[blockless_write_ptr] <= cut_ending;
     end
-    if (close_blockless) begin
-      blockless_records[cut_blockless ? blockless_write_ptr + 2'd1 : blockless_write_ptr] <= close_ending;
+    if (close_queued) begin
+      blockless_records[cut_queued ? blockless_write_ptr + 2'd1 : blockless_write_ptr] <= close_ending;
     end
   end
 
@@ -296,6 +312,156 @@ module ibuf_packet_end
         blockless_read_ptr <= blockless_read_ptr + 2'd1;
       end
       blockless_queued <= blockless_queued + {1'b0, blockless_pushes} - {2'd0, take_blockless};
+    end
+  end
+
+  // FLOW-CONTROL RECORDS
+  // A flow-control packet loads ABR, so on its VL it must reach the credits after
+  // the end records of the packets ahead of it on the link and before those
+  // behind it. It is brought to stage 4, where the records of earlier packets (a
+  // cut by its own start beat included) are pushed in the same cycle or before,
+  // and waits in its VL's slot with the ordered push count. The ordered head is
+  // held while a waiting packet marks it. A record without blocks that arrives
+  // behind a waiting packet of its VL is folded into that packet's FCTBS rather
+  // than queued, because such records keep coming while the ordered queue waits
+  // out a free-list rebuild. A newer packet of the VL replaces the waiting one,
+  // since its load overwrites everything the older one did. A receive reset
+  // drops every waiting packet, because the VLs must wait for a new one.
+  logic            fc_3;
+  logic [VL_W-1:0] fc_vl_3;
+  logic [11:0]     fc_fctbs_3;
+  logic            fc_4;
+  logic [VL_W-1:0] fc_vl_4;
+  logic [11:0]     fc_fctbs_4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fc_3 <= 1'b0;
+      fc_4 <= 1'b0;
+    end else begin
+      fc_3 <= fc_in_valid;
+      fc_4 <= fc_3;
+    end
+    fc_vl_3 <= fc_in_vl;
+    fc_fctbs_3 <= fc_in_fctbs;
+    fc_vl_4 <= fc_vl_3;
+    fc_fctbs_4 <= fc_fctbs_3;
+  end
+
+  logic [4:0] ordered_pushed;       // modulo 32, twice the ordered depth
+  logic [4:0] ordered_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ordered_pushed <= 5'd0;
+      ordered_taken <= 5'd0;
+    end else begin
+      ordered_pushed <= ordered_pushed + 5'(pushes);
+      if (take_ordered) begin
+        ordered_taken <= ordered_taken + 5'd1;
+      end
+    end
+  end
+
+  logic [DATA_VLS-1:0]       waiting;
+  logic [DATA_VLS-1:0][11:0] waiting_fctbs;
+  logic [DATA_VLS-1:0][4:0]  waiting_mark;
+  logic [DATA_VLS-1:0]       due;             // every earlier record has left
+  logic [DATA_VLS-1:0]       leaving;
+  logic [VL_W-1:0]           leaving_vl;
+  logic                      leaving_any;
+
+  always_comb begin
+    ordered_held = 1'b0;
+    for (int v = 0; v < DATA_VLS; v++) begin
+      due[v] = waiting[v] & (waiting_mark[v] == ordered_taken);
+      ordered_held = ordered_held | due[v];
+    end
+  end
+
+  // ARRIVAL ORDER
+  // Slots that are due together leave oldest first, so packets of different VLs
+  // keep their link order. older[v][w] is set while slot v holds the older packet.
+  logic [DATA_VLS-1:0][DATA_VLS-1:0] older;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else if (fc_4) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        older[v][fc_vl_4] <= waiting[v] && fc_vl_4 != VL_W'(v);
+        older[fc_vl_4][v] <= 1'b0;
+      end
+    end
+  end
+
+  // One packet leaves per cycle, once the blockless queue holds nothing older.
+  always_comb begin
+    leaving = '0;
+    leaving_any = 1'b0;
+    leaving_vl = '0;
+    for (int v = 0; v < DATA_VLS; v++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int w = 0; w < DATA_VLS; w++) begin
+        blocked = blocked | (due[w] & older[w][v]);
+      end
+      if (due[v] && !blocked && blockless_queued == 3'd0) begin
+        leaving[v] = 1'b1;
+      end
+    end
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (leaving[v]) begin
+        leaving_any = 1'b1;
+        leaving_vl = leaving_vl | VL_W'(v);
+      end
+    end
+  end
+
+  assign cut_folded = cut_blockless & waiting[context_4.cut_vl] & ~leaving[context_4.cut_vl];
+  assign close_folded = close_blockless & waiting[context_4.vl] & ~leaving[context_4.vl];
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < DATA_VLS; v++) begin
+      logic [11:0] folded;
+      folded = waiting_fctbs[v];
+      if (cut_folded && context_4.cut_vl == VL_W'(v)) begin
+        folded = folded + 12'(context_4.cut_blocks);
+      end
+      if (close_folded && context_4.vl == VL_W'(v)) begin
+        folded = folded + 12'(context_4.blocks);
+      end
+      if (fc_4 && fc_vl_4 == VL_W'(v)) begin
+        waiting_fctbs[v] <= fc_fctbs_4;
+        waiting_mark[v] <= ordered_pushed + 5'(pushes);
+      end else begin
+        waiting_fctbs[v] <= folded;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      fc_valid <= 1'b0;
+    end else begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (restart) begin
+          waiting[v] <= 1'b0;
+        end else if (fc_4 && fc_vl_4 == VL_W'(v)) begin
+          waiting[v] <= 1'b1;
+        end else if (leaving[v]) begin
+          waiting[v] <= 1'b0;
+        end
+      end
+      fc_valid <= leaving_any && !restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leaving_any) begin
+      fc_vl <= leaving_vl;
+      fc_fctbs <= waiting_fctbs[leaving_vl];
     end
   end
 
@@ -358,5 +524,6 @@ module ibuf_packet_end
   assert property (@(posedge clk) disable iff (!rst_n) blockless_queued + {1'b0, blockless_pushes} - {2'd0, take_blockless} <= 3'(BLOCKLESS_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) !(take_ordered && first_read_ptr == first_write_ptr));
   assert property (@(posedge clk) disable iff (!rst_n) close_4 == crc_done);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(leaving));
 
 endmodule
