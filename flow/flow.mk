@@ -59,13 +59,13 @@ build/$(1)/3_pdn.odb: build/$(1)/pdn.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/pdn.tcl,build/$(1)/pdn.log)
 
 build/$(1)/scan.sha: build/$(1)/3_pdn.odb FORCE
-	$$(call stamp,$$@,build/$(1)/3_pdn.odb flow/scan.tcl $(call flow_common,$(1)))
+	$$(call stamp,$$@,build/$(1)/3_pdn.odb flow/scan.tcl flow/regions.tcl $(call flow_common,$(1)))
 
 build/$(1)/4_scan.odb: build/$(1)/scan.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/scan.tcl,build/$(1)/scan.log)
 
 build/$(1)/place.sha: build/$(1)/4_scan.odb FORCE
-	$$(call stamp,$$@,build/$(1)/4_scan.odb flow/place.tcl $(call flow_common,$(1)))
+	$$(call stamp,$$@,build/$(1)/4_scan.odb flow/place.tcl flow/regions.tcl $(call flow_common,$(1)))
 
 build/$(1)/5_place.odb: build/$(1)/place.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/place.tcl,build/$(1)/place.log)

@@ -17,6 +17,16 @@ buffer_ports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# The fences shape global placement only. Repair buffers the wires between
+# regions, and these buffers need the room inside the fences, which are
+# therefore lifted before repair.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -1,10 +1,10 @@
-# FENCES BY DATA FLOW
-# Region r holds the write stations, banks, read chain stations and north
-# output registers above partition r. The buffer manager is fenced round the
-# link SRAMs at the strip centre, and the AHB slave at the west end. A fenced
-# box is closed to every other cell, so strips above the partitions and below
-# the north edge, and the macro row between regions, stay open for the transit
-# registers, the port buffers and the buffers of long wires.
+# FENCES
+# Region r takes the write stations, banks, read chain stations and north
+# registers above partition r. The buffer manager takes a box round the link
+# SRAMs at the centre, and the AHB slave the west end. A fence is closed to
+# all other cells, so strips above the partitions and below the north edge,
+# and the macro row between regions, stay open for the transit registers and
+# the port buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -30,22 +30,28 @@ for {set port 0} {$port < 4} {incr port} {
 }
 set partition_top [lindex $partitions 0 3]
 set write_low [expr {$partition_top + $fence_pin_strip}]
-set north_low [expr {$macro_y + $macro_row_height}]
 set north_high [expr {$core_top - $fence_top_strip}]
 
-# Bank columns of each region and the link SRAM cluster, from the macros.
+# Bank columns of each region, the macro row and the link SRAM cluster, from
+# the macros.
 set bank_left {}
 set bank_right {}
 set cluster_left 1e9
 set cluster_right -1e9
+set cluster_low 1e9
+set row_low 1e9
+set row_high -1e9
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $macro_masters} continue
   lassign [box_of $inst] x1 y1 x2 y2
+  set row_low [expr {min($row_low, $y1)}]
+  set row_high [expr {max($row_high, $y2)}]
   set name [string map {\\ ""} [$inst getName]]
   if {$master eq "fakeregfile_128x64"} {
     set cluster_left [expr {min($cluster_left, $x1)}]
     set cluster_right [expr {max($cluster_right, $x2)}]
+    set cluster_low [expr {min($cluster_low, $y1)}]
     continue
   }
   regexp {^g_bank\[(\d+)\]} $name -> bank
@@ -59,14 +65,17 @@ foreach inst [$block getInsts] {
 }
 
 # Region r runs from the middle of the channel west of partition r to that
-# east of it. Regions 1 and 2 stop at the buffer manager, whose north box is
-# wider than the cluster column.
+# east of it. Regions 1 and 2 give way to the buffer manager, whose north box
+# is wider than the cluster column, but for a band under the north edge that
+# keeps every port's north registers below its pins. The write channel under
+# the cluster stays open for the transit registers.
 set middle [expr {($core_left + $core_right) / 2}]
 set centre_left [expr {$cluster_left - $fence_cluster_margin}]
 set centre_right [expr {$cluster_right + $fence_cluster_margin}]
 set centre_north_left [expr {$middle - $fence_centre_north_width / 2}]
 set centre_north_right [expr {$middle + $fence_centre_north_width / 2}]
 set west_right [expr {[dict get $bank_left 0] - $fence_cluster_margin}]
+set north_registers_low [expr {$north_high - $fence_north_registers}]
 
 set region_boxes {}
 for {set region 0} {$region < 4} {incr region} {
@@ -76,6 +85,7 @@ for {set region 0} {$region < 4} {incr region} {
   lassign [lindex $partitions $region] - - x2
   lassign [lindex $partitions [expr {min($region + 1, 3)}]] x1
   set right [expr {$region == 3 ? $core_right : ($x1 + $x2) / 2}]
+  set boxes [list [list $left $north_registers_low $right $north_high]]
   set north_left $left
   set north_right $right
   if {$region == 1} {
@@ -88,21 +98,23 @@ for {set region 0} {$region < 4} {incr region} {
   }
   set macro_left [expr {[dict get $bank_left $region] - $fence_bank_margin}]
   set macro_right [expr {[dict get $bank_right $region] + $fence_bank_margin}]
-  dict set region_boxes $region [list \
-    [list $left $write_low $right $macro_y] \
-    [list $macro_left $macro_y $macro_right $north_low] \
-    [list $north_left $north_low $north_right $north_high]]
+  lappend boxes [list $left $write_low $right $row_low] \
+    [list $macro_left $row_low $macro_right $row_high] \
+    [list $north_left $row_high $north_right $north_registers_low]
+  dict set region_boxes $region $boxes
 }
 set centre_boxes [list \
-  [list $centre_left $write_low $centre_right $north_low] \
-  [list $centre_north_left $north_low $centre_north_right $north_high]]
+  [list $centre_left [expr {$cluster_low - $fence_cluster_margin}] $centre_right $row_high] \
+  [list $centre_north_left $row_high $centre_north_right $north_registers_low]]
 set west_boxes [list [list $core_left $write_low $west_right $north_high]]
 
 # MEMBERS BY NAME
-# Kept modules give every cell its instance path. Stations, banks and the
-# register bus stations carry their region in the path; the rest of the
-# crossbars, the north registers and the register bus are placed by their
-# neighbours below.
+# Kept modules give every cell its instance path, and stations and banks
+# carry their region in it. The eastward register bus stations are packed
+# arrays, so a flop's station is its bit index over the bits of a station.
+# Other cells of the crossbars, the north registers and the register bus are
+# left open for the connection search below.
+set station_bits {east_valid 4 east_write 1 east_addr 10 east_wdata 32 east_budget 48}
 set fence_of {}
 set open_cells {}
 foreach inst [$block getInsts] {
@@ -116,7 +128,10 @@ foreach inst [$block getInsts] {
     {^u_rxbar\.g_port\[\d+\]\.g_region\[(\d+)\]\.} { dict set fence_of $inst [lindex $match 1] }
     {^u_north\.g_port\[(\d+)\]\.} { dict set fence_of $inst [lindex $match 1] }
     {^u_regbus\.g_west\[(\d+)\]\.} { dict set fence_of $inst [lindex $match 1] }
-    {^(u_wxbar|u_rxbar|u_north|u_regbus)\.} { dict set open_cells $inst [lindex $match 1] }
+    {^u_regbus\.(east_\w+)\[(\d+)\]} {
+      dict set fence_of $inst [expr {[lindex $match 2] / [dict get $station_bits [lindex $match 1]]}]
+    }
+    {^(u_wxbar|u_rxbar|u_north|u_regbus)\.} { dict set open_cells $inst 1 }
   }
 }
 
@@ -144,7 +159,7 @@ proc neighbours {inst direction} {
   return $result
 }
 
-dict for {inst module} $open_cells {
+foreach inst [dict keys $open_cells] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {SI SE}} continue
@@ -194,18 +209,14 @@ set groups [dict create centre [make_fence fence_centre $centre_boxes] west [mak
 for {set region 0} {$region < 4} {incr region} {
   dict set groups $region [make_fence fence_region$region [dict get $region_boxes $region]]
 }
-set counts {}
 set areas {}
 dict for {inst fence} $fence_of {
   [dict get $groups $fence] addInst $inst
-  dict incr counts $fence
   set master [$inst getMaster]
-  if {![dict exists $areas $fence]} {
-    dict set areas $fence 0.0
-  }
-  dict set areas $fence [expr {[dict get $areas $fence] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  dict lappend areas $fence [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-dict for {fence count} $counts {
-  puts [format "fence %s: %d cells, %.0f um2" $fence $count [dict get $areas $fence]]
+dict for {fence cells} $areas {
+  puts [format "fence %s: %d cells, %.0f um2" $fence [llength $cells] [tcl::mathop::+ {*}$cells]]
 }
-puts "fence: [expr {[dict size $open_cells] - [llength [lmap inst [dict keys $open_cells] { if {[dict exists $fence_of $inst]} continue; set inst }]]}] of [dict size $open_cells] crossbar, north and register bus cells placed by connection"
+set left_open [llength [lmap inst [dict keys $open_cells] { if {[dict exists $fence_of $inst]} continue; set inst }]]
+puts "fence: $left_open of [dict size $open_cells] open cells without a region"

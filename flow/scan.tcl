@@ -37,7 +37,11 @@ foreach inst [$block getInsts] {
 puts "scan: [llength $flops] flops swapped"
 
 # FIRST PLACEMENT
-# Chains are stitched by where the flops land, so they need places first.
+# Chains are stitched by where the flops land, so they need places first, and
+# at the top within the fences that placement keeps.
+if {$level eq "ibuf_top"} {
+  source flow/regions.tcl
+}
 global_placement -density $place_density
 
 # ORDER

@@ -37,14 +37,15 @@ set scan_in_first 32
 
 # PLACEMENT
 set repair_utilization 80
-set place_density 0.60
+set place_density 0.75
 
 # FENCES
-# Open strips above the partitions and below the north edge, in um, and the
-# width of the buffer manager's north box.
-set fence_pin_strip 4.0
-set fence_top_strip 10.0
+# Sizes in um. Nets of more pins than fence_fanout, such as clock, reset and
+# enables, are not followed when open cells look for their region.
+set fence_pin_strip 4.0          ;# open, above the partitions
+set fence_top_strip 10.0         ;# open, under the north edge
+set fence_north_registers 10.0   ;# band of every port's north registers
 set fence_cluster_margin 2.0
 set fence_bank_margin 1.0
-set fence_centre_north_width 260.0
+set fence_centre_north_width 300.0
 set fence_fanout 12
