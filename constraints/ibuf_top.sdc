@@ -174,11 +174,13 @@ if {$mode eq "shift"} {
 # RESETS
 # core_rst_n reaches the asynchronous clears of the top's reset synchronizers
 # and, through each partition's pin, those inside it. rx_rst_n0-3 go straight
-# to their partitions. Assertion is bounded by half a core period at this
-# level, and removal is the synchronizers' job, so hold is not checked.
-set_max_delay 320 -ignore_clock_latency -from [get_ports core_rst_n]
+# to their partitions. Assertion is bounded by one core period from the pin
+# to each synchronizer, the partition's share included, since the partitions
+# lie up to 560 um from the reset pin. Removal is the synchronizers' job, so
+# hold is not checked.
+set_max_delay 640 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 foreach p $ports {
-  set_max_delay 320 -ignore_clock_latency -from [get_ports rx_rst_n$p] -to [get_pins u_port$p/rx_rst_n]
+  set_max_delay 640 -ignore_clock_latency -from [get_ports rx_rst_n$p] -to [get_pins u_port$p/rx_rst_n]
   set_false_path -hold -from [get_ports rx_rst_n$p]
 }
