@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
 
-.PHONY: test ci floorplan-check flow-gate lec sim cases signoff help
+.PHONY: test ci floorplan-check flow-gate lec sim cases signoff picture help
 
 help:
 	@echo "make test       the CI checks (README)"
@@ -72,3 +72,9 @@ signoff:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 	$(MAKE) --no-print-directory place
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out build/signoff/$(level) &&) true
+
+# LAYOUT PICTURE
+# The placed top for the README, cells and macros without nets.
+picture: build/ibuf_top/placed.def
+	LEVEL=ibuf_top PNG=build/ibuf_top/placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init checks/picture.tcl > build/ibuf_top/picture.log 2>&1
+	convert build/ibuf_top/placed.png -resize 1100x -colors 32 doc/layout.png

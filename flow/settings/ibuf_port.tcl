@@ -1,12 +1,12 @@
 # FLOORPLAN
-# Synthesis gives 72,426 cells and 13,030 um2, with 27,204 DFFHQN flops. After
-# the scan swap, port buffers and setup repair the placed cells take 15,631
+# Synthesis gives 84,224 cells and 14,958 um2, with 30,456 registers. After
+# the scan swap, port buffers and setup repair the placed cells take 18,001
 # um2, and the clock tree and hold repair add about 5%, so the routed cells
-# take about 16,400 um2. At 68% that is a core of 24,130 um2. The width
-# follows from the die's 4:1 outline (see the top's settings): 4,689 sites of
-# 0.054 um by 353 rows of 0.27 um (253.2 x 95.31 um).
-set core_sites 4689
-set core_rows 353
+# take about 18,900 um2. At 68% that is a core of 27,800 um2. The width
+# follows from the die's 4:1 outline (see the top's settings): 4,878 sites of
+# 0.054 um by 391 rows of 0.27 um (263.41 x 105.57 um).
+set core_sites 4878
+set core_rows 391
 set core_margin {1.35 1.35 1.08 1.08}   ;# bottom top left right, in um
 set tap_distance 20
 set macro_halo 0.0

@@ -1,10 +1,10 @@
 # FLOORPLAN
-# Four partitions of 255.36 x 98.01 um with 10 um channels make a row of
-# 1,051.4 um. From south to north the die holds a 5 um margin, the
+# Four partitions of 265.57 x 108.27 um with 10 um channels make a row of
+# 1,092.3 um. From south to north the die holds a 5 um margin, the
 # partitions, a 25 um write channel, the 84 um macro row and a 54 um north
-# band, 266.1 um in all, and the width is four times that.
-set die_width 1064.4
-set die_height 266.1
+# band, 276.4 um in all, and the width is four times that.
+set die_width 1105.6
+set die_height 276.4
 set core_margin 1.08
 set tap_distance 20
 
@@ -12,7 +12,7 @@ set port_y 5.13
 set port_channel 10.0
 
 # The macro row starts 25 um above the partitions, on a row boundary.
-set macro_y 128.25
+set macro_y 138.51
 set macro_row_height 84.0
 set pin_channel 7.0
 set back_gap 2.0
