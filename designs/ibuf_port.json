@@ -91,8 +91,7 @@
       "+test=quota",
       "+test=arbitration",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

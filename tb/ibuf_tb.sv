@@ -81,11 +81,12 @@ module ibuf_tb;
   real core_period = 0.64;
   real rx_period = 0.63993;
   real hclk_period = 3.2;
+  real scan_period = 10.0;
   logic core_clk = 1'b0;
   logic rx_clk [PORTS];
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic rx_rst_n [PORTS];
   logic hresetn = 1'b0;
   longint cycle = 0;
@@ -144,6 +145,7 @@ module ibuf_tb;
   logic [47:0]  fc_vectors [16];
 
   // TRANSMITTER STATE
+  beat_t        link_next [PORTS];
   item_t        tx_ctrl [PORTS][$];
   int           tx_stream [PORTS][DATA_VLS][$];
   item_t        tx_cur [PORTS];
@@ -179,6 +181,7 @@ module ibuf_tb;
   longint       quota_settle [PORTS][DATA_VLS];
 
   // CROSSBAR MODEL STATE
+  logic [5:0]   north_next [PORTS];
   record_t      expect_q [PORTS][DATA_VLS][$];
   record_t      request_q [PORTS][DATA_VLS][$];
   record_t      deliver_q [PORTS][$];
@@ -227,6 +230,7 @@ module ibuf_tb;
   bit           trace = 1'b0;
   int           max_errors = 40;
   bit           ahb_busy = 1'b0;
+  longint       ahb_done_cycle = 0;
   logic [31:0]  forked_value = '0;
   bit           forked_error = 1'b0;
   bit           forked_aborted = 1'b0;
@@ -990,6 +994,7 @@ module ibuf_tb;
           $display("%0d: port %0d grant VL %0d", cycle, port, vl);
         end
         last_grant[port] = cycle;
+        last_activity = cycle;
         grant_now[port] = 1'b0;
         if (probe_on[port] && probe_grant[port] == 0) begin
           probe_grant[port] = cycle;
@@ -1018,6 +1023,16 @@ module ibuf_tb;
     end
   end
 
+  // Toggled only to prove the clock; nothing is shifted while scan_mode is low.
+  initial begin
+    scan_clk = 1'b0;
+    #(0.21 * scan_period);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
   for (genvar gp = 0; gp < PORTS; gp++) begin : g_port
     // Edges at exact multiples of the rx period, so the 0.07 ps drift against core_clk adds up.
     initial begin
@@ -1040,27 +1055,52 @@ module ibuf_tb;
       if (beat.valid) begin
         last_activity = cycle;
       end
-      link_valid[gp] <= beat.valid;
-      link_sop[gp] <= beat.sop;
-      link_eop[gp] <= beat.eop;
-      link_end[gp] <= beat.last_end;
-      link_flow[gp] <= beat.flow;
-      link_oport[gp] <= beat.oport;
-      link_data[gp] <= beat.data;
+      link_next[gp] = beat;
+    end
+
+    always @(negedge rx_clk[gp]) begin
+      link_valid[gp] <= link_next[gp].valid;
+      link_sop[gp] <= link_next[gp].sop;
+      link_eop[gp] <= link_next[gp].eop;
+      link_end[gp] <= link_next[gp].last_end;
+      link_flow[gp] <= link_next[gp].flow;
+      link_oport[gp] <= link_next[gp].oport;
+      link_data[gp] <= link_next[gp].data;
     end
 
     always @(posedge core_clk) begin
-      logic [5:0] north;
-      north = xbar_step(gp);
-      xbar_credit[gp] <= north[5];
-      xbar_grant_valid[gp] <= north[4];
-      xbar_grant_vl[gp] <= north[3:0];
+      north_next[gp] = xbar_step(gp);
+    end
+
+    always @(negedge core_clk) begin
+      xbar_credit[gp] <= north_next[gp][5];
+      xbar_grant_valid[gp] <= north_next[gp][4];
+      xbar_grant_vl[gp] <= north_next[gp][3:0];
     end
   end
 
+  // A task on a falling edge reads the number of the next rising edge, the first to sample its pins.
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
   end
+
+  // STIMULUS STEPS
+  // Every input of the design changes on the falling edge of its own clock, and the design and the
+  // checks sample it on the rising edge. The edge processes compute their pins at the rising edge
+  // and drive them half a cycle later. A task must not drive at a rising edge either: in Verilator
+  // a task resumed there runs ahead of that edge's processes, and they would see its assignments.
+
+  task automatic core_step();
+    @(negedge core_clk);
+  endtask
+
+  task automatic hclk_step();
+    @(negedge hclk);
+  endtask
+
+  task automatic rx_step(input int port);
+    @(negedge rx_clk[port]);
+  endtask
 
   // AHB-LITE MASTER AND CHECKS
 
@@ -1068,25 +1108,26 @@ module ibuf_tb;
                             input int size, input bit aligned, output logic [31:0] rdata,
                             output bit error, output bit aborted);
     while (ahb_busy) begin
-      @(posedge hclk);
+      hclk_step();
     end
     ahb_busy = 1'b1;
     aborted = 1'b0;
     error = 1'b0;
     rdata = '0;
+    // an aligned access starts where the caller stands, on a falling edge of hclk
     if (!aligned) begin
-      @(posedge hclk);
+      hclk_step();
     end
-    ahb_sel <= 1'b1;
-    ahb_trans <= 2'b10;
-    ahb_addr <= addr[15:0];
-    ahb_write <= write;
-    ahb_size <= size[2:0];
-    @(posedge hclk);
-    ahb_sel <= 1'b0;
-    ahb_trans <= 2'b00;
-    ahb_write <= 1'b0;
-    ahb_wdata <= write ? wdata : 32'h0;
+    ahb_sel = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_addr = addr[15:0];
+    ahb_write = write;
+    ahb_size = size[2:0];
+    hclk_step();
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_write = 1'b0;
+    ahb_wdata = write ? wdata : 32'h0;
     forever begin
       @(posedge hclk);
       if (!hresetn) begin
@@ -1099,6 +1140,8 @@ module ibuf_tb;
         break;
       end
     end
+    ahb_done_cycle = cycle;
+    hclk_step();
     ahb_busy = 1'b0;
   endtask
 
@@ -1128,7 +1171,7 @@ module ibuf_tb;
       quota[port][vl] = int'(value[11:0]);
     end
     if (is_quota) begin
-      quota_settle[port][vl] = cycle + 16;
+      quota_settle[port][vl] = ahb_done_cycle + 16;
     end
   endtask
 
@@ -1221,8 +1264,14 @@ module ibuf_tb;
 
   // SEQUENCING HELPERS
 
+  // A change of hold moves the crossbar model, so wait_quiet counts it as activity.
+  function automatic void set_hold(input int port, input bit value);
+    hold[port] = value;
+    last_activity = cycle;
+  endfunction
+
   task automatic wait_cycles(input int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) core_step();
   endtask
 
   function automatic bit tx_idle();
@@ -1259,10 +1308,10 @@ module ibuf_tb;
   task automatic wait_quiet();
     longint start;
     start = cycle;
-    @(posedge core_clk);
+    core_step();
     while (!tx_idle() || ahb_busy || cycle - last_activity < QUIET_CYCLES
            || (!xbar_idle() && cycle - last_activity < 4 * QUIET_CYCLES)) begin
-      @(posedge core_clk);
+      core_step();
       if (cycle - start > 40000) begin
         fail("no quiet point within 40000 cycles");
         return;
@@ -1312,7 +1361,7 @@ module ibuf_tb;
     bit ready;
     start = cycle;
     do begin
-      @(posedge core_clk);
+      core_step();
       ready = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
         for (int v = 0; v < DATA_VLS; v++) begin
@@ -1337,7 +1386,7 @@ module ibuf_tb;
 
   task automatic assert_core_reset(input int length, input int first_cycle_port);
     core_reset_at = cycle;
-    core_rst_n <= 1'b0;
+    core_rst_n = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < DATA_VLS; v++) begin
         expect_invalid[p][v] = 1'b1;
@@ -1354,11 +1403,11 @@ module ibuf_tb;
       end
     end
     wait_cycles(length);
-    core_rst_n <= 1'b1;
+    core_rst_n = 1'b1;
     if (first_cycle_port >= 0) begin
       first_cycle_fc(first_cycle_port);
     end
-    @(posedge core_clk);
+    core_step();
     for (int p = 0; p < PORTS; p++) begin
       uncertain_until[p] = cycle + REBUILD_CYCLES;
     end
@@ -1366,7 +1415,7 @@ module ibuf_tb;
 
   task automatic link_down(input int port);
     link_up[port] = 1'b0;
-    rx_rst_n[port] <= 1'b0;
+    rx_rst_n[port] = 1'b0;
     grace_until[port] = cycle + RESET_GRACE;
     for (int v = 0; v < DATA_VLS; v++) begin
       for (int i = 0; i < expect_q[port][v].size(); i++) begin
@@ -1385,7 +1434,7 @@ module ibuf_tb;
 
   task automatic link_release(input int port);
     uncertain_until[port] = cycle + 16;
-    rx_rst_n[port] <= 1'b1;
+    rx_rst_n[port] = 1'b1;
     link_up[port] = 1'b1;
   endtask
 
@@ -1412,7 +1461,7 @@ module ibuf_tb;
 
   task automatic initialise();
     for (int p = 0; p < PORTS; p++) begin
-      rx_rst_n[p] = 1'b0;
+      rx_rst_n[p] = 1'b1;
       link_valid[p] = 1'b0;
       link_sop[p] = 1'b0;
       link_eop[p] = 1'b0;
@@ -1482,18 +1531,24 @@ module ibuf_tb;
 
   // Every reset low together for 20 core cycles, then the free lists are rebuilt.
   task automatic power_on();
+    // The asynchronous resets fall ahead of the first clock edge, so that the reset synchronizers
+    // assert at once and no assertion of the design sees an unknown reset.
+    #(0.01);
     core_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p] = 1'b0;
+    end
     hresetn = 1'b0;
     wait_cycles(20);
     checks_on = 1'b1;
-    @(posedge hclk);
-    hresetn <= 1'b1;
+    hclk_step();
+    hresetn = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
-      @(posedge rx_clk[p]);
+      rx_step(p);
       link_release(p);
     end
-    @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    core_step();
+    core_rst_n = 1'b1;
     wait_cycles(200);
     for (int p = 0; p < PORTS; p++) begin
       uncertain_until[p] = 0;
@@ -1683,7 +1738,7 @@ module ibuf_tb;
       end
       reg_write(32'h1000 * (p + 1) + 32'h240, limit, 1'b0);
       reg_expect(32'h1000 * (p + 1) + 32'h240, limit, 32'hFF);
-      hold[p] = 1'b1;
+      set_hold(p, 1'b1);
       grant_mode[p] = GRANT_SLOW;
       link_init(p);
     end
@@ -1711,7 +1766,7 @@ module ibuf_tb;
         fail($sformatf("port %0d: %0d requests above WALK_QUEUE before any grant", p,
                        request_log[p].size()));
       end
-      hold[p] = 1'b0;
+      set_hold(p, 1'b0);
     end
     wait_quiet();
     for (int p = 0; p < PORTS; p++) begin
@@ -1809,7 +1864,7 @@ module ibuf_tb;
           push_item(port, item);
         end
         8'h08: begin
-          hold[port] = flags[0];
+          set_hold(port, flags[0]);
         end
         8'h09: begin
           wait_quiet();
@@ -1835,17 +1890,17 @@ module ibuf_tb;
     int started;
     started = packets_started[port];
     while (packets_started[port] == started) begin
-      @(posedge rx_clk[port]);
+      rx_step(port);
     end
-    repeat (offset) @(posedge rx_clk[port]);
-    hold[port] = 1'b1;
+    repeat (offset) rx_step(port);
+    set_hold(port, 1'b1);
     link_down(port);
     wait_cycles(16);
-    @(posedge rx_clk[port]);
+    rx_step(port);
     first_cycle_fc(port);
     link_release(port);
-    @(posedge core_clk);
-    hold[port] = 1'b0;
+    core_step();
+    set_hold(port, 1'b0);
     grant_now[port] = 1'b1;
     wait_cycles(60);
     link_init(port);
@@ -1876,12 +1931,12 @@ module ibuf_tb;
                    forked_aborted);
       end
     join_none
-    @(posedge hclk);
-    @(posedge hclk);
-    hresetn <= 1'b0;
-    @(posedge hclk);
-    @(posedge hclk);
-    hresetn <= 1'b1;
+    hclk_step();
+    hclk_step();
+    hresetn = 1'b0;
+    hclk_step();
+    hclk_step();
+    hresetn = 1'b1;
     ahb_access(1'b0, 32'h0000, 32'h0, 2, 1'b1, value, error, aborted);
     if (error || value != ID_VALUE) begin
       fail($sformatf("read of ID in the first cycle after hresetn: %08h, response %0d", value, error));
@@ -1899,7 +1954,7 @@ module ibuf_tb;
     port = seed % PORTS;
     stream_on[port] = 1'b0;
     while (tx_busy[port] || tx_ctrl[port].size() > 0) begin
-      @(posedge core_clk);
+      core_step();
     end
     fork
       assert_core_reset(80, port);
@@ -1910,7 +1965,7 @@ module ibuf_tb;
       fail("register read during core_rst_n completed without ERROR");
     end
     while (!core_rst_n) begin
-      @(posedge hclk);
+      hclk_step();
     end
     ahb_access(1'b0, 32'h0000, 32'h0, 2, 1'b1, value, error, aborted);
     if (!error && value != ID_VALUE) begin
@@ -1923,17 +1978,20 @@ module ibuf_tb;
 
     // everything together, then a link restart on every port
     for (int p = 0; p < PORTS; p++) begin
+      rx_step(p);
       link_down(p);
     end
-    hresetn <= 1'b0;
+    core_step();
     fork
       assert_core_reset(16, -1);
     join_none
+    hclk_step();
+    hresetn = 1'b0;
     wait_cycles(17);
-    @(posedge hclk);
-    hresetn <= 1'b1;
+    hclk_step();
+    hresetn = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
-      @(posedge rx_clk[p]);
+      rx_step(p);
       first_cycle_fc(p);
       link_release(p);
     end
@@ -1963,6 +2021,7 @@ module ibuf_tb;
       core_period = period_ns;
       rx_period = period_ns * 639.93 / 640.0;
       hclk_period = period_ns * 5.0;
+      scan_period = period_ns * 15.625;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
