@@ -33,6 +33,16 @@ module ibuf_ahb
   input  logic [11:0]              free_blocks
 );
 
+  // RESET REGISTER
+  // The synchronized reset is registered again inside each top unit, so the long net
+  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
+  // reset one cycle after the synchronizer.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam logic [31:0] ID = 32'h1BF0_0100;
   localparam logic [31:0] CONFIG = {16'(BLOCKS / 16), 8'(BANKS), 4'd0, 4'(DATA_VLS)};
 
@@ -62,7 +72,7 @@ module ibuf_ahb
   // seen then only adds a wait state.
   ibuf_sync2 #(.WIDTH(3)) u_answer_sync (
     .clk(hclk),
-    .d  ({core_busy, core_ack, rst_n}),
+    .d  ({core_busy, core_ack, rst_n_q}),
     .q  ({host_busy, host_ack, host_core_ready})
   );
 
@@ -196,7 +206,7 @@ module ibuf_ahb
   assign request_page = request_addr[13:10];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       core_state <= CORE_IDLE;
       armed <= 1'b0;
       settle <= '0;

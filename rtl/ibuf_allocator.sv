@@ -39,6 +39,7 @@ module ibuf_allocator
   logic [PORTS-1:0][QUEUE_DEPTH-1:0] queue_two;
   logic [PORTS-1:0][QUEUE_DEPTH-1:0] queue_first;
   logic [PORTS-1:0][COUNT_W-1:0]     queue_count;
+  logic [PORTS-1:0]                  queue_any;     // queue_count is not zero
   logic [PORTS-1:0][BLK_W-1:0]       previous_block;
 
   logic [PORTS-1:0]                  grant;
@@ -61,7 +62,7 @@ module ibuf_allocator
     for (int p = 0; p < PORTS; p++) begin
       head_two[p] = queue_two[p][0];
       head_first[p] = queue_first[p][0];
-      linking[p] = init_done && (queue_count[p] != '0) && !head_first[p] && !after_two[p];
+      linking[p] = init_done && queue_any[p] && !head_first[p] && !after_two[p];
     end
     for (int p = 0; p < PORTS; p++) begin
       logic yield;
@@ -71,7 +72,7 @@ module ibuf_allocator
           yield = yield || (linking[q] && previous_block[q][BLK_W-1:IDX_W] == previous_block[p][BLK_W-1:IDX_W]);
         end
       end
-      asking[p] = init_done && (queue_count[p] != '0) && !after_two[p]
+      asking[p] = init_done && queue_any[p] && !after_two[p]
                && (head_first[p] || (link_room[previous_block[p][BLK_W-1:IDX_W]] && !yield));
     end
   end
@@ -103,7 +104,7 @@ module ibuf_allocator
 
     for (int p = 0; p < PORTS; p++) begin
       logic taken;
-      present[p] = init_done && (queue_count[p] != '0) && !after_two[p];
+      present[p] = init_done && queue_any[p] && !after_two[p];
       taken = 1'b0;
       own_pick[p] = '0;
       for (int k = 0; k < REGIONS; k++) begin
@@ -168,6 +169,7 @@ module ibuf_allocator
     for (int p = 0; p < PORTS; p++) begin
       if (!rst_n) begin
         queue_count[p] <= '0;
+        queue_any[p] <= 1'b0;
         queue_two[p] <= '0;
         queue_first[p] <= '0;
         after_two[p] <= 1'b0;
@@ -196,10 +198,12 @@ module ibuf_allocator
           queue_two[p] <= two[QUEUE_DEPTH:1];
           queue_first[p] <= first[QUEUE_DEPTH:1];
           queue_count[p] <= count_down;
+          queue_any[p] <= (count_down != '0);
         end else begin
           queue_two[p] <= two[QUEUE_DEPTH-1:0];
           queue_first[p] <= first[QUEUE_DEPTH-1:0];
           queue_count[p] <= count_up;
+          queue_any[p] <= (count_up != '0);
         end
 
         after_two[p] <= grant[p] && head_two[p];
@@ -221,6 +225,8 @@ module ibuf_allocator
       !(alloc_req[p] && queue_count[p] == COUNT_W'(QUEUE_DEPTH) && !grant[p]));
     assert property (@(posedge clk) disable iff (!rst_n)
       after_two[p] |=> !alloc_gnt[p]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      queue_any[p] == (queue_count[p] != '0));
     assert property (@(posedge clk) disable iff (!rst_n)
       !grant[p] || pop[grant_bank[p]]);
     for (genvar q = p + 1; q < PORTS; q++) begin : gen_pair

@@ -25,13 +25,23 @@ module ibuf_bank
   output logic [CHECK_W-1:0]              rd_check
 );
 
+  // RESET REGISTER
+  // The synchronized reset is registered again inside each top unit, so the long net
+  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
+  // reset one cycle after the synchronizer.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // READ COMMAND STATION
   logic       read_valid;
   logic [7:0] read_addr;
   logic [1:0] read_port;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= cmd_valid;
@@ -85,7 +95,7 @@ module ibuf_bank
 
   // READ DESTINATION
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       rd_port <= '0;
     end else begin
       for (int q = 0; q < PORTS; q++) begin
@@ -95,7 +105,7 @@ module ibuf_bank
   end
 
   // SCHEDULE CHECKS
-  a_one_writer: assert property (@(posedge clk) disable iff (!rst_n) (hit & (hit - 1)) == 0);
-  a_no_read_under_write: assert property (@(posedge clk) disable iff (!rst_n) !(write && read_valid));
+  a_one_writer: assert property (@(posedge clk) disable iff (!rst_n_q) (hit & (hit - 1)) == 0);
+  a_no_read_under_write: assert property (@(posedge clk) disable iff (!rst_n_q) !(write && read_valid));
 
 endmodule

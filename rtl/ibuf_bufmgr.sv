@@ -23,10 +23,10 @@ module ibuf_bufmgr
 
   input  logic [PORTS-1:0]          pf_valid,
   input  logic [PORTS-1:0][BLK_W-1:0] pf_block,
-  input  logic [PORTS-1:0][5:0]     pf_tag,
+  input  logic [PORTS-1:0][PF_TAG_W-1:0] pf_tag,
   output logic [PORTS-1:0]          pf_credit,
   output logic [PORTS-1:0]          pf_rsp_valid,
-  output logic [PORTS-1:0][5:0]     pf_rsp_tag,
+  output logic [PORTS-1:0][PF_TAG_W-1:0] pf_rsp_tag,
   output logic [PORTS-1:0][DESC_W-1:0] pf_rsp_desc,
 
   input  logic [PORTS-1:0]          wk_valid,
@@ -56,10 +56,19 @@ module ibuf_bufmgr
   output logic [11:0]               free_blocks
 );
 
+  // RESET REGISTER
+  // The synchronized reset is registered again inside each top unit, so the long net
+  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
+  // reset one cycle after the synchronizer.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int CHAIN_W = 34;
   localparam int PUSH_LANES = 2;
   localparam int QUEUE_LANES = 1 + PUSH_LANES;
-  localparam int ROOM_LIMIT = LINK_DEPTH - 1;
 
   // CYCLE PHASE AND LIST BUILD
   logic [1:0]       turn;
@@ -67,7 +76,7 @@ module ibuf_bufmgr
   logic             init_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       turn <= '0;
       init_count <= '0;
     end else begin
@@ -97,7 +106,7 @@ module ibuf_bufmgr
 
   ibuf_allocator u_allocator (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .turn(turn),
     .init_done(init_done),
     .alloc_req(alloc_req),
@@ -137,7 +146,7 @@ module ibuf_bufmgr
   for (genvar p = 0; p < PORTS; p++) begin : gen_walker
     ibuf_walker u_walker (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .test_enable(test_enable),
       .wk_valid(wk_valid[p]),
       .wk_first(wk_first[p]),
@@ -174,7 +183,7 @@ module ibuf_bufmgr
 
   ibuf_scheduler u_scheduler (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .turn(turn),
     .read_request(read_request),
     .read_block(read_block),
@@ -210,7 +219,7 @@ module ibuf_bufmgr
       .DEPTH(CHAIN_CREDITS)
     ) u_fifo (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .test_enable(test_enable),
       .push(chain_valid[p]),
       .push_data({chain_block[p], 1'b0, chain_vl[p], chain_desc[p][OPORT_W-1:0],
@@ -229,29 +238,29 @@ module ibuf_bufmgr
   // it waits for, so the read-port arbiters see only registers.
   logic [PORTS-1:0]                  pf_head_valid;
   logic [PORTS-1:0][BLK_W-1:0]       pf_head_block;
-  logic [PORTS-1:0][5:0]             pf_head_tag;
+  logic [PORTS-1:0][PF_TAG_W-1:0]    pf_head_tag;
   logic [PORTS-1:0][CHAIN_CREDITS-1:0] pf_head_wait;
   logic [PORTS-1:0]                  pf_ready;
   logic [PORTS-1:0]                  pf_pop;
   logic [PORTS-1:0]                  pf_issued;
   logic [PORTS-1:0][3:0]             pf_bank;
-  logic [PORTS-1:0][5:0]             pf_issued_tag;
+  logic [PORTS-1:0][PF_TAG_W-1:0]    pf_issued_tag;
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_prefetch
     logic                             queue_valid;
     logic [BLK_W-1:0]                 queue_block;
-    logic [5:0]                       queue_tag;
+    logic [PF_TAG_W-1:0]              queue_tag;
     logic                             fill;
     logic [CHAIN_CREDITS-1:0]         wait_new;
     logic [PF_CREDITS-1:0]            unused_entry_valid;
     logic [PF_CREDITS-1:0][BLK_W-1:0] unused_entry_block;
 
     ibuf_bufmgr_fifo #(
-      .WIDTH(BLK_W + 6),
+      .WIDTH(BLK_W + PF_TAG_W),
       .DEPTH(PF_CREDITS)
     ) u_fifo (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .test_enable(test_enable),
       .push(pf_valid[p]),
       .push_data({pf_block[p], pf_tag[p]}),
@@ -273,7 +282,7 @@ module ibuf_bufmgr
 
     // A chain slot that empties clears its wait bit for good.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         pf_head_valid[p] <= 1'b0;
         pf_head_wait[p] <= '0;
       end else begin
@@ -288,7 +297,7 @@ module ibuf_bufmgr
   end
 
   // BANKS: FREE LISTS AND LINK SRAMS
-  logic [BANKS-1:0][3:0]             queue_count;
+  logic [BANKS-1:0][4:1]             queue_room;
   logic [BANKS-1:0][BLK_W-1:0]       read_free;
   logic [BANKS-1:0]                  free_end;
   logic [BANKS-1:0][CHAIN_W-1:0]     read_chain;
@@ -337,9 +346,9 @@ module ibuf_bufmgr
         pf_index[p] = pf_head_block[p][IDX_W-1:0];
       end
       // Room for one or two pushes next to the next-block write, from registers.
-      room_one = enqueue_valid[0] ? int'(queue_count[b]) <= ROOM_LIMIT - 2 : int'(queue_count[b]) <= ROOM_LIMIT - 1;
-      room_two = enqueue_valid[0] ? int'(queue_count[b]) <= ROOM_LIMIT - 3 : int'(queue_count[b]) <= ROOM_LIMIT - 2;
-      link_room[b] = enqueue_valid[0] ? int'(queue_count[b]) <= ROOM_LIMIT - 1 : int'(queue_count[b]) <= ROOM_LIMIT;
+      room_one = enqueue_valid[0] ? queue_room[b][3] : queue_room[b][2];
+      room_two = enqueue_valid[0] ? queue_room[b][4] : queue_room[b][3];
+      link_room[b] = enqueue_valid[0] ? queue_room[b][2] : queue_room[b][1];
       // Accepted pushes are a prefix of the ports that push here, each on its own lane.
       push_lanes = '0;
       lane_valid = '0;
@@ -367,7 +376,7 @@ module ibuf_bufmgr
       .LANES(PUSH_LANES)
     ) u_free_list (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .pop(pop[b]),
       .push_valid(lane_valid),
       .push_index(lane_index),
@@ -390,7 +399,7 @@ module ibuf_bufmgr
       .CHAIN_W(CHAIN_W)
     ) u_link_bank (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .turn(turn),
       .init_valid(!init_done),
       .init_index(init_count[IDX_W-1:0]),
@@ -398,7 +407,7 @@ module ibuf_bufmgr
       .enqueue_free(enqueue_free),
       .enqueue_index(enqueue_index),
       .enqueue_value(enqueue_value),
-      .queue_count(queue_count[b]),
+      .queue_room(queue_room[b]),
       .chain_valid(chain_here),
       .chain_index(chain_index),
       .chain_value(chain_head_value),
@@ -437,7 +446,7 @@ module ibuf_bufmgr
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         chain_credit[p] <= 1'b0;
         pf_credit[p] <= 1'b0;
         pf_issued[p] <= 1'b0;
@@ -471,7 +480,7 @@ module ibuf_bufmgr
   logic [2:0] pushed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       popped <= '0;
       pushed <= '0;
       free_blocks <= 12'(BLOCKS);

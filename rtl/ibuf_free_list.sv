@@ -50,8 +50,8 @@ module ibuf_free_list
   logic [IDX_W-1:0] head_index_new;
 
   // A pop needs the next block known. The third block lets a second pop follow before
-  // the refill of the first has returned.
-  assign pop_ready = head_valid && (next_state != NEXT_UNKNOWN);
+  // the refill of the first has returned. The ready flag is registered, because the
+  // allocator's search and the walkers' reads follow it within the same cycle.
   assign refill_request = !refill_done
                        && ((head_valid && next_state == NEXT_UNKNOWN)
                         || (next_state == NEXT_VALID && third_state == NEXT_UNKNOWN));
@@ -78,6 +78,7 @@ module ibuf_free_list
   next_state_t [1:0]                 case_third_state;
   logic [1:0][IDX_W-1:0]             case_third_index;
   logic [1:0][LANES-1:0][BLK_W-1:0]  case_link_value;
+  logic [1:0]                        case_ready;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -121,6 +122,10 @@ module ibuf_free_list
         end
       end
 
+      // A refill always leaves the next entry known, so the ready flag skips the
+      // returning link value.
+      case_ready[c] = case_head_valid[c] && (refill_next || case_next_state[c] != NEXT_UNKNOWN);
+
       // REFILL
       if (refill_next) begin
         case_next_state[c] = refill_end ? NEXT_NONE : NEXT_VALID;
@@ -148,6 +153,7 @@ module ibuf_free_list
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b1;
+      pop_ready <= 1'b1;
       head_index <= '0;
       next_state <= NEXT_VALID;
       next_index <= 7'd1;
@@ -156,6 +162,7 @@ module ibuf_free_list
       refill_address <= '0;
     end else begin
       head_valid <= head_valid_new;
+      pop_ready <= case_ready[pop];
       head_index <= head_index_new;
       next_state <= next_state_new;
       next_index <= next_index_new;
@@ -170,6 +177,7 @@ module ibuf_free_list
     assert property (@(posedge clk) disable iff (!rst_n) !push_valid[l] || push_valid[l - 1]);
   end
   assert property (@(posedge clk) disable iff (!rst_n) !pop || pop_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) pop_ready == (head_valid && next_state != NEXT_UNKNOWN));
   assert property (@(posedge clk) disable iff (!rst_n) !(refill_done && next_state == NEXT_UNKNOWN) || refill_to_next);
   assert property (@(posedge clk) disable iff (!rst_n)
     !refill_done || refill_value[BLK_W-1:IDX_W] == 4'(BANK));

@@ -20,7 +20,7 @@ module ibuf_link_bank
   input  logic [LANES-1:0]              enqueue_free,   // free-link field, else next block
   input  logic [LANES-1:0][IDX_W-1:0]   enqueue_index,
   input  logic [LANES-1:0][BLK_W-1:0]   enqueue_value,
-  output logic [3:0]                    queue_count,
+  output logic [4:1]                    queue_room,     // bit k: at least k entries are free
 
   // CHAIN WRITES
   input  logic [PORTS-1:0]              chain_valid,
@@ -71,6 +71,7 @@ module ibuf_link_bank
   logic [BLK_W-1:0] queue_value [DEPTH];
 
   logic [3:0]       count_next;
+  logic [4:1]       room_next;
   logic             queue_free_next  [DEPTH];
   logic [IDX_W-1:0] queue_index_next [DEPTH];
   logic [BLK_W-1:0] queue_value_next [DEPTH];
@@ -94,8 +95,8 @@ module ibuf_link_bank
   logic [BLK_W-1:0] last_value;
   logic [IDX_W-1:0] read_index;
 
-  assign queue_count = count;
-  assign dequeue = (count != 4'd0) && !init_valid;
+  // Nothing is queued while the list is built, so the build flag stays off the queue path.
+  assign dequeue = (count != 4'd0);
 
   // WRITE PORT
   always_comb begin
@@ -147,6 +148,9 @@ module ibuf_link_bank
       base = base + {3'd0, enqueue_valid[l]};
     end
     count_next = base;
+    for (int k = 1; k <= 4; k++) begin
+      room_next[k] = int'(count_next) <= DEPTH - k;
+    end
 
     for (int s = 0; s < DEPTH; s++) begin
       if (dequeue && s < DEPTH - 1) begin
@@ -168,12 +172,17 @@ module ibuf_link_bank
     end
   end
 
+  // The room flags are registered, since the push and link-write checks follow them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      for (int k = 1; k <= 4; k++) begin
+        queue_room[k] <= DEPTH >= k;
+      end
       last_valid <= 1'b0;
     end else begin
       count <= count_next;
+      queue_room <= room_next;
       last_valid <= dequeue;
     end
     for (int s = 0; s < DEPTH; s++) begin
@@ -230,17 +239,22 @@ module ibuf_link_bank
   // is selected here, and the next field is selected in the walker, so that the walker's
   // pointer sees only its own bank select behind the macro. The write at the read's own
   // edge is in the last-write register, since the macro returns the old data then.
+  // A queued free link that ends the list points at its own entry, so the end of the
+  // list is found per entry beside the index compare and selected with the value.
   always_comb begin
     logic [DEPTH-1:0] next_match;
     logic [DEPTH-1:0] free_match;
     logic [DEPTH-1:0] younger_next;
     logic [DEPTH-1:0] younger_free;
+    logic [DEPTH-1:0] entry_end;
     logic [BLK_W-1:0] next_value;
     logic [BLK_W-1:0] free_value;
+    logic             queue_end;
     logic             last_match;
     for (int s = 0; s < DEPTH; s++) begin
       next_match[s] = 4'(s) < count && queue_index[s] == read_index && !queue_free[s];
       free_match[s] = 4'(s) < count && queue_index[s] == read_index && queue_free[s];
+      entry_end[s] = queue_value[s][IDX_W-1:0] == queue_index[s];
     end
     younger_next[DEPTH-1] = 1'b0;
     younger_free[DEPTH-1] = 1'b0;
@@ -251,16 +265,18 @@ module ibuf_link_bank
     last_match = last_valid && last_index == read_index;
     next_value = {BLK_W{last_match && !last_free && next_match == '0}} & last_value;
     free_value = {BLK_W{last_match && last_free && free_match == '0}} & last_value;
+    queue_end = last_match && last_free && free_match == '0 && last_value[IDX_W-1:0] == last_index;
     for (int s = 0; s < DEPTH; s++) begin
       next_value = next_value | ({BLK_W{next_match[s] && !younger_next[s]}} & queue_value[s]);
       free_value = free_value | ({BLK_W{free_match[s] && !younger_free[s]}} & queue_value[s]);
+      queue_end = queue_end || (free_match[s] && !younger_free[s] && entry_end[s]);
     end
     next_hit = next_match != '0 || (last_match && !last_free);
     next_hit_value = next_value;
     read_next = read_data[LINK_NEXT_LSB +: BLK_W];
     read_free = (free_match != '0 || (last_match && last_free)) ? free_value : read_data[LINK_FREE_LSB +: BLK_W];
     // Both sources are compared before the select, to keep the compare off the macro path.
-    free_end = (free_match != '0 || (last_match && last_free)) ? free_value[IDX_W-1:0] == read_index
+    free_end = (free_match != '0 || (last_match && last_free)) ? queue_end
                                                                 : read_data[LINK_FREE_LSB +: IDX_W] == read_index;
     read_chain = read_data[LINK_CHAIN_LSB +: CHAIN_W];
   end
@@ -270,6 +286,10 @@ module ibuf_link_bank
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'(DEPTH));
+  for (genvar k = 1; k <= 4; k++) begin : gen_room
+    assert property (@(posedge clk) disable iff (!rst_n) queue_room[k] == (int'(count) <= DEPTH - k));
+  end
   assert property (@(posedge clk) disable iff (!rst_n) !(init_valid && (enqueue_valid != '0)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(init_valid && count != 4'd0));
 
 endmodule

@@ -41,9 +41,19 @@ module ibuf_north
   output logic [PORTS-1:0][3:0]            grant_vl
 );
 
+  // RESET REGISTER
+  // The synchronized reset is registered again inside each top unit, so the long net
+  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
+  // reset one cycle after the synchronizer.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // READ LINK AND HEAD REQUESTS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       xbar_valid <= '0;
       xbar_sop <= '0;
       xbar_eop <= '0;
@@ -83,13 +93,13 @@ module ibuf_north
 
     // The framing comes from the buffer manager and the data from the read chain, and both must
     // describe the same beat.
-    a_frame_matches_data: assert property (@(posedge clk) disable iff (!rst_n) frame_valid[q] == chain_valid[q]);
+    a_frame_matches_data: assert property (@(posedge clk) disable iff (!rst_n_q) frame_valid[q] == chain_valid[q]);
   end
 
   // CREDIT RETURNS AND GRANTS
   // Held at zero in core reset, so that nothing from the crossbar is taken then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       credit <= '0;
       grant_valid <= '0;
     end else begin

@@ -18,7 +18,8 @@ package ibuf_pkg;
   localparam int MAX_PKT_BLOCKS = 66;
 
   // QUEUES AND CREDITS
-  localparam int DESC_SLOTS = 8;          // descriptor FIFO per VL, also the number of chains
+  localparam int DESC_SLOTS = 16;         // descriptor FIFO per VL, also the number of chains
+  localparam int PF_TAG_W = VL_W + $clog2(DESC_SLOTS);  // prefetch tag {vl, slot}
   localparam int WALK_QUEUE = 16;         // walker queue per port
   localparam int CHAIN_CREDITS = 8;       // chain writes in flight per port
   localparam int PF_CREDITS = 8;          // prefetch reads in flight per port

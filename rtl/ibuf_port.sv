@@ -49,10 +49,10 @@ module ibuf_port
   input  logic                 chain_credit,
   output logic                 pf_valid,
   output logic [BLK_W-1:0]     pf_block,
-  output logic [5:0]           pf_tag,
+  output logic [PF_TAG_W-1:0]  pf_tag,
   input  logic                 pf_credit,
   input  logic                 pf_rsp_valid,
-  input  logic [5:0]           pf_rsp_tag,
+  input  logic [PF_TAG_W-1:0]  pf_rsp_tag,
   input  logic [DESC_W-1:0]    pf_rsp_desc,
 
   // TOP: WALKER
@@ -118,7 +118,7 @@ module ibuf_port
   logic                 chain_credit_q;
   logic                 pf_credit_q;
   logic                 pf_rsp_valid_q;
-  logic [5:0]           pf_rsp_tag_q;
+  logic [PF_TAG_W-1:0]  pf_rsp_tag_q;
   logic [DESC_W-1:0]    pf_rsp_desc_q;
   logic                 wk_taken_q;
   logic                 fr_valid_q;

@@ -34,10 +34,10 @@ module ibuf_queues
   input  logic                 chain_credit,
   output logic                 pf_valid,
   output logic [BLK_W-1:0]     pf_block,
-  output logic [5:0]           pf_tag,
+  output logic [PF_TAG_W-1:0]  pf_tag,
   input  logic                 pf_credit,
   input  logic                 pf_rsp_valid,
-  input  logic [5:0]           pf_rsp_tag,
+  input  logic [PF_TAG_W-1:0]  pf_rsp_tag,
   input  logic [DESC_W-1:0]    pf_rsp_desc,
 
   // WALKER

@@ -28,6 +28,16 @@ module ibuf_regbus
   input  logic [PORTS-1:0][11:0]         quota_charge
 );
 
+  // RESET REGISTER
+  // The synchronized reset is registered again inside each top unit, so the long net
+  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
+  // reset one cycle after the synchronizer.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // EASTWARD STATIONS
   // Station k sits above partition k and passes the request on to station k + 1.
   logic [PORTS-1:0][PORTS-1:0]        east_valid;
@@ -37,7 +47,7 @@ module ibuf_regbus
   logic [PORTS-1:0][PORTS-1:0][11:0]  east_budget;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       east_valid <= '0;
     end else begin
       east_valid[0] <= ahb_valid;
@@ -95,7 +105,7 @@ module ibuf_regbus
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n_q) begin
         ack_q <= 1'b0;
         err_q <= 1'b0;
       end else begin

@@ -17,6 +17,16 @@ module ibuf_rxbar
   output logic [PORTS-1:0][CHECK_W-1:0]              chain_check
 );
 
+  // RESET REGISTER
+  // The synchronized reset is registered again inside each top unit, so the long net
+  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
+  // reset one cycle after the synchronizer.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   localparam int BANKS_PER_REGION = BANKS / REGIONS;
 
   // STATIONS, INDEXED [PORT][REGION]
@@ -95,7 +105,7 @@ module ibuf_rxbar
       logic [CHECK_W-1:0] check_q;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
           valid_q <= 1'b0;
         end else begin
           valid_q <= in_valid;
@@ -119,7 +129,7 @@ module ibuf_rxbar
       assign station_check[q][r] = check_q;
 
       // Two beats meeting here would have to leave on the same edge, which the scheduler never allows.
-      a_one_source: assert property (@(posedge clk) disable iff (!rst_n) (source & (source - 1)) == 0);
+      a_one_source: assert property (@(posedge clk) disable iff (!rst_n_q) (source & (source - 1)) == 0);
     end
 
     assign chain_valid[q] = station_valid[q][q];

@@ -187,10 +187,10 @@ module ibuf_top
   logic [PORTS-1:0]                 port_chain_credit;
   logic [PORTS-1:0]                 port_pf_valid;
   logic [PORTS-1:0][BLK_W-1:0]      port_pf_block;
-  logic [PORTS-1:0][5:0]            port_pf_tag;
+  logic [PORTS-1:0][PF_TAG_W-1:0]   port_pf_tag;
   logic [PORTS-1:0]                 port_pf_credit;
   logic [PORTS-1:0]                 port_pf_rsp_valid;
-  logic [PORTS-1:0][5:0]            port_pf_rsp_tag;
+  logic [PORTS-1:0][PF_TAG_W-1:0]   port_pf_rsp_tag;
   logic [PORTS-1:0][DESC_W-1:0]     port_pf_rsp_desc;
   logic [PORTS-1:0]                 port_wk_valid;
   logic [PORTS-1:0][BLK_W-1:0]      port_wk_first;
@@ -498,10 +498,10 @@ module ibuf_top
   logic [PORTS-1:0]                 mgr_chain_credit;
   logic [PORTS-1:0]                 mgr_pf_valid;
   logic [PORTS-1:0][BLK_W-1:0]      mgr_pf_block;
-  logic [PORTS-1:0][5:0]            mgr_pf_tag;
+  logic [PORTS-1:0][PF_TAG_W-1:0]   mgr_pf_tag;
   logic [PORTS-1:0]                 mgr_pf_credit;
   logic [PORTS-1:0]                 mgr_pf_rsp_valid;
-  logic [PORTS-1:0][5:0]            mgr_pf_rsp_tag;
+  logic [PORTS-1:0][PF_TAG_W-1:0]   mgr_pf_rsp_tag;
   logic [PORTS-1:0][DESC_W-1:0]     mgr_pf_rsp_desc;
   logic [PORTS-1:0]                 mgr_wk_valid;
   logic [PORTS-1:0][BLK_W-1:0]      mgr_wk_first;
@@ -540,7 +540,7 @@ module ibuf_top
     .q  ({mgr_chain_valid, mgr_chain_block, mgr_chain_vl, mgr_chain_desc})
   );
 
-  ibuf_pipe #(.WIDTH(PORTS * (1 + BLK_W + 6))) u_pf_transit (
+  ibuf_pipe #(.WIDTH(PORTS * (1 + BLK_W + PF_TAG_W))) u_pf_transit (
     .clk(clk),
     .d  ({port_pf_valid, port_pf_block, port_pf_tag}),
     .q  ({mgr_pf_valid, mgr_pf_block, mgr_pf_tag})
@@ -559,7 +559,7 @@ module ibuf_top
     .q  ({port_alloc_gnt, port_alloc_block})
   );
 
-  ibuf_pipe #(.WIDTH(PORTS * (3 + 6 + DESC_W))) u_credit_transit (
+  ibuf_pipe #(.WIDTH(PORTS * (3 + PF_TAG_W + DESC_W))) u_credit_transit (
     .clk(clk),
     .d  ({mgr_chain_credit, mgr_pf_credit, mgr_pf_rsp_valid, mgr_pf_rsp_tag, mgr_pf_rsp_desc}),
     .q  ({port_chain_credit, port_pf_credit, port_pf_rsp_valid, port_pf_rsp_tag, port_pf_rsp_desc})

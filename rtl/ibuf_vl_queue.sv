@@ -28,10 +28,10 @@ module ibuf_vl_queue
   // PREFETCH
   output logic                               pf_valid,
   output logic [BLK_W-1:0]                   pf_block,
-  output logic [5:0]                         pf_tag,
+  output logic [PF_TAG_W-1:0]                pf_tag,
   input  logic                               pf_credit,
   input  logic                               pf_rsp_valid,
-  input  logic [5:0]                         pf_rsp_tag,
+  input  logic [PF_TAG_W-1:0]                pf_rsp_tag,
   input  logic [DESC_W-1:0]                  pf_rsp_desc
 );
 
@@ -53,34 +53,46 @@ module ibuf_vl_queue
   // which keeps the chain queue's read select off this path.
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0][DESC_W-1:0] slot_desc;
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0]             filled;
-  logic [DATA_VLS-1:0][SLOT_W-1:0]                 head;
-  logic [DATA_VLS-1:0][SLOT_W-1:0]                 after;          // head plus one
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0]             head;           // one-hot
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0]             after;          // rotated head
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0]             upper;          // slots at or above the head
   logic [DATA_VLS-1:0][SLOT_W:0]                   count;          // packets in the window
   logic [DATA_VLS-1:0][LINKED_W-1:0]               linked;         // linked, not yet due
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0]             due;            // left, prefetch not sent
   logic [DATA_VLS-1:0][LINKED_W:0]                 settled;        // linked less chain writes not sent
-  logic [DATA_VLS-1:0][DESC_SLOTS-1:0][BLK_W-1:0]  tail_block;     // first blocks of the last eight commits
+  logic [DATA_VLS-1:0][DESC_SLOTS-1:0][BLK_W-1:0]  tail_block;     // first blocks of the last DESC_SLOTS commits
   logic [DATA_VLS-1:0][SLOT_W-1:0]                 tail_next;
 
-  // The oldest due slot is the first at or above the head, else the first below it.
-  function automatic logic [DESC_SLOTS-1:0] oldest_due(
-    input logic [DESC_SLOTS-1:0] slots,
-    input logic [SLOT_W-1:0]     start
-  );
-    logic [DESC_SLOTS-1:0] upper;
-    logic [DESC_SLOTS-1:0] hit;
+  function automatic logic [DESC_SLOTS-1:0] first_one(input logic [DESC_SLOTS-1:0] slots);
     logic [DESC_SLOTS-1:0] pick;
     logic                  seen;
-    for (int k = 0; k < DESC_SLOTS; k++) begin
-      upper[k] = SLOT_W'(k) >= start;
-    end
-    hit = (slots & upper) != '0 ? slots & upper : slots;
     seen = 1'b0;
     for (int k = 0; k < DESC_SLOTS; k++) begin
-      pick[k] = hit[k] && !seen;
-      seen = seen || hit[k];
+      pick[k] = slots[k] && !seen;
+      seen = seen || slots[k];
     end
     return pick;
+  endfunction
+
+  // The oldest due slot is the first at or above the head, else the first below it.
+  // Both searches run side by side and the wrap only selects between them.
+  function automatic logic [DESC_SLOTS-1:0] oldest_due(
+    input logic [DESC_SLOTS-1:0] slots,
+    input logic [DESC_SLOTS-1:0] above
+  );
+    return (slots & above) != '0 ? first_one(slots & above) : first_one(slots);
+  endfunction
+
+  function automatic logic [DESC_W-1:0] select_desc(
+    input logic [DESC_SLOTS-1:0]             hot,
+    input logic [DESC_SLOTS-1:0][DESC_W-1:0] descs
+  );
+    logic [DESC_W-1:0] desc;
+    desc = '0;
+    for (int k = 0; k < DESC_SLOTS; k++) begin
+      desc = desc | (hot[k] ? descs[k] : '0);
+    end
+    return desc;
   endfunction
 
   // EVENT DECODE
@@ -93,6 +105,7 @@ module ibuf_vl_queue
   logic [DATA_VLS-1:0] pf_ready;
   logic [DATA_VLS-1:0][SLOT_W-1:0] pf_slot;
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0] pf_pick;   // oldest due slot, one-hot
+  logic [DATA_VLS-1:0][DESC_W-1:0] next_desc;
 
   logic                chain_send;
   logic                pf_send;
@@ -106,13 +119,15 @@ module ibuf_vl_queue
       pop_hit[v] = pop[v];
       pf_hit[v] = pf_grant[v];
       chain_sent[v] = chain_valid && chain_vl == VL_W'(v);
-      pf_pick[v] = oldest_due(due[v], head[v]);
+      pf_pick[v] = oldest_due(due[v], upper[v]);
       pf_slot[v] = '0;
       for (int k = 0; k < DESC_SLOTS; k++) begin
         pf_slot[v] = pf_slot[v] | (pf_pick[v][k] ? SLOT_W'(k) : '0);
       end
       pf_ready[v] = due[v] != '0 && !settled[v][LINKED_W];
-      head_desc[v] = slot_desc[v][head[v]];
+      after[v] = {head[v][DESC_SLOTS-2:0], head[v][DESC_SLOTS-1]};
+      head_desc[v] = select_desc(head[v], slot_desc[v]);
+      next_desc[v] = select_desc(after[v], slot_desc[v]);
     end
   end
 
@@ -144,6 +159,8 @@ module ibuf_vl_queue
   end
 
   // SLOT WRITES
+  // A direct commit goes to slot head plus count, which is also the commit count
+  // modulo DESC_SLOTS, so the tail pointer decodes it.
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0] fill_commit;
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0] fill_prefetch;
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0] leave;
@@ -151,9 +168,9 @@ module ibuf_vl_queue
   always_comb begin
     for (int v = 0; v < DATA_VLS; v++) begin
       for (int k = 0; k < DESC_SLOTS; k++) begin
-        fill_commit[v][k] = commit_hit[v] && direct[v] && head[v] + count[v][SLOT_W-1:0] == SLOT_W'(k);
-        fill_prefetch[v][k] = pf_rsp_valid && pf_rsp_tag == {3'(v), 3'(k)};
-        leave[v][k] = pop_hit[v] && head[v] == SLOT_W'(k);
+        fill_commit[v][k] = commit_hit[v] && direct[v] && tail_next[v] == SLOT_W'(k);
+        fill_prefetch[v][k] = pf_rsp_valid && pf_rsp_tag == {VL_W'(v), SLOT_W'(k)};
+        leave[v][k] = pop_hit[v] && head[v][k];
         tail_write[v][k] = commit_hit[v] && tail_next[v] == SLOT_W'(k);
       end
     end
@@ -163,8 +180,8 @@ module ibuf_vl_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= '0;
-      head <= '0;
-      after <= {DATA_VLS{SLOT_W'(1)}};
+      head <= {DATA_VLS{DESC_SLOTS'(1)}};
+      upper <= '1;
       count <= '0;
       linked <= '0;
       due <= '0;
@@ -186,7 +203,7 @@ module ibuf_vl_queue
         end
         if (pop_hit[v]) begin
           head[v] <= after[v];
-          after[v] <= after[v] + SLOT_W'(1);
+          upper[v] <= {upper[v][DESC_SLOTS-2:0], 1'b0} | {DESC_SLOTS{head[v][DESC_SLOTS-1]}};
         end
         count[v] <= ({(SLOT_W+1){pop_hit[v]}} & count_pop[v])
                     | ({(SLOT_W+1){!pop_hit[v]}} & count_stay[v]);
@@ -249,20 +266,28 @@ module ibuf_vl_queue
   logic [DATA_VLS-1:0][6:0] next_blocks;
   logic [6:0]               commit_blocks;
   logic [6:0]               prefetch_blocks;
+  logic [DATA_VLS-1:0]      commit_stay;
+  logic [DATA_VLS-1:0]      commit_next;
+  logic [DATA_VLS-1:0]      prefetch_stay;
+  logic [DATA_VLS-1:0]      prefetch_next;
 
   assign commit_blocks = blocks_of(commit_desc[OPORT_W +: BYTES_W]);
   assign prefetch_blocks = blocks_of(pf_rsp_desc[OPORT_W +: BYTES_W]);
 
   always_comb begin
     for (int v = 0; v < DATA_VLS; v++) begin
-      stay_valid[v] = filled[v][head[v]] || fill_commit[v][head[v]] || fill_prefetch[v][head[v]];
-      next_valid[v] = filled[v][after[v]] || fill_commit[v][after[v]] || fill_prefetch[v][after[v]];
-      stay_blocks[v] = fill_commit[v][head[v]] ? commit_blocks
-                       : (fill_prefetch[v][head[v]] ? prefetch_blocks
-                          : blocks_of(slot_desc[v][head[v]][OPORT_W +: BYTES_W]));
-      next_blocks[v] = fill_commit[v][after[v]] ? commit_blocks
-                       : (fill_prefetch[v][after[v]] ? prefetch_blocks
-                          : blocks_of(slot_desc[v][after[v]][OPORT_W +: BYTES_W]));
+      commit_stay[v] = (fill_commit[v] & head[v]) != '0;
+      commit_next[v] = (fill_commit[v] & after[v]) != '0;
+      prefetch_stay[v] = (fill_prefetch[v] & head[v]) != '0;
+      prefetch_next[v] = (fill_prefetch[v] & after[v]) != '0;
+      stay_valid[v] = (filled[v] & head[v]) != '0 || commit_stay[v] || prefetch_stay[v];
+      next_valid[v] = (filled[v] & after[v]) != '0 || commit_next[v] || prefetch_next[v];
+      stay_blocks[v] = commit_stay[v] ? commit_blocks
+                       : (prefetch_stay[v] ? prefetch_blocks
+                          : blocks_of(head_desc[v][OPORT_W +: BYTES_W]));
+      next_blocks[v] = commit_next[v] ? commit_blocks
+                       : (prefetch_next[v] ? prefetch_blocks
+                          : blocks_of(next_desc[v][OPORT_W +: BYTES_W]));
     end
   end
 
@@ -400,8 +425,8 @@ module ibuf_vl_queue
   end
 
   // The oldest due slot is the first one after the head. A due slot still holds the
-  // descriptor of the packet that left it, whose link entry names the packet eight
-  // places behind.
+  // descriptor of the packet that left it, whose link entry names the packet
+  // DESC_SLOTS places behind.
   logic pf_out_clk;
 
   ibuf_clock_gate u_pf_out_gate (
@@ -413,28 +438,38 @@ module ibuf_vl_queue
 
   always_ff @(posedge pf_out_clk) begin
     pf_block <= pf_send_block;
-    pf_tag <= {3'(pf_send_vl), 3'(pf_send_slot)};
+    pf_tag <= {pf_send_vl, pf_send_slot};
   end
 
   // INVARIANTS
-  logic [DATA_VLS-1:0] head_filled;
-  logic [DATA_VLS-1:0] after_ok;
+  logic [DATA_VLS-1:0]             head_filled;
+  logic [DATA_VLS-1:0][SLOT_W-1:0] head_index;
+  logic [DATA_VLS-1:0]             head_ok;
+  logic [DATA_VLS-1:0]             commit_ok;
 
   always_comb begin
     for (int v = 0; v < DATA_VLS; v++) begin
-      head_filled[v] = filled[v][head[v]];
-      after_ok[v] = after[v] == head[v] + SLOT_W'(1);
+      head_index[v] = '0;
+      for (int k = 0; k < DESC_SLOTS; k++) begin
+        head_index[v] = head_index[v] | (head[v][k] ? SLOT_W'(k) : '0);
+      end
+      head_filled[v] = (filled[v] & head[v]) != '0;
+      head_ok[v] = head[v] != '0
+                   && (head[v] & (head[v] - DESC_SLOTS'(1))) == '0
+                   && upper[v] == ~(head[v] - DESC_SLOTS'(1));
+      commit_ok[v] = !commit_hit[v] || !direct[v] || tail_next[v] == head_index[v] + count[v][SLOT_W-1:0];
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) head_valid == head_filled);
   assert property (@(posedge clk) disable iff (!rst_n) head_copy == {2{head_valid}});
-  assert property (@(posedge clk) disable iff (!rst_n) after_ok == '1);
+  assert property (@(posedge clk) disable iff (!rst_n) head_ok == '1);
+  assert property (@(posedge clk) disable iff (!rst_n) commit_ok == '1);
   assert property (@(posedge clk) disable iff (!rst_n) (pop & ~head_valid) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) (pop & (pop - DATA_VLS'(1))) == '0);
   assert property (@(posedge clk) disable iff (!rst_n)
                    !chain_push || chain_used < (CHAIN_PTR_W+1)'(CHAIN_DEPTH) || chain_send);
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !pf_rsp_valid || !filled[pf_rsp_tag[5:3]][pf_rsp_tag[SLOT_W-1:0]]);
+                   !pf_rsp_valid || !filled[pf_rsp_tag[SLOT_W +: VL_W]][pf_rsp_tag[SLOT_W-1:0]]);
 
 endmodule

@@ -44,6 +44,7 @@ module ibuf_walker
 
   localparam int FRAME_STAGES = READ_LEAD - 2;
   localparam int ENTRY_W = BLK_W + 7 + 1 + 5 + VL_W + 1;
+  localparam int HOLD_SLOTS = HOLD_DEPTH - 1;
 
   // DESCRIPTOR QUEUE
   logic [ENTRY_W-1:0] queue_entry [WALK_QUEUE];
@@ -82,11 +83,25 @@ module ibuf_walker
 
   // DELAY LINES
   logic [7:0]         frame_line [FRAME_STAGES];
-  logic               free_valid [FREE_DELAY];
-  logic [BLK_W-1:0]   free_block [FREE_DELAY];
+  logic               free_valid [FREE_DELAY - 1];
+  logic [BLK_W-1:0]   free_block [FREE_DELAY - 1];
   logic [VL_W-1:0]    free_vl;
-  logic [BLK_W-1:0]   hold_block [HOLD_DEPTH];
+
+  // PUSH OFFER AND HOLD QUEUE
+  logic [BLK_W-1:0]   hold_block [HOLD_SLOTS];
+  logic [3:0]         hold_read;
+  logic [3:0]         hold_write;
   logic [3:0]         hold_count;
+  logic               hold_any;      // hold_count is not zero
+  logic               offer_held;    // the offer was refused or came from the hold queue
+  logic               offer_free;
+  logic               arrive_valid;
+  logic [BLK_W-1:0]   arrive_block;
+  logic               store;
+  logic               take;
+  logic [3:0]         count_if_free;
+  logic [3:0]         count_if_held;
+  logic [3:0]         count_next;
 
   logic               can_issue;
   logic [5:0]         credit_up;
@@ -102,7 +117,7 @@ module ibuf_walker
   logic [BLK_W-1:0]   free_which;
   logic [VL_W-1:0]    free_which_vl;
   logic [7:0]         frame_now;
-  logic               hold_empty;    // hold_count is zero
+  logic               hold_empty;    // no refused push waits in the offer or hold queue
   logic               credit_left;   // credit is not zero
 
   assign bytes_less_one = wk_bytes - 13'd1;
@@ -295,54 +310,80 @@ module ibuf_walker
     end
   end
 
-  // FREE DELAY LINE AND PUSH HOLD
-  // A push that finds its bank's write queue too full waits in the hold queue, and the
-  // walker stops placing blocks until the hold queue is empty again.
-  assign push_valid = hold_empty ? free_valid[FREE_DELAY - 1] : 1'b1;
-  assign push_block = hold_empty ? free_block[FREE_DELAY - 1] : hold_block[0];
-
+  // FREE DELAY LINE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < FREE_DELAY; k++) begin
+      for (int k = 0; k < FREE_DELAY - 1; k++) begin
         free_valid[k] <= 1'b0;
       end
       fr_valid <= 1'b0;
       fr_vl <= '0;
-      hold_count <= '0;
-      hold_empty <= 1'b1;
     end else begin
-      logic [3:0] kept;
       free_valid[0] <= free_any;
-      for (int k = 1; k < FREE_DELAY; k++) begin
+      for (int k = 1; k < FREE_DELAY - 1; k++) begin
         free_valid[k] <= free_valid[k - 1];
       end
       fr_valid <= free_valid[0];
       fr_vl <= free_valid[0] ? free_vl : '0;
-
-      kept = hold_count;
-      if (!hold_empty && push_accept) begin
-        kept = hold_count - 4'd1;
-        for (int k = 0; k < HOLD_DEPTH - 1; k++) begin
-          hold_block[k] <= hold_block[k + 1];
-        end
-      end
-      if (free_valid[FREE_DELAY - 1] && (!hold_empty || !push_accept)) begin
-        hold_block[kept] <= free_block[FREE_DELAY - 1];
-        kept = kept + 4'd1;
-      end
-      hold_count <= kept;
-      hold_empty <= (kept == 4'd0);
     end
     free_block[0] <= free_which;
     free_vl <= free_which_vl;
-    for (int k = 1; k < FREE_DELAY; k++) begin
+    for (int k = 1; k < FREE_DELAY - 1; k++) begin
       free_block[k] <= free_block[k - 1];
+    end
+  end
+
+  // PUSH OFFER AND HOLD
+  // The offer register is the last stage of the free delay line, so the free-list
+  // decode starts from a register. A refused push stays in the offer, later frees
+  // queue behind it in the hold queue, and the walker stops placing blocks until
+  // both are clear, as if the offer were the head of the hold queue.
+  assign arrive_valid = free_valid[FREE_DELAY - 2];
+  assign arrive_block = free_block[FREE_DELAY - 2];
+  assign offer_free = !push_valid || push_accept;
+  assign take = offer_free && hold_any;
+  assign store = arrive_valid && !(offer_free && !hold_any);
+
+  // Both counts are formed from registers, so the accept only selects.
+  assign count_if_free = hold_any ? hold_count - 4'd1 + {3'd0, arrive_valid} : 4'd0;
+  assign count_if_held = hold_count + {3'd0, arrive_valid};
+  assign count_next = offer_free ? count_if_free : count_if_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+      hold_read <= '0;
+      hold_write <= '0;
+      hold_count <= '0;
+      hold_any <= 1'b0;
+      offer_held <= 1'b0;
+      hold_empty <= 1'b1;
+    end else begin
+      if (offer_free) begin
+        push_valid <= hold_any || arrive_valid;
+      end
+      if (take) begin
+        hold_read <= (hold_read == 4'(HOLD_SLOTS - 1)) ? 4'd0 : hold_read + 4'd1;
+      end
+      if (store) begin
+        hold_write <= (hold_write == 4'(HOLD_SLOTS - 1)) ? 4'd0 : hold_write + 4'd1;
+      end
+      hold_count <= count_next;
+      hold_any <= offer_free ? (count_if_free != 4'd0) : (count_if_held != 4'd0);
+      offer_held <= !offer_free || hold_any;
+      hold_empty <= offer_free && !hold_any;
+    end
+    if (offer_free) begin
+      push_block <= hold_any ? hold_block[hold_read] : arrive_block;
+    end
+    if (store) begin
+      hold_block[hold_write] <= arrive_block;
     end
   end
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == 5'(WALK_QUEUE) && !load));
-  assert property (@(posedge clk) disable iff (!rst_n) hold_count <= 4'(HOLD_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) hold_count + {3'd0, offer_held} <= 4'(HOLD_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) !(go && !packet_drop && second_pending));
 
 endmodule

@@ -21,6 +21,16 @@ module ibuf_wxbar
   output logic [REGIONS-1:0][PORTS-1:0][CHECK_W-1:0]   station_check
 );
 
+  // RESET REGISTER
+  // The synchronized reset is registered again inside each top unit, so the long net
+  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
+  // reset one cycle after the synchronizer.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       logic               in_valid;
@@ -61,7 +71,7 @@ module ibuf_wxbar
       logic [CHECK_W-1:0] check_q;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
           valid_q <= 1'b0;
         end else begin
           valid_q <= in_valid;
