@@ -10,6 +10,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # TARGETS
 UTILIZATION_MAX = 68.0
+SLVT_MAX_PCT = 32.0
 CHANNEL_MAX_UM = 12.0
 TOP_LAYER = {"ibuf_port": "M6", "ibuf_top": "M7"}
 MACRO_ORIENTS = {"N", "FN"}
@@ -103,6 +104,13 @@ def check(level, failures):
         if utilization > UTILIZATION_MAX:
             failures.append(f"{level}: placed utilization {utilization:.1f}% over {UTILIZATION_MAX}%")
 
+    # THRESHOLD FLAVOURS
+    cells = [master for _, master, *_ in components if master.endswith(("_R", "_L", "_SL"))]
+    slvt = 100.0 * sum(master.endswith("_SL") for master in cells) / max(len(cells), 1)
+    print(f"{level} slvt_pct {slvt:.1f}")
+    if slvt > SLVT_MAX_PCT:
+        failures.append(f"{level}: SLVT cells are {slvt:.1f}% of the standard cells, over {SLVT_MAX_PCT}%")
+
     # PLACEMENT
     unplaced = [name for name, _, x, *_ in components if x is None]
     if unplaced:
@@ -170,7 +178,7 @@ def check(level, failures):
 def reach(net, loads, driver_net, masters):
     # Scan inputs and ports behind a net, through buffers and inverters.
     flops, ends, todo, depth = [], set(), [net], 0
-    while todo and depth < 64:
+    while todo and depth < 256:
         following = []
         for current in todo:
             for inst, pin in loads.get(current, []):
