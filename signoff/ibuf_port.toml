@@ -15,6 +15,20 @@ sdc = ["constraints/ibuf_port.sdc"]
 name = "shift"
 sdc = ["constraints/ibuf_port.sdc"]
 
+# The partition is tested where it stands, in the top, whose SRAMs need
+# their models here too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
