@@ -7,3 +7,5 @@ r03,ibuf_top,place,0ca3836,-1664.7,-4894293.9,0,,,90156,168859,r03_top_spread.rs
 r03b,ibuf_top,place (regions),0ca3836,,,,,,90156,,r03_top_spread.rst
 r04,ibuf_port,place+repair,830557d,10.9,0,0,,,72426,15631,r04_partition_closure.rst
 r05,ibuf_top,bufmgr bench,4bcc65d,,,,,,,,r05_write_priority.rst
+r06,ibuf_port,place+repair,8549c6f,-18.4,,0,,,84224,18118,r06_clean_build.rst
+r06,ibuf_top,place+repair,8549c6f,-269.4,,0,,,93030,197815,r06_clean_build.rst

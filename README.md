@@ -11,53 +11,67 @@ port partitions (`ibuf_port`) under a top (`ibuf_top`).
 
 ![Placed top level](doc/layout.png)
 
-*Placed top level, from run r06 (commit given in the table below). Partitions
-along the south edge, the data banks in the macro row with the link SRAM
-cluster at the centre.*
+*The placed top level of run r06, drawn by `make picture` (cells and macros,
+no nets). Partitions along the south edge, the write channel above them, the
+data banks in the macro row with the link SRAM cluster at the centre, the
+buffer manager and north registers above.*
 
 ## Status
 
-This is the trial netlist: full RTL at full size, the testbench, both levels
-placed at 640 ps. Clock trees, routing, GDS and the sign-off command's full
-run are not done yet, so the design is **not signed off**. Figures below are
-from commit `FILLED_AT_LANDING`.
+Both levels are synthesized at full size and placed at 640 ps; the RTL is
+not frozen yet. Clock trees, routing, GDS and a whole run of the sign-off
+command have not been done, so the design is **not signed off**, and the
+items still open are listed in `signoff/pending`. The figures are from
+commit 8549c6f, run r06 (`runs/`), a clean build of both levels and the
+bench through the sign-off command.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| partition cells | about 62,000 | 72,426 (synthesis) | open: 17% over the plan |
-| top's own cells | about 36,000, ceiling 72,000 | 90,535 (synthesis) | open: over the ceiling |
-| core clock | 640 ps at SS | partition: FILL; top: FILL (placed) | FILL |
-| utilization | 68% routed in each partition | FILL placed | not routed yet |
+| input rate, workload run | 1,600 Gb/s | 1,600.3 Gb/s | met |
+| output rate, workload run | 1,600 Gb/s | 1,558.3 Gb/s | open |
+| one VL of one-block packets | line rate | 1,484.8 in, 1,340.4 out | open |
+| credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
+| streaming latency (grant to first beat) | measured | 22 cycles | recorded |
+| core clock at SS, placed | 640 ps, within 5% at placement | partition -18.4 ps, top -269.4 ps | partition met, top open |
+| partition cells | about 62,000 | 84,224 (synthesis) | over the plan, under the 124,000 ceiling |
+| top's own cells | about 36,000, ceiling 72,000 | 93,030 (synthesis) | open: over the ceiling, under the size check's 108,000 |
+| partition utilization | 68% routed | 65% placed | routed figure not yet |
 | channels between partitions | at most 12 um | 10 um | met |
-| outline | 4:1, long edges east-west | 1,064.4 x 266.1 um | met |
-| in and out rate | 1,600 Gb/s each | FILL | FILL |
-| credit latency | at most 6 cycles | FILL | FILL |
-| SLVT share | at most 32% | FILL | FILL |
-| clock insertion, skew, skew plan | 650 ps, 120/60 ps, 15 ps | not built | open |
-| IR drop | 0.8% partition, 1.2% top | not run | open |
-| hold buffers | under 7% of cell area | not built | open |
+| outline | 4:1, long edges east-west | 1,105.6 x 276.4 um | met, not frozen |
+| SLVT share | at most 32% | 12.6% partition, 20.2% top (placed) | met |
+| scan | full scan, 8 chains a level | all flops but the reset synchronizers, 8 chains a level | met |
+| clock insertion, skew, skew plan | 650 ps, 120 and 60 ps, 15 ps | no clock tree yet | open |
+| hold buffers | under 7% of cell area | no clock tree yet | open |
+| static IR drop | 0.8% partition, 1.2% top | not run | open |
+
+Figures that rest on the SRAMs' timing are estimates, since their Liberty
+views are typical only.
 
 ## Using it
 
-The sign-off command `signoff` must be installed; it is the project's
+The sign-off command `signoff` must be installed: it is the project's
 sign-off, and only its SIGNOFF PASS counts. The EDA tools that the flow runs,
-their versions and which step each runs are in [tools/README.rst](tools/README.rst).
+their versions and the step each one runs are in
+[tools/README.rst](tools/README.rst). The Murphi models need Debian's
+`rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: bench through the sign-off command at both levels, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, the flow gate against `signoff/pending`, and the equivalence check |
+| `make test` | the CI checks: the bench through the sign-off command at both levels, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, the flow gate against `signoff/pending`, and the equivalence check of each placed netlist |
 | `make place` | synthesis and placement of both levels into `build/` |
+| `make sim` | every bench run in the four-state simulator |
+| `make cases` | the bench's inputs, from the reference model |
 | `make model` | the two Murphi models (outside CI) |
+| `make picture` | the layout picture above |
 | `make signoff` | every level from a clean build, then the sign-off command |
-
-Open items stand in `signoff/pending`, each with its figure and reason.
 
 ## Documents
 
 - [doc/spec.rst](doc/spec.rst): the specification.
 - [doc/interface.rst](doc/interface.rst): ports, formats and registers.
+- [doc/internals.rst](doc/internals.rst): signals between the units and levels.
 - [doc/floorplan.rst](doc/floorplan.rst): floorplan, track budgets, clocking and power.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
 - [doc/design_review.rst](doc/design_review.rst): review findings and their covers.
-- [doc/verification.rst](doc/verification.rst): test plan and models.
+- [doc/verification.rst](doc/verification.rst): the bench runs, models and checks.
 - [runs/](runs/): the run table and a record of each run that decided something.
