@@ -129,16 +129,16 @@ For each data VL the partition keeps:
 Queues:
 
 * A descriptor is {first block, bytes, output port}. Committed packets of a
-  VL form one queue in commit order. The oldest DESC_SLOTS (8) packets that
+  VL form one queue in commit order. The oldest DESC_SLOTS (16) packets that
   are not yet requested sit in the VL's descriptor FIFO in the partition.
 * A packet committed while the FIFO is full, or while earlier packets of the
   VL are still linked, is linked: its descriptor is written by a chain write
-  into the link entry of the first block of the packet eight places ahead
-  of it in the queue. So the VL forms eight interleaved chains, and up to
-  eight prefetch reads can be in flight.
+  into the link entry of the first block of the packet sixteen places ahead
+  of it in the queue. So the VL forms sixteen interleaved chains, and the
+  prefetch reads in flight are limited by PF_CREDITS (8) a port.
 * When packet ``n`` leaves the FIFO (its head request is sent) and linked
   packets remain, the prefetch engine reads the link entry of packet ``n``'s
-  first block, and the descriptor of packet ``n+8`` fills the slot that ``n``
+  first block, and the descriptor of packet ``n+16`` fills the slot that ``n``
   left.
 * Sent requests wait in order per VL for their grant. A grant takes the VL's
   oldest requested packet, and its descriptor goes to the port's walker.
@@ -159,7 +159,7 @@ descriptor in the FIFO, following the InfiniBand VLArbitrationTable:
   lack of a candidate) are under ``64 * limit``. Limit 255 means no limit.
   Otherwise the low table is served, and the count restarts.
 * One head request leaves per cycle at most. A port has at most WALK_QUEUE
-  (16) packets that are requested and not yet taken by its walker.
+  (24) packets that are requested and not yet taken by its walker.
 
 Buffer manager (top)
 --------------------

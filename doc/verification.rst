@@ -227,7 +227,7 @@ COMMIT_WAIT     1       none       extra cycles from a packet's last grant to it
                                    largest hop count less one cycles after that grant
                                    (3 in the model, 7 in the design)
 DESC_SLOTS      2       8
-WALK_QUEUE      1       16
+WALK_QUEUE      1       24
 ==============  ======  =========  ====================================================
 
 Properties:

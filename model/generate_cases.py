@@ -405,7 +405,7 @@ ARB_HIGH = {1: (2, 20), 2: (5, 12), 3: (2, 4)}
 ARB_LOW = {0: (0, 3), 1: (1, 5), 2: (9, 10), 3: (3, 2), 4: (7, 64), 5: (4, 0),
            6: (6, 6), 7: (0, 1)}
 ARB_QUOTAS = {0: 40, 1: 40, 2: 100, 3: 40, 4: 40, 5: 64, 6: 40, 7: 40}
-ARB_FIRST = 20          # one-block packets on VL 7 that fill the request window
+ARB_FIRST = m.WALK_QUEUE + 4  # one-block packets on VL 7 that fill the request window
 ARB_SECOND = {2: (12, 8), 5: (10, 6), 0: (10, 1), 1: (8, 2), 3: (6, 1), 6: (6, 3)}
 
 

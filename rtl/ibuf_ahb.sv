@@ -35,8 +35,9 @@ module ibuf_ahb
 
   // RESET REGISTER
   // The synchronized reset is registered again inside each top unit, so the long net
-  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
-  // reset one cycle after the synchronizer.
+  // from the synchronizer has one load here and a whole cycle. The top adds one more
+  // stage on the way here, so this slave leaves reset two cycles after the
+  // synchronizer and the other top units one cycle after it.
   logic rst_n_q;
 
   always_ff @(posedge clk) begin

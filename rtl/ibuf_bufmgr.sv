@@ -475,14 +475,17 @@ module ibuf_bufmgr
   end
 
   // FREE BLOCK COUNT
-  // The counts of one cycle are registered first, so the register lags the lists by a cycle.
+  // The counts of one cycle and then their difference are registered before the 12-bit
+  // add, so the register lags the lists by two cycles.
   logic [2:0] popped;
   logic [2:0] pushed;
+  logic [3:0] change;   // pushed minus popped, two's complement
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       popped <= '0;
       pushed <= '0;
+      change <= '0;
       free_blocks <= 12'(BLOCKS);
     end else begin
       logic [2:0] pop_sum;
@@ -495,7 +498,8 @@ module ibuf_bufmgr
       end
       popped <= pop_sum;
       pushed <= push_sum;
-      free_blocks <= free_blocks + {9'd0, pushed} - {9'd0, popped};
+      change <= {1'b0, pushed} - {1'b0, popped};
+      free_blocks <= free_blocks + {{8{change[3]}}, change};
     end
   end
 

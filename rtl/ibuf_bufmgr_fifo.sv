@@ -23,8 +23,13 @@ module ibuf_bufmgr_fifo
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] write_pointer;
 
+  logic [POINTER_W-1:0] next_pointer;
+  logic                 head_load;
+  logic                 head_clock;
+  logic [WIDTH-1:0]     head_next;
+
   assign head_valid = entry_valid[read_pointer];
-  assign head_data = entry[read_pointer];
+  assign next_pointer = read_pointer + 1'b1;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
@@ -66,6 +71,41 @@ module ibuf_bufmgr_fifo
     end
 
     assign entry[k] = stored;
+  end
+
+  // REGISTERED HEAD
+  // The head is a copy of the entry at read_pointer, written whenever that entry or the
+  // pointer changes, so the output comes from a flop rather than the entry mux. It also
+  // follows entry 0 in reset, because the entries take pushes while the pointers are held.
+  assign head_load = !rst_n || pop || (push && write_pointer == read_pointer);
+
+  always_comb begin
+    if (!rst_n) begin
+      if (push && write_pointer == '0) begin
+        head_next = push_data;
+      end else begin
+        head_next = entry[0];
+      end
+    end else if (pop) begin
+      if (push && write_pointer == next_pointer) begin
+        head_next = push_data;
+      end else begin
+        head_next = entry[next_pointer];
+      end
+    end else begin
+      head_next = push_data;
+    end
+  end
+
+  ibuf_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_enable),
+    .gclk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= head_next;
   end
 
   // INVARIANTS

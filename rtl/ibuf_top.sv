@@ -806,6 +806,16 @@ module ibuf_top
 
   assign ahb_unused = {ahb_burst, ahb_prot};
 
+  // The reset synchronizer is placed at the north pins, far from the slave, so its
+  // core-side reset takes one more stage and leaves reset a cycle after the other units.
+  logic ahb_rst_n;
+
+  ibuf_pipe #(.WIDTH(1), .STAGES(1)) u_ahb_reset_stage (
+    .clk(clk),
+    .d  (rst_n),
+    .q  (ahb_rst_n)
+  );
+
   ibuf_ahb u_ahb (
     .hclk        (hclk_muxed),
     .hresetn     (hresetn),
@@ -820,7 +830,7 @@ module ibuf_top
     .ahb_rdata   (ahb_rdata),
     .ahb_resp    (ahb_resp),
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (ahb_rst_n),
     .reg_valid   (ahb_reg_valid),
     .reg_write   (ahb_reg_write),
     .reg_addr    (ahb_reg_addr),

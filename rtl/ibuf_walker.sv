@@ -45,12 +45,14 @@ module ibuf_walker
   localparam int FRAME_STAGES = READ_LEAD - 2;
   localparam int ENTRY_W = BLK_W + 7 + 1 + 5 + VL_W + 1;
   localparam int HOLD_SLOTS = HOLD_DEPTH - 1;
+  localparam int QUEUE_PTR_W = $clog2(WALK_QUEUE);
+  localparam int QUEUE_COUNT_W = $clog2(WALK_QUEUE + 1);
 
   // DESCRIPTOR QUEUE
   logic [ENTRY_W-1:0] queue_entry [WALK_QUEUE];
-  logic [3:0]         queue_read;
-  logic [3:0]         queue_write;
-  logic [4:0]         queue_count;
+  logic [QUEUE_PTR_W-1:0]   queue_read;
+  logic [QUEUE_PTR_W-1:0]   queue_write;
+  logic [QUEUE_COUNT_W-1:0] queue_count;
   logic [ENTRY_W-1:0] incoming;
   logic [ENTRY_W-1:0] head;
   logic [BYTES_W-1:0] bytes_less_one;
@@ -155,7 +157,7 @@ module ibuf_walker
   assign read_link = !last;
   assign go = can_issue && read_win;
   assign finish = go && last;
-  assign load = (queue_count != 5'd0) && (!active || finish);
+  assign load = (queue_count != '0) && (!active || finish);
 
   // FREES AND FRAMES OF THIS CYCLE
   always_comb begin
@@ -180,15 +182,15 @@ module ibuf_walker
       wk_taken <= 1'b0;
     end else begin
       if (wk_valid) begin
-        queue_write <= queue_write + 4'd1;
+        queue_write <= (queue_write == QUEUE_PTR_W'(WALK_QUEUE - 1)) ? '0 : queue_write + QUEUE_PTR_W'(1);
       end
       if (load) begin
-        queue_read <= queue_read + 4'd1;
+        queue_read <= (queue_read == QUEUE_PTR_W'(WALK_QUEUE - 1)) ? '0 : queue_read + QUEUE_PTR_W'(1);
       end
       if (wk_valid && !load) begin
-        queue_count <= queue_count + 5'd1;
+        queue_count <= queue_count + QUEUE_COUNT_W'(1);
       end else if (!wk_valid && load) begin
-        queue_count <= queue_count - 5'd1;
+        queue_count <= queue_count - QUEUE_COUNT_W'(1);
       end
       wk_taken <= load;
     end
@@ -201,7 +203,7 @@ module ibuf_walker
 
     ibuf_clock_gate u_gate (
       .clk(clk),
-      .enable(wk_valid && queue_write == 4'(k)),
+      .enable(wk_valid && queue_write == QUEUE_PTR_W'(k)),
       .test_enable(test_enable),
       .gclk(entry_clock)
     );
@@ -382,7 +384,7 @@ module ibuf_walker
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == 5'(WALK_QUEUE) && !load));
+  assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == QUEUE_COUNT_W'(WALK_QUEUE) && !load));
   assert property (@(posedge clk) disable iff (!rst_n) hold_count + {3'd0, offer_held} <= 4'(HOLD_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) !(go && !packet_drop && second_pending));
 
