@@ -9,3 +9,5 @@ r04,ibuf_port,place+repair,830557d,10.9,0,0,,,72426,15631,r04_partition_closure.
 r05,ibuf_top,bufmgr bench,4bcc65d,,,,,,,,r05_write_priority.rst
 r06,ibuf_port,place+repair,8549c6f,-18.4,,0,,,84224,18118,r06_clean_build.rst
 r06,ibuf_top,place+repair,8549c6f,-269.4,,0,,,93030,197815,r06_clean_build.rst
+r07,ibuf_port,place+repair,bebeb55,-61.2,,0,,,84961,18183,r07_walker_queue.rst
+r07,ibuf_top,place+repair,bebeb55,-300.1,,0,,,95843,198324,r07_walker_queue.rst

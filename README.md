@@ -22,23 +22,25 @@ Both levels are synthesized at full size and placed at 640 ps; the RTL is
 not frozen yet. Clock trees, routing, GDS and a whole run of the sign-off
 command have not been done, so the design is **not signed off**, and the
 items still open are listed in `signoff/pending`. The figures are from
-commit 8549c6f, run r06 (`runs/`), a clean build of both levels and the
-bench through the sign-off command.
+commit bebeb55, run r07 (`runs/`): a clean build of both levels through
+placement and the bench through the sign-off command. Early sign-off, the
+equivalence check and the floorplan check last ran in full on run r06's
+RTL; mutants and coverage have not run yet.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | input rate, workload run | 1,600 Gb/s | 1,600.3 Gb/s | met |
-| output rate, workload run | 1,600 Gb/s | 1,558.3 Gb/s | open |
-| one VL of one-block packets | line rate | 1,484.8 in, 1,340.4 out | open |
+| output rate, workload run | 1,600 Gb/s | 1,561.7 Gb/s | open |
+| one VL of one-block packets | line rate | 1,600.2 in, 1,600.0 out | met |
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
-| core clock at SS, placed | 640 ps, within 5% at placement | partition -18.4 ps, top -269.4 ps | partition met, top open |
-| partition cells | about 62,000 | 84,224 (synthesis) | over the plan, under the 124,000 ceiling |
-| top's own cells | about 36,000, ceiling 72,000 | 93,030 (synthesis) | open: over the ceiling, under the size check's 108,000 |
-| partition utilization | 68% routed | 65% placed | routed figure not yet |
+| core clock at SS, placed | 640 ps, within 5% (32 ps) at placement | partition -61.2 ps, top -300.1 ps | open |
+| partition cells | about 62,000 | 84,961 (synthesis) | over the plan, under the 124,000 ceiling |
+| top's own cells | about 36,000, ceiling 72,000 | 95,843 (synthesis) | open: over the ceiling, under the size check's 108,000 |
+| partition utilization | 68% routed | 63% placed | routed figure not yet |
 | channels between partitions | at most 12 um | 10 um | met |
 | outline | 4:1, long edges east-west | 1,105.6 x 276.4 um | met, not frozen |
-| SLVT share | at most 32% | 12.6% partition, 20.2% top (placed) | met |
+| SLVT share | at most 32% | 15.3% partition, 12.2% top (placed) | met |
 | scan | full scan, 8 chains a level | all flops but the reset synchronizers, 8 chains a level | met |
 | clock insertion, skew, skew plan | 650 ps, 120 and 60 ps, 15 ps | no clock tree yet | open |
 | hold buffers | under 7% of cell area | no clock tree yet | open |
