@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_libraries
-read_db $build/5_place.odb
+read_db $build/$::env(LEC_STAGE).odb
 set block [ord::get_db_block]
 
 # SCAN OUTPUTS

@@ -26,7 +26,7 @@ sim_all = SIM=$(SIM) tools/sim.sh $(1) $(2)
 
 # EQUIVALENCE
 # $(call lec_level,LEVEL)
-# The netlist written from 5_place.odb against rtl/, in build/LEVEL/lec.
+# The netlist written from the routed database against rtl/, in build/LEVEL/lec.
 lec_level = SYNTH=$(SYNTH) PNR=$(PNR) LEC=$(LEC) tools/lec.sh $(1) build/$(1)/lec
 
 endif
