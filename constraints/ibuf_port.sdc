@@ -113,19 +113,19 @@ if {$mode eq "shift"} {
   # FUNCTIONAL PORTS IN SHIFT
   # Every register runs on scan_clk, so the functional ports are given a
   # tester's budget of a fifth of the period.
-  set_input_delay -clock scan_clk -max 2000 [concat $south_in $top_in]
-  set_input_delay -clock scan_clk -min 0 [concat $south_in $top_in]
-  set_output_delay -clock scan_clk -max 2000 [concat $south_out $top_out]
-  set_output_delay -clock scan_clk -min 0 [concat $south_out $top_out]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [concat $south_in $top_in]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [concat $south_in $top_in]
+  set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 [concat $south_out $top_out]
+  set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [concat $south_out $top_out]
 }
 
 # SCAN
 # A fifth of the 10 ns shift period on each side for the tester.
 if {$mode ne "func"} {
-  set_input_delay -clock scan_clk -max 2000 [get_ports {scan_in* scan_en}]
-  set_input_delay -clock scan_clk -min 0 [get_ports {scan_in* scan_en}]
-  set_output_delay -clock scan_clk -max 2000 [get_ports scan_out*]
-  set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {scan_in* scan_en}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_in* scan_en}]
+  set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
 }
 
 # IDLE TEST AND CLOCK PORTS
@@ -134,14 +134,14 @@ if {$mode ne "func"} {
 # there. They get the running clock's budget so that every port stays
 # constrained.
 if {$mode eq "func"} {
-  set_input_delay -clock core_clk -max 320 [get_ports {scan_in* scan_clk}]
-  set_input_delay -clock core_clk -min 0 [get_ports {scan_in* scan_clk}]
-  set_output_delay -clock core_clk -max 320 [get_ports scan_out*]
-  set_output_delay -clock core_clk -min 0 [get_ports scan_out*]
+  set_input_delay {*}[at_mean_arrival core_clk] -max 320 [get_ports {scan_in* scan_clk}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in* scan_clk}]
+  set_output_delay {*}[at_mean_arrival core_clk] -max 320 [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
 }
 if {$mode eq "shift"} {
-  set_input_delay -clock scan_clk -max 2000 [get_ports {core_clk rx_clk}]
-  set_input_delay -clock scan_clk -min 0 [get_ports {core_clk rx_clk}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {core_clk rx_clk}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {core_clk rx_clk}]
 }
 
 # RESETS

@@ -141,19 +141,19 @@ if {$mode eq "shift"} {
   # FUNCTIONAL PORTS IN SHIFT
   # Every register runs on scan_clk, so the functional ports are given a
   # tester's budget of a fifth of the period.
-  set_input_delay -clock scan_clk -max 2000 $functional_in
-  set_input_delay -clock scan_clk -min 0 $functional_in
-  set_output_delay -clock scan_clk -max 2000 $functional_out
-  set_output_delay -clock scan_clk -min 0 $functional_out
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 $functional_in
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_in
+  set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 $functional_out
+  set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_out
 }
 
 # SCAN
 # A fifth of the 10 ns shift period on each side for the tester.
 if {$mode ne "func"} {
-  set_input_delay -clock scan_clk -max 2000 [get_ports {scan_in* scan_en}]
-  set_input_delay -clock scan_clk -min 0 [get_ports {scan_in* scan_en}]
-  set_output_delay -clock scan_clk -max 2000 [get_ports scan_out*]
-  set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {scan_in* scan_en}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_in* scan_en}]
+  set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
 }
 
 # IDLE TEST AND CLOCK PORTS
@@ -161,24 +161,27 @@ if {$mode ne "func"} {
 # clock muxes that case analysis holds, as hclk does in shift. They get the
 # running clock's budget so that every port stays constrained.
 if {$mode eq "func"} {
-  set_input_delay -clock core_clk -max 320 [get_ports {scan_in* scan_clk}]
-  set_input_delay -clock core_clk -min 0 [get_ports {scan_in* scan_clk}]
-  set_output_delay -clock core_clk -max 320 [get_ports scan_out*]
-  set_output_delay -clock core_clk -min 0 [get_ports scan_out*]
+  set_input_delay {*}[at_mean_arrival core_clk] -max 320 [get_ports {scan_in* scan_clk}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in* scan_clk}]
+  set_output_delay {*}[at_mean_arrival core_clk] -max 320 [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
 }
 if {$mode eq "shift"} {
-  set_input_delay -clock scan_clk -max 2000 [get_ports hclk]
-  set_input_delay -clock scan_clk -min 0 [get_ports hclk]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports hclk]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports hclk]
 }
 
 # RESETS
 # core_rst_n reaches the asynchronous clears of the top's reset synchronizers
 # and, through each partition's pin, those inside it. rx_rst_n0-3 go straight
-# to their partitions. Assertion is bounded by one core period from the pin
-# to each synchronizer, the partition's share included, since the partitions
-# lie up to 560 um from the reset pin. Removal is the synchronizers' job, so
-# hold is not checked.
+# to their partitions. Removal is the synchronizers' job, so hold is not
+# checked. Assertion is bounded by one core period to the top's own
+# synchronizers and by two to the partitions, which lie up to 560 um from the
+# pin. The reset lasts at least 16 cycles, so every domain is still cleared
+# for 14, and the partitions' release may trail the top's by up to three
+# cycles, which the first packet after reset, still in the receive FIFO, hides.
 set_max_delay 640 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 1280 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_port*/core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 foreach p $ports {
   set_max_delay 640 -ignore_clock_latency -from [get_ports rx_rst_n$p] -to [get_pins u_port$p/rx_rst_n]
