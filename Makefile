@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
 
-.PHONY: test ci floorplan-check flow-gate lec sim cases signoff picture help
+.PHONY: test ci layout floorplan-check flow-gate lec sim cases signoff picture help
 
 help:
 	@echo "make test       the CI checks (README)"
@@ -15,6 +15,7 @@ help:
 	@echo "make cases      the bench's inputs from the reference model"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make place      both levels through placement"
+	@echo "make gds        both levels through routing to GDS"
 	@echo "make signoff    every level from a clean build, then the sign-off command"
 
 test: ci
@@ -22,7 +23,7 @@ test: ci
 # CI
 # Each step runs even when an earlier one failed, and the summary line
 # counts them.
-CI_STEPS := function-ibuf_port function-ibuf_top place early-ibuf_port early-ibuf_top floorplan-check flow-gate lec
+CI_STEPS := function-ibuf_port function-ibuf_top place early-ibuf_port early-ibuf_top floorplan-check layout flow-gate lec
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -44,6 +45,10 @@ function-%:
 early-%: build/%/placed.def
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def --out build/signoff/$*.early
 
+# LAYOUT
+# Both levels through routing to GDS.
+layout: gds
+
 # PLACED DESIGN AGAINST THE FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(foreach level,$(LEVELS),build/$(level)/placed.def)
 	python3 checks/floorplan_check.py $(LEVELS)
@@ -54,7 +59,7 @@ flow-gate:
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
 # Both levels run, and the step fails if either does.
-lec: $(foreach level,$(LEVELS),build/$(level)/5_place.odb)
+lec: $(foreach level,$(LEVELS),build/$(level)/9_eco.odb)
 	@status=0; for level in $(LEVELS); do $(call lec_level,$$level) || status=1; done; exit $$status
 
 # BENCH INPUTS
@@ -70,7 +75,7 @@ sim:
 # Every level from a clean build, partition first, then the command.
 signoff:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory gds
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out build/signoff/$(level) &&) true
 
 # LAYOUT PICTURE

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source tools/pnr_hooks.tcl
 open_stage 4_scan
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,7 +55,7 @@ report_tns -digits 1 >> $reports/place_slack.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/place_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
-report_failing_paths -format tsv -max_count 200 -file $reports/place_failing.tsv
+write_path_table $reports/place_failing.tsv
 
 # SUMMARY
 # One figure a line, in ps and counts, for the flow checks.

@@ -12,6 +12,9 @@ set ::env(VIEW_SDC) 1
 # core_clk and rx_clk. The top clocks these pins with scan_clk in shift.
 set ::SIGNOFF_MODE func
 set views $build/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $build/$::env(VIEW_DIR)
+}
 file mkdir $views
 
 # LIBRARIES
@@ -23,7 +26,15 @@ foreach vt {R L SL} {
 }
 read_db $build/$stage.odb
 read_timing
-estimate_parasitics -placement
+
+# A routed partition is extracted, and its clock trees are propagated.
+if {$stage eq "9_eco"} {
+  set ::clock_tree_built 1
+  read_timing
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name ibuf_port_$corner $views/ibuf_port_$corner.lib

@@ -29,9 +29,9 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ibuf_port"
-lef = "build/ibuf_port/views/ibuf_port.lef"
+lef = "build/ibuf_port/final_views/ibuf_port.lef"
 gds = "build/ibuf_port/final.gds"
-lib = { slow = "build/ibuf_port/views/ibuf_port_slow.lib", typical = "build/ibuf_port/views/ibuf_port_typical.lib", fast = "build/ibuf_port/views/ibuf_port_fast.lib" }
+lib = { slow = "build/ibuf_port/final_views/ibuf_port_slow.lib", typical = "build/ibuf_port/final_views/ibuf_port_typical.lib", fast = "build/ibuf_port/final_views/ibuf_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

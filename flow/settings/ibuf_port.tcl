@@ -28,3 +28,19 @@ set scan_in_first 0
 # PLACEMENT
 set repair_utilization 80
 set place_density 0.70
+
+# CLOCK TREE
+# SLVT buffers cut the insertion from 383 to 333 ps against LVT, and the
+# spread from 108 to 94 ps, which every port path pays twice under 5% OCV.
+# The skew bound leaves room under the 60 ps a partition allows.
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size 24
+set cts_cluster_diameter 30
+set cts_max_skew 40
+set hold_margin 4
+
+# ROUTING
+# Shares of each layer's tracks kept back from global routing.
+set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2}
+set route_clock_ndr 1

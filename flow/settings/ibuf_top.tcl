@@ -49,3 +49,31 @@ set fence_cluster_margin 2.0
 set fence_bank_margin 1.0
 set fence_centre_north_width 300.0
 set fence_fanout 12
+
+# CLOCK TREE
+# The trunk runs 550 um from the north-centre pin to the far partitions.
+# The root cell also heads every branch behind a clock gate, whose x1 gate
+# can't drive a larger one.
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_max_skew 60
+set hold_margin 4
+
+# SRAM TREE
+# Planned arrival of every SRAM clock pin against the mean register arrival
+# at the slow corner, and how close it must land. The SRAMs' own tree has
+# its root in the middle of the write channel and takes about 300 ps across
+# the macro row.
+set sram_clock_offset -60.0
+set sram_clock_tolerance 10.0
+set sram_root_y 126.0
+set sram_root_reach 300.0
+set sram_tree_delay 300.0
+set sram_cluster_size 4
+set sram_max_skew 20
+
+# ROUTING
+set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set route_clock_ndr 1

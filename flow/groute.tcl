@@ -1,0 +1,34 @@
+source flow/load.tcl
+source flow/corners.tcl
+source tools/pnr_hooks.tcl
+open_stage_corners 6_cts
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# Global routing stops with an error where congestion remains, which ends
+# the stage.
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR
+# Wires are now known, so the setup and hold margins are taken again, and the
+# touched nets are routed anew.
+global_route -start_incremental
+repair_design
+repair_timing -setup -max_utilization $repair_utilization -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
+check_placement
+global_connect
+estimate_parasitics -global_routing
+
+write_reports groute
+write_summary groute
+write_db $build/7_groute.odb
