@@ -87,13 +87,14 @@ if {$mode ne "shift"} {
   # Every one of these is registered on both sides. The top puts one transit
   # register (or the first write station) between the partition and the strip
   # centre, and its wire to the partition's edge can run 250 um. The partition
-  # keeps 180 ps of the 640 ps cycle: about 60 ps of clock-to-output or setup,
-  # 60 ps of buffers and 40 ps of wire to its pin, with 20 ps of uncertainty.
-  # The top gets the other 460 ps both ways. The minimum delays are 0, so the
-  # partition fixes its own hold at these pins and the top adds no buffers.
-  set_input_delay {*}$core -max 460 $top_in
+  # keeps 240 ps of the 640 ps cycle: about 60 ps of clock-to-output or setup,
+  # 60 ps of buffers and 40 ps of wire to its pin, 20 ps of uncertainty, and
+  # 35 ps for the 5% OCV on each side of its 340 ps clock tree. The top gets
+  # the other 400 ps both ways. The minimum delays are 0, so the partition
+  # fixes its own hold at these pins and the top adds no buffers.
+  set_input_delay {*}$core -max 400 $top_in
   set_input_delay {*}$core -min 0 $top_in
-  set_output_delay {*}$core -max 460 $top_out
+  set_output_delay {*}$core -max 400 $top_out
   set_output_delay {*}$core -min 0 $top_out
 
   # CLOCK DOMAIN CROSSINGS

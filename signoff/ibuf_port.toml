@@ -38,7 +38,7 @@ reason = "scan chains are stitched after placement"
 # PARTITION BOUNDARY
 # South pins keep 15 ps of the top's budget for its pin wire. Every other
 # pin is registered inside and meets a transit register of the top, which
-# takes 460 ps of the cycle and leaves the partition 180 ps.
+# takes 400 ps of the cycle and leaves the partition 240 ps.
 [[timing.port]]
 name = "link_credit_*"
 modes = ["func"]
@@ -57,7 +57,7 @@ output_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.46]
-output_ns = [0.0, 0.46]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
