@@ -49,30 +49,38 @@ module ibuf_credit
   endfunction
 
   // SPLIT SUMS
-  // Wide sums are split in two halves, with the upper half formed for both carries.
-  // Synthesis otherwise builds ripple adders that miss the cycle once placed.
+  // Wide sums are split in groups of four bits, each formed for both carries, and
+  // the carries only select. Synthesis otherwise builds ripple adders that miss
+  // the cycle once placed.
+  function automatic logic [15:0] split_sum(
+    input logic [15:0] a,
+    input logic [15:0] b,
+    input logic        carry_in
+  );
+    logic [15:0] sum;
+    logic        carry;
+    logic [4:0]  plain;
+    logic [4:0]  carried;
+    carry = carry_in;
+    for (int g = 0; g < 4; g++) begin
+      plain = {1'b0, a[4*g +: 4]} + {1'b0, b[4*g +: 4]};
+      carried = {1'b0, a[4*g +: 4]} + {1'b0, b[4*g +: 4]} + 5'd1;
+      sum[4*g +: 4] = ({4{carry}} & carried[3:0]) | ({4{!carry}} & plain[3:0]);
+      carry = (carry & carried[4]) | (!carry & plain[4]);
+    end
+    return sum;
+  endfunction
+
   function automatic logic [ROOM_W-1:0] room_sum(
     input logic [ROOM_W-1:0] a,
     input logic [ROOM_W-1:0] b,
     input logic              carry
   );
-    logic [7:0] low;
-    logic [6:0] high;
-    logic [6:0] high_carry;
-    low = {1'b0, a[6:0]} + {1'b0, b[6:0]} + 8'(carry);
-    high = a[13:7] + b[13:7];
-    high_carry = a[13:7] + b[13:7] + 7'd1;
-    return {({7{low[7]}} & high_carry) | ({7{!low[7]}} & high), low[6:0]};
+    return ROOM_W'(split_sum(16'(a), 16'(b), carry));
   endfunction
 
   function automatic logic [15:0] charge_sum(input logic [15:0] a, input logic [15:0] b);
-    logic [8:0] low;
-    logic [7:0] high;
-    logic [7:0] high_carry;
-    low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
-    high = a[15:8] + b[15:8];
-    high_carry = a[15:8] + b[15:8] + 8'd1;
-    return {({8{low[8]}} & high_carry) | ({8{!low[8]}} & high), low[7:0]};
+    return split_sum(a, b, 1'b0);
   endfunction
 
   // EVENT STAGE
@@ -89,7 +97,8 @@ module ibuf_credit
   logic [DATA_VLS-1:0]             load;
   logic [11:0]                     fctbs_q;
 
-  // The end VL only selects between sums prepared with and without the allocation.
+  // The differences are sums of the complement, so they take the split adder. The
+  // end VL selects the operand, and one less allocation gives the sum plus one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quota_seen <= '0;
@@ -104,10 +113,9 @@ module ibuf_credit
         logic ended;
         ended = end_valid && end_vl == VL_W'(v);
         quota_seen[v] <= quota[v];
-        quota_step[v] <= ROOM_W'(quota[v]) - ROOM_W'(quota_seen[v]);
-        adjust[v] <= ended ? quota_step[v] - ROOM_W'(end_alloc) : quota_step[v];
-        adjust_plus[v] <= ended ? quota_step[v] - ROOM_W'(end_alloc) + ROOM_W'(1)
-                          : quota_step[v] + ROOM_W'(1);
+        quota_step[v] <= room_sum(ROOM_W'(quota[v]), ~ROOM_W'(quota_seen[v]), 1'b1);
+        adjust[v] <= room_sum(quota_step[v], ended ? ~ROOM_W'(end_alloc) : '1, 1'b1);
+        adjust_plus[v] <= room_sum(quota_step[v], ended ? ~(ROOM_W'(end_alloc) - ROOM_W'(1)) : '0, 1'b1);
         blocks_add[v] <= ended ? end_blocks : 7'd0;
         alloc_add[v] <= ended ? end_alloc : 7'd0;
         load[v] <= fc_valid && fc_vl == VL_W'(v) && !link_restart;

@@ -421,21 +421,33 @@ module ibuf_packet_end
   assign cut_folded = cut_blockless & waiting[context_4.cut_vl] & ~leaving[context_4.cut_vl];
   assign close_folded = close_blockless & waiting[context_4.vl] & ~leaving[context_4.vl];
 
+  // Each slot adds the blocks of every blockless record of its VL, waiting or not,
+  // so the leave decision stays off the adder. A slot is read only while it waits,
+  // and a leaving slot stops waiting at this edge, so the extra sums are never
+  // seen. The blocks of a cycle are summed a stage early from the stage 3 records.
+  logic [DATA_VLS-1:0][7:0] fold_blocks;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fold_blocks <= '0;
+    end else begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        logic [7:0] cut_part;
+        logic [7:0] close_part;
+        cut_part = (cut_done && cut_alloc == 7'd0 && context_3.cut_vl == VL_W'(v)) ? 8'(context_3.cut_blocks) : 8'd0;
+        close_part = (close_done && close_alloc == 7'd0 && context_3.vl == VL_W'(v)) ? 8'(context_3.blocks) : 8'd0;
+        fold_blocks[v] <= cut_part + close_part;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < DATA_VLS; v++) begin
-      logic [11:0] folded;
-      folded = waiting_fctbs[v];
-      if (cut_folded && context_4.cut_vl == VL_W'(v)) begin
-        folded = folded + 12'(context_4.cut_blocks);
-      end
-      if (close_folded && context_4.vl == VL_W'(v)) begin
-        folded = folded + 12'(context_4.blocks);
-      end
       if (fc_4 && fc_vl_4 == VL_W'(v)) begin
         waiting_fctbs[v] <= fc_fctbs_4;
         waiting_mark[v] <= ordered_pushed + 5'(pushes);
       end else begin
-        waiting_fctbs[v] <= folded;
+        waiting_fctbs[v] <= waiting_fctbs[v] + 12'(fold_blocks[v]);
       end
     end
   end
@@ -525,5 +537,11 @@ module ibuf_packet_end
   assert property (@(posedge clk) disable iff (!rst_n) !(take_ordered && first_read_ptr == first_write_ptr));
   assert property (@(posedge clk) disable iff (!rst_n) close_4 == crc_done);
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(leaving));
+
+  for (genvar v = 0; v < DATA_VLS; v++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     fold_blocks[v] == ((cut_blockless && context_4.cut_vl == VL_W'(v)) ? 8'(context_4.cut_blocks) : 8'd0)
+                                       + ((close_blockless && context_4.vl == VL_W'(v)) ? 8'(context_4.blocks) : 8'd0));
+  end
 
 endmodule

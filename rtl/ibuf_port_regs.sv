@@ -50,18 +50,20 @@ module ibuf_port_regs
   // COUNTERS
   // Reset is part of the gate enable, so the counters clear with their clock off.
   // Each byte steps when the bytes below it are all ones, so no carry ripples
-  // across the whole word.
+  // across the whole word. Whether a byte is all ones is kept in a flag of its own,
+  // set when the byte steps from 0xFE, to keep the wide compares off the path.
   logic [7:0][31:0] counter;
 
   for (genvar i = 0; i < 8; i++) begin : g_counter
     logic        counter_clk;
     logic [31:0] counter_q;
+    logic [2:0]  full;       // byte all ones
     logic [3:0]  step;
 
     assign step[0] = 1'b1;
-    assign step[1] = counter_q[7:0] == '1;
-    assign step[2] = counter_q[15:0] == '1;
-    assign step[3] = counter_q[23:0] == '1;
+    assign step[1] = full[0];
+    assign step[2] = full[0] & full[1];
+    assign step[3] = full[0] & full[1] & full[2];
 
     ibuf_clock_gate u_gate (
       .clk        (clk),
@@ -73,16 +75,26 @@ module ibuf_port_regs
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         counter_q <= '0;
+        full <= '0;
       end else begin
         for (int b = 0; b < 4; b++) begin
           if (step[b]) begin
             counter_q[8*b +: 8] <= counter_q[8*b +: 8] + 8'd1;
           end
         end
+        for (int b = 0; b < 3; b++) begin
+          if (step[b]) begin
+            full[b] <= counter_q[8*b +: 8] == 8'hFE;
+          end
+        end
       end
     end
 
     assign counter[i] = counter_q;
+
+    for (genvar b = 0; b < 3; b++) begin : g_check
+      assert property (@(posedge clk) disable iff (!rst_n) full[b] == (counter_q[8*b +: 8] == 8'hFF));
+    end
   end
 
   // STAGE 1: DECODE

@@ -142,7 +142,8 @@ module ibuf_queues
   // DESCRIPTOR FIFOS, CHAINS AND PREFETCH
   logic [DATA_VLS-1:0]              pop;
   logic [DATA_VLS-1:0]              head_valid;
-  logic [1:0][DATA_VLS-1:0]         head_copy;
+  logic [DATA_VLS-1:0]              head_stay;
+  logic [DATA_VLS-1:0]              head_pop;
   logic [DATA_VLS-1:0][DESC_W-1:0]  head_desc;
   logic [DATA_VLS-1:0][6:0]         head_blocks;
 
@@ -155,7 +156,8 @@ module ibuf_queues
     .commit_desc ({end_first, end_bytes, end_oport}),
     .pop         (pop),
     .head_valid  (head_valid),
-    .head_copy   (head_copy),
+    .head_stay   (head_stay),
+    .head_pop    (head_pop),
     .head_desc   (head_desc),
     .head_blocks (head_blocks),
     .chain_valid (chain_valid),
@@ -186,7 +188,8 @@ module ibuf_queues
     .table_hot   (table_hot),
     .high_limit  (high_limit),
     .head_valid  (head_valid),
-    .head_copy   (head_copy),
+    .head_stay   (head_stay),
+    .head_pop    (head_pop),
     .head_desc   (head_desc),
     .head_blocks (head_blocks),
     .allow       (allow),

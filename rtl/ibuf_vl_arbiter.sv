@@ -14,7 +14,8 @@ module ibuf_vl_arbiter
 
   // VL HEADS
   input  logic [DATA_VLS-1:0]                head_valid,
-  input  logic [1:0][DATA_VLS-1:0]           head_copy,      // head_valid, one per table
+  input  logic [DATA_VLS-1:0]                head_stay,      // head_valid to come without a pop
+  input  logic [DATA_VLS-1:0]                head_pop,       // head_valid to come with a pop
   input  logic [DATA_VLS-1:0][DESC_W-1:0]    head_desc,
   input  logic [DATA_VLS-1:0][6:0]           head_blocks,
   input  logic                               allow,          // room for one more request
@@ -31,57 +32,83 @@ module ibuf_vl_arbiter
 
   localparam int HIGH = 0;
   localparam int LOW = 1;
-  localparam int FOUND_W = 1 + 6 + VL_W + DATA_VLS + 8;   // {any, entry, VL, VL one-hot, weight}
+  localparam int PLACE_W = 32;                           // {group, groups after, slot, slots after}
+  localparam int FOUND_W = 1 + PLACE_W + DATA_VLS + 8;   // {any, place, VL one-hot, weight}
 
-  // TREE SEARCH
-  // The first set bit is found by a six-level tree that carries the entry's VL and
-  // weight with it, so no 64-way select follows the search.
+  // GROUP SEARCH
+  // The first set bit is found in two steps of eight: the first entry in each
+  // group of eight, then the first group that has one. Both steps are one-hot
+  // AND-OR selects that carry the entry's VL and weight, so no 64-way select
+  // follows the search. The VL travels as the one-hot only, to narrow the
+  // selects, and is encoded after the choice. The entry travels as one-hot and
+  // thermometer codes of its group and slot, so that the mask of the entries past
+  // it is one AND-OR in the next cycle. These are constants at the leaves.
   function automatic logic [FOUND_W-1:0] first_entry(
     input logic [63:0]               hit,
-    input logic [63:0][VL_W-1:0]     vls,
     input logic [63:0][DATA_VLS-1:0] hots,
     input logic [63:0][7:0]          weights
   );
-    logic [63:0][FOUND_W-1:0] node;
-    for (int i = 0; i < 64; i++) begin
-      node[i] = {hit[i], 6'(i), vls[i], hots[i], weights[i]};
-    end
-    for (int width = 32; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        node[i] = node[2*i][FOUND_W-1] ? node[2*i] : node[2*i+1];
+    logic [7:0]              group_any;
+    logic [7:0][FOUND_W-2:0] group_found;
+    logic [FOUND_W-2:0]      found;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = hit[8*g +: 8] != '0;
+      group_found[g] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (hit[8*g + k] && (hit[8*g +: 8] & 8'((1 << k) - 1)) == '0) begin
+          group_found[g] = group_found[g] | {8'(1) << g, 8'hFE << g, 8'(1) << k, 8'hFE << k,
+                                             hots[8*g + k], weights[8*g + k]};
+        end
       end
     end
-    return node[0];
+    found = '0;
+    for (int g = 0; g < 8; g++) begin
+      if (group_any[g] && (group_any & 8'((1 << g) - 1)) == '0) begin
+        found = found | group_found[g];
+      end
+    end
+    return {group_any != '0, found};
   endfunction
 
   // ENTRY ELIGIBILITY
   // The register page keeps each entry's VL as a one-hot that is zero for a zero
-  // weight or an absent VL, so eligibility is one AND-OR with the head flags.
+  // weight or an absent VL. Eligibility is registered, so the searches start from
+  // a local flop. Each entry is prepared for its VL's head flag with and without a
+  // pop, and the pop is matched against both candidates' VLs ahead of the choice.
   logic [1:0][63:0][VL_W-1:0] entry_vl;
   logic [1:0][63:0]           eligible;
+  logic [1:0][63:0]           eligible_stay;
+  logic [1:0][63:0]           eligible_pop;
+  logic [1:0][1:0][63:0]      candidate_match;   // [candidate table][entry table]
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
       for (int j = 0; j < 64; j++) begin
         entry_vl[t][j] = table_vl[t][j][VL_W-1:0];
-        eligible[t][j] = (table_hot[t][j] & head_copy[t]) != '0;
+        eligible_stay[t][j] = (table_hot[t][j] & head_stay) != '0;
+        eligible_pop[t][j] = (table_hot[t][j] & head_pop) != '0;
       end
     end
   end
 
   // TABLE STATE AND CANDIDATES
-  // Each table keeps its entry, the weight left in it, and whether that weight is
-  // still the full weight of the entry. The candidate for the next cycle is found
-  // one cycle ahead, once for the state as it stands and once for a move past the
-  // entry served now.
-  logic [1:0][5:0]      entry;
+  // Each table keeps its entry, as a mask of the entries at or after it, and the
+  // weight left in it, marked on the entry once some has been taken. The candidate
+  // for the next cycle is found one cycle ahead, once for the state as it stands
+  // and once for a move past the entry served now.
+  logic [1:0][63:0]     from_entry;
+  logic [1:0][63:0]     partial;        // current entry, weight taken from it
   logic [1:0][7:0]      left;
-  logic [1:0]           fresh;
 
   logic [1:0]           candidate_ok;
-  logic [1:0][5:0]      candidate_entry;
+  logic [1:0][7:0]      candidate_group;        // one-hot
+  logic [1:0][7:0]      candidate_group_after;
+  logic [1:0][7:0]      candidate_slot;         // one-hot in the group
+  logic [1:0][7:0]      candidate_slot_after;
   logic [1:0][VL_W-1:0] candidate_vl;
-  logic [1:0][DATA_VLS-1:0] candidate_hot;   // candidate_vl as a one-hot
+  logic [1:0][DATA_VLS-1:0] candidate_hot;   // VL one-hot
+  logic [1:0][63:0]     at_candidate;
+  logic [1:0][63:0]     past_candidate;
   logic [1:0][7:0]      candidate_left;
 
   logic [1:0]           candidate_ready;
@@ -97,23 +124,23 @@ module ibuf_vl_arbiter
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      logic [63:0] from_entry;
-      logic [63:0] past_candidate;
       logic [FOUND_W-1:0] wrap_stay;
       logic [FOUND_W-1:0] wrap_move;
       for (int j = 0; j < 64; j++) begin
-        from_entry[j] = 6'(j) >= entry[t];
-        past_candidate[j] = 6'(j) > candidate_entry[t];
+        at_candidate[t][j] = candidate_group[t][j/8] && candidate_slot[t][j%8];
+        past_candidate[t][j] = candidate_group_after[t][j/8] || (candidate_group[t][j/8] && candidate_slot_after[t][j%8]);
+        weight_stay[t][j] = partial[t][j] ? left[t] : table_weight[t][j];
       end
-      for (int j = 0; j < 64; j++) begin
-        weight_stay[t][j] = (!fresh[t] && entry[t] == 6'(j)) ? left[t] : table_weight[t][j];
-      end
-      wrap_stay = first_entry(eligible[t] & from_entry, entry_vl[t], table_hot[t], weight_stay[t]);
-      wrap_move = first_entry(eligible[t] & past_candidate, entry_vl[t], table_hot[t], table_weight[t]);
+      wrap_stay = first_entry(eligible[t] & from_entry[t], table_hot[t], weight_stay[t]);
+      wrap_move = first_entry(eligible[t] & past_candidate[t], table_hot[t], table_weight[t]);
       found_stay[t] = wrap_stay[FOUND_W-1] ? wrap_stay
-                      : first_entry(eligible[t], entry_vl[t], table_hot[t], table_weight[t]);
+                      : first_entry(eligible[t], table_hot[t], table_weight[t]);
       found_move[t] = wrap_move[FOUND_W-1] ? wrap_move
-                      : first_entry(eligible[t], entry_vl[t], table_hot[t], table_weight[t]);
+                      : first_entry(eligible[t], table_hot[t], table_weight[t]);
+      candidate_vl[t] = '0;
+      for (int v = 0; v < DATA_VLS; v++) begin
+        candidate_vl[t] = candidate_vl[t] | (candidate_hot[t][v] ? VL_W'(v) : '0);
+      end
       candidate_ready[t] = candidate_ok[t] && (candidate_hot[t] & head_valid) != '0;
       candidate_lost[t] = candidate_ok[t] && (candidate_hot[t] & head_valid) == '0;
       candidate_blocks[t] = '0;
@@ -167,20 +194,22 @@ module ibuf_vl_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry <= '0;
+      from_entry <= '1;
+      partial <= '0;
       left <= '0;
-      fresh <= '1;
       candidate_ok <= '0;
       high_blocks <= '0;
     end else begin
       for (int t = 0; t < 2; t++) begin
         if (serve[t] && stay[t]) begin
-          entry[t] <= candidate_entry[t];
+          from_entry[t] <= at_candidate[t] | past_candidate[t];
+          partial[t] <= at_candidate[t];
           left[t] <= remain[t];
-          fresh[t] <= 1'b0;
         end else if (serve[t]) begin
-          entry[t] <= candidate_entry[t] + 6'd1;
-          fresh[t] <= 1'b1;
+          // Past entry 63 the mask is empty, and the search falls back to the
+          // full table, which is the same as starting at entry 0.
+          from_entry[t] <= past_candidate[t];
+          partial[t] <= '0;
           candidate_ok[t] <= found_move[t][FOUND_W-1];
         end else begin
           candidate_ok[t] <= found_stay[t][FOUND_W-1];
@@ -196,6 +225,36 @@ module ibuf_vl_arbiter
     end
   end
 
+  // ELIGIBILITY REGISTER
+  // A table write reaches the eligibility one cycle after the entry. A candidate
+  // found on the old VL's flag is then caught by the head check like any other
+  // stale candidate.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int j = 0; j < 64; j++) begin
+          candidate_match[c][t][j] = (table_hot[t][j] & candidate_hot[c]) != '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        for (int j = 0; j < 64; j++) begin
+          if ((serve[HIGH] && candidate_match[HIGH][t][j]) || (serve[LOW] && candidate_match[LOW][t][j])) begin
+            eligible[t][j] <= eligible_pop[t][j];
+          end else begin
+            eligible[t][j] <= eligible_stay[t][j];
+          end
+        end
+      end
+    end
+  end
+
   // The candidate fields have no reset, to keep it off their select. They are
   // read only while candidate_ok is set, which reset clears.
   always_ff @(posedge clk) begin
@@ -203,9 +262,11 @@ module ibuf_vl_arbiter
       if (serve[t] && stay[t]) begin
         candidate_left[t] <= remain[t];
       end else if (serve[t]) begin
-        {candidate_entry[t], candidate_vl[t], candidate_hot[t], candidate_left[t]} <= found_move[t][FOUND_W-2:0];
+        {candidate_group[t], candidate_group_after[t], candidate_slot[t], candidate_slot_after[t],
+         candidate_hot[t], candidate_left[t]} <= found_move[t][FOUND_W-2:0];
       end else begin
-        {candidate_entry[t], candidate_vl[t], candidate_hot[t], candidate_left[t]} <= found_stay[t][FOUND_W-2:0];
+        {candidate_group[t], candidate_group_after[t], candidate_slot[t], candidate_slot_after[t],
+         candidate_hot[t], candidate_left[t]} <= found_stay[t][FOUND_W-2:0];
       end
     end
   end
@@ -247,8 +308,21 @@ module ibuf_vl_arbiter
 
   // INVARIANTS
   for (genvar t = 0; t < 2; t++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !candidate_ok[t] || $onehot(candidate_hot[t]));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !candidate_ok[t] || candidate_hot[t] == DATA_VLS'(1) << candidate_vl[t]);
+                     !candidate_ok[t] || ($onehot(candidate_group[t]) && $onehot(candidate_slot[t])
+                                          && candidate_group_after[t] == ~((candidate_group[t] << 1) - 8'd1)
+                                          && candidate_slot_after[t] == ~((candidate_slot[t] << 1) - 8'd1)));
+    assert property (@(posedge clk) disable iff (!rst_n) (~from_entry[t] & (~from_entry[t] + 64'd1)) == '0);
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     $onehot0(partial[t]) && (partial[t] & ~(from_entry[t] & ~(from_entry[t] << 1))) == '0);
+
+    for (genvar j = 0; j < 64; j++) begin : g_entry
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       table_hot[t][j] == '0 || table_hot[t][j] == DATA_VLS'(1) << entry_vl[t][j]);
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       $stable(table_hot[t][j]) |-> eligible[t][j] == ((table_hot[t][j] & head_valid) != '0));
+    end
   end
 
 endmodule

@@ -14,7 +14,8 @@ module ibuf_vl_queue
   // HEAD REQUESTS
   input  logic [DATA_VLS-1:0]                pop,            // one-hot
   output logic [DATA_VLS-1:0]                head_valid,
-  output logic [1:0][DATA_VLS-1:0]           head_copy,      // head_valid, one per table
+  output logic [DATA_VLS-1:0]                head_stay,      // head_valid to come without a pop
+  output logic [DATA_VLS-1:0]                head_pop,       // head_valid to come with a pop
   output logic [DATA_VLS-1:0][DESC_W-1:0]    head_desc,
   output logic [DATA_VLS-1:0][6:0]           head_blocks,
 
@@ -62,6 +63,8 @@ module ibuf_vl_queue
   logic [DATA_VLS-1:0][LINKED_W:0]                 settled;        // linked less chain writes not sent
   logic [DATA_VLS-1:0][DESC_SLOTS-1:0][BLK_W-1:0]  tail_block;     // first blocks of the last DESC_SLOTS commits
   logic [DATA_VLS-1:0][SLOT_W-1:0]                 tail_next;
+  logic [DATA_VLS-1:0][SLOT_W-1:0]                 head_slot;      // head, binary
+  logic [DATA_VLS-1:0][SLOT_W-1:0]                 after_slot;     // head plus one, binary
 
   function automatic logic [DESC_SLOTS-1:0] first_one(input logic [DESC_SLOTS-1:0] slots);
     logic [DESC_SLOTS-1:0] pick;
@@ -181,6 +184,8 @@ module ibuf_vl_queue
     if (!rst_n) begin
       filled <= '0;
       head <= {DATA_VLS{DESC_SLOTS'(1)}};
+      head_slot <= '0;
+      after_slot <= {DATA_VLS{SLOT_W'(1)}};
       upper <= '1;
       count <= '0;
       linked <= '0;
@@ -203,6 +208,8 @@ module ibuf_vl_queue
         end
         if (pop_hit[v]) begin
           head[v] <= after[v];
+          head_slot[v] <= after_slot[v];
+          after_slot[v] <= after_slot[v] + SLOT_W'(1);
           upper[v] <= {upper[v][DESC_SLOTS-2:0], 1'b0} | {DESC_SLOTS{head[v][DESC_SLOTS-1]}};
         end
         count[v] <= ({(SLOT_W+1){pop_hit[v]}} & count_pop[v])
@@ -256,9 +263,9 @@ module ibuf_vl_queue
 
   // HEAD REGISTERS
   // The arbiter reads the head flag and blocks of every VL at the start of its
-  // cycle, so both are registered. Each table search has its own copy of the head
-  // flags, to halve the load on them. The next value is prepared for the current head
-  // and for the one after it, and the head request picks between them. Blocks are
+  // cycle, so both are registered. The next value is prepared for the current head
+  // and for the one after it, and the head request picks between them. The arbiter
+  // takes both flags before the pick for its own eligibility register. Blocks are
   // counted before these selects to keep the adders off the request path.
   logic [DATA_VLS-1:0]      stay_valid;
   logic [DATA_VLS-1:0]      next_valid;
@@ -274,12 +281,21 @@ module ibuf_vl_queue
   assign commit_blocks = blocks_of(commit_desc[OPORT_W +: BYTES_W]);
   assign prefetch_blocks = blocks_of(pf_rsp_desc[OPORT_W +: BYTES_W]);
 
+  // A direct commit lands at the head plus count, so it fills the head slot of an
+  // empty window and the slot after it when one packet waits. The counts decide
+  // this, and a prefetch compares its tag with the binary head, which keeps the
+  // slot decodes off the head flags.
+  logic [DATA_VLS-1:0]      commit_empty;
+  logic [DATA_VLS-1:0]      commit_single;
+
   always_comb begin
     for (int v = 0; v < DATA_VLS; v++) begin
-      commit_stay[v] = (fill_commit[v] & head[v]) != '0;
-      commit_next[v] = (fill_commit[v] & after[v]) != '0;
-      prefetch_stay[v] = (fill_prefetch[v] & head[v]) != '0;
-      prefetch_next[v] = (fill_prefetch[v] & after[v]) != '0;
+      commit_empty[v] = commit_hit[v] && linked[v] == '0 && count[v] == '0;
+      commit_single[v] = commit_hit[v] && linked[v] == '0 && count[v] == (SLOT_W+1)'(1);
+      commit_stay[v] = commit_empty[v];
+      commit_next[v] = commit_single[v];
+      prefetch_stay[v] = pf_rsp_valid && pf_rsp_tag == {VL_W'(v), head_slot[v]};
+      prefetch_next[v] = pf_rsp_valid && pf_rsp_tag == {VL_W'(v), after_slot[v]};
       stay_valid[v] = (filled[v] & head[v]) != '0 || commit_stay[v] || prefetch_stay[v];
       next_valid[v] = (filled[v] & after[v]) != '0 || commit_next[v] || prefetch_next[v];
       stay_blocks[v] = commit_stay[v] ? commit_blocks
@@ -291,15 +307,15 @@ module ibuf_vl_queue
     end
   end
 
+  assign head_stay = stay_valid;
+  assign head_pop = next_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= '0;
-      head_copy <= '0;
     end else begin
       for (int v = 0; v < DATA_VLS; v++) begin
         head_valid[v] <= pop_hit[v] ? next_valid[v] : stay_valid[v];
-        head_copy[0][v] <= pop_hit[v] ? next_valid[v] : stay_valid[v];
-        head_copy[1][v] <= pop_hit[v] ? next_valid[v] : stay_valid[v];
       end
     end
     for (int v = 0; v < DATA_VLS; v++) begin
@@ -462,7 +478,13 @@ module ibuf_vl_queue
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) head_valid == head_filled);
-  assert property (@(posedge clk) disable iff (!rst_n) head_copy == {2{head_valid}});
+
+  for (genvar v = 0; v < DATA_VLS; v++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) commit_stay[v] == ((fill_commit[v] & head[v]) != '0));
+    assert property (@(posedge clk) disable iff (!rst_n) commit_next[v] == ((fill_commit[v] & after[v]) != '0));
+    assert property (@(posedge clk) disable iff (!rst_n) head_slot[v] == head_index[v]);
+    assert property (@(posedge clk) disable iff (!rst_n) after_slot[v] == head_index[v] + SLOT_W'(1));
+  end
   assert property (@(posedge clk) disable iff (!rst_n) head_ok == '1);
   assert property (@(posedge clk) disable iff (!rst_n) commit_ok == '1);
   assert property (@(posedge clk) disable iff (!rst_n) (pop & ~head_valid) == '0);
