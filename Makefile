@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
 
-.PHONY: test ci layout floorplan-check flow-gate lec sim cases signoff picture help
+.PHONY: test ci layout floorplan-check flow-gate netlist-checks timing-checks ir-share lec sim cases signoff picture help
 
 help:
 	@echo "make test       the CI checks (README)"
@@ -23,7 +23,7 @@ test: ci
 # CI
 # Each step runs even when an earlier one failed, and the summary line
 # counts them.
-CI_STEPS := function-ibuf_port function-ibuf_top place early-ibuf_port early-ibuf_top floorplan-check layout flow-gate lec
+CI_STEPS := function-ibuf_port function-ibuf_top place early-ibuf_port early-ibuf_top floorplan-check layout flow-gate netlist-checks timing-checks lec
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -57,6 +57,28 @@ floorplan-check: $(foreach level,$(LEVELS),build/$(level)/placed.def)
 flow-gate:
 	python3 checks/flow_gate.py $(LEVELS)
 
+# OWN CHECKS OF THE FINAL NETLISTS
+# Scan shift through every chain and the four-state reset check at each
+# level, then flat timing and the clock targets across the hierarchy.
+FINAL_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/final.v)
+
+netlist-checks: $(FINAL_NETLISTS)
+	@status=0; \
+	for level in $(LEVELS); do SIM=$(SIM) python3 checks/scan_shift.py $$level build/$$level/final.v || status=1; done; \
+	SIM=$(SIM) python3 checks/xcheck.py ibuf_port build/ibuf_port/final.v || status=1; \
+	SIM=$(SIM) python3 checks/xcheck.py ibuf_top build/ibuf_top/final.v --partition build/ibuf_port/final.v || status=1; \
+	exit $$status
+
+timing-checks: $(FINAL_NETLISTS)
+	@status=0; \
+	TIMER=$(PNR) checks/flat_timing.sh || status=1; \
+	for corner in slow fast; do FLAT_CORNER=$$corner $(PNR) -no_init -no_splash -threads 4 -exit checks/clocks.tcl || status=1; done; \
+	exit $$status
+
+# IR DROP OF BOTH LEVELS TOGETHER
+ir-share:
+	python3 checks/ir_share.py
+
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
 # Both levels run, and the step fails if either does.
 lec: $(foreach level,$(LEVELS),build/$(level)/9_eco.odb)
@@ -76,7 +98,10 @@ sim:
 signoff:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 	$(MAKE) --no-print-directory gds
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out build/signoff/$(level) &&) true
+	@status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; done; \
+	for check in netlist-checks timing-checks ir-share; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # LAYOUT PICTURE
 # The placed top for the README, cells and macros without nets.
