@@ -242,12 +242,15 @@ bits     field
 45:33    chained packet: bytes
 51:46    chained packet: output port
 55:52    chained packet: VL
-63:56    zero
+56       free list ends here, written with bits 21:11
+63:57    zero
 =======  ===============================================
 
-Each field is written alone under the macro's bit mask. Read-port priority:
-walkers first (rotating among walkers), then prefetch reads, then free-list
-refills. Each link SRAM has a short write queue, and a read compares its
+The last block of a free list has a free link that points at itself, and
+bit 56 marks it as well, so that a refill needs no compare behind the
+macro. Each field is written alone under the macro's bit mask. Read-port
+priority: walkers first (rotating among walkers), then prefetch reads, then
+free-list refills. Each link SRAM has a short write queue, and a read compares its
 address against the queue and takes the newest queued value of the field. A
 prefetch read that arrives in the same cycle as a chain write to the same
 entry sees the write.

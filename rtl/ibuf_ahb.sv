@@ -291,29 +291,27 @@ module ibuf_ahb
 
   // QUOTA BUDGETS
   // Budget of port p is QUOTA_LIMIT + charge p - total, clamped at zero, over four stages.
-  logic [12:0] pair_low;
-  logic [12:0] pair_high;
-  logic [13:0] total;
+  // The charges come a long way from the register bus, so the first stage only registers
+  // them, and the total is one four-input add.
+  logic [PORTS-1:0][11:0] charge_in;
+  logic [13:0]            total;
 
   always_ff @(posedge clk) begin
-    pair_low <= 13'(quota_charge[0]) + 13'(quota_charge[1]);
-    pair_high <= 13'(quota_charge[2]) + 13'(quota_charge[3]);
-    total <= 14'(pair_low) + 14'(pair_high);
+    charge_in <= quota_charge;
+    total <= 14'(charge_in[0]) + 14'(charge_in[1]) + 14'(charge_in[2]) + 14'(charge_in[3]);
     quota_total <= total[13:12] != 2'd0 ? 12'hFFF : total[11:0];
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_budget
-    logic [13:0] own_first;
-    logic [13:0] own_second;
+    logic [13:0] own;
     // A difference that is not negative is at most QUOTA_LIMIT, so bits 13:12 are never needed.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [14:0] difference;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
-      own_first <= 14'(QUOTA_LIMIT) + 14'(quota_charge[p]);
-      own_second <= own_first;
-      difference <= 15'(own_second) - 15'(total);
+      own <= 14'(QUOTA_LIMIT) + 14'(charge_in[p]);
+      difference <= 15'(own) - 15'(total);
       reg_budget[p] <= difference[14] ? 12'd0 : difference[11:0];
     end
   end

@@ -29,7 +29,9 @@ module ibuf_allocator
   // NEXT-BLOCK WRITES, ONE CYCLE AFTER THE GRANT
   output logic [PORTS-1:0]              link_valid,
   output logic [PORTS-1:0][BLK_W-1:0]   link_block,
-  output logic [PORTS-1:0][BLK_W-1:0]   link_value
+  output logic [PORTS-1:0][BLK_W-1:0]   link_value,
+  output logic [PORTS-1:0][BANKS-1:0]   link_select,   // bank of each link write, one-hot
+  output logic [BANKS-1:0]              link_bank      // some port writes this bank's link
 );
 
   localparam int QUEUE_DEPTH = STAGE_BLOCKS;
@@ -114,12 +116,8 @@ module ibuf_allocator
     end
   end
 
-  // The near-write flag tells the scheduler which banks of its own region a port may
-  // write at slot 13 in this cycle. It takes the port as asking whenever it has a request,
-  // to keep the link-write checks off the walkers' read path, so a read may wait needlessly.
   always_comb begin
     pop = '0;
-    write_near = '0;
     for (int p = 0; p < PORTS; p++) begin
       logic [REGIONS-1:0] spare;
       logic [REGIONS-1:0] other_pick;
@@ -154,11 +152,60 @@ module ibuf_allocator
         pop[{2'(r), 2'(p) + turn + 2'd2}] = pop[{2'(r), 2'(p) + turn + 2'd2}]
                                            || (asking[p] && !own_any && other_pick[r]);
       end
-      write_near[{2'(p), 2'(p) + turn}] = present[p] && own_pick[p][p];
-      write_near[{2'(p), 2'(p) + turn + 2'd2}] = present[p] && !own_any && other_pick[p];
       write_valid[p] = grant[p];
       write_bank[p] = grant_bank[p];
       write_two[p] = head_two[p];
+    end
+  end
+
+  // NEAR WRITES
+  // The near-write flag tells the scheduler which banks of its own region a port may
+  // write at slot 13 in this cycle. It takes the port as asking whenever it has a request,
+  // to keep the link-write checks off the walkers' read path, so a read may wait needlessly.
+  // The flag of each bank is built for the one turn that puts the bank in its port's
+  // primary or secondary column, so every bank in the terms is fixed and only the
+  // registered turn decode selects. It equals the search above (checked below).
+  logic [3:0]                    turn_is;     // one-hot copy of turn
+  logic [PORTS-1:0][BANKS-1:0]   usable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_is <= 4'b0001;
+    end else begin
+      turn_is <= 4'(1) << (turn + 2'd1);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        usable[p][b] = pop_ready[b] && (head_two[p] ? write_two_ok[p][b] : write_one_ok[p][b]);
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      int   p;
+      int   c;
+      int   partner;
+      logic own_column;
+      logic other_column;
+      logic own_elsewhere;
+      logic partner_takes;
+      p = b / 4;
+      c = b % 4;
+      partner = (p + 2) % PORTS;
+      // Primary column: the own region comes first in the port's search.
+      own_column = turn_is[(c - p + 4) % 4] && present[p] && usable[p][b];
+      // Secondary column: no bank of the primary column (c + 2) is usable, and the partner
+      // port, whose primary column this is, does not pick this bank. Region p is the
+      // third in the partner's search.
+      own_elsewhere = 1'b0;
+      for (int r = 0; r < REGIONS; r++) begin
+        own_elsewhere = own_elsewhere || usable[p][4 * r + (c + 2) % 4];
+      end
+      partner_takes = present[partner] && usable[partner][b]
+                   && !usable[partner][4 * partner + c] && !usable[partner][4 * ((partner + 1) % REGIONS) + c];
+      other_column = turn_is[(c - p + 2) % 4] && present[p] && usable[p][b] && !own_elsewhere && !partner_takes;
+      write_near[b] = own_column || other_column;
     end
   end
 
@@ -176,6 +223,7 @@ module ibuf_allocator
         alloc_gnt[p] <= 1'b0;
         alloc_block[p] <= '0;
         link_valid[p] <= 1'b0;
+        link_select[p] <= '0;
         link_block[p] <= '0;
         link_value[p] <= '0;
         previous_block[p] <= '0;
@@ -209,12 +257,32 @@ module ibuf_allocator
         after_two[p] <= grant[p] && head_two[p];
         alloc_gnt[p] <= grant[p];
         link_valid[p] <= grant[p] && !head_first[p];
+        for (int b = 0; b < BANKS; b++) begin
+          link_select[p][b] <= grant[p] && !head_first[p] && previous_block[p][BLK_W-1:IDX_W] == 4'(b);
+        end
         if (grant[p]) begin
           alloc_block[p] <= {grant_bank[p], grant_index[p]};
           link_block[p] <= previous_block[p];
           link_value[p] <= {grant_bank[p], grant_index[p]};
           previous_block[p] <= {grant_bank[p], grant_index[p]};
         end
+      end
+    end
+  end
+
+  // The bank decode of the link writes is registered here, so that the write queues and
+  // the push lanes behind them start from flops.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic any;
+      any = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        any = any || (grant[p] && !head_first[p] && previous_block[p][BLK_W-1:IDX_W] == 4'(b));
+      end
+      if (!rst_n) begin
+        link_bank[b] <= 1'b0;
+      end else begin
+        link_bank[b] <= any;
       end
     end
   end
@@ -235,6 +303,28 @@ module ibuf_allocator
     end
   end
   assert property (@(posedge clk) disable iff (!rst_n) $countones(pop) == $countones(grant));
+  for (genvar b = 0; b < BANKS; b++) begin : gen_link
+    logic [PORTS-1:0] column;
+    for (genvar p = 0; p < PORTS; p++) begin : gen_port
+      assign column[p] = link_select[p][b];
+    end
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(column) && link_bank[b] == (column != '0));
+  end
+  logic [BANKS-1:0] near_search;
+
+  always_comb begin
+    near_search = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic own_any;
+      own_any = own_usable[p] != '0;
+      near_search[{2'(p), 2'(p) + turn}] = present[p] && own_pick[p][p];
+      near_search[{2'(p), 2'(p) + turn + 2'd2}] = present[p] && !own_any && other_usable[p][p]
+        && !(present[(p + 2) % PORTS] && own_pick[(p + 2) % PORTS][p]);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) write_near == near_search);
+  assert property (@(posedge clk) disable iff (!rst_n) turn_is == (4'(1) << turn));
   for (genvar b = 0; b < BANKS; b++) begin : gen_near
     assert property (@(posedge clk) disable iff (!rst_n)
       !(grant[b / 4] && grant_bank[b / 4] == 4'(b) && !write_near[b]));

@@ -9,6 +9,7 @@ module ibuf_bank
 
   // WRITE STATIONS OF THIS REGION
   input  logic [PORTS-1:0]                wr_valid,
+  input  logic [PORTS-1:0]                wr_hit,       // the beat is for this bank
   input  logic [PORTS-1:0]                wr_beat,
   input  logic [PORTS-1:0][BLK_W-1:0]     wr_block,
   input  logic [PORTS-1:0][DATA_W-1:0]    wr_data,
@@ -56,17 +57,19 @@ module ibuf_bank
   logic [7:0]         write_addr;
   logic [DATA_W-1:0]  write_data;
   logic [CHECK_W-1:0] write_check;
-  logic [BLK_W-1:0]   block;
+  logic [IDX_W-1:0]   index;
+  logic [PORTS-1:0]   bank_match;
 
   always_comb begin
     write_addr = '0;
     write_data = '0;
     write_check = '0;
     for (int p = 0; p < PORTS; p++) begin
-      block = wr_block[p];
-      hit[p] = wr_valid[p] && (block[BLK_W-1:IDX_W] == 4'(BANK));
+      index = wr_block[p][IDX_W-1:0];
+      bank_match[p] = wr_block[p][BLK_W-1:IDX_W] == 4'(BANK);
+      hit[p] = wr_hit[p];
       if (hit[p]) begin
-        write_addr = write_addr | {block[IDX_W-1:0], wr_beat[p]};
+        write_addr = write_addr | {index, wr_beat[p]};
         write_data = write_data | wr_data[p];
         write_check = write_check | wr_check[p];
       end
@@ -105,6 +108,7 @@ module ibuf_bank
   end
 
   // SCHEDULE CHECKS
+  a_hit: assert property (@(posedge clk) disable iff (!rst_n_q) wr_hit == (wr_valid & bank_match));
   a_one_writer: assert property (@(posedge clk) disable iff (!rst_n_q) (hit & (hit - 1)) == 0);
   a_no_read_under_write: assert property (@(posedge clk) disable iff (!rst_n_q) !(write && read_valid));
 

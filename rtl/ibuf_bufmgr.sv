@@ -89,6 +89,18 @@ module ibuf_bufmgr
 
   assign init_done = init_count[7];
 
+  // Each link bank has its own copy of the build flag, since its write port and the
+  // chain takes follow it.
+  logic [BANKS-1:0] building;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      building <= '1;
+    end else begin
+      building <= {BANKS{!init_done && init_count != 8'd127}};
+    end
+  end
+
   // ALLOCATOR
   logic [BANKS-1:0]                  pop;
   logic [BANKS-1:0]                  pop_ready;
@@ -103,6 +115,8 @@ module ibuf_bufmgr
   logic [PORTS-1:0]                  next_valid;
   logic [PORTS-1:0][BLK_W-1:0]       next_block;
   logic [PORTS-1:0][BLK_W-1:0]       next_value;
+  logic [PORTS-1:0][BANKS-1:0]       next_select;
+  logic [BANKS-1:0]                  next_bank;
 
   ibuf_allocator u_allocator (
     .clk(clk),
@@ -126,7 +140,9 @@ module ibuf_bufmgr
     .write_near(write_near),
     .link_valid(next_valid),
     .link_block(next_block),
-    .link_value(next_value)
+    .link_value(next_value),
+    .link_select(next_select),
+    .link_bank(next_bank)
   );
 
   // WALKERS
@@ -141,6 +157,7 @@ module ibuf_bufmgr
   logic [BANKS-1:0][BLK_W-1:0]       link_hit_value;
   logic [PORTS-1:0]                  push_valid;
   logic [PORTS-1:0][BLK_W-1:0]       push_block;
+  logic [PORTS-1:0][BANKS-1:0]       push_bank;
   logic [PORTS-1:0]                  push_accept;
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_walker
@@ -168,6 +185,7 @@ module ibuf_bufmgr
       .link_hit_value(link_hit_value),
       .push_valid(push_valid[p]),
       .push_block(push_block[p]),
+      .push_bank(push_bank[p]),
       .push_accept(push_accept[p]),
       .frame_valid(frame_valid[p]),
       .frame_sop(frame_sop[p]),
@@ -208,6 +226,7 @@ module ibuf_bufmgr
   // CHAIN WRITE QUEUES
   logic [PORTS-1:0]                  chain_head_valid;
   logic [PORTS-1:0][BLK_W-1:0]       chain_head_block;
+  logic [PORTS-1:0][BANKS-1:0]       chain_head_bank;
   logic [PORTS-1:0][CHAIN_W-1:0]     chain_head_value;
   logic [PORTS-1:0]                  chain_pop;
   logic [PORTS-1:0][CHAIN_CREDITS-1:0]            chain_entry_valid;
@@ -227,6 +246,7 @@ module ibuf_bufmgr
       .pop(chain_pop[p]),
       .head_valid(chain_head_valid[p]),
       .head_data({chain_head_block[p], chain_head_value[p]}),
+      .head_bank(chain_head_bank[p]),
       .entry_valid(chain_entry_valid[p]),
       .entry_block(chain_entry_block[p])
     );
@@ -234,10 +254,13 @@ module ibuf_bufmgr
 
   // PREFETCH QUEUES
   // A prefetch waits while its own port still holds a chain write to the same entry.
-  // The queue head moves into a head register first, with a mask of the chain writes
-  // it waits for, so the read-port arbiters see only registers.
+  // The queue head moves into a head register, with a mask of the chain writes it
+  // waits for, so the read-port arbiters see only registers. A spare register behind
+  // the head takes the queue head whenever it is empty, so the queue pops from
+  // registers alone and a take only selects what the head holds next.
   logic [PORTS-1:0]                  pf_head_valid;
   logic [PORTS-1:0][BLK_W-1:0]       pf_head_block;
+  logic [PORTS-1:0][BANKS-1:0]       pf_head_bank;
   logic [PORTS-1:0][PF_TAG_W-1:0]    pf_head_tag;
   logic [PORTS-1:0][CHAIN_CREDITS-1:0] pf_head_wait;
   logic [PORTS-1:0]                  pf_ready;
@@ -249,15 +272,26 @@ module ibuf_bufmgr
   for (genvar p = 0; p < PORTS; p++) begin : gen_prefetch
     logic                             queue_valid;
     logic [BLK_W-1:0]                 queue_block;
+    logic [BANKS-1:0]                 queue_bank;
+    logic [BANKS-1:0]                 unused_head_bank;
     logic [PF_TAG_W-1:0]              queue_tag;
     logic                             fill;
+    logic                             vacate;
     logic [CHAIN_CREDITS-1:0]         wait_new;
     logic [PF_CREDITS-1:0]            unused_entry_valid;
     logic [PF_CREDITS-1:0][BLK_W-1:0] unused_entry_block;
 
+    // SPARE
+    logic                             spare_valid;
+    logic [BLK_W-1:0]                 spare_block;
+    logic [BANKS-1:0]                 spare_bank;
+    logic [PF_TAG_W-1:0]              spare_tag;
+    logic [CHAIN_CREDITS-1:0]         spare_wait;
+
     ibuf_bufmgr_fifo #(
       .WIDTH(BLK_W + PF_TAG_W),
-      .DEPTH(PF_CREDITS)
+      .DEPTH(PF_CREDITS),
+      .HEAD_BANK(1'b0)
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n_q),
@@ -267,11 +301,14 @@ module ibuf_bufmgr
       .pop(fill),
       .head_valid(queue_valid),
       .head_data({queue_block, queue_tag}),
+      .head_bank(unused_head_bank),
       .entry_valid(unused_entry_valid),
       .entry_block(unused_entry_block)
     );
 
-    assign fill = queue_valid && (!pf_head_valid[p] || pf_pop[p]);
+    assign fill = queue_valid && !spare_valid;
+    assign queue_bank = BANKS'(1) << queue_block[BLK_W-1:IDX_W];
+    assign vacate = !pf_head_valid[p] || pf_pop[p];
 
     always_comb begin
       for (int k = 0; k < CHAIN_CREDITS; k++) begin
@@ -285,15 +322,32 @@ module ibuf_bufmgr
       if (!rst_n_q) begin
         pf_head_valid[p] <= 1'b0;
         pf_head_wait[p] <= '0;
+        spare_valid <= 1'b0;
+        spare_wait <= '0;
       end else begin
-        pf_head_valid[p] <= fill || (pf_head_valid[p] && !pf_pop[p]);
-        pf_head_wait[p] <= fill ? wait_new : (pf_head_wait[p] & chain_entry_valid[p]);
+        if (vacate) begin
+          pf_head_valid[p] <= spare_valid || fill;
+          pf_head_wait[p] <= spare_valid ? (spare_wait & chain_entry_valid[p]) : wait_new;
+          spare_valid <= 1'b0;
+        end else begin
+          pf_head_wait[p] <= pf_head_wait[p] & chain_entry_valid[p];
+          spare_valid <= spare_valid || fill;
+        end
+        spare_wait <= fill ? wait_new : (spare_wait & chain_entry_valid[p]);
+      end
+      if (vacate) begin
+        pf_head_block[p] <= spare_valid ? spare_block : queue_block;
+        pf_head_bank[p] <= spare_valid ? spare_bank : queue_bank;
+        pf_head_tag[p] <= spare_valid ? spare_tag : queue_tag;
       end
       if (fill) begin
-        pf_head_block[p] <= queue_block;
-        pf_head_tag[p] <= queue_tag;
+        spare_block <= queue_block;
+        spare_bank <= queue_bank;
+        spare_tag <= queue_tag;
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n_q) !spare_valid || pf_head_valid[p]);
   end
 
   // BANKS: FREE LISTS AND LINK SRAMS
@@ -304,6 +358,7 @@ module ibuf_bufmgr
   logic [BANKS-1:0][PORTS-1:0]       bank_chain_take;
   logic [BANKS-1:0][PORTS-1:0]       bank_pf_take;
   logic [BANKS-1:0][PORTS-1:0]       bank_push;
+  logic [BANKS-1:0]                  queue_busy;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     logic [QUEUE_LANES-1:0]            enqueue_valid;
@@ -330,19 +385,16 @@ module ibuf_bufmgr
     // The allocator lets at most one next-block write into each bank per cycle. It is
     // queued a cycle after its grant and cannot wait, so one entry is kept free for it.
     always_comb begin
-      enqueue_valid[0] = 1'b0;
+      enqueue_valid[0] = next_bank[b];
       enqueue_free[0] = 1'b0;
       enqueue_index[0] = '0;
       enqueue_value[0] = '0;
       for (int p = 0; p < PORTS; p++) begin
-        logic here;
-        here = next_valid[p] && next_block[p][BLK_W-1:IDX_W] == 4'(b);
-        enqueue_valid[0] = enqueue_valid[0] || here;
-        enqueue_index[0] = enqueue_index[0] | ({IDX_W{here}} & next_block[p][IDX_W-1:0]);
-        enqueue_value[0] = enqueue_value[0] | ({BLK_W{here}} & next_value[p]);
-        chain_here[p] = chain_head_valid[p] && chain_head_block[p][BLK_W-1:IDX_W] == 4'(b);
+        enqueue_index[0] = enqueue_index[0] | ({IDX_W{next_select[p][b]}} & next_block[p][IDX_W-1:0]);
+        enqueue_value[0] = enqueue_value[0] | ({BLK_W{next_select[p][b]}} & next_value[p]);
+        chain_here[p] = chain_head_valid[p] && chain_head_bank[p][b];
         chain_index[p] = chain_head_block[p][IDX_W-1:0];
-        pf_here[p] = pf_ready[p] && pf_head_block[p][BLK_W-1:IDX_W] == 4'(b);
+        pf_here[p] = pf_ready[p] && pf_head_bank[p][b];
         pf_index[p] = pf_head_block[p][IDX_W-1:0];
       end
       // Room for one or two pushes next to the next-block write, from registers.
@@ -354,7 +406,7 @@ module ibuf_bufmgr
       lane_valid = '0;
       lane_index = '0;
       for (int p = 0; p < PORTS; p++) begin
-        push_here = push_valid[p] && push_block[p][BLK_W-1:IDX_W] == 4'(b);
+        push_here = push_bank[p][b];
         bank_push[b][p] = push_here && ((push_lanes == 2'd0 && room_one) || (push_lanes == 2'd1 && room_two));
         for (int l = 0; l < PUSH_LANES; l++) begin
           if (bank_push[b][p] && push_lanes == 2'(l)) begin
@@ -401,13 +453,14 @@ module ibuf_bufmgr
       .clk(clk),
       .rst_n(rst_n_q),
       .turn(turn),
-      .init_valid(!init_done),
+      .init_valid(building[b]),
       .init_index(init_count[IDX_W-1:0]),
       .enqueue_valid(enqueue_valid),
       .enqueue_free(enqueue_free),
       .enqueue_index(enqueue_index),
       .enqueue_value(enqueue_value),
       .queue_room(queue_room[b]),
+      .queue_busy(queue_busy[b]),
       .chain_valid(chain_here),
       .chain_index(chain_index),
       .chain_value(chain_head_value),
@@ -431,14 +484,39 @@ module ibuf_bufmgr
   end
 
   // TAKES, CREDITS AND PREFETCH RESPONSES
+  // Each head asks only its own bank, so its take is found here per port, in the same
+  // rotating order as the link banks' arbiters, rather than gathered from all banks.
+  logic [PORTS-1:0][PORTS-1:0] ahead;    // ahead[p][q]: port q goes before port p
+
+  always_ff @(posedge clk) begin
+    logic [1:0] next_turn;
+    next_turn = turn + 2'd1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        if (!rst_n_q) begin
+          ahead[p][q] <= q < p;
+        end else begin
+          ahead[p][q] <= ((q - int'(next_turn) + PORTS) % PORTS) < ((p - int'(next_turn) + PORTS) % PORTS);
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      chain_pop[p] = 1'b0;
-      pf_pop[p] = 1'b0;
+      logic chain_blocked;
+      logic pf_blocked;
+      chain_blocked = (chain_head_bank[p] & queue_busy) != '0;
+      pf_blocked = (pf_head_bank[p] & walker_link_busy) != '0;
+      for (int q = 0; q < PORTS; q++) begin
+        chain_blocked = chain_blocked
+                     || (ahead[p][q] && chain_head_valid[q] && (chain_head_bank[p] & chain_head_bank[q]) != '0);
+        pf_blocked = pf_blocked || (ahead[p][q] && pf_ready[q] && (pf_head_bank[p] & pf_head_bank[q]) != '0);
+      end
+      chain_pop[p] = chain_head_valid[p] && !chain_blocked;
+      pf_pop[p] = pf_ready[p] && !pf_blocked;
       push_accept[p] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        chain_pop[p] = chain_pop[p] || bank_chain_take[b][p];
-        pf_pop[p] = pf_pop[p] || bank_pf_take[b][p];
         push_accept[p] = push_accept[p] || bank_push[b][p];
       end
     end
@@ -501,6 +579,38 @@ module ibuf_bufmgr
       change <= {1'b0, pushed} - {1'b0, popped};
       free_blocks <= free_blocks + {{8{change[3]}}, change};
     end
+  end
+
+  // INVARIANTS
+  function automatic logic [PORTS-1:0] ahead_of(input int p, input logic [1:0] start);
+    logic [PORTS-1:0] order;
+    for (int q = 0; q < PORTS; q++) begin
+      order[q] = ((q - int'(start) + PORTS) % PORTS) < ((p - int'(start) + PORTS) % PORTS);
+    end
+    return order;
+  endfunction
+
+  assert property (@(posedge clk) disable iff (!rst_n_q) building == {BANKS{!init_done}});
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_check
+    logic chain_taken;
+    logic pf_taken;
+    always_comb begin
+      chain_taken = 1'b0;
+      pf_taken = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        chain_taken = chain_taken || bank_chain_take[b][p];
+        pf_taken = pf_taken || bank_pf_take[b][p];
+      end
+    end
+    assert property (@(posedge clk) disable iff (!rst_n_q) chain_pop[p] == chain_taken && pf_pop[p] == pf_taken);
+    assert property (@(posedge clk) disable iff (!rst_n_q) ahead[p] == ahead_of(p, turn));
+    assert property (@(posedge clk) disable iff (!rst_n_q)
+      next_select[p] == ({BANKS{next_valid[p]}} & (BANKS'(1) << next_block[p][BLK_W-1:IDX_W])));
+    assert property (@(posedge clk) disable iff (!rst_n_q)
+      !pf_head_valid[p] || pf_head_bank[p] == BANKS'(1) << pf_head_block[p][BLK_W-1:IDX_W]);
+    assert property (@(posedge clk) disable iff (!rst_n_q)
+      push_bank[p] == ({BANKS{push_valid[p]}} & (BANKS'(1) << push_block[p][BLK_W-1:IDX_W])));
   end
 
 endmodule

@@ -3,7 +3,8 @@ module ibuf_bufmgr_fifo
   import ibuf_pkg::*;
 #(
   parameter int WIDTH = 16,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit HEAD_BANK = 1'b1          // keep the head's bank, one-hot
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -13,6 +14,7 @@ module ibuf_bufmgr_fifo
   input  logic                        pop,
   output logic                        head_valid,
   output logic [WIDTH-1:0]            head_data,
+  output logic [BANKS-1:0]            head_bank,     // one-hot bank of the head's block, if kept
   output logic [DEPTH-1:0]            entry_valid,
   output logic [DEPTH-1:0][BLK_W-1:0] entry_block   // top bits of each entry
 );
@@ -28,8 +30,11 @@ module ibuf_bufmgr_fifo
   logic                 head_clock;
   logic [WIDTH-1:0]     head_next;
 
-  assign head_valid = entry_valid[read_pointer];
   assign next_pointer = read_pointer + 1'b1;
+
+  function automatic logic [BANKS-1:0] bank_of(input logic [BLK_W-IDX_W-1:0] bank);
+    return BANKS'(1) << bank;
+  endfunction
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
@@ -42,7 +47,14 @@ module ibuf_bufmgr_fifo
       read_pointer <= '0;
       write_pointer <= '0;
       entry_valid <= '0;
+      head_valid <= 1'b0;
     end else begin
+      // The head flag is registered, and the pop selects between its two outcomes last.
+      if (pop) begin
+        head_valid <= entry_valid[next_pointer] || (push && write_pointer == next_pointer);
+      end else begin
+        head_valid <= entry_valid[read_pointer] || (push && write_pointer == read_pointer);
+      end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
         entry_valid[read_pointer] <= 1'b0;
@@ -97,6 +109,44 @@ module ibuf_bufmgr_fifo
     end
   end
 
+  // HEAD BANK
+  // The bank of every entry is decoded before the head select, so the one-hot bank
+  // leaves a flop.
+  if (HEAD_BANK) begin : gen_head_bank
+    logic [BANKS-1:0] entry_bank [DEPTH];
+    logic [BANKS-1:0] head_bank_next;
+
+    always_comb begin
+      for (int k = 0; k < DEPTH; k++) begin
+        entry_bank[k] = bank_of(entry[k][WIDTH-1 -: BLK_W - IDX_W]);
+      end
+      if (!rst_n) begin
+        if (push && write_pointer == '0) begin
+          head_bank_next = bank_of(push_data[WIDTH-1 -: BLK_W - IDX_W]);
+        end else begin
+          head_bank_next = entry_bank[0];
+        end
+      end else if (pop) begin
+        if (push && write_pointer == next_pointer) begin
+          head_bank_next = bank_of(push_data[WIDTH-1 -: BLK_W - IDX_W]);
+        end else begin
+          head_bank_next = entry_bank[next_pointer];
+        end
+      end else begin
+        head_bank_next = bank_of(push_data[WIDTH-1 -: BLK_W - IDX_W]);
+      end
+    end
+
+    always_ff @(posedge head_clock) begin
+      head_bank <= head_bank_next;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !head_valid || head_bank == bank_of(head_data[WIDTH-1 -: BLK_W - IDX_W]));
+  end else begin : gen_no_head_bank
+    assign head_bank = '0;
+  end
+
   ibuf_clock_gate u_head_gate (
     .clk(clk),
     .enable(head_load),
@@ -111,5 +161,6 @@ module ibuf_bufmgr_fifo
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) !(push && entry_valid[write_pointer] && !(pop && write_pointer == read_pointer)));
   assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) head_valid == entry_valid[read_pointer]);
 
 endmodule

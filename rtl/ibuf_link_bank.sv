@@ -21,6 +21,7 @@ module ibuf_link_bank
   input  logic [LANES-1:0][IDX_W-1:0]   enqueue_index,
   input  logic [LANES-1:0][BLK_W-1:0]   enqueue_value,
   output logic [4:1]                    queue_room,     // bit k: at least k entries are free
+  output logic                          queue_busy,     // the write port takes no chain write
 
   // CHAIN WRITES
   input  logic [PORTS-1:0]              chain_valid,
@@ -66,16 +67,19 @@ module ibuf_link_bank
 
   // QUEUE STATE
   logic [3:0]       count;
+  logic [DEPTH-1:0] occupied;      // bit s: s < count
+  logic             filled;        // count is not zero
   logic             queue_free  [DEPTH];
   logic [IDX_W-1:0] queue_index [DEPTH];
   logic [BLK_W-1:0] queue_value [DEPTH];
 
   logic [3:0]       count_next;
   logic [4:1]       room_next;
+  logic [DEPTH-1:0] occupied_next;
   logic             queue_free_next  [DEPTH];
   logic [IDX_W-1:0] queue_index_next [DEPTH];
   logic [BLK_W-1:0] queue_value_next [DEPTH];
-  logic [3:0]       lane_position [LANES];
+  logic [LANES-1:0][DEPTH-1:0] lane_slot;  // one-hot slot each lane writes
   logic             dequeue;
   logic             refill_take;
 
@@ -96,7 +100,8 @@ module ibuf_link_bank
   logic [IDX_W-1:0] read_index;
 
   // Nothing is queued while the list is built, so the build flag stays off the queue path.
-  assign dequeue = (count != 4'd0);
+  assign dequeue = filled;
+  assign queue_busy = init_valid || dequeue;
 
   // WRITE PORT
   always_comb begin
@@ -115,13 +120,16 @@ module ibuf_link_bank
       write_enable = 1'b1;
       write_address = init_index;
       write_data[LINK_FREE_LSB +: BLK_W] = init_link;
+      write_data[LINK_END_BIT] = (init_index == 7'd127);
       write_mask = '1;
     end else if (dequeue) begin
       write_enable = 1'b1;
       write_address = queue_index[0];
       if (queue_free[0]) begin
         write_data[LINK_FREE_LSB +: BLK_W] = queue_value[0];
+        write_data[LINK_END_BIT] = (queue_value[0][IDX_W-1:0] == queue_index[0]);
         write_mask[LINK_FREE_LSB +: BLK_W] = '1;
+        write_mask[LINK_END_BIT] = 1'b1;
       end else begin
         write_data[LINK_NEXT_LSB +: BLK_W] = queue_value[0];
         write_mask[LINK_NEXT_LSB +: BLK_W] = '1;
@@ -140,16 +148,36 @@ module ibuf_link_bank
   end
 
   // QUEUE UPDATE
+  // The first free slot after the dequeue comes from registers. Each valid lane takes
+  // the slot one past the lane below, so the late lane flags only shift one-hot slots
+  // and the new count.
   always_comb begin
-    logic [3:0] base;
+    logic [3:0]         base;
+    logic [DEPTH-1:0]   slot;
+    logic [LANES:0]     added;       // one-hot number of valid lanes
     base = count - {3'd0, dequeue};
+    slot = DEPTH'(1) << base;
+    added = (LANES + 1)'(1);
     for (int l = 0; l < LANES; l++) begin
-      lane_position[l] = base;
-      base = base + {3'd0, enqueue_valid[l]};
+      lane_slot[l] = enqueue_valid[l] ? slot : '0;
+      if (enqueue_valid[l]) begin
+        slot = slot << 1;
+        added = added << 1;
+      end
     end
-    count_next = base;
-    for (int k = 1; k <= 4; k++) begin
-      room_next[k] = int'(count_next) <= DEPTH - k;
+    count_next = '0;
+    room_next = '0;
+    occupied_next = '0;
+    for (int n = 0; n <= LANES; n++) begin
+      if (added[n]) begin
+        count_next = base + 4'(n);
+        for (int k = 1; k <= 4; k++) begin
+          room_next[k] = int'(base) + n <= DEPTH - k;
+        end
+        for (int e = 0; e < DEPTH; e++) begin
+          occupied_next[e] = e < int'(base) + n;
+        end
+      end
     end
 
     for (int s = 0; s < DEPTH; s++) begin
@@ -163,7 +191,7 @@ module ibuf_link_bank
         queue_value_next[s] = queue_value[s];
       end
       for (int l = 0; l < LANES; l++) begin
-        if (enqueue_valid[l] && lane_position[l] == 4'(s)) begin
+        if (lane_slot[l][s]) begin
           queue_free_next[s] = enqueue_free[l];
           queue_index_next[s] = enqueue_index[l];
           queue_value_next[s] = enqueue_value[l];
@@ -176,12 +204,16 @@ module ibuf_link_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      occupied <= '0;
+      filled <= 1'b0;
       for (int k = 1; k <= 4; k++) begin
         queue_room[k] <= DEPTH >= k;
       end
       last_valid <= 1'b0;
     end else begin
       count <= count_next;
+      occupied <= occupied_next;
+      filled <= occupied_next[0];
       queue_room <= room_next;
       last_valid <= dequeue;
     end
@@ -252,8 +284,8 @@ module ibuf_link_bank
     logic             queue_end;
     logic             last_match;
     for (int s = 0; s < DEPTH; s++) begin
-      next_match[s] = 4'(s) < count && queue_index[s] == read_index && !queue_free[s];
-      free_match[s] = 4'(s) < count && queue_index[s] == read_index && queue_free[s];
+      next_match[s] = occupied[s] && queue_index[s] == read_index && !queue_free[s];
+      free_match[s] = occupied[s] && queue_index[s] == read_index && queue_free[s];
       entry_end[s] = queue_value[s][IDX_W-1:0] == queue_index[s];
     end
     younger_next[DEPTH-1] = 1'b0;
@@ -275,17 +307,20 @@ module ibuf_link_bank
     next_hit_value = next_value;
     read_next = read_data[LINK_NEXT_LSB +: BLK_W];
     read_free = (free_match != '0 || (last_match && last_free)) ? free_value : read_data[LINK_FREE_LSB +: BLK_W];
-    // Both sources are compared before the select, to keep the compare off the macro path.
-    free_end = (free_match != '0 || (last_match && last_free)) ? queue_end
-                                                                : read_data[LINK_FREE_LSB +: IDX_W] == read_index;
+    // The end of the list is stored beside the free link, so no compare follows the macro.
+    free_end = (free_match != '0 || (last_match && last_free)) ? queue_end : read_data[LINK_END_BIT];
     read_chain = read_data[LINK_CHAIN_LSB +: CHAIN_W];
   end
 
-  logic [63:LINK_CHAIN_LSB + CHAIN_W] unused_read_data;
-  assign unused_read_data = read_data[63:LINK_CHAIN_LSB + CHAIN_W];
+  logic [63:LINK_END_BIT + 1] unused_read_data;
+  assign unused_read_data = read_data[63:LINK_END_BIT + 1];
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) filled == (count != 4'd0));
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_occupied
+    assert property (@(posedge clk) disable iff (!rst_n) occupied[e] == (e < int'(count)));
+  end
   for (genvar k = 1; k <= 4; k++) begin : gen_room
     assert property (@(posedge clk) disable iff (!rst_n) queue_room[k] == (int'(count) <= DEPTH - k));
   end

@@ -52,6 +52,7 @@ package ibuf_pkg;
   localparam int LINK_BYTES_LSB = 33;     // chained packet: bytes
   localparam int LINK_OPORT_LSB = 46;     // chained packet: output port
   localparam int LINK_VL_LSB = 52;        // chained packet: VL
+  localparam int LINK_END_BIT = 56;       // the free link ends the bank's free list
   localparam int DESC_W = BLK_W + BYTES_W + OPORT_W;  // {first, bytes, oport}
 
   function automatic int region_of(input int bank);

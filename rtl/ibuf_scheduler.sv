@@ -36,7 +36,6 @@ module ibuf_scheduler
   localparam int LAST_AGE = LAST_SLOT - FIRST_SLOT;
   localparam int WRITE_FIRST = READ_LEAD - 1 - MAX_HOPS;
   localparam int WRITE_LAST = WRITE_BASE + MAX_HOPS;
-  localparam int NEAR_SLOT = WRITE_BASE + 1;
 
   // TIMELINES
   // Slot k holds SRAM edge d + k, d being the edge that registers this cycle's decisions.
@@ -93,14 +92,35 @@ module ibuf_scheduler
     return {first_offset + 1 == second_offset, second_offset + 1 == first_offset, first_offset == second_offset};
   endfunction
 
+  // ROTATING PRIORITY
+  // The order of the walkers for the next turn is registered, so that the priority
+  // terms start from flops. ahead[q][v] is set when walker v goes before walker q.
+  logic [PORTS-1:0][PORTS-1:0] ahead;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] next_turn;
+    next_turn = turn + 2'd1;
+    for (int q = 0; q < PORTS; q++) begin
+      for (int v = 0; v < PORTS; v++) begin
+        if (!rst_n) begin
+          ahead[q][v] <= v < q;
+        end else begin
+          ahead[q][v] <= ((v - int'(next_turn) + PORTS) % PORTS) < ((q - int'(next_turn) + PORTS) % PORTS);
+        end
+      end
+    end
+  end
+
   // READ PLACEMENT
   // Writes are decided first. The second beat of a read one hop away takes slot 13, which a
   // write of the region's own port decided in this same cycle can also take, so that read
-  // also waits for the allocator's near-write flag.
+  // also waits for the allocator's near-write flag. The flag comes late, so it joins after
+  // the bank select.
   logic [PORTS-1:0][BANKS-1:0] one_free_at;
   logic [PORTS-1:0][BANKS-1:0] two_free_at;
   logic [PORTS-1:0][BANKS-1:0] one_written_at;
   logic [PORTS-1:0][BANKS-1:0] two_written_at;
+  logic [PORTS-1:0]            near_busy;
 
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
@@ -110,8 +130,7 @@ module ibuf_scheduler
         beat0 = READ_LEAD - 1 - hops(b, q);
         beat1 = beat0 + 1;
         one_written_at[q][b] = write_busy(slot_write[b], beat0);
-        two_written_at[q][b] = one_written_at[q][b] || write_busy(slot_write[b], beat1)
-                            || (beat1 == NEAR_SLOT && write_near[b]);
+        two_written_at[q][b] = one_written_at[q][b] || write_busy(slot_write[b], beat1);
         one_free_at[q][b] = !read_busy(slot_read[b], beat0) && !one_written_at[q][b];
         two_free_at[q][b] = one_free_at[q][b] && !read_busy(slot_read[b], beat1) && !two_written_at[q][b];
       end
@@ -120,14 +139,17 @@ module ibuf_scheduler
 
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
-      logic one_free;
-      logic two_free;
+      logic [1:0] column;
+      logic       one_free;
+      logic       two_free;
       read_bank[q] = read_block[q][BLK_W-1:IDX_W];
+      column = read_bank[q][1:0];
+      near_busy[q] = read_bank[q][3:2] == 2'(q) && write_near[{2'(q), column}];
       one_free = one_free_at[q][read_bank[q]];
-      two_free = two_free_at[q][read_bank[q]];
+      two_free = two_free_at[q][read_bank[q]] && !near_busy[q];
       read_ready[q] = read_request[q] && (!read_slot[q] || (read_two[q] ? two_free : one_free));
       read_waits_write[q] = read_request[q] && read_slot[q]
-                         && (read_two[q] ? two_written_at[q][read_bank[q]] : one_written_at[q][read_bank[q]]);
+                         && (read_two[q] ? (two_written_at[q][read_bank[q]] || near_busy[q]) : one_written_at[q][read_bank[q]]);
     end
 
     // The link port goes to the first walker in rotating order that asks for it on its
@@ -142,9 +164,7 @@ module ibuf_scheduler
       logic behind;
       behind = 1'b0;
       for (int v = 0; v < PORTS; v++) begin
-        if (((v - int'(turn) + PORTS) % PORTS) < ((q - int'(turn) + PORTS) % PORTS)) begin
-          behind = behind || (link_ask[v] && read_bank[v] == read_bank[q]);
-        end
+        behind = behind || (ahead[q][v] && link_ask[v] && read_bank[v] == read_bank[q]);
       end
       link_first[q] = link_ask[q] && !behind;
     end
@@ -169,9 +189,7 @@ module ibuf_scheduler
       logic beaten;
       beaten = 1'b0;
       for (int v = 0; v < PORTS; v++) begin
-        if (((v - int'(turn) + PORTS) % PORTS) < ((q - int'(turn) + PORTS) % PORTS)) begin
-          beaten = beaten || (read_ready[v] && read_conflict[q][v]);
-        end
+        beaten = beaten || (ahead[q][v] && read_conflict[q][v] && read_ready[v]);
       end
       read_win[q] = read_ready[q] && (!read_link[q] || link_first[q]) && !beaten;
     end
@@ -309,6 +327,12 @@ module ibuf_scheduler
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) !double_booking);
+  for (genvar q = 0; q < PORTS; q++) begin : gen_order
+    for (genvar v = 0; v < PORTS; v++) begin : gen_other
+      assert property (@(posedge clk) disable iff (!rst_n)
+        ahead[q][v] == (((v - int'(turn) + PORTS) % PORTS) < ((q - int'(turn) + PORTS) % PORTS)));
+    end
+  end
   for (genvar q = 0; q < PORTS; q++) begin : gen_cover
     cover property (@(posedge clk) disable iff (!rst_n) read_waits_write[q]);
   end

@@ -638,6 +638,7 @@ module ibuf_top
   logic [REGIONS-1:0][PORTS-1:0][BLK_W-1:0]     station_block;
   logic [REGIONS-1:0][PORTS-1:0][DATA_W-1:0]    station_data;
   logic [REGIONS-1:0][PORTS-1:0][CHECK_W-1:0]   station_check;
+  logic [REGIONS-1:0][BANKS/REGIONS-1:0][PORTS-1:0] station_hit;
 
   ibuf_wxbar u_wxbar (
     .clk          (clk),
@@ -652,7 +653,8 @@ module ibuf_top
     .station_beat (station_beat),
     .station_block(station_block),
     .station_data (station_data),
-    .station_check(station_check)
+    .station_check(station_check),
+    .station_hit  (station_hit)
   );
 
   // DATA BANKS
@@ -665,6 +667,7 @@ module ibuf_top
       .clk      (clk),
       .rst_n    (rst_n),
       .wr_valid (station_valid[b/4]),
+      .wr_hit   (station_hit[b/4][b%4]),
       .wr_beat  (station_beat[b/4]),
       .wr_block (station_block[b/4]),
       .wr_data  (station_data[b/4]),

@@ -33,6 +33,7 @@ module ibuf_walker
   // FREE-LIST PUSH
   output logic                        push_valid,
   output logic [BLK_W-1:0]            push_block,
+  output logic [BANKS-1:0]            push_bank,     // one-hot bank of a valid push
   input  logic                        push_accept,
 
   // FRAMING
@@ -46,16 +47,25 @@ module ibuf_walker
   localparam int ENTRY_W = BLK_W + 7 + 1 + 5 + VL_W + 1;
   localparam int HOLD_SLOTS = HOLD_DEPTH - 1;
   localparam int QUEUE_PTR_W = $clog2(WALK_QUEUE);
-  localparam int QUEUE_COUNT_W = $clog2(WALK_QUEUE + 1);
+  localparam int QUEUE_COUNT_W = $clog2(WALK_QUEUE + 2);
 
   // DESCRIPTOR QUEUE
   logic [ENTRY_W-1:0] queue_entry [WALK_QUEUE];
   logic [QUEUE_PTR_W-1:0]   queue_read;
+  logic [QUEUE_PTR_W-1:0]   read_after;    // queue_read plus one, wrapped
   logic [QUEUE_PTR_W-1:0]   queue_write;
   logic [QUEUE_COUNT_W-1:0] queue_count;
   logic [ENTRY_W-1:0] incoming;
   logic [ENTRY_W-1:0] head;
   logic [BYTES_W-1:0] bytes_less_one;
+
+  // HEAD OF THE QUEUE, COPIED EVERY CYCLE
+  logic               fresh;         // the packet was loaded at the last edge
+  logic               fresh_pointer; // copy of fresh for the pointer select
+  logic               fresh_issue;   // copy of fresh for the scheduler flags
+  logic               head_copy_two; // the copied head reads two beats first
+  logic [ENTRY_W-1:0] head_copy;
+  logic               head_copy_last;
 
   // PACKET IN PROGRESS
   logic               active;
@@ -97,6 +107,7 @@ module ibuf_walker
   logic               hold_any;      // hold_count is not zero
   logic               offer_held;    // the offer was refused or came from the hold queue
   logic               offer_free;
+  logic [BLK_W-1:0]   offer_next;
   logic               arrive_valid;
   logic [BLK_W-1:0]   arrive_block;
   logic               store;
@@ -105,7 +116,19 @@ module ibuf_walker
   logic [3:0]         count_if_held;
   logic [3:0]         count_next;
 
+  logic               queue_any;     // queue_count is not zero
+  logic               queue_many;    // queue_count is two or more
+  logic               queue_ready;   // an entry is left beside the one loaded last
+  logic               spend;
   logic               can_issue;
+  logic [6:0]         now_remaining;
+  logic               now_last;
+  logic               now_first_block;
+  logic               now_last_two;
+  logic [4:0]         now_packet_end;
+  logic [VL_W-1:0]    now_packet_vl;
+  logic               now_packet_drop;
+  logic               issue_drop;
   logic [5:0]         credit_up;
   logic [5:0]         credit_down;
   logic [BLK_W-1:0]   link_pointer_next;
@@ -124,52 +147,74 @@ module ibuf_walker
 
   assign bytes_less_one = wk_bytes - 13'd1;
   assign incoming = {wk_drop, wk_vl, bytes_less_one[4:0], bytes_less_one[5], bytes_less_one[12:6] + 7'd1, wk_first};
-  assign head = queue_entry[queue_read];
+  // The entry loaded at the last edge leaves the queue in the cycle after, so the
+  // head then lies one entry further on.
+  assign head = queue_entry[fresh ? read_after : queue_read];
+  assign queue_ready = fresh ? queue_many : queue_any;
 
   // NEXT-BLOCK RETURN
   // The macro output passes only an AND and the OR tree of the bank select into
-  // link_pointer. The queue forward, selected by the bank of the held pointer, and the
-  // hold of the pointer are chosen a cycle later.
+  // link_pointer. The queue forward, selected by the same bank select, and the hold
+  // of the pointer are chosen a cycle later.
   always_comb begin
     link_pointer_next = '0;
     for (int b = 0; b < BANKS; b++) begin
       link_pointer_next = link_pointer_next | ({BLK_W{link_select[b]}} & link_next[b]);
     end
-    link_forwarded_next = link_wait && link_hit[held_pointer[BLK_W-1:IDX_W]];
-    link_forward_next = link_hit_value[held_pointer[BLK_W-1:IDX_W]];
-  end
-
-  always_comb begin
-    pointer = held_pointer;
-    if (from_link) begin
-      pointer = link_forwarded ? link_forward : link_pointer;
+    link_forwarded_next = link_wait && (link_select & link_hit) != '0;
+    link_forward_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      link_forward_next = link_forward_next | ({BLK_W{link_select[b]}} & link_hit_value[b]);
     end
   end
 
+  // PACKET FIELDS OF THIS CYCLE
+  // A packet is loaded by taking the copied queue head in the cycle after the load,
+  // so the issue decision reaches only a few registers and none of the packet fields.
+  always_comb begin
+    pointer = held_pointer;
+    if (fresh_pointer) begin
+      pointer = head_copy[BLK_W-1:0];
+    end else if (from_link) begin
+      pointer = link_forwarded ? link_forward : link_pointer;
+    end
+    now_remaining = fresh ? head_copy[BLK_W +: 7] : remaining;
+    now_last = fresh ? head_copy_last : last;
+    now_first_block = fresh || first_block;
+    now_last_two = fresh ? head_copy[BLK_W + 7] : last_two;
+    now_packet_end = fresh ? head_copy[BLK_W + 8 +: 5] : packet_end;
+    now_packet_vl = fresh ? head_copy[BLK_W + 13 +: VL_W] : packet_vl;
+    now_packet_drop = fresh ? head_copy[ENTRY_W-1] : packet_drop;
+  end
+
   // ISSUE
+  // The scheduler only lets a walker win that asks, so its grant is the issue.
   assign credit_up = credit + 6'd1;
   assign credit_down = credit - 6'd1;
-  assign can_issue = active && !link_wait && !second_pending && hold_empty && (packet_drop || credit_left);
+  assign issue_drop = fresh_issue ? head_copy[ENTRY_W-1] : packet_drop;
+  assign can_issue = active && !link_wait && !second_pending && hold_empty && (issue_drop || credit_left);
   assign read_request = can_issue;
   assign read_block = pointer;
-  assign read_two = !last || last_two;
-  assign read_slot = !packet_drop;
-  assign read_link = !last;
-  assign go = can_issue && read_win;
-  assign finish = go && last;
-  assign load = (queue_count != '0) && (!active || finish);
+  assign read_two = fresh_issue ? head_copy_two : (!last || last_two);
+  assign read_slot = !issue_drop;
+  assign read_link = fresh_issue ? !head_copy_last : !last;
+  assign go = read_win;
+  assign finish = go && now_last;
+  assign spend = go && !now_packet_drop;
+  assign load = queue_ready && (!active || finish);
 
   // FREES AND FRAMES OF THIS CYCLE
+  // A second beat never waits beside an issue, so it can be selected first.
   always_comb begin
-    free_now = go && (packet_drop || !read_two);
+    free_now = go && (now_packet_drop || !read_two);
     free_any = free_now || second_pending;
-    free_which = free_now ? pointer : second_block;
-    free_which_vl = free_now ? packet_vl : second_vl;
+    free_which = second_pending ? second_block : pointer;
+    free_which_vl = second_pending ? second_vl : now_packet_vl;
     frame_now = '0;
-    if (go && !packet_drop) begin
-      frame_now = {1'b1, first_block, last && !last_two, (last && !last_two) ? packet_end : 5'd0};
-    end else if (second_pending) begin
+    if (second_pending) begin
       frame_now = {1'b1, 1'b0, second_eop, second_eop ? second_end : 5'd0};
+    end else if (go && !now_packet_drop) begin
+      frame_now = {1'b1, now_first_block, now_last && !now_last_two, (now_last && !now_last_two) ? now_packet_end : 5'd0};
     end
   end
 
@@ -177,23 +222,34 @@ module ibuf_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_read <= '0;
+      read_after <= QUEUE_PTR_W'(1);
       queue_write <= '0;
       queue_count <= '0;
+      queue_any <= 1'b0;
+      queue_many <= 1'b0;
       wk_taken <= 1'b0;
     end else begin
       if (wk_valid) begin
         queue_write <= (queue_write == QUEUE_PTR_W'(WALK_QUEUE - 1)) ? '0 : queue_write + QUEUE_PTR_W'(1);
       end
-      if (load) begin
-        queue_read <= (queue_read == QUEUE_PTR_W'(WALK_QUEUE - 1)) ? '0 : queue_read + QUEUE_PTR_W'(1);
+      if (fresh) begin
+        queue_read <= read_after;
+        read_after <= (read_after == QUEUE_PTR_W'(WALK_QUEUE - 1)) ? '0 : read_after + QUEUE_PTR_W'(1);
       end
-      if (wk_valid && !load) begin
+      if (wk_valid && !fresh) begin
         queue_count <= queue_count + QUEUE_COUNT_W'(1);
-      end else if (!wk_valid && load) begin
+        queue_any <= 1'b1;
+        queue_many <= (queue_count != '0);
+      end else if (!wk_valid && fresh) begin
         queue_count <= queue_count - QUEUE_COUNT_W'(1);
+        queue_any <= (queue_count != QUEUE_COUNT_W'(1));
+        queue_many <= (queue_count > QUEUE_COUNT_W'(2));
       end
       wk_taken <= load;
     end
+    head_copy <= head;
+    head_copy_last <= (head[BLK_W +: 7] == 7'd1);
+    head_copy_two <= (head[BLK_W +: 7] != 7'd1) || head[BLK_W + 7];
   end
 
   // Each queue entry is written once per descriptor, so it sits behind its own clock gate.
@@ -219,9 +275,12 @@ module ibuf_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
+      fresh <= 1'b0;
+      fresh_pointer <= 1'b0;
+      fresh_issue <= 1'b0;
       link_wait <= 1'b0;
       from_link <= 1'b0;
-      link_select <= '0;
+      link_select <= BANKS'(1);
       link_pointer <= '0;
       link_forward <= '0;
       link_forwarded <= 1'b0;
@@ -241,55 +300,52 @@ module ibuf_walker
       second_end <= '0;
       second_vl <= '0;
     end else begin
-      // Both counts are formed from registers, so the issue decision only selects.
-      if (xbar_credit && !(go && !packet_drop)) begin
-        credit <= credit_up;
-        credit_left <= 1'b1;
-      end else if (!xbar_credit && go && !packet_drop) begin
-        credit <= credit_down;
-        credit_left <= (credit != 6'd1);
+      // Both outcomes are formed from registers, so the issue decision only selects.
+      if (spend) begin
+        credit <= xbar_credit ? credit : credit_down;
+        credit_left <= xbar_credit || (credit != 6'd1);
+      end else begin
+        credit <= xbar_credit ? credit_up : credit;
+        credit_left <= xbar_credit || credit_left;
       end
 
-      second_pending <= go && !packet_drop && read_two;
-      if (go) begin
-        second_block <= pointer;
-        second_eop <= last;
-        second_end <= packet_end;
-        second_vl <= packet_vl;
-      end
+      // The second beat's fields are copied in every cycle and used only after an issue.
+      second_pending <= go && !now_packet_drop && read_two;
+      second_block <= pointer;
+      second_eop <= now_last;
+      second_end <= now_packet_end;
+      second_vl <= now_packet_vl;
 
-      // The link data returns in the cycle after the read.
+      // The link data returns in the cycle after the read, and the bank select of the
+      // pointer is kept in every cycle for it.
       link_pointer <= link_pointer_next;
       link_forward <= link_forward_next;
       link_forwarded <= link_forwarded_next;
       from_link <= link_wait;
       held_pointer <= pointer;
-      link_select <= '0;
-      if (link_wait) begin
-        link_wait <= 1'b0;
-      end
+      link_select <= BANKS'(1) << pointer[BLK_W-1:IDX_W];
+      link_wait <= go && !now_last;
 
-      if (go && !last) begin
-        link_wait <= 1'b1;
-        link_select[pointer[BLK_W-1:IDX_W]] <= 1'b1;
+      // The block count moves on in the link-wait cycle after the issue, where nothing
+      // reads it.
+      last_two <= now_last_two;
+      packet_end <= now_packet_end;
+      packet_vl <= now_packet_vl;
+      packet_drop <= now_packet_drop;
+      if (link_wait) begin
         remaining <= remaining - 7'd1;
         last <= (remaining == 7'd2);
         first_block <= 1'b0;
+      end else begin
+        remaining <= now_remaining;
+        last <= now_last;
+        first_block <= now_first_block;
       end
 
-      if (load) begin
-        active <= 1'b1;
-        held_pointer <= head[BLK_W-1:0];
-        remaining <= head[BLK_W +: 7];
-        last <= (head[BLK_W +: 7] == 7'd1);
-        first_block <= 1'b1;
-        last_two <= head[BLK_W + 7];
-        packet_end <= head[BLK_W + 8 +: 5];
-        packet_vl <= head[BLK_W + 13 +: VL_W];
-        packet_drop <= head[ENTRY_W-1];
-      end else if (finish) begin
-        active <= 1'b0;
-      end
+      fresh <= load;
+      fresh_pointer <= load;
+      fresh_issue <= load;
+      active <= queue_ready || (active && !finish);
     end
   end
 
@@ -343,6 +399,7 @@ module ibuf_walker
   assign arrive_valid = free_valid[FREE_DELAY - 2];
   assign arrive_block = free_block[FREE_DELAY - 2];
   assign offer_free = !push_valid || push_accept;
+  assign offer_next = hold_any ? hold_block[hold_read] : arrive_block;
   assign take = offer_free && hold_any;
   assign store = arrive_valid && !(offer_free && !hold_any);
 
@@ -354,6 +411,7 @@ module ibuf_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_valid <= 1'b0;
+      push_bank <= '0;
       hold_read <= '0;
       hold_write <= '0;
       hold_count <= '0;
@@ -363,6 +421,7 @@ module ibuf_walker
     end else begin
       if (offer_free) begin
         push_valid <= hold_any || arrive_valid;
+        push_bank <= (hold_any || arrive_valid) ? BANKS'(1) << offer_next[BLK_W-1:IDX_W] : '0;
       end
       if (take) begin
         hold_read <= (hold_read == 4'(HOLD_SLOTS - 1)) ? 4'd0 : hold_read + 4'd1;
@@ -376,7 +435,7 @@ module ibuf_walker
       hold_empty <= offer_free && !hold_any;
     end
     if (offer_free) begin
-      push_block <= hold_any ? hold_block[hold_read] : arrive_block;
+      push_block <= offer_next;
     end
     if (store) begin
       hold_block[hold_write] <= arrive_block;
@@ -384,8 +443,17 @@ module ibuf_walker
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == QUEUE_COUNT_W'(WALK_QUEUE) && !load));
+  assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == QUEUE_COUNT_W'(WALK_QUEUE) && !fresh && !load));
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count <= QUEUE_COUNT_W'(WALK_QUEUE + 1));
   assert property (@(posedge clk) disable iff (!rst_n) hold_count + {3'd0, offer_held} <= 4'(HOLD_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !(go && !packet_drop && second_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) !(go && !now_packet_drop && second_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) !read_win || can_issue);
+  assert property (@(posedge clk) disable iff (!rst_n) !(fresh && (from_link || link_wait)));
+  assert property (@(posedge clk) disable iff (!rst_n) fresh_pointer == fresh && fresh_issue == fresh);
+  assert property (@(posedge clk) disable iff (!rst_n) read_two == (!now_last || now_last_two));
+  assert property (@(posedge clk) disable iff (!rst_n) link_select == BANKS'(1) << held_pointer[BLK_W-1:IDX_W]);
+  assert property (@(posedge clk) disable iff (!rst_n) queue_any == (queue_count != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) queue_many == (queue_count > QUEUE_COUNT_W'(1)));
+  assert property (@(posedge clk) disable iff (!rst_n) !fresh || queue_any);
 
 endmodule

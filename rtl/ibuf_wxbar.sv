@@ -18,7 +18,8 @@ module ibuf_wxbar
   output logic [REGIONS-1:0][PORTS-1:0]                station_beat,
   output logic [REGIONS-1:0][PORTS-1:0][BLK_W-1:0]     station_block,
   output logic [REGIONS-1:0][PORTS-1:0][DATA_W-1:0]    station_data,
-  output logic [REGIONS-1:0][PORTS-1:0][CHECK_W-1:0]   station_check
+  output logic [REGIONS-1:0][PORTS-1:0][CHECK_W-1:0]   station_check,
+  output logic [REGIONS-1:0][BANKS/REGIONS-1:0][PORTS-1:0] station_hit   // [REGION][BANK][PORT]
 );
 
   // RESET REGISTER
@@ -90,6 +91,25 @@ module ibuf_wxbar
         block_q <= in_block;
         data_q <= in_data;
         check_q <= in_check;
+      end
+
+      // BANK SELECTS
+      // The bank of the beat is decoded before the station register, so each bank's
+      // write select leaves a flop.
+      logic [BANKS/REGIONS-1:0] hit_q;
+
+      always_ff @(posedge clk) begin
+        for (int i = 0; i < BANKS / REGIONS; i++) begin
+          if (!rst_n_q) begin
+            hit_q[i] <= 1'b0;
+          end else begin
+            hit_q[i] <= in_valid && in_block[BLK_W-1:IDX_W] == 4'(BANKS / REGIONS * r + i);
+          end
+        end
+      end
+
+      for (genvar i = 0; i < BANKS / REGIONS; i++) begin : g_hit
+        assign station_hit[r][i][p] = hit_q[i];
       end
 
       assign station_valid[r][p] = valid_q;
