@@ -140,18 +140,20 @@ if {$mode eq "shift"} {
 
   # FUNCTIONAL PORTS IN SHIFT
   # Every register runs on scan_clk, so the functional ports are given a
-  # tester's budget of a fifth of the period.
+  # tester's budget of a fifth of the period. The tester changes inputs no
+  # sooner than 500 ps after the scan clock edge, which covers the clock tree.
   set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 $functional_in
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_in
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 500 $functional_in
   set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 $functional_out
   set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_out
 }
 
 # SCAN
-# A fifth of the 10 ns shift period on each side for the tester.
+# A fifth of the 10 ns shift period on each side for the tester, which
+# changes inputs no sooner than 500 ps after the scan clock edge.
 if {$mode ne "func"} {
   set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {scan_in* scan_en}]
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_in* scan_en}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 500 [get_ports {scan_in* scan_en}]
   set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports scan_out*]
   set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
 }
@@ -161,9 +163,9 @@ if {$mode ne "func"} {
 # clock muxes that case analysis holds, as hclk does in shift. They get the
 # running clock's budget so that every port stays constrained.
 if {$mode eq "func"} {
-  set_input_delay {*}[at_mean_arrival core_clk] -max 320 [get_ports {scan_in* scan_clk}]
+  set_input_delay {*}[at_mean_arrival core_clk] -max 100 [get_ports {scan_in* scan_clk}]
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in* scan_clk}]
-  set_output_delay {*}[at_mean_arrival core_clk] -max 320 [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival core_clk] -max 250 [get_ports scan_out*]
   set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
 }
 if {$mode eq "shift"} {

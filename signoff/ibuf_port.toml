@@ -52,12 +52,65 @@ input_ns = [0.030, 0.265]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.320]
-output_ns = [0.0, 0.320]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "*"
+modes = ["func"]
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# In shift every register runs on the 10 ns scan clock, and the tester
+# changes inputs no sooner than 500 ps after its edge.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.5, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# CROSSINGS
+# The receive FIFO's pointers cross between rx_clk and core_clk in Gray code
+# through two-flop synchronizers, and its words are read only after the
+# write pointer has crossed.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.rd_gray", "u_ingress.u_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+reason = "the receive reset, released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core reset, released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.g_entry[*].entry_q"]
+to = ["u_ingress.u_fifo.rd_data"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ingress.u_fifo.g_entry[*].entry_q"]
+to = ["scan_out"]
+reason = "the scan chain through the FIFO words, idle while scan_en is 0; shift mode clocks every register with scan_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_clk"]
+reason = "scan_clk reaches only the clock muxes, which scan_mode = 0 holds on the functional clocks"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register bus is 32 bits wide and every partition register field lies in bits 15 to 0"

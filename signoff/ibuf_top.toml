@@ -51,12 +51,23 @@ input_ns = [0.0, 1.4]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.320]
-output_ns = [0.0, 0.320]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "*"
+modes = ["func"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.26]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In shift every register runs on the 10 ns scan clock, and the tester
+# changes inputs no sooner than 500 ps after its edge.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.5, 2.0]
+output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
