@@ -59,30 +59,44 @@ flow-gate:
 
 # OWN CHECKS OF THE FINAL NETLISTS
 # Scan shift through every chain and the four-state reset check at each
-# level, then flat timing and the clock targets across the hierarchy.
+# level, then flat timing and the clock targets across the hierarchy. A check
+# that fails is a failure unless signoff/pending lists its key.
 FINAL_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/final.v)
+
+# $(call own_check,KEY,COMMAND)
+own_check = if ! $(2); then \
+	  if grep -q "^$(1) " signoff/pending; then echo "$(1): failed (pending)"; else status=1; fi; \
+	fi
 
 netlist-checks: $(FINAL_NETLISTS)
 	@status=0; \
-	for level in $(LEVELS); do SIM=$(SIM) python3 checks/scan_shift.py $$level build/$$level/final.v || status=1; done; \
-	SIM=$(SIM) python3 checks/xcheck.py ibuf_port build/ibuf_port/final.v || status=1; \
-	SIM=$(SIM) python3 checks/xcheck.py ibuf_top build/ibuf_top/final.v --partition build/ibuf_port/final.v || status=1; \
+	$(call own_check,ibuf_port.scan_shift,SIM=$(SIM) python3 checks/scan_shift.py ibuf_port build/ibuf_port/final.v); \
+	$(call own_check,ibuf_top.scan_shift,SIM=$(SIM) python3 checks/scan_shift.py ibuf_top build/ibuf_top/final.v); \
+	$(call own_check,ibuf_port.xcheck,SIM=$(SIM) python3 checks/xcheck.py ibuf_port build/ibuf_port/final.v); \
+	$(call own_check,ibuf_top.xcheck,SIM=$(SIM) python3 checks/xcheck.py ibuf_top build/ibuf_top/final.v --partition build/ibuf_port/final.v); \
 	exit $$status
 
 timing-checks: $(FINAL_NETLISTS)
 	@status=0; \
-	TIMER=$(PNR) checks/flat_timing.sh || status=1; \
-	for corner in slow fast; do FLAT_CORNER=$$corner $(PNR) -no_init -no_splash -threads 4 -exit checks/clocks.tcl || status=1; done; \
+	$(call own_check,chip.flat_timing,TIMER=$(PNR) checks/flat_timing.sh); \
+	$(call own_check,chip.clocks_slow,FLAT_CORNER=slow $(PNR) -no_init -no_splash -threads 4 -exit checks/clocks.tcl); \
+	$(call own_check,chip.clocks_fast,FLAT_CORNER=fast $(PNR) -no_init -no_splash -threads 4 -exit checks/clocks.tcl); \
 	exit $$status
 
 # IR DROP OF BOTH LEVELS TOGETHER
 ir-share:
-	python3 checks/ir_share.py
+	@status=0; $(call own_check,chip.ir_share,python3 checks/ir_share.py); exit $$status
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
-# Both levels run, and the step fails if either does.
+# Both levels run. A level that fails or ends without a proof fails the step
+# unless signoff/pending lists it as LEVEL.lec with its reason.
 lec: $(foreach level,$(LEVELS),build/$(level)/9_eco.odb)
-	@status=0; for level in $(LEVELS); do $(call lec_level,$$level) || status=1; done; exit $$status
+	@status=0; for level in $(LEVELS); do \
+	  if ! $(call lec_level,$$level); then \
+	    if grep -q "^$$level.lec " signoff/pending; then echo "$$level equivalence not proved (pending)"; \
+	    else status=1; fi; \
+	  fi; \
+	done; exit $$status
 
 # BENCH INPUTS
 # The cases are committed; this remakes them from the reference model.

@@ -1,13 +1,14 @@
 Floorplan and clocking
 ======================
 
-The die is a strip of 1,064.4 x 266.1 um, 4:1 with its long edges east and
+The die is a strip of 1,198.48 x 299.62 um, 4:1 with its long edges east and
 west. Packets enter at the south edge, are written into a row of SRAMs across
 the middle, and leave at the north edge, so the floorplan is a stack of bands
 that follow that flow. The buffer manager sits at the centre of the strip,
 because every port can write and read every bank. The plan's first estimate
 was a 940 x 235 um die with 225 x 65 um partitions. The figures below come
-from the placed partition and the flow settings (``flow/settings/*.tcl``).
+from the routed partition of run r08 and the flow settings
+(``flow/settings/*.tcl``).
 
 Bands
 -----
@@ -15,61 +16,71 @@ Bands
 ============  ==============  =========================================================
 band          y (um)          content
 ============  ==============  =========================================================
-partitions    5.13 to 103.14  ``u_port0`` to ``u_port3`` west to east, 255.36 x 98.01
-                              um each, at x = 6.48, 271.87, 537.22 and 802.56, with
+partitions    5.13 to 121.50  ``u_port0`` to ``u_port3`` west to east, 265.57 x 116.37
+                              um each, at x = 53.08, 328.64, 604.21 and 879.77, with
                               10 um channels between them
-write         103.14 to       write crossbar stations, one per region on every port's
-channel       128.25          bus
-macro row     128.25 to       16 data banks (bank 0 at the west) and the 16 link SRAMs
-              212.25          in a cluster at the centre
-north band    212.25 to       read chain stations and north output registers above
-              266.1           each partition, in a 10 um band under its pins, buffer
-                              manager logic at the centre (260 um wide), AHB slave at
+write         121.50 to       write crossbar stations, one per region on every port's
+channel       161.73          bus, and the transit registers
+macro row     161.73 to       16 data banks (bank 0 at the west) and the 16 link SRAMs
+              245.73          in a cluster at the centre
+north band    245.73 to       read chain stations and north output registers above
+              299.62          each partition, in a 10 um band under its pins, buffer
+                              manager logic at the centre (300 um wide), AHB slave at
                               the west end
 ============  ==============  =========================================================
 
-The south pins sit in the 5.13 um margin under the partitions. A 4 um strip
-above the partitions and a 10 um strip under the north edge are left out of
-the placement fences. Region ``r`` is the part of the write channel,
-macro row and north band above partition ``r``, and it holds banks ``4r`` to
-``4r+3``.
+The south pins sit in the 5.13 um margin under the partitions. The write
+channel is set at 40 um, and the macro row starts on the next row boundary,
+so the channel is 40.23 um in the layout. A 4 um strip above the partitions
+and a 10 um strip under the north edge are left out of the placement fences.
+The fences shape global placement only and are lifted before repair. Region
+``r`` is the part of the write channel, macro row and north band above
+partition ``r``, and it holds banks ``4r`` to ``4r+3``. The AHB slave takes
+the west end of all three bands, up to region 0.
 
 Partition outline
 -----------------
 
 We size the partition so that it is 68% utilized once routed:
 
-* At synthesis: 72,426 cells in 13,030 um2, of which 27,204 are flops.
-* Placed, with the scan swap, port buffers and setup repair: 15,631 um2
-  (run r04).
-* Clock tree and hold repair add about 5% (an estimate until the partition
-  is routed), giving about 16,400 um2.
-* Core at 68%: 16,400 / 0.68 = 24,130 um2.
+* At synthesis: 87,108 cells.
+* Routed, with the scan swap, clock tree, hold and setup repair, in a core of
+  391 rows: 20,151 um2, 72% of the core.
+* Routed in run r08 in a core of 417 rows (263.41 x 112.59 um, 29,658 um2):
+  20,285 um2, 68.4% of the core, just over the limit.
+* Core at 68%: 20,285 / 0.68 = 29,831 um2.
 
-The core is 4,689 sites of 0.054 um by 353 rows of 0.27 um, 253.2 x 95.31 um
-(24,133 um2). With margins of 1.35 um south and north and 1.08 um east and
-west the partition is 255.36 x 98.01 um. Placed, it is 64.8% utilized, under
-the 68% that the floorplan check allows. The 68% after routing is an
-estimate until the partition is routed.
+We keep the width of 4,878 sites of 0.054 um (263.41 um) and add rows.
+29,831 / 263.41 = 113.25 um, which takes 420 rows of 0.27 um, and we take
+421 for a little room. The core is 263.41 x 113.67 um (29,942 um2), and the
+cells of run r08 fill about 67.7% of it. With margins of 1.35 um south and
+north and 1.08 um east and west the partition is 265.57 x 116.37 um. The next
+routed partition checks the 68% again.
 
-The area is fixed by utilization, and the shape by the die. The partition's
-height sets the die's height (5.13 + 98.01 + 25.11 + 84 + 53.85 = 266.1 um),
-and four partitions and three channels (4 x 255.36 + 3 x 10 = 1,051.44 um)
-must fit in four times that height. At 98.01 um the die is 1,064.4 um wide,
-which leaves 6.48 um at each end. The channels stay under the 12 um limit
-with 2 um to spare.
+The area is fixed by utilization, and the die by its bands. The die's height
+is the sum of the bands (5.13 + 116.37 + 40.23 + 84 + 53.89 = 299.62 um), and
+its width is four times that, 1,198.48 um. Four partitions and three
+channels (4 x 265.57 + 3 x 10 = 1,092.29 um) are centred in it, which leaves
+about 53 um at each end. The channels stay under the 12 um limit with 2 um to
+spare.
 
 Partition pins:
 
-* South edge: ``link_*`` inputs and ``link_credit_*`` outputs, and ``rx_clk``
-  under the receive front end.
-* North edge: everything to and from the top, and ``core_clk`` at the centre
-  of the edge. The write bus (301 wires) and the head request pins sit over
-  the partition's own region, and the buffer manager interface (about 151
-  wires) at the centre of the edge.
-* West edge: ``scan_*``, ``core_rst_n``, ``rx_rst_n``, ``scan_clk``.
+* South edge: ``link_*`` inputs and ``link_credit_*`` outputs, ``rx_rst_n``,
+  and ``rx_clk`` at the middle of the edge.
+* North edge: everything to and from the top, and ``core_clk`` at the middle
+  of the edge. The write bus pins (``wr_*``) spread along the whole edge,
+  since the write station runs along the whole partition. The buffer manager
+  interface, head requests, grants, register bus, ``core_rst_n`` and the scan
+  pins take the middle half of the edge, because they go to the strip centre,
+  which lies east of ``u_port0`` and ``u_port1`` and west of the others.
 
 All four instances are placed R0, so that one LEF serves all of them.
+
+At the top, each link pin lies straight under the partition pin that it
+feeds, and each port's ``xbar`` pins lie on the north edge above its own
+partition. ``core_clk`` and ``core_rst_n`` enter at the north edge centre,
+and the AHB, ``hclk``, ``hresetn`` and scan pins at the west edge.
 
 Macro row
 ---------
@@ -79,10 +90,11 @@ A data bank is two ``fakeram_256x128`` (16.72 x 84 um) and one
 is five columns: the two halves of the even bank, one column with both
 check-bit macros stacked (84 um), and the two halves of the odd bank. Macro
 pins are on M4 on one vertical edge, so the columns alternate MY and R0 from
-the west, and their pin edges face each other across 7 um pin channels while
+the west, and their pin edges face each other across 12 um pin channels while
 their backs meet across 2 um gaps. The pin channels hold the bank's write
-station select, its read output register and any hold buffers. Macros keep a
-1 um halo. No macro is rotated by 90 degrees.
+station select, its read output register and any hold buffers. Columns hang
+from the top of the row, next to the north band. Macros keep a 1 um halo. No
+macro is rotated by 90 degrees.
 
 Width of one region (two bank pairs, ten columns):
 
@@ -91,24 +103,25 @@ item                                           width (um)
 =============================================  ==========
 8 data macros x 16.72                          133.76
 2 check-bit columns x 8.36                     16.72
-5 pin channels x 7                             35.0
+5 pin channels x 12                            60.0
 4 back gaps x 2                                8.0
-total                                          193.48
+total                                          218.48
 =============================================  ==========
 
 The 16 ``fakeregfile_128x64`` link SRAMs (8.36 x 33.6 um) stack two high
 (67.2 um, against the top of the 84 um row) in 8 columns with 4 pin
-channels and 3 back gaps, which is 8 x 8.36 + 4 x 7 + 3 x 2 = 100.88 um,
-centred on x = 532.2 (481.7 to 582.6). Each region is centred over its
-partition, except that regions 1 and 2 keep 4 um from the cluster:
+channels and 3 back gaps, which is 8 x 8.36 + 4 x 12 + 3 x 2 = 120.88 um,
+centred on x = 599.24 (538.8 to 659.7). Each region is centred over its
+partition, except that regions 1 and 2 keep 4 um from the cluster, which
+puts them about 36 um outwards of their partitions' centres:
 
 ======  ======  ================  ======================
 region  banks   x (um)            partition centre (um)
 ======  ======  ================  ======================
-0       0-3     37.4 to 230.9     134.2
-1       4-7     284.3 to 477.8    399.5
-2       8-11    586.5 to 780.0    664.9
-3       12-15   833.5 to 1,027.0  930.2
+0       0-3     76.6 to 295.2     185.9
+1       4-7     316.3 to 534.9    461.4
+2       8-11    663.7 to 882.2    737.0
+3       12-15   903.3 to 1,121.9  1,012.6
 ======  ======  ================  ======================
 
 The macros take 55,056 um2.
@@ -133,16 +146,16 @@ over the macros.
 =============  ===========  ======  =====  =====  =====
 band           height (um)  layers  M2     M4     M6
 =============  ===========  ======  =====  =====  =====
-write channel  25.11        2 4 6   697    523    392
+write channel  40.23        2 4 6   1117   838    628
 macro row      84           6       0      0      1312
-north band     53.85        2 4 6   1495   1121   841
-total                               2192   1644   2545
+north band     53.89        2 4 6   1496   1122   842
+total                               2613   1960   2782
 =============  ===========  ======  =====  =====  =====
 
 The M2 rails take one M2 track in every 0.27 um row (7.5 tracks). The M6
 straps are pairs of 0.288 um wires every 5.4 um at this level, and we count
 them as taking 14% of M6 (twice the 7% of the plan's 10.8 um pitch). That
-leaves 1,900 M2, 1,644 M4 and 2,189 M6 tracks, 5,733 in all. The rail and
+leaves 2,265 M2, 1,960 M4 and 2,393 M6 tracks, 6,618 in all. The rail and
 strap shares are estimates.
 
 Demand at each cut, with the buffer manager's wires counted only where they
@@ -154,34 +167,84 @@ between partitions 0 and 1 and between 2 and 3, and at the die centre:
 ======  =====  =====  =======  =======  =========  ========  =====  =====  ======
 x (um)  write  read   command  framing  partition  register  other  total  demand
 ======  =====  =====  =======  =======  =========  ========  =====  =====  ======
-140     1204   1152   22       8        151        221       54     2812   49.0%
-269     1204   1152   44       8        151        221       54     2834   49.4%
-405     1204   1152   77       16       302        162       36     2949   51.4%
-532     1204   1152   88       16       302        162       36     2960   51.6%
-659     1204   1152   66       16       302        162       18     2920   50.9%
-795     1204   1152   44       8        151        103       18     2680   46.7%
-924     1204   1152   22       8        151        103       0      2640   46.0%
+192     1204   1152   22       8        151        221       54     2812   42.5%
+324     1204   1152   44       8        151        221       54     2834   42.8%
+467     1204   1152   77       16       302        162       36     2949   44.6%
+599     1204   1152   88       16       302        162       36     2960   44.7%
+731     1204   1152   77       16       302        162       36     2949   44.6%
+875     1204   1152   44       8        151        103       18     2680   40.5%
+1006    1204   1152   22       8        151        103       18     2658   40.2%
 ======  =====  =====  =======  =======  =========  ========  =====  =====  ======
 
-"Other" is scan and reset wires from the west edge to the partitions (18 a
-partition). Every cut stays under the 60% limit, with the centre at 51.6%.
+"Other" counts the scan wires from the west edge to the partitions (18 a
+partition). By this count every cut stays under the 60% limit, with the
+centre at 44.7%. M4 and M6 alone hold 4,353 tracks, so without M2 the centre
+cut would reach 68%.
 
-Note that M4 and M6 alone hold 3,833 tracks, so without M2 the centre cut
-would reach 77%. The budget counts M2 in the two cell bands because the top's
-own cells are sparse there: about 13,900 um2 of cells at first synthesis
-(68,908 um2 less the macros) in about 84,000 um2 of band, so 17%, before
-repair buffers. This is the least certain part of the budget. The global
-route of the top checks it, and the flow does not route yet. A wider write
-channel is the fix if it overflows.
+The global route of the top, not this budget, is the judge of the bands. It
+stops the flow with an error where congestion remains. The first global route
+of the top (run r08) overflowed on the die of 1,105.6 x 276.4 um, which had a
+25 um write channel and 7 um pin channels. 24% of the die was over capacity,
+by up to 325%. The hot spots were the write channel above partitions 1 and 2
+and the pin channels of the macro row. Each pin channel had to carry about 540
+nets to the pins of the two macros facing it, against about 430 vertical
+tracks (M3, M5 and M7) in 7 um, and the budget has no term for that. With a
+40 um write channel and 12 um pin channels (a die of 1,166 x 291.5 um) 12% of
+the die was still over capacity, by up to 155%. The die has since grown with
+the partition to its present size, and its own global route decides whether
+the bands are now wide enough.
+
+The budget also under-counts. The router counted 4,644 nets across the die
+centre, against the 2,960 above, which would be 70% of the 6,618 tracks. A
+12 um pin channel holds 333 M3, 250 M5 and 187 M7 tracks, 770 before the straps
+take their share, for its 540 nets.
+
+The global route keeps back a share of each layer's tracks:
+
+=====  =========  =====
+layer  partition  top
+=====  =========  =====
+M2     50%        35%
+M3     35%        20%
+M4     25%        15%
+M5     20%        15%
+M6     20%        15%
+M7     not used   15%
+=====  =========  =====
 
 Clock plan
 ----------
 
-``core_clk`` enters at the north edge centre (x = 532.2 um). The top builds a
+``core_clk`` enters at the north edge centre (x = 599.24 um). The top builds a
 trunk to the four partition ``core_clk`` pins at the centres of their north
-edges. The far pins (``u_port0`` and ``u_port3``) are 398 um east-west and
-163 um north-south from the root, 561 um of trunk that crosses the macro row
-on M7. The near pins are 296 um away, and their branches are delayed to match.
+edges. The far pins (``u_port0`` and ``u_port3``) are 413 um east-west and
+178 um north-south from the root, 591 um of trunk that crosses the macro row.
+The near pins are 316 um away, and their branches are delayed to match.
+
+Each functional clock passes a scan mux on its way in (``core_clk`` and
+``hclk`` at the top), which synthesis makes into one complex gate. The flow
+moves each of these muxes to its clock pin before the tree is built, so that
+the tree starts at the pin and the slow scan clock takes the long wire
+instead. In a trial this cut the top's insertion from 918 to 485 ps. Tree
+wires are estimated on M5, which the trees use.
+
+The trees are built from SLVT buffers:
+
+==========================  ======================  ============================
+setting                     partition               top
+==========================  ======================  ============================
+root buffer                 ``BUFx16f``             ``BUFx12f``
+tree buffers                ``BUFx4``, ``BUFx8``,   ``BUFx4``, ``BUFx8``,
+                            ``BUFx12f``             ``BUFx12f``, ``BUFx16f``
+sink cluster                24 sinks, 30 um         24 sinks, 40 um
+skew bound of the builder   40 ps                   60 ps
+==========================  ======================  ============================
+
+The top's root is a ``BUFx12f`` because it also heads every branch behind a
+clock gate, and the gate's x1 cell cannot drive a larger one. In the partition
+the SLVT buffers cut the insertion from 383 ps (LVT) to 333 ps. In run r08 the
+partition's registers lie within 266 to 357 ps at SS. That is a spread of
+91 ps, over the 60 ps allowed within a partition.
 
 Insertion delay:
 
@@ -194,17 +257,20 @@ margin under the cap                            at least 30 ps
 insertion cap at the latest register            650 ps
 ==============================================  ==========
 
-We estimate the trunk at about 355 ps at SS (eight repeaters of about 35 ps
-over 561 um, plus 75 ps for the mux and root buffer). That is 5 ps over its
-share on the grown die, taken from the margin, which leaves 25 ps. The
-partition's tree also grows with the taller partition. Both are estimates,
-and the split is derived again once the clock tree is built.
+These trees do not meet the split. The partition's tree alone takes about
+340 ps at SS, 90 ps over its share. The insertion at the routed top is in
+the run records (``runs/``).
+
+The long partition tree also costs time at the partition's top-side pins.
+Each side of a 340 ps tree sees 5% OCV, about 35 ps in all, which the
+partition takes in its share. The partition keeps 240 ps of the 640 ps cycle
+at these pins and the top gets 400 ps (``constraints/ibuf_port.sdc``).
 
 The top's own registers are balanced to the mean arrival at the partitions'
 registers, which the partition's timing view gives as its clock latency, and
 not to the partition pins. Skew is at most 120 ps outside the scheduled groups
-and 60 ps within a partition, and registers on port paths sit on balanced
-leaves within 30 ps of the mean.
+and 60 ps within a partition. The sign-off command holds registers on port
+paths within 30 ps of the mean at every corner.
 
 Scheduled skew (arrival at SS against the mean register arrival):
 
@@ -223,18 +289,41 @@ walker next-pointer registers         0        loop endpoint. The SRAM to regist
 all other registers                   0
 ====================================  =======  =================================================
 
-Routed arrivals at SS must land within 15 ps of this plan. The SRAMs get their
-own leaf nets from the tree so that their offsets can be set. The SRAM timing
+Routed arrivals at SS must land within 15 ps of this plan. The SRAM clock pins
+leave the core clock while its tree is built, since the builder would
+otherwise give them a separate macro tree. They then get a tree of their own
+(``flow/sram_clock.tcl``):
+
+* The root (a ``BUFx12f``) stands at x = 599.24 um and y = 258 um
+  (``sram_root_y``), in the north band near the ``core_clk`` pin.
+* It hangs from the ungated core clock tree behind the top's scan mux, at a
+  net within 300 um of the root. Arrivals are read with the scan mode held
+  off, against the mean arrival at the top's own registers.
+* The first guess allows 220 ps through the SRAM tree. In up to four rounds
+  the root moves to the latest net that still lands the SRAMs no later than
+  planned, since the tree's steps are 30 to 40 ps apart.
+* ``BUFx2`` delay cells in front of the root, about 16 ps each and at most
+  eight, are then added until the SRAMs' mean arrival is within 5 ps of the
+  plan. A cell that takes them further away comes out again.
+* The tree is built with clusters of 12 and a 30 ps skew bound, and repair
+  leaves the root and delay cells alone.
+
+In a trial the SRAMs landed -8.7 to +1.1 ps from the plan, and hold at the
+sampled SRAM data inputs was met at FF (+32.9 and +113.4 ps). An earlier root
+in the write channel landed the SRAMs on plan at SS but 184 ps late at FF,
+because its path ran through the wire-heavy trunk ahead of the mux. The root
+therefore hangs behind the mux and stands near the clock pin. The SRAM timing
 behind these offsets comes from typical-only Liberty views, so the offsets and
 the hold figures are estimates until the SRAM views are replaced.
 
 Each ``rx_clk{p}`` enters at the south edge under its partition and drives
 only the receive front end (input registers and the 16-entry FIFO), with
-insertion at most 380 ps and skew at most 60 ps. The input registers sit on an
-early branch, about 60 ps ahead at SS, and the partition fixes the remaining
-fast-corner hold of the ``link_*`` inputs itself, so that the top adds no
-buffers on them. ``hclk`` and ``scan_clk`` enter at the west edge and are muxed
-with ``core_clk`` and the receive clocks behind each level's clock-mux wrapper.
+insertion at most 380 ps and skew at most 60 ps. The flow builds the receive
+tree like the core tree, with no early branch for the input registers. The
+partition's hold repair at both corners fixes the fast-corner hold of the
+``link_*`` inputs itself, so that the top adds no buffers on them. ``hclk``
+and ``scan_clk`` enter at the west edge and are muxed with ``core_clk`` and
+the receive clocks behind each level's clock-mux wrapper.
 
 Power grid
 ----------
@@ -243,7 +332,7 @@ Static IR drop is limited to 2% of each rail in total. The drops of the two
 levels add, so we share the limit as 0.8% in the partition and 1.2% at the
 top. At the 0.63 V slow corner that is 5.0 mV and 7.6 mV. The top takes the
 larger share because it carries the current of all four partitions and of the
-64 macros (32 x 4 mW + 32 x 2 mW = 192 mW) along the 1,064 um strip, while the
+64 macros (32 x 4 mW + 32 x 2 mW = 192 mW) along the 1,198 um strip, while the
 partition's drop is local below its own straps.
 
 ==========  ============================  ======================================
@@ -260,7 +349,12 @@ M7          not used                      north-south straps of 0.544 um every
                                           the partitions' M6 straps
 ==========  ============================  ======================================
 
+The partition's M6 straps are its supply pins. The M6 to M7 vias use a cut
+pitch of 78 nm, because the default array puts the V6 cuts 34 nm apart and the
+rules ask for 45 nm.
+
 The strap widths are the starting point. We widen the top's M7 straps if
 the first IR-drop run misses its 1.2%, and that run rests on the macro powers
-above, not on the SRAM views. No IR-drop run is recorded yet, so the shares
-are a budget, not a result.
+above, not on the SRAM views. ``checks/ir_share.py`` adds the two levels'
+drops on each rail. No IR-drop run is recorded yet, so the shares are a
+budget, not a result.

@@ -118,6 +118,186 @@ check                              what it covers
                                    at the top (``tools/README.rst``)
 =================================  ==========================================================
 
+Checks on the routed design
+---------------------------
+
+Five checks of our own read the routed netlists (``build/LEVEL/final.v``),
+their parasitics and the sign-off command's reports. Each prints a PASS or
+FAIL line at the end and exits non-zero on a failure, and an input it cannot
+read is a failure too. ``make test`` runs the scan shift, the reset check,
+flat timing and the clock check on the routed netlists (the steps
+``netlist-checks`` and ``timing-checks``). ``make signoff`` runs the same
+checks and then the IR share, after the sign-off command has run at both
+levels.
+
+Scan shift
+^^^^^^^^^^
+
+``checks/scan_shift.py LEVEL NETLIST`` reads one level's flat netlist and the
+chain count and first ``scan_in`` bit from its flow settings (bits 0 to 7 in
+the partition, 32 to 39 at the top). It first traces every chain from its
+``scan_in`` bit, through buffers and inverters, from ``SI`` to ``QN`` of each
+scan flop, to its ``scan_out`` bit. A chain that breaks, forks, ends on
+another ``scan_out``, enters a partition or meets a flop twice is a fault, and
+so is a scan flop on no chain, a scan flop without a net on ``SE``, or a chain
+whose length is outside the even split of the flops. At the top, each
+partition's chain ``c`` of ``u_port{p}`` must be reached from ``scan_in[8p+c]``
+alone and reach ``scan_out[8p+c]`` alone.
+
+It then shifts 128 pattern bits through every chain in the simulator, with
+``scan_mode`` and ``scan_en`` high and a 10 ns scan clock. The pattern is 0011
+repeated, with a window of zeros that holds a single 1 at a place of each
+chain's own, so that a chain one flop long or short, or two chains crossed,
+show at ``scan_out`` against the traced length and inversion parity. The
+kit's RVT cell models stand in for the LVT and SLVT cells, and flop outputs get
+10 ps of delay, because at zero delay a flop whose clock passes fewer buffers
+than its neighbour's could race it. At the top each partition is replaced by
+one plain flop a chain. The check fails on any fault of the trace, a chain
+that does not shift cleanly, a simulator exit other than 0, a bench that does
+not finish, or a simulation longer than the timeout (one hour by default).
+
+Reset check
+^^^^^^^^^^^
+
+``checks/xcheck.py LEVEL NETLIST`` simulates the gate netlist from unknown in
+the four-state simulator, with the same cell models. The clocks run at the
+function bench's phases, so the receive clocks drift against ``core_clk``.
+Every input is low except ``ahb_ready``, which idles high. ``hresetn`` is
+released after two ``hclk`` cycles, and ``core_rst_n`` and every ``rx_rst_n``
+together once ``core_clk`` and each ``rx_clk`` have had 16 edges. Every bit of
+every control output is then sampled on each falling edge of ``core_clk`` for
+50 cycles, and an X or Z fails the check with its port, bits and first cycle.
+It also fails on a simulator exit other than 0, a bench that does not finish
+its cycles, a missing netlist, a netlist line it cannot parse, or a timeout
+(one hour by default). At the top the partitions are the partition's routed
+netlist, which ``make`` passes with ``--partition``, or else its RTL.
+
+A control output is every output not listed as data in ``DATA`` in
+``checks/xcheck.py``. ``--data`` adds patterns for one run, and the log
+prints them.
+
+==============  ==================================================================
+level           outputs taken as data
+==============  ==================================================================
+``ibuf_port``   ``wr_data``, ``wr_check``, ``wr_block``, ``reg_rdata``,
+                ``scan_out``, ``hreq_vl``, ``hreq_oport``, ``hreq_blocks``,
+                ``chain_block``, ``chain_vl``, ``chain_desc``, ``pf_block``,
+                ``pf_tag``, ``wk_first``, ``wk_bytes``, ``wk_vl``
+``ibuf_top``    ``xbar0_data`` to ``xbar3_data``, ``ahb_rdata``, ``scan_out``,
+                ``xbar*_req_vl``, ``xbar*_req_oport``, ``xbar*_req_blocks``
+==============  ==================================================================
+
+The payload fields of valid-qualified transfers are in this list because
+their registers have no reset, so they stay unknown until the first transfer.
+This is a known weakness. A payload that is still unknown when its valid rises
+is not seen by this check, and only the bench's own traffic covers it.
+
+Flat timing
+^^^^^^^^^^^
+
+``checks/flat_timing.sh`` runs ``checks/flat_timing.tcl`` in four sessions of
+the layout tool's timer (four threads each), one for each mode (func and
+shift) and corner (slow and fast), since a session with several corners mixes
+their views. Each session reads the standard cells at its corner (exactly one
+library for each cell group and threshold voltage), the SRAMs' typical
+views, and both routed netlists, linked as one design with the partition's
+netlist under all four instances. It reads the top's parasitics
+(``final.spef``) and the partition's at each ``u_port`` instance. A net that
+is only partly annotated fails, since it means that a parasitics file does not
+match its netlist. So does any loaded net without parasitics, other than the
+constant nets of tie cells, and the names go to
+``build/flat/MODE_CORNER_unannotated.txt``.
+
+The top's constraints are then read in the session's mode, with propagated
+clocks, on-chip variation from their derates (5%, and 10% on the SRAMs), and
+clock reconvergence pessimism removed. The check takes the worst setup slack
+at the slow corner and the worst hold slack at both, and it fails on a
+negative slack, a check with no constrained path, or a result that a session
+did not print. Reports of the worst paths are written to ``build/flat``.
+``FLAT_DEVELOPMENT=1`` runs the script on the placed netlists without
+parasitics, and such a run never passes.
+
+Clocks
+^^^^^^
+
+``checks/clocks.tcl`` loads the same design in functional mode at the corner
+that ``FLAT_CORNER`` names, and ``make`` runs it at both. A register's arrival
+is the mean of its early and late arrival, which takes out the derates, and
+its insertion is the late arrival. Skew is the spread of the arrivals over the
+registers named. The idle ``scan_clk`` input is not timed as data here,
+because the clock muxes would pass it on to the clock pins.
+
+===============================================  ===============================
+item                                             limit
+===============================================  ===============================
+``core_clk`` insertion at the latest register    650 ps
+``core_clk`` skew over the chip                  120 ps
+``core_clk`` skew within each partition          60 ps
+``rx_clk0`` to ``rx_clk3`` insertion             380 ps
+``rx_clk0`` to ``rx_clk3`` skew                  60 ps
+48 data SRAMs and 16 link SRAMs, clock pin       -60 ps, within 15 ps at the slow
+against the mean ``core_clk`` register arrival   corner (shown only at fast)
+hold buffers (cells named ``hold<N>``), share    under 7%, and a level with none
+of the standard-cell area of the top and of      fails
+``u_port0``
+===============================================  ===============================
+
+It also fails on a register clocked on a falling edge, a clock that reaches
+no register, an SRAM count other than 48 and 16, or a clock pin without an
+arrival.
+
+IR share
+^^^^^^^^
+
+``checks/ir_share.py`` reads the sign-off command's report of each level
+(``build/signoff/ibuf_port/report.json`` and
+``build/signoff/ibuf_top/report.json``). It takes the static IR drop of every
+rail from the ``ir`` check, in percent of the supply, and adds the
+partition's and the top's on each rail against the 2% limit. A level over its
+own share (0.8% and 1.2%) is noted but does not fail here, because the
+sign-off command judges each level's share. The check fails with an error on
+a missing or unreadable report, a report of the other level, a missing ``ir``
+check, a rail without a drop, a missing ``ir_drop_pct`` figure or one that
+differs from the worst rail, and rails that differ between the levels.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+Each check was seen to fail on these faults:
+
+==========================  ==================================================
+check                       planted fault
+==========================  ==================================================
+scan shift                  a chain cut, two flops swapped across chains, two
+                            adjacent flops swapped, a flop's scan enable
+                            undriven or tied low, and two partition scan
+                            inputs crossed at the top
+reset check                 ``wk_valid`` undriven, ``ahb_readyout``
+                            undriven, a missing file, an unparsed line, a
+                            timeout, and a simulator exit of 1
+flat timing and clocks      a missing parasitics file or netlist, a missing
+                            fast library, a bad mode name, the top's
+                            parasitics given for the partition, parasitics
+                            from before the clock tree, and one clock net
+                            deleted from the parasitics
+IR share                    made-up reports with 0.93 + 1.15 = 2.08%, and a
+                            missing report, check, rail or figure
+==========================  ==================================================
+
+Results on routed netlists
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+===========  =============  ======================================
+check        level          result
+===========  =============  ======================================
+scan shift   ``ibuf_port``  pass, 8 chains of 3,834 flops, 20 s
+reset check  ``ibuf_port``  pass, 7 s
+===========  =============  ======================================
+
+Nothing else has run on routed netlists yet. The scan shift and the reset
+check of the top, flat timing, the clock check and the IR share are still to
+run.
+
 Murphi models
 -------------
 

@@ -17,7 +17,7 @@ global_route -start_incremental
 repair_timing -setup -max_utilization $repair_utilization -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

@@ -8,12 +8,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
-# Global routing stops with an error where congestion remains, which ends
-# the stage.
+# Congestion that remains is counted for the flow gate and left to the
+# detailed router, so that the layout always reaches sign-off.
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/groute_congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR
@@ -24,11 +24,18 @@ repair_design
 repair_timing -setup -max_utilization $repair_utilization -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/groute_congestion_final.rpt
 check_placement
 global_connect
 estimate_parasitics -global_routing
 
+# OVERFLOW
+# Each entry of the final congestion report is one gcell edge over capacity.
+set overflow 0
+if {[file exists $build/reports/groute_congestion_final.rpt]} {
+  set overflow [regexp -all -line {^violation type} [read [open $build/reports/groute_congestion_final.rpt]]]
+}
+
 write_reports groute
-write_summary groute
+write_summary groute [list overflow_edges $overflow]
 write_db $build/7_groute.odb

@@ -12,10 +12,16 @@ set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 
 # UNGATED TREE
-# Nets reached from the core clock pin through the scan mux and buffers
-# alone. A net behind a clock gate would gate the SRAMs with it.
+# Nets reached from the output of the top's scan mux through buffers alone.
+# The trunk ahead of the mux, which feeds the partitions, is left out, and
+# so is every net behind a clock gate, which would gate the SRAMs with it.
 set tree_nets {}
-set queue [list [[$block findBTerm core_clk] getNet]]
+set queue {}
+foreach iterm [$clock_mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend queue [$iterm getNet]
+  }
+}
 while {[llength $queue] > 0} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -25,7 +31,7 @@ while {[llength $queue] > 0} {
       continue
     }
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] && $inst ne $clock_mux} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
     foreach output [$inst getITerms] {
@@ -69,7 +75,10 @@ set target [expr {[mean_register_arrival] + $sram_clock_offset}]
 puts "sram clock: target arrival [format %.1f $target] ps"
 
 # ROOT AND TREE
-# The root stands in the write channel under the centre of the macro row.
+# The root stands in the north band near the core_clk pin and the scan mux.
+# In the write channel its feed ran through the trunk ahead of the mux,
+# whose wire-heavy delay scales less than the registers' tree between
+# corners, so the SRAMs landed on plan at SS and 184 ps late at FF.
 set die [$block getDieArea]
 set root_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set root_y [expr {round($sram_root_y * $dbu)}]
@@ -99,42 +108,80 @@ if {[llength $drivers] == 0} {
   error "sram clock: no tree net within reach of the root"
 }
 
-# First guess: the SRAM tree takes sram_tree_delay from the root's input.
+# ROUNDS
+# The root hangs from the latest tree net that still lands the SRAMs no
+# later than planned, since the tree steps are 30 to 40 ps apart. Delay
+# buffers in front of the root then take up the rest.
+proc measure_srams {} {
+  global root target
+  estimate_parasitics -placement
+  set arrivals [sram_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [iterm_arrival [$root findITerm A]] $mean [expr {[lindex $arrivals 0] - $target}] [expr {[lindex $arrivals end] - $target}]]
+}
+
 set wanted [expr {$target - $sram_tree_delay}]
 set wire_delay 0.0
-for {set round 0} {$round < 5} {incr round} {
+set built 0
+for {set round 0} {$round < 4} {incr round} {
   set best ""
-  set best_error 1e9
-  foreach driver $drivers {
-    lassign $driver net arrival
-    set error [expr {abs($arrival + $wire_delay - $wanted)}]
-    if {$error < $best_error} {
-      set best_error $error
+  foreach driver [lsort -real -index 1 $drivers] {
+    if {[lindex $driver 1] + $wire_delay <= $wanted + $sram_clock_tolerance / 2} {
       set best $driver
     }
+  }
+  if {$best eq ""} {
+    set best [lindex [lsort -real -index 1 $drivers] 0]
   }
   set input [$root findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
   $input connect [lindex $best 0]
-  if {$round == 0} {
+  if {!$built} {
     clock_tree_synthesis -clk_nets sram_clock_tree -root_buf $cts_root_buffer -buf_list $cts_buffers \
       -sink_clustering_size $sram_cluster_size -max_skew $sram_max_skew
     set_propagated_clock [all_clocks]
+    set built 1
   }
-  estimate_parasitics -placement
-  set root_arrival [iterm_arrival $input]
+  lassign [measure_srams] root_arrival mean early late
   set wire_delay [expr {$root_arrival - [lindex $best 1]}]
-  set arrivals [sram_arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set wanted [expr {$root_arrival + $target - $mean}]
-  set early [expr {[lindex $arrivals 0] - $target}]
-  set late [expr {[lindex $arrivals end] - $target}]
   puts [format "sram clock: round %d, root at %.1f ps on %s, SRAMs %+.1f to %+.1f ps off plan" $round $root_arrival [[lindex $best 0] getName] $early $late]
-  if {max(abs($early), abs($late)) <= $sram_clock_tolerance} {
+  if {$mean <= $target + $sram_clock_tolerance / 2} {
     break
   }
+}
+
+# DELAY BUFFERS
+# Each buffer adds about 16 ps. One that takes the SRAMs further from plan
+# comes out again.
+set delay_master [$db findMaster $sram_delay_buffer]
+for {set step 0} {$step < 8 && $mean < $target - $sram_clock_tolerance / 2} {incr step} {
+  set input [$root findITerm A]
+  set source [$input getNet]
+  set delay [odb::dbInst_create $block $delay_master sram_clock_delay_$step]
+  $delay setLocation $root_x [expr {$root_y + ($step + 1) * 270}]
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_delayed_$step]
+  $net setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $source
+  [$delay findITerm Y] connect $net
+  $input connect $net
+  set before $mean
+  lassign [measure_srams] root_arrival mean early late
+  if {abs($mean - $target) > abs($before - $target)} {
+    $input disconnect
+    $input connect $source
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    lassign [measure_srams] root_arrival mean early late
+    puts [format "sram clock: delay %d taken out, SRAMs %+.1f to %+.1f ps off plan" $step $early $late]
+    break
+  }
+  set_dont_touch [get_cells [$delay getName]]
+  puts [format "sram clock: delay %d, SRAMs %+.1f to %+.1f ps off plan" $step $early $late]
 }
 unset_case_analysis [get_ports scan_mode]
 

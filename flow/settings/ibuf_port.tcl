@@ -1,12 +1,12 @@
 # FLOORPLAN
-# Synthesis gives 84,224 cells and 14,958 um2, with 30,456 registers. After
-# the scan swap, port buffers and setup repair the placed cells take 18,001
-# um2, and the clock tree and hold repair add about 5%, so the routed cells
-# take about 18,900 um2. At 68% that is a core of 27,800 um2. The width
-# follows from the die's 4:1 outline (see the top's settings): 4,878 sites of
-# 0.054 um by 391 rows of 0.27 um (263.41 x 105.57 um).
+# Synthesis gives 87,108 cells. Routed, with the scan swap, clock tree, hold
+# and setup repair, the cells took 20,151 um2, 72% of a core of 391 rows, and
+# 20,285 um2 in a core of 417 rows (run r08). For 68% with a little room the
+# core is 4,878 sites of 0.054 um by 421 rows of 0.27 um (263.41 x 113.67 um,
+# 29,942 um2), and the width still follows the die's 4:1 outline (see the
+# top's settings).
 set core_sites 4878
-set core_rows 391
+set core_rows 421
 set core_margin {1.35 1.35 1.08 1.08}   ;# bottom top left right, in um
 set tap_distance 20
 set macro_halo 0.0
@@ -43,4 +43,3 @@ set hold_margin 4
 # ROUTING
 # Shares of each layer's tracks kept back from global routing.
 set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2}
-set route_clock_ndr 1

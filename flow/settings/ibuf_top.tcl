@@ -1,20 +1,22 @@
 # FLOORPLAN
-# Four partitions of 265.57 x 108.27 um with 10 um channels make a row of
-# 1,092.3 um. From south to north the die holds a 5 um margin, the
-# partitions, a 25 um write channel, the 84 um macro row and a 54 um north
-# band, 276.4 um in all, and the width is four times that.
-set die_width 1105.6
-set die_height 276.4
+# Four partitions of 265.57 x 116.37 um with 10 um channels make a row of
+# 1,092.3 um, centred. From south to north the die holds a 5 um margin, the
+# partitions, a 40 um write channel, the 84 um macro row and a 54 um north
+# band, 299.6 um in all, and the width is four times that. The write channel
+# and the pin channels between macro columns were widened after the first
+# global route of the top overflowed in both.
+set die_width 1198.48
+set die_height 299.62
 set core_margin 1.08
 set tap_distance 20
 
 set port_y 5.13
 set port_channel 10.0
 
-# The macro row starts 25 um above the partitions, on a row boundary.
-set macro_y 138.51
+# The macro row starts 40 um above the partitions, on a row boundary.
+set macro_y 161.73
 set macro_row_height 84.0
-set pin_channel 7.0
+set pin_channel 12.0
 set back_gap 2.0
 set region_gap 4.0
 set macro_halo 1.0
@@ -37,7 +39,7 @@ set scan_in_first 32
 
 # PLACEMENT
 set repair_utilization 80
-set place_density 0.75
+set place_density 0.6
 
 # FENCES
 # Sizes in um. Nets of more pins than fence_fanout, such as clock, reset and
@@ -51,7 +53,7 @@ set fence_centre_north_width 300.0
 set fence_fanout 12
 
 # CLOCK TREE
-# The trunk runs 550 um from the north-centre pin to the far partitions.
+# The trunk runs about 590 um from the north-centre pin to the far partitions.
 # The root cell also heads every branch behind a clock gate, whose x1 gate
 # can't drive a larger one.
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
@@ -64,16 +66,16 @@ set hold_margin 4
 # SRAM TREE
 # Planned arrival of every SRAM clock pin against the mean register arrival
 # at the slow corner, and how close it must land. The SRAMs' own tree has
-# its root in the middle of the write channel and takes about 300 ps across
-# the macro row.
+# its root in the north band near the core_clk pin, within reach of the
+# tree behind the scan mux, and takes about 220 ps across the macro row.
 set sram_clock_offset -60.0
 set sram_clock_tolerance 10.0
-set sram_root_y 126.0
+set sram_root_y 258.0
 set sram_root_reach 300.0
-set sram_tree_delay 300.0
-set sram_cluster_size 4
-set sram_max_skew 20
+set sram_tree_delay 220.0
+set sram_cluster_size 12
+set sram_max_skew 30
+set sram_delay_buffer BUFx2_ASAP7_75t_SL
 
 # ROUTING
-set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
-set route_clock_ndr 1
+set route_adjustments {M2 0.35 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
