@@ -39,7 +39,7 @@ set scan_in_first 32
 
 # PLACEMENT
 set repair_utilization 80
-set place_density 0.6
+set place_density 0.75
 
 # FENCES
 # Sizes in um. Nets of more pins than fence_fanout, such as clock, reset and
@@ -78,4 +78,4 @@ set sram_max_skew 30
 set sram_delay_buffer BUFx2_ASAP7_75t_SL
 
 # ROUTING
-set route_adjustments {M2 0.35 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
