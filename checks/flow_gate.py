@@ -11,6 +11,7 @@ GATES = {
     "unconnected_supply_pins": "supply pins on no supply net",
     "unrouted_nets": "unrouted nets",
     "router_violations": "router DRC violations",
+    "overflow_edges": "global-route edges over capacity",
 }
 
 
@@ -44,7 +45,9 @@ def main(levels):
         stage = values.get("stage", "?")
         for gate, meaning in GATES.items():
             if gate not in values:
-                if gate in ("unrouted_nets", "router_violations") and stage != "route":
+                if gate in ("unrouted_nets", "router_violations") and stage not in ("route", "eco"):
+                    continue
+                if gate == "overflow_edges" and stage != "groute":
                     continue
                 failures.append(f"{level}: {gate} not reported at stage {stage}")
                 continue

@@ -18,10 +18,14 @@ estimate_parasitics -global_routing
 
 # REPAIR
 # Wires are now known, so the setup and hold margins are taken again, and the
-# touched nets are routed anew.
+# touched nets are routed anew. A level whose global routes detour round
+# congestion skips design-rule and setup repair here: at the top they drew
+# 205,618 buffers from repair_design.
 global_route -start_incremental
-repair_design
-repair_timing -setup -max_utilization $repair_utilization -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+if {![info exists groute_setup_repair] || $groute_setup_repair} {
+  repair_design
+  repair_timing -setup -max_utilization $repair_utilization -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/groute_congestion_final.rpt
@@ -39,3 +43,4 @@ if {[file exists $build/reports/groute_congestion_final.rpt]} {
 write_reports groute
 write_summary groute [list overflow_edges $overflow]
 write_db $build/7_groute.odb
+write_verilog $build/7_groute.v

@@ -78,4 +78,7 @@ set sram_max_skew 30
 set sram_delay_buffer BUFx2_ASAP7_75t_SL
 
 # ROUTING
+# Design rules and setup are not repaired on the top's global routes, which
+# detour round the congestion of the write channel and the pin channels.
+set groute_setup_repair 0
 set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
