@@ -158,6 +158,12 @@ if {$mode ne "func"} {
   set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
 }
 
+# The functional mode times the idle scan inputs from 0 ps, so the flow's
+# mode does too, and hold repair covers the first flop of every chain.
+if {$mode eq "flow"} {
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_in*]
+}
+
 # IDLE TEST AND CLOCK PORTS
 # In functional mode the scan ports carry nothing, and scan_clk stops at the
 # clock muxes that case analysis holds, as hclk does in shift. They get the
