@@ -32,7 +32,7 @@ cp "${libraries[@]}" "$run_dir/in/lib/"
 
 # NETLIST
 if [ -z "$netlist" ]; then
-  LEVEL=$level BUILD_DIR=$build PLATFORM_DIR=$platform LEC_NETLIST=$run_dir/in/net.v LEC_STAGE=${LEC_STAGE:-8_route} \
+  LEVEL=$level BUILD_DIR=$build PLATFORM_DIR=$platform LEC_NETLIST=$run_dir/in/net.v LEC_STAGE=${LEC_STAGE:-9_eco} \
     ${PNR:-laypnr} -exit -no_init -no_splash -threads "$threads" -log "$run_dir/netlist.log" tools/lec_netlist.tcl > /dev/null
 else
   cp "$netlist" "$run_dir/in/net.v"
