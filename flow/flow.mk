@@ -3,6 +3,7 @@ include tools/tools.mk
 # SETTINGS
 THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 FLOW_LEVELS := ibuf_port ibuf_top
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 
