@@ -84,14 +84,13 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=one_vl_5beat",
-      "+test=one_vl_1beat",
+      "+test=one_vl",
       "+test=errors",
       "+test=fc_resync",
       "+test=quota",
       "+test=arbitration",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=collision"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,11 +12,11 @@ cover that does not exist yet is called missing.
 =====  ==========================================  ========  ============================================  ============================================
 case   failing case                                severity  fix                                           cover
 =====  ==========================================  ========  ============================================  ============================================
-R1     Back-to-back 5-beat packets on one VL       serious   Descriptor FIFO per VL filled at commit,      ``one_vl_5beat``, ``one_vl_1beat``,
-       start about 12 cycles apart, because the              prefetch of linked packets, pipelined head    ``out_gbps`` of ``workload``
+R1     Back-to-back 5-beat packets on one VL       serious   Descriptor FIFO per VL filled at commit,      ``one_vl`` (both parts), ``out_gbps`` of
+       start about 12 cycles apart, because the              prefetch of linked packets, pipelined head    ``workload``
        next head is found only at the end of the             requests, walker queue
        packet, so the port runs at 31%
-R2     With prefetch inside the walker a 5-beat    serious   Prefetch moved out of the walker, which       ``one_vl_1beat``, ``workload``
+R2     With prefetch inside the walker a 5-beat    serious   Prefetch moved out of the walker, which       ``one_vl`` (1-beat part), ``workload``
        packet needs four two-cycle trips (62%)               starts the next packet's first block in the
                                                              cycle after the last
 R3     The allocator fixes a write's bank 6        serious   Every access decided ahead of its SRAM edge,  RTL assertions ``a_no_read_under_write`` and
@@ -28,15 +28,15 @@ R3     The allocator fixes a write's bank 6        serious   Every access decide
                                                              slip only delays the credit-controlled read
                                                              link. This reverses the plan, in which reads
                                                              came first and waited only for other reads
-R4     A walker read and a free-list pop, or a     moderate  Free-list head, next and third in registers,  ``bufmgr.m``. Missing in the bench
-       free push and a commit, meet on one link              refilled in idle read slots, walker reads     (``collision`` is not written)
-       SRAM port in one cycle                                first, write queue with address compare
-R5     A commit writes a last block's next field   moderate  The walker stops at the packet length and     ``bufmgr.m``, ``one_vl_5beat``
+R4     A walker read and a free-list pop, or a     moderate  Free-list head, next and third in registers,  ``bufmgr.m``, ``collision`` (walker reads
+       free push and a commit, meet on one link              refilled in idle read slots, walker reads     with linked packets, prefetch and refills on
+       SRAM port in one cycle                                first, write queue with address compare       every bank)
+R5     A commit writes a last block's next field   moderate  The walker stops at the packet length and     ``bufmgr.m``, ``one_vl`` (5-beat part)
        while the walker reads it, and blocks of              takes descriptors only from the partition,
        other packets are freed                               links read only by prefetch
-R6     A reset of one domain leaves the receive    serious   Either reset clears both pointers, held at    ``resets`` (seeds 1 to 3). Missing: resets
-       FIFO pointers apart, so old packets are               zero until both domains are out of reset,     from random states (``reset_random`` is not
-       replayed with good CRCs                               the cut packet is counted                     written)
+R6     A reset of one domain leaves the receive    serious   Either reset clears both pointers, held at    ``resets`` from a random start, with each
+       FIFO pointers apart, so old packets are               zero until both domains are out of reset,     receive and core reset in each cycle of a
+       replayed with good CRCs                               the cut packet is counted                     start beat's crossing
 R7     Core reset alone sets ABR to 0 while the    serious   No update on a VL until a good flow-control   ``credit.m``, ``resets``
        peer's FCTBS is 3,000, handing out credit             packet loads ABR, read-link credits reset
        the buffer cannot hold                                only with the crossbar
@@ -46,9 +46,9 @@ R8     Quota lowered below use wraps ``quota - in  serious   FCCL = ABR + min(ma
 R9     A transfer in the first cycle after         moderate  ``hresetn`` releases the slave directly, the  ``resets``
        ``hresetn`` (or a start beat just after               first transfer or beat accepted is specified
        ``rx_rst_n``) is lost
-R10    32 VLs x 65 blocks exceed 2,048, so a       moderate  Quota sum limited and refused beyond it,      ``quota``. Missing: the largest packet on
-       4,096-byte MTU cannot be served on every              equal default serves a 2,048-byte MTU         each VL (``largest`` is not written)
-       VL
+R10    32 VLs x 65 blocks exceed 2,048, so a       moderate  Quota sum limited and refused beyond it,      ``quota``, ``errors`` (the largest packet on
+       4,096-byte MTU cannot be served on every              equal default serves a 2,048-byte MTU         VL 0 of every port and on VLs 1 to 7 spread
+       VL                                                                                                  over the ports)
 R11    At x = 380 um the buses need over 90% of    serious   Link SRAMs at the row centre, 25 um write     Cut table in ``doc/floorplan.rst`` (an
        the tracks                                            channel, a track budget per cut at 60%        estimate). Missing: the top's global route,
                                                                                                            since the flow stops at placement
@@ -63,22 +63,22 @@ R14    The far trunk and partition tree reach 660  moderate  Top balanced to the
        partition pins gives 280 ps of skew                   with 30 ps margin
 R15    The top's register list gives about 87,000  moderate  No separate bank input register, top counted  Cell counts in ``runs/runs.csv`` (r01
        cells against a 72,000 ceiling                        again at first synthesis                      onwards)
-a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``quota`` (quota at the limit), ``workload``
-       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always
-       empty cannot stage, and loses packets that            span at least four banks
-       were within credit
+a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``quota`` (quota at the limit),
+       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      ``workload``, ``collision``. Known miss:
+       empty cannot stage, and loses packets that            span at least four banks                      ``collision +short_fill`` loses a packet
+       were within credit                                                                                  within credit
 b      A gap between a block's two beats lets      serious   A block is asked for only when both beats or  ``bufmgr.m``, RTL assertion
-       another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``. Missing in the
-       between, and the second beat collides                 leave in consecutive cycles                   bench (``collision`` is not written)
+       another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``, ``collision``
+       between, and the second beat collides                 leave in consecutive cycles                   (reads that wait for writes on their edges)
 c      A link restart leaves the old ABR and last  serious   ``rx_rst_n`` also invalidates ABR and the     ``credit.m``, ``resets``
        FCCL. The new FCCL looks behind and is                last FCCL
        never sent (no credit), or the old ABR
        overstates the room (overrun)
-d      Serial prefetch cannot keep up with short   serious   Eight interleaved chains and an 8-entry       ``one_vl_1beat``, ``bufmgr.m``
-       packets on one VL                                     descriptor FIFO, up to eight prefetch reads
+d      Serial prefetch cannot keep up with short   serious   Eight interleaved chains and an 8-entry       ``one_vl`` (1-beat part), ``collision``
+       packets on one VL                                     descriptor FIFO, up to eight prefetch reads   (linked packets on every VL), ``bufmgr.m``
                                                              in flight
-e      Moving quota from one VL to another while   serious   The quota check charges max(quota,            ``credit.m``. Missing in the bench
-       the first still holds credit promises the             commitment)                                   (``quota_moves`` is not written)
+e      Moving quota from one VL to another while   serious   The quota check charges max(quota,            ``credit.m``, ``quota`` (quota moved while
+       the first still holds credit promises the             commitment)                                   the first VL holds credit)
        same blocks twice
 W      Design choice: the write lead grows with    none      Every write is decided before any read of     RTL assertions ``a_no_read_under_write`` and
        the hop count (13 to 16 edges) while                  its bank edge, so the allocator looks only    ``double_booking``, ``bufmgr.m``
@@ -86,16 +86,16 @@ W      Design choice: the write lead grows with    none      Every write is deci
        far ports are decided at different                    around them
        distances from their edge
 F1     With reads first, the second beat of a      serious   READ_LEAD 14 (reads at edges 9 to 12). With   ``bufmgr.m``, RTL assertion
-       two-beat write to a bank 4 hops away lands            writes first the case is gone, since a read   ``a_no_read_under_write``. Missing in the
-       one edge after the beat 0 edge of a read              waits for any write on its edges. FREE_DELAY  bench (``collision`` is not written)
+       two-beat write to a bank 4 hops away lands            writes first the case is gone, since a read   ``a_no_read_under_write``. The bench has no
+       one edge after the beat 0 edge of a read              waits for any write on its edges. FREE_DELAY  run aimed at this timing
        decided a cycle later at 4 hops, so a read            is 4, where 1 would do
        meets a write (READ_LEAD 13)
-F2     An invalid VL charged 0 lets software give  serious   In use alone counts in the commitment while   ``credit.m``. Missing in the bench
-       its blocks still in use to another VL                 the VL is invalid                             (``quota_moves`` is not written)
-       after a link restart
+F2     An invalid VL charged 0 lets software give  serious   In use alone counts in the commitment while   ``credit.m``, ``quota`` (quota moved off a
+       its blocks still in use to another VL                 the VL is invalid                             VL after its link restart, one block over
+       after a link restart                                                                                the limit refused)
 F3     A discard enters the walker queue outside   moderate  A discard takes a walker queue place like a   ``bufmgr.m``, RTL assertions on the walker
-       the WALK_QUEUE count, so a grant in the               head request                                  queue count. Missing in the bench
-       same cycle overflows the queue                                                                      (``collision`` is not written)
+       the WALK_QUEUE count, so a grant in the               head request                                  queue count, ``collision`` (discards meet
+       same cycle overflows the queue                                                                      grants with the walker queue full)
 F4     Core reset alone with the links up: the     serious   Allowed only with every charge at most        ``credit.m``, ``resets``
        peer keeps credit given under quotas above            QUOTA_DEFAULT, and no quota write until the
        the default, and the new defaults promise             VLs are valid, otherwise the link layer

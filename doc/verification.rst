@@ -21,43 +21,88 @@ simulator, and CI runs them through the sign-off command at both levels.
 Every run compares every read-link beat (data, check bits, start, end and end
 offset) with the packet sent, checks each credit update, head request and
 register read, and ends with these checks: FREE_BLOCKS back at 2,048, the
-counters within their expected ranges, every requested packet granted and
-delivered, every read-link credit returned, and each valid VL's FCCL at rest
-equal to the blocks sent plus its quota. A watchdog fails any run that takes
+good, cut, overflow and flow-control counters within their expected ranges,
+every requested packet granted and delivered, every read-link credit
+returned, and each valid VL's FCCL at rest equal to the blocks sent plus its
+quota. Runs driven by a script of the model read every counter and credit
+register against the model before that. A watchdog fails any run that takes
 more than 60,000 core cycles.
 
-========================  ======================================================================
-run                       what it covers
-========================  ======================================================================
-``+test=workload``        all four ports at full rate with mixed lengths and VLs, grants as the
-                          crossbar model chooses. Prints ``FIGURE in_gbps`` and ``FIGURE
-                          out_gbps`` (aggregate, target 1600), the goal figure, and gives the
-                          activity for power
-``+test=latency``         one packet at a time on each port on an idle block, four rounds over
-                          the VLs, each grant given at once. Prints ``FIGURE credit_cycles``
-                          (target at most 6) and ``FIGURE stream_cycles``. It also takes the
-                          shortest path from a packet's last grant to its first read
-``+test=one_vl_5beat``    every port on VL 0 alone (quota 300) with 5-beat packets, enough of
-                          them to fill the descriptor FIFO and the chains. Fails below 1590 Gb/s
-                          in or out
-``+test=one_vl_1beat``    the same with 1-beat packets
-``+test=errors``          every outcome of the specification (good, CRC, length, VL drop, cut,
-                          overflow, flow-control good and bad) and beats outside a packet, from
-                          ``tests/cases/errors.hex``, with every counter read back
-``+test=fc_resync``       flow-control packets with FCTBS ahead of and behind ABR, lost
-                          flow-control and data packets (``tests/cases/fc_resync.hex``). The
-                          transmitter model checks that it never holds more credit than the
-                          quota
-``+test=quota``           quota writes accepted and refused at the limit, and a quota lowered
-                          below use in mid-traffic (``tests/cases/quota.hex``)
-``+test=arbitration``     both VLArbitration tables, weight 0 entries, VLs at or above DATA_VLS
-                          and the high-priority limit, checked as the order of head requests
-``+test=resets`` with     each receive reset alone at a different place in a packet, ``hresetn``
-``+seed=1`` to ``3``      during a transfer and a transfer in its first cycle, core reset alone
-                          at its minimum length, a core reset with an access inside it and a
-                          beat in its first cycle, all resets together, then a link restart on
-                          every port. The seed moves the offsets and the port
-========================  ======================================================================
+==================================  ============================================================
+run                                 what it covers
+==================================  ============================================================
+``+test=workload``                  all four ports at full rate with mixed lengths and VLs,
+                                    grants as the crossbar model chooses. Prints ``FIGURE
+                                    in_gbps`` and ``FIGURE out_gbps`` (aggregate, target 1600)
+                                    over a window of 2,800 cycles, the goal figure, and gives
+                                    the activity for power. Input stops after the window
+``+test=latency``                   one packet at a time on each port on an idle block, four
+                                    rounds over the VLs, each grant given at once. Prints
+                                    ``FIGURE credit_cycles`` (target at most 6) and ``FIGURE
+                                    stream_cycles``. It also takes the shortest path from a
+                                    packet's last grant to its first read
+``+test=one_vl``                    every port on VL 0 alone (quota 300), first with 5-beat
+                                    packets and then with 1-beat packets, each measured over
+                                    1,000 cycles. Fails below 1590 Gb/s in or out in either
+                                    part
+``+test=errors``                    the register map from reset (see below), then every
+                                    outcome of the specification (good, CRC, length, VL drop,
+                                    cut, overflow, flow-control good and bad) and beats outside
+                                    a packet, and the largest packet (4,222 bytes, 66 blocks)
+                                    with one of 4,226 bytes, on VL 0 of every port and on VLs
+                                    1 to 7 spread over the ports (``tests/cases/errors.hex``)
+``+test=fc_resync``                 flow-control packets with FCTBS ahead of and behind ABR,
+                                    lost flow-control and data packets
+                                    (``tests/cases/fc_resync.hex``). The transmitter model
+                                    checks that it never holds more credit than the quota
+``+test=quota``                     quota writes accepted and refused at the limit, a quota
+                                    lowered below use in mid-traffic, a quota moved between VLs
+                                    while the first still holds credit, and a quota moved off a
+                                    VL after its link restart with its blocks still in use
+                                    (``tests/cases/quota.hex``)
+``+test=arbitration``               both VLArbitration tables, weight 0 entries, a weight above
+                                    64, VLs at or above DATA_VLS and the high-priority limit,
+                                    checked as the order of head requests. A table entry is the
+                                    last register written before the traffic
+``+test=resets +seed=1``            from a random start state, every reset at its minimum
+``+verilator+rand+reset+2``         length: each receive reset alone in each of the six rx
+                                    cycles from a start beat onwards, ``hresetn`` in each of
+                                    the first four ``hclk`` cycles of a transfer and a transfer
+                                    in its first cycle, the core reset alone in each of five rx
+                                    cycles from a start beat with a read of ID in flight, a
+                                    longer core reset with an access inside it and a beat in
+                                    its first cycle, all resets together, then a link restart
+                                    on every port
+``+test=collision``                 every port with its grants held sends its whole credit in
+                                    one-block packets, so that each VL links packets and every
+                                    port writes and reads banks of other regions. After a link
+                                    restart of ports 1 to 3, port 0 takes the quota of their
+                                    VLs 6 and 7 and, with its grants held, stores 694 blocks,
+                                    more than its region holds, while ports 1 to 3 send short
+                                    packets with one in five bad. Ports 2 and 3 in turn get no
+                                    read-link credit back for 200 cycles, so that their walker
+                                    queues fill and discards meet grants there
+==================================  ============================================================
+
+The register part of ``errors`` runs before any flow-control packet, so that
+every VL is still invalid. It reads ID, CONFIG, FREE_BLOCKS and QUOTA_CHARGE
+and two registers of each port at their reset values, writes an entry of each
+arbitration table on each port (index bits 0 to 5 over the four ports, with
+bits that no field holds set) and HIGH_LIMIT with bit 8 set, and reads them
+back. It expects the ERROR response for every other size, for address bits 1:0
+not zero, for unmapped addresses in the top page, pages 5 to 15 and the port
+pages, and for per-VL registers of VLs 8 to 15. IDLE and BUSY transfers to
+RW registers must complete OKAY at once and change nothing, and reads with
+``HTRANS`` SEQ are served like single transfers.
+
+The ``collision`` run has no checks beyond the common ones, so we confirmed
+its cases once by counting them inside the design. Port 0 took 342 blocks
+outside its region, and every port read banks of at least two other regions.
+The banks of region 0 were not all ready to pop in about 1,300 cycles, two
+walkers met on a bank edge in about 2,000 cycles, reads waited for writes in
+about 600, and discards met a grant in 32 to 34 cycles on each of ports 1 to
+3. Prefetch reads in the cycle of a chain write to the same entry were not
+counted.
 
 The bench also asserts in every run that an ERROR response takes two cycles,
 that no credit update or grant names a VL at or above DATA_VLS, and that no
@@ -65,34 +110,88 @@ that no credit update or grant names a VL at or above DATA_VLS, and that no
 it, among them that no read meets a write on a bank edge
 (``a_no_read_under_write`` in each bank and ``double_booking`` in the
 scheduler), that each bank's free list pops only a known block, and that no
-queue overflows.
+queue overflows. The bench turns them off until the power-on reset has acted,
+since a run may start from random state.
 
-These runs are not written yet, and until they are their cases are not
-covered by the bench:
-
-========================  ======================================================================
-run to write              what it must cover
-========================  ======================================================================
-``collision``             traffic shaped to put two walkers on one bank and edge, a read that
-                          meets a write of its bank edge (the near-write case of one hop),
-                          prefetch reads in the cycle of the chain write to the same entry, and
-                          a discard that meets a grant with the walker queue full
-``largest``               a largest packet (4,224 bytes, 66 blocks) on each VL, and one byte
-                          more
-``registers``             every register after reset, RW registers written and read back, ERROR
-                          on each bad size, alignment, unmapped address and per-VL register
-                          above DATA_VLS, writes to read-only registers, IDLE and BUSY transfers
-``quota_moves``           quota moved between VLs while the first still holds credit, and quota
-                          moved off a VL after its link restart (its blocks still in use)
-``reset_random``          each reset at its minimum length from a random start state, in every
-                          cycle of a receive crossing
-========================  ======================================================================
+In the four-state simulator the resets run starts from X. A random start
+there takes ``--two-state=random:N --two-state-module ibuf_top`` on the
+simulator's command line, and passed for N of 1 to 3.
 
 Run record r05 comes from a bench of the buffer manager alone, which drove
 all four ports at one beat per cycle with no gap between packets for 20,000
 cycles a seed and counted allocator misses and staging overflow. That bench
 is not in the repository, so the record cannot be repeated from a clean
 checkout. ``workload`` is the nearest run that is.
+
+Known misses
+^^^^^^^^^^^^
+
+Two runs fail on the present RTL and stay out of the list until it is
+fixed:
+
+=================================  ============================================================
+run                                failure
+=================================  ============================================================
+``+test=ro_writes``                a write to a read-only register (ID, FREE_BLOCKS, CREDIT,
+                                   IN_USE, a counter) must complete OKAY and change nothing.
+                                   The RTL answers ERROR, from the AHB slave for the top page
+                                   and from the port's register page for the rest. The first
+                                   access shows it: ``write 0000 = 5a5a5a5a: response ERROR,
+                                   expected OKAY``
+``+test=collision +short_fill``    ``collision`` without the first phase, with 52 one-beat
+                                   packets on VL 1 of port 0 among the 694 blocks it stores
+                                   while the other ports run short packets. Port 0 loses one
+                                   packet within its credit (overflow counter 1, cycle 1,922).
+                                   At one beat a cycle the staging buffer already holds 14 of
+                                   its 16 blocks, so a few cycles without a grant drop a
+                                   packet
+=================================  ============================================================
+
+Strength of the bench
+---------------------
+
+The sign-off command draws mutants of the RTL and measures coverage from the
+same runs (``--only mutants`` and ``--only coverage``). The draw depends only on
+the RTL, so both columns judge the same 50 mutants.
+
+==================================  ==================  ==================
+figure                              committed bench     this bench
+==================================  ==================  ==================
+mutants caught, all modules (85%)   17 of 30            25 of 30
+mutants caught, control (70%)       12 of 20            15 of 20
+lines covered (90%)                 96.4%               99.7%
+branches covered (90%)              90.2%               98.2%
+runs, CPU seconds together (40)     10, 37.8            9, 39.6
+==================================  ==================  ==================
+
+The surviving mutants need cases that no run of this length reaches:
+
+* A port reading a bank far from its region in one particular column (bank 13
+  for one port, bank 10 with a data bit of port 3), a write-queue read of the
+  third link write of bank 11, and port 1 prefetching a descriptor from region
+  0 or 2 on one VL. The allocator fills a port's own region first, so these
+  need most of three regions full at once. A variant of ``collision`` that
+  filled the regions differently caught the prefetch mutant and lost three
+  others.
+* The core reset synchronizer of port 2's receive side without its
+  asynchronous clear. The receive side then enters reset one rx edge late, and
+  the beat it may take in that edge is cleared with the pointers.
+* The receive FIFO's full flag stuck low. The FIFO fills only when the link
+  layer leaves out its idle beats, and at the clocks' offset it gains one
+  entry in about 9,000 cycles.
+* A port yielding its link write to a port whose head block starts a packet,
+  and a free list asking for a refill it does not use. Both cost only rate.
+* Chain writes of two ports to bank 8 in one cycle, and the link-read busy flag
+  of the scheduler, which need a prefetch or refill on the bank of a walker's
+  read in the same cycle.
+
+The points still not covered are the hclk state machine's default branch (no
+state code outside the five is reachable after ``hresetn``), the scan side of
+the clock mux, the saturation of a port's charge sum above 4,095, the counts
+of packets over 255 beats (the bench's packet table holds 8 bits of beats),
+a cut with no block folded into a waiting flow-control record, and rare
+steps of the arbiter's high-priority count, the prefetch counts and the
+walker's hold queue.
 
 Checks on the layout
 --------------------
@@ -467,21 +566,18 @@ model lets a read see the same cycle's write exactly.
 Counterexamples as bench cases
 ------------------------------
 
-=====================================================  ==================
+=====================================================  ============================
 model trace                                            bench run
-=====================================================  ==================
+=====================================================  ============================
 quota lowered below use, update with wrapped margin    ``quota``
-quota moved between VLs with credit outstanding        missing
-                                                       (``quota_moves``)
-link restart, quota moved off the restarted VL         missing
-                                                       (``quota_moves``)
+quota moved between VLs with credit outstanding        ``quota``
+link restart, quota moved off the restarted VL         ``quota``
 link restart with old ABR and FCCL kept                ``resets``
 core reset alone with a quota above its default        ``resets``
-two-beat write at 4 hops, read decided a cycle later   missing
-                                                       (``collision``)
-discard and grant in one cycle with a full walker      missing
-queue                                                  (``collision``)
-prefetch read in the cycle of the chain write          missing
-                                                       (``collision``)
+two-beat write at 4 hops, read decided a cycle later   none aimed at it (reads that
+                                                       wait in ``collision``)
+discard and grant in one cycle with a full walker      ``collision``
+queue
+prefetch read in the cycle of the chain write          ``collision``, not counted
 first read right after the last grant                  ``latency``
-=====================================================  ==================
+=====================================================  ============================

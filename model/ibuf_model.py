@@ -242,8 +242,8 @@ class VirtualLane:
         return None
 
     def commitment(self, in_use):
-        if not self.valid:
-            return 0
+        if not self.valid or not self.sent:
+            return in_use
         return in_use + (self.last - self.abr) % 4096
 
     def charge(self, in_use):
@@ -382,9 +382,11 @@ class Block:
         return 0, True
 
     def write(self, addr, value):
-        """Register write: error flag."""
-        if addr & 3 or addr < 0x1000:
+        """Register write: error flag. A mapped read-only register takes the write as OKAY."""
+        if addr & 3:
             return True
+        if addr < 0x1000:
+            return addr not in (REG_ID, REG_CONFIG, REG_FREE_BLOCKS, REG_QUOTA_CHARGE)
         port = (addr >> 12) - 1
         if port >= PORTS:
             return True
@@ -404,7 +406,7 @@ class Block:
         if offset == 0x240:
             p.high_limit = value & 0xFF
             return False
-        return True
+        return self.read(addr)[1]
 
 
 # VL ARBITRATION

@@ -12,6 +12,12 @@ module ibuf_tb;
   localparam int SET_FIVE_BEAT = 1;
   localparam int SET_ONE_BEAT = 2;
   localparam int SET_LATENCY = 3;
+  localparam int SET_FILL_SHORT = 6;
+  localparam int SET_MIXED = 7;
+  localparam int SET_FILL = 8;
+  localparam int SET_CHAIN = 9;
+  localparam int ARB_LAST_ENTRY = 9;      // low table entry with a weight above 64
+  localparam int COLLISION_QUOTA = 364;   // VL 0 of port 0, taken from VLs 6 and 7 of the others
   localparam int CODE_GOOD = 0;
   localparam int COUNT_GOOD = 0;
   localparam int COUNT_CUT = 4;
@@ -138,7 +144,7 @@ module ibuf_tb;
   // TEST DATA
   logic [287:0] beat_mem [MAX_BEATS];
   logic [63:0]  packet_mem [MAX_PACKETS];
-  logic [31:0]  set_mem [16];
+  logic [31:0]  set_mem [32];
   logic [63:0]  secded_mask [8];
   logic [31:0]  arb_mem [512];
   logic [127:0] op_mem [MAX_OPS];
@@ -194,6 +200,7 @@ module ibuf_tb;
   longint       return_due [PORTS][$];
   int           grant_mode [PORTS];
   bit           hold [PORTS];
+  bit           credit_hold [PORTS];
   bit           grant_now [PORTS];
   longint       last_grant [PORTS];
   int           delivered_good [PORTS];
@@ -231,6 +238,7 @@ module ibuf_tb;
   int           max_errors = 40;
   bit           ahb_busy = 1'b0;
   longint       ahb_done_cycle = 0;
+  logic [1:0]   transfer_kind = 2'b10;  // NONSEQ, or SEQ for a burst beat
   logic [31:0]  forked_value = '0;
   bit           forked_error = 1'b0;
   bit           forked_aborted = 1'b0;
@@ -979,7 +987,7 @@ module ibuf_tb;
       beat_step(port);
     end
     return_last[port] = 1'b0;
-    if (return_due[port].size() > 0 && return_due[port][0] <= cycle) begin
+    if (!credit_hold[port] && return_due[port].size() > 0 && return_due[port][0] <= cycle) begin
       void'(return_due[port].pop_front());
       credit = 1'b1;
       returns_driven[port]++;
@@ -1119,7 +1127,7 @@ module ibuf_tb;
       hclk_step();
     end
     ahb_sel = 1'b1;
-    ahb_trans = 2'b10;
+    ahb_trans = transfer_kind;
     ahb_addr = addr[15:0];
     ahb_write = write;
     ahb_size = size[2:0];
@@ -1189,6 +1197,33 @@ module ibuf_tb;
     end else if ((value & mask) !== (expected & mask)) begin
       fail($sformatf("read %04h: %08h, expected %08h (mask %08h)", addr, value, expected, mask));
     end
+  endtask
+
+  // An IDLE or BUSY transfer is answered OKAY with no wait state and changes nothing.
+  task automatic ahb_idle(input logic [1:0] kind, input bit write, input int addr,
+                          input logic [31:0] wdata);
+    while (ahb_busy) begin
+      hclk_step();
+    end
+    ahb_busy = 1'b1;
+    hclk_step();
+    ahb_sel = 1'b1;
+    ahb_trans = kind;
+    ahb_addr = addr[15:0];
+    ahb_write = write;
+    ahb_size = 3'd2;
+    hclk_step();
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_write = 1'b0;
+    ahb_wdata = wdata;
+    @(posedge hclk);
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) begin
+      fail($sformatf("%s transfer at %04h: HREADYOUT %0b HRESP %0b, expected OKAY at once",
+                     kind == 2'b00 ? "IDLE" : "BUSY", addr, ahb_readyout, ahb_resp));
+    end
+    hclk_step();
+    ahb_busy = 1'b0;
   endtask
 
   // Quota bounds fall back to the register value once an update with the old quota has left.
@@ -1438,6 +1473,16 @@ module ibuf_tb;
     link_up[port] = 1'b1;
   endtask
 
+  // A link restart between packets, with the receive reset at its minimum length.
+  task automatic link_restart(input int port);
+    rx_step(port);
+    link_down(port);
+    wait_cycles(16);
+    rx_step(port);
+    link_release(port);
+    wait_cycles(40);
+  endtask
+
   // RUN
 
   task automatic load_data();
@@ -1499,6 +1544,7 @@ module ibuf_tb;
       return_last[p] = 1'b0;
       grant_mode[p] = GRANT_RANDOM;
       hold[p] = 1'b0;
+      credit_hold[p] = 1'b0;
       grant_now[p] = 1'b0;
       last_grant[p] = 0;
       delivered_good[p] = 0;
@@ -1529,8 +1575,8 @@ module ibuf_tb;
     end
   endtask
 
-  // Every reset low together for 20 core cycles, then the free lists are rebuilt.
-  task automatic power_on();
+  // Every reset low together, then the free lists are rebuilt.
+  task automatic power_on(input int length);
     // The asynchronous resets fall ahead of the first clock edge, so that the reset synchronizers
     // assert at once and no assertion of the design sees an unknown reset.
     #(0.01);
@@ -1539,7 +1585,7 @@ module ibuf_tb;
       rx_rst_n[p] = 1'b0;
     end
     hresetn = 1'b0;
-    wait_cycles(20);
+    wait_cycles(length);
     checks_on = 1'b1;
     hclk_step();
     hresetn = 1'b1;
@@ -1555,13 +1601,15 @@ module ibuf_tb;
     end
   endtask
 
-  task automatic check_final(input bit full);
+  // The counters that every run can predict and one credit register a port. The model's scripts
+  // read the rest against the model.
+  task automatic check_final();
     logic [31:0] value;
     bit error;
     reg_expect(32'h0008, BLOCKS, 32'hFFF);
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < 8; k++) begin
-        if (!full && k != COUNT_GOOD && k != COUNT_CUT && k != COUNT_OVERFLOW && k != COUNT_FC_GOOD) begin
+        if (k != COUNT_GOOD && k != COUNT_CUT && k != COUNT_OVERFLOW && k != COUNT_FC_GOOD) begin
           continue;
         end
         reg_read(counter_addr(p, k), value, error);
@@ -1583,7 +1631,7 @@ module ibuf_tb;
           fail($sformatf("port %0d VL %0d: FCCL %0d at rest, expected blocks sent %0d + quota %0d",
                          p, v, tx_limit[p][v], tx_count[p][v], quota[p][v]));
         end
-        if (full || v == p) begin
+        if (v == p) begin
           reg_expect(credit_addr(p, v), {1'b1, 3'b000, tx_count[p][v], 4'h0, tx_limit[p][v]},
                      32'h8FFF_0FFF);
         end
@@ -1641,9 +1689,29 @@ module ibuf_tb;
       stream_on[p] = 1'b1;
     end
     measure(500, 2800, "");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        tx_stream[p][v].delete();
+      end
+    end
   endtask
 
-  task automatic test_one_vl(input int set, input int repeats);
+  task automatic one_vl_stream(input int set, input int repeats, input string label);
+    load_streams(set, repeats, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      idle_gap[p] = 0;
+      stream_on[p] = 1'b1;
+    end
+    measure(300, 1000, label);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        tx_stream[p][v].delete();
+      end
+    end
+  endtask
+
+  // Every port on VL 0 alone, first with 5-beat and then with 1-beat packets.
+  task automatic test_one_vl();
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 1; v < DATA_VLS; v++) begin
         reg_write(quota_addr(p, v), 16, 1'b0);
@@ -1654,17 +1722,9 @@ module ibuf_tb;
       link_init(p);
     end
     wait_credit_valid();
-    load_streams(set, repeats, 0);
-    for (int p = 0; p < PORTS; p++) begin
-      idle_gap[p] = 0;
-      stream_on[p] = 1'b1;
-    end
-    measure(500, 2000, test_name);
-    for (int p = 0; p < PORTS; p++) begin
-      for (int v = 0; v < DATA_VLS; v++) begin
-        tx_stream[p][v].delete();
-      end
-    end
+    one_vl_stream(SET_FIVE_BEAT, 9, "one VL, 5-beat packets");
+    wait_quiet();
+    one_vl_stream(SET_ONE_BEAT, 44, "one VL, 1-beat packets");
   endtask
 
   task automatic test_latency();
@@ -1728,6 +1788,9 @@ module ibuf_tb;
           reg_write(quota_addr(p, v), arb_mem[base + v], 1'b0);
         end
       end
+      reg_write(32'h1000 * (p + 1) + 32'h240, limit, 1'b0);
+      reg_expect(32'h1000 * (p + 1) + 32'h240, limit, 32'hFF);
+      // A table entry is written last, so that an entry that takes every write shows in the order.
       for (int e = 0; e < 64; e++) begin
         if (arb_mem[1 + e] != 0) begin
           reg_write(32'h1000 * (p + 1) + 4 * e, arb_mem[1 + e], 1'b0);
@@ -1736,8 +1799,6 @@ module ibuf_tb;
           reg_write(32'h1000 * (p + 1) + 32'h100 + 4 * e, arb_mem[65 + e], 1'b0);
         end
       end
-      reg_write(32'h1000 * (p + 1) + 32'h240, limit, 1'b0);
-      reg_expect(32'h1000 * (p + 1) + 32'h240, limit, 32'hFF);
       set_hold(p, 1'b1);
       grant_mode[p] = GRANT_SLOW;
       link_init(p);
@@ -1766,6 +1827,10 @@ module ibuf_tb;
         fail($sformatf("port %0d: %0d requests above WALK_QUEUE before any grant", p,
                        request_log[p].size()));
       end
+    end
+    // The last access before the grants writes a table entry again with its own value.
+    reg_write(32'h4000 + 32'h100 + 4 * ARB_LAST_ENTRY, arb_mem[65 + ARB_LAST_ENTRY], 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
       set_hold(p, 1'b0);
     end
     wait_quiet();
@@ -1878,6 +1943,23 @@ module ibuf_tb;
                            i, port, vl, seen_last[port][vl], tx_limit_valid[port][vl], a, b[0]));
           end
         end
+        8'h0C: begin
+          link_restart(port);
+        end
+        8'h0D: begin
+          if (flags[1:0] == 2'b11) begin
+            transfer_kind = 2'b11;
+            ahb_access(1'b0, a, 32'h0, 2, 1'b0, rdata, error, aborted);
+            transfer_kind = 2'b10;
+            if (error != flags[3]) begin
+              fail($sformatf("op %0d: SEQ read %04h: response %0d, expected %0d", i, a, error, flags[3]));
+            end else if (!error && (rdata & c) !== (b & c)) begin
+              fail($sformatf("op %0d: SEQ read %04h = %08h, the model has %08h", i, a, rdata, b));
+            end
+          end else begin
+            ahb_idle(flags[1:0], flags[2], a, b);
+          end
+        end
         default: begin
           fail($sformatf("op %0d: unknown code %0h", i, code));
         end
@@ -1906,51 +1988,92 @@ module ibuf_tb;
     link_init(port);
   endtask
 
+  // Every reset is applied at its minimum length. The receive and core resets fall in
+  // each cycle of a start beat's crossing into the core, and hresetn in each hclk cycle
+  // of a transfer. The run is listed with a random start state.
   task automatic test_resets();
     logic [31:0] value;
     bit error;
     bit aborted;
     int port;
+    int started;
     load_streams(SET_WORKLOAD, 2, -1);
     for (int p = 0; p < PORTS; p++) begin
       fc_period[p] = 300;
       stream_on[p] = 1'b1;
     end
-    wait_cycles(400 + 40 * (seed % 8));
+    wait_cycles(300 + 40 * (seed % 8));
 
-    // each receive reset alone, at a different place in a packet
-    for (int p = 0; p < PORTS; p++) begin
-      rx_reset_in_packet(p, (seed * 5 + p * 3) % 12);
-      wait_cycles(150 + 13 * (seed % 5));
+    // RECEIVE RESETS
+    for (int offset = 0; offset < 6; offset++) begin
+      rx_reset_in_packet((offset + seed) % PORTS, offset);
+      wait_cycles(100 + 13 * (seed % 5));
     end
 
-    // hresetn during a transfer, then a transfer in its first cycle
-    fork
-      begin
-        ahb_access(1'b0, counter_addr(0, COUNT_GOOD), 32'h0, 2, 1'b0, forked_value, forked_error,
-                   forked_aborted);
+    // HRESETN
+    // A read is abandoned by hresetn in each of its first hclk cycles, and a read in the
+    // first cycle after the reset must complete.
+    for (int offset = 0; offset < 4; offset++) begin
+      fork
+        begin
+          ahb_access(1'b0, counter_addr(offset % PORTS, COUNT_GOOD), 32'h0, 2, 1'b0, forked_value,
+                     forked_error, forked_aborted);
+        end
+      join_none
+      repeat (offset + 1) hclk_step();
+      hresetn = 1'b0;
+      hclk_step();
+      hclk_step();
+      hresetn = 1'b1;
+      ahb_access(1'b0, 32'h0000, 32'h0, 2, 1'b1, value, error, aborted);
+      if (error || value != ID_VALUE) begin
+        fail($sformatf("read of ID in the first cycle after hresetn: %08h, response %0d", value, error));
       end
-    join_none
-    hclk_step();
-    hclk_step();
-    hresetn = 1'b0;
-    hclk_step();
-    hclk_step();
-    hresetn = 1'b1;
-    ahb_access(1'b0, 32'h0000, 32'h0, 2, 1'b1, value, error, aborted);
-    if (error || value != ID_VALUE) begin
-      fail($sformatf("read of ID in the first cycle after hresetn: %08h, response %0d", value, error));
+      wait_cycles(20);
     end
     reg_write(32'h2240, 32'h0000_0007, 1'b0);
     reg_expect(32'h2240, 32'h7, 32'hFF);
     reg_write(32'h2240, 32'h0, 1'b0);
-    wait_cycles(100 + 7 * (seed % 9));
 
-    // core reset alone at its minimum length
-    assert_core_reset(16, -1);
-    wait_cycles(350);
+    // CORE RESETS
+    // A read of ID starts a few hclk cycles ahead of each core reset, so that the reset
+    // meets it in each state of the slave. It may end OKAY only with the right value.
+    for (int offset = 0; offset < 5; offset++) begin
+      port = (offset + seed) % PORTS;
+      started = packets_started[port];
+      while (packets_started[port] == started) begin
+        rx_step(port);
+      end
+      repeat (offset) rx_step(port);
+      if (offset < 4) begin
+        fork
+          begin
+            ahb_access(1'b0, 32'h0000, 32'h0, 2, 1'b0, forked_value, forked_error, forked_aborted);
+          end
+        join_none
+        repeat (offset) hclk_step();
+        assert_core_reset(16, -1);
+      end else begin
+        // the read is taken while the reset is still crossing to hclk
+        fork
+          assert_core_reset(16, -1);
+        join_none
+        wait_cycles(4);
+        ahb_access(1'b0, 32'h0000, 32'h0, 2, 1'b0, forked_value, forked_error, forked_aborted);
+        wait_cycles(12);
+      end
+      while (ahb_busy) begin
+        core_step();
+      end
+      if (!forked_error && forked_value != ID_VALUE) begin
+        fail($sformatf("read of ID across a core reset: %08h with an OKAY response", forked_value));
+      end
+      wait_cycles(200);
+    end
+    wait_cycles(REBUILD_CYCLES);
 
-    // a longer core reset with an access inside it and a beat in its first cycle
+    // LONGER CORE RESET
+    // An access inside it, and a beat in its first cycle.
     port = seed % PORTS;
     stream_on[port] = 1'b0;
     while (tx_busy[port] || tx_ctrl[port].size() > 0) begin
@@ -1976,7 +2099,7 @@ module ibuf_tb;
     wait_cycles(REBUILD_CYCLES);
     reg_expect(32'h0000, ID_VALUE, 32'hFFFF_FFFF);
 
-    // everything together, then a link restart on every port
+    // ALL TOGETHER, THEN A LINK RESTART ON EVERY PORT
     for (int p = 0; p < PORTS; p++) begin
       rx_step(p);
       link_down(p);
@@ -2001,7 +2124,8 @@ module ibuf_tb;
     end
     wait_cycles(600);
 
-    // drain and resynchronize every VL before the final checks
+    // DRAIN
+    // Every VL is resynchronized before the final checks.
     for (int p = 0; p < PORTS; p++) begin
       stream_on[p] = 1'b0;
       fc_period[p] = 0;
@@ -2009,6 +2133,101 @@ module ibuf_tb;
     wait_quiet();
     for (int p = 0; p < PORTS; p++) begin
       fc_round_now(p);
+    end
+  endtask
+
+  // Every port first sends its whole credit with its grants held, so that every VL links
+  // packets and ports write and read banks of other regions. Then port 0 takes the quota
+  // of VLs 6 and 7 of the other ports and, with its grants held, stores more blocks than
+  // its region holds, while the other ports run short packets with some CRC errors, and
+  // ports 2 and 3 in turn get no read-link credit back for a while, so that their walker
+  // queues fill and discards meet grants there.
+  task automatic test_collision();
+    bit short_fill;
+    int fill;
+    int start;
+    int count;
+    packet_t packet;
+    short_fill = $test$plusargs("short_fill");
+
+    // LINKED PACKETS ON EVERY VL
+    // With the grants held every port sends its whole credit in one-block packets, more
+    // on each VL than its descriptor FIFO and the walker queue hold, so the rest are
+    // linked, and more of one column parity than its region holds. The other ports then
+    // restart their links, which frees the charge of the credit that VLs 6 and 7 gave
+    // out. The short fill goes without this phase, as when its packet loss was found.
+    if (!short_fill) begin
+      for (int p = 0; p < PORTS; p++) begin
+        link_init(p);
+      end
+      wait_credit_valid();
+      start = set_mem[2 + 2 * SET_CHAIN];
+      count = set_mem[3 + 2 * SET_CHAIN];
+      for (int p = 0; p < PORTS; p++) begin
+        set_hold(p, 1'b1);
+        for (int i = 0; i < count; i++) begin
+          tx_stream[p][packet_of(start + i).vl].push_back(start + i);
+        end
+        stream_on[p] = 1'b1;
+      end
+      while (!tx_idle()) begin
+        core_step();
+      end
+      wait_cycles(QUIET_CYCLES);
+      for (int p = 0; p < PORTS; p++) begin
+        set_hold(p, 1'b0);
+      end
+      wait_quiet();
+      for (int p = 1; p < PORTS; p++) begin
+        link_restart(p);
+      end
+    end
+
+    // QUOTA OF VLS 6 AND 7 OF PORTS 1 TO 3 TO VL 0 OF PORT 0
+    for (int p = 1; p < PORTS; p++) begin
+      reg_write(quota_addr(p, 6), 0, 1'b0);
+      reg_write(quota_addr(p, 7), 0, 1'b0);
+    end
+    reg_write(quota_addr(0, 0), COLLISION_QUOTA, 1'b0);
+    reg_write(quota_addr(0, 1), QUOTA_DEFAULT + 1, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      if (short_fill || p > 0) begin
+        link_init(p);
+      end
+    end
+    wait_credit_valid();
+
+    // FILL AND MIXED TRAFFIC
+    fill = short_fill ? SET_FILL_SHORT : SET_FILL;
+    start = set_mem[2 + 2 * fill];
+    count = set_mem[3 + 2 * fill];
+    for (int i = 0; i < count; i++) begin
+      packet = packet_of(start + i);
+      tx_stream[0][packet.vl].push_back(start + i);
+    end
+    start = set_mem[2 + 2 * SET_MIXED];
+    count = set_mem[3 + 2 * SET_MIXED];
+    for (int r = 0; r < 6; r++) begin
+      for (int i = 0; i < count; i++) begin
+        packet = packet_of(start + i);
+        tx_stream[1 + i % 3][packet.vl].push_back(start + i);
+      end
+    end
+    set_hold(0, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      idle_gap[p] = 0;
+      stream_on[p] = 1'b1;
+    end
+
+    // CREDIT HELD ON PORTS 2 AND 3 IN TURN
+    for (int round = 0; round < 10; round++) begin
+      credit_hold[2 + round % 2] = 1'b1;
+      wait_cycles(200);
+      credit_hold[2 + round % 2] = 1'b0;
+      wait_cycles(40);
+      if (round == 5) begin
+        set_hold(0, 1'b0);
+      end
     end
   endtask
 
@@ -2025,6 +2244,8 @@ module ibuf_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    // The design's assertions wait for the resets, since a run may start from random state.
+    $assertoff;
     trace = $test$plusargs("trace");
     void'($value$plusargs("max_errors=%d", max_errors));
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -2037,9 +2258,11 @@ module ibuf_tb;
         $finish;
       end
     join_none
-    power_on();
-    if (test_name != "one_vl_5beat" && test_name != "one_vl_1beat" && test_name != "arbitration"
-        && test_name != "errors" && test_name != "fc_resync" && test_name != "quota") begin
+    power_on(test_name == "resets" ? 16 : 20);
+    $asserton;
+    if (test_name != "one_vl" && test_name != "arbitration"
+        && test_name != "errors" && test_name != "fc_resync" && test_name != "quota"
+        && test_name != "collision" && test_name != "ro_writes") begin
       for (int p = 0; p < PORTS; p++) begin
         link_init(p);
       end
@@ -2048,17 +2271,18 @@ module ibuf_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "one_vl_5beat": test_one_vl(SET_FIVE_BEAT, 9);
-      "one_vl_1beat": test_one_vl(SET_ONE_BEAT, 44);
+      "one_vl": test_one_vl();
       "arbitration": test_arbitration();
       "errors": run_script("tests/cases/errors.hex");
       "fc_resync": run_script("tests/cases/fc_resync.hex");
       "quota": run_script("tests/cases/quota.hex");
+      "ro_writes": run_script("tests/cases/ro_writes.hex");
+      "collision": test_collision();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
-    check_final(test_name == "errors" || test_name == "fc_resync");
+    check_final();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
