@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
 
-.PHONY: test ci layout floorplan-check flow-gate netlist-checks timing-checks ir-share lec sim cases signoff picture help
+.PHONY: test ci mutants layout floorplan-check flow-gate netlist-checks timing-checks ir-share lec sim cases signoff picture help
 
 help:
 	@echo "make test       the CI checks (README)"
@@ -23,7 +23,7 @@ test: ci
 # CI
 # Each step runs even when an earlier one failed, and the summary line
 # counts them.
-CI_STEPS := function-ibuf_port function-ibuf_top place early-ibuf_port early-ibuf_top floorplan-check layout flow-gate netlist-checks timing-checks lec
+CI_STEPS := function-ibuf_port function-ibuf_top mutants place early-ibuf_port early-ibuf_top floorplan-check layout flow-gate netlist-checks timing-checks lec
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -40,6 +40,12 @@ ci:
 # The bench runs on the RTL at both levels, with the lock compared.
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.function
+
+# MUTANTS
+# The sign-off command's draw of mutants against the bench, at the top,
+# where the bench runs (about 18 minutes on 4 cores).
+mutants:
+	$(SIGNOFF) run signoff/ibuf_top.toml -j 4 --only mutants --out build/signoff/ibuf_top.mutants
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early-%: build/%/placed.def

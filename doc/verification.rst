@@ -147,6 +147,25 @@ run                                failure
                                    packet
 =================================  ============================================================
 
+Weaknesses that no test covers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These were found by reading the design and the constraints. No run makes
+them happen, so they stand as risks, not as results:
+
+* The partition's chain-write queue holds 16 entries and relies on the top
+  returning chain credits within its loop. A top that returns them slowly
+  could overflow it, and no run slows them.
+* A descriptor prefetch that meets the freeing of the same block is not
+  guarded in the RTL. No run makes the two meet.
+* The constraints bound the assertion of ``core_rst_n`` to the partitions'
+  synchronizers by two core periods, so the partitions may leave reset up
+  to three cycles after the top. The bench releases every level in the
+  same cycle.
+* A core reset alone is safe only if every VL's quota charge was at most
+  QUOTA_DEFAULT when it was asserted (doc/integration.rst). The bench
+  keeps to that rule and does not break it.
+
 Strength of the bench
 ---------------------
 

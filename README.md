@@ -11,40 +11,86 @@ port partitions (`ibuf_port`) under a top (`ibuf_top`).
 
 ![Placed top level](doc/layout.png)
 
-*The placed top level of run r06, drawn by `make picture` (cells and macros,
-no nets). Partitions along the south edge, the write channel above them, the
-data banks in the macro row with the link SRAM cluster at the centre, the
-buffer manager and north registers above.*
+*The placed top level of run r09, drawn by `make picture` (cells and macros,
+no nets): the partitions along the south edge, the write channel above
+them, the data banks in the macro row with the link SRAM cluster at the
+centre, and the buffer manager and north registers above. The grey of the
+write channel over the two middle partitions is where global routing
+overflows.*
 
 ## Status
 
-Both levels are synthesized at full size and placed at 640 ps; the RTL is
-not frozen yet. Clock trees, routing, GDS and a whole run of the sign-off
-command have not been done, so the design is **not signed off**, and the
-items still open are listed in `signoff/pending`. The figures are from
-commit bebeb55, run r07 (`runs/`): a clean build of both levels through
-placement and the bench through the sign-off command. Early sign-off, the
-equivalence check and the floorplan check last ran in full on run r06's
-RTL; mutants and coverage have not run yet.
+The design is **not signed off**. The partition is routed to GDS and has had
+a whole run of the sign-off command; the top is placed, has its clock trees
+and is globally routed, but does not route in detail, so it has had no
+whole sign-off run. Every open item stands in `signoff/pending` with its
+reason. The RTL and the outline are not frozen.
+
+Closed in this state:
+
+- Partition layout: clock trees, routing with no router violation, ECO on
+  the routed database, GDS, and its timing views written one corner a
+  session for the top.
+- Partition sign-off run checks that pass: lock, size, design, structure,
+  placement, grid, routing, LVS, DRC, crossings, equivalence with the
+  synthesized netlist, the RTL check, bench, coverage, power and IR drop
+  (`runs/r09_signoff.rst` has the report's lines).
+- Equivalence with the RTL proved by the equivalence checker for the routed
+  partition and the globally routed top.
+- Scan shift through every chain and the four-state reset check at both
+  levels, on the routed partition and the globally routed top.
+- The SRAMs' clock tree lands them on the -60 ps plan at the slow corner.
+
+Open:
+
+- The top does not route: global routing leaves 14% of the die over
+  capacity, up to 288%, in the write channel over partitions 1 and 2 and at
+  the foot of the macro row's pin channels, and detailed routing left
+  781,774 violations after two passes (run r08). The crossbar carries more
+  wires across the centre than the floorplan's budget counted (the router
+  counted 4,644 nets against 2,960). The fix is a floorplan with more
+  routing room for the crossbars, which also decides the outline before the
+  RTL freezes.
+- Timing: the routed partition misses 640 ps by 11.8 ps after the ECO
+  stage, and the top misses by 120.6 ps placed and 643.9 ps globally routed
+  without setup repair.
+- Flat timing, the clock targets across the hierarchy and the IR share of
+  both levels need the routed top and have not run.
+- Workload output rate 1,561.7 of 1,600 Gb/s.
+- Mutants: 25 of 30 caught over all modules, one short of 85%.
+- Two bench runs outside the default list fail on the RTL: a write to a
+  read-only register answers ERROR where the interface says OKAY
+  (`+test=ro_writes`), and port 0 drops a packet within its credit under
+  bank pressure at one-beat line rate (`+test=collision +short_fill`),
+  against the fix recorded for design-review row a.
+- The top's hold buffers take 8.3% of its cell area, over 7%.
+
+The figures below are from run r09 at commit 00b916c (`runs/`): a clean
+build of both levels in CI's order, and the partition's whole sign-off run
+on that layout.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | input rate, workload run | 1,600 Gb/s | 1,600.3 Gb/s | met |
 | output rate, workload run | 1,600 Gb/s | 1,561.7 Gb/s | open |
-| one VL of one-block packets | line rate | 1,600.2 in, 1,600.0 out | met |
+| one VL of one-block packets | line rate | 1,600.0 Gb/s | met |
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
-| core clock at SS, placed | 640 ps, within 5% (32 ps) at placement | partition -61.2 ps, top -300.1 ps | open |
-| partition cells | about 62,000 | 84,961 (synthesis) | over the plan, under the 124,000 ceiling |
-| top's own cells | about 36,000, ceiling 72,000 | 95,843 (synthesis) | open: over the ceiling, under the size check's 108,000 |
-| partition utilization | 68% routed | 63% placed | routed figure not yet |
+| core clock at SS, partition routed | 640 ps | -11.8 ps (ECO stage), see sign-off below | open |
+| core clock at SS, top | 640 ps | -120.6 ps placed, not routed | open |
+| partition cells | about 62,000 | 87,108 synthesized, 107,077 routed | over the plan, under the 124,000 ceiling |
+| top's own cells | about 36,000, ceiling 72,000 | 98,226 synthesized | open: over the ceiling, under the size check's 108,000 |
+| partition utilization | 68% routed | 67.2% (20,134 um2 in a 29,942 um2 core) | met |
 | channels between partitions | at most 12 um | 10 um | met |
-| outline | 4:1, long edges east-west | 1,105.6 x 276.4 um | met, not frozen |
-| SLVT share | at most 32% | 15.3% partition, 12.2% top (placed) | met |
-| scan | full scan, 8 chains a level | all flops but the reset synchronizers, 8 chains a level | met |
-| clock insertion, skew, skew plan | 650 ps, 120 and 60 ps, 15 ps | no clock tree yet | open |
-| hold buffers | under 7% of cell area | no clock tree yet | open |
-| static IR drop | 0.8% partition, 1.2% top | not run | open |
+| outline | 4:1, long edges east-west | 1,198.5 x 299.6 um | met, not frozen |
+| SLVT share | at most 32% | 17.2% partition (routed), 13.0% top (global route) | met |
+| hold buffers | under 7% of cell area | 2.9% partition, 8.3% top | open at the top |
+| scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one | met |
+| SRAM clock plan | -60 ps at SS, within 15 ps | +1.5 to +16.5 ps off plan at the tree stage | open: not yet routed |
+| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition registers 266 to 357 ps at SS; top not routed | open |
+| static IR drop | 0.8% partition, 1.2% top | partition passes the sign-off check; top not run | open at the top |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30, 15 of 20 | open |
+| coverage | 90% of lines and branches | 99.7% lines, 98.2% branches | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
 views are typical only.
@@ -59,13 +105,17 @@ their versions and the step each one runs are in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: the bench through the sign-off command at both levels, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, the flow gate against `signoff/pending`, and the equivalence check of each placed netlist |
-| `make place` | synthesis and placement of both levels into `build/` |
+| `make test` | the CI checks: the bench through the sign-off command at both levels, the mutants, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, the partition to GDS and the top through global routing, the flow gate against `signoff/pending`, the scan shift and reset checks, flat timing and the clock targets, and the equivalence check of each level's last netlist |
+| `make layout` | the partition to GDS and the top through global routing, into `build/` |
+| `make place` | synthesis and placement of both levels |
 | `make sim` | every bench run in the four-state simulator |
 | `make cases` | the bench's inputs, from the reference model |
 | `make model` | the two Murphi models (outside CI) |
 | `make picture` | the layout picture above |
-| `make signoff` | every level from a clean build, then the sign-off command |
+| `make signoff` | every level from a clean build, then the sign-off command at each level and the project's own checks |
+
+A check of the project's own that fails is a failure unless `signoff/pending`
+lists its key, in the same way as the sign-off command's items.
 
 ## Documents
 
