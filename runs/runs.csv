@@ -11,3 +11,12 @@ r06,ibuf_port,place+repair,8549c6f,-18.4,,0,,,84224,18118,r06_clean_build.rst
 r06,ibuf_top,place+repair,8549c6f,-269.4,,0,,,93030,197815,r06_clean_build.rst
 r07,ibuf_port,place+repair,bebeb55,-61.2,,0,,,84961,18183,r07_walker_queue.rst
 r07,ibuf_top,place+repair,bebeb55,-300.1,,0,,,95843,198324,r07_walker_queue.rst
+r08,ibuf_port,route+eco (391 rows),d6ac70f,-16.4,-796.9,1.1,0,0,111195,20151,r08_first_routes.rst
+r08,ibuf_top,global route (1105.6 um die),d2805c3,,,,24% of die,,,,r08_first_routes.rst
+r08,ibuf_top,global route (1166.1 um die),d6ac70f,,,,12% of die,,,,r08_first_routes.rst
+r08,ibuf_top,detailed route pass 2,f5f3f37,,,,,781774,,,r08_first_routes.rst
+r09,ibuf_port,place+repair,00b916c,-2.6,-7.5,0,,,,18660,r09_signoff.rst
+r09,ibuf_port,cts,00b916c,-27.7,-2192.0,-9.0,,,,19637,r09_signoff.rst
+r09,ibuf_port,global route,00b916c,-24.7,-2018.3,0.2,8 edges,,,19785,r09_signoff.rst
+r09,ibuf_port,route,00b916c,-10.6,-149.2,-76.8,,0,,19785,r09_signoff.rst
+r09,ibuf_port,eco,00b916c,-11.8,-571.0,0.9,,0,107077,20134,r09_signoff.rst

@@ -43,8 +43,8 @@ Closed in this state:
 
 Open:
 
-- The top does not route: global routing leaves 14% of the die over
-  capacity, up to 288%, in the write channel over partitions 1 and 2 and at
+- The top does not route: global routing leaves 15% of the die over
+  capacity, up to 286%, in the write channel over partitions 1 and 2 and at
   the foot of the macro row's pin channels, and detailed routing left
   781,774 violations after two passes (run r08). The crossbar carries more
   wires across the centre than the floorplan's budget counted (the router
@@ -52,8 +52,8 @@ Open:
   routing room for the crossbars, which also decides the outline before the
   RTL freezes.
 - Timing: the routed partition misses 640 ps by 11.8 ps after the ECO
-  stage, and the top misses by 120.6 ps placed and 643.9 ps globally routed
-  without setup repair.
+  stage, and the top misses by 120.6 ps placed, 182.9 ps after its clock
+  tree and 519.0 ps globally routed, where setup is not repaired.
 - Flat timing, the clock targets across the hierarchy and the IR share of
   both levels need the routed top and have not run.
 - Workload output rate 1,561.7 of 1,600 Gb/s.
@@ -63,7 +63,7 @@ Open:
   (`+test=ro_writes`), and port 0 drops a packet within its credit under
   bank pressure at one-beat line rate (`+test=collision +short_fill`),
   against the fix recorded for design-review row a.
-- The top's hold buffers take 8.3% of its cell area, over 7%.
+- The top's hold buffers take 8.5% of its cell area, over 7%.
 
 The figures below are from run r09 at commit 00b916c (`runs/`): a clean
 build of both levels in CI's order, and the partition's whole sign-off run
@@ -77,14 +77,14 @@ on that layout.
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
 | core clock at SS, partition routed | 640 ps | -11.8 ps (ECO stage), see sign-off below | open |
-| core clock at SS, top | 640 ps | -120.6 ps placed, not routed | open |
+| core clock at SS, top | 640 ps | -120.6 ps placed, -182.9 ps after the tree, not routed | open |
 | partition cells | about 62,000 | 87,108 synthesized, 107,077 routed | over the plan, under the 124,000 ceiling |
 | top's own cells | about 36,000, ceiling 72,000 | 98,226 synthesized | open: over the ceiling, under the size check's 108,000 |
 | partition utilization | 68% routed | 67.2% (20,134 um2 in a 29,942 um2 core) | met |
 | channels between partitions | at most 12 um | 10 um | met |
 | outline | 4:1, long edges east-west | 1,198.5 x 299.6 um | met, not frozen |
 | SLVT share | at most 32% | 17.2% partition (routed), 13.0% top (global route) | met |
-| hold buffers | under 7% of cell area | 2.9% partition, 8.3% top | open at the top |
+| hold buffers | under 7% of cell area | 2.9% partition (routed), 8.5% top (global route) | open at the top |
 | scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one | met |
 | SRAM clock plan | -60 ps at SS, within 15 ps | +1.5 to +16.5 ps off plan at the tree stage | open: not yet routed |
 | clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition registers 266 to 357 ps at SS; top not routed | open |
