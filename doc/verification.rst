@@ -183,6 +183,12 @@ branches covered (90%)              90.2%               98.2%
 runs, CPU seconds together (40)     10, 37.8            9, 39.6
 ==================================  ==================  ==================
 
+Both columns were measured on an earlier RTL. The RTL's timing changes
+(commits d6ac70f and b699d66) move the draw, and on the RTL of commit
+6dac592 CI's run caught 23 of 30 over all modules, against the 85% that
+sign-off asks, while the control-logic draw passed. The figure stands in
+``signoff/pending``.
+
 The surviving mutants need cases that no run of this length reaches:
 
 * A port reading a bank far from its region in one particular column (bank 13

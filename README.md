@@ -57,7 +57,8 @@ Open:
 - Flat timing, the clock targets across the hierarchy and the IR share of
   both levels need the routed top and have not run.
 - Workload output rate 1,561.7 of 1,600 Gb/s.
-- Mutants: 25 of 30 caught over all modules, one short of 85%.
+- Mutants: 23 of 30 caught over all modules on this RTL, short of 85%
+  (the control-logic draw passes).
 - Two bench runs outside the default list fail on the RTL: a write to a
   read-only register answers ERROR where the interface says OKAY
   (`+test=ro_writes`), and port 0 drops a packet within its credit under
@@ -89,7 +90,7 @@ on that layout.
 | SRAM clock plan | -60 ps at SS, within 15 ps | +1.5 to +16.5 ps off plan at the tree stage | open: not yet routed |
 | clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition registers 266 to 357 ps at SS; top not routed | open |
 | static IR drop | 0.8% partition, 1.2% top | partition passes the sign-off check; top not run | open at the top |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30, 15 of 20 | open |
+| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (control draw passes) | open |
 | coverage | 90% of lines and branches | 99.7% lines, 98.2% branches | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
