@@ -169,9 +169,9 @@ if {$mode eq "flow"} {
 # clock muxes that case analysis holds, as hclk does in shift. They get the
 # running clock's budget so that every port stays constrained.
 if {$mode eq "func"} {
-  set_input_delay {*}[at_mean_arrival core_clk] -max 100 [get_ports {scan_in* scan_clk}]
+  set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports {scan_in* scan_clk}]
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in* scan_clk}]
-  set_output_delay {*}[at_mean_arrival core_clk] -max 250 [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival core_clk] -max 200 [get_ports scan_out*]
   set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
 }
 if {$mode eq "shift"} {

@@ -52,8 +52,8 @@ input_ns = [0.030, 0.265]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.250]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = "*"

@@ -51,8 +51,8 @@ input_ns = [0.0, 1.4]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.250]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = "*"
