@@ -31,10 +31,13 @@ Closed in this state:
 - Partition layout: clock trees, routing with no router violation, ECO on
   the routed database, GDS, and its timing views written one corner a
   session for the top.
-- Partition sign-off run checks that pass: lock, size, design, structure,
-  placement, grid, routing, LVS, DRC, crossings, equivalence with the
-  synthesized netlist, the RTL check, bench, coverage, power and IR drop
-  (`runs/r09_signoff.rst` has the report's lines).
+- The partition's whole sign-off run passes 24 checks: lock, size, design,
+  structure, placement, grid, routing, LVS, DRC, crossings, equivalence with
+  the synthesized netlist, the RTL check, bench, coverage, gate-level
+  simulation, power, IR drop (0.44%), parasitics, corners, electrical,
+  clocks (latency 305 ps, skew 27.7 ps), SDC, constrained and exceptions
+  (`runs/r09_signoff.rst` has the report's lines). It fails slack, mutants
+  and record, below.
 - Equivalence with the RTL proved by the equivalence checker for the routed
   partition and the globally routed top.
 - Scan shift through every chain and the four-state reset check at both
@@ -51,8 +54,12 @@ Open:
   counted 4,644 nets against 2,960). The fix is a floorplan with more
   routing room for the crossbars, which also decides the outline before the
   RTL freezes.
+- Partition sign-off: four paths of the VL arbiter miss setup at SS by 3.5
+  to 6.2 ps, the idle scan ports missed under their first functional-mode
+  budgets (now 0 ps in and 200 ps out), and the record check had no row in
+  `runs/signoff.csv` until a later run with `--record`.
 - Timing: the routed partition misses 640 ps by 11.8 ps after the ECO
-  stage, and the top misses by 120.6 ps placed, 182.9 ps after its clock
+  stage by the layout tool's estimate, and the top misses by 120.6 ps placed, 182.9 ps after its clock
   tree and 519.0 ps globally routed, where setup is not repaired.
 - Flat timing, the clock targets across the hierarchy and the IR share of
   both levels need the routed top and have not run.
@@ -77,7 +84,7 @@ on that layout.
 | one VL of one-block packets | line rate | 1,600.0 Gb/s | met |
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
-| core clock at SS, partition routed | 640 ps | -11.8 ps (ECO stage), see sign-off below | open |
+| core clock at SS, partition routed | 640 ps | -6.2 ps on four arbiter paths in the sign-off run (-11.8 ps by the layout tool) | open |
 | core clock at SS, top | 640 ps | -120.6 ps placed, -182.9 ps after the tree, not routed | open |
 | partition cells | about 62,000 | 87,108 synthesized, 107,077 routed | over the plan, under the 124,000 ceiling |
 | top's own cells | about 36,000, ceiling 72,000 | 98,226 synthesized | open: over the ceiling, under the size check's 108,000 |
@@ -88,10 +95,10 @@ on that layout.
 | hold buffers | under 7% of cell area | 2.9% partition (routed), 8.5% top (global route) | open at the top |
 | scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one | met |
 | SRAM clock plan | -60 ps at SS, within 15 ps | +1.5 to +16.5 ps off plan at the tree stage | open: not yet routed |
-| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition registers 266 to 357 ps at SS; top not routed | open |
-| static IR drop | 0.8% partition, 1.2% top | partition passes the sign-off check; top not run | open at the top |
+| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition latency 305 ps, skew 27.7 ps (sign-off); top not routed | open at the top |
+| static IR drop | 0.8% partition, 1.2% top | 0.44% partition; top not run | open at the top |
 | mutants | 85% of 30, 70% of 20 in control | 23 of 30 (control draw passes) | open |
-| coverage | 90% of lines and branches | 99.7% lines, 98.2% branches | met |
+| coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (partition run) | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
 views are typical only.
