@@ -141,12 +141,12 @@ if {$mode eq "flow"} {
 # In functional mode the scan ports carry nothing, and scan_clk stops at the
 # clock muxes that case analysis holds. In shift the functional clocks stop
 # there. They are static in functional mode, driven and read by registers of
-# the chip with no logic between, and get budgets of 0 ps in and 200 ps out
+# the chip with no logic between, and get budgets of 10 ps in and 200 ps out
 # against the running clock so that every port stays constrained. A scan
 # input may feed a receive-side chain flop, which the crossing bound of one
 # core period then covers.
 if {$mode eq "func"} {
-  set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports {scan_in* scan_clk}]
+  set_input_delay {*}[at_mean_arrival core_clk] -max 10 [get_ports {scan_in* scan_clk}]
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in* scan_clk}]
   set_output_delay {*}[at_mean_arrival core_clk] -max 200 [get_ports scan_out*]
   set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]

@@ -90,10 +90,13 @@ Of the setup misses, the worst are the idle scan ports in functional
 mode, whose budgets (100 ps in, 250 ps out) were our own choice: the hold
 buffers that the flow adds on the first flop of each chain push one chain
 into a receive-side FIFO word past the one-period crossing bound. The
-budgets are now 0 ps in and 200 ps out, for ports that a register of the
+budgets are now 10 ps in and 200 ps out, for ports that a register of the
 chip drives and reads with no logic between. Four paths of the VL arbiter's
 candidate search miss by 3.5 to 6.2 ps at SS, which the flow's ECO stage
-left (it saw -11.8 ps). Hold passes everywhere. The run's figures:
+left (it saw -11.8 ps). Hold passes everywhere. A rerun of the slack check
+with budgets of 0 ps in and 200 ps out left only the arbiter paths (-6.2
+ps, 9 endpoints); the early check then refused an input budget of 0 ps,
+so the committed one is 10 ps. The run's figures:
 
 =====================  ==========  =====================  ==========
 figure                 value       figure                 value

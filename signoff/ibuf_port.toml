@@ -52,7 +52,7 @@ input_ns = [0.030, 0.265]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
 output_ns = [0.0, 0.200]
 
 [[timing.port]]

@@ -51,7 +51,7 @@ input_ns = [0.0, 1.4]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
 output_ns = [0.0, 0.200]
 
 [[timing.port]]

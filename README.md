@@ -56,7 +56,7 @@ Open:
   RTL freezes.
 - Partition sign-off: four paths of the VL arbiter miss setup at SS by 3.5
   to 6.2 ps, the idle scan ports missed under their first functional-mode
-  budgets (now 0 ps in and 200 ps out), and the record check had no row in
+  budgets (now 10 ps in and 200 ps out), and the record check had no row in
   `runs/signoff.csv` until a later run with `--record`.
 - Timing: the routed partition misses 640 ps by 11.8 ps after the ECO
   stage by the layout tool's estimate, and the top misses by 120.6 ps placed, 182.9 ps after its clock
