@@ -200,14 +200,27 @@ that registers a decision.
   cycles after the grant of its last block, so that no read of a bank four
   hops away lands before the block's own write.
 * Allocation. In cycle ``c`` the primary column of port ``p`` is
-  ``(p + c) mod 4`` and its secondary column is ``(p + 2 + c) mod 4``, the
-  primary column of port ``p+2``. Port ``p`` takes the first usable bank
+  ``(p + c) mod 4``, its secondary column is ``(p + 2 + c) mod 4`` (the
+  primary column of port ``p+2``), and its third column is
+  ``(p + 1 + c) mod 4`` (the primary column of port ``p+1`` and the
+  secondary column of port ``p+3``). Port ``p`` takes the first usable bank
   ``4r + column`` of its primary column, searching regions from its own
   region ``r = p`` outwards (``p``, ``p+1``, ``p+2``, ``p+3`` modulo 4). Only
   when no bank of that column is usable does it search its secondary column
   in the same order, skipping the bank that port ``p+2`` picks in its own
-  primary search. The primary columns are disjoint, so each bank is popped
-  at most once a cycle.
+  primary search, and only when none is left there does it search its third
+  column, skipping the banks that port ``p+1`` picks in its primary search
+  and port ``p+3`` in its secondary search. The primary columns are
+  disjoint, so each bank is popped at most once a cycle.
+* A port that streams one-beat packets needs a block in every cycle, and one
+  that streams two-beat blocks is granted on every other cycle and so sees
+  only one pair of columns, ``{0, 2}`` or ``{1, 3}``. Such a port empties
+  its own pair first, and with two columns a cycle a port reached the other
+  pair in only every other cycle, which lost one-beat packets within credit
+  once the free blocks lay in that pair alone. With the third column every
+  port reaches both pairs in every cycle. Free blocks in a single column
+  (all other banks full) are reached by three ports a cycle, so a port
+  streaming one-beat packets then gets a block in three cycles of four.
 * A port is not granted in the cycle after a two-beat grant, because the
   partition sends that block's beat 1 then. Only one next-block write may
   enter a bank's link write queue per cycle, so of the ports whose previous

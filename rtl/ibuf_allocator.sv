@@ -1,4 +1,4 @@
-// Block allocator: request queues per port, bank search over two columns, next-block links.
+// Block allocator: request queues per port, bank search over three columns, next-block links.
 module ibuf_allocator
   import ibuf_pkg::*;
 (
@@ -81,13 +81,20 @@ module ibuf_allocator
 
   // SEARCH
   // Port p looks first at its own column (p + turn) mod 4 of each region, its own region
-  // first, then at the column of port p + 2. A bank of the second column is skipped when
-  // that port picks it in its own search, so each bank is still popped at most once. The
-  // skip ignores whether the other port is held back by a link write, to keep its ask off
-  // this path.
+  // first, then at the column of port p + 2, and last at the column of port p + 1, which
+  // is also the second column of port p + 3. A bank of a later column is skipped when a
+  // port ahead in that column picks it, so each bank is still popped at most once. The
+  // skips ignore whether the other ports are held back by a link write, to keep their asks
+  // off this path. The third column keeps a port supplied every cycle when the free blocks
+  // lie in the two columns that its first two miss.
   logic [PORTS-1:0][REGIONS-1:0] own_usable;
   logic [PORTS-1:0][REGIONS-1:0] other_usable;
+  logic [PORTS-1:0][REGIONS-1:0] third_usable;
   logic [PORTS-1:0][REGIONS-1:0] own_pick;        // by region, one-hot
+  logic [PORTS-1:0][REGIONS-1:0] other_pick;
+  logic [PORTS-1:0][REGIONS-1:0] third_pick;
+  logic [PORTS-1:0]              own_any;
+  logic [PORTS-1:0]              other_any;
   logic [PORTS-1:0]              present;         // may ask, before the link-write checks
 
   always_comb begin
@@ -95,12 +102,16 @@ module ibuf_allocator
       for (int r = 0; r < REGIONS; r++) begin
         logic [3:0] own_bank;
         logic [3:0] other_bank;
+        logic [3:0] third_bank;
         own_bank = {2'(r), 2'(p) + turn};
         other_bank = {2'(r), 2'(p) + turn + 2'd2};
+        third_bank = {2'(r), 2'(p) + turn + 2'd1};
         own_usable[p][r] = pop_ready[own_bank]
                         && (head_two[p] ? write_two_ok[p][own_bank] : write_one_ok[p][own_bank]);
         other_usable[p][r] = pop_ready[other_bank]
                           && (head_two[p] ? write_two_ok[p][other_bank] : write_one_ok[p][other_bank]);
+        third_usable[p][r] = pop_ready[third_bank]
+                          && (head_two[p] ? write_two_ok[p][third_bank] : write_one_ok[p][third_bank]);
       end
     end
 
@@ -117,40 +128,68 @@ module ibuf_allocator
   end
 
   always_comb begin
-    pop = '0;
     for (int p = 0; p < PORTS; p++) begin
       logic [REGIONS-1:0] spare;
-      logic [REGIONS-1:0] other_pick;
-      logic               own_any;
       logic               taken;
       spare = other_usable[p] & ~({REGIONS{present[(p + 2) % PORTS]}} & own_pick[(p + 2) % PORTS]);
-      own_any = own_usable[p] != '0;
+      own_any[p] = own_usable[p] != '0;
       taken = 1'b0;
-      other_pick = '0;
+      other_pick[p] = '0;
       for (int k = 0; k < REGIONS; k++) begin
-        other_pick[(p + k) % REGIONS] = spare[(p + k) % REGIONS] && !taken;
+        other_pick[p][(p + k) % REGIONS] = spare[(p + k) % REGIONS] && !taken;
         taken = taken || spare[(p + k) % REGIONS];
       end
+      other_any[p] = spare != '0;
+    end
+  end
 
-      grant[p] = asking[p] && (own_any || spare != '0);
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [REGIONS-1:0] spare;
+      logic               taken;
+      spare = third_usable[p]
+            & ~({REGIONS{present[(p + 1) % PORTS]}} & own_pick[(p + 1) % PORTS])
+            & ~({REGIONS{present[(p + 3) % PORTS] && !own_any[(p + 3) % PORTS]}} & other_pick[(p + 3) % PORTS]);
+      taken = 1'b0;
+      third_pick[p] = '0;
+      for (int k = 0; k < REGIONS; k++) begin
+        third_pick[p][(p + k) % REGIONS] = spare[(p + k) % REGIONS] && !taken;
+        taken = taken || spare[(p + k) % REGIONS];
+      end
+    end
+  end
+
+  always_comb begin
+    pop = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic use_other;
+      logic use_third;
+      use_other = !own_any[p] && other_any[p];
+      use_third = !own_any[p] && !other_any[p];
+      grant[p] = asking[p] && (own_any[p] || other_any[p] || third_pick[p] != '0);
       grant_bank[p][3:2] = '0;
-      grant_bank[p][1:0] = own_any ? 2'(p) + turn : 2'(p) + turn + 2'd2;
+      grant_bank[p][1:0] = own_any[p] ? 2'(p) + turn : (other_any[p] ? 2'(p) + turn + 2'd2 : 2'(p) + turn + 2'd1);
       grant_index[p] = '0;
       for (int r = 0; r < REGIONS; r++) begin
         logic chosen_own;
         logic chosen_other;
+        logic chosen_third;
         chosen_own = own_pick[p][r];
-        chosen_other = other_pick[r] && !own_any;
-        grant_bank[p][3:2] = grant_bank[p][3:2] | ({2{chosen_own || chosen_other}} & 2'(r));
+        chosen_other = other_pick[p][r] && use_other;
+        chosen_third = third_pick[p][r] && use_third;
+        grant_bank[p][3:2] = grant_bank[p][3:2] | ({2{chosen_own || chosen_other || chosen_third}} & 2'(r));
         grant_index[p] = grant_index[p]
                        | ({IDX_W{chosen_own}} & head_index[{2'(r), 2'(p) + turn}])
-                       | ({IDX_W{chosen_other}} & head_index[{2'(r), 2'(p) + turn + 2'd2}]);
+                       | ({IDX_W{chosen_other}} & head_index[{2'(r), 2'(p) + turn + 2'd2}])
+                       | ({IDX_W{chosen_third}} & head_index[{2'(r), 2'(p) + turn + 2'd1}]);
       end
 
       for (int r = 0; r < REGIONS; r++) begin
         pop[{2'(r), 2'(p) + turn}] = pop[{2'(r), 2'(p) + turn}] || (asking[p] && own_pick[p][r]);
         pop[{2'(r), 2'(p) + turn + 2'd2}] = pop[{2'(r), 2'(p) + turn + 2'd2}]
-                                           || (asking[p] && !own_any && other_pick[r]);
+                                           || (asking[p] && use_other && other_pick[p][r]);
+        pop[{2'(r), 2'(p) + turn + 2'd1}] = pop[{2'(r), 2'(p) + turn + 2'd1}]
+                                           || (asking[p] && use_third && third_pick[p][r]);
       end
       write_valid[p] = grant[p];
       write_bank[p] = grant_bank[p];
@@ -162,11 +201,14 @@ module ibuf_allocator
   // The near-write flag tells the scheduler which banks of its own region a port may
   // write at slot 13 in this cycle. It takes the port as asking whenever it has a request,
   // to keep the link-write checks off the walkers' read path, so a read may wait needlessly.
-  // The flag of each bank is built for the one turn that puts the bank in its port's
-  // primary or secondary column, so every bank in the terms is fixed and only the
-  // registered turn decode selects. It equals the search above (checked below).
+  // The flag of each bank is built for the turns that put the bank in one of its port's
+  // three columns, so every bank in the terms is fixed and only the registered turn
+  // decode selects. For the first two columns it equals the search above. For the third
+  // it leaves out the second column and the other ports' picks, so it may be set where
+  // the search takes another bank, and the read then waits a cycle (checked below).
   logic [3:0]                    turn_is;     // one-hot copy of turn
   logic [PORTS-1:0][BANKS-1:0]   usable;
+  logic [BANKS-1:0]              write_near_two;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,7 +230,9 @@ module ibuf_allocator
       int   partner;
       logic own_column;
       logic other_column;
+      logic third_column;
       logic own_elsewhere;
+      logic third_elsewhere;
       logic partner_takes;
       p = b / 4;
       c = b % 4;
@@ -205,7 +249,14 @@ module ibuf_allocator
       partner_takes = present[partner] && usable[partner][b]
                    && !usable[partner][4 * partner + c] && !usable[partner][4 * ((partner + 1) % REGIONS) + c];
       other_column = turn_is[(c - p + 2) % 4] && present[p] && usable[p][b] && !own_elsewhere && !partner_takes;
-      write_near[b] = own_column || other_column;
+      // Third column: no bank of the primary column (c + 3) is usable.
+      third_elsewhere = 1'b0;
+      for (int r = 0; r < REGIONS; r++) begin
+        third_elsewhere = third_elsewhere || usable[p][4 * r + (c + 3) % 4];
+      end
+      third_column = turn_is[(c - p + 3) % 4] && present[p] && usable[p][b] && !third_elsewhere;
+      write_near_two[b] = own_column || other_column;
+      write_near[b] = own_column || other_column || third_column;
     end
   end
 
@@ -311,19 +362,24 @@ module ibuf_allocator
     assert property (@(posedge clk) disable iff (!rst_n) $onehot0(column) && link_bank[b] == (column != '0));
   end
   logic [BANKS-1:0] near_search;
+  logic [BANKS-1:0] near_search_two;
 
   always_comb begin
     near_search = '0;
+    near_search_two = '0;
     for (int p = 0; p < PORTS; p++) begin
-      logic own_any;
-      own_any = own_usable[p] != '0;
-      near_search[{2'(p), 2'(p) + turn}] = present[p] && own_pick[p][p];
-      near_search[{2'(p), 2'(p) + turn + 2'd2}] = present[p] && !own_any && other_usable[p][p]
+      near_search_two[{2'(p), 2'(p) + turn}] = present[p] && own_pick[p][p];
+      near_search_two[{2'(p), 2'(p) + turn + 2'd2}] = present[p] && !own_any[p] && other_usable[p][p]
         && !(present[(p + 2) % PORTS] && own_pick[(p + 2) % PORTS][p]);
+    end
+    near_search = near_search_two;
+    for (int p = 0; p < PORTS; p++) begin
+      near_search[{2'(p), 2'(p) + turn + 2'd1}] = present[p] && !own_any[p] && !other_any[p] && third_pick[p][p];
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) write_near == near_search);
+  assert property (@(posedge clk) disable iff (!rst_n) write_near_two == near_search_two);
+  assert property (@(posedge clk) disable iff (!rst_n) (near_search & ~write_near) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) turn_is == (4'(1) << turn));
   for (genvar b = 0; b < BANKS; b++) begin : gen_near
     assert property (@(posedge clk) disable iff (!rst_n)
