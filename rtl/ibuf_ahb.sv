@@ -85,7 +85,12 @@ module ibuf_ahb
   assign accept = ahb_sel && ahb_trans[1] && ahb_ready;
   assign page = ahb_addr[15:12];
 
-  // Every top register is read-only, and a write to one is refused like an unmapped address.
+  // Every top register is read-only. A write to one completes at once with OKAY and never
+  // reaches the core side.
+  logic top_write;
+
+  assign top_write = page == 4'd0 && ahb_write;
+
   always_comb begin
     refuse = 1'b0;
     if (ahb_size != 3'd2 || ahb_addr[1:0] != 2'd0) begin
@@ -94,7 +99,7 @@ module ibuf_ahb
     if (page > 4'(PORTS)) begin
       refuse = 1'b1;
     end
-    if (page == 4'd0 && (ahb_write || ahb_addr[11:4] != 8'd0)) begin
+    if (page == 4'd0 && ahb_addr[11:4] != 8'd0) begin
       refuse = 1'b1;
     end
     if (!host_core_ready) begin
@@ -130,7 +135,7 @@ module ibuf_ahb
             ahb_readyout <= 1'b0;
             ahb_resp <= 1'b1;
             host_state <= HOST_ERROR;
-          end else if (accept) begin
+          end else if (accept && !top_write) begin
             ahb_readyout <= 1'b0;
             host_state <= HOST_START;
           end

@@ -255,10 +255,8 @@ module ibuf_port_regs
   end
 
   // STAGE 5: WRITE AND ACKNOWLEDGE
-  logic writable;
   logic refused;
 
-  assign writable = group4 == GROUP_TABLE || group4 == GROUP_QUOTA || group4 == GROUP_LIMIT;
   assign refused = group4 == GROUP_QUOTA && !lower4 && $signed(18'(new_charge4)) > $signed(spare4);
 
   always_ff @(posedge clk) begin
@@ -268,7 +266,7 @@ module ibuf_port_regs
       reg_rdata <= '0;
     end else begin
       reg_ack <= valid4;
-      reg_err <= valid4 && (group4 == GROUP_NONE || (write4 && (!writable || refused)));
+      reg_err <= valid4 && (group4 == GROUP_NONE || (write4 && refused));
       reg_rdata <= (valid4 && !write4) ? rdata4 : 32'd0;
     end
   end
