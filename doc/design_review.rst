@@ -50,23 +50,25 @@ R10    32 VLs x 65 blocks exceed 2,048, so a       moderate  Quota sum limited a
        4,096-byte MTU cannot be served on every              equal default serves a 2,048-byte MTU         VL 0 of every port and on VLs 1 to 7 spread
        VL                                                                                                  over the ports)
 R11    At x = 380 um the buses need over 90% of    serious   Link SRAMs at the row centre, 25 um write     Cut table in ``doc/floorplan.rst`` (an
-       the tracks                                            channel, a track budget per cut at 60%        estimate). Missing: the top's global route,
-                                                                                                           since the flow stops at placement
-R12    South inputs miss hold at the top at FF by  serious   Input registers on an early receive branch,   Missing: the top's hold at FF needs the
-       about 73 ps on 1,084 inputs                           remaining hold fixed inside the partition     clock tree, which the flow does not build
-                                                                                                           yet
-R13    A partition sized at 68% at synthesis       moderate  Sized from the placed area so that the        ``checks/floorplan_check.py`` (placed
-       lands at 74% to 85% after routing                     routed partition is 68% (core 253.2 x 95.31   utilization). Routed utilization is missing
+       the tracks                                            channel, a track budget per cut at 60%        estimate), the top's global route (runs
+                                                                                                           r08 to r10, still over capacity)
+R12    South inputs miss hold at the top at FF by  serious   Input registers on an early receive branch,   The partition's sign-off hold at FF (run
+       about 73 ps on 1,084 inputs                           remaining hold fixed inside the partition     r09). Missing: the top's, since the top
+                                                                                                           does not route
+R13    A partition sized at 68% at synthesis       moderate  Sized from the placed area so that the        ``checks/floorplan_check.py``, routed
+       lands at 74% to 85% after routing                     routed partition is 68% (core 253.2 x 95.31   utilization 67.2% (run r09)
                                                              um)
-R14    The far trunk and partition tree reach 660  moderate  Top balanced to the partitions' registers     Missing: no clock tree is built yet
-       ps against 650, and balancing to the                  through the timing view, split derived again
+R14    The far trunk and partition tree reach 660  moderate  Top balanced to the partitions' registers     Partition clocks in sign-off (run r09).
+       ps against 650, and balancing to the                  through the timing view, split derived again  Missing: the routed top
        partition pins gives 280 ps of skew                   with 30 ps margin
 R15    The top's register list gives about 87,000  moderate  No separate bank input register, top counted  Cell counts in ``runs/runs.csv`` (r01
        cells against a 72,000 ceiling                        again at first synthesis                      onwards)
-a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``quota`` (quota at the limit),
-       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      ``workload``, ``collision``. Known miss:
-       empty cannot stage, and loses packets that            span at least four banks                      ``collision +short_fill`` loses a packet
-       were within credit                                                                                  within credit
+a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``collision +short_fill`` (port 0 drains one
+       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      column pair, then streams one-beat packets),
+       empty cannot stage, and loses packets that            span at least four banks. The allocator       ``quota`` (quota at the limit), ``workload``,
+       were within credit                                    searches three of the four columns a cycle,   ``collision``. Free blocks in one column
+                                                             so every port reaches both column pairs       alone are not driven by any run
+                                                             in every cycle
 b      A gap between a block's two beats lets      serious   A block is asked for only when both beats or  ``bufmgr.m``, RTL assertion
        another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``, ``collision``
        between, and the second beat collides                 leave in consecutive cycles                   (reads that wait for writes on their edges)

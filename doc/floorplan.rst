@@ -195,7 +195,12 @@ the partition to its present size, and its own global route decides whether
 the bands are now wide enough.
 
 The budget also under-counts. The router counted 4,644 nets across the die
-centre, against the 2,960 above, which would be 70% of the 6,618 tracks. A
+centre, against the 2,960 above, which would be 70% of the 6,618 tracks.
+A trial with a 60 um write channel and 14 um pin channels on a die of
+1,278.4 x 319.6 um (run r10) overflowed more than the present die, and its
+worst gcells were again in the row just under the macro row above
+partition 1. The crossing nets crowd that edge wherever it lies, so more
+channel height alone does not cure it. A
 12 um pin channel holds 333 M3, 250 M5 and 187 M7 tracks, 770 before the straps
 take their share, for its 540 nets.
 

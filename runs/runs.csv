@@ -20,3 +20,6 @@ r09,ibuf_port,cts,00b916c,-27.7,-2192.0,-9.0,,,,19637,r09_signoff.rst
 r09,ibuf_port,global route,00b916c,-24.7,-2018.3,0.2,8 edges,,,19785,r09_signoff.rst
 r09,ibuf_port,route,00b916c,-10.6,-149.2,-76.8,,0,,19785,r09_signoff.rst
 r09,ibuf_port,eco,00b916c,-11.8,-571.0,0.9,,0,107077,20134,r09_signoff.rst
+r10,ibuf_top,synthesis,a5d63e1,,,,,,98670,,r10_allocator.rst
+r10,ibuf_port,eco,6a4ea98,-9.6,-362.3,-13.7,,0,,20063,r10_allocator.rst
+r10,ibuf_top,global route (trial die 1278.4 x 319.6),a5d63e1,-489.8,,-23.0,30079,,,,r10_allocator.rst
