@@ -129,7 +129,9 @@
       "+test=quota",
       "+test=arbitration",
       "+test=resets +seed=1 +verilator+rand+reset+2",
-      "+test=collision"
+      "+test=collision",
+      "+test=collision +short_fill",
+      "+test=ro_writes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,18 +70,22 @@ a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 k
                                                              so every port reaches both column pairs       alone are not driven by any run
                                                              in every cycle
 b      A gap between a block's two beats lets      serious   A block is asked for only when both beats or  ``bufmgr.m``, RTL assertion
-       another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``, ``collision``
-       between, and the second beat collides                 leave in consecutive cycles                   (reads that wait for writes on their edges)
-c      A link restart leaves the old ABR and last  serious   ``rx_rst_n`` also invalidates ABR and the     ``credit.m``, ``resets``
-       FCCL. The new FCCL looks behind and is                last FCCL
-       never sent (no credit), or the old ABR
-       overstates the room (overrun)
-d      Serial prefetch cannot keep up with short   serious   Eight interleaved chains and an 8-entry       ``one_vl`` (1-beat part), ``collision``
-       packets on one VL                                     descriptor FIFO, up to eight prefetch reads   (linked packets on every VL), ``bufmgr.m``
-                                                             in flight
-e      Moving quota from one VL to another while   serious   The quota check charges max(quota,            ``credit.m``, ``quota`` (quota moved while
-       the first still holds credit promises the             commitment)                                   the first VL holds credit)
-       same blocks twice
+       another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``, the gap phase of
+       between, and the second beat collides                 leave in consecutive cycles                   ``workload`` (an idle rx cycle between the
+                                                                                                           beats of every block, grants flowing),
+                                                                                                           ``collision``
+c      A link restart leaves the old ABR and last  serious   ``rx_rst_n`` also invalidates ABR and the     ``credit.m``, ``resets``, ``fc_resync`` (VL
+       FCCL. The new FCCL looks behind and is                last FCCL                                     restarted from ABR 1,000: no update until
+       never sent (no credit), or the old ABR                                                              the first flow-control packet, then FCCL
+       overstates the room (overrun)                                                                       equal to the quota)
+d      Serial prefetch cannot keep up with short   serious   Sixteen interleaved chains and a 16-entry     ``one_vl`` (60 two-beat packets queued on
+       packets on one VL                                     descriptor FIFO a VL, up to eight prefetch    one VL, then granted at once: 400 Gb/s on
+                                                             reads in flight a port                        port 0, no bubble), ``collision``,
+                                                                                                           ``bufmgr.m``
+e      Moving quota from one VL to another while   serious   The quota check charges max(quota,            ``credit.m``, ``quota``, ``latency`` (VL 0
+       the first still holds credit promises the             commitment)                                   lowered to 22 with 52 outstanding, VL 1
+       same blocks twice                                                                                   raised to 82 refused, QUOTA_CHARGE stays
+                                                                                                           1,664)
 W      Design choice: the write lead grows with    none      Every write is decided before any read of     RTL assertions ``a_no_read_under_write`` and
        the hop count (13 to 16 edges) while                  its bank edge, so the allocator looks only    ``double_booking``, ``bufmgr.m``
        READ_LEAD is fixed, so writes of near and             at writes, and the scheduler places reads

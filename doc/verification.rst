@@ -35,16 +35,26 @@ run                                 what it covers
                                     grants as the crossbar model chooses. Prints ``FIGURE
                                     in_gbps`` and ``FIGURE out_gbps`` (aggregate, target 1600)
                                     over a window of 2,800 cycles, the goal figure, and gives
-                                    the activity for power. Input stops after the window
+                                    the activity for power. After the window the ports send
+                                    short packets with an idle rx cycle between the two beats
+                                    of every block while grants flow, and each port must have
+                                    sent at least 50 such gaps
 ``+test=latency``                   one packet at a time on each port on an idle block, four
                                     rounds over the VLs, each grant given at once. Prints
                                     ``FIGURE credit_cycles`` (target at most 6) and ``FIGURE
                                     stream_cycles``. It also takes the shortest path from a
-                                    packet's last grant to its first read
+                                    packet's last grant to its first read. Before the packets,
+                                    VL 0 of port 0 is lowered to 22 while its credit is
+                                    outstanding, so that raising VL 1 to 82 must answer ERROR
+                                    with QUOTA_CHARGE left at 1,664
 ``+test=one_vl``                    every port on VL 0 alone (quota 300), first with 5-beat
                                     packets and then with 1-beat packets, each measured over
                                     1,000 cycles. Fails below 1590 Gb/s in or out in either
-                                    part
+                                    part. Then port 0 queues 60 two-beat packets with its grants
+                                    held and gets every request granted at once. Prints
+                                    ``FIGURE short_chain_gbps`` from the first beat of these
+                                    packets to the last and fails below 397.5, a quarter of the
+                                    aggregate limit, because only port 0 sends
 ``+test=errors``                    the register map from reset (see below), then every
                                     outcome of the specification (good, CRC, length, VL drop,
                                     cut, overflow, flow-control good and bad) and beats outside
@@ -54,7 +64,11 @@ run                                 what it covers
 ``+test=fc_resync``                 flow-control packets with FCTBS ahead of and behind ABR,
                                     lost flow-control and data packets
                                     (``tests/cases/fc_resync.hex``). The transmitter model
-                                    checks that it never holds more credit than the quota
+                                    checks that it never holds more credit than the quota.
+                                    Then VL 3 of port 0, empty with ABR 1,000, has its link
+                                    restarted. No update may leave before the first
+                                    flow-control packet, which must bring FCCL back to the
+                                    quota with ABR 0 in CREDIT
 ``+test=quota``                     quota writes accepted and refused at the limit, a quota
                                     lowered below use in mid-traffic, a quota moved between VLs
                                     while the first still holds credit, and a quota moved off a
@@ -82,6 +96,13 @@ run                                 what it covers
                                     packets with one in five bad. Ports 2 and 3 in turn get no
                                     read-link credit back for 200 cycles, so that their walker
                                     queues fill and discards meet grants there
+``+test=collision +short_fill``     ``collision`` without the first phase, with 52 one-beat
+                                    packets on VL 1 of port 0 among the 694 blocks it stores,
+                                    so that the staging buffer runs nearly full at one beat a
+                                    cycle. No packet within credit may be lost
+``+test=ro_writes``                 a write to every read-only register (ID, FREE_BLOCKS,
+                                    CREDIT, IN_USE, a counter) completes OKAY and changes
+                                    nothing (``tests/cases/ro_writes.hex``)
 ==================================  ============================================================
 
 The register part of ``errors`` runs before any flow-control packet, so that
@@ -113,6 +134,10 @@ scheduler), that each bank's free list pops only a known block, and that no
 queue overflows. The bench turns them off until the power-on reset has acted,
 since a run may start from random state.
 
+The receive clocks can be slowed with ``+rx_period_ns=N`` on any run. The
+gap phase of ``workload`` passed with an rx period of 0.7 ns. Runs with a
+throughput check fail at such a period.
+
 In the four-state simulator the resets run starts from X. A random start
 there takes ``--two-state=random:N --two-state-module ibuf_top`` on the
 simulator's command line, and passed for N of 1 to 3.
@@ -123,29 +148,9 @@ cycles a seed and counted allocator misses and staging overflow. That bench
 is not in the repository, so the record cannot be repeated from a clean
 checkout. ``workload`` is the nearest run that is.
 
-Known misses
-^^^^^^^^^^^^
-
-Two runs fail on the present RTL and stay out of the list until it is
-fixed:
-
-=================================  ============================================================
-run                                failure
-=================================  ============================================================
-``+test=ro_writes``                a write to a read-only register (ID, FREE_BLOCKS, CREDIT,
-                                   IN_USE, a counter) must complete OKAY and change nothing.
-                                   The RTL answers ERROR, from the AHB slave for the top page
-                                   and from the port's register page for the rest. The first
-                                   access shows it: ``write 0000 = 5a5a5a5a: response ERROR,
-                                   expected OKAY``
-``+test=collision +short_fill``    ``collision`` without the first phase, with 52 one-beat
-                                   packets on VL 1 of port 0 among the 694 blocks it stores
-                                   while the other ports run short packets. Port 0 loses one
-                                   packet within its credit (overflow counter 1, cycle 1,922).
-                                   At one beat a cycle the staging buffer already holds 14 of
-                                   its 16 blocks, so a few cycles without a grant drop a
-                                   packet
-=================================  ============================================================
+The eleven runs took 46 to 52 s together in the sign-off command on a
+loaded machine, over the budget of 40 s, which also slows the gate-level
+run and the mutants. No run has been shortened yet.
 
 Weaknesses that no test covers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -153,6 +158,11 @@ Weaknesses that no test covers
 These were found by reading the design and the constraints. No run makes
 them happen, so they stand as risks, not as results:
 
+* Free blocks in a single column, with every other bank full, give a port
+  that streams one-beat packets a block in only three cycles of four. No run
+  drives the buffer into that state.
+* The gap phase of ``workload`` does not count how often a read and a write
+  actually meet on a bank edge around a gap.
 * The partition's chain-write queue holds 16 entries and relies on the top
   returning chain credits within its loop. A top that returns them slowly
   could overflow it, and no run slows them.
@@ -595,9 +605,9 @@ Counterexamples as bench cases
 model trace                                            bench run
 =====================================================  ============================
 quota lowered below use, update with wrapped margin    ``quota``
-quota moved between VLs with credit outstanding        ``quota``
+quota moved between VLs with credit outstanding        ``quota``, ``latency``
 link restart, quota moved off the restarted VL         ``quota``
-link restart with old ABR and FCCL kept                ``resets``
+link restart with old ABR and FCCL kept                ``resets``, ``fc_resync``
 core reset alone with a quota above its default        ``resets``
 two-beat write at 4 hops, read decided a cycle later   none aimed at it (reads that
                                                        wait in ``collision``)

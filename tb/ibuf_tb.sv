@@ -37,6 +37,8 @@ module ibuf_tb;
   localparam int RESET_GRACE = 12;        // core cycles for updates already in flight at a reset
   localparam int UNCERTAIN_CYCLES = 40;   // packets ending this close to an rx reset may be cut
   localparam int REBUILD_CYCLES = 320;    // after core_rst_n: free lists, then a flow-control round
+  localparam int HIGH_FCTBS = 1000;       // ABR before the link restart from a high count
+  localparam int CHAIN_PACKETS = 60;      // two-beat packets of the serial prefetch check
   localparam logic [31:0] ID_VALUE = 32'h1BF0_0100;
 
   typedef struct packed {
@@ -176,6 +178,9 @@ module ibuf_tb;
   int           tx_beats_sent [PORTS];
   int           packets_started [PORTS];
   bit           tx_certain [PORTS];
+  bit           gaps_on = 1'b0;         // an idle cycle between beats 0 and 1 of every block
+  bit           gap_next [PORTS];
+  int           gaps_sent [PORTS];
 
   // CREDIT MONITOR STATE
   logic [11:0]  seen_last [PORTS][DATA_VLS];
@@ -185,6 +190,7 @@ module ibuf_tb;
   int           quota [PORTS][DATA_VLS];
   int           quota_bound [PORTS][DATA_VLS];
   longint       quota_settle [PORTS][DATA_VLS];
+  bit           restart_watch [PORTS];
 
   // CROSSBAR MODEL STATE
   logic [5:0]   north_next [PORTS];
@@ -226,6 +232,10 @@ module ibuf_tb;
   longint       probe_update [PORTS];
   int           probe_stream [PORTS];
   bit           probe_done [PORTS];
+  bit           chain_on = 1'b0;
+  int           chain_beats = 0;
+  longint       chain_first = 0;
+  longint       chain_last = 0;
 
   // RUN CONTROL
   bit           checks_on = 1'b0;
@@ -592,6 +602,7 @@ module ibuf_tb;
     beat.data[47:0] = {lpcrc[15:8], lpcrc[7:0], body};
     good = !item.corrupt && item.op < 2 && item.vl < DATA_VLS;
     certain = cycle >= uncertain_until[port];
+    restart_watch[port] = 1'b0;
     if (trace) begin
       $display("%0d: port %0d flow control VL %0d FCTBS %0d op %0d good %0b first cycle %0b", cycle,
                port, item.vl, fctbs, item.op, good, item.first_cycle);
@@ -644,6 +655,13 @@ module ibuf_tb;
     fc_timer[port]++;
     if (!link_up[port]) begin
       abort_packet(port);
+      gap_next[port] = 1'b0;
+      idle_gap[port] = 0;
+      return beat;
+    end
+    if (gap_next[port]) begin
+      gap_next[port] = 1'b0;
+      gaps_sent[port]++;
       idle_gap[port] = 0;
       return beat;
     end
@@ -706,6 +724,8 @@ module ibuf_tb;
       beat.last_end = beat.eop ? packet.last_end : 5'd31;
       beat.oport = beat.sop ? oport_seq[port][packet.vl < DATA_VLS ? packet.vl : 0][5:0] - 6'd1 : 6'd0;
     end
+    gap_next[port] = gaps_on && item.kind == ITEM_DATA && tx_beat[port] % 2 == 0
+                     && tx_beat[port] + 1 < tx_total[port];
     tx_beat[port]++;
     idle_gap[port]++;
     tx_beats_sent[port]++;
@@ -734,6 +754,10 @@ module ibuf_tb;
     if (trace) begin
       $display("%0d: port %0d credit VL %0d FCCL %0d (blocks sent %0d)", cycle, port, vl, limit,
                tx_count[port][vl]);
+    end
+    if (restart_watch[port]) begin
+      fail($sformatf("port %0d VL %0d: credit update %0d after the link restart, before any flow-control packet",
+                     port, vl, limit));
     end
     if (!checks_on || !core_rst_n || cycle < grace_until[port]) begin
       return;
@@ -858,6 +882,13 @@ module ibuf_tb;
     last_activity = cycle;
     if (window_on) begin
       window_out_beats++;
+    end
+    if (chain_on && port == 0) begin
+      if (chain_beats == 0) begin
+        chain_first = cycle;
+      end
+      chain_last = cycle;
+      chain_beats++;
     end
     if (!deliver_active[port]) begin
       if (!xbar_sop[port]) begin
@@ -1535,6 +1566,9 @@ module ibuf_tb;
       tx_beats_sent[p] = 0;
       packets_started[p] = 0;
       tx_certain[p] = 1'b0;
+      gap_next[p] = 1'b0;
+      gaps_sent[p] = 0;
+      restart_watch[p] = 1'b0;
       grace_until[p] = 0;
       deliver_cur[p] = '0;
       deliver_active[p] = 1'b0;
@@ -1683,6 +1717,7 @@ module ibuf_tb;
   // TESTS
 
   task automatic test_workload();
+    longint start;
     load_streams(SET_WORKLOAD, 1, -1);
     for (int p = 0; p < PORTS; p++) begin
       idle_gap[p] = 0;
@@ -1692,6 +1727,22 @@ module ibuf_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < DATA_VLS; v++) begin
         tx_stream[p][v].delete();
+      end
+    end
+
+    // GAPS INSIDE BLOCKS
+    // Short packets on every port with an idle rx cycle between the two beats of each
+    // block, while the grants go on reading the same banks.
+    load_streams(SET_MIXED, 2, -1);
+    gaps_on = 1'b1;
+    start = cycle;
+    while (!tx_idle() && cycle - start < 4000) begin
+      core_step();
+    end
+    gaps_on = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (gaps_sent[p] < 50) begin
+        fail($sformatf("port %0d: %0d gaps inside blocks, expected at least 50", p, gaps_sent[p]));
       end
     end
   endtask
@@ -1725,6 +1776,58 @@ module ibuf_tb;
     one_vl_stream(SET_FIVE_BEAT, 9, "one VL, 5-beat packets");
     wait_quiet();
     one_vl_stream(SET_ONE_BEAT, 44, "one VL, 1-beat packets");
+    wait_quiet();
+    short_chain();
+  endtask
+
+  // Two-beat packets queued on VL 0 of port 0 with its grants held, then granted as fast as
+  // they are requested. Each packet needs its own descriptor, so the output shows whether
+  // the prefetch keeps up with one packet every two cycles.
+  task automatic short_chain();
+    int index;
+    longint start;
+    real gbps;
+    packet_t packet;
+    index = -1;
+    for (int i = 0; i < int'(set_mem[1]) && index < 0; i++) begin
+      packet = packet_of(i);
+      if (packet.beats == 8'd2 && packet.vl == 4'd0 && packet.code == 3'(CODE_GOOD)) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      fail("no good two-beat packet on VL 0 in the test data");
+      return;
+    end
+    set_hold(0, 1'b1);
+    grant_mode[0] = GRANT_NOW;
+    for (int i = 0; i < CHAIN_PACKETS; i++) begin
+      push_item(0, data_item(index));
+    end
+    while (!tx_idle()) begin
+      core_step();
+    end
+    wait_cycles(QUIET_CYCLES);
+
+    chain_beats = 0;
+    chain_on = 1'b1;
+    set_hold(0, 1'b0);
+    start = cycle;
+    while (chain_beats < 2 * CHAIN_PACKETS && cycle - start < 2000) begin
+      core_step();
+    end
+    chain_on = 1'b0;
+    if (chain_beats < 2 * CHAIN_PACKETS) begin
+      fail($sformatf("port 0: %0d of %0d beats of the short packets left", chain_beats,
+                     2 * CHAIN_PACKETS));
+      return;
+    end
+    gbps = 256.0 * real'(chain_beats) / (real'(chain_last - chain_first + 1) * core_period);
+    $display("FIGURE short_chain_gbps %0.1f", gbps);
+    if (gbps < 1590.0 / real'(PORTS)) begin
+      fail($sformatf("port 0: %0d short packets left at %0.1f Gb/s over %0d cycles, below line rate",
+                     CHAIN_PACKETS, gbps, chain_last - chain_first + 1));
+    end
   endtask
 
   task automatic test_latency();
@@ -1735,6 +1838,19 @@ module ibuf_tb;
     start = set_mem[2 + 2 * SET_LATENCY];
     worst_credit = 0;
     worst_stream = 0;
+    // QUOTA MOVED BETWEEN VLS
+    // VL 0 keeps its old credit with the peer after its quota is lowered, so its charge
+    // stays at the default and the limit leaves no room to raise VL 1.
+    reg_expect(credit_addr(0, 0), {1'b1, 15'd0, 4'h0, 12'(QUOTA_DEFAULT)}, 32'h8FFF_0FFF);
+    reg_expect(credit_addr(0, 1), {1'b1, 15'd0, 4'h0, 12'(QUOTA_DEFAULT)}, 32'h8FFF_0FFF);
+    reg_expect(32'h000C, QUOTA_LIMIT, 32'hFFF);
+    reg_write(quota_addr(0, 0), QUOTA_DEFAULT - 30, 1'b0);
+    reg_write(quota_addr(0, 1), QUOTA_DEFAULT + 30, 1'b1);
+    reg_expect(32'h000C, QUOTA_LIMIT, 32'hFFF);
+    reg_expect(quota_addr(0, 1), QUOTA_DEFAULT, 32'hFFF);
+    reg_write(quota_addr(0, 0), QUOTA_DEFAULT, 1'b0);
+    reg_expect(32'h000C, QUOTA_LIMIT, 32'hFFF);
+
     for (int p = 0; p < PORTS; p++) begin
       grant_mode[p] = GRANT_NOW;
     end
@@ -1965,6 +2081,47 @@ module ibuf_tb;
         end
       endcase
     end
+  endtask
+
+  // An empty VL whose ABR stands at HIGH_FCTBS goes through a receive reset alone. No update
+  // may leave before the first flow-control packet, and that packet must start the VL again
+  // from zero.
+  task automatic restart_from_high_count(input int port, input int vl);
+    int limit;
+    longint start;
+    wait_quiet();
+    push_item(port, fc_item(vl, 1'b1, HIGH_FCTBS, 0, 1'b0));
+    wait_quiet();
+    limit = HIGH_FCTBS + quota[port][vl];
+    if (!tx_limit_valid[port][vl] || seen_last[port][vl] != 12'(limit)) begin
+      fail($sformatf("port %0d VL %0d: last FCCL %0d before the restart, expected %0d", port, vl,
+                     seen_last[port][vl], limit));
+    end
+    reg_expect(credit_addr(port, vl), {1'b1, 3'b000, 12'(HIGH_FCTBS), 4'h0, 12'(limit)},
+               32'h8FFF_0FFF);
+
+    rx_step(port);
+    link_down(port);
+    restart_watch[port] = 1'b1;
+    wait_cycles(16);
+    rx_step(port);
+    link_release(port);
+    wait_cycles(200);
+    push_item(port, fc_item(vl, 1'b1, 0, 1, 1'b0));
+    start = cycle;
+    while (!seen_valid[port][vl] && cycle - start < 200) begin
+      core_step();
+    end
+    if (!seen_valid[port][vl]) begin
+      fail($sformatf("port %0d VL %0d: no credit update after the first flow-control packet",
+                     port, vl));
+    end else if (seen_last[port][vl] != 12'(quota[port][vl])) begin
+      fail($sformatf("port %0d VL %0d: first FCCL %0d after the restart, expected quota %0d", port,
+                     vl, seen_last[port][vl], quota[port][vl]));
+    end
+    reg_expect(credit_addr(port, vl), {1'b1, 3'b000, 12'd0, 4'h0, 12'(quota[port][vl])},
+               32'h8FFF_0FFF);
+    link_init(port);
   endtask
 
   // One reset of port `port`'s receive side, asserted `offset` rx cycles into a packet.
@@ -2242,6 +2399,9 @@ module ibuf_tb;
       hclk_period = period_ns * 5.0;
       scan_period = period_ns * 15.625;
     end
+    if ($value$plusargs("rx_period_ns=%f", period_ns)) begin
+      rx_period = period_ns;
+    end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     // The design's assertions wait for the resets, since a run may start from random state.
@@ -2274,7 +2434,10 @@ module ibuf_tb;
       "one_vl": test_one_vl();
       "arbitration": test_arbitration();
       "errors": run_script("tests/cases/errors.hex");
-      "fc_resync": run_script("tests/cases/fc_resync.hex");
+      "fc_resync": begin
+        run_script("tests/cases/fc_resync.hex");
+        restart_from_high_count(0, 3);
+      end
       "quota": run_script("tests/cases/quota.hex");
       "ro_writes": run_script("tests/cases/ro_writes.hex");
       "collision": test_collision();

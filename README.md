@@ -31,63 +31,76 @@ Closed in this state:
 - Partition layout: clock trees, routing with no router violation, ECO on
   the routed database, GDS, and its timing views written one corner a
   session for the top.
-- The partition's whole sign-off run passes 24 checks: lock, size, design,
-  structure, placement, grid, routing, LVS, DRC, crossings, equivalence with
-  the synthesized netlist, the RTL check, bench, coverage, gate-level
-  simulation, power, IR drop (0.44%), parasitics, corners, electrical,
-  clocks (latency 305 ps, skew 27.7 ps), SDC, constrained and exceptions
-  (`runs/r09_signoff.rst` has the report's lines). It fails slack, mutants
-  and record, below.
+- The partition's whole sign-off run (run r09) passes 24 checks: lock, size,
+  design, structure, placement, grid, routing, LVS, DRC, crossings,
+  equivalence with the synthesized netlist, the RTL check, bench, coverage,
+  gate-level simulation, power, IR drop (0.44%), parasitics, corners,
+  electrical, clocks (latency 305 ps, skew 27.7 ps), SDC, constrained and
+  exceptions (`runs/r09_signoff.rst` has the report's lines). It fails
+  slack, mutants and record, below.
 - Equivalence with the RTL proved by the equivalence checker for the routed
   partition and the globally routed top.
 - Scan shift through every chain and the four-state reset check at both
   levels, on the routed partition and the globally routed top.
 - The SRAMs' clock tree lands them on the -60 ps plan at the slow corner.
+- No packet within credit is lost when the free blocks lie in one column
+  pair: the allocator searches a third column (run r10), and
+  `+test=collision +short_fill` now passes. A write to a read-only register
+  completes OKAY (`+test=ro_writes` passes). Both runs joined the default
+  list.
+- The five cases of the second review of the plan each have a directed
+  check in the bench, listed in `doc/design_review.rst` (rows a to e).
 
 Open:
 
-- The top does not route: global routing leaves 15% of the die over
-  capacity, up to 286%, in the write channel over partitions 1 and 2 and at
-  the foot of the macro row's pin channels, and detailed routing left
-  781,774 violations after two passes (run r08). The crossbar carries more
-  wires across the centre than the floorplan's budget counted (the router
-  counted 4,644 nets against 2,960). The fix is a floorplan with more
-  routing room for the crossbars, which also decides the outline before the
-  RTL freezes.
-- Partition sign-off: four paths of the VL arbiter miss setup at SS by 3.5
-  to 6.2 ps, the idle scan ports missed under their first functional-mode
-  budgets (now 10 ps in and 200 ps out), and the record check had no row in
-  `runs/signoff.csv` until a later run with `--record`.
-- Timing: the routed partition misses 640 ps by 11.8 ps after the ECO
-  stage by the layout tool's estimate, and the top misses by 120.6 ps placed, 182.9 ps after its clock
-  tree and 519.0 ps globally routed, where setup is not repaired.
+- The top does not route: global routing leaves about 15% of the die over
+  capacity, up to 288%, in the write channel over partitions 1 and 2 and
+  along the lower edge of the macro row, and detailed routing left 781,774
+  violations after two passes (run r08). The crossbar carries more wires
+  across the centre than the floorplan's budget counted (the router counted
+  4,644 nets against 2,960). A trial with a 60 um write channel and 14 um pin
+  channels on a 1,278.4 x 319.6 um die overflowed more, not less (run r10),
+  so the fix needs a different arrangement of the crossbar's wires at the
+  macro row's lower edge, not just more channel height. The outline waits
+  for it, and so does the RTL freeze.
+- Partition sign-off: 28 of the partition's inputs from the top
+  (`pf_rsp_desc`) miss setup at SS by up to 7.8 ps and hold at FF by up to
+  5.8 ps on the layout of run r10, and the layout tool's ECO leaves 89 hold
+  endpoints there (-13.7 ps), because hold buffers would take setup slack.
+  Run r09's layout missed only on four arbiter paths (-6.2 ps).
+- Timing: the routed partition misses 640 ps by 9.6 ps after the ECO stage
+  by the layout tool's estimate, and the top misses by 120.6 ps placed,
+  182.9 ps after its clock tree and 519.0 ps globally routed, where setup is
+  not repaired (run r09; the allocator's deeper search has not been placed
+  yet).
 - Flat timing, the clock targets across the hierarchy and the IR share of
   both levels need the routed top and have not run.
 - Workload output rate 1,561.7 of 1,600 Gb/s.
-- Mutants: 23 of 30 caught over all modules on this RTL, short of 85%
-  (the control-logic draw passes).
-- Two bench runs outside the default list fail on the RTL: a write to a
-  read-only register answers ERROR where the interface says OKAY
-  (`+test=ro_writes`), and port 0 drops a packet within its credit under
-  bank pressure at one-beat line rate (`+test=collision +short_fill`),
-  against the fix recorded for design-review row a.
+- Mutants: 23 of 30 caught over all modules on the RTL of run r09, short of
+  85% (the control-logic draw passes).
+- Free blocks in a single column (every other bank full) give a port that
+  streams one-beat packets a block in only three cycles of four. No run
+  drives that state.
 - The top's hold buffers take 8.5% of its cell area, over 7%.
+- The eleven bench runs take 46 to 52 s together in the sign-off command on
+  a loaded machine, over the budget of 40 s.
 
-The figures below are from run r09 at commit 00b916c (`runs/`): a clean
-build of both levels in CI's order, and the partition's whole sign-off run
-on that layout.
+Figures below come from run r09 at commit 00b916c (`runs/`), a clean build
+of both levels in CI's order and the partition's whole sign-off run on that
+layout, except where run r10 (commit 6a4ea98) is named.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | input rate, workload run | 1,600 Gb/s | 1,600.3 Gb/s | met |
 | output rate, workload run | 1,600 Gb/s | 1,561.7 Gb/s | open |
 | one VL of one-block packets | line rate | 1,600.0 Gb/s | met |
+| 60 two-beat packets queued on one VL, one port | line rate, 400 Gb/s | 400.0 Gb/s (r10) | met |
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
-| core clock at SS, partition routed | 640 ps | -6.2 ps on four arbiter paths in the sign-off run (-11.8 ps by the layout tool) | open |
+| core clock at SS, partition routed | 640 ps | r09: -6.2 ps on four arbiter paths in the sign-off run (-11.8 ps by the layout tool); r10: -7.8 ps setup and -5.8 ps hold at FF on 28 inputs (-9.6 ps by the layout tool) | open |
 | core clock at SS, top | 640 ps | -120.6 ps placed, -182.9 ps after the tree, not routed | open |
 | partition cells | about 62,000 | 87,108 synthesized, 107,077 routed | over the plan, under the 124,000 ceiling |
-| top's own cells | about 36,000, ceiling 72,000 | 98,226 synthesized | open: over the ceiling, under the size check's 108,000 |
+| top's own cells | about 36,000, ceiling 72,000 | 98,670 synthesized (r10) | open: over the ceiling, under the size check's 108,000 |
 | partition utilization | 68% routed | 67.2% (20,134 um2 in a 29,942 um2 core) | met |
 | channels between partitions | at most 12 um | 10 um | met |
 | outline | 4:1, long edges east-west | 1,198.5 x 299.6 um | met, not frozen |
