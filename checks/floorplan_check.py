@@ -186,7 +186,7 @@ def reach(net, loads, driver_net, masters):
                     flops.append(inst)
                 elif inst == "PIN":
                     ends.add((inst, pin))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+                elif pin == "A" and re.match(r"(CK)?(BUF|INV)|HB", masters.get(inst, "")):
                     following.append(driver_net.get((inst, "Y")))
         todo = [item for item in following if item is not None]
         depth += 1
