@@ -66,9 +66,9 @@ R15    The top's register list gives about 87,000  moderate  No separate bank in
 a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``collision +short_fill`` (port 0 drains one
        whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      column pair, then streams one-beat packets),
        empty cannot stage, and loses packets that            span at least four banks. The allocator       ``quota`` (quota at the limit), ``workload``,
-       were within credit                                    searches three of the four columns a cycle,   ``collision``. Free blocks in one column
-                                                             so every port reaches both column pairs       alone are not driven by any run
-                                                             in every cycle
+       were within credit                                    searches three of the four columns a cycle,   ``collision``. Known miss: a directed case
+                                                             so every port reaches both column pairs       outside the bench (run r10) loses one-beat
+                                                             in every cycle                                packets with the free blocks in six banks
 b      A gap between a block's two beats lets      serious   A block is asked for only when both beats or  ``bufmgr.m``, RTL assertion
        another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``, the gap phase of
        between, and the second beat collides                 leave in consecutive cycles                   ``workload`` (an idle rx cycle between the

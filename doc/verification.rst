@@ -158,9 +158,14 @@ Weaknesses that no test covers
 These were found by reading the design and the constraints. No run makes
 them happen, so they stand as risks, not as results:
 
-* Free blocks in a single column, with every other bank full, give a port
-  that streams one-beat packets a block in only three cycles of four. No run
-  drives the buffer into that state.
+* A directed case written outside the bench fills the buffer to the quota
+  limit with its free blocks in banks 5, 7, 9, 11, 13 and 15 and then starts
+  one-beat packets on every port at once. It lost 28 packets within credit
+  on ports 1 and 3 (run r10). It is not merged into the bench yet, so no
+  listed run fails on it.
+* The sign-off command builds the bench without assertions, so the RTL's
+  own assertions are checked only in the four-state simulator and in builds
+  made with assertions by hand.
 * The gap phase of ``workload`` does not count how often a read and a write
   actually meet on a bank edge around a gap.
 * The partition's chain-write queue holds 16 entries and relies on the top

@@ -37,8 +37,23 @@ other default runs         pass            pass
 =========================  ==============  ==============
 
 The top's synthesized cells went from 98,226 to 98,670. The search now
-runs three levels deep; its timing at the top is not yet read from a
-placement of this RTL.
+runs three levels deep. In the CI trial of commit 6a4ea98 the placed top
+missed by 144.3 ps (120.6 in run r09). The worst path is still the read
+crossbar's first station (two gates after an SRAM), but paths from the
+allocator's ``turn`` to the link write queues now reach -127.5 ps through
+19 gates, and the allocator's own outputs -119.6 ps. Globally routed, the
+top missed by 513.9 ps, and hold by 0.1 ps.
+
+A directed case written outside the repository (``few_banks``, not yet
+merged into the bench) still loses packets on this RTL. It fills the
+buffer to the quota limit so that 640 free blocks lie in banks 5, 7, 9, 11,
+13 and 15, and then starts one-beat packets on all four ports in the same
+cycle. Ports 1 and 3 lost 28 packets within credit, the first at cycle
+6,497 (``port 3 VL 1: packet 3610 (oport 54, 1 blocks) skipped by the
+requests``), while a burst of two-beat packets from the same state passed.
+Four blocks a cycle from six banks leave little room for the write edges
+that the hops offset and for the free lists, which refill through idle
+link-read slots, so the third column alone does not cover it.
 
 Read-only registers
 -------------------
@@ -90,8 +105,14 @@ figure                   die 1,198.5   die 1,278.4
 placed WNS (ps)          -120.6        not read
 CTS WNS (ps)             -182.9        -166.4
 global route WNS (ps)    -519.0        -489.8
-overflow after rerouting 24,197        30,079
+global route overflow    24,197        30,079
 =======================  ============  ============
 
-Not run in this record: the top's detailed route, a whole sign-off run of
-either level, mutants on the new RTL.
+The CI trial at 6a4ea98 ran every step. Two failed and were mended at
+b23a1e4 and after: the floorplan check did not follow a scan chain through
+a ``CKINVDCx5p33`` that timing repair had put on it, and the flow gate met
+hold misses that had no pending row (-13.7 ps in the partition, -0.1 ps
+at the top). Mutants stayed at 23 of 30.
+
+Not run in this record: the top's detailed route and a whole sign-off run
+of either level.

@@ -43,13 +43,13 @@ Closed in this state:
 - Scan shift through every chain and the four-state reset check at both
   levels, on the routed partition and the globally routed top.
 - The SRAMs' clock tree lands them on the -60 ps plan at the slow corner.
-- No packet within credit is lost when the free blocks lie in one column
-  pair: the allocator searches a third column (run r10), and
-  `+test=collision +short_fill` now passes. A write to a read-only register
+- No packet within credit is lost in `+test=collision +short_fill`, where
+  port 0 has drained one column pair: the allocator searches a third column
+  (run r10). A write to a read-only register
   completes OKAY (`+test=ro_writes` passes). Both runs joined the default
   list.
-- The five cases of the second review of the plan each have a directed
-  check in the bench, listed in `doc/design_review.rst` (rows a to e).
+- Cases b to e of the second review of the plan each have a directed check
+  in the bench that passes, listed in `doc/design_review.rst`.
 
 Open:
 
@@ -71,16 +71,22 @@ Open:
 - Timing: the routed partition misses 640 ps by 9.6 ps after the ECO stage
   by the layout tool's estimate, and the top misses by 120.6 ps placed,
   182.9 ps after its clock tree and 519.0 ps globally routed, where setup is
-  not repaired (run r09; the allocator's deeper search has not been placed
-  yet).
+  not repaired (run r09). With the allocator's deeper search the placed top
+  misses by 144.3 ps and the routed one by 513.9 ps (CI trial of run r10).
 - Flat timing, the clock targets across the hierarchy and the IR share of
   both levels need the routed top and have not run.
 - Workload output rate 1,561.7 of 1,600 Gb/s.
 - Mutants: 23 of 30 caught over all modules on the RTL of run r09, short of
   85% (the control-logic draw passes).
-- Free blocks in a single column (every other bank full) give a port that
-  streams one-beat packets a block in only three cycles of four. No run
-  drives that state.
+- Packets within credit can still be lost. A directed case written outside
+  the repository and not yet merged into the bench fills the buffer to the
+  quota limit with the free blocks in six banks of two columns, then starts
+  one-beat packets on all four ports at once: ports 1 and 3 lost 28 packets
+  on this RTL (run r10). Two-beat packets from the same state pass.
+- The sign-off command's bench builds the simulator without assertions, so
+  the RTL's own assertions (among them that no read meets a write on a bank
+  edge) are checked only in the four-state simulator and in builds made by
+  hand, not in CI.
 - The top's hold buffers take 8.5% of its cell area, over 7%.
 - The eleven bench runs take 46 to 52 s together in the sign-off command on
   a loaded machine, over the budget of 40 s.
