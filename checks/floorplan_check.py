@@ -13,7 +13,14 @@ UTILIZATION_MAX = 68.0
 SLVT_MAX_PCT = 32.0
 CHANNEL_MAX_UM = 12.0
 TOP_LAYER = {"ibuf_port": "M6", "ibuf_top": "M7"}
-MACRO_ORIENTS = {"N", "FN"}
+# SRAMs are turned over (R180, MX), so that their read outputs face north.
+# Partitions stand upright, so that one abstract serves all four.
+MACRO_ORIENTS = {
+    "fakeram_256x128": {"S", "FS"},
+    "fakeram7_256x32": {"S", "FS"},
+    "fakeregfile_128x64": {"S", "FS"},
+    "ibuf_port": {"N"},
+}
 SCAN_CHAINS = 8
 SIDES = {
     "ibuf_top": [
@@ -119,7 +126,7 @@ def check(level, failures):
     # MACROS
     macros = [entry for entry in components if entry[1] in MACROS]
     for name, master, x, y, orient in macros:
-        if orient not in MACRO_ORIENTS:
+        if orient not in MACRO_ORIENTS[master]:
             failures.append(f"{level}: macro {name} has orientation {orient}")
         width, height = sizes[master]
         if x < die[0] or y < die[1] or x + width > die[2] or y + height > die[3]:

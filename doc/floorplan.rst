@@ -89,12 +89,22 @@ A data bank is two ``fakeram_256x128`` (16.72 x 84 um) and one
 ``fakeram7_256x32`` (8.36 x 42 um). A bank pair (banks ``2k`` and ``2k+1``)
 is five columns: the two halves of the even bank, one column with both
 check-bit macros stacked (84 um), and the two halves of the odd bank. Macro
-pins are on M4 on one vertical edge, so the columns alternate MY and R0 from
-the west, and their pin edges face each other across 12 um pin channels while
-their backs meet across 2 um gaps. The pin channels hold the bank's write
-station select, its read output register and any hold buffers. Columns hang
-from the top of the row, next to the north band. Macros keep a 1 um halo. No
-macro is rotated by 90 degrees.
+pins are on M4 on one vertical edge, so the columns alternate R180 and MX
+from the west, and their pin edges face each other across 12 um pin channels
+while their backs meet across 2 um gaps. The pin channels hold the bank's
+write station select, its read output register and any hold buffers. Columns
+hang from the top of the row, next to the north band. Macros keep a 1 um halo.
+No macro is rotated by 90 degrees.
+
+Both orientations turn the macros upside down. Upright, a macro has its read
+outputs in the lower 37 um of the pin edge and its write data and address
+above them, so the placer pulled every read station into the write channel
+and every write station into the north band (run r11: 3,892 of the read
+crossbar's 4,625 flops in the write channel, 2,131 of the write crossbar's
+4,851 in the north band). Each bus then ran the length of the strip in the
+other bus's band as well, and the write channel over the middle partitions
+overflowed. Turned over, the read outputs face the read chain and the write
+pins face the write channel. The link SRAMs are turned over in the same way.
 
 Width of one region (two bank pairs, ten columns):
 

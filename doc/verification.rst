@@ -241,7 +241,7 @@ check                              what it covers
 =================================  ==========================================================
 ``checks/floorplan_check.py``      on each level's placed DEF: placed utilization at most 68%,
                                    the four partitions and the channels between them (at most
-                                   12 um), macro orientation (R0 or MY only), every pin placed
+                                   12 um), macro orientation (R180 or MX only), every pin placed
                                    on its edge and at or below the level's top layer, the
                                    routing layers in the flow settings, the scan swap (no
                                    plain flop left) and eight chains traced from ``scan_in``

@@ -79,8 +79,11 @@ if {$level eq "ibuf_top"} {
 
   # A bank pair is five columns: the two beat halves of the even bank, the
   # column of both check-bit macros, and the two halves of the odd bank.
-  # Columns alternate MY and R0, so that pin edges face each other across a
-  # pin channel, and back edges meet across a narrow gap.
+  # Columns alternate R180 and MX, so that pin edges face each other across a
+  # pin channel, and back edges meet across a narrow gap. Both orientations
+  # turn the macro upside down: its read outputs, which lie in the lower half
+  # of the pin edge, then face the read stations in the north band, and its
+  # write data and address pins the write stations in the write channel.
   proc bank_columns {data pair} {
     set even [lsort -index 1 [dict get $data [expr {2 * $pair}]]]
     set odd [lsort -index 1 [dict get $data [expr {2 * $pair + 1}]]]
@@ -107,7 +110,7 @@ if {$level eq "ibuf_top"} {
   }
 
   # Columns hang from the top of the macro row, next to the north band, and
-  # start with MY.
+  # start with R180.
   proc place_columns {columns x} {
     global pin_channel back_gap macro_y macro_row_height
     set index 0
@@ -116,7 +119,7 @@ if {$level eq "ibuf_top"} {
         set x [expr {$x + ($index % 2 ? $pin_channel : $back_gap)}]
       }
       set x [snap $x 0.054]
-      set orient [expr {$index % 2 ? "R0" : "MY"}]
+      set orient [expr {$index % 2 ? "MX" : "R180"}]
       set stack 0.0
       foreach inst $column {
         set stack [expr {$stack + [master_height $inst]}]
