@@ -28,6 +28,7 @@
     "rtl/ibuf_link_bank.sv",
     "rtl/ibuf_free_list.sv",
     "rtl/ibuf_scheduler.sv",
+    "rtl/ibuf_rotation.sv",
     "rtl/ibuf_allocator.sv",
     "rtl/ibuf_walker.sv",
     "rtl/ibuf_bufmgr.sv",

@@ -200,27 +200,31 @@ that registers a decision.
   cycles after the grant of its last block, so that no read of a bank four
   hops away lands before the block's own write.
 * Allocation. In cycle ``c`` the primary column of port ``p`` is
-  ``(p + c) mod 4``, its secondary column is ``(p + 2 + c) mod 4`` (the
-  primary column of port ``p+2``), and its third column is
-  ``(p + 1 + c) mod 4`` (the primary column of port ``p+1`` and the
-  secondary column of port ``p+3``). Port ``p`` takes the first usable bank
-  ``4r + column`` of its primary column, searching regions from its own
-  region ``r = p`` outwards (``p``, ``p+1``, ``p+2``, ``p+3`` modulo 4). Only
-  when no bank of that column is usable does it search its secondary column
-  in the same order, skipping the bank that port ``p+2`` picks in its own
-  primary search, and only when none is left there does it search its third
-  column, skipping the banks that port ``p+1`` picks in its primary search
-  and port ``p+3`` in its secondary search. The primary columns are
-  disjoint, so each bank is popped at most once a cycle.
-* A port that streams one-beat packets needs a block in every cycle, and one
-  that streams two-beat blocks is granted on every other cycle and so sees
-  only one pair of columns, ``{0, 2}`` or ``{1, 3}``. Such a port empties
-  its own pair first, and with two columns a cycle a port reached the other
-  pair in only every other cycle, which lost one-beat packets within credit
-  once the free blocks lay in that pair alone. With the third column every
-  port reaches both pairs in every cycle. Free blocks in a single column
-  (all other banks full) are reached by three ports a cycle, so a port
-  streaming one-beat packets then gets a block in three cycles of four.
+  ``(p + c) mod 4``. Its secondary column is ``(p + 2 + c) mod 4`` (the
+  primary column of port ``p+2``), its third column is ``(p + 1 + c) mod 4``
+  (the primary column of port ``p+1``) and its fourth column is
+  ``(p + 3 + c) mod 4`` (the primary column of port ``p+3``). Port ``p``
+  takes the first usable bank ``4r + column`` of its primary column,
+  searching regions from its own region ``r = p`` outwards (``p``, ``p+1``,
+  ``p+2``, ``p+3`` modulo 4). Only when no bank of that column is usable
+  does it search its secondary column in the same order, then its third and
+  then its fourth. In each later column it skips every bank that a port
+  searching that column at an earlier rank picks: in the secondary column
+  the primary pick of port ``p+2``, in the third the primary pick of port
+  ``p+1`` and the secondary pick of port ``p+3``, and in the fourth the
+  primary pick of port ``p+3``, the secondary pick of port ``p+1`` and the
+  third pick of port ``p+2``. The primary columns are disjoint, so each bank
+  is popped at most once a cycle.
+* Every port therefore reaches every bank in every cycle, and a port that
+  asks is refused only when each bank that it could use is popped by
+  another port in the same cycle, or is skipped for a port that a
+  next-block write holds back. This matters when the free blocks lie in few
+  banks and the ports stream one-beat packets, which need a block in every
+  cycle. A far port's write lands up to three edges later than a near
+  port's write decided in the same cycle, so a bank that a far port took in
+  one of the last three cycles is often closed to the near port, and with
+  three columns a port could find every bank that it reached closed in
+  every other cycle.
 * A port is not granted in the cycle after a two-beat grant, because the
   partition sends that block's beat 1 then. Only one next-block write may
   enter a bank's link write queue per cycle, so of the ports whose previous
@@ -235,14 +239,24 @@ that registers a decision.
   within the clock period.
 
 Free lists. Each bank's free list chains through the free-link field of the
-link entries, with the newest block at the head. Its first three entries
-(head, next and third) are held in registers. A pop takes the head and
-needs the next entry known, either a block or the end of the list, and the
-third entry lets a second pop follow before the link read of the first has
-returned. Missing entries are refilled through idle link-read slots, and up
-to two pushes a cycle are chained onto the head in port order, each writing
-its free link. After ``core_rst_n`` the lists are rebuilt in 128 cycles of
-link writes, during which no block is allocated.
+link entries, with the newest block at the head. Up to three of its first
+entries are held in registers, with a flag that marks the end of the list.
+A pop takes the head and needs the next entry known (a block or the end of
+the list), or the head's own link returning in that cycle, which then
+becomes the new head. A refill reads the link of the last held entry
+through an idle link-read slot, and a link that returns is read again in
+the same cycle, its address taken straight from the macro output. So a
+bank gives one block a cycle for as long as its read port has an idle slot
+in every cycle. A link that returns while all three entries are held is
+dropped and read again later.
+
+Up to two pushes a cycle are chained onto the head in port order. A push's
+free link depends on the pop of the same cycle, so it is held for one cycle
+in a register before it joins the bank's write queue. A refill never reads
+the link of a block pushed in the previous cycle, because such a block
+either lies ahead of the last held entry or ends the list. After
+``core_rst_n`` the lists are rebuilt in 128 cycles of link writes, during
+which no block is allocated.
 
 Link SRAMs. One per bank, entry ``i`` for block ``{b, i}``. Layout:
 
@@ -263,10 +277,16 @@ The last block of a free list has a free link that points at itself, and
 bit 56 marks it as well, so that a refill needs no compare behind the
 macro. Each field is written alone under the macro's bit mask. Read-port
 priority: walkers first (rotating among walkers), then prefetch reads, then
-free-list refills. Each link SRAM has a short write queue, and a read compares its
-address against the queue and takes the newest queued value of the field. A
+free-list refills. Each link SRAM has a write queue of six entries, and a
+read compares its address against the queue and takes the newest queued
+value of the field. A block is pushed again only long after its free link
+has left the queue, so at most one queued free link matches a read. A
 prefetch read that arrives in the same cycle as a chain write to the same
-entry sees the write.
+entry sees the write. The queue takes one next-block write and up to two
+free links a cycle and writes one entry a cycle to the macro. A push is
+accepted only while the queue keeps one entry free for the next cycle's
+next-block write, so a next-block write never waits and the allocator does
+not check the queue. A refused push waits in its walker.
 
 Walkers. One per port. A walker keeps a queue of WALK_QUEUE descriptors
 (granted packets and discards). For each block it places the read of one or

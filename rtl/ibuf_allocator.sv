@@ -1,4 +1,4 @@
-// Block allocator: request queues per port, bank search over three columns, next-block links.
+// Block allocator: request queues per port, bank search over four columns, next-block links.
 module ibuf_allocator
   import ibuf_pkg::*;
 (
@@ -19,7 +19,6 @@ module ibuf_allocator
   input  logic [BANKS-1:0][IDX_W-1:0]   head_index,
   input  logic [PORTS-1:0][BANKS-1:0]   write_one_ok,
   input  logic [PORTS-1:0][BANKS-1:0]   write_two_ok,
-  input  logic [BANKS-1:0]              link_room,
   output logic [BANKS-1:0]              pop,
   output logic [PORTS-1:0]              write_valid,
   output logic [PORTS-1:0][3:0]         write_bank,
@@ -57,8 +56,18 @@ module ibuf_allocator
   // cycle after a two-beat grant cannot be granted, so it makes no one yield. A port also
   // skips the cycle after a two-beat grant, because the partition sends that block's
   // second beat then and the next block's first beat would meet it on the port's bus.
-  logic [PORTS-1:0] linking;
-  logic [PORTS-1:0] asking;
+  logic [PORTS-1:0]            linking;
+  logic [PORTS-1:0]            asking;
+  logic [PORTS-1:0][PORTS-1:0] ahead;      // ahead[p][q]: port q goes before port p
+
+  ibuf_rotation #(
+    .PORTS(PORTS)
+  ) u_rotation (
+    .clk(clk),
+    .rst_n(rst_n),
+    .turn(turn),
+    .ahead(ahead)
+  );
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -70,48 +79,74 @@ module ibuf_allocator
       logic yield;
       yield = 1'b0;
       for (int q = 0; q < PORTS; q++) begin
-        if (((q - int'(turn) + PORTS) % PORTS) < ((p - int'(turn) + PORTS) % PORTS)) begin
-          yield = yield || (linking[q] && previous_block[q][BLK_W-1:IDX_W] == previous_block[p][BLK_W-1:IDX_W]);
-        end
+        yield = yield || (ahead[p][q] && linking[q] && previous_block[q][BLK_W-1:IDX_W] == previous_block[p][BLK_W-1:IDX_W]);
       end
       asking[p] = init_done && queue_any[p] && !after_two[p]
-               && (head_first[p] || (link_room[previous_block[p][BLK_W-1:IDX_W]] && !yield));
+               && (head_first[p] || !yield);
+    end
+  end
+
+  // COLUMN SELECTS
+  // Each port has its own one-hot copies of its primary column, registered a cycle ahead,
+  // so that the column selects of the search start from flops with a small load. The
+  // copies for the search and for the block index are kept apart for the same reason.
+  logic [PORTS-1:0][3:0] search_column;   // bit c: c is the port's primary column
+  logic [PORTS-1:0][3:0] index_column;
+  logic [PORTS-1:0][1:0] primary;         // the primary column, encoded
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!rst_n) begin
+        search_column[p] <= 4'(1) << p;
+        index_column[p] <= 4'(1) << p;
+        primary[p] <= 2'(p);
+      end else begin
+        search_column[p] <= 4'(1) << (2'(p) + turn + 2'd1);
+        index_column[p] <= 4'(1) << (2'(p) + turn + 2'd1);
+        primary[p] <= 2'(p) + turn + 2'd1;
+      end
     end
   end
 
   // SEARCH
-  // Port p looks first at its own column (p + turn) mod 4 of each region, its own region
-  // first, then at the column of port p + 2, and last at the column of port p + 1, which
-  // is also the second column of port p + 3. A bank of a later column is skipped when a
+  // Port p looks first at its primary column of each region, its own region first, then
+  // at the primary column of port p + 2, then at the primary column of port p + 1, and
+  // last at the primary column of port p + 3. A bank of a later column is skipped when a
   // port ahead in that column picks it, so each bank is still popped at most once. The
-  // skips ignore whether the other ports are held back by a link write, to keep their asks
-  // off this path. The third column keeps a port supplied every cycle when the free blocks
-  // lie in the two columns that its first two miss.
+  // skips ignore whether the other ports are held back by a link write, to keep their
+  // asks off this path. A port reaches every bank in every cycle, since with the free
+  // blocks in a few banks the write edges of earlier far writes often close the banks of
+  // one column to it.
+  logic [PORTS-1:0][BANKS-1:0]   usable;
   logic [PORTS-1:0][REGIONS-1:0] own_usable;
   logic [PORTS-1:0][REGIONS-1:0] other_usable;
   logic [PORTS-1:0][REGIONS-1:0] third_usable;
+  logic [PORTS-1:0][REGIONS-1:0] fourth_usable;
   logic [PORTS-1:0][REGIONS-1:0] own_pick;        // by region, one-hot
   logic [PORTS-1:0][REGIONS-1:0] other_pick;
   logic [PORTS-1:0][REGIONS-1:0] third_pick;
+  logic [PORTS-1:0][REGIONS-1:0] fourth_pick;
   logic [PORTS-1:0]              own_any;
   logic [PORTS-1:0]              other_any;
+  logic [PORTS-1:0]              third_any;
   logic [PORTS-1:0]              present;         // may ask, before the link-write checks
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        usable[p][b] = pop_ready[b] && (head_two[p] ? write_two_ok[p][b] : write_one_ok[p][b]);
+      end
       for (int r = 0; r < REGIONS; r++) begin
-        logic [3:0] own_bank;
-        logic [3:0] other_bank;
-        logic [3:0] third_bank;
-        own_bank = {2'(r), 2'(p) + turn};
-        other_bank = {2'(r), 2'(p) + turn + 2'd2};
-        third_bank = {2'(r), 2'(p) + turn + 2'd1};
-        own_usable[p][r] = pop_ready[own_bank]
-                        && (head_two[p] ? write_two_ok[p][own_bank] : write_one_ok[p][own_bank]);
-        other_usable[p][r] = pop_ready[other_bank]
-                          && (head_two[p] ? write_two_ok[p][other_bank] : write_one_ok[p][other_bank]);
-        third_usable[p][r] = pop_ready[third_bank]
-                          && (head_two[p] ? write_two_ok[p][third_bank] : write_one_ok[p][third_bank]);
+        own_usable[p][r] = 1'b0;
+        other_usable[p][r] = 1'b0;
+        third_usable[p][r] = 1'b0;
+        fourth_usable[p][r] = 1'b0;
+        for (int c = 0; c < 4; c++) begin
+          own_usable[p][r] = own_usable[p][r] || (search_column[p][c] && usable[p][4 * r + c]);
+          other_usable[p][r] = other_usable[p][r] || (search_column[p][c] && usable[p][4 * r + (c + 2) % 4]);
+          third_usable[p][r] = third_usable[p][r] || (search_column[p][c] && usable[p][4 * r + (c + 1) % 4]);
+          fourth_usable[p][r] = fourth_usable[p][r] || (search_column[p][c] && usable[p][4 * r + (c + 3) % 4]);
+        end
       end
     end
 
@@ -156,41 +191,101 @@ module ibuf_allocator
         third_pick[p][(p + k) % REGIONS] = spare[(p + k) % REGIONS] && !taken;
         taken = taken || spare[(p + k) % REGIONS];
       end
+      third_any[p] = spare != '0;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [REGIONS-1:0] spare;
+      logic               taken;
+      spare = fourth_usable[p]
+            & ~({REGIONS{present[(p + 3) % PORTS]}} & own_pick[(p + 3) % PORTS])
+            & ~({REGIONS{present[(p + 1) % PORTS] && !own_any[(p + 1) % PORTS]}} & other_pick[(p + 1) % PORTS])
+            & ~({REGIONS{present[(p + 2) % PORTS] && !own_any[(p + 2) % PORTS] && !other_any[(p + 2) % PORTS]}}
+                & third_pick[(p + 2) % PORTS]);
+      taken = 1'b0;
+      fourth_pick[p] = '0;
+      for (int k = 0; k < REGIONS; k++) begin
+        fourth_pick[p][(p + k) % REGIONS] = spare[(p + k) % REGIONS] && !taken;
+        taken = taken || spare[(p + k) % REGIONS];
+      end
+    end
+  end
+
+  // GRANTS AND POPS
+  // The head index of each column and region is selected from registers alone, so the
+  // picks only choose among sixteen of them, and the fourth column, which is decided
+  // last, joins at the final select.
+  logic [PORTS-1:0][3:0][REGIONS-1:0][IDX_W-1:0] column_head;   // own, other, third, fourth
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int r = 0; r < REGIONS; r++) begin
+        column_head[p][0][r] = '0;
+        column_head[p][1][r] = '0;
+        column_head[p][2][r] = '0;
+        column_head[p][3][r] = '0;
+        for (int c = 0; c < 4; c++) begin
+          column_head[p][0][r] = column_head[p][0][r] | ({IDX_W{index_column[p][c]}} & head_index[4 * r + c]);
+          column_head[p][1][r] = column_head[p][1][r] | ({IDX_W{index_column[p][c]}} & head_index[4 * r + (c + 2) % 4]);
+          column_head[p][2][r] = column_head[p][2][r] | ({IDX_W{index_column[p][c]}} & head_index[4 * r + (c + 1) % 4]);
+          column_head[p][3][r] = column_head[p][3][r] | ({IDX_W{index_column[p][c]}} & head_index[4 * r + (c + 3) % 4]);
+        end
+      end
     end
   end
 
   always_comb begin
     pop = '0;
     for (int p = 0; p < PORTS; p++) begin
+      logic [IDX_W-1:0] early_index;
+      logic [IDX_W-1:0] fourth_index;
       logic use_other;
       logic use_third;
+      logic use_fourth;
       use_other = !own_any[p] && other_any[p];
-      use_third = !own_any[p] && !other_any[p];
-      grant[p] = asking[p] && (own_any[p] || other_any[p] || third_pick[p] != '0);
+      use_third = !own_any[p] && !other_any[p] && third_any[p];
+      use_fourth = !own_any[p] && !other_any[p] && !third_any[p];
+      grant[p] = asking[p] && (own_any[p] || other_any[p] || third_any[p] || fourth_pick[p] != '0);
       grant_bank[p][3:2] = '0;
-      grant_bank[p][1:0] = own_any[p] ? 2'(p) + turn : (other_any[p] ? 2'(p) + turn + 2'd2 : 2'(p) + turn + 2'd1);
-      grant_index[p] = '0;
+      grant_bank[p][1:0] = primary[p] + 2'd3;
+      if (own_any[p]) begin
+        grant_bank[p][1:0] = primary[p];
+      end else if (other_any[p]) begin
+        grant_bank[p][1:0] = primary[p] + 2'd2;
+      end else if (third_any[p]) begin
+        grant_bank[p][1:0] = primary[p] + 2'd1;
+      end
+      early_index = '0;
+      fourth_index = '0;
       for (int r = 0; r < REGIONS; r++) begin
         logic chosen_own;
         logic chosen_other;
         logic chosen_third;
+        logic chosen_fourth;
         chosen_own = own_pick[p][r];
         chosen_other = other_pick[p][r] && use_other;
         chosen_third = third_pick[p][r] && use_third;
-        grant_bank[p][3:2] = grant_bank[p][3:2] | ({2{chosen_own || chosen_other || chosen_third}} & 2'(r));
-        grant_index[p] = grant_index[p]
-                       | ({IDX_W{chosen_own}} & head_index[{2'(r), 2'(p) + turn}])
-                       | ({IDX_W{chosen_other}} & head_index[{2'(r), 2'(p) + turn + 2'd2}])
-                       | ({IDX_W{chosen_third}} & head_index[{2'(r), 2'(p) + turn + 2'd1}]);
+        chosen_fourth = fourth_pick[p][r] && use_fourth;
+        grant_bank[p][3:2] = grant_bank[p][3:2]
+                           | ({2{chosen_own || chosen_other || chosen_third || chosen_fourth}} & 2'(r));
+        early_index = early_index
+                    | ({IDX_W{chosen_own}} & column_head[p][0][r])
+                    | ({IDX_W{chosen_other}} & column_head[p][1][r])
+                    | ({IDX_W{chosen_third}} & column_head[p][2][r]);
+        fourth_index = fourth_index | ({IDX_W{fourth_pick[p][r]}} & column_head[p][3][r]);
+        for (int c = 0; c < 4; c++) begin
+          pop[4 * r + c] = pop[4 * r + c] || (asking[p] && search_column[p][c] && own_pick[p][r]);
+          pop[4 * r + (c + 2) % 4] = pop[4 * r + (c + 2) % 4]
+                                   || (asking[p] && use_other && search_column[p][c] && other_pick[p][r]);
+          pop[4 * r + (c + 1) % 4] = pop[4 * r + (c + 1) % 4]
+                                   || (asking[p] && use_third && search_column[p][c] && third_pick[p][r]);
+          pop[4 * r + (c + 3) % 4] = pop[4 * r + (c + 3) % 4]
+                                   || (asking[p] && use_fourth && search_column[p][c] && fourth_pick[p][r]);
+        end
       end
-
-      for (int r = 0; r < REGIONS; r++) begin
-        pop[{2'(r), 2'(p) + turn}] = pop[{2'(r), 2'(p) + turn}] || (asking[p] && own_pick[p][r]);
-        pop[{2'(r), 2'(p) + turn + 2'd2}] = pop[{2'(r), 2'(p) + turn + 2'd2}]
-                                           || (asking[p] && use_other && other_pick[p][r]);
-        pop[{2'(r), 2'(p) + turn + 2'd1}] = pop[{2'(r), 2'(p) + turn + 2'd1}]
-                                           || (asking[p] && use_third && third_pick[p][r]);
-      end
+      grant_index[p] = use_fourth ? fourth_index : early_index;
       write_valid[p] = grant[p];
       write_bank[p] = grant_bank[p];
       write_two[p] = head_two[p];
@@ -201,13 +296,13 @@ module ibuf_allocator
   // The near-write flag tells the scheduler which banks of its own region a port may
   // write at slot 13 in this cycle. It takes the port as asking whenever it has a request,
   // to keep the link-write checks off the walkers' read path, so a read may wait needlessly.
-  // The flag of each bank is built for the turns that put the bank in one of its port's
-  // three columns, so every bank in the terms is fixed and only the registered turn
-  // decode selects. For the first two columns it equals the search above. For the third
-  // it leaves out the second column and the other ports' picks, so it may be set where
-  // the search takes another bank, and the read then waits a cycle (checked below).
+  // The flag of each bank is built for the turn that puts the bank in each of its port's
+  // columns, so every bank in the terms is fixed and only the registered turn decode
+  // selects. For the first two columns it equals the search above. For the third and
+  // fourth it leaves out the earlier columns but the first, and the other ports' picks,
+  // so it may be set where the search takes another bank, and the read then waits a
+  // cycle (checked below).
   logic [3:0]                    turn_is;     // one-hot copy of turn
-  logic [PORTS-1:0][BANKS-1:0]   usable;
   logic [BANKS-1:0]              write_near_two;
 
   always_ff @(posedge clk) begin
@@ -219,11 +314,6 @@ module ibuf_allocator
   end
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        usable[p][b] = pop_ready[b] && (head_two[p] ? write_two_ok[p][b] : write_one_ok[p][b]);
-      end
-    end
     for (int b = 0; b < BANKS; b++) begin
       int   p;
       int   c;
@@ -231,8 +321,10 @@ module ibuf_allocator
       logic own_column;
       logic other_column;
       logic third_column;
+      logic fourth_column;
       logic own_elsewhere;
       logic third_elsewhere;
+      logic fourth_elsewhere;
       logic partner_takes;
       p = b / 4;
       c = b % 4;
@@ -248,15 +340,21 @@ module ibuf_allocator
       end
       partner_takes = present[partner] && usable[partner][b]
                    && !usable[partner][4 * partner + c] && !usable[partner][4 * ((partner + 1) % REGIONS) + c];
-      other_column = turn_is[(c - p + 2) % 4] && present[p] && usable[p][b] && !own_elsewhere && !partner_takes;
+      other_column = turn_is[(c - p + 6) % 4] && present[p] && usable[p][b] && !own_elsewhere && !partner_takes;
       // Third column: no bank of the primary column (c + 3) is usable.
       third_elsewhere = 1'b0;
       for (int r = 0; r < REGIONS; r++) begin
         third_elsewhere = third_elsewhere || usable[p][4 * r + (c + 3) % 4];
       end
       third_column = turn_is[(c - p + 3) % 4] && present[p] && usable[p][b] && !third_elsewhere;
+      // Fourth column: no bank of the primary column (c + 1) is usable.
+      fourth_elsewhere = 1'b0;
+      for (int r = 0; r < REGIONS; r++) begin
+        fourth_elsewhere = fourth_elsewhere || usable[p][4 * r + (c + 1) % 4];
+      end
+      fourth_column = turn_is[(c - p + 5) % 4] && present[p] && usable[p][b] && !fourth_elsewhere;
       write_near_two[b] = own_column || other_column;
-      write_near[b] = own_column || other_column || third_column;
+      write_near[b] = own_column || other_column || third_column || fourth_column;
     end
   end
 
@@ -354,6 +452,12 @@ module ibuf_allocator
     end
   end
   assert property (@(posedge clk) disable iff (!rst_n) $countones(pop) == $countones(grant));
+  // A port that asks and is refused leaves no bank that it could use unpopped, unless a
+  // port held back by a link write masked that bank.
+  for (genvar p = 0; p < PORTS; p++) begin : gen_reach
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(asking[p] && !grant[p] && present == asking) || (usable[p] & ~pop) == '0);
+  end
   for (genvar b = 0; b < BANKS; b++) begin : gen_link
     logic [PORTS-1:0] column;
     for (genvar p = 0; p < PORTS; p++) begin : gen_port
@@ -375,12 +479,24 @@ module ibuf_allocator
     near_search = near_search_two;
     for (int p = 0; p < PORTS; p++) begin
       near_search[{2'(p), 2'(p) + turn + 2'd1}] = present[p] && !own_any[p] && !other_any[p] && third_pick[p][p];
+      near_search[{2'(p), 2'(p) + turn + 2'd3}] = present[p] && !own_any[p] && !other_any[p] && !third_any[p]
+        && fourth_pick[p][p];
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) write_near_two == near_search_two);
   assert property (@(posedge clk) disable iff (!rst_n) (near_search & ~write_near) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) turn_is == (4'(1) << turn));
+  for (genvar p = 0; p < PORTS; p++) begin : gen_ahead
+    for (genvar q = 0; q < PORTS; q++) begin : gen_other
+      assert property (@(posedge clk) disable iff (!rst_n)
+        ahead[p][q] == (((q - int'(turn) + PORTS) % PORTS) < ((p - int'(turn) + PORTS) % PORTS)));
+    end
+  end
+  for (genvar p = 0; p < PORTS; p++) begin : gen_column
+    assert property (@(posedge clk) disable iff (!rst_n)
+      search_column[p] == (4'(1) << (2'(p) + turn)) && index_column[p] == search_column[p] && primary[p] == 2'(p) + turn);
+  end
   for (genvar b = 0; b < BANKS; b++) begin : gen_near
     assert property (@(posedge clk) disable iff (!rst_n)
       !(grant[b / 4] && grant_bank[b / 4] == 4'(b) && !write_near[b]));

@@ -2,7 +2,7 @@
 module ibuf_bufmgr
   import ibuf_pkg::*;
 #(
-  parameter int LINK_DEPTH = 6            // link write queue, at least 2
+  parameter int LINK_DEPTH = 6            // link write queue, at least 4
 ) (
   input  logic                      clk,
   input  logic                      rst_n,          // synchronized core reset
@@ -107,7 +107,6 @@ module ibuf_bufmgr
   logic [BANKS-1:0][IDX_W-1:0]       head_index;
   logic [PORTS-1:0][BANKS-1:0]       write_one_ok;
   logic [PORTS-1:0][BANKS-1:0]       write_two_ok;
-  logic [BANKS-1:0]                  link_room;
   logic [PORTS-1:0]                  write_valid;
   logic [PORTS-1:0][3:0]             write_bank;
   logic [PORTS-1:0]                  write_two;
@@ -132,7 +131,6 @@ module ibuf_bufmgr
     .head_index(head_index),
     .write_one_ok(write_one_ok),
     .write_two_ok(write_two_ok),
-    .link_room(link_room),
     .pop(pop),
     .write_valid(write_valid),
     .write_bank(write_bank),
@@ -351,7 +349,7 @@ module ibuf_bufmgr
   end
 
   // BANKS: FREE LISTS AND LINK SRAMS
-  logic [BANKS-1:0][4:1]             queue_room;
+  logic [BANKS-1:0][6:1]             queue_room;
   logic [BANKS-1:0][BLK_W-1:0]       read_free;
   logic [BANKS-1:0]                  free_end;
   logic [BANKS-1:0][CHAIN_W-1:0]     read_chain;
@@ -376,6 +374,7 @@ module ibuf_bufmgr
     logic [PORTS-1:0][IDX_W-1:0]       pf_index;
     logic                              refill_request;
     logic [IDX_W-1:0]                  refill_index;
+    logic                              refill_take;
     logic                              refill_done;
     logic [1:0]                        push_lanes;
     logic                              push_here;
@@ -384,6 +383,27 @@ module ibuf_bufmgr
 
     // The allocator lets at most one next-block write into each bank per cycle. It is
     // queued a cycle after its grant and cannot wait, so one entry is kept free for it.
+    // The free-link writes of the pushes wait one cycle in a register, because their
+    // values follow the pop of the same cycle, and join the queue beside the next-block
+    // write. A refill never reads the link of a block pushed in the cycle before, since a
+    // pushed block sits in front of the cached tail or ends the list.
+    logic [PUSH_LANES-1:0]             staged_valid;
+    logic [PUSH_LANES-1:0][IDX_W-1:0]  staged_index;
+    logic [PUSH_LANES-1:0][IDX_W-1:0]  staged_link;
+    logic [1:0]                        entering;     // queue writes of this cycle
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        staged_valid <= '0;
+      end else begin
+        staged_valid <= list_link_valid;
+      end
+      for (int l = 0; l < PUSH_LANES; l++) begin
+        staged_index[l] <= list_link_index[l];
+        staged_link[l] <= list_link_value[l][IDX_W-1:0];
+      end
+    end
+
     always_comb begin
       enqueue_valid[0] = next_bank[b];
       enqueue_free[0] = 1'b0;
@@ -397,10 +417,13 @@ module ibuf_bufmgr
         pf_here[p] = pf_ready[p] && pf_head_bank[p][b];
         pf_index[p] = pf_head_block[p][IDX_W-1:0];
       end
-      // Room for one or two pushes next to the next-block write, from registers.
-      room_one = enqueue_valid[0] ? queue_room[b][3] : queue_room[b][2];
-      room_two = enqueue_valid[0] ? queue_room[b][4] : queue_room[b][3];
-      link_room[b] = enqueue_valid[0] ? queue_room[b][2] : queue_room[b][1];
+      // Room for one or two pushes beside the writes that enter the queue in this cycle,
+      // from registers. Each push leaves one entry free for the next cycle's next-block
+      // write. With at least four entries that is always enough, because the queue drains
+      // one entry a cycle whenever it holds any, so a next-block write never waits.
+      entering = {1'b0, enqueue_valid[0]} + {1'b0, staged_valid[0]} + {1'b0, staged_valid[1]};
+      room_one = queue_room[b][3'd2 + {1'b0, entering}];
+      room_two = queue_room[b][3'd3 + {1'b0, entering}];
       // Accepted pushes are a prefix of the ports that push here, each on its own lane.
       push_lanes = '0;
       lane_valid = '0;
@@ -418,10 +441,14 @@ module ibuf_bufmgr
       end
     end
 
-    assign enqueue_valid[QUEUE_LANES-1:1] = list_link_valid;
+    assign enqueue_valid[QUEUE_LANES-1:1] = staged_valid;
     assign enqueue_free[QUEUE_LANES-1:1] = '1;
-    assign enqueue_index[QUEUE_LANES-1:1] = list_link_index;
-    assign enqueue_value[QUEUE_LANES-1:1] = list_link_value;
+    for (genvar l = 0; l < PUSH_LANES; l++) begin : gen_staged
+      assign enqueue_index[l + 1] = staged_index[l];
+      assign enqueue_value[l + 1] = {4'(b), staged_link[l]};
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n_q) !staged_valid[1] || staged_valid[0]);
 
     ibuf_free_list #(
       .BANK(b),
@@ -439,6 +466,7 @@ module ibuf_bufmgr
       .link_value(list_link_value),
       .refill_request(refill_request),
       .refill_index(refill_index),
+      .refill_take(refill_take),
       .refill_done(refill_done),
       .refill_value(read_free[b]),
       .refill_end(free_end[b])
@@ -473,6 +501,7 @@ module ibuf_bufmgr
       .prefetch_take(bank_pf_take[b]),
       .refill_valid(refill_request),
       .refill_index(refill_index),
+      .refill_take(refill_take),
       .read_next(link_next[b]),
       .next_hit(link_hit[b]),
       .next_hit_value(link_hit_value[b]),
@@ -488,19 +517,14 @@ module ibuf_bufmgr
   // rotating order as the link banks' arbiters, rather than gathered from all banks.
   logic [PORTS-1:0][PORTS-1:0] ahead;    // ahead[p][q]: port q goes before port p
 
-  always_ff @(posedge clk) begin
-    logic [1:0] next_turn;
-    next_turn = turn + 2'd1;
-    for (int p = 0; p < PORTS; p++) begin
-      for (int q = 0; q < PORTS; q++) begin
-        if (!rst_n_q) begin
-          ahead[p][q] <= q < p;
-        end else begin
-          ahead[p][q] <= ((q - int'(next_turn) + PORTS) % PORTS) < ((p - int'(next_turn) + PORTS) % PORTS);
-        end
-      end
-    end
-  end
+  ibuf_rotation #(
+    .PORTS(PORTS)
+  ) u_rotation (
+    .clk(clk),
+    .rst_n(rst_n_q),
+    .turn(turn),
+    .ahead(ahead)
+  );
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -554,7 +578,8 @@ module ibuf_bufmgr
 
   // FREE BLOCK COUNT
   // The counts of one cycle and then their difference are registered before the 12-bit
-  // add, so the register lags the lists by two cycles.
+  // add, so the register lags the lists by two cycles. Pops are counted from the
+  // registered grants and so lag by one more.
   logic [2:0] popped;
   logic [2:0] pushed;
   logic [3:0] change;   // pushed minus popped, two's complement
@@ -571,7 +596,7 @@ module ibuf_bufmgr
       pop_sum = '0;
       push_sum = '0;
       for (int p = 0; p < PORTS; p++) begin
-        pop_sum = pop_sum + {2'd0, write_valid[p]};
+        pop_sum = pop_sum + {2'd0, alloc_gnt[p]};
         push_sum = push_sum + {2'd0, push_accept[p]};
       end
       popped <= pop_sum;

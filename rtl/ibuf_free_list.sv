@@ -1,4 +1,4 @@
-// Free list of one bank: three cached entries, pushes chained per cycle, refill requests.
+// Free list of one bank: three cached entries, pushes chained per cycle, chained refill reads.
 module ibuf_free_list
   import ibuf_pkg::*;
 #(
@@ -23,152 +23,139 @@ module ibuf_free_list
   // REFILL THROUGH THE LINK READ PORT
   output logic                        refill_request,
   output logic [IDX_W-1:0]            refill_index,
+  input  logic                        refill_take,   // the refill read goes out in this cycle
   input  logic                        refill_done,
   input  logic [BLK_W-1:0]            refill_value,
-  input  logic                        refill_end     // the refilled link points at the head itself
+  input  logic                        refill_end     // the entry that was read ends the list
 );
 
-  // A free link that points at its own block ends the list.
-  typedef enum logic [1:0] {
-    NEXT_UNKNOWN = 2'd0,
-    NEXT_NONE    = 2'd1,
-    NEXT_VALID   = 2'd2
-  } next_state_t;
+  localparam int DEPTH = 3;
+  localparam int LIST_W = DEPTH + LANES + 1;
 
-  next_state_t      next_state;
-  logic [IDX_W-1:0] next_index;
-  next_state_t      third_state;             // link of the next block
-  logic [IDX_W-1:0] third_index;
-  logic             head_valid;
-  logic [IDX_W-1:0] refill_address;          // block whose link the returning read holds
+  // CACHED ENTRIES
+  // The first known entries of the list, head first. The list ends after the last of
+  // them when ends is set. aimed marks a refill read in flight for the link of the last
+  // known entry, which is the only entry a refill ever reads.
+  logic [DEPTH-1:0][IDX_W-1:0] entry;
+  logic [1:0]                  known;
+  logic                        ends;
+  logic                        aimed;
+  logic                        returning;
+  logic                        chase;
 
-  next_state_t      next_state_new;
-  logic [IDX_W-1:0] next_index_new;
-  next_state_t      third_state_new;
-  logic [IDX_W-1:0] third_index_new;
-  logic             head_valid_new;
-  logic [IDX_W-1:0] head_index_new;
-
-  // A pop needs the next block known. The third block lets a second pop follow before
-  // the refill of the first has returned. The ready flag is registered, because the
-  // allocator's search and the walkers' reads follow it within the same cycle.
-  assign refill_request = !refill_done
-                       && ((head_valid && next_state == NEXT_UNKNOWN)
-                        || (next_state == NEXT_VALID && third_state == NEXT_UNKNOWN));
-  assign refill_index = (next_state == NEXT_UNKNOWN) ? head_index : next_index;
-
-  // REFILL TARGET
-  // The returning link fills the entry after the block that was read, found from the
-  // registers. Pops and pushes in the same cycle then move that entry, so its position is
-  // tracked through them and the value joins at the last select.
-  logic refill_to_next;
-  logic refill_to_third;
-
-  assign refill_to_next = refill_done && head_valid && next_state == NEXT_UNKNOWN
-                       && head_index == refill_address;
-  assign refill_to_third = refill_done && next_state == NEXT_VALID && third_state == NEXT_UNKNOWN
-                        && next_index == refill_address;
-
-  // Both outcomes of the pop are built and the pop selects between them last, since it
-  // arrives late from the bank search.
-  logic [1:0]                        case_head_valid;
-  logic [1:0][IDX_W-1:0]             case_head_index;
-  next_state_t [1:0]                 case_next_state;
-  logic [1:0][IDX_W-1:0]             case_next_index;
-  next_state_t [1:0]                 case_third_state;
-  logic [1:0][IDX_W-1:0]             case_third_index;
-  logic [1:0][LANES-1:0][BLK_W-1:0]  case_link_value;
-  logic [1:0]                        case_ready;
+  // A returning link is read again in its own cycle, straight from the macro, so that a
+  // bank keeps up one pop a cycle. Otherwise each pop past the cached entries would wait
+  // two cycles for its link. The request does not wait for the end flag of the returning
+  // entry, to keep the macro output off the read enable, and a read past the end is
+  // dropped when it returns, as is a link that finds all entries known. The head alone
+  // may be popped while its link returns, because the link then becomes the new head.
+  assign returning = refill_done && aimed;
+  assign chase = returning;
+  assign refill_request = chase || (known != 2'd0 && known != 2'(DEPTH) && !ends);
+  logic [IDX_W-1:0] tail;
 
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      logic refill_next;
-      logic refill_third;
-
-      // POP
-      if (c == 1) begin
-        case_head_valid[c] = (next_state == NEXT_VALID);
-        case_head_index[c] = next_index;
-        case_next_state[c] = third_state;
-        case_next_index[c] = third_index;
-        case_third_state[c] = NEXT_UNKNOWN;
-        case_third_index[c] = third_index;
-        refill_next = refill_to_third;
-        refill_third = 1'b0;
-      end else begin
-        case_head_valid[c] = head_valid;
-        case_head_index[c] = head_index;
-        case_next_state[c] = next_state;
-        case_next_index[c] = next_index;
-        case_third_state[c] = third_state;
-        case_third_index[c] = third_index;
-        refill_next = refill_to_next;
-        refill_third = refill_to_third;
-      end
-
-      // PUSHES IN PORT ORDER
-      case_link_value[c] = '0;
-      for (int l = 0; l < LANES; l++) begin
-        if (push_valid[l]) begin
-          case_link_value[c][l] = case_head_valid[c] ? {4'(BANK), case_head_index[c]} : {4'(BANK), push_index[l]};
-          case_third_state[c] = case_head_valid[c] ? case_next_state[c] : NEXT_NONE;
-          case_third_index[c] = case_next_index[c];
-          case_next_state[c] = case_head_valid[c] ? NEXT_VALID : NEXT_NONE;
-          case_next_index[c] = case_head_index[c];
-          case_head_valid[c] = 1'b1;
-          case_head_index[c] = push_index[l];
-          refill_third = refill_next;
-          refill_next = 1'b0;
-        end
-      end
-
-      // A refill always leaves the next entry known, so the ready flag skips the
-      // returning link value.
-      case_ready[c] = case_head_valid[c] && (refill_next || case_next_state[c] != NEXT_UNKNOWN);
-
-      // REFILL
-      if (refill_next) begin
-        case_next_state[c] = refill_end ? NEXT_NONE : NEXT_VALID;
-        case_next_index[c] = refill_value[IDX_W-1:0];
-      end
-      if (refill_third) begin
-        case_third_state[c] = refill_end ? NEXT_NONE : NEXT_VALID;
-        case_third_index[c] = refill_value[IDX_W-1:0];
+    tail = entry[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (known == 2'(e + 1)) begin
+        tail = entry[e];
       end
     end
   end
 
-  assign head_valid_new = case_head_valid[pop];
-  assign head_index_new = case_head_index[pop];
-  assign next_state_new = case_next_state[pop];
-  assign next_index_new = case_next_index[pop];
-  assign third_state_new = case_third_state[pop];
-  assign third_index_new = case_third_index[pop];
+  assign refill_index = chase ? refill_value[IDX_W-1:0] : tail;
+
+  // Both outcomes of the pop are built and the pop selects between them last, since it
+  // arrives late from the bank search.
+  logic [1:0][DEPTH-1:0][IDX_W-1:0] case_entry;
+  logic [1:0][1:0]                  case_known;
+  logic [1:0]                       case_ends;
+  logic [1:0]                       case_aimed;
+  logic [1:0]                       case_ready;
+  logic [1:0][LANES-1:0][BLK_W-1:0] case_link_value;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [LIST_W-1:0][IDX_W-1:0] list;
+      int                           count;
+      logic                         kept;
+
+      // POP
+      list = '0;
+      for (int e = 0; e < DEPTH - c; e++) begin
+        list[e] = entry[e + c];
+      end
+      count = int'(known) - c;
+      if (count < 0) begin
+        count = 0;
+      end
+
+      // RETURNING LINK
+      kept = count > 0;
+      case_ends[c] = ends || (returning && refill_end);
+      // The link is written behind the known entries even when it ends the list, since
+      // it then only repeats the last entry, so the end flag reaches the counts alone.
+      if (chase) begin
+        kept = returning && !refill_end && count < DEPTH;
+        if (count < DEPTH) begin
+          list[count] = refill_value[IDX_W-1:0];
+        end
+        if (kept) begin
+          count = count + 1;
+        end
+      end
+
+      // PUSHES IN PORT ORDER
+      // A push beyond the depth drops the last cached entry, and with it the end flag and
+      // the read aimed at its link.
+      case_link_value[c] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (push_valid[l]) begin
+          case_link_value[c][l] = (count > 0) ? {4'(BANK), list[0]} : {4'(BANK), push_index[l]};
+          for (int e = LIST_W - 1; e > 0; e--) begin
+            list[e] = list[e - 1];
+          end
+          list[0] = push_index[l];
+          count = count + 1;
+          if (count > DEPTH) begin
+            count = DEPTH;
+            kept = 1'b0;
+            case_ends[c] = 1'b0;
+          end
+        end
+      end
+
+      for (int e = 0; e < DEPTH; e++) begin
+        case_entry[c][e] = list[e];
+      end
+      case_known[c] = 2'(count);
+      case_aimed[c] = refill_request && kept;
+      case_ready[c] = count >= 2 || (count == 1 && (case_ends[c] || (kept && refill_take)));
+    end
+  end
+
   assign link_value = case_link_value[pop];
   assign link_valid = push_valid;
   for (genvar l = 0; l < LANES; l++) begin : gen_link
     assign link_index[l] = push_valid[l] ? push_index[l] : '0;
   end
+  assign head_index = entry[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b1;
+      for (int e = 0; e < DEPTH; e++) begin
+        entry[e] <= IDX_W'(e);
+      end
+      known <= 2'(DEPTH);
+      ends <= 1'b0;
+      aimed <= 1'b0;
       pop_ready <= 1'b1;
-      head_index <= '0;
-      next_state <= NEXT_VALID;
-      next_index <= 7'd1;
-      third_state <= NEXT_VALID;
-      third_index <= 7'd2;
-      refill_address <= '0;
     end else begin
-      head_valid <= head_valid_new;
+      entry <= case_entry[pop];
+      known <= case_known[pop];
+      ends <= case_ends[pop];
+      aimed <= case_aimed[pop];
       pop_ready <= case_ready[pop];
-      head_index <= head_index_new;
-      next_state <= next_state_new;
-      next_index <= next_index_new;
-      third_state <= third_state_new;
-      third_index <= third_index_new;
-      refill_address <= refill_index;
     end
   end
 
@@ -177,11 +164,18 @@ module ibuf_free_list
     assert property (@(posedge clk) disable iff (!rst_n) !push_valid[l] || push_valid[l - 1]);
   end
   assert property (@(posedge clk) disable iff (!rst_n) !pop || pop_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) pop_ready == (head_valid && next_state != NEXT_UNKNOWN));
-  assert property (@(posedge clk) disable iff (!rst_n) !(refill_done && next_state == NEXT_UNKNOWN) || refill_to_next);
+  assert property (@(posedge clk) disable iff (!rst_n) pop_ready == (known >= 2'd2 || (known == 2'd1 && (ends || returning))));
+  assert property (@(posedge clk) disable iff (!rst_n) known <= 2'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !aimed || (known != 2'd0 && !ends));
+  // After a pop the new head is known, or the list is known to be empty.
+  assert property (@(posedge clk) disable iff (!rst_n) known != 2'd0 || ends);
   assert property (@(posedge clk) disable iff (!rst_n)
     !refill_done || refill_value[BLK_W-1:IDX_W] == 4'(BANK));
+  // One pop a cycle: a returning link leaves the bank ready, unless it was popped down
+  // to the returning entry alone and the chained read lost the port.
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(head_valid && next_state == NEXT_VALID) || next_index != head_index);
+    returning && !refill_end && (!pop || known >= 2'd2 || refill_take) |=> pop_ready);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(known >= 2'd2) || entry[1] != entry[0]);
 
 endmodule

@@ -20,7 +20,7 @@ module ibuf_link_bank
   input  logic [LANES-1:0]              enqueue_free,   // free-link field, else next block
   input  logic [LANES-1:0][IDX_W-1:0]   enqueue_index,
   input  logic [LANES-1:0][BLK_W-1:0]   enqueue_value,
-  output logic [4:1]                    queue_room,     // bit k: at least k entries are free
+  output logic [6:1]                    queue_room,     // bit k: at least k entries are free
   output logic                          queue_busy,     // the write port takes no chain write
 
   // CHAIN WRITES
@@ -38,13 +38,14 @@ module ibuf_link_bank
   output logic [PORTS-1:0]              prefetch_take,
   input  logic                          refill_valid,
   input  logic [IDX_W-1:0]              refill_index,
+  output logic                          refill_take,
 
   // READ DATA, IN THE CYCLE AFTER THE READ
   output logic [BLK_W-1:0]              read_next,      // straight from the macro
   output logic                          next_hit,       // the write queue holds a newer next field
   output logic [BLK_W-1:0]              next_hit_value,
   output logic [BLK_W-1:0]              read_free,
-  output logic                          free_end,       // the free field points at its own block
+  output logic                          free_end,       // the entry read ends the free list
   output logic [CHAIN_W-1:0]            read_chain,
   output logic                          refill_done
 );
@@ -74,14 +75,13 @@ module ibuf_link_bank
   logic [BLK_W-1:0] queue_value [DEPTH];
 
   logic [3:0]       count_next;
-  logic [4:1]       room_next;
+  logic [6:1]       room_next;
   logic [DEPTH-1:0] occupied_next;
   logic             queue_free_next  [DEPTH];
   logic [IDX_W-1:0] queue_index_next [DEPTH];
   logic [BLK_W-1:0] queue_value_next [DEPTH];
   logic [LANES-1:0][DEPTH-1:0] lane_slot;  // one-hot slot each lane writes
   logic             dequeue;
-  logic             refill_take;
 
   // SRAM PORTS
   logic             read_enable;
@@ -171,7 +171,7 @@ module ibuf_link_bank
     for (int n = 0; n <= LANES; n++) begin
       if (added[n]) begin
         count_next = base + 4'(n);
-        for (int k = 1; k <= 4; k++) begin
+        for (int k = 1; k <= 6; k++) begin
           room_next[k] = int'(base) + n <= DEPTH - k;
         end
         for (int e = 0; e < DEPTH; e++) begin
@@ -206,7 +206,7 @@ module ibuf_link_bank
       count <= '0;
       occupied <= '0;
       filled <= 1'b0;
-      for (int k = 1; k <= 4; k++) begin
+      for (int k = 1; k <= 6; k++) begin
         queue_room[k] <= DEPTH >= k;
       end
       last_valid <= 1'b0;
@@ -228,22 +228,27 @@ module ibuf_link_bank
   end
 
   // READ PORT: WALKERS, THEN PREFETCH, THEN REFILL
-  // The walker's address joins at the last select, so the walker issue path does not
-  // pass the prefetch arbiter.
+  // The address is a flat AND-OR of the three sources. The walker's address and the
+  // refill address both come late, the refill's straight from the macro when the free
+  // list chains its reads, so each passes only one AND and the OR.
   always_comb begin
     logic [PORTS-1:0] prefetch_pick;
-    logic [IDX_W-1:0] other_address;
+    logic [IDX_W-1:0] prefetch_address;
+    logic             prefetch_select;
+    logic             refill_select;
     prefetch_pick = rotate_pick(prefetch_valid, turn);
-    other_address = refill_index;
+    prefetch_address = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (prefetch_pick[p]) begin
-        other_address = prefetch_index[p];
-      end
+      prefetch_address = prefetch_address | ({IDX_W{prefetch_pick[p]}} & prefetch_index[p]);
     end
     prefetch_take = walker_busy ? '0 : prefetch_pick;
-    refill_take = refill_valid && !walker_busy && (prefetch_valid == '0);
+    prefetch_select = !walker_busy && (prefetch_valid != '0);
+    refill_select = !walker_busy && (prefetch_valid == '0);
+    refill_take = refill_valid && refill_select;
     read_enable = walker_valid || (!walker_busy && (prefetch_valid != '0 || refill_valid));
-    read_address = walker_valid ? walker_index : other_address;
+    read_address = ({IDX_W{walker_valid}} & walker_index)
+                 | ({IDX_W{prefetch_select}} & prefetch_address)
+                 | ({IDX_W{refill_select}} & refill_index);
   end
 
   always_ff @(posedge clk) begin
@@ -272,36 +277,36 @@ module ibuf_link_bank
   // pointer sees only its own bank select behind the macro. The write at the read's own
   // edge is in the last-write register, since the macro returns the old data then.
   // A queued free link that ends the list points at its own entry, so the end of the
-  // list is found per entry beside the index compare and selected with the value.
+  // list is found per entry beside the index compare and selected with the value. A
+  // block is pushed again only long after its free link has left the queue, so at most
+  // one free link matches and the free field needs no age order (checked below).
+  logic [DEPTH-1:0] free_match;
+  logic             last_match;
+
   always_comb begin
     logic [DEPTH-1:0] next_match;
-    logic [DEPTH-1:0] free_match;
     logic [DEPTH-1:0] younger_next;
-    logic [DEPTH-1:0] younger_free;
     logic [DEPTH-1:0] entry_end;
     logic [BLK_W-1:0] next_value;
     logic [BLK_W-1:0] free_value;
     logic             queue_end;
-    logic             last_match;
     for (int s = 0; s < DEPTH; s++) begin
       next_match[s] = occupied[s] && queue_index[s] == read_index && !queue_free[s];
       free_match[s] = occupied[s] && queue_index[s] == read_index && queue_free[s];
       entry_end[s] = queue_value[s][IDX_W-1:0] == queue_index[s];
     end
     younger_next[DEPTH-1] = 1'b0;
-    younger_free[DEPTH-1] = 1'b0;
     for (int s = DEPTH - 2; s >= 0; s--) begin
       younger_next[s] = younger_next[s + 1] || next_match[s + 1];
-      younger_free[s] = younger_free[s + 1] || free_match[s + 1];
     end
     last_match = last_valid && last_index == read_index;
     next_value = {BLK_W{last_match && !last_free && next_match == '0}} & last_value;
-    free_value = {BLK_W{last_match && last_free && free_match == '0}} & last_value;
-    queue_end = last_match && last_free && free_match == '0 && last_value[IDX_W-1:0] == last_index;
+    free_value = {BLK_W{last_match && last_free}} & last_value;
+    queue_end = last_match && last_free && last_value[IDX_W-1:0] == last_index;
     for (int s = 0; s < DEPTH; s++) begin
       next_value = next_value | ({BLK_W{next_match[s] && !younger_next[s]}} & queue_value[s]);
-      free_value = free_value | ({BLK_W{free_match[s] && !younger_free[s]}} & queue_value[s]);
-      queue_end = queue_end || (free_match[s] && !younger_free[s] && entry_end[s]);
+      free_value = free_value | ({BLK_W{free_match[s]}} & queue_value[s]);
+      queue_end = queue_end || (free_match[s] && entry_end[s]);
     end
     next_hit = next_match != '0 || (last_match && !last_free);
     next_hit_value = next_value;
@@ -321,10 +326,12 @@ module ibuf_link_bank
   for (genvar e = 0; e < DEPTH; e++) begin : gen_occupied
     assert property (@(posedge clk) disable iff (!rst_n) occupied[e] == (e < int'(count)));
   end
-  for (genvar k = 1; k <= 4; k++) begin : gen_room
+  for (genvar k = 1; k <= 6; k++) begin : gen_room
     assert property (@(posedge clk) disable iff (!rst_n) queue_room[k] == (int'(count) <= DEPTH - k));
   end
   assert property (@(posedge clk) disable iff (!rst_n) !(init_valid && (enqueue_valid != '0)));
   assert property (@(posedge clk) disable iff (!rst_n) !(init_valid && count != 4'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) walker_valid == walker_busy);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({free_match, last_match && last_free}));
 
 endmodule
