@@ -24,9 +24,12 @@ register read, and ends with these checks: FREE_BLOCKS back at 2,048, the
 good, cut, overflow and flow-control counters within their expected ranges,
 every requested packet granted and delivered, every read-link credit
 returned, and each valid VL's FCCL at rest equal to the blocks sent plus its
-quota. Runs driven by a script of the model read every counter and credit
-register against the model before that. A watchdog fails any run that takes
-more than 60,000 core cycles.
+quota. With every credit update, the credit that all transmitters hold
+together must stay within QUOTA_LIMIT. Runs driven by a script of the model
+read every counter and credit register against the model before that, and
+``errors`` and ``quota``, whose scripts end with those reads at rest, do not
+read them again. A watchdog fails any run that takes more than 60,000 core
+cycles.
 
 ==================================  ============================================================
 run                                 what it covers
@@ -49,7 +52,7 @@ run                                 what it covers
                                     with QUOTA_CHARGE left at 1,664
 ``+test=one_vl``                    every port on VL 0 alone (quota 300), first with 5-beat
                                     packets and then with 1-beat packets, each measured over
-                                    1,000 cycles. Fails below 1590 Gb/s in or out in either
+                                    600 cycles. Fails below 1590 Gb/s in or out in either
                                     part. Then port 0 queues 60 two-beat packets with its grants
                                     held and gets every request granted at once. Prints
                                     ``FIGURE short_chain_gbps`` from the first beat of these
@@ -89,7 +92,10 @@ run                                 what it covers
                                     on every port
 ``+test=collision``                 every port with its grants held sends its whole credit in
                                     one-block packets, so that each VL links packets and every
-                                    port writes and reads banks of other regions. After a link
+                                    port writes and reads banks of other regions. Port 1
+                                    starts 311 cycles ahead of the others, so that it spills
+                                    into region 2 and later prefetches descriptors from
+                                    there. After a link
                                     restart of ports 1 to 3, port 0 takes the quota of their
                                     VLs 6 and 7 and, with its grants held, stores 694 blocks,
                                     more than its region holds, while ports 1 to 3 send short
@@ -103,6 +109,10 @@ run                                 what it covers
 ``+test=ro_writes``                 a write to every read-only register (ID, FREE_BLOCKS,
                                     CREDIT, IN_USE, a counter) completes OKAY and changes
                                     nothing (``tests/cases/ro_writes.hex``)
+``+test=few_banks``                 the free blocks are left in six banks of one column pair, then
+                                    all four ports send 64 two-beat and then 64 one-beat packets
+                                    from the same cycle. No packet within credit may be lost
+                                    (below)
 ==================================  ============================================================
 
 The register part of ``errors`` runs before any flow-control packet, so that
@@ -148,9 +158,78 @@ cycles a seed and counted allocator misses and staging overflow. That bench
 is not in the repository, so the record cannot be repeated from a clean
 checkout. ``workload`` is the nearest run that is.
 
-The eleven runs took 46 to 52 s together in the sign-off command on a
-loaded machine, over the budget of 40 s, which also slows the gate-level
-run and the mutants. No run has been shortened yet.
+The eleven runs must stay within 40 s together, since the gate-level run
+and the mutants repeat them. About 45% of their cycles are register
+accesses, and the slave takes eight ``hclk`` cycles (40 core cycles) for
+each access to a port register, so we shortened the phases around them
+instead of the accesses:
+
+* A transfer starts on the falling ``hclk`` edge where the previous one
+  ended, one ``hclk`` cycle earlier than before.
+* ``errors`` and ``quota`` no longer read again at the end what their
+  scripts have just read against the model.
+* ``one_vl`` measures over windows of 600 cycles after 200 cycles of
+  settling, the gap phase of ``workload`` sends its packet set once (each
+  port still sends more than 120 gaps), ``arbitration`` grants every eight
+  cycles instead of every 16, and ``resets`` runs 400 cycles after the last
+  link restart instead of 600.
+
+Every check, FIGURE line and directed phase stays. The CPU seconds below
+come from the sign-off command, with the earlier bench and this one run in
+the same quarter of an hour on a machine loaded well above its core count.
+At the load of the first reading (43.5 s for the earlier bench) the same
+ratio gives about 39 s, just within the budget, so a heavily loaded machine
+can still push it over.
+
+==================================  ==========  ==========  =======  =======
+run                                 cycles      cycles      s        s
+                                    before      after       before   after
+==================================  ==========  ==========  =======  =======
+``workload``                        5,659       5,162       4.1      4.8
+``latency``                         2,179       2,072       2.2      1.5
+``one_vl``                          6,099       4,922       5.2      4.3
+``errors``                          10,654      9,012       8.3      7.2
+``fc_resync``                       6,179       5,847       4.6      4.4
+``quota``                           8,484       7,132       6.9      5.5
+``arbitration``                     7,674       6,652       6.5      5.4
+``resets``                          6,499       6,122       5.4      5.2
+``collision``                       6,999       7,227       5.3      6.3
+``collision +short_fill``           5,004       4,892       4.4      3.2
+``ro_writes``                       1,394       1,297       1.2      1.5
+total                               66,824      60,337      54.1     49.0
+==================================  ==========  ==========  =======  =======
+
+The seconds of single runs vary by a fifth from one reading to the next at
+that load, so the cycle counts are the better comparison. The last reading
+of this bench, on a lighter load, took 36.9 s.
+
+Free blocks in few banks
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``+test=few_banks`` joined both lists of runs after the readings above,
+and the twelve runs then took 53 s in the sign-off command on a loaded
+machine, over the 40 s budget.
+
+* Before the links come up, the quotas are moved so that VL 0 of port 0 may
+  take 1,408 blocks and VL 1 of every port 64, and every other VL none.
+* With every grant held, port 0 stores 22 packets of 64 blocks. Their
+  two-beat blocks are granted every second cycle, so they fill the columns of
+  one parity first. VL 1 of every port then stores 32 packets of two blocks,
+  and FREE_BLOCKS must read 384.
+* VL 1 is granted and freed while VL 0 of port 0 stays held. FREE_BLOCKS
+  must read 640, and the free blocks then lie in banks 5, 7, 9, 11, 13 and 15.
+* Every port sends 64 packets on VL 1 from the same core cycle, first of two
+  beats and then of one beat. Every packet must be delivered and every
+  overflow counter must stay at zero.
+
+On the RTL before commit 30bfad4 the two-beat packets passed, and with
+one-beat packets ports 0, 1 and 3 overflowed and lost 6, 11 and 11 packets
+within their credit::
+
+    BENCH FAIL port 3 VL 1: packet 3531 (oport 54, 1 blocks) skipped by the requests (cycle 6497, 4158400)
+
+Since the free lists give a block in every cycle and the allocator
+searches all four columns, the run passes.
 
 Weaknesses that no test covers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -158,11 +237,6 @@ Weaknesses that no test covers
 These were found by reading the design and the constraints. No run makes
 them happen, so they stand as risks, not as results:
 
-* A directed case written outside the bench fills the buffer to the quota
-  limit with its free blocks in banks 5, 7, 9, 11, 13 and 15 and then starts
-  one-beat packets on every port at once. It lost 28 packets within credit
-  on ports 1 and 3 (run r10). It is not merged into the bench yet, so no
-  listed run fails on it.
 * The sign-off command builds the bench without assertions, so the RTL's
   own assertions are checked only in the four-state simulator and in builds
   made with assertions by hand.
@@ -201,18 +275,35 @@ runs, CPU seconds together (40)     10, 37.8            9, 39.6
 Both columns were measured on an earlier RTL. The RTL's timing changes
 (commits d6ac70f and b699d66) move the draw, and on the RTL of commit
 6dac592 CI's run caught 23 of 30 over all modules, against the 85% that
-sign-off asks, while the control-logic draw passed. The figure stands in
-``signoff/pending``.
+sign-off asks, while the control-logic draw passed.
+
+On the present RTL the bench of this note catches 26 of 30 over all
+modules and 14 of 20 in control logic, against 23 and 15 for the
+bench before it. The new catches come from where blocks are placed, not from
+new checks, since every beat was already compared:
+
+* Port 1 starts the first phase of ``collision`` ahead of the others. It
+  spills into region 2 and prefetches descriptors of VL 0 from there, and it
+  takes blocks there next to the ones port 2 has taken, so a grant that
+  reads the free-list head of the neighbouring bank hands out a block in use.
+* Port 3 reads bank 10 in ``collision``, and port 0 reads bank 13 in
+  ``collision +short_fill``, which the bank's read destination and the read
+  chain's data bits need.
+
+These rest on the exact cycle of each grant, and a change in the timing of
+either run can lose them again. We counted the reads with a probe of the
+design's internals in a scratch copy of the bench, which the committed bench
+does not have. With port 1 ahead by 300 cycles the draw caught 25 (the
+allocator's grant index of port 1 survived), and with 64 quiet cycles in
+place of 96, port 3 no longer read bank 10.
 
 The surviving mutants need cases that no run of this length reaches:
 
-* A port reading a bank far from its region in one particular column (bank 13
-  for one port, bank 10 with a data bit of port 3), a write-queue read of the
-  third link write of bank 11, and port 1 prefetching a descriptor from region
-  0 or 2 on one VL. The allocator fills a port's own region first, so these
-  need most of three regions full at once. A variant of ``collision`` that
-  filled the regions differently caught the prefetch mutant and lost three
-  others.
+* A write-queue read of the third link write of bank 11, and a free-list push
+  of bank 9 on the second lane, when two walkers free blocks of that bank in
+  one cycle.
+* The arbiter's match of VL 5 for one table entry of port 3, which leaves a
+  stale candidate that the head check drops, so it costs only rate.
 * The core reset synchronizer of port 2's receive side without its
   asynchronous clear. The receive side then enters reset one rx edge late, and
   the beat it may take in that edge is cleared with the pointers.
@@ -223,7 +314,8 @@ The surviving mutants need cases that no run of this length reaches:
   and a free list asking for a refill it does not use. Both cost only rate.
 * Chain writes of two ports to bank 8 in one cycle, and the link-read busy flag
   of the scheduler, which need a prefetch or refill on the bank of a walker's
-  read in the same cycle.
+  read in the same cycle. The earlier bench caught the busy flag in
+  ``collision +short_fill`` by its timing alone.
 
 The points still not covered are the hclk state machine's default branch (no
 state code outside the five is reachable after ``hresetn``), the scan side of
@@ -241,7 +333,7 @@ check                              what it covers
 =================================  ==========================================================
 ``checks/floorplan_check.py``      on each level's placed DEF: placed utilization at most 68%,
                                    the four partitions and the channels between them (at most
-                                   12 um), macro orientation (R180 or MX only), every pin placed
+                                   12 um), macro orientation (R0 or MY only), every pin placed
                                    on its edge and at or below the level's top layer, the
                                    routing layers in the flow settings, the scan swap (no
                                    plain flop left) and eight chains traced from ``scan_in``

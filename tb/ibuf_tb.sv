@@ -16,8 +16,17 @@ module ibuf_tb;
   localparam int SET_MIXED = 7;
   localparam int SET_FILL = 8;
   localparam int SET_CHAIN = 9;
+  localparam int SET_BANK_FILL = 10;
+  localparam int SET_PAIR_FILL = 11;
+  localparam int SET_PAIR_BURST = 12;
+  localparam int SET_SINGLE_BURST = 13;
   localparam int ARB_LAST_ENTRY = 9;      // low table entry with a weight above 64
   localparam int COLLISION_QUOTA = 364;   // VL 0 of port 0, taken from VLs 6 and 7 of the others
+  localparam int BURST_QUOTA = 64;        // VL 1 of every port in few_banks
+  // Port 1 fills ahead of the others in collision. The exact lead decides which banks the ports
+  // meet in, and at 311 cycles port 1 prefetches from region 2 and takes blocks next to port
+  // 2's there, and port 3 reads bank 10.
+  localparam int PORT1_LEAD = 311;
   localparam int CODE_GOOD = 0;
   localparam int COUNT_GOOD = 0;
   localparam int COUNT_CUT = 4;
@@ -206,6 +215,7 @@ module ibuf_tb;
   longint       return_due [PORTS][$];
   int           grant_mode [PORTS];
   bit           hold [PORTS];
+  logic [DATA_VLS-1:0] hold_vl [PORTS];
   bit           credit_hold [PORTS];
   bit           grant_now [PORTS];
   longint       last_grant [PORTS];
@@ -253,6 +263,8 @@ module ibuf_tb;
   bit           forked_error = 1'b0;
   bit           forked_aborted = 1'b0;
   longint       core_reset_at = 0;
+  realtime      ahb_free_at = -1.0;     // falling hclk edge where the last transfer ended
+  bit           script_checked = 1'b0;  // the run's script ends by reading every counter and credit
 
   // DESIGN UNDER TEST
   ibuf_top dut (
@@ -790,6 +802,7 @@ module ibuf_tb;
     seen_valid[port][vl] = 1'b1;
     tx_limit[port][vl] = limit;
     tx_limit_valid[port][vl] = 1'b1;
+    check_total_credit(port, vl);
     // The update can come before the last beat shows, since the read is decided READ_LEAD early.
     if (probe_on[port] && vl == probe_vl[port] && !probe_done[port]) begin
       probe_update[port] = cycle;
@@ -798,6 +811,26 @@ module ibuf_tb;
         fail($sformatf("port %0d VL %0d: credit %0d after the packet left, quota %0d",
                        port, vl, credit, quota[port][vl]));
       end
+    end
+  endfunction
+
+  // Every block of credit that the transmitters hold is charged to some VL, so all of it
+  // together must fit in QUOTA_LIMIT.
+  function automatic void check_total_credit(input int port, input int vl);
+    int total;
+    logic [11:0] credit;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        credit = tx_limit[p][v] - tx_count[p][v];
+        if (tx_limit_valid[p][v] && credit <= 12'd2048) begin
+          total += int'(credit);
+        end
+      end
+    end
+    if (total > QUOTA_LIMIT) begin
+      fail($sformatf("port %0d VL %0d: the transmitters hold %0d blocks of credit, above QUOTA_LIMIT",
+                     port, vl, total));
     end
   endfunction
 
@@ -965,7 +998,7 @@ module ibuf_tb;
     int vl;
     vl = -1;
     if (grant_mode[port] == GRANT_SLOW) begin
-      if (cycle - last_grant[port] < 16) begin
+      if (cycle - last_grant[port] < 8) begin
         return -1;
       end
       oldest = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -978,7 +1011,7 @@ module ibuf_tb;
       return vl;
     end
     for (int v = 0; v < DATA_VLS; v++) begin
-      if (request_q[port][v].size() > 0) begin
+      if (request_q[port][v].size() > 0 && !hold_vl[port][v]) begin
         if (grant_mode[port] == GRANT_NOW || grant_now[port] || request_q[port][v][0].ripe <= cycle) begin
           choices.push_back(v);
         end
@@ -1153,8 +1186,9 @@ module ibuf_tb;
     aborted = 1'b0;
     error = 1'b0;
     rdata = '0;
-    // an aligned access starts where the caller stands, on a falling edge of hclk
-    if (!aligned) begin
+    // An aligned access starts where the caller stands, on a falling edge of hclk, and so
+    // does one that follows the last transfer at once.
+    if (!aligned && $realtime != ahb_free_at) begin
       hclk_step();
     end
     ahb_sel = 1'b1;
@@ -1181,6 +1215,7 @@ module ibuf_tb;
     end
     ahb_done_cycle = cycle;
     hclk_step();
+    ahb_free_at = $realtime;
     ahb_busy = 1'b0;
   endtask
 
@@ -1362,7 +1397,7 @@ module ibuf_tb;
         return 1'b0;
       end
       for (int v = 0; v < DATA_VLS; v++) begin
-        if (!hold[p] && (request_q[p][v].size() > 0 || expect_q[p][v].size() > 0)) begin
+        if (!hold[p] && !hold_vl[p][v] && (request_q[p][v].size() > 0 || expect_q[p][v].size() > 0)) begin
           return 1'b0;
         end
       end
@@ -1388,6 +1423,9 @@ module ibuf_tb;
         continue;
       end
       for (int v = 0; v < DATA_VLS; v++) begin
+        if (hold_vl[p][v]) begin
+          continue;
+        end
         while (expect_q[p][v].size() > 0 && expect_q[p][v][0].uncertain) begin
           void'(expect_q[p][v].pop_front());
         end
@@ -1578,6 +1616,7 @@ module ibuf_tb;
       return_last[p] = 1'b0;
       grant_mode[p] = GRANT_RANDOM;
       hold[p] = 1'b0;
+      hold_vl[p] = '0;
       credit_hold[p] = 1'b0;
       grant_now[p] = 1'b0;
       last_grant[p] = 0;
@@ -1636,13 +1675,16 @@ module ibuf_tb;
   endtask
 
   // The counters that every run can predict and one credit register a port. The model's scripts
-  // read the rest against the model.
+  // read the rest against the model, and a script that ends by reading all of them at rest
+  // leaves only the bench's own FCCL check here.
   task automatic check_final();
     logic [31:0] value;
     bit error;
-    reg_expect(32'h0008, BLOCKS, 32'hFFF);
+    if (!script_checked) begin
+      reg_expect(32'h0008, BLOCKS, 32'hFFF);
+    end
     for (int p = 0; p < PORTS; p++) begin
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < 8 && !script_checked; k++) begin
         if (k != COUNT_GOOD && k != COUNT_CUT && k != COUNT_OVERFLOW && k != COUNT_FC_GOOD) begin
           continue;
         end
@@ -1665,7 +1707,7 @@ module ibuf_tb;
           fail($sformatf("port %0d VL %0d: FCCL %0d at rest, expected blocks sent %0d + quota %0d",
                          p, v, tx_limit[p][v], tx_count[p][v], quota[p][v]));
         end
-        if (v == p) begin
+        if (v == p && !script_checked) begin
           reg_expect(credit_addr(p, v), {1'b1, 3'b000, tx_count[p][v], 4'h0, tx_limit[p][v]},
                      32'h8FFF_0FFF);
         end
@@ -1733,7 +1775,7 @@ module ibuf_tb;
     // GAPS INSIDE BLOCKS
     // Short packets on every port with an idle rx cycle between the two beats of each
     // block, while the grants go on reading the same banks.
-    load_streams(SET_MIXED, 2, -1);
+    load_streams(SET_MIXED, 1, -1);
     gaps_on = 1'b1;
     start = cycle;
     while (!tx_idle() && cycle - start < 4000) begin
@@ -1753,7 +1795,7 @@ module ibuf_tb;
       idle_gap[p] = 0;
       stream_on[p] = 1'b1;
     end
-    measure(300, 1000, label);
+    measure(200, 600, label);
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < DATA_VLS; v++) begin
         tx_stream[p][v].delete();
@@ -2279,7 +2321,7 @@ module ibuf_tb;
     for (int p = 0; p < PORTS; p++) begin
       link_init(p);
     end
-    wait_cycles(600);
+    wait_cycles(400);
 
     // DRAIN
     // Every VL is resynchronized before the final checks.
@@ -2310,9 +2352,11 @@ module ibuf_tb;
     // LINKED PACKETS ON EVERY VL
     // With the grants held every port sends its whole credit in one-block packets, more
     // on each VL than its descriptor FIFO and the walker queue hold, so the rest are
-    // linked, and more of one column parity than its region holds. The other ports then
-    // restart their links, which frees the charge of the credit that VLs 6 and 7 gave
-    // out. The short fill goes without this phase, as when its packet loss was found.
+    // linked, and more of one column parity than its region holds. Port 1 starts first,
+    // so that it spills into region 2 before port 2 fills it, and later prefetches
+    // descriptors from there. The other ports then restart their links, which frees the
+    // charge of the credit that VLs 6 and 7 gave out. The short fill goes without this
+    // phase, as when its packet loss was found.
     if (!short_fill) begin
       for (int p = 0; p < PORTS; p++) begin
         link_init(p);
@@ -2325,6 +2369,10 @@ module ibuf_tb;
         for (int i = 0; i < count; i++) begin
           tx_stream[p][packet_of(start + i).vl].push_back(start + i);
         end
+      end
+      stream_on[1] = 1'b1;
+      wait_cycles(PORT1_LEAD);
+      for (int p = 0; p < PORTS; p++) begin
         stream_on[p] = 1'b1;
       end
       while (!tx_idle()) begin
@@ -2388,6 +2436,79 @@ module ibuf_tb;
     end
   endtask
 
+  // The buffer is filled to QUOTA_LIMIT, most of it by VL 0 of port 0 with its grants held.
+  // Its two-beat blocks are granted every second cycle, so they fill the columns of one
+  // parity first. VL 1 of every port then takes its quota and gives it back, which leaves the
+  // free blocks in few banks while port 0 keeps the rest. Every port then sends its VL 1
+  // quota at full rate, in two-beat and then in one-beat packets, and none may be lost.
+  task automatic test_few_banks();
+    int start;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        reg_write(quota_addr(p, v), 0, 1'b0);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(quota_addr(p, 1), BURST_QUOTA, 1'b0);
+    end
+    reg_write(quota_addr(0, 0), QUOTA_LIMIT - PORTS * BURST_QUOTA, 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      link_init(p);
+      set_hold(p, 1'b1);
+    end
+    wait_credit_valid();
+
+    // FILL
+    start = set_mem[2 + 2 * SET_BANK_FILL];
+    for (int i = 0; i < set_mem[3 + 2 * SET_BANK_FILL]; i++) begin
+      push_item(0, data_item(start + i));
+    end
+    wait_quiet();
+    start = set_mem[2 + 2 * SET_PAIR_FILL];
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < set_mem[3 + 2 * SET_PAIR_FILL]; i++) begin
+        push_item(p, data_item(start + i));
+      end
+    end
+    wait_quiet();
+    reg_expect(32'h0008, BLOCKS - QUOTA_LIMIT, 32'hFFF);
+
+    // VL 1 FREED, VL 0 OF PORT 0 KEPT
+    hold_vl[0][0] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      set_hold(p, 1'b0);
+    end
+    wait_quiet();
+    reg_expect(32'h0008, BLOCKS - QUOTA_LIMIT + PORTS * BURST_QUOTA, 32'hFFF);
+
+    // BURSTS
+    burst_all(SET_PAIR_BURST);
+    burst_all(SET_SINGLE_BURST);
+    hold_vl[0][0] = 1'b0;
+    last_activity = cycle;
+  endtask
+
+  // Every port sends the same packets on VL 1 from the same core cycle on.
+  task automatic burst_all(input int set);
+    int start;
+    logic [31:0] value;
+    bit error;
+    start = set_mem[2 + 2 * set];
+    core_step();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < set_mem[3 + 2 * set]; i++) begin
+        push_item(p, data_item(start + i));
+      end
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(counter_addr(p, COUNT_OVERFLOW), value, error);
+      if (error || value != 0) begin
+        fail($sformatf("port %0d: overflow counter %0d after the bursts of set %0d", p, value, set));
+      end
+    end
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -2422,12 +2543,13 @@ module ibuf_tb;
     $asserton;
     if (test_name != "one_vl" && test_name != "arbitration"
         && test_name != "errors" && test_name != "fc_resync" && test_name != "quota"
-        && test_name != "collision" && test_name != "ro_writes") begin
+        && test_name != "collision" && test_name != "ro_writes" && test_name != "few_banks") begin
       for (int p = 0; p < PORTS; p++) begin
         link_init(p);
       end
       wait_credit_valid();
     end
+    script_checked = test_name == "errors" || test_name == "quota";
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -2441,6 +2563,7 @@ module ibuf_tb;
       "quota": run_script("tests/cases/quota.hex");
       "ro_writes": run_script("tests/cases/ro_writes.hex");
       "collision": test_collision();
+      "few_banks": test_few_banks();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
