@@ -120,17 +120,25 @@ total                                          218.48
 
 The 16 ``fakeregfile_128x64`` link SRAMs (8.36 x 33.6 um) stack two high
 (67.2 um, against the top of the 84 um row) in 8 columns with 4 pin
-channels and 3 back gaps, which is 8 x 8.36 + 4 x 12 + 3 x 2 = 120.88 um,
-centred on x = 599.24 (538.8 to 659.7). Each region is centred over its
+channels and 3 back gaps. A link SRAM has its pins 0.144 um apart, half the
+pitch of a data SRAM, and four of them face each pin channel, so the
+cluster's channels are 20 um wide: 8 x 8.36 + 4 x 20 + 3 x 2 = 152.88 um,
+centred on x = 599.24 (522.7 to 676.0). Each column then moves by up to
+four sites so that no vertical M3 or M5 track crosses its pins. A pin that
+such a track crosses is reached by a via, and at this pitch the vias of
+neighbouring pins crowd each other: in run r11 the three pin edges with
+tracks over their pins held 2,000 of the 2,900 violations that detailed
+routing left, and the five without held almost none. Each region is centred over its
 partition, except that regions 1 and 2 keep 4 um from the cluster, which
-puts them about 36 um outwards of their partitions' centres:
+puts them about 52 um outwards of their partitions' centres and leaves 5 um
+between regions 0 and 1 and between regions 2 and 3:
 
 ======  ======  ================  ======================
 region  banks   x (um)            partition centre (um)
 ======  ======  ================  ======================
 0       0-3     76.6 to 295.2     185.9
-1       4-7     316.3 to 534.9    461.4
-2       8-11    663.7 to 882.2    737.0
+1       4-7     300.3 to 518.8    461.4
+2       8-11    679.7 to 898.2    737.0
 3       12-15   903.3 to 1,121.9  1,012.6
 ======  ======  ================  ======================
 

@@ -6,7 +6,19 @@ open_stage_corners 8_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Extraction refuses a layout with shorts, and repair then works on global
+# route estimates.
+proc extract_or_estimate {} {
+  global platform
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "eco: no extraction ($message), timing on global route estimates"
+    estimate_parasitics -global_routing
+    return 0
+  }
+  return 1
+}
+extract_or_estimate
 
 # REPAIR ON EXTRACTED WIRES
 # The last setup and hold misses are mended on the routed database. Fill
@@ -38,8 +50,11 @@ global_connect
 # PARASITICS
 # The platform's extraction rules have one process corner, which serves both
 # timing corners, for the flow's reports and the flat timing of the chip.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+if {[extract_or_estimate]} {
+  write_spef $build/final.spef
+} else {
+  file delete -force $build/final.spef
+}
 
 # ROUTING COUNTS
 set router_violations 0

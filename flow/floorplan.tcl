@@ -95,8 +95,8 @@ if {$level eq "ibuf_top"} {
       [list $check_even $check_odd] [list [lindex $halves_odd 0]] [list [lindex $halves_odd 1]]
   }
 
-  proc columns_width {columns} {
-    global pin_channel back_gap
+  proc columns_width {columns pin_channel} {
+    global back_gap
     set width 0.0
     set index 0
     foreach column $columns {
@@ -111,8 +111,26 @@ if {$level eq "ibuf_top"} {
 
   # Columns hang from the top of the macro row, next to the north band, and
   # start with R180.
-  proc place_columns {columns x} {
-    global pin_channel back_gap macro_y macro_row_height
+  # A pin that a vertical M3 or M5 track crosses is reached by a via from
+  # above or below, and at the link SRAMs' 0.144 um pitch such vias crowd
+  # each other. Their columns move by whole sites until no such track crosses
+  # the pins, which the router then reaches along M4.
+  proc pins_off_tracks {x width orient} {
+    global pin_width
+    set edge [expr {$orient eq "MX" ? $x : $x + $width}]
+    set low [expr {$orient eq "MX" ? $edge : $edge - $pin_width}]
+    set high [expr {$low + $pin_width}]
+    foreach {offset pitch} {0.009 0.036 0.012 0.048} {
+      set track [expr {$offset + ceil(($low - $offset) / $pitch - 1e-6) * $pitch}]
+      if {$track <= $high + 1e-6} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  proc place_columns {columns x pin_channel {off_tracks 0}} {
+    global back_gap macro_y macro_row_height
     set index 0
     foreach column $columns {
       if {$index > 0} {
@@ -120,6 +138,15 @@ if {$level eq "ibuf_top"} {
       }
       set x [snap $x 0.054]
       set orient [expr {$index % 2 ? "MX" : "R180"}]
+      if {$off_tracks} {
+        set width [master_width [lindex $column 0]]
+        foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+          if {[pins_off_tracks [expr {$x + $step * 0.054}] $width $orient]} {
+            set x [expr {$x + $step * 0.054}]
+            break
+          }
+        }
+      }
       set stack 0.0
       foreach inst $column {
         set stack [expr {$stack + [master_height $inst]}]
@@ -141,15 +168,16 @@ if {$level eq "ibuf_top"} {
   for {set column 0} {$column < 8} {incr column} {
     lappend cluster [list [lindex $links [expr {2 * $column}]] [lindex $links [expr {2 * $column + 1}]]]
   }
-  set cluster_width [columns_width $cluster]
+  set cluster_width [columns_width $cluster $cluster_pin_channel]
   set cluster_x [expr {($die_width - $cluster_width) / 2}]
-  place_columns $cluster $cluster_x
+  set pin_width 0.024
+  place_columns $cluster $cluster_x $cluster_pin_channel 1
 
   # Region r holds banks 4r to 4r+3 above partition r. Each region is centred
   # over its partition, and the two middle regions give way to the cluster.
   for {set region 0} {$region < 4} {incr region} {
     set columns [concat [bank_columns $data [expr {2 * $region}]] [bank_columns $data [expr {2 * $region + 1}]]]
-    set width [columns_width $columns]
+    set width [columns_width $columns $pin_channel]
     set x [expr {[lindex $port_centres $region] - $width / 2}]
     if {$region == 1} {
       set x [expr {min($x, $cluster_x - $region_gap - $width)}]
@@ -157,7 +185,7 @@ if {$level eq "ibuf_top"} {
     if {$region == 2} {
       set x [expr {max($x, $cluster_x + $cluster_width + $region_gap)}]
     }
-    place_columns $columns $x
+    place_columns $columns $x $pin_channel
   }
 }
 

@@ -30,7 +30,13 @@ check_placement
 global_connect
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extraction refuses a layout with shorts. The stage then reports on global
+# route estimates, so that the database reaches the ECO stage, and the
+# router's violations fail the flow gate.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "route: no extraction ($message), timing on global route estimates"
+  estimate_parasitics -global_routing
+}
 
 # ROUTING COUNTS
 set router_violations 0

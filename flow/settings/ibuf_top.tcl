@@ -17,6 +17,9 @@ set port_channel 10.0
 set macro_y 161.73
 set macro_row_height 84.0
 set pin_channel 12.0
+# A link SRAM has twice the pin density of a data SRAM (0.144 um against
+# 0.288 um), and four of them share each pin channel of the cluster.
+set cluster_pin_channel 20.0
 set back_gap 2.0
 set region_gap 4.0
 set macro_halo 1.0
