@@ -15,7 +15,7 @@ help:
 	@echo "make cases      the bench's inputs from the reference model"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make place      both levels through placement"
-	@echo "make layout     the partition to GDS and the top through global routing"
+	@echo "make layout     both levels to GDS"
 	@echo "make signoff    every level from a clean build, then the sign-off command"
 
 test: ci
@@ -52,11 +52,8 @@ early-%: build/%/placed.def
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def --out build/signoff/$*.early
 
 # LAYOUT
-# The partition through routing to GDS, and the top through global routing.
-# The top's detailed route does not finish (run r08: 781,774 violations
-# after two passes of nine minutes), so its later stages stay out of the
-# checks until the floorplan gives its wires room.
-layout: build/ibuf_port/final.gds build/ibuf_top/7_groute.odb
+# Both levels through routing and the ECO stage to GDS, partition first.
+layout: build/ibuf_port/final.gds build/ibuf_top/final.gds
 
 # PLACED DESIGN AGAINST THE FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(foreach level,$(LEVELS),build/$(level)/placed.def)
@@ -70,9 +67,8 @@ flow-gate:
 # Scan shift through every chain and the four-state reset check at each
 # level, then flat timing and the clock targets across the hierarchy. A check
 # that fails is a failure unless signoff/pending lists its key.
-# The top's netlist is the globally routed one, its last in the flow.
 LAST_NETLIST_ibuf_port := build/ibuf_port/final.v
-LAST_NETLIST_ibuf_top := build/ibuf_top/7_groute.v
+LAST_NETLIST_ibuf_top := build/ibuf_top/final.v
 
 # $(call own_check,KEY,COMMAND)
 own_check = if ! $(2); then \
@@ -87,9 +83,8 @@ netlist-checks: $(LAST_NETLIST_ibuf_port) $(LAST_NETLIST_ibuf_top)
 	$(call own_check,ibuf_top.xcheck,SIM=$(SIM) python3 checks/xcheck.py ibuf_top $(LAST_NETLIST_ibuf_top) --partition $(LAST_NETLIST_ibuf_port)); \
 	exit $$status
 
-# Flat timing needs both levels routed and extracted, so it fails while the
-# top is not.
-timing-checks: $(LAST_NETLIST_ibuf_port)
+# Flat timing reads both levels' final netlists and extracted parasitics.
+timing-checks: $(LAST_NETLIST_ibuf_port) $(LAST_NETLIST_ibuf_top)
 	@status=0; \
 	$(call own_check,chip.flat_timing,TIMER=$(PNR) checks/flat_timing.sh); \
 	$(call own_check,chip.clocks_slow,FLAT_CORNER=slow $(PNR) -no_init -no_splash -threads 4 -exit checks/clocks.tcl); \
@@ -105,9 +100,9 @@ ir-share:
 # or ends without a proof fails the step unless signoff/pending lists it as
 # LEVEL.lec with its reason.
 LAST_STAGE_ibuf_port := 9_eco
-LAST_STAGE_ibuf_top := 7_groute
+LAST_STAGE_ibuf_top := 9_eco
 
-lec: build/ibuf_port/9_eco.odb build/ibuf_top/7_groute.odb
+lec: build/ibuf_port/9_eco.odb build/ibuf_top/9_eco.odb
 	@status=0; for level in $(LEVELS); do \
 	  case $$level in ibuf_top) stage=$(LAST_STAGE_ibuf_top) ;; *) stage=$(LAST_STAGE_ibuf_port) ;; esac; \
 	  if ! LEC_STAGE=$$stage $(call lec_level,$$level); then \

@@ -63,12 +63,14 @@ R14    The far trunk and partition tree reach 660  moderate  Top balanced to the
        partition pins gives 280 ps of skew                   with 30 ps margin
 R15    The top's register list gives about 87,000  moderate  No separate bank input register, top counted  Cell counts in ``runs/runs.csv`` (r01
        cells against a 72,000 ceiling                        again at first synthesis                      onwards)
-a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``collision +short_fill`` (port 0 drains one
-       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      column pair, then streams one-beat packets),
-       empty cannot stage, and loses packets that            span at least four banks. The allocator       ``quota`` (quota at the limit), ``workload``,
-       were within credit                                    searches three of the four columns a cycle,   ``collision``. Known miss: a directed case
-                                                             so every port reaches both column pairs       outside the bench (run r10) loses one-beat
-                                                             in every cycle                                packets with the free blocks in six banks
+a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``few_banks`` (free blocks in six banks of
+       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      one column pair, then one-beat packets on
+       empty cannot stage, and loses packets that            span at least four banks. Every port          all four ports at once, and two-beat
+       were within credit                                    searches all four columns a cycle, and each   packets), ``collision +short_fill`` (port 0
+                                                             bank's free list gives a block in every       drains one column pair, then streams
+                                                             cycle, since a returning free link is read    one-beat packets), ``quota``, ``workload``,
+                                                             again at once                                 RTL assertion that a refused port leaves
+                                                                                                           no usable bank unpopped
 b      A gap between a block's two beats lets      serious   A block is asked for only when both beats or  ``bufmgr.m``, RTL assertion
        another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``, the gap phase of
        between, and the second beat collides                 leave in consecutive cycles                   ``workload`` (an idle rx cycle between the

@@ -33,6 +33,11 @@ lef = "build/ibuf_port/final_views/ibuf_port.lef"
 gds = "build/ibuf_port/final.gds"
 lib = { slow = "build/ibuf_port/final_views/ibuf_port_slow.lib", typical = "build/ibuf_port/final_views/ibuf_port_typical.lib", fast = "build/ibuf_port/final_views/ibuf_port_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst[0]", "ahb_burst[1]", "ahb_burst[2]", "ahb_prot[0]", "ahb_prot[1]", "ahb_prot[2]", "ahb_prot[3]", "ahb_trans[0]"]
+reason = "AHB-Lite allows a slave to ignore HBURST, HPROT and whether a transfer is SEQ or NONSEQ, and this slave answers each transfer on its own"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
