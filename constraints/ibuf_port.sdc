@@ -92,6 +92,12 @@ if {$mode ne "shift"} {
   # 35 ps for the 5% OCV on each side of its 340 ps clock tree. The top gets
   # the other 400 ps both ways. The minimum delays are 0, so the partition
   # fixes its own hold at these pins and the top adds no buffers.
+  # That hold costs setup at the same inputs. A reference pin gets no common
+  # path credit against the register, so at FF the buffers must cover 8 ps of
+  # uncertainty, about 7 ps of hold time and 17 ps of OCV on the two clock
+  # paths, and they take 2.5 to 3 times as long at SS. This fits in the
+  # 240 ps, with little to spare, only once the scan mux has one arc for each
+  # clock (flow/cts.tcl).
   set_input_delay {*}$core -max 400 $top_in
   set_input_delay {*}$core -min 0 $top_in
   set_output_delay {*}$core -max 400 $top_out
@@ -159,6 +165,7 @@ if {$mode eq "shift"} {
 # RESETS
 # core_rst_n and rx_rst_n reach only the asynchronous clears of the reset
 # synchronizers, in both clock domains. Their assertion is bounded by one core
-# period, and removal is the synchronizers' job, so hold is not checked.
+# period.
 set_max_delay 640 -ignore_clock_latency -from $resets
+# Removal is the synchronizers' job, so hold is not checked.
 set_false_path -hold -from $resets

@@ -38,6 +38,49 @@ what = "unread_input"
 names = ["ahb_burst[0]", "ahb_burst[1]", "ahb_burst[2]", "ahb_prot[0]", "ahb_prot[1]", "ahb_prot[2]", "ahb_prot[3]", "ahb_trans[0]"]
 reason = "AHB-Lite allows a slave to ignore HBURST, HPROT and whether a transfer is SEQ or NONSEQ, and this slave answers each transfer on its own"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_ahb.core_ack", "u_ahb.core_busy", "u_ahb.rst_n_q"]
+reason = "the AHB handshake (request one way, busy and acknowledge back) and the core domain's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_addr", "u_ahb.request_write", "u_ahb.request_wdata"]
+reason = "request fields, held while the request is high and read in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.core_rdata", "u_ahb.core_err"]
+reason = "the core's answer, held while the acknowledge is high and read in the hclk domain only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core reset, released by a synchronizer in each domain, at the top and in each partition"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+reason = "each receive reset goes only to its partition, which releases it by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan inputs of the partitions' chains, idle while scan_en is 0; shift mode clocks every register with scan_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.scan_out"]
+to = ["scan_out"]
+reason = "scan outputs of the partitions' chains, idle while scan_en is 0; shift mode clocks every register with scan_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_clk"]
+reason = "scan_clk reaches only the clock muxes, which scan_mode = 0 holds on the functional clocks"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
