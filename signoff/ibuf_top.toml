@@ -57,12 +57,14 @@ reason = "the core's answer, held while the acknowledge is high and read in the 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "the core reset, released by a synchronizer in each domain, at the top and in each partition"
+to = ["u_core_reset_sync.*"]
+reason = "the core reset, released at the top by its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["rx_rst_n*"]
-reason = "each receive reset goes only to its partition, which releases it by a synchronizer in each domain"
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_port*.core_rst_n", "u_port*.rx_rst_n"]
+reason = "each partition releases its resets through its own reset synchronizers, one in each domain, which the partition's own sign-off checks"
 
 [[crossing]]
 scheme = "other"
