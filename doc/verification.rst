@@ -89,7 +89,8 @@ run                                 what it covers
                                     cycles from a start beat with a read of ID in flight, a
                                     longer core reset with an access inside it and a beat in
                                     its first cycle, all resets together, then a link restart
-                                    on every port
+                                    on every port. A packet that starts while ``core_rst_n`` is
+                                    low must be neither counted nor delivered
 ``+test=collision``                 every port with its grants held sends its whole credit in
                                     one-block packets, so that each VL links packets and every
                                     port writes and reads banks of other regions. Port 1
@@ -111,8 +112,9 @@ run                                 what it covers
                                     nothing (``tests/cases/ro_writes.hex``)
 ``+test=few_banks``                 the free blocks are left in six banks of one column pair, then
                                     all four ports send 64 two-beat and then 64 one-beat packets
-                                    from the same cycle. No packet within credit may be lost
-                                    (below)
+                                    from the same cycle. No packet within credit may be lost.
+                                    Then port 3 stores more than regions 3, 0 and 1 hold, so
+                                    that it also reads every bank of region 2 (below)
 ==================================  ============================================================
 
 The register part of ``errors`` runs before any flow-control packet, so that
@@ -221,6 +223,11 @@ machine, over the 40 s budget.
 * Every port sends 64 packets on VL 1 from the same core cycle, first of two
   beats and then of one beat. Every packet must be delivered and every
   overflow counter must stay at zero.
+* The quota of VL 0 moves from port 0 to port 3. With every grant held,
+  ports 0, 1 and 3 store their VL 1 quota and port 3 then stores 1,408
+  one-beat packets on VL 0, so that FREE_BLOCKS must read 448. Regions 3, 0
+  and 1 hold 1,536 blocks, and region 2 comes last in port 3's search, so at
+  least 64 of its blocks lie there.
 
 On the RTL before commit 30bfad4 the two-beat packets passed, and with
 one-beat packets ports 0, 1 and 3 overflowed and lost 6, 11 and 11 packets
@@ -297,6 +304,20 @@ does not have. With port 1 ahead by 300 cycles the draw caught 25 (the
 allocator's grant index of port 1 survived), and with 64 quiet cycles in
 place of 96, port 3 no longer read bank 10.
 
+On the RTL of commit 30bfad4 port 3 no longer read bank 10 in ``collision``,
+and the draw caught 24 of 30. The same probe of the read crossbar showed that
+no run read banks 1, 3, 4 and 6 on ports 2 and 3, banks 8 and 10 on port 3,
+or region 0 on port 1. The last phase of ``few_banks`` now puts blocks of
+port 3 in region 2 by the buffer's capacity instead of the timing of a grant,
+and with bit 160 of bank 10 stuck at 0 on port 3's read chain it fails with::
+
+    BENCH FAIL port 3 VL 0 oport 13: beat 0 of packet 1977, byte 20 is ce, expected cf (cycle 13501, 8640960)
+
+The phase adds about 3,000 cycles to ``few_banks``, and the twelve runs took
+53 s in the sign-off command. The other pairs of port and region listed above
+are still unread. With this bench the draw on the RTL of commit 30bfad4
+catches 25 of 30 over all modules and 14 of 20 in control logic.
+
 The surviving mutants need cases that no run of this length reaches:
 
 * A write-queue read of the third link write of bank 11, and a free-list push
@@ -306,7 +327,14 @@ The surviving mutants need cases that no run of this length reaches:
   stale candidate that the head check drops, so it costs only rate.
 * The core reset synchronizer of port 2's receive side without its
   asynchronous clear. The receive side then enters reset one rx edge late, and
-  the beat it may take in that edge is cleared with the pointers.
+  the beat it may take in that edge is cleared with the pointers. With the
+  clear removed on all four ports, ``resets`` passed for seeds 1 to 3. The
+  run now checks that a packet started inside a core reset is dropped, which
+  a receive side that never sees the core reset fails.
+* The allocator's fourth column taken as usable in every region. This
+  differs only when a port finds no usable bank in its first three columns
+  and the fourth column's bank in its own region is closed, which needs the
+  free blocks in one column under one-beat traffic.
 * The receive FIFO's full flag stuck low. The FIFO fills only when the link
   layer leaves out its idle beats, and at the clocks' offset it gains one
   entry in about 9,000 cycles.

@@ -525,6 +525,16 @@ module ibuf_tb;
     if (packet.vl < DATA_VLS) begin
       tx_count[port][packet.vl] += blocks_of_beats(beats);
     end
+
+    // A start beat sent while the core reset is low is dropped with its packet, so nothing
+    // of it may be counted, requested or delivered.
+    if (!core_rst_n) begin
+      if (trace) begin
+        $display("%0d: port %0d packet %0d sent inside the core reset", cycle, port, item.packet);
+      end
+      return;
+    end
+
     if (item.kind == ITEM_CUT) begin
       expect_count(port, COUNT_CUT, certain);
       return;
@@ -2484,7 +2494,39 @@ module ibuf_tb;
     // BURSTS
     burst_all(SET_PAIR_BURST);
     burst_all(SET_SINGLE_BURST);
+
+    // PORT 3 IN REGION 2
+    // Port 3 takes the quota of VL 0 of port 0 and stores it with its grants held, after
+    // ports 0, 1 and 3 have stored their VL 1 quota. Regions 3, 0 and 1 hold 1,536 blocks,
+    // so port 3 also writes and then reads the banks of region 2, the last region that it
+    // searches. Every packet has one beat, so that every column fills at the same rate and
+    // the blocks left over spread over all four banks.
+    reg_write(quota_addr(0, 0), 0, 1'b0);
     hold_vl[0][0] = 1'b0;
+    wait_quiet();
+    reg_write(quota_addr(3, 0), QUOTA_LIMIT - PORTS * BURST_QUOTA, 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      set_hold(p, 1'b1);
+    end
+    start = set_mem[2 + 2 * SET_SINGLE_BURST];
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 2) begin
+        continue;
+      end
+      for (int i = 0; i < set_mem[3 + 2 * SET_SINGLE_BURST]; i++) begin
+        push_item(p, data_item(start + i));
+      end
+    end
+    wait_quiet();
+    start = set_mem[2 + 2 * SET_ONE_BEAT];
+    for (int i = 0; i < QUOTA_LIMIT - PORTS * BURST_QUOTA; i++) begin
+      push_item(3, data_item(start + i % set_mem[3 + 2 * SET_ONE_BEAT]));
+    end
+    wait_quiet();
+    reg_expect(32'h0008, BLOCKS - QUOTA_LIMIT + BURST_QUOTA, 32'hFFF);
+    for (int p = 0; p < PORTS; p++) begin
+      set_hold(p, 1'b0);
+    end
     last_activity = cycle;
   endtask
 
