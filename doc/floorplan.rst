@@ -251,6 +251,15 @@ the tree starts at the pin and the slow scan clock takes the long wire
 instead. In a trial this cut the top's insertion from 918 to 485 ps. Tree
 wires are estimated on M5, which the trees use.
 
+Synthesis maps a scan mux to an OA222 whose third term ORs the two clocks,
+so that the clock enters the gate on two pins. The timer then takes the
+faster pin for early arrivals and the slower one for late arrivals, 15 ps at
+SS, which the partition's inputs from the top paid on both setup and hold.
+In the partition the flow replaces each such mux by an OA22 once it stands
+at its pin. The dropped term only keeps the mux free of glitches while
+``scan_mode`` changes, and ``scan_mode`` is static. The top keeps the
+OA222.
+
 The trees are built from SLVT buffers:
 
 ==========================  ======================  ============================
@@ -280,8 +289,9 @@ margin under the cap                            at least 30 ps
 insertion cap at the latest register            650 ps
 ==============================================  ==========
 
-These trees do not meet the split. The partition's tree alone takes about
-340 ps at SS, 90 ps over its share. The insertion at the routed top is in
+These trees do not meet the split. The partition's tree alone took about
+340 ps at SS, 90 ps over its share, and 285 ps with the OA22 muxes (run
+r11). The insertion at the routed top is in
 the run records (``runs/``).
 
 The long partition tree also costs time at the partition's top-side pins.

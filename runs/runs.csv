@@ -23,3 +23,12 @@ r09,ibuf_port,eco,00b916c,-11.8,-571.0,0.9,,0,107077,20134,r09_signoff.rst
 r10,ibuf_top,synthesis,a5d63e1,,,,,,98670,,r10_allocator.rst
 r10,ibuf_port,eco,6a4ea98,-9.6,-362.3,-13.7,,0,,20063,r10_allocator.rst
 r10,ibuf_top,global route (trial die 1278.4 x 319.6),a5d63e1,-489.8,,-23.0,30079,,,,r10_allocator.rst
+r11,ibuf_top,global route (macros turned over),7377283,-405.3,,-4.9,15277,,,,r11_macro_orientation.rst
+r11,ibuf_top,detailed route (trial A),7377283,,,,,3045,,,r11_macro_orientation.rst
+r11,ibuf_top,eco (trial A),7377283,-210.9,,0.0,,3037,,209732,r11_macro_orientation.rst
+r11,ibuf_top,detailed route (trial E),7377283,,,,,1162,,,r11_macro_orientation.rst
+r11,ibuf_port,eco (OA22 scan muxes),14d3656,-6.5,-39.9,5.6,,0,87458,19885,r11_macro_orientation.rst
+r11,ibuf_top,synthesis,14d3656,,,,,,99404,69061,r11_macro_orientation.rst
+r11,ibuf_top,place+repair,14d3656,-322.0,-55878.3,,,,,,r11_macro_orientation.rst
+r11,ibuf_top,global route,14d3656,-493.5,-1176353.4,-5.8,,,,,r11_macro_orientation.rst
+r11,ibuf_top,eco (global route estimates),14d3656,-345.5,-375740.3,5.2,,1438,,209732,r11_macro_orientation.rst
