@@ -261,6 +261,19 @@ them happen, so they stand as risks, not as results:
 * A core reset alone is safe only if every VL's quota charge was at most
   QUOTA_DEFAULT when it was asserted (doc/integration.rst). The bench
   keeps to that rule and does not break it.
+* With the power-on wait of ``resets`` cut to 150 cycles, one trial lost a
+  packet (``port 2 VL 7: packet 1294 (oport 46, 2 blocks) skipped by the
+  requests``) about 350 cycles after a core reset alone, before that VL's
+  first flow-control packet. The bench allows losses only in the first 320
+  cycles after a core reset. Whether the window or the RTL is wrong was not
+  settled, and the committed run keeps the longer wait.
+* No run reads banks 1, 3, 4 or 6 on ports 2 and 3, or region 0 on port 1,
+  so a fault in those paths of the read crossbar would go unseen (found
+  with a probe of the read crossbar in a scratch build).
+* The Murphi model of the buffer manager does not hold the free lists'
+  chained refill or the one-cycle hold of a pushed free link before it
+  joins the link write queue. Those are checked by RTL assertions and the
+  bench alone.
 
 Strength of the bench
 ---------------------
