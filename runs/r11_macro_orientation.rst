@@ -173,9 +173,38 @@ Sign-off of the top
 -------------------
 
 ``signoff run signoff/ibuf_top.toml -j 4`` ran on the GDS of trial A (RTL
-of commit 6a4ea98). Its results are in the table below.
+of commit 6a4ea98). After 105 minutes in DRC it had checked 95 of the
+deck's 720 windows, and the run was stopped. A second run left DRC out
+(``--only`` with the remaining checks).
 
-SIGNOFF_TABLE
+===========  ======  ==============================================================
+check        result  lines of the report
+===========  ======  ==============================================================
+lock         pass
+design       pass    14 of 14
+size         pass
+structure    fail    ``8 unread inputs not listed under [[allow]]``: ahb_burst,
+                     ahb_prot, ahb_trans[0], which AHB-Lite lets a slave ignore.
+                     Now listed, not run again
+equiv        pass    6 of 6, ``compared only with scan_en = 0, scan_mode = 0``
+bench        pass    20 of 20
+coverage     pass    3 of 3
+gatesim      pass    22 of 22
+grid         pass    7 of 7
+crossings    fail    ``175 crossings with no [[crossing]] entry``. With the entries
+                     now in ``signoff/ibuf_top.toml`` the second run passed 10 of 10
+rtl          error   ``read_slang: yosys exited with -9``: the kernel killed it at
+                     38 GB with a CI build running alongside
+drc          stopped 95 of 720 windows in 105 minutes
+===========  ======  ==============================================================
+
+The second run was stopped after 64 minutes, before its timing checks had
+reported. Its timing sessions had written the SS and TT reports, whose first
+setup path is a path-delay path from ``scan_in[32]`` to
+``u_ahb.request_wdata[15]`` at -383.9 ps, and whose worst hold path meets by
+19.0 ps at SS. These were not read further. Placement, macros, routing,
+power, IR drop, LVS, parasitics, slack, clocks, electrical, SDC and the
+checks after them have no result for the top.
 
 Partition
 ---------

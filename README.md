@@ -11,113 +11,106 @@ port partitions (`ibuf_port`) under a top (`ibuf_top`).
 
 ![Placed top level](doc/layout.png)
 
-*The placed top level of run r09, drawn by `make picture` (cells and macros,
-no nets): the partitions along the south edge, the write channel above
-them, the data banks in the macro row with the link SRAM cluster at the
-centre, and the buffer manager and north registers above. The grey of the
-write channel over the two middle partitions is where global routing
-overflows.*
+*The placed top level of the CI trial of commit 14d3656, drawn by `make
+picture` (cells and macros, no nets): the partitions along the south edge,
+the write channel above them, the data banks in the macro row with the link
+SRAM cluster at the centre, and the buffer manager and north registers
+above. The SRAMs are turned over, so that their read outputs face north.*
 
 ## Status
 
-The design is **not signed off**. The partition is routed to GDS and has had
-a whole run of the sign-off command; the top is placed, has its clock trees
-and is globally routed, but does not route in detail, so it has had no
-whole sign-off run. Every open item stands in `signoff/pending` with its
-reason. The RTL and the outline are not frozen.
+The design is **not signed off**, and the RTL and the outline are **not
+frozen**. Both levels now go through routing and the ECO stage to GDS in
+every build, but the top's detailed route leaves violations at the die
+centre and the top misses its clock by a wide margin. Every open item stands
+in `signoff/pending` with its reason.
 
 Closed in this state:
 
-- Partition layout: clock trees, routing with no router violation, ECO on
-  the routed database, GDS, and its timing views written one corner a
-  session for the top.
-- The partition's whole sign-off run (run r09) passes 24 checks: lock, size,
-  design, structure, placement, grid, routing, LVS, DRC, crossings,
-  equivalence with the synthesized netlist, the RTL check, bench, coverage,
-  gate-level simulation, power, IR drop (0.44%), parasitics, corners,
-  electrical, clocks (latency 305 ps, skew 27.7 ps), SDC, constrained and
-  exceptions (`runs/r09_signoff.rst` has the report's lines). It fails
-  slack, mutants and record, below.
-- Equivalence with the RTL proved by the equivalence checker for the routed
-  partition and the globally routed top.
-- Scan shift through every chain and the four-state reset check at both
-  levels, on the routed partition and the globally routed top.
-- The SRAMs' clock tree lands them on the -60 ps plan at the slow corner.
-- No packet within credit is lost in `+test=collision +short_fill`, where
-  port 0 has drained one column pair: the allocator searches a third column
-  (run r10). A write to a read-only register
-  completes OKAY (`+test=ro_writes` passes). Both runs joined the default
-  list.
-- Cases b to e of the second review of the plan each have a directed check
-  in the bench that passes, listed in `doc/design_review.rst`.
+- The top routes in detail for the first time. Its SRAMs are turned over
+  (R180 and MX), since upright macros pulled every read station into the
+  write channel and every write station north, and the link SRAM columns
+  stand where no vertical track crosses their pins. Detailed routing went
+  from 781,774 violations (run r08) to 1,438 after the ECO stage.
+- Packets within credit are no longer lost when the free blocks lie in few
+  banks: each free list gives a block in every cycle and every port searches
+  all four columns. `+test=few_banks`, which lost 28 packets before, joined
+  the default runs, and all twelve pass at both levels.
+- The partition's inputs from the top meet hold at FF and miss setup at SS
+  on one endpoint by 0.27 ps, against 28 endpoints by up to 7.8 ps before
+  (run r11), since its scan muxes have one clock arc each.
+- The sign-off command's checks on the routed top (run r11, layout of the
+  RTL of commit 6a4ea98): lock, design, size, equivalence with the
+  synthesized netlist, bench, coverage, gate-level simulation, grid and
+  crossings pass. The structure check failed on the unread AHB-Lite
+  inputs, which are now listed with their reason, and has not run again.
+  The rtl check was killed for memory. No whole run finished: its DRC needs hours at this
+  size (`runs/r11_macro_orientation.rst`).
+  The partition's whole sign-off run (run r09) passed 24 checks.
+- Equivalence with the RTL proved for both levels' last netlists, scan shift
+  through every chain and the four-state reset check at both levels, on the
+  builds of CI.
+- Coverage over all runs: 99.8% of lines and 97.9% of branches (run r09).
 
 Open:
 
-- The top does not route: global routing leaves about 15% of the die over
-  capacity, up to 288%, in the write channel over partitions 1 and 2 and
-  along the lower edge of the macro row, and detailed routing left 781,774
-  violations after two passes (run r08). The crossbar carries more wires
-  across the centre than the floorplan's budget counted (the router counted
-  4,644 nets against 2,960). A trial with a 60 um write channel and 14 um pin
-  channels on a 1,278.4 x 319.6 um die overflowed more, not less (run r10),
-  so the fix needs a different arrangement of the crossbar's wires at the
-  macro row's lower edge, not just more channel height. The outline waits
-  for it, and so does the RTL freeze.
-- Partition sign-off: 28 of the partition's inputs from the top
-  (`pf_rsp_desc`) miss setup at SS by up to 7.8 ps and hold at FF by up to
-  5.8 ps on the layout of run r10, and the layout tool's ECO leaves 89 hold
-  endpoints there (-13.7 ps), because hold buffers would take setup slack.
-  Run r09's layout missed only on four arbiter paths (-6.2 ps).
-- Timing: the routed partition misses 640 ps by 9.6 ps after the ECO stage
-  by the layout tool's estimate, and the top misses by 120.6 ps placed,
-  182.9 ps after its clock tree and 519.0 ps globally routed, where setup is
-  not repaired (run r09). With the allocator's deeper search the placed top
-  misses by 144.3 ps and the routed one by 513.9 ps (CI trial of run r10).
-- Flat timing, the clock targets across the hierarchy and the IR share of
-  both levels need the routed top and have not run.
+- The top's detailed route leaves 1,438 violations where more nets
+  than tracks meet over the buffer manager at the die centre (x = 565 to
+  630 um), and shorts among them stop extraction. Without the top's SPEF,
+  flat timing, the clock targets across the hierarchy and the IR share have
+  not run, and the top's sign-off fails DRC, LVS and the checks that need
+  parasitics.
+- Timing at the top: -322.0 ps placed and -345.5 ps after the ECO stage,
+  which repaired on global route estimates since extraction was refused. The worst paths are the buffer manager's
+  link write queue, free-list and walker paths (12 to 20 gates over 140 to
+  260 um), the read crossbar's hops past the link SRAM cluster (stations
+  365 um apart), and reset registers of the crossbars that drive stations
+  along the whole strip (one flop in `u_wxbar`, 1,100 um of wire).
+- The partition misses setup by 0.27 ps on one input in the sign-off run,
+  and by 6.5 ps on an arbiter path by the layout tool's estimate.
 - Workload output rate 1,561.7 of 1,600 Gb/s.
-- Mutants: 23 of 30 caught over all modules on the RTL of run r09, short of
-  85% (the control-logic draw passes).
-- Packets within credit can still be lost. A directed case written outside
-  the repository and not yet merged into the bench fills the buffer to the
-  quota limit with the free blocks in six banks of two columns, then starts
-  one-beat packets on all four ports at once: ports 1 and 3 lost 28 packets
-  on this RTL (run r10). Two-beat packets from the same state pass.
+- Mutants: 25 of 30 caught over all modules on the present RTL, short of
+  85% (the control draw passes). Survivors are listed in `signoff/pending`.
+- The twelve bench runs take 53 to 58 s in the sign-off command on a loaded
+  machine, over the 40 s budget.
+- The top's own cells (about 99,400 synthesized) are over the plan's 72,000
+  ceiling.
+- The top's hold buffers took 8.5% of its cell area in run r09, over 7%.
+- Weaknesses found by probes and reading, which no run shows, are listed in
+  `doc/verification.rst`: a packet lost in one trial about 350 cycles after
+  a core reset alone, read crossbar paths that no run exercises, and free
+  list details outside the Murphi model.
 - The sign-off command's bench builds the simulator without assertions, so
-  the RTL's own assertions (among them that no read meets a write on a bank
-  edge) are checked only in the four-state simulator and in builds made by
-  hand, not in CI.
-- The top's hold buffers take 8.5% of its cell area, over 7%.
-- The eleven bench runs take 46 to 52 s together in the sign-off command on
-  a loaded machine, over the budget of 40 s.
+  the RTL's own assertions are checked only in the four-state simulator and
+  in builds made by hand, not in CI.
 
-Figures below come from run r09 at commit 00b916c (`runs/`), a clean build
-of both levels in CI's order and the partition's whole sign-off run on that
-layout, except where run r10 (commit 6a4ea98) is named.
+Figures below come from the CI trial of commit 14d3656 (a clean build of
+both levels in CI's order), except where a run record is named.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | input rate, workload run | 1,600 Gb/s | 1,600.3 Gb/s | met |
 | output rate, workload run | 1,600 Gb/s | 1,561.7 Gb/s | open |
 | one VL of one-block packets | line rate | 1,600.0 Gb/s | met |
-| 60 two-beat packets queued on one VL, one port | line rate, 400 Gb/s | 400.0 Gb/s (r10) | met |
+| 60 two-beat packets queued on one VL, one port | line rate, 400 Gb/s | 400.0 Gb/s | met |
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
-| core clock at SS, partition routed | 640 ps | r09: -6.2 ps on four arbiter paths in the sign-off run (-11.8 ps by the layout tool); r10: -7.8 ps setup and -5.8 ps hold at FF on 28 inputs (-9.6 ps by the layout tool) | open |
-| core clock at SS, top | 640 ps | -120.6 ps placed, -182.9 ps after the tree, not routed | open |
-| partition cells | about 62,000 | 87,108 synthesized, 107,077 routed | over the plan, under the 124,000 ceiling |
-| top's own cells | about 36,000, ceiling 72,000 | 98,670 synthesized (r10) | open: over the ceiling, under the size check's 108,000 |
-| partition utilization | 68% routed | 67.2% (20,134 um2 in a 29,942 um2 core) | met |
+| core clock at SS, partition routed | 640 ps | -0.27 ps on one input in the sign-off run, hold at FF met by 4.7 ps (r11); -6.5 ps by the layout tool after the ECO stage | open |
+| core clock at SS, top | 640 ps | -322.0 ps placed, -340.6 ps after the tree, -493.5 ps globally routed, -345.5 ps after the ECO stage on global route estimates (no extraction) | open |
+| partition cells | about 62,000 | 87,458 synthesized, 107,077 routed (r09) | over the plan, under the 124,000 ceiling |
+| top's own cells | about 36,000, ceiling 72,000 | 99,404 synthesized | open: over the ceiling, under the size check's 108,000 |
+| partition utilization | 68% routed | 66.4% (19,885 um2 in a 29,942 um2 core) | met |
 | channels between partitions | at most 12 um | 10 um | met |
 | outline | 4:1, long edges east-west | 1,198.5 x 299.6 um | met, not frozen |
-| SLVT share | at most 32% | 17.2% partition (routed), 13.0% top (global route) | met |
-| hold buffers | under 7% of cell area | 2.9% partition (routed), 8.5% top (global route) | open at the top |
-| scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one | met |
-| SRAM clock plan | -60 ps at SS, within 15 ps | +1.5 to +16.5 ps off plan at the tree stage | open: not yet routed |
-| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition latency 305 ps, skew 27.7 ps (sign-off); top not routed | open at the top |
+| SLVT share | at most 32% | 7.3% partition and 19.8% top, placed | met |
+| hold buffers | under 7% of cell area | 2.9% partition, 8.5% top (r09, global route) | open at the top |
+| scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one on the routed netlists | met |
+| top's detailed route | no violation | 1,438 router violations after the ECO stage | open |
+| SRAM clock plan | -60 ps at SS, within 15 ps | -4.9 to +8.0 ps off plan at the tree stage | open: not yet extracted |
+| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition latency 285 ps, skew 28.0 ps (r11 sign-off); top not extracted | open at the top |
 | static IR drop | 0.8% partition, 1.2% top | 0.44% partition; top not run | open at the top |
-| mutants | 85% of 30, 70% of 20 in control | 23 of 30 (control draw passes) | open |
-| coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (partition run) | met |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (control draw passes) | open |
+| coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (r09 partition run) | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
 views are typical only.
@@ -132,8 +125,8 @@ their versions and the step each one runs are in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: the bench through the sign-off command at both levels, the mutants, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, the partition to GDS and the top through global routing, the flow gate against `signoff/pending`, the scan shift and reset checks, flat timing and the clock targets, and the equivalence check of each level's last netlist |
-| `make layout` | the partition to GDS and the top through global routing, into `build/` |
+| `make test` | the CI checks: the bench through the sign-off command at both levels, the mutants, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, both levels to GDS, the flow gate against `signoff/pending`, the scan shift and reset checks, flat timing and the clock targets, and the equivalence check of each level's last netlist |
+| `make layout` | both levels to GDS, into `build/` |
 | `make place` | synthesis and placement of both levels |
 | `make sim` | every bench run in the four-state simulator |
 | `make cases` | the bench's inputs, from the reference model |
