@@ -151,7 +151,8 @@ report_clock_latency -digits 1 >> $build/reports/cts_tree.txt
 # REPAIR
 # Setup first at the slow corner, then hold at both, with a margin for the
 # flat timing of the whole chip.
-repair_timing -setup -max_utilization $repair_utilization -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+set_repair_price
+repair_timing -setup -max_utilization $repair_utilization {*}[setup_moves]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
 check_placement

@@ -26,6 +26,7 @@ extract_or_estimate
 # again.
 remove_fillers
 global_route -start_incremental
+set_repair_price
 repair_timing -setup -max_utilization $repair_utilization -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement

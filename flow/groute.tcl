@@ -24,7 +24,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 if {![info exists groute_setup_repair] || $groute_setup_repair} {
   repair_design
-  repair_timing -setup -max_utilization $repair_utilization -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+  set_repair_price
+  repair_timing -setup -max_utilization $repair_utilization {*}[setup_moves]
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement

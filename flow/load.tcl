@@ -54,3 +54,19 @@ proc read_timing {} {
   set ::unmatched_constraints [regexp -all -line {not found|matched? nothing} $::sdc_messages]
   source $platform/setRC.tcl
 }
+
+# SETUP REPAIR MOVES
+# The kinds of move that setup repair may make before routing. A level's
+# setting setup_repair_moves names them; empty allows every move, logic
+# rebuilt from its cones included. Without the setting, cells are sized,
+# swapped and buffered, and buffers removed, while the logic keeps its form.
+proc setup_moves {} {
+  set moves "unbuffer,sizeup,swap,buffer,vt_swap"
+  if {[info exists ::setup_repair_moves]} {
+    set moves $::setup_repair_moves
+  }
+  if {$moves eq ""} {
+    return {}
+  }
+  return [list -sequence $moves]
+}

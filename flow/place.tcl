@@ -39,7 +39,8 @@ estimate_parasitics -placement
 # SETUP REPAIR
 # Sizing, Vt swaps and buffering of the placed paths; the clock tree stage
 # repairs again with real clocks.
-repair_timing -setup -max_utilization $repair_utilization -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+set_repair_price
+repair_timing -setup -max_utilization $repair_utilization {*}[setup_moves]
 detailed_placement
 check_placement
 global_connect

@@ -44,6 +44,16 @@ set scan_in_first 32
 set repair_utilization 80
 set place_density 0.75
 
+# SETUP REPAIR
+# The top's core is three quarters free outside its blocks, so area is cheap
+# there: each 1 % of the period is worth 20 % of the area moved by repair, and
+# every kind of move, logic rebuilt from its cones included, is allowed before
+# routing. A trial on the placed top of run r11 took the total negative slack
+# from -55,878 to -7,442 ps and every path but the reset's within 15 ps, for
+# 0.2 % more area (run r12).
+set repair_price 20
+set setup_repair_moves ""
+
 # FENCES
 # Sizes in um. Nets of more pins than fence_fanout, such as clock, reset and
 # enables, are not followed when open cells look for their region.
