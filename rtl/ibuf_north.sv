@@ -41,42 +41,42 @@ module ibuf_north
   output logic [PORTS-1:0][3:0]            grant_vl
 );
 
-  // RESET REGISTER
-  // The synchronized reset is registered again inside each top unit, so the long net
-  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
-  // reset one cycle after the synchronizer.
-  logic rst_n_q;
-
-  always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
-  end
-
-  // READ LINK AND HEAD REQUESTS
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      xbar_valid <= '0;
-      xbar_sop <= '0;
-      xbar_eop <= '0;
-      xbar_end <= '0;
-      xbar_req_valid <= '0;
-      xbar_req_vl <= '0;
-      xbar_req_oport <= '0;
-      xbar_req_blocks <= '0;
-    end else begin
-      xbar_valid <= frame_valid;
-      xbar_sop <= frame_sop;
-      xbar_eop <= frame_eop;
-      xbar_end <= frame_end;
-      xbar_req_valid <= hreq_valid;
-      xbar_req_vl <= hreq_vl;
-      xbar_req_oport <= hreq_oport;
-      xbar_req_blocks <= hreq_blocks;
-    end
-  end
-
+  // RESET REGISTERS
+  // The synchronized reset is registered again beside each port's north registers, so
+  // that the long net from the synchronizer has a whole cycle and each copy drives only
+  // the registers of one port, which lie apart along the north edge. Every register
+  // here leaves reset one cycle after the synchronizer.
   for (genvar q = 0; q < PORTS; q++) begin : g_port
+    logic                      rst_n_q;
     logic                      gclk;
     logic [DATA_W+CHECK_W-1:0] data_q;
+
+    always_ff @(posedge clk) begin
+      rst_n_q <= rst_n;
+    end
+
+    // READ LINK AND HEAD REQUESTS
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        xbar_valid[q] <= 1'b0;
+        xbar_sop[q] <= 1'b0;
+        xbar_eop[q] <= 1'b0;
+        xbar_end[q] <= '0;
+        xbar_req_valid[q] <= 1'b0;
+        xbar_req_vl[q] <= '0;
+        xbar_req_oport[q] <= '0;
+        xbar_req_blocks[q] <= '0;
+      end else begin
+        xbar_valid[q] <= frame_valid[q];
+        xbar_sop[q] <= frame_sop[q];
+        xbar_eop[q] <= frame_eop[q];
+        xbar_end[q] <= frame_end[q];
+        xbar_req_valid[q] <= hreq_valid[q];
+        xbar_req_vl[q] <= hreq_vl[q];
+        xbar_req_oport[q] <= hreq_oport[q];
+        xbar_req_blocks[q] <= hreq_blocks[q];
+      end
+    end
 
     ibuf_clock_gate u_gate (
       .clk        (clk),
@@ -94,19 +94,19 @@ module ibuf_north
     // The framing comes from the buffer manager and the data from the read chain, and both must
     // describe the same beat.
     a_frame_matches_data: assert property (@(posedge clk) disable iff (!rst_n_q) frame_valid[q] == chain_valid[q]);
-  end
 
-  // CREDIT RETURNS AND GRANTS
-  // Held at zero in core reset, so that nothing from the crossbar is taken then.
-  always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      credit <= '0;
-      grant_valid <= '0;
-    end else begin
-      credit <= xbar_credit;
-      grant_valid <= xbar_grant_valid;
+    // CREDIT RETURNS AND GRANTS
+    // Held at zero in core reset, so that nothing from the crossbar is taken then.
+    always_ff @(posedge clk) begin
+      if (!rst_n_q) begin
+        credit[q] <= 1'b0;
+        grant_valid[q] <= 1'b0;
+      end else begin
+        credit[q] <= xbar_credit[q];
+        grant_valid[q] <= xbar_grant_valid[q];
+      end
+      grant_vl[q] <= xbar_grant_vl[q];
     end
-    grant_vl <= xbar_grant_vl;
   end
 
 endmodule

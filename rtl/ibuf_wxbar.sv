@@ -22,16 +22,6 @@ module ibuf_wxbar
   output logic [REGIONS-1:0][BANKS/REGIONS-1:0][PORTS-1:0] station_hit   // [REGION][BANK][PORT]
 );
 
-  // RESET REGISTER
-  // The synchronized reset is registered again inside each top unit, so the long net
-  // from the synchronizer has one load here and a whole cycle. Every top unit leaves
-  // reset one cycle after the synchronizer.
-  logic rst_n_q;
-
-  always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
-  end
-
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       logic               in_valid;
@@ -40,6 +30,16 @@ module ibuf_wxbar
       logic [DATA_W-1:0]  in_data;
       logic [CHECK_W-1:0] in_check;
       logic               gclk;
+      logic               rst_n_q;
+
+      // RESET REGISTER
+      // The synchronized reset is registered again at each station, so that the long net
+      // from the synchronizer has a whole cycle and each station's reset drives only its
+      // own valid and bank selects. Every station leaves reset one cycle after the
+      // synchronizer.
+      always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+      end
 
       // SOURCE OF THIS STATION
       // The own region takes every beat. A station further out takes a beat only if its bank lies at
