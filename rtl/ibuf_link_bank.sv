@@ -51,13 +51,19 @@ module ibuf_link_bank
 );
 
   // First requester from start onwards, each grant a flat AND-OR of the requests.
+  // Each port's place in the turn is a two-bit difference that wraps, since a signed
+  // remainder by the port count would be elaborated as a divider.
   function automatic logic [PORTS-1:0] rotate_pick(input logic [PORTS-1:0] request, input logic [1:0] start);
     logic [PORTS-1:0] grant;
     for (int i = 0; i < PORTS; i++) begin
-      logic blocked;
+      logic       blocked;
+      logic [1:0] place_i;
+      place_i = 2'(i) - start;
       blocked = 1'b0;
       for (int j = 0; j < PORTS; j++) begin
-        if (((j - int'(start) + PORTS) % PORTS) < ((i - int'(start) + PORTS) % PORTS)) begin
+        logic [1:0] place_j;
+        place_j = 2'(j) - start;
+        if (place_j < place_i) begin
           blocked = blocked || request[j];
         end
       end

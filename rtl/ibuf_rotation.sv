@@ -8,6 +8,8 @@ module ibuf_rotation #(
   output logic [PORTS-1:0][PORTS-1:0] ahead    // ahead[p][q]: port q goes before port p
 );
 
+  // A port's place in the turn is a two-bit difference that wraps, since a signed
+  // remainder would be elaborated as a divider.
   always_ff @(posedge clk) begin
     logic [1:0] next_turn;
     next_turn = turn + 2'd1;
@@ -16,7 +18,7 @@ module ibuf_rotation #(
         if (!rst_n) begin
           ahead[p][q] <= q < p;
         end else begin
-          ahead[p][q] <= ((q - int'(next_turn) + PORTS) % PORTS) < ((p - int'(next_turn) + PORTS) % PORTS);
+          ahead[p][q] <= 2'(2'(q) - next_turn) < 2'(2'(p) - next_turn);
         end
       end
     end

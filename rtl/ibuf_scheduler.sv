@@ -95,6 +95,8 @@ module ibuf_scheduler
   // ROTATING PRIORITY
   // The order of the walkers for the next turn is registered, so that the priority
   // terms start from flops. ahead[q][v] is set when walker v goes before walker q.
+  // A walker's place in the turn is a two-bit difference that wraps, since a signed
+  // remainder would be elaborated as a divider.
   logic [PORTS-1:0][PORTS-1:0] ahead;
 
   always_ff @(posedge clk) begin
@@ -105,7 +107,7 @@ module ibuf_scheduler
         if (!rst_n) begin
           ahead[q][v] <= v < q;
         end else begin
-          ahead[q][v] <= ((v - int'(next_turn) + PORTS) % PORTS) < ((q - int'(next_turn) + PORTS) % PORTS);
+          ahead[q][v] <= 2'(2'(v) - next_turn) < 2'(2'(q) - next_turn);
         end
       end
     end
