@@ -10,9 +10,25 @@ proc write_path_table {file} {
 # The layout tool's setup repair weighs each step's gain in slack against the
 # area it costs. A level with a setting repair_price (percent of area that 1 %
 # of the period is worth) and room in its core has the repair go further, and
-# has it close the ends within reach where a few cannot meet.
-proc set_repair_price {} {
+# has it close the ends within reach where a few cannot meet. A setting
+# repair_effort gives stages their effort (normal or high), which sets how
+# many rounds the repair runs.
+proc set_repair_price {stage} {
   if {[info exists ::repair_price]} {
     set_opt_config -area_per_period $::repair_price -close_reachable 1
   }
+  if {[info exists ::repair_effort] && [dict exists $::repair_effort $stage]} {
+    set_effort [dict get $::repair_effort $stage]
+  }
+}
+
+# ROUTER TIME
+# Without a limit the detailed router stops after one round that does not
+# close the route. With the level's setting route_time_limit (seconds of wall
+# time) it goes on with new starts for as long as they gain.
+proc route_options {} {
+  if {[info exists ::route_time_limit]} {
+    return [list -droute_time_limit $::route_time_limit]
+  }
+  return {}
 }
