@@ -151,7 +151,7 @@ report_clock_latency -digits 1 >> $build/reports/cts_tree.txt
 # REPAIR
 # Setup first at the slow corner, then hold at both, with a margin for the
 # flat timing of the whole chip.
-set_repair_price
+set_repair_price cts
 repair_timing -setup -max_utilization $repair_utilization {*}[setup_moves]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement

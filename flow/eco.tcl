@@ -26,7 +26,7 @@ extract_or_estimate
 # again.
 remove_fillers
 global_route -start_incremental
-set_repair_price
+set_repair_price eco
 repair_timing -setup -max_utilization $repair_utilization -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
@@ -34,7 +34,7 @@ global_route -end_incremental -allow_congestion
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}[route_options]
 check_antennas -report_file $build/reports/eco_antenna.txt
 
 # FILL

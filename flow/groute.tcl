@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 if {![info exists groute_setup_repair] || $groute_setup_repair} {
   repair_design
-  set_repair_price
+  set_repair_price groute
   repair_timing -setup -max_utilization $repair_utilization {*}[setup_moves]
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization

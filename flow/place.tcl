@@ -39,7 +39,7 @@ estimate_parasitics -placement
 # SETUP REPAIR
 # Sizing, Vt swaps and buffering of the placed paths; the clock tree stage
 # repairs again with real clocks.
-set_repair_price
+set_repair_price place
 repair_timing -setup -max_utilization $repair_utilization {*}[setup_moves]
 detailed_placement
 check_placement

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}[route_options]
 
 # ANTENNAS
 # The kit has no diode cell, so a violation is reported and left to the

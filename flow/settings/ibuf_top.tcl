@@ -41,8 +41,12 @@ set scan_chains 8
 set scan_in_first 32
 
 # PLACEMENT
+# The north band is a fifth full, but the buffer manager gathers at the
+# cluster's north edge, where a density of 0.75 left 80% of a 17 um strip
+# filled and more nets than tracks at the pin channels' mouths; at 0.60 the
+# strip is 70% full (run r12).
 set repair_utilization 80
-set place_density 0.75
+set place_density 0.60
 
 # SETUP REPAIR
 # The top's core is three quarters free outside its blocks, so area is cheap
@@ -51,8 +55,12 @@ set place_density 0.75
 # routing. A trial on the placed top of run r11 took the total negative slack
 # from -55,878 to -7,442 ps and every path but the reset's within 15 ps, for
 # 0.2 % more area (run r12).
+# Placement repairs at high effort, which took a placed top from -33.6 to
+# -23.2 ps; later stages keep normal effort, since high effort at the tree
+# stage took twice as long for no gain (run r12).
 set repair_price 20
 set setup_repair_moves ""
+set repair_effort {place high}
 
 # FENCES
 # Sizes in um. Nets of more pins than fence_fanout, such as clock, reset and
@@ -95,3 +103,6 @@ set sram_delay_buffer BUFx2_ASAP7_75t_SL
 # detour round the congestion of the write channel and the pin channels.
 set groute_setup_repair 0
 set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+# The detailed router goes on with new starts for up to 30 minutes a call,
+# where it stopped after one round that did not close the route.
+set route_time_limit 1800
