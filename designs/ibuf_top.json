@@ -132,7 +132,6 @@
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=collision",
       "+test=collision +short_fill",
-      "+test=ro_writes",
       "+test=few_banks"
     ],
     "timescale": "1ns/1ps"

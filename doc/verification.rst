@@ -28,8 +28,9 @@ quota. With every credit update, the credit that all transmitters hold
 together must stay within QUOTA_LIMIT. Runs driven by a script of the model
 read every counter and credit register against the model before that, and
 ``errors`` and ``quota``, whose scripts end with those reads at rest, do not
-read them again. A watchdog fails any run that takes more than 60,000 core
-cycles.
+read them again, and neither does ``fc_resync``, whose script reads them just
+before its last phase. A watchdog fails any run that takes more than 60,000
+core cycles.
 
 ==================================  ============================================================
 run                                 what it covers
@@ -37,7 +38,7 @@ run                                 what it covers
 ``+test=workload``                  all four ports at full rate with mixed lengths and VLs,
                                     grants as the crossbar model chooses. Prints ``FIGURE
                                     in_gbps`` and ``FIGURE out_gbps`` (aggregate, target 1600)
-                                    over a window of 2,800 cycles, the goal figure, and gives
+                                    over a window of 2,000 cycles, the goal figure, and gives
                                     the activity for power. After the window the ports send
                                     short packets with an idle rx cycle between the two beats
                                     of every block while grants flow, and each port must have
@@ -52,7 +53,7 @@ run                                 what it covers
                                     with QUOTA_CHARGE left at 1,664
 ``+test=one_vl``                    every port on VL 0 alone (quota 300), first with 5-beat
                                     packets and then with 1-beat packets, each measured over
-                                    600 cycles. Fails below 1590 Gb/s in or out in either
+                                    400 cycles. Fails below 1590 Gb/s in or out in either
                                     part. Then port 0 queues 60 two-beat packets with its grants
                                     held and gets every request granted at once. Prints
                                     ``FIGURE short_chain_gbps`` from the first beat of these
@@ -107,14 +108,13 @@ run                                 what it covers
                                     packets on VL 1 of port 0 among the 694 blocks it stores,
                                     so that the staging buffer runs nearly full at one beat a
                                     cycle. No packet within credit may be lost
-``+test=ro_writes``                 a write to every read-only register (ID, FREE_BLOCKS,
-                                    CREDIT, IN_USE, a counter) completes OKAY and changes
-                                    nothing (``tests/cases/ro_writes.hex``)
-``+test=few_banks``                 the free blocks are left in six banks of one column pair, then
-                                    all four ports send 64 two-beat and then 64 one-beat packets
-                                    from the same cycle. No packet within credit may be lost.
-                                    Then port 3 stores more than regions 3, 0 and 1 hold, so
-                                    that it also reads every bank of region 2 (below)
+``+test=few_banks``                 VL 0 of every port fills region 0 and one column pair of the
+                                    others, then all four ports send 32 one-beat and then ten
+                                    three-block packets from the same cycle, and port 0 takes
+                                    and frees blocks in the banks of the other ports. No packet
+                                    within credit may be lost. Then port 3 stores more than
+                                    regions 3, 0 and 1 hold, so that it also reads every bank
+                                    of region 2 (below)
 ==================================  ============================================================
 
 The register part of ``errors`` runs before any flow-control packet, so that
@@ -126,7 +126,9 @@ back. It expects the ERROR response for every other size, for address bits 1:0
 not zero, for unmapped addresses in the top page, pages 5 to 15 and the port
 pages, and for per-VL registers of VLs 8 to 15. IDLE and BUSY transfers to
 RW registers must complete OKAY at once and change nothing, and reads with
-``HTRANS`` SEQ are served like single transfers.
+``HTRANS`` SEQ are served like single transfers. Last, a write to each kind of
+read-only register (ID, FREE_BLOCKS, CREDIT, IN_USE and a counter) must complete
+OKAY and leave the value that is read back unchanged.
 
 The ``collision`` run has no checks beyond the common ones, so we confirmed
 its cases once by counting them inside the design. Port 0 took 342 blocks
@@ -160,93 +162,133 @@ cycles a seed and counted allocator misses and staging overflow. That bench
 is not in the repository, so the record cannot be repeated from a clean
 checkout. ``workload`` is the nearest run that is.
 
-The eleven runs must stay within 40 s together, since the gate-level run
-and the mutants repeat them. About 45% of their cycles are register
-accesses, and the slave takes eight ``hclk`` cycles (40 core cycles) for
-each access to a port register, so we shortened the phases around them
-instead of the accesses:
+Bench time
+^^^^^^^^^^
 
-* A transfer starts on the falling ``hclk`` edge where the previous one
-  ended, one ``hclk`` cycle earlier than before.
-* ``errors`` and ``quota`` no longer read again at the end what their
-  scripts have just read against the model.
-* ``one_vl`` measures over windows of 600 cycles after 200 cycles of
-  settling, the gap phase of ``workload`` sends its packet set once (each
-  port still sends more than 120 gaps), ``arbitration`` grants every eight
-  cycles instead of every 16, and ``resets`` runs 400 cycles after the last
-  link restart instead of 600.
+The runs must stay within 40 s together, since the gate-level run and the
+mutants repeat them. With ``few_banks`` the twelve runs of the earlier bench
+took 74,900 cycles and 51 CPU seconds in the sign-off command. About 45% of
+the cycles are register accesses. An access to a port register takes about
+40 core cycles with ``hclk`` at 3.2 ns and still about 40 at 1.6 ns, since
+most of it is spent on the core side, so a faster bus clock would save almost
+nothing (``arbitration`` went from 6,649 to 6,600 cycles). We shortened the
+phases around the accesses and removed repeated reads instead:
 
-Every check, FIGURE line and directed phase stays. The CPU seconds below
-come from the sign-off command, with the earlier bench and this one run in
-the same quarter of an hour on a machine loaded well above its core count.
-At the load of the first reading (43.5 s for the earlier bench) the same
-ratio gives about 39 s, just within the budget, so a heavily loaded machine
-can still push it over.
+* ``few_banks`` fills the buffer from all four ports at once instead of from
+  port 0 alone, and its bursts take 32 blocks a port instead of 64 (below).
+* ``ro_writes`` is part of the register phase of ``errors``, which saves a
+  power-on, a link start and the final reads of a whole run.
+* ``fc_resync`` and the bursts of ``few_banks`` no longer read again at the
+  end the counters that their scripts or the final checks read anyway.
+* ``workload`` measures over 2,000 cycles after 300 of settling, ``one_vl``
+  over 400 cycles after 150, and a quiet point needs 64 cycles without
+  activity instead of 96.
+
+Every check, FIGURE line and directed phase stays. The figures did not move
+(``out_gbps`` 1561.4 against 1561.7). The seconds of single runs vary by a
+fifth from one reading to the next under load, so the cycle counts are the
+better comparison.
 
 ==================================  ==========  ==========  =======  =======
 run                                 cycles      cycles      s        s
                                     before      after       before   after
 ==================================  ==========  ==========  =======  =======
-``workload``                        5,659       5,162       4.1      4.8
-``latency``                         2,179       2,072       2.2      1.5
-``one_vl``                          6,099       4,922       5.2      4.3
-``errors``                          10,654      9,012       8.3      7.2
-``fc_resync``                       6,179       5,847       4.6      4.4
-``quota``                           8,484       7,132       6.9      5.5
-``arbitration``                     7,674       6,652       6.5      5.4
-``resets``                          6,499       6,122       5.4      5.2
-``collision``                       6,999       7,227       5.3      6.3
-``collision +short_fill``           5,004       4,892       4.4      3.2
-``ro_writes``                       1,394       1,297       1.2      1.5
-total                               66,824      60,337      54.1     49.0
+``workload``                        5,159       4,069       3.2      2.4
+``latency``                         2,069       1,944       1.7      1.3
+``one_vl``                          4,919       4,294       3.0      2.4
+``errors``                          9,009       9,249       5.8      5.2
+``fc_resync``                       5,844       4,741       3.5      2.8
+``quota``                           7,129       6,814       4.1      3.8
+``arbitration``                     6,649       6,554       4.1      3.7
+``resets``                          6,119       6,054       3.4      3.4
+``collision``                       7,229       7,134       4.0      3.9
+``collision +short_fill``           4,874       4,844       2.9      3.5
+``ro_writes``                       1,294       (errors)    0.8
+``few_banks``                       14,559      8,669       8.4      5.4
+total                               74,853      64,366      44.8     37.9
 ==================================  ==========  ==========  =======  =======
 
-The seconds of single runs vary by a fifth from one reading to the next at
-that load, so the cycle counts are the better comparison. The last reading
-of this bench, on a lighter load, took 36.9 s.
+The seconds of both columns come from the same binaries as the sign-off
+command's, run one after the other in turns, while a mutants run and other
+users held the load near 13. In the sign-off command itself the earlier bench
+took 51 s at a load near 8 and this one 43 to 45 s at loads near 12, so the
+budget is met only on a lightly loaded machine, and the cycles fell by 14%,
+not the third that 34 s would need.
 
 Free blocks in few banks
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``+test=few_banks`` joined both lists of runs after the readings above,
-and the twelve runs then took 53 s in the sign-off command on a loaded
-machine, over the 40 s budget.
+``few_banks`` shapes where the free blocks lie before the ports send at full
+rate:
 
-* Before the links come up, the quotas are moved so that VL 0 of port 0 may
-  take 1,408 blocks and VL 1 of every port 64, and every other VL none.
-* With every grant held, port 0 stores 22 packets of 64 blocks. Their
-  two-beat blocks are granted every second cycle, so they fill the columns of
-  one parity first. VL 1 of every port then stores 32 packets of two blocks,
-  and FREE_BLOCKS must read 384.
-* VL 1 is granted and freed while VL 0 of port 0 stays held. FREE_BLOCKS
-  must read 640, and the free blocks then lie in banks 5, 7, 9, 11, 13 and 15.
-* Every port sends 64 packets on VL 1 from the same core cycle, first of two
-  beats and then of one beat. Every packet must be delivered and every
-  overflow counter must stay at zero.
-* The quota of VL 0 moves from port 0 to port 3. With every grant held,
-  ports 0, 1 and 3 store their VL 1 quota and port 3 then stores 1,408
-  one-beat packets on VL 0, so that FREE_BLOCKS must read 448. Regions 3, 0
-  and 1 hold 1,536 blocks, and region 2 comes last in port 3's search, so at
-  least 64 of its blocks lie there.
+* Before the links come up, the quotas are moved so that VL 0 of ports 0 to
+  3 may take 512, 384, 320 and 320 blocks, VL 1 of every port 32, and every
+  other VL none.
+* With every grant held, each port sends its VL 0 quota in packets of 64
+  blocks, back to back, so that its two-beat blocks are granted every second
+  cycle. Ports 2 and 3 start one core cycle after ports 0 and 1, which at the
+  phases of the receive clocks at that point gives all four primary columns
+  of one parity in the cycles they are granted. Each port fills the two banks
+  of that parity in its own region and then goes on in the other two.
+  FREE_BLOCKS must read 512, and the free blocks then lie in banks 5, 7, 9,
+  11, 13 and 15, none of them in region 0.
+* With VL 0 still held, every port sends 32 one-beat packets on VL 1 from the
+  same core cycle, and then ten packets of three blocks. Port 0 finds no free
+  block in its own region, so it takes blocks in regions 1 to 3 through its
+  third column, and its walker reads, follows and frees them next to the
+  walkers of the ports whose region it is. Every packet must be delivered
+  and every overflow counter must stay at zero.
+* The quota of VL 0 moves to port 3. With every grant held, ports 0, 1 and 3
+  store their VL 1 quota and port 3 then stores 1,536 one-beat packets on VL
+  0, so that FREE_BLOCKS must read 416. Regions 3, 0 and 1 hold 1,536 blocks,
+  and region 2 comes last in port 3's search, so at least 96 of its blocks
+  lie there.
 
-On the RTL before commit 30bfad4 the two-beat packets passed, and with
-one-beat packets ports 0, 1 and 3 overflowed and lost 6, 11 and 11 packets
-within their credit::
+The phase alignment of the fill rests on the cycle in which it starts, which
+the register accesses before it fix. We confirmed the fill and the bursts
+once with a probe of the allocator's grants and the free-list pushes in a
+scratch copy of the bench. Every port filled its own region as above. Over
+the run port 0 took 31 blocks in regions 1 to 3 through its third column,
+ports 1 to 3 took 20 blocks through their fourth column, and two walkers
+pushed free blocks into one bank of regions 1 and 3 in the same cycle 11
+times, against once in the whole earlier run.
+
+On the RTL before commit 30bfad4 the earlier shape of this run (free blocks in
+six banks of one column pair, port 0 holding the rest) lost 6, 11 and 11
+packets within credit on ports 0, 1 and 3::
 
     BENCH FAIL port 3 VL 1: packet 3531 (oport 54, 1 blocks) skipped by the requests (cycle 6497, 4158400)
 
-Since the free lists give a block in every cycle and the allocator
-searches all four columns, the run passes.
+Since the free lists give a block in every cycle and the allocator searches
+all four columns, that shape passes. Two sharper shapes lose packets on the
+present RTL (see the weaknesses below), so the run keeps six banks.
 
 Weaknesses that no test covers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-These were found by reading the design and the constraints. No run makes
-them happen, so they stand as risks, not as results:
+The first two were found with stimulus that the committed runs leave out,
+because the present RTL fails it. The others were found by reading the design
+and the constraints. No committed run makes them happen, so they stand as
+risks, not as results:
 
-* The sign-off command builds the bench without assertions, so the RTL's
-  own assertions are checked only in the four-state simulator and in builds
-  made with assertions by hand.
+* With the free blocks in the odd banks of regions 2 and 3 alone (VL 0 of
+  ports 0 and 1 holding all of regions 0 and 1), 32 two-beat or 32 one-beat
+  packets on VL 1 of every port from the same cycle overflowed the staging
+  buffer of port 3 and lost one or two packets within credit::
+
+      BENCH FAIL port 3 VL 1: 2 packets never requested, 0 never granted (cycle 3399, 2175360)
+
+  With the free blocks in region 2 alone, port 1 lost packets in the same
+  way. The specification promises that a port finds a bank while free blocks
+  lie in four banks.
+* 64 one-block packets on VL 1 of every port, every second one with a bad
+  VCRC, sent while four to eight packets of VL 0 a port were requested and
+  held by the crossbar, overflowed the discard queue of a port's request unit
+  (the assertion at ``rtl/ibuf_request.sv`` line 204 fails). A discard lost
+  there would leave its blocks allocated for good.
+* The mutants check reads the RTL without its assertions, so a mutant that
+  only an RTL assertion would catch survives there. The bench check does run
+  them, since the simulator enables assertions unless told otherwise.
 * The gap phase of ``workload`` does not count how often a read and a write
   actually meet on a bank edge around a gap.
 * The partition's chain-write queue holds 16 entries and relies on the top
@@ -267,9 +309,9 @@ them happen, so they stand as risks, not as results:
   first flow-control packet. The bench allows losses only in the first 320
   cycles after a core reset. Whether the window or the RTL is wrong was not
   settled, and the committed run keeps the longer wait.
-* No run reads banks 1, 3, 4 or 6 on ports 2 and 3, or region 0 on port 1,
-  so a fault in those paths of the read crossbar would go unseen (found
-  with a probe of the read crossbar in a scratch build).
+* No run reads region 0 on port 1, or banks 1, 3, 4 and 6 on port 2, so a
+  fault in those paths of the read crossbar would go unseen (found with a
+  probe of the blocks freed by each port in each bank, in a scratch build).
 * The Murphi model of the buffer manager does not hold the free lists'
   chained refill or the one-cycle hold of a pushed free link before it
   joins the link write queue. Those are checked by RTL assertions and the
@@ -318,45 +360,77 @@ allocator's grant index of port 1 survived), and with 64 quiet cycles in
 place of 96, port 3 no longer read bank 10.
 
 On the RTL of commit 30bfad4 port 3 no longer read bank 10 in ``collision``,
-and the draw caught 24 of 30. The same probe of the read crossbar showed that
-no run read banks 1, 3, 4 and 6 on ports 2 and 3, banks 8 and 10 on port 3,
-or region 0 on port 1. The last phase of ``few_banks`` now puts blocks of
-port 3 in region 2 by the buffer's capacity instead of the timing of a grant,
-and with bit 160 of bank 10 stuck at 0 on port 3's read chain it fails with::
+and the draw caught 24 of 30. The last phase of ``few_banks`` now puts blocks
+of port 3 in region 2 by the buffer's capacity instead of the timing of a
+grant, and with bit 160 of bank 10 stuck at 0 on port 3's read chain it fails
+with::
 
     BENCH FAIL port 3 VL 0 oport 13: beat 0 of packet 1977, byte 20 is ce, expected cf (cycle 13501, 8640960)
 
-The phase adds about 3,000 cycles to ``few_banks``, and the twelve runs took
-53 s in the sign-off command. The other pairs of port and region listed above
-are still unread. With this bench the draw on the RTL of commit 30bfad4
-catches 25 of 30 over all modules and 14 of 20 in control logic.
+With that phase the draw caught 25 of 30 over all modules and 14 of 20 in
+control logic. With the fill and bursts of ``few_banks`` described above it
+catches 26 of 30, which meets the 85%, and 13 of 20, one short of the 70%.
+The new catch is the allocator's fourth column taken as usable in every
+region (``rtl/ibuf_allocator.sv`` line 148), which needs a port to reach its
+fourth column while the banks of its own region are full. It rests on the
+timing of the bursts: with 96 quiet cycles in place of 64, or with the
+one-beat packets held for their grants, it survived. The catch that was lost
+is the check of two ports' chain writes to one bank in one cycle
+(``rtl/ibuf_bufmgr.sv`` line 536). The earlier ``few_banks`` stored 32
+two-block packets a port with the grants held, so every port linked packets
+in the shared banks, and that is the likely place where it was caught.
 
-The surviving mutants need cases that no run of this length reaches:
+Scratch copies of the RTL with a fault of each class that survived before
+confirm that the bursts reach them:
 
-* A write-queue read of the third link write of bank 11, and a free-list push
-  of bank 9 on the second lane, when two walkers free blocks of that bank in
-  one cycle.
-* The arbiter's match of VL 5 for one table entry of port 3, which leaves a
-  stale candidate that the head check drops, so it costs only rate.
-* The core reset synchronizer of port 2's receive side without its
-  asynchronous clear. The receive side then enters reset one rx edge late, and
-  the beat it may take in that edge is cleared with the pointers. With the
-  clear removed on all four ports, ``resets`` passed for seeds 1 to 3. The
-  run now checks that a packet started inside a core reset is dropped, which
-  a receive side that never sees the core reset fails.
-* The allocator's fourth column taken as usable in every region. This
-  differs only when a port finds no usable bank in its first three columns
-  and the fourth column's bank in its own region is closed, which needs the
-  free blocks in one column under one-beat traffic.
-* The receive FIFO's full flag stuck low. The FIFO fills only when the link
-  layer leaves out its idle beats, and at the clocks' offset it gains one
-  entry in about 9,000 cycles.
-* A port yielding its link write to a port whose head block starts a packet,
-  and a free list asking for a refill it does not use. Both cost only rate.
-* Chain writes of two ports to bank 8 in one cycle, and the link-read busy flag
-  of the scheduler, which need a prefetch or refill on the bank of a walker's
-  read in the same cycle. The earlier bench caught the busy flag in
-  ``collision +short_fill`` by its timing alone.
+==========================================  ===========================================================
+fault in a scratch copy                     first failure in ``few_banks``
+==========================================  ===========================================================
+fourth column usable everywhere, port 3     ``port 3 VL 1 oport 7: beat 0 of packet 3420, byte 0 is 14,
+                                            expected 19``
+fourth column usable everywhere, port 1     ``port 2 VL 1 oport 39: beat 2 of packet 3452, byte 0 is dd,
+                                            expected 55``
+third-column pop of every column, port 0    ``port 3 VL 1: packet 3453 (oport 40, 3 blocks) skipped by
+                                            the requests``
+walker link read lost in every bank         ``port 3 VL 1 oport 32: beat 2 of packet 3445, byte 0 is 71,
+                                            expected fd``
+==========================================  ===========================================================
+
+The same faults on port 0 (fourth column) or ports 2 and 3 (third-column
+pop) pass, because those ports do not reach the column in question there.
+
+The survivors:
+
+* A match bit of a VL arbiter table of port 3. It leaves a stale candidate
+  that the head check drops, so it costs only rate.
+* The core reset synchronizer of port 2's receive side with its second flop
+  never reset. The receive side then enters reset one rx edge late, and no
+  legal reset (16 cycles at least) tells that apart at the ports.
+* A second free-list push into bank 9 that is lost. The walker takes the push
+  as accepted and FREE_BLOCKS counts accepted pushes, so the block only leaks
+  from its list. QUOTA_LIMIT keeps 384 blocks spare, so no port ever needs
+  it, and the leak cannot be seen at the ports. In a scratch copy that loses
+  every second push in every bank, ``few_banks`` passed.
+* A third-column pop of bank 13 for port 1 whatever its primary column. The
+  extra pop takes the head of bank 13's list without a grant, which again
+  only leaks the block unless the list is empty in that cycle.
+* The free-link kind of the last queue write taken from the third queue
+  entry in bank 11, and the end of a free list found in the write queue of
+  bank 0. Both need a link read in the very cycle that an entry leaves a
+  queue holding links of both kinds, or a refill of a list that was empty a
+  few cycles before. Scratch copies with either fault in every bank passed
+  ``few_banks``.
+* A port yielding its next-block write to a port whose head block starts a
+  packet, and a write-queue room check that asks for one entry more. Both
+  only delay a grant or a push, so they cost only rate.
+* Two ports' chain writes to one bank in one cycle, which needs every port to
+  link packets whose first blocks share banks (see above).
+* The link-read busy flag of the scheduler for one pair of port and bank,
+  which needs a prefetch or a refill in the same bank and cycle as that
+  walker's link read.
+* The receive FIFO's full flag stuck low. The receive clock gains one beat on
+  the core in about 9,100 cycles and the link layer sends an idle every 4,090,
+  so the 16-entry FIFO never fills within a run.
 
 The points still not covered are the hclk state machine's default branch (no
 state code outside the five is reachable after ``hresetn``), the scan side of

@@ -283,6 +283,9 @@ def register_checks(s):
     s.seq_read(m.REG_CONFIG)
     s.seq_read(m.reg_vlarb_low(3, 3))
 
+    # READ-ONLY REGISTERS
+    read_only_writes(s)
+
 
 def errors_script(pool, rng):
     s = Script(pool, rng)
@@ -385,6 +388,7 @@ def fc_resync_script(pool, rng):
     for port in range(m.PORTS):
         s.check_port(port, in_use=False)
     s.read(m.REG_QUOTA_CHARGE)
+    s.read(m.REG_FREE_BLOCKS)
     s.finish()
     return s
 
@@ -496,15 +500,12 @@ def quota_moves(s, rng):
     s.read(m.REG_QUOTA_CHARGE)
 
 
-def ro_writes_script(pool, rng):
+def read_only_writes(s):
     """Writes to read-only registers, which complete OKAY and change nothing."""
-    s = Script(pool, rng)
     for addr in (m.REG_ID, m.REG_FREE_BLOCKS, m.reg_credit(0, 0), m.reg_in_use(1, 2),
                  m.reg_counter(2, 3)):
         s.write(addr, 0x5A5A5A5A)
         s.read(addr)
-    s.finish()
-    return s
 
 
 # ARBITRATION
@@ -594,13 +595,13 @@ def chain_set(pool, rng):
 
 
 def bank_fill_sets(pool, rng):
-    """The buffer filled to the quota limit: 64-block packets on VL 0, then two-block,
-    two-beat and one-beat packets on VL 1."""
+    """The buffer filled to the quota limit: 64-block packets on VL 0, then one-beat and
+    three-block packets on VL 1."""
     pool.begin_set()
     for _ in range(22):
         pool.add(good_packet(rng, 0, 128, lnh=2), m.GOOD)
     pool.end_set()
-    for beats, count in ((4, 32), (2, 64), (1, 64)):
+    for beats, count in ((1, 32), (5, 10)):
         pool.begin_set()
         for _ in range(count):
             pool.add(good_packet(rng, 1, beats), m.GOOD)
@@ -666,8 +667,7 @@ def main():
     pool.begin_set()
     scripts = {"errors": errors_script(pool, rng),
                "fc_resync": fc_resync_script(pool, rng),
-               "quota": quota_script(pool, rng),
-               "ro_writes": ro_writes_script(pool, rng)}
+               "quota": quota_script(pool, rng)}
     pool.end_set()
 
     pool.begin_set()

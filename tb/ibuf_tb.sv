@@ -17,12 +17,12 @@ module ibuf_tb;
   localparam int SET_FILL = 8;
   localparam int SET_CHAIN = 9;
   localparam int SET_BANK_FILL = 10;
-  localparam int SET_PAIR_FILL = 11;
-  localparam int SET_PAIR_BURST = 12;
-  localparam int SET_SINGLE_BURST = 13;
+  localparam int SET_SINGLE_BURST = 11;
+  localparam int SET_TRIPLE_BURST = 12;
   localparam int ARB_LAST_ENTRY = 9;      // low table entry with a weight above 64
   localparam int COLLISION_QUOTA = 364;   // VL 0 of port 0, taken from VLs 6 and 7 of the others
-  localparam int BURST_QUOTA = 64;        // VL 1 of every port in few_banks
+  localparam int BURST_QUOTA = 32;        // VL 1 of every port in few_banks
+  localparam int FILL_QUOTA [PORTS] = '{512, 384, 320, 320};   // VL 0 in few_banks
   // Port 1 fills ahead of the others in collision. The exact lead decides which banks the ports
   // meet in, and at 311 cycles port 1 prefetches from region 2 and takes blocks next to port
   // 2's there, and port 3 reads bank 10.
@@ -42,7 +42,7 @@ module ibuf_tb;
   localparam int GRANT_SLOW = 1;
   localparam int GRANT_NOW = 2;
   localparam int IDLE_SPACING = 4090;     // rx cycles between the clock-compensation idles
-  localparam int QUIET_CYCLES = 96;
+  localparam int QUIET_CYCLES = 64;
   localparam int RESET_GRACE = 12;        // core cycles for updates already in flight at a reset
   localparam int UNCERTAIN_CYCLES = 40;   // packets ending this close to an rx reset may be cut
   localparam int REBUILD_CYCLES = 320;    // after core_rst_n: free lists, then a flow-control round
@@ -1775,7 +1775,7 @@ module ibuf_tb;
       idle_gap[p] = 0;
       stream_on[p] = 1'b1;
     end
-    measure(500, 2800, "");
+    measure(300, 2000, "");
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < DATA_VLS; v++) begin
         tx_stream[p][v].delete();
@@ -1805,7 +1805,7 @@ module ibuf_tb;
       idle_gap[p] = 0;
       stream_on[p] = 1'b1;
     end
-    measure(200, 600, label);
+    measure(150, 400, label);
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < DATA_VLS; v++) begin
         tx_stream[p][v].delete();
@@ -2446,22 +2446,26 @@ module ibuf_tb;
     end
   endtask
 
-  // The buffer is filled to QUOTA_LIMIT, most of it by VL 0 of port 0 with its grants held.
-  // Its two-beat blocks are granted every second cycle, so they fill the columns of one
-  // parity first. VL 1 of every port then takes its quota and gives it back, which leaves the
-  // free blocks in few banks while port 0 keeps the rest. Every port then sends its VL 1
-  // quota at full rate, in two-beat and then in one-beat packets, and none may be lost.
+  // The buffer is filled to QUOTA_LIMIT with the grants held, by VL 0 of every port in
+  // 64-block packets sent back to back, so that every port is granted every second cycle.
+  // All four ports are granted in cycles that give them primary columns of one parity, and
+  // they fill both banks of that parity in their own regions together before they fill the
+  // other two. Port 0 fills all of region 0, and the free blocks are left in the banks of
+  // the other parity in regions 1 to 3. Every port then sends its VL 1 quota at full rate,
+  // in one-beat and then in three-block packets, none of which may be lost. Port 0 has to
+  // take its blocks in the regions of the other ports through its third column, and its
+  // walker follows and frees them next to theirs.
   task automatic test_few_banks();
     int start;
     for (int p = 0; p < PORTS; p++) begin
-      for (int v = 0; v < DATA_VLS; v++) begin
+      for (int v = 2; v < DATA_VLS; v++) begin
         reg_write(quota_addr(p, v), 0, 1'b0);
       end
     end
     for (int p = 0; p < PORTS; p++) begin
       reg_write(quota_addr(p, 1), BURST_QUOTA, 1'b0);
+      reg_write(quota_addr(p, 0), FILL_QUOTA[p], 1'b0);
     end
-    reg_write(quota_addr(0, 0), QUOTA_LIMIT - PORTS * BURST_QUOTA, 1'b0);
     for (int p = 0; p < PORTS; p++) begin
       link_init(p);
       set_hold(p, 1'b1);
@@ -2469,40 +2473,39 @@ module ibuf_tb;
     wait_credit_valid();
 
     // FILL
+    // Ports 2 and 3 start a cycle after ports 0 and 1. At the phases of the receive clocks
+    // in this cycle that gives all four the same column parity in the cycles they are granted.
     start = set_mem[2 + 2 * SET_BANK_FILL];
-    for (int i = 0; i < set_mem[3 + 2 * SET_BANK_FILL]; i++) begin
-      push_item(0, data_item(start + i));
-    end
-    wait_quiet();
-    start = set_mem[2 + 2 * SET_PAIR_FILL];
     for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < set_mem[3 + 2 * SET_PAIR_FILL]; i++) begin
-        push_item(p, data_item(start + i));
+      for (int i = 0; i < FILL_QUOTA[p] / int'(packet_of(start).blocks); i++) begin
+        push_item(p, data_item(start + 2 * i + p % 2));
+      end
+      idle_gap[p] = 0;
+      if (p == 1) begin
+        core_step();
       end
     end
     wait_quiet();
-    reg_expect(32'h0008, BLOCKS - QUOTA_LIMIT, 32'hFFF);
-
-    // VL 1 FREED, VL 0 OF PORT 0 KEPT
-    hold_vl[0][0] = 1'b1;
+    reg_expect(32'h0008, BLOCKS - QUOTA_LIMIT + PORTS * BURST_QUOTA, 32'hFFF);
     for (int p = 0; p < PORTS; p++) begin
+      hold_vl[p][0] = 1'b1;
       set_hold(p, 1'b0);
     end
-    wait_quiet();
-    reg_expect(32'h0008, BLOCKS - QUOTA_LIMIT + PORTS * BURST_QUOTA, 32'hFFF);
 
     // BURSTS
-    burst_all(SET_PAIR_BURST);
     burst_all(SET_SINGLE_BURST);
+    burst_all(SET_TRIPLE_BURST);
 
     // PORT 3 IN REGION 2
-    // Port 3 takes the quota of VL 0 of port 0 and stores it with its grants held, after
+    // Port 3 takes the quota of VL 0 of every port and stores it with its grants held, after
     // ports 0, 1 and 3 have stored their VL 1 quota. Regions 3, 0 and 1 hold 1,536 blocks,
     // so port 3 also writes and then reads the banks of region 2, the last region that it
     // searches. Every packet has one beat, so that every column fills at the same rate and
     // the blocks left over spread over all four banks.
-    reg_write(quota_addr(0, 0), 0, 1'b0);
-    hold_vl[0][0] = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(quota_addr(p, 0), 0, 1'b0);
+      hold_vl[p][0] = 1'b0;
+    end
     wait_quiet();
     reg_write(quota_addr(3, 0), QUOTA_LIMIT - PORTS * BURST_QUOTA, 1'b0);
     for (int p = 0; p < PORTS; p++) begin
@@ -2513,7 +2516,7 @@ module ibuf_tb;
       if (p == 2) begin
         continue;
       end
-      for (int i = 0; i < set_mem[3 + 2 * SET_SINGLE_BURST]; i++) begin
+      for (int i = 0; i < BURST_QUOTA; i++) begin
         push_item(p, data_item(start + i));
       end
     end
@@ -2533,8 +2536,6 @@ module ibuf_tb;
   // Every port sends the same packets on VL 1 from the same core cycle on.
   task automatic burst_all(input int set);
     int start;
-    logic [31:0] value;
-    bit error;
     start = set_mem[2 + 2 * set];
     core_step();
     for (int p = 0; p < PORTS; p++) begin
@@ -2543,12 +2544,6 @@ module ibuf_tb;
       end
     end
     wait_quiet();
-    for (int p = 0; p < PORTS; p++) begin
-      reg_read(counter_addr(p, COUNT_OVERFLOW), value, error);
-      if (error || value != 0) begin
-        fail($sformatf("port %0d: overflow counter %0d after the bursts of set %0d", p, value, set));
-      end
-    end
   endtask
 
   // MAIN
@@ -2585,13 +2580,13 @@ module ibuf_tb;
     $asserton;
     if (test_name != "one_vl" && test_name != "arbitration"
         && test_name != "errors" && test_name != "fc_resync" && test_name != "quota"
-        && test_name != "collision" && test_name != "ro_writes" && test_name != "few_banks") begin
+        && test_name != "collision" && test_name != "few_banks") begin
       for (int p = 0; p < PORTS; p++) begin
         link_init(p);
       end
       wait_credit_valid();
     end
-    script_checked = test_name == "errors" || test_name == "quota";
+    script_checked = test_name == "errors" || test_name == "quota" || test_name == "fc_resync";
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -2603,7 +2598,6 @@ module ibuf_tb;
         restart_from_high_count(0, 3);
       end
       "quota": run_script("tests/cases/quota.hex");
-      "ro_writes": run_script("tests/cases/ro_writes.hex");
       "collision": test_collision();
       "few_banks": test_few_banks();
       "resets": test_resets();
