@@ -11,42 +11,41 @@ port partitions (`ibuf_port`) under a top (`ibuf_top`).
 
 ![Placed top level](doc/layout.png)
 
-*The placed top level of the CI trial of commit 14d3656, drawn by `make
-picture` (cells and macros, no nets): the partitions along the south edge,
-the write channel above them, the data banks in the macro row with the link
-SRAM cluster at the centre, and the buffer manager and north registers
-above. The SRAMs are turned over, so that their read outputs face north.*
+*The placed top level of commit 7bb2bdb (run r12), drawn by `make picture`
+(cells and macros, no nets): the partitions along the south edge, the write
+channel above them, the data banks in the macro row with the link SRAM
+cluster at the centre, and the buffer manager and north registers above.*
 
 ## Status
 
-The design is **not signed off**, and the RTL and the outline are **not
-frozen**. Both levels now go through routing and the ECO stage to GDS in
-every build, but the top's detailed route leaves violations at the die
-centre and the top misses its clock by a wide margin. Every open item stands
-in `signoff/pending` with its reason.
+The design is **not signed off**. The RTL is **frozen** at commit 3967c03:
+from here on an RTL change needs a reason from a report, a review or a
+failing test. The die outline that the partitions at 68% and the top's
+track budgets call for is 1,198.48 x 299.62 um (359,089 um2), 4:1 with its
+long edges east and west (derived in `doc/floorplan.rst`). Both levels go
+through routing and the ECO stage to GDS in every build. The top meets its
+clock after placement but not after routing, and its detailed route leaves
+violations above the link SRAM cluster. Every open item stands in
+`signoff/pending` with its reason.
 
 Closed in this state:
 
-- The top routes in detail for the first time. Its SRAMs are turned over
-  (R180 and MX), since upright macros pulled every read station into the
-  write channel and every write station north, and the link SRAM columns
-  stand where no vertical track crosses their pins. Detailed routing went
-  from 781,774 violations (run r08) to 1,438 after the ECO stage.
-- Packets within credit are no longer lost when the free blocks lie in few
-  banks: each free list gives a block in every cycle and every port searches
-  all four columns. `+test=few_banks`, which lost 28 packets before, joined
-  the default runs, and all twelve pass at both levels.
+- The top is placed within 5% of the 640 ps period at SS (-14.5 ps against a
+  bound of -32 ps; -322.0 ps in run r11). The layout tool's
+  setup repair may now rebuild logic and spend area, which the top's empty
+  core has to spare, each station and north register group takes its own
+  copy of the reset, and placement runs at a density of 0.60
+  (`runs/r12_repair_price.rst`).
+- The sign-off command's RTL check can read the top: its synthesis read
+  took over 38 GB and was killed, since each rotating priority's signed
+  remainder became a divider (1,120 of them), and now takes 2.2 GB.
+- Packets within credit are not lost when the free blocks lie in six banks
+  of one column pair, with all four ports filling and sending at once
+  (`+test=few_banks`).
+- The eleven bench runs pass at both levels, in 43 to 45 s in the sign-off
+  command (51 s before), with every check and directed phase kept.
 - The partition's inputs from the top meet hold at FF and miss setup at SS
-  on one endpoint by 0.27 ps, against 28 endpoints by up to 7.8 ps before
-  (run r11), since its scan muxes have one clock arc each.
-- The sign-off command's checks on the routed top (run r11, layout of the
-  RTL of commit 6a4ea98): lock, design, size, equivalence with the
-  synthesized netlist, bench, coverage, gate-level simulation, grid and
-  crossings pass. The structure check failed on the unread AHB-Lite
-  inputs, which are now listed with their reason, and has not run again.
-  The rtl check was killed for memory. No whole run finished: its DRC needs hours at this
-  size (`runs/r11_macro_orientation.rst`).
-  The partition's whole sign-off run (run r09) passed 24 checks.
+  on one endpoint by 0.27 ps (run r11).
 - Equivalence with the RTL proved for both levels' last netlists, scan shift
   through every chain and the four-state reset check at both levels, on the
   builds of CI.
@@ -54,62 +53,64 @@ Closed in this state:
 
 Open:
 
-- The top's detailed route leaves 1,438 violations where more nets
-  than tracks meet over the buffer manager at the die centre (x = 565 to
-  630 um), and shorts among them stop extraction. Without the top's SPEF,
-  flat timing, the clock targets across the hierarchy and the IR share have
-  not run, and the top's sign-off fails DRC, LVS and the checks that need
-  parasitics.
-- Timing at the top: -322.0 ps placed and -345.5 ps after the ECO stage,
-  which repaired on global route estimates since extraction was refused. The worst paths are the buffer manager's
-  link write queue, free-list and walker paths (12 to 20 gates over 140 to
-  260 um), the read crossbar's hops past the link SRAM cluster (stations
-  365 um apart), and reset registers of the crossbars that drive stations
-  along the whole strip (one flop in `u_wxbar`, 1,100 um of wire).
+- Two legal stimuli lose data on the present RTL, found by probes of the
+  bench and listed in `doc/verification.rst`: free blocks only in the odd
+  banks of regions 2 and 3 lose one or two packets within credit on port 3
+  in a burst from all four ports, and a flood of bad-VCRC packets while the
+  crossbar holds requests overflows a port's discard queue.
+- The top's detailed route leaves 2,413 violations after the ECO stage,
+  where more nets than tracks meet just above the link SRAM cluster (x = 600
+  to 610 um), and shorts among them stop extraction. Without the top's
+  SPEF, flat timing, the clock targets across the hierarchy and the IR share
+  have not run, and the top's sign-off fails DRC, LVS and the checks that
+  need parasitics.
+- Timing at the top after the tree and routes: -94.8 ps after the clock
+  tree and -172.9 ps after the ECO stage on global route estimates. The
+  misses lie in the buffer manager, where clock skew takes up to 158 ps from
+  paths into the bank registers.
 - The partition misses setup by 0.27 ps on one input in the sign-off run,
   and by 6.5 ps on an arbiter path by the layout tool's estimate.
-- Workload output rate 1,561.7 of 1,600 Gb/s.
-- Mutants: 25 of 30 caught over all modules on the present RTL, short of
-  85% (the control draw passes). Survivors are listed in `signoff/pending`.
-- The twelve bench runs take 53 to 58 s in the sign-off command on a loaded
-  machine, over the 40 s budget.
-- The top's own cells (about 99,400 synthesized) are over the plan's 72,000
+- Workload output rate 1,561.4 of 1,600 Gb/s.
+- Mutants: 26 of 30 over all modules pass the 85% bar, and 13 of 20 in
+  control logic miss the 70% bar by one (the bench's runs before commit
+  4b3884c gave 25 and 14). Survivors are listed in `signoff/pending`.
+- The bench takes 43 to 45 s in the sign-off command, over the 40 s budget.
+- The top's own cells (99,881 synthesized) are over the plan's 72,000
   ceiling.
 - The top's hold buffers took 8.5% of its cell area in run r09, over 7%.
 - Weaknesses found by probes and reading, which no run shows, are listed in
-  `doc/verification.rst`: a packet lost in one trial about 350 cycles after
-  a core reset alone, read crossbar paths that no run exercises, and free
-  list details outside the Murphi model.
-- The sign-off command's bench builds the simulator without assertions, so
-  the RTL's own assertions are checked only in the four-state simulator and
-  in builds made by hand, not in CI.
+  `doc/verification.rst`.
+- The sign-off command's bench check runs the RTL's assertions (the
+  simulator enables them), while its mutants check reads the RTL without
+  them.
 
-Figures below come from the CI trial of commit 14d3656 (a clean build of
-both levels in CI's order), except where a run record is named.
+Figures below come from run r12: the build of both levels at commit 7bb2bdb
+(eight threads, as in CI) and the bench of commit 4b3884c, except where a
+run record is named.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| input rate, workload run | 1,600 Gb/s | 1,600.3 Gb/s | met |
-| output rate, workload run | 1,600 Gb/s | 1,561.7 Gb/s | open |
+| input rate, workload run | 1,600 Gb/s | 1,600.2 Gb/s | met |
+| output rate, workload run | 1,600 Gb/s | 1,561.4 Gb/s | open |
 | one VL of one-block packets | line rate | 1,600.0 Gb/s | met |
 | 60 two-beat packets queued on one VL, one port | line rate, 400 Gb/s | 400.0 Gb/s | met |
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
 | core clock at SS, partition routed | 640 ps | -0.27 ps on one input in the sign-off run, hold at FF met by 4.7 ps (r11); -6.5 ps by the layout tool after the ECO stage | open |
-| core clock at SS, top | 640 ps | -322.0 ps placed, -340.6 ps after the tree, -493.5 ps globally routed, -345.5 ps after the ECO stage on global route estimates (no extraction) | open |
+| core clock at SS, top | 640 ps; placed within 32 ps | -14.5 ps placed, -94.8 ps after the tree, -392.1 ps globally routed (setup not repaired), -172.9 ps after the ECO stage on global route estimates (no extraction) | placed: met; routed: open |
 | partition cells | about 62,000 | 87,458 synthesized, 107,077 routed (r09) | over the plan, under the 124,000 ceiling |
-| top's own cells | about 36,000, ceiling 72,000 | 99,404 synthesized | open: over the ceiling, under the size check's 108,000 |
+| top's own cells | about 36,000, ceiling 72,000 | 99,881 synthesized | open: over the ceiling, under the size check's 108,000 |
 | partition utilization | 68% routed | 66.4% (19,885 um2 in a 29,942 um2 core) | met |
 | channels between partitions | at most 12 um | 10 um | met |
-| outline | 4:1, long edges east-west | 1,198.5 x 299.6 um | met, not frozen |
-| SLVT share | at most 32% | 7.3% partition and 19.8% top, placed | met |
+| outline | 4:1, long edges east-west | 1,198.48 x 299.62 um, 359,089 um2 | met, frozen |
+| SLVT share | at most 32% | 7.3% partition and 19.8% top, placed (r11) | met |
 | hold buffers | under 7% of cell area | 2.9% partition, 8.5% top (r09, global route) | open at the top |
 | scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one on the routed netlists | met |
-| top's detailed route | no violation | 1,438 router violations after the ECO stage | open |
-| SRAM clock plan | -60 ps at SS, within 15 ps | -4.9 to +8.0 ps off plan at the tree stage | open: not yet extracted |
+| top's detailed route | no violation | 2,342 router violations after the route stage, 2,413 after the ECO stage | open |
+| SRAM clock plan | -60 ps at SS, within 15 ps | -4.9 to +8.0 ps off plan at the tree stage (r11) | open: not yet extracted |
 | clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition latency 285 ps, skew 28.0 ps (r11 sign-off); top not extracted | open at the top |
 | static IR drop | 0.8% partition, 1.2% top | 0.44% partition; top not run | open at the top |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (control draw passes) | open |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 13 of 20 with the bench of 4b3884c (build/so_mut1 of the bench's own run); 25 and 14 in the CI trial of 7bb2bdb | open |
 | coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (r09 partition run) | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
