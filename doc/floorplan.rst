@@ -64,6 +64,10 @@ channels (4 x 265.57 + 3 x 10 = 1,092.29 um) are centred in it, which leaves
 about 53 um at each end. The channels stay under the 12 um limit with 2 um to
 spare.
 
+The outline is frozen with the RTL at commit 3967c03: a die of 1,198.48 x
+299.62 um (359,089 um2, 4:1) with partitions of 265.57 x 116.37 um. A change
+needs a reason from a report, a review or a failing test.
+
 Partition pins:
 
 * South edge: ``link_*`` inputs and ``link_credit_*`` outputs, ``rx_rst_n``,

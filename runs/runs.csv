@@ -32,3 +32,11 @@ r11,ibuf_top,synthesis,14d3656,,,,,,99404,69061,r11_macro_orientation.rst
 r11,ibuf_top,place+repair,14d3656,-322.0,-55878.3,,,,,,r11_macro_orientation.rst
 r11,ibuf_top,global route,14d3656,-493.5,-1176353.4,-5.8,,,,,r11_macro_orientation.rst
 r11,ibuf_top,eco (global route estimates),14d3656,-345.5,-375740.3,5.2,,1438,,209732,r11_macro_orientation.rst
+r12,ibuf_top,place+repair (priced; placed database of r11),14d3656,-277.3,-7441.5,,,,,205649,r12_repair_price.rst
+r12,ibuf_top,place+repair (reset copies),dc598ce,2.7,0.0,,,,,205772,r12_repair_price.rst
+r12,ibuf_top,synthesis,3967c03,,,,,,99881,,r12_repair_price.rst
+r12,ibuf_top,place+repair (density 0.75),3967c03,-33.6,-469.0,,,,,,r12_repair_price.rst
+r12,ibuf_top,place+repair (density 0.60 high effort),7bb2bdb,-14.5,-187.0,,,,,,r12_repair_price.rst
+r12,ibuf_top,cts,7bb2bdb,-94.8,-21857.1,1.2,,,,,r12_repair_price.rst
+r12,ibuf_top,global route,7bb2bdb,-392.1,-814199.1,-72.1,,,,,r12_repair_price.rst
+r12,ibuf_top,eco (global route estimates),7bb2bdb,-172.9,-118465.6,0.0,,2413,,211088,r12_repair_price.rst
