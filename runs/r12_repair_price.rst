@@ -123,3 +123,38 @@ the runs above. Checks that finished::
     PASS  placement    4 of 4 items passed, 2105 s
 
 The bench note said the runs took 61 s in all.
+
+Routed top
+----------
+
+The build of commit 7bb2bdb took both levels to GDS (eight threads, in
+CI's order). The partition's figures equal run r11's. The top:
+
+==============================  ===========  ============
+figure                          run r11      run r12
+==============================  ===========  ============
+placed WNS (ps)                 -322.0       -14.5
+tree stage WNS (ps)             -340.6       -94.8
+global route WNS (ps)           -493.5       -392.1
+ECO stage WNS (ps), estimates   -345.5       -172.9
+ECO stage hold (ps)             +5.2         0.0
+router violations, route stage  2,185        2,342
+router violations, ECO stage    1,438        2,413
+design area after ECO (um2)     209,732      211,088
+==============================  ===========  ============
+
+The route stage stopped after four rounds at 2,342 violations in nine
+minutes, well inside its 30-minute limit, and the ECO stage's repair
+started the router again from 6,022. The violations gather just above the
+link SRAM column at x = 600 to 609 um (``more nets than tracks``, 499 shorts
+on M6), and shorts among them still stop extraction, so the ECO stage
+repaired on global route estimates.
+
+The worst routed paths end at the link SRAMs' address pins. On one of them
+(``u_bufmgr.gen_walker[1].u_walker.head_copy[27]`` to bank 1's ``raddr_in``)
+the walker's register is clocked at 557 ps, through 16 buffers behind the
+scan mux, and the SRAM at 396 ps, so the capture comes 160 ps early where
+the plan asks for 60 ps before the mean register arrival. The register
+tree's depth at the die centre, and the plan's early clock for link SRAMs
+whose inputs are as critical as their outputs, are the next things to
+look at.
