@@ -261,31 +261,53 @@ packets within credit on ports 0, 1 and 3::
 
 Since the free lists give a block in every cycle and the allocator searches
 all four columns, that shape passes. Two sharper shapes lose packets on the
-present RTL (see the weaknesses below), so the run keeps six banks.
+present RTL, so ``few_banks`` keeps six banks and the sharper shapes form
+``odd_banks`` (below).
+
+Known misses
+^^^^^^^^^^^^
+
+Two directed runs fail on the present RTL. They stay in the bench but out of
+the ``plusargs`` lists, so that the default runs still pass. They make the same
+checks as every other run, with the RTL's assertions on. Each is run alone with
+its plusarg and ``+period_ns=0.64``, as ``make sim`` runs the listed ones. The
+lines below come from the simulator that the sign-off command uses, which
+printed the same lines in a build with assertions and in one without.
+
+* ``+test=odd_banks``. VL 0 of ports 0 and 1 fills regions 0 and 1, and VL 0
+  of ports 2 and 3 fills the even banks of regions 2 and 3, so that the free
+  blocks lie in banks 9, 11, 13 and 15 alone. All four ports then send 32
+  one-beat and then ten three-block packets on VL 1 from the same cycle, and
+  port 3 loses two packets within credit. In a second part ports 0, 1 and 3
+  fill their own regions, so that region 2 alone is free, and 32 two-beat and
+  then 32 one-beat packets a port lose three packets on port 0. The
+  specification promises that a port finds a bank while free blocks lie in
+  four banks. The run takes about 8,100 cycles, and the first failure of
+  each part is::
+
+      BENCH FAIL port 3 VL 1: 2 packets never requested, 0 never granted (cycle 3399, 2175360)
+      BENCH FAIL port 0 VL 1: packet 3433 (oport 30, 1 blocks) skipped by the requests (cycle 6029, 3858880)
+
+* ``+test=discard_flood``. VL 0 of every port stores five packets of 64
+  blocks with the grants held, and they are requested. The crossbar then
+  grants one request every eight cycles, oldest first, while every port sends
+  64 one-block packets on VL 1, every second one with a bad VCRC. The walker
+  spends 128 cycles on each VL 0 packet, the discards wait for walker queue
+  places, and the discard queue of a request unit overflows. A discard lost
+  there would leave its blocks allocated for good. The run stops after about
+  2,500 cycles at the assertion at ``rtl/ibuf_request.sv`` line 204::
+
+      [1607000] %Error: ibuf_request.sv:204: Assertion failed in ibuf_tb.dut.u_port1.u_queues.u_request: 'assert' failed.
+
+  One such packet a port (a VL 0 quota of 64) is enough, and without VL 0
+  packets the same burst passes.
 
 Weaknesses that no test covers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The first two were found with stimulus that the committed runs leave out,
-because the present RTL fails it. The others were found by reading the design
-and the constraints. No committed run makes them happen, so they stand as
-risks, not as results:
+These were found by reading the design and the constraints, or with probes.
+No run makes them happen, so they stand as risks, not as results:
 
-* With the free blocks in the odd banks of regions 2 and 3 alone (VL 0 of
-  ports 0 and 1 holding all of regions 0 and 1), 32 two-beat or 32 one-beat
-  packets on VL 1 of every port from the same cycle overflowed the staging
-  buffer of port 3 and lost one or two packets within credit::
-
-      BENCH FAIL port 3 VL 1: 2 packets never requested, 0 never granted (cycle 3399, 2175360)
-
-  With the free blocks in region 2 alone, port 1 lost packets in the same
-  way. The specification promises that a port finds a bank while free blocks
-  lie in four banks.
-* 64 one-block packets on VL 1 of every port, every second one with a bad
-  VCRC, sent while four to eight packets of VL 0 a port were requested and
-  held by the crossbar, overflowed the discard queue of a port's request unit
-  (the assertion at ``rtl/ibuf_request.sv`` line 204 fails). A discard lost
-  there would leave its blocks allocated for good.
 * The mutants check reads the RTL without its assertions, so a mutant that
   only an RTL assertion would catch survives there. The bench check does run
   them, since the simulator enables assertions unless told otherwise.

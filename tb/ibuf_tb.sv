@@ -19,10 +19,16 @@ module ibuf_tb;
   localparam int SET_BANK_FILL = 10;
   localparam int SET_SINGLE_BURST = 11;
   localparam int SET_TRIPLE_BURST = 12;
+  localparam int SET_PAIR_BURST = 13;
+  localparam int SET_DISCARD_BURST = 14;
   localparam int ARB_LAST_ENTRY = 9;      // low table entry with a weight above 64
   localparam int COLLISION_QUOTA = 364;   // VL 0 of port 0, taken from VLs 6 and 7 of the others
   localparam int BURST_QUOTA = 32;        // VL 1 of every port in few_banks
   localparam int FILL_QUOTA [PORTS] = '{512, 384, 320, 320};   // VL 0 in few_banks
+  localparam int ODD_FILL_QUOTA [PORTS] = '{512, 512, 256, 256};   // VL 0 in odd_banks
+  localparam int REGION_FILL_QUOTA [PORTS] = '{512, 512, 0, 512};  // then with region 2 free
+  localparam int FLOOD_QUOTA = 64;        // VL 1 of every port in discard_flood
+  localparam int FLOOD_FILL_QUOTA [PORTS] = '{320, 320, 320, 320};   // VL 0 in discard_flood
   // Port 1 fills ahead of the others in collision. The exact lead decides which banks the ports
   // meet in, and at 311 cycles port 1 prefetches from region 2 and takes blocks next to port
   // 2's there, and port 3 reads bank 10.
@@ -2446,6 +2452,103 @@ module ibuf_tb;
     end
   endtask
 
+  // Only VLs 0 and 1 get quota, and the links come up with every grant held.
+  task automatic set_quotas(input int fill_quota [PORTS], input int burst_quota);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 2; v < DATA_VLS; v++) begin
+        reg_write(quota_addr(p, v), 0, 1'b0);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(quota_addr(p, 1), burst_quota, 1'b0);
+      reg_write(quota_addr(p, 0), fill_quota[p], 1'b0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      link_init(p);
+      set_hold(p, 1'b1);
+    end
+    wait_credit_valid();
+  endtask
+
+  // VL 0 of each port stores its quota in 64-block packets with the grants held. VL 0 then
+  // stays held, and the other VLs are granted again.
+  task automatic fill_banks(input int fill_quota [PORTS]);
+    int start;
+    int filled;
+
+    // Ports 2 and 3 start a cycle after ports 0 and 1. At the phases of the receive clocks
+    // in this cycle that gives all four the same column parity in the cycles they are granted.
+    start = set_mem[2 + 2 * SET_BANK_FILL];
+    filled = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < fill_quota[p] / int'(packet_of(start).blocks); i++) begin
+        push_item(p, data_item(start + 2 * i + p % 2));
+        filled += int'(packet_of(start).blocks);
+      end
+      idle_gap[p] = 0;
+      if (p == 1) begin
+        core_step();
+      end
+    end
+    wait_quiet();
+    reg_expect(32'h0008, BLOCKS - filled, 32'hFFF);
+    for (int p = 0; p < PORTS; p++) begin
+      hold_vl[p][0] = 1'b1;
+      set_hold(p, 1'b0);
+    end
+  endtask
+
+  function automatic void release_vl0();
+    for (int p = 0; p < PORTS; p++) begin
+      hold_vl[p][0] = 1'b0;
+    end
+    last_activity = cycle;
+  endfunction
+
+  // The two runs below fail on the present RTL and stay out of the default list.
+  // In the first shape ports 0 and 1 fill regions 0 and 1, and ports 2 and 3 the even banks
+  // of regions 2 and 3, so that the free blocks lie in banks 9, 11, 13 and 15 alone. In the
+  // second, ports 0, 1 and 3 fill their own regions and region 2 is left free. Every port
+  // then sends its VL 1 quota in bursts from the same cycle.
+  task automatic test_odd_banks();
+    set_quotas(ODD_FILL_QUOTA, BURST_QUOTA);
+    fill_banks(ODD_FILL_QUOTA);
+    burst_all(SET_SINGLE_BURST);
+    burst_all(SET_TRIPLE_BURST);
+
+    // REGION 2 FREE
+    // Port 2 gives up its VL 0 quota while its packets still hold every block of it, so that
+    // no credit is left outstanding when they are freed and port 3 can take the quota.
+    reg_write(quota_addr(2, 0), 0, 1'b0);
+    release_vl0();
+    wait_quiet();
+    reg_write(quota_addr(3, 0), REGION_FILL_QUOTA[3], 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      set_hold(p, 1'b1);
+    end
+    fill_banks(REGION_FILL_QUOTA);
+    burst_all(SET_PAIR_BURST);
+    burst_all(SET_SINGLE_BURST);
+    release_vl0();
+  endtask
+
+  // Five 64-block packets of VL 0 a port are requested with the grants held. The crossbar
+  // then grants one request every eight cycles, oldest first, so that the walker spends 128
+  // cycles on each of these packets while every port sends 64 one-block packets on VL 1,
+  // every second one with a bad VCRC. The discards wait for walker queue places.
+  task automatic test_discard_flood();
+    set_quotas(FLOOD_FILL_QUOTA, FLOOD_QUOTA);
+    fill_banks(FLOOD_FILL_QUOTA);
+    for (int p = 0; p < PORTS; p++) begin
+      grant_mode[p] = GRANT_SLOW;
+    end
+    burst_all(SET_DISCARD_BURST);
+    for (int p = 0; p < PORTS; p++) begin
+      grant_mode[p] = GRANT_RANDOM;
+    end
+    release_vl0();
+  endtask
+
   // The buffer is filled to QUOTA_LIMIT with the grants held, by VL 0 of every port in
   // 64-block packets sent back to back, so that every port is granted every second cycle.
   // All four ports are granted in cycles that give them primary columns of one parity, and
@@ -2457,40 +2560,8 @@ module ibuf_tb;
   // walker follows and frees them next to theirs.
   task automatic test_few_banks();
     int start;
-    for (int p = 0; p < PORTS; p++) begin
-      for (int v = 2; v < DATA_VLS; v++) begin
-        reg_write(quota_addr(p, v), 0, 1'b0);
-      end
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      reg_write(quota_addr(p, 1), BURST_QUOTA, 1'b0);
-      reg_write(quota_addr(p, 0), FILL_QUOTA[p], 1'b0);
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      link_init(p);
-      set_hold(p, 1'b1);
-    end
-    wait_credit_valid();
-
-    // FILL
-    // Ports 2 and 3 start a cycle after ports 0 and 1. At the phases of the receive clocks
-    // in this cycle that gives all four the same column parity in the cycles they are granted.
-    start = set_mem[2 + 2 * SET_BANK_FILL];
-    for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < FILL_QUOTA[p] / int'(packet_of(start).blocks); i++) begin
-        push_item(p, data_item(start + 2 * i + p % 2));
-      end
-      idle_gap[p] = 0;
-      if (p == 1) begin
-        core_step();
-      end
-    end
-    wait_quiet();
-    reg_expect(32'h0008, BLOCKS - QUOTA_LIMIT + PORTS * BURST_QUOTA, 32'hFFF);
-    for (int p = 0; p < PORTS; p++) begin
-      hold_vl[p][0] = 1'b1;
-      set_hold(p, 1'b0);
-    end
+    set_quotas(FILL_QUOTA, BURST_QUOTA);
+    fill_banks(FILL_QUOTA);
 
     // BURSTS
     burst_all(SET_SINGLE_BURST);
@@ -2580,7 +2651,8 @@ module ibuf_tb;
     $asserton;
     if (test_name != "one_vl" && test_name != "arbitration"
         && test_name != "errors" && test_name != "fc_resync" && test_name != "quota"
-        && test_name != "collision" && test_name != "few_banks") begin
+        && test_name != "collision" && test_name != "few_banks" && test_name != "odd_banks"
+        && test_name != "discard_flood") begin
       for (int p = 0; p < PORTS; p++) begin
         link_init(p);
       end
@@ -2600,6 +2672,8 @@ module ibuf_tb;
       "quota": run_script("tests/cases/quota.hex");
       "collision": test_collision();
       "few_banks": test_few_banks();
+      "odd_banks": test_odd_banks();
+      "discard_flood": test_discard_flood();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
