@@ -63,14 +63,17 @@ R14    The far trunk and partition tree reach 660  moderate  Top balanced to the
        partition pins gives 280 ps of skew                   with 30 ps margin
 R15    The top's register list gives about 87,000  moderate  No separate bank input register, top counted  Cell counts in ``runs/runs.csv`` (r01
        cells against a 72,000 ceiling                        again at first synthesis                      onwards)
-a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``few_banks`` (free blocks in six banks of
-       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      one column pair, then one-beat packets on
-       empty cannot stage, and loses packets that            span at least four banks. Every port          all four ports at once, and two-beat
-       were within credit                                    searches all four columns a cycle, and each   packets), ``collision +short_fill`` (port 0
+a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``few_banks`` (every port fills region 0 and
+       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      one column pair of the others, then one-beat
+       empty cannot stage, and loses packets that            span at least four banks. Every port          and three-block bursts from all four ports
+       were within credit                                    searches all four columns a cycle, and each   at once), ``collision +short_fill`` (port 0
                                                              bank's free list gives a block in every       drains one column pair, then streams
                                                              cycle, since a returning free link is read    one-beat packets), ``quota``, ``workload``,
-                                                             again at once                                 RTL assertion that a refused port leaves
-                                                                                                           no usable bank unpopped
+                                                             again at once                                 RTL assertion that a refused port leaves no
+                                                                                                           usable bank unpopped. Missing: free blocks
+                                                                                                           only in the odd banks of regions 2 and 3, or
+                                                                                                           in region 2 alone, still lose packets
+                                                                                                           (``+test=odd_banks``, a known miss)
 b      A gap between a block's two beats lets      serious   A block is asked for only when both beats or  ``bufmgr.m``, RTL assertion
        another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``, the gap phase of
        between, and the second beat collides                 leave in consecutive cycles                   ``workload`` (an idle rx cycle between the

@@ -53,11 +53,12 @@ Closed in this state:
 
 Open:
 
-- Two legal stimuli lose data on the present RTL, found by probes of the
-  bench and listed in `doc/verification.rst`: free blocks only in the odd
-  banks of regions 2 and 3 lose one or two packets within credit on port 3
-  in a burst from all four ports, and a flood of bad-VCRC packets while the
-  crossbar holds requests overflows a port's discard queue.
+- Two directed runs fail on the frozen RTL and stay in the bench as known
+  misses, outside the default runs (`doc/verification.rst`, Known misses):
+  `+test=odd_banks` (free blocks only in the odd banks of regions 2 and 3,
+  or in region 2 alone, lose packets within credit in bursts from all four
+  ports) and `+test=discard_flood` (bad-VCRC bursts while slow grants hold
+  requests overflow a port's discard queue).
 - The top's detailed route leaves 2,413 violations after the ECO stage,
   where more nets than tracks meet just above the link SRAM cluster (x = 600
   to 610 um), and shorts among them stop extraction. Without the top's
