@@ -73,8 +73,9 @@ Open:
   and by 6.5 ps on an arbiter path by the layout tool's estimate.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
 - Mutants: 26 of 30 over all modules pass the 85% bar, and 13 of 20 in
-  control logic miss the 70% bar by one (the bench's runs before commit
-  4b3884c gave 25 and 14). Survivors are listed in `signoff/pending`.
+  control logic miss the 70% bar by one (the bench before commit 4b3884c
+  gave 25 and 14, its longer few_banks bursts catching two ports' chain
+  writes to one bank). Survivors are listed in `signoff/pending`.
 - The bench takes 43 to 45 s in the sign-off command, over the 40 s budget.
 - The top's own cells (99,881 synthesized) are over the plan's 72,000
   ceiling.
@@ -111,7 +112,7 @@ run record is named.
 | SRAM clock plan | -60 ps at SS, within 15 ps | -4.9 to +8.0 ps off plan at the tree stage (r11) | open: not yet extracted |
 | clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition latency 285 ps, skew 28.0 ps (r11 sign-off); top not extracted | open at the top |
 | static IR drop | 0.8% partition, 1.2% top | 0.44% partition; top not run | open at the top |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 13 of 20 with the bench of 4b3884c (build/so_mut1 of the bench's own run); 25 and 14 in the CI trial of 7bb2bdb | open |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 13 of 20 with the bench of 56e6315; 25 and 14 with the bench before 4b3884c (CI trial of 7bb2bdb) | open: control |
 | coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (r09 partition run) | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
