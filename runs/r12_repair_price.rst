@@ -158,3 +158,45 @@ the plan asks for 60 ps before the mean register arrival. The register
 tree's depth at the die centre, and the plan's early clock for link SRAMs
 whose inputs are as critical as their outputs, are the next things to
 look at.
+
+Sign-off command on the routed top of 7bb2bdb
+---------------------------------------------
+
+Every check but DRC, LVS and the mutants (run on their own, above) was run
+on the build of commit 7bb2bdb, which equals the CI trial's layout byte for
+byte, with the bench of commit 4b3884c. The RTL check was run again alone
+once the scheduler's slot registers were listed without partners (commit
+4e6f679). Excerpt::
+
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  bench        20 of 20 items passed (the runs took 50 s in all)
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    OPEN  rtl          5 of 6 items passed
+          fail registers: 412 of 25174 registers' next states differ from the RTL
+    PASS  rtl          (alone, with the slot registers listed) 50 of 87249 compare points rest on 20000 random cycles
+    PASS  crossings    10 of 10 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 8 pins over; worst u_bufmgr._072371_/C1 0.3796 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        29 of 42 items passed
+          fail setup/func/SS: -1.7568 ns (at least 0), scan_in[26] to u_port3/scan_in[2]; 2976 of 59941 endpoints miss
+          fail output_setup/func/SS: -1.9061 ns (at least 0), u_port2/scan_out[0] to scan_out[16]
+          fail setup/func/TT: -1.1562 ns (at least 0), scan_in[25] to u_port3/scan_in[1]; 42 of 59941 endpoints miss
+          fail hold/shift/SS: -0.16531 ns (at least 0), u_ahb.core_rdata[17] to u_ahb.ahb_rdata[17]; 1854 of 59933 endpoints miss
+          fail hold/shift/FF: -0.15881 ns (at least 0), u_port2/wr_data[35] to u_wxbar.g_region[2].g_port[2].data_q[35]; 1903 endpoints miss
+          fail output_hold/func/FF: -0.037438 ns (at least 0), u_port0/scan_out[0] to scan_out[0]
+    PASS  corners      11 of 11 items passed
+
+The sign-off timer extracted the routed top itself, despite the router's
+shorts. At TT, functional setup misses on 42 endpoints only, and the worst
+functional misses at every corner lie on the scan ports,
+which functional mode times against ``core_clk`` from the west edge to the
+far partitions. Shift mode misses hold on about 1,900 endpoints, since the
+flow repairs hold only in functional mode. These are the first sign-off
+timing figures of the routed top, and all three findings are new.

@@ -36,9 +36,16 @@ Closed in this state:
   core has to spare, each station and north register group takes its own
   copy of the reset, and placement runs at a density of 0.60
   (`runs/r12_repair_price.rst`).
-- The sign-off command's RTL check can read the top: its synthesis read
-  took over 38 GB and was killed, since each rotating priority's signed
-  remainder became a divider (1,120 of them), and now takes 2.2 GB.
+- The sign-off command's RTL check passes on the routed top. Its synthesis
+  read took over 38 GB and was killed, since each rotating priority's signed
+  remainder became a divider (1,120 of them), and now takes 2.2 GB; the
+  scheduler's slot registers, whose bits synthesis and the check number
+  differently, are listed without partners, and 50 of 87,249 compare points
+  rest on random cycles.
+- The sign-off command on the routed top (run r12, all checks but DRC, LVS
+  and the mutants): size, design, structure, bench, equivalence, coverage,
+  gate-level simulation, RTL, crossings, placement, grid, parasitics and
+  corners pass.
 - Packets within credit are not lost when the free blocks lie in six banks
   of one column pair, with all four ports filling and sending at once
   (`+test=few_banks`).
@@ -68,7 +75,12 @@ Open:
 - Timing at the top after the tree and routes: -94.8 ps after the clock
   tree and -172.9 ps after the ECO stage on global route estimates. The
   misses lie in the buffer manager, where clock skew takes up to 158 ps from
-  paths into the bank registers.
+  paths into the bank registers. The sign-off timer, on its own extraction
+  of the routed top, finds setup at SS missed on 2,976 endpoints (worst
+  -1.757 ns on the scan inputs' paths to the partitions, which functional
+  mode times), hold in shift mode missed on about 1,900 endpoints by up to
+  0.165 ns (the flow repairs hold in functional mode only), and 8 pins over
+  the slew limit in the buffer manager.
 - The partition misses setup by 0.27 ps on one input in the sign-off run,
   and by 6.5 ps on an arbiter path by the layout tool's estimate.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
