@@ -25,8 +25,8 @@ SCAN_CHAINS = 8
 SIDES = {
     "ibuf_top": [
         (r"link\d_", "south"), (r"rx_clk\d$", "south"), (r"rx_rst_n\d$", "south"),
-        (r"xbar\d_", "north"), (r"core_clk$", "north"),
-        (r"ahb_", "west"), (r"hclk$", "west"), (r"hresetn$", "west"), (r"scan_", "west"),
+        (r"xbar\d_", "north"), (r"core_clk$", "north"), (r"scan_clk$", "north"),
+        (r"ahb_", "west"), (r"hclk$", "west"), (r"hresetn$", "west"), (r"scan_(in|out|en|mode)", "west"),
     ],
     "ibuf_port": [
         (r"link_(valid|sop|eop|end|flow|oport|data)", "south"), (r"link_credit_", "south"), (r"rx_clk$", "south"),

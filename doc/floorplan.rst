@@ -83,8 +83,9 @@ All four instances are placed R0, so that one LEF serves all of them.
 
 At the top, each link pin lies straight under the partition pin that it
 feeds, and each port's ``xbar`` pins lie on the north edge above its own
-partition. ``core_clk`` and ``core_rst_n`` enter at the north edge centre,
-and the AHB, ``hclk``, ``hresetn`` and scan pins at the west edge.
+partition. ``core_clk``, ``scan_clk`` and ``core_rst_n`` enter at the north
+edge centre, and the AHB, ``hclk``, ``hresetn`` and the other scan pins at
+the west edge.
 
 Macro row
 ---------
@@ -123,7 +124,7 @@ total                                          218.48
 =============================================  ==========
 
 The 16 ``fakeregfile_128x64`` link SRAMs (8.36 x 33.6 um) stack two high
-(67.2 um, against the top of the 84 um row) in 8 columns with 4 pin
+(67.2 um, on the bottom of the 84 um row) in 8 columns with 4 pin
 channels and 3 back gaps. A link SRAM has its pins 0.144 um apart, half the
 pitch of a data SRAM, and four of them face each pin channel, so the
 cluster's channels are 20 um wide: 8 x 8.36 + 4 x 20 + 3 x 2 = 152.88 um,
@@ -145,6 +146,19 @@ region  banks   x (um)            partition centre (um)
 2       8-11    679.7 to 898.2    737.0
 3       12-15   903.3 to 1,121.9  1,012.6
 ======  ======  ================  ======================
+
+The cluster stands on the write channel and leaves the top 16.8 um of the
+row to the buffer manager. Hung from the top of the row, as at first, it
+left that strip under the cluster, where little was placed, and the link
+read muxes that the placer put in the pin channels crossed from channel to
+channel over the macro columns, where only M6 runs east and west. Most of
+the top's router violations lay there, 2,342 after the route stage in run
+r12. With the strip above the cluster the same logic has every layer
+between the channels' mouths, and the route stage left 609 violations,
+which the ECO stage's router cleared (run r13). Keeping logic out of the
+channels altogether packed the north band to 85% and crowded it instead,
+and giving the buffer manager the write channel under the cluster as well
+overflowed the write buses there.
 
 The macros take 55,056 um2.
 
@@ -259,10 +273,21 @@ Synthesis maps a scan mux to an OA222 whose third term ORs the two clocks,
 so that the clock enters the gate on two pins. The timer then takes the
 faster pin for early arrivals and the slower one for late arrivals, 15 ps at
 SS, which the partition's inputs from the top paid on both setup and hold.
-In the partition the flow replaces each such mux by an OA22 once it stands
-at its pin. The dropped term only keeps the mux free of glitches while
-``scan_mode`` changes, and ``scan_mode`` is static. The top keeps the
-OA222.
+The flow replaces each such mux by an OA22 once it stands at its pin, at
+both levels. The dropped term only keeps the mux free of glitches while
+``scan_mode`` changes, and ``scan_mode`` is static. At the top the OA222 also
+let shift mode take ``core_clk``'s early arrival through the functional pin,
+although ``scan_mode`` selects the scan clock, and the AHB slave missed hold
+by 152 ps there (run r12).
+
+In shift the partitions are timed through their ``core_clk`` pins, as their
+views know no other clock, and the top's registers through the scan input
+of the core clock mux. ``scan_clk`` therefore enters beside ``core_clk``,
+and the mux's scan input is taken off the scan clock's tree, which the tree
+builder balances with the partitions' ``scan_clk`` pins about 150 ps out,
+and put straight on the pin's net. In shift the top's registers then arrive
+within about 20 ps of their functional arrival, where they came 120 ps
+after the partitions' and missed hold on the write buses (run r13).
 
 The trees are built from SLVT buffers:
 
@@ -359,8 +384,9 @@ insertion at most 380 ps and skew at most 60 ps. The flow builds the receive
 tree like the core tree, with no early branch for the input registers. The
 partition's hold repair at both corners fixes the fast-corner hold of the
 ``link_*`` inputs itself, so that the top adds no buffers on them. ``hclk``
-and ``scan_clk`` enter at the west edge and are muxed with ``core_clk`` and
-the receive clocks behind each level's clock-mux wrapper.
+enters at the west edge and ``scan_clk`` at the north edge centre, and each
+is muxed with ``core_clk`` and the receive clocks behind each level's
+clock-mux wrapper.
 
 Power grid
 ----------

@@ -22,7 +22,7 @@ port                width  dir  clock              budget
 ``core_clk``        1      in   640 ps             north edge centre
 ``rx_clk0..3``      1      in   639.93 ps          south edge under port p
 ``hclk``            1      in   3.2 ns             west edge
-``scan_clk``        1      in   10 ns, shift mode  west edge
+``scan_clk``        1      in   10 ns, shift mode  north edge centre
 ``core_rst_n``      1      in   asynchronous       synchronized inside
 ``rx_rst_n0..3``    1      in   asynchronous       synchronized inside
 ``hresetn``         1      in   ``hclk``           deasserted on ``hclk``

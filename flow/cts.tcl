@@ -37,9 +37,7 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 set scan_net [[$block findBTerm scan_clk] getNet]
 set clock_mux NULL
-if {$level eq "ibuf_port"} {
-  set scan_muxes {}
-}
+set scan_muxes {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getName] eq "scan_clk" || ![string match *clk* [$bterm getName]] || $net eq "NULL"} {
@@ -67,9 +65,7 @@ foreach bterm [$block getBTerms] {
       if {[$bterm getName] eq "core_clk"} {
         set clock_mux $inst
       }
-      if {$level eq "ibuf_port"} {
-        lappend scan_muxes $inst
-      }
+      lappend scan_muxes $inst
       puts "clock mux [$inst getName] of [$bterm getName] moved to its pin"
     }
   }
@@ -80,61 +76,92 @@ foreach bterm [$block getBTerms] {
 # so a clock enters the mux on two pins. The timer then takes the fast pin for
 # early arrivals and the slow one for late arrivals, 15 ps at SS and 10 ps at
 # FF. Port paths, whose reference pin shares no clock path with the register,
-# pay it on setup and hold (run r10). The term is redundant and is dropped,
-# which leaves an OA22 with one arc for each clock.
-if {$level eq "ibuf_port"} {
-  set oa22 [[ord::get_db] findMaster OA22x2_ASAP7_75t_SL]
-  foreach mux [lsort -unique $scan_muxes] {
-    if {![string match OA222* [[$mux getMaster] getName]]} {
-      continue
-    }
-    set groups {}
-    foreach term {A B C} {
-      lappend groups [list [[$mux findITerm ${term}1] getNet] [[$mux findITerm ${term}2] getNet]]
-    }
-    set kept {}
-    foreach group $groups {
-      set elsewhere 0
-      foreach net $group {
-        foreach other $groups {
-          if {$other ne $group && $net in $other} {
-            incr elsewhere
-          }
+# pay it on setup and hold (run r10). At the top, shift mode also took the
+# functional pin's early arrival, although scan_mode at 1 selects the scan
+# clock, and missed hold by 152 ps on the AHB slave (run r12). The term is
+# redundant and is dropped, which leaves an OA22 with one arc for each clock.
+set oa22 [[ord::get_db] findMaster OA22x2_ASAP7_75t_SL]
+foreach mux [lsort -unique $scan_muxes] {
+  if {![string match OA222* [[$mux getMaster] getName]]} {
+    continue
+  }
+  set groups {}
+  foreach term {A B C} {
+    lappend groups [list [[$mux findITerm ${term}1] getNet] [[$mux findITerm ${term}2] getNet]]
+  }
+  set kept {}
+  foreach group $groups {
+    set elsewhere 0
+    foreach net $group {
+      foreach other $groups {
+        if {$other ne $group && $net in $other} {
+          incr elsewhere
         }
       }
-      if {$elsewhere < 2} {
-        lappend kept $group
-      }
     }
-    if {[llength $kept] != 2} {
-      continue
+    if {$elsewhere < 2} {
+      lappend kept $group
     }
-    set name [$mux getName]
-    set output [[$mux findITerm Y] getNet]
-    set on_core_clk [expr {$mux eq $clock_mux}]
-    lassign [$mux getLocation] x y
-    set orient [$mux getOrient]
-    odb::dbInst_destroy $mux
-    set mux [odb::dbInst_create $block $oa22 $name]
-    foreach term {A B} group $kept {
-      [$mux findITerm ${term}1] connect [lindex $group 0]
-      [$mux findITerm ${term}2] connect [lindex $group 1]
-    }
-    [$mux findITerm Y] connect $output
-    $mux setOrient $orient
-    $mux setLocation $x $y
-    $mux setPlacementStatus PLACED
-    if {$on_core_clk} {
-      set clock_mux $mux
-    }
-    puts "clock mux $name reduced to OA22x2"
   }
+  if {[llength $kept] != 2} {
+    continue
+  }
+  set name [$mux getName]
+  set output [[$mux findITerm Y] getNet]
+  set on_core_clk [expr {$mux eq $clock_mux}]
+  lassign [$mux getLocation] x y
+  set orient [$mux getOrient]
+  odb::dbInst_destroy $mux
+  set mux [odb::dbInst_create $block $oa22 $name]
+  foreach term {A B} group $kept {
+    [$mux findITerm ${term}1] connect [lindex $group 0]
+    [$mux findITerm ${term}2] connect [lindex $group 1]
+  }
+  [$mux findITerm Y] connect $output
+  $mux setOrient $orient
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  if {$on_core_clk} {
+    set clock_mux $mux
+  }
+  puts "clock mux $name reduced to OA22x2"
 }
 detailed_placement
 
 # TREES
+set mux_scan_pins {}
+if {$level eq "ibuf_top" && $clock_mux ne "NULL"} {
+  foreach iterm [$clock_mux getITerms] {
+    if {[$iterm getNet] eq $scan_net} {
+      lappend mux_scan_pins [[$iterm getMTerm] getName]
+    }
+  }
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
+
+# The tree builder balances the core clock mux's scan input with the
+# partitions' scan_clk pins, about 150 ps out, so that in shift the top's
+# registers came 120 ps after the partitions' and missed hold (run r13). The
+# mux stands beside the scan_clk pin, and its scan input goes back onto the
+# pin's own net.
+foreach name $mux_scan_pins {
+  set iterm [$clock_mux findITerm $name]
+  set leaf [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $scan_net
+  puts "clock mux [$clock_mux getName]/$name taken from [$leaf getName] onto [$scan_net getName]"
+
+  # Buffers left without loads go, back towards the pin.
+  while {$leaf ne $scan_net && [llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
+    set buffer [[lindex [$leaf getITerms] 0] getInst]
+    set input [[$buffer findITerm A] getNet]
+    puts "removed [$buffer getName], which drove nothing"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    set leaf $input
+  }
+}
 set_propagated_clock [all_clocks]
 
 if {[llength $sram_pins] > 0} {

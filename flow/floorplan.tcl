@@ -109,8 +109,8 @@ if {$level eq "ibuf_top"} {
     return $width
   }
 
-  # Columns hang from the top of the macro row, next to the north band, and
-  # start with R180.
+  # Columns hang from the top of the macro row, next to the north band, or
+  # stand on its bottom, and start with R180.
   # A pin that a vertical M3 or M5 track crosses is reached by a via from
   # above or below, and at the link SRAMs' 0.144 um pitch such vias crowd
   # each other. Their columns move by whole sites until no such track crosses
@@ -129,8 +129,8 @@ if {$level eq "ibuf_top"} {
     return 1
   }
 
-  proc place_columns {columns x pin_channel {off_tracks 0}} {
-    global back_gap macro_y macro_row_height
+  proc place_columns {columns x pin_channel {off_tracks 0} {align top}} {
+    global back_gap macro_y macro_row_height dbu
     set index 0
     foreach column $columns {
       if {$index > 0} {
@@ -151,10 +151,13 @@ if {$level eq "ibuf_top"} {
       foreach inst $column {
         set stack [expr {$stack + [master_height $inst]}]
       }
-      set y [expr {$macro_y + $macro_row_height - $stack}]
+      set y [expr {$align eq "top" ? $macro_y + $macro_row_height - $stack : $macro_y}]
       foreach inst $column {
         place_at $inst $x [snap $y 0.27] $orient
         set y [expr {$y + [master_height $inst]}]
+        if {$align ne "top"} {
+          set y [expr {ceil([[$inst getBBox] yMax] / double($dbu) / 0.27 - 1e-6) * 0.27}]
+        }
       }
       set x [expr {$x + [master_width [lindex $column 0]]}]
       incr index
@@ -171,7 +174,7 @@ if {$level eq "ibuf_top"} {
   set cluster_width [columns_width $cluster $cluster_pin_channel]
   set cluster_x [expr {($die_width - $cluster_width) / 2}]
   set pin_width 0.024
-  place_columns $cluster $cluster_x $cluster_pin_channel 1
+  place_columns $cluster $cluster_x $cluster_pin_channel 1 $cluster_align
 
   # Region r holds banks 4r to 4r+3 above partition r. Each region is centred
   # over its partition, and the two middle regions give way to the cluster.

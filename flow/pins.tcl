@@ -37,9 +37,12 @@ if {$level eq "ibuf_port"} {
 } else {
 
   # CLOCKS
-  # core_clk and the core reset enter at the north edge centre.
+  # core_clk and the core reset enter at the north edge centre. scan_clk
+  # enters beside core_clk, so that in shift the registers behind the core
+  # clock mux see about the latency that the tree was balanced for.
   place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$width / 2}] $height] -force_to_die_boundary
   place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$width / 2 + 2}] $height] -force_to_die_boundary
+  place_pin -pin_name scan_clk -layer $pin_layer_vertical -location [list [expr {$width / 2 - 2}] $height] -force_to_die_boundary
 
   # SOUTH: UNDER EACH PARTITION
   # Each link pin lies straight under the partition pin that it feeds, so
@@ -70,7 +73,7 @@ if {$level eq "ibuf_port"} {
   }
 
   # WEST: MANAGEMENT AND TEST
-  set west [concat [port_names {ahb_*}] hclk hresetn scan_clk scan_mode scan_en [port_names {scan_in* scan_out*}]]
+  set west [concat [port_names {ahb_*}] hclk hresetn scan_mode scan_en [port_names {scan_in* scan_out*}]]
   set_io_pin_constraint -pin_names $west -region left:*
 }
 

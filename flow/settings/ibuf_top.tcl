@@ -21,6 +21,10 @@ set pin_channel 12.0
 # 0.288 um), and four of them share each pin channel of the cluster.
 set cluster_pin_channel 20.0
 set back_gap 2.0
+# The cluster stands on the write channel and leaves the 16.8 um above it
+# to the buffer manager, whose link read muxes otherwise crossed between pin
+# channels on M6 alone (run r12: most of the router's violations).
+set cluster_align bottom
 set region_gap 4.0
 set macro_halo 1.0
 
