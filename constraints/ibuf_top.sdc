@@ -165,16 +165,26 @@ if {$mode eq "flow"} {
 }
 
 # IDLE TEST AND CLOCK PORTS
-# In functional mode the scan ports carry nothing, and scan_clk stops at the
-# clock muxes that case analysis holds, as hclk does in shift. The scan ports
-# are static in functional mode, driven and read by registers of the chip
-# with no logic between, and get budgets of 10 ps in and 200 ps out against
-# the running clock so that every port stays constrained.
+# In functional mode scan_clk stops at the clock muxes that case analysis
+# holds, as hclk does in shift, and it is timed as a static input against the
+# running clock.
 if {$mode eq "func"} {
-  set_input_delay {*}[at_mean_arrival core_clk] -max 10 [get_ports {scan_in* scan_clk}]
-  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in* scan_clk}]
-  set_output_delay {*}[at_mean_arrival core_clk] -max 200 [get_ports scan_out*]
-  set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
+  set_input_delay {*}[at_mean_arrival core_clk] -max 10 [get_ports scan_clk]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_clk]
+}
+
+# In functional mode scan_en holds every scan flop on its D input, so a scan
+# input is never captured and a scan output is never read, although the
+# cells' SI checks and the chains' last flops still make timing paths of
+# them. The chip holds these pins still in functional mode, and the ports are
+# bounded like asynchronous ones, with no hold check. The bound of one hclk
+# period covers the wire from the west edge to the far partition (about
+# 1 mm) without repeaters sized for the core clock.
+if {$mode eq "func"} {
+  set_max_delay 3200 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_max_delay 3200 -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
 }
 if {$mode eq "shift"} {
   set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports hclk]
