@@ -84,8 +84,7 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=one_vl",
+      "+test=latency +one_vl",
       "+test=errors",
       "+test=fc_resync",
       "+test=quota",

@@ -123,8 +123,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=one_vl",
+      "+test=latency +one_vl",
       "+test=errors",
       "+test=fc_resync",
       "+test=quota",

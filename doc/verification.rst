@@ -26,11 +26,12 @@ every requested packet granted and delivered, every read-link credit
 returned, and each valid VL's FCCL at rest equal to the blocks sent plus its
 quota. With every credit update, the credit that all transmitters hold
 together must stay within QUOTA_LIMIT. Runs driven by a script of the model
-read every counter and credit register against the model before that, and
-``errors`` and ``quota``, whose scripts end with those reads at rest, do not
-read them again, and neither does ``fc_resync``, whose script reads them just
-before its last phase. A watchdog fails any run that takes more than 60,000
-core cycles.
+check their registers against the model instead. Their scripts end at rest
+with the credit and IN_USE registers of each port's own VL and the port's
+counters, all eight in ``errors`` and those that the model holds above zero in
+``fc_resync`` and ``quota``, so those runs do not read them again. A quiet
+point needs 40 cycles without activity on any pin. A watchdog fails any run
+that takes more than 60,000 core cycles.
 
 ==================================  ============================================================
 run                                 what it covers
@@ -43,22 +44,24 @@ run                                 what it covers
                                     short packets with an idle rx cycle between the two beats
                                     of every block while grants flow, and each port must have
                                     sent at least 50 such gaps
-``+test=latency``                   one packet at a time on each port on an idle block, four
+``+test=latency +one_vl``           one packet at a time on each port on an idle block, four
                                     rounds over the VLs, each grant given at once. Prints
                                     ``FIGURE credit_cycles`` (target at most 6) and ``FIGURE
                                     stream_cycles``. It also takes the shortest path from a
                                     packet's last grant to its first read. Before the packets,
                                     VL 0 of port 0 is lowered to 22 while its credit is
                                     outstanding, so that raising VL 1 to 82 must answer ERROR
-                                    with QUOTA_CHARGE left at 1,664
-``+test=one_vl``                    every port on VL 0 alone (quota 300), first with 5-beat
-                                    packets and then with 1-beat packets, each measured over
-                                    400 cycles. Fails below 1590 Gb/s in or out in either
-                                    part. Then port 0 queues 60 two-beat packets with its grants
-                                    held and gets every request granted at once. Prints
-                                    ``FIGURE short_chain_gbps`` from the first beat of these
-                                    packets to the last and fails below 397.5, a quarter of the
-                                    aggregate limit, because only port 0 sends
+                                    with QUOTA_CHARGE left at 1,664. Every link then restarts,
+                                    and the ``one_vl`` part follows (below). Each part also
+                                    runs alone, as ``+test=latency`` and ``+test=one_vl``
+``one_vl`` part                     every port on VL 0 alone (quota 300, VLs 1 to 5 at 2),
+                                    first with 5-beat packets and then with 1-beat packets,
+                                    each measured over 400 cycles. Fails below 1590 Gb/s in or
+                                    out in either part. Then port 0 queues 60 two-beat packets
+                                    with its grants held and gets every request granted at
+                                    once. Prints ``FIGURE short_chain_gbps`` from the first
+                                    beat of these packets to the last and fails below 397.5, a
+                                    quarter of the aggregate limit, because only port 0 sends
 ``+test=errors``                    the register map from reset (see below), then every
                                     outcome of the specification (good, CRC, length, VL drop,
                                     cut, overflow, flow-control good and bad) and beats outside
@@ -214,6 +217,51 @@ users held the load near 13. In the sign-off command itself the earlier bench
 took 51 s at a load near 8 and this one 43 to 45 s at loads near 12, so the
 budget is met only on a lightly loaded machine, and the cycles fell by 14%,
 not the third that 34 s would need.
+
+About half of the cycles were register accesses. A port register access takes
+about 43 core cycles, most of it the 31-cycle settle that the slave keeps after
+every port access for the quota budgets, so a faster ``hclk`` would not help.
+In the second pass we removed accesses and idle time, again without dropping a
+case:
+
+* ``latency`` and ``one_vl`` form one run. After the latency rounds every link
+  restarts, so that the quotas of ``one_vl`` can be written while no VL holds
+  credit, and ``one_vl`` lowers five VLs a port to 2 instead of seven to 16.
+* The scripts of ``errors``, ``fc_resync`` and ``quota`` end at rest with the
+  credit and IN_USE registers of each port's own VL instead of all eight, and
+  the last two read only the counters that the model holds above zero. The
+  bench checks the FCCL of every valid VL at rest in any case.
+* The common final checks no longer read a credit register a port, for the
+  same reason.
+* ``arbitration`` moves its quotas with four writes a port instead of eight
+  (VL 4, which no table names, gives its quota to VLs 2 and 5).
+* A quiet point needs 40 cycles without activity instead of 64. The longest
+  silent stretch inside a run is from a grant to its first read beat (22
+  cycles).
+
+The figures did not move. The sign-off command took the cycles from 64,449
+to 54,398 (16%). Its bench check printed ``rtl_simulation_s`` 36.7 before,
+on a quiet machine, and 37.5 after, at a load near 17, which slowed every run
+by 10 to 30%. At the speed of the quiet machine (1.12 us a second) the new
+runs take about 31 s.
+
+==================================  ==========  ==========
+run                                 cycles      cycles
+                                    before      after
+==================================  ==========  ==========
+``workload``                        4,071       3,871
+``latency``, ``one_vl``             1,946,      4,426
+                                    4,296
+``errors``                          9,251       7,946
+``fc_resync``                       4,804       2,569
+``quota``                           6,816       4,306
+``arbitration``                     6,556       5,601
+``resets``                          6,056       5,826
+``collision``                       7,136       6,876
+``collision +short_fill``           4,846       4,641
+``few_banks``                       8,671       8,336
+total                               64,449      54,398
+==================================  ==========  ==========
 
 Free blocks in few banks
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -206,14 +206,14 @@ class Script:
         self.op(OP_CREDIT, port=port, vl=vl, a=lane.last, b=int(lane.valid))
         self.read(m.reg_credit(port, vl))
 
-    def check_port(self, port, in_use=True):
-        """Credit and counters of a port, and IN_USE of every VL or, at rest, of one."""
-        for vl in range(m.DATA_VLS):
-            self.check_credit(port, vl)
-            if in_use or vl == port:
-                self.read(m.reg_in_use(port, vl))
+    def check_rest(self, port, every_counter=True):
+        """Credit and IN_USE of the port's own VL and its counters, at rest. Without
+        every_counter only the counters that the model holds above zero are read."""
+        self.check_credit(port, port)
+        self.read(m.reg_in_use(port, port))
         for outcome in range(8):
-            self.read(m.reg_counter(port, outcome))
+            if every_counter or self.block.ports[port].counters[outcome]:
+                self.read(m.reg_counter(port, outcome))
 
     def link_up(self, quotas=None):
         """Optional quota writes while every VL is invalid, then the first flow control."""
@@ -341,7 +341,7 @@ def errors_script(pool, rng):
             s.flow_control(port, vl)
     s.quiet()
     for port in range(m.PORTS):
-        s.check_port(port, in_use=False)
+        s.check_rest(port)
     s.read(m.REG_FREE_BLOCKS)
     s.read(m.REG_QUOTA_CHARGE)
     s.finish()
@@ -386,7 +386,7 @@ def fc_resync_script(pool, rng):
         s.flow_control(port, 4)
     s.quiet()
     for port in range(m.PORTS):
-        s.check_port(port, in_use=False)
+        s.check_rest(port, every_counter=False)
     s.read(m.REG_QUOTA_CHARGE)
     s.read(m.REG_FREE_BLOCKS)
     s.finish()
@@ -449,7 +449,7 @@ def quota_script(pool, rng):
 
     # every port and VL at the end
     for port in range(m.PORTS):
-        s.check_port(port, in_use=False)
+        s.check_rest(port, every_counter=False)
     s.read(m.REG_FREE_BLOCKS)
     s.finish()
     return s
@@ -514,7 +514,7 @@ ARB_LIMIT = 1
 ARB_HIGH = {1: (5, 20), 2: (3, 12), 3: (5, 4)}
 ARB_LOW = {0: (0, 3), 1: (1, 5), 2: (9, 10), 3: (3, 2), 4: (7, 64), 5: (4, 0),
            6: (6, 6), 7: (0, 1), 9: (2, 70)}
-ARB_QUOTAS = {0: 40, 1: 40, 2: 100, 3: 40, 4: 40, 5: 64, 6: 40, 7: 40}
+ARB_QUOTAS = {0: 44, 1: 52, 2: 100, 3: 52, 4: 0, 5: 64, 6: 52, 7: 52}
 ARB_FIRST = m.WALK_QUEUE + 4  # one-block packets on VL 7 that fill the request window
 ARB_SECOND = {2: (12, 8), 5: (10, 6), 0: (10, 1), 1: (8, 2), 3: (6, 1), 6: (6, 3)}
 

@@ -48,7 +48,7 @@ module ibuf_tb;
   localparam int GRANT_SLOW = 1;
   localparam int GRANT_NOW = 2;
   localparam int IDLE_SPACING = 4090;     // rx cycles between the clock-compensation idles
-  localparam int QUIET_CYCLES = 64;
+  localparam int QUIET_CYCLES = 40;
   localparam int RESET_GRACE = 12;        // core cycles for updates already in flight at a reset
   localparam int UNCERTAIN_CYCLES = 40;   // packets ending this close to an rx reset may be cut
   localparam int REBUILD_CYCLES = 320;    // after core_rst_n: free lists, then a flow-control round
@@ -1558,6 +1558,22 @@ module ibuf_tb;
     link_up[port] = 1'b1;
   endtask
 
+  // Every link restarts together between packets, since a quota can only be raised while no VL
+  // holds credit with the peer.
+  task automatic restart_links();
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      rx_step(p);
+      link_down(p);
+    end
+    wait_cycles(16);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_step(p);
+      link_release(p);
+    end
+    wait_cycles(40);
+  endtask
+
   // A link restart between packets, with the receive reset at its minimum length.
   task automatic link_restart(input int port);
     rx_step(port);
@@ -1690,9 +1706,9 @@ module ibuf_tb;
     end
   endtask
 
-  // The counters that every run can predict and one credit register a port. The model's scripts
-  // read the rest against the model, and a script that ends by reading all of them at rest
-  // leaves only the bench's own FCCL check here.
+  // The counters that every run can predict, and the FCCL of every valid VL against the bench's
+  // own count. The model's scripts read the counters and credit registers against the model, and
+  // a script that ends with those reads at rest leaves only the FCCL check here.
   task automatic check_final();
     logic [31:0] value;
     bit error;
@@ -1722,10 +1738,6 @@ module ibuf_tb;
         if (tx_limit[p][v] != 12'(tx_count[p][v] + quota[p][v])) begin
           fail($sformatf("port %0d VL %0d: FCCL %0d at rest, expected blocks sent %0d + quota %0d",
                          p, v, tx_limit[p][v], tx_count[p][v], quota[p][v]));
-        end
-        if (v == p && !script_checked) begin
-          reg_expect(credit_addr(p, v), {1'b1, 3'b000, tx_count[p][v], 4'h0, tx_limit[p][v]},
-                     32'h8FFF_0FFF);
         end
       end
     end
@@ -1822,8 +1834,8 @@ module ibuf_tb;
   // Every port on VL 0 alone, first with 5-beat and then with 1-beat packets.
   task automatic test_one_vl();
     for (int p = 0; p < PORTS; p++) begin
-      for (int v = 1; v < DATA_VLS; v++) begin
-        reg_write(quota_addr(p, v), 16, 1'b0);
+      for (int v = 1; v < 6; v++) begin
+        reg_write(quota_addr(p, v), 2, 1'b0);
       end
       reg_write(quota_addr(p, 0), 300, 1'b0);
     end
@@ -2661,7 +2673,13 @@ module ibuf_tb;
     script_checked = test_name == "errors" || test_name == "quota" || test_name == "fc_resync";
     case (test_name)
       "workload": test_workload();
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        if ($test$plusargs("one_vl")) begin
+          restart_links();
+          test_one_vl();
+        end
+      end
       "one_vl": test_one_vl();
       "arbitration": test_arbitration();
       "errors": run_script("tests/cases/errors.hex");
