@@ -206,10 +206,11 @@ class Script:
         self.op(OP_CREDIT, port=port, vl=vl, a=lane.last, b=int(lane.valid))
         self.read(m.reg_credit(port, vl))
 
-    def check_rest(self, port, every_counter=True):
+    def check_rest(self, port, every_counter=True, every_credit=False):
         """Credit and IN_USE of the port's own VL and its counters, at rest. Without
         every_counter only the counters that the model holds above zero are read."""
-        self.check_credit(port, port)
+        for vl in range(m.DATA_VLS) if every_credit else [port]:
+            self.check_credit(port, vl)
         self.read(m.reg_in_use(port, port))
         for outcome in range(8):
             if every_counter or self.block.ports[port].counters[outcome]:
@@ -386,7 +387,7 @@ def fc_resync_script(pool, rng):
         s.flow_control(port, 4)
     s.quiet()
     for port in range(m.PORTS):
-        s.check_rest(port, every_counter=False)
+        s.check_rest(port, every_counter=False, every_credit=True)
     s.read(m.REG_QUOTA_CHARGE)
     s.read(m.REG_FREE_BLOCKS)
     s.finish()
