@@ -92,7 +92,8 @@
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=collision",
       "+test=collision +short_fill",
-      "+test=few_banks"
+      "+test=few_banks",
+      "+test=few_banks +long_bursts"
     ],
     "timescale": "1ns/1ps"
   },

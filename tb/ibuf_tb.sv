@@ -25,6 +25,7 @@ module ibuf_tb;
   localparam int COLLISION_QUOTA = 364;   // VL 0 of port 0, taken from VLs 6 and 7 of the others
   localparam int BURST_QUOTA = 32;        // VL 1 of every port in few_banks
   localparam int FILL_QUOTA [PORTS] = '{512, 384, 320, 320};   // VL 0 in few_banks
+  localparam int LONG_FILL_QUOTA [PORTS] = '{512, 320, 256, 256};   // with long_bursts
   localparam int ODD_FILL_QUOTA [PORTS] = '{512, 512, 256, 256};   // VL 0 in odd_banks
   localparam int REGION_FILL_QUOTA [PORTS] = '{512, 512, 0, 512};  // then with region 2 free
   localparam int FLOOD_QUOTA = 64;        // VL 1 of every port in discard_flood
@@ -2572,6 +2573,23 @@ module ibuf_tb;
   // walker follows and frees them next to theirs.
   task automatic test_few_banks();
     int start;
+
+    // LONG BURSTS
+    // Ports 2 and 3 fill only the even banks of their regions, so that VL 1 can take 64
+    // blocks a port, and every port sends each burst twice. The fill starts in the same cycle
+    // as below, so the free blocks again lie in the odd banks of regions 1 to 3 alone.
+    if ($test$plusargs("long_bursts")) begin
+      set_quotas(LONG_FILL_QUOTA, 2 * BURST_QUOTA);
+      fill_banks(LONG_FILL_QUOTA);
+      burst_all(SET_SINGLE_BURST, 2);
+      burst_all(SET_TRIPLE_BURST, 2);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_write(quota_addr(p, 0), 0, 1'b0);
+      end
+      release_vl0();
+      return;
+    end
+
     set_quotas(FILL_QUOTA, BURST_QUOTA);
     fill_banks(FILL_QUOTA);
 
@@ -2617,13 +2635,15 @@ module ibuf_tb;
   endtask
 
   // Every port sends the same packets on VL 1 from the same core cycle on.
-  task automatic burst_all(input int set);
+  task automatic burst_all(input int set, input int repeats = 1);
     int start;
     start = set_mem[2 + 2 * set];
     core_step();
     for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < set_mem[3 + 2 * set]; i++) begin
-        push_item(p, data_item(start + i));
+      for (int r = 0; r < repeats; r++) begin
+        for (int i = 0; i < set_mem[3 + 2 * set]; i++) begin
+          push_item(p, data_item(start + i));
+        end
       end
     end
     wait_quiet();
