@@ -27,9 +27,10 @@ returned, and each valid VL's FCCL at rest equal to the blocks sent plus its
 quota. With every credit update, the credit that all transmitters hold
 together must stay within QUOTA_LIMIT. Runs driven by a script of the model
 check their registers against the model instead. Their scripts end at rest
-with the credit and IN_USE registers of each port's own VL and the port's
-counters, all eight in ``errors`` and those that the model holds above zero in
-``fc_resync`` and ``quota``, so those runs do not read them again. A quiet
+with IN_USE of each port's own VL, the credit register of that VL (of every
+VL in ``fc_resync``) and the port's counters, all eight in ``errors`` and
+those that the model holds above zero in ``fc_resync`` and ``quota``, so those
+runs do not read them again. A quiet
 point needs 40 cycles without activity on any pin. A watchdog fails any run
 that takes more than 60,000 core cycles.
 
@@ -118,6 +119,11 @@ run                                 what it covers
                                     within credit may be lost. Then port 3 stores more than
                                     regions 3, 0 and 1 hold, so that it also reads every bank
                                     of region 2 (below)
+``+test=few_banks +long_bursts``    the same fill from the same cycle, with ports 2 and 3 in
+                                    the even banks of their regions alone, so that VL 1 takes
+                                    64 blocks a port. Every port then sends the 32 one-beat
+                                    packets twice and the ten three-block packets twice, and
+                                    VL 0 is freed. No packet within credit may be lost
 ==================================  ============================================================
 
 The register part of ``errors`` runs before any flow-control packet, so that
@@ -227,10 +233,13 @@ case:
 * ``latency`` and ``one_vl`` form one run. After the latency rounds every link
   restarts, so that the quotas of ``one_vl`` can be written while no VL holds
   credit, and ``one_vl`` lowers five VLs a port to 2 instead of seven to 16.
-* The scripts of ``errors``, ``fc_resync`` and ``quota`` end at rest with the
-  credit and IN_USE registers of each port's own VL instead of all eight, and
-  the last two read only the counters that the model holds above zero. The
-  bench checks the FCCL of every valid VL at rest in any case.
+* The scripts of ``errors`` and ``quota`` end at rest with the credit and
+  IN_USE registers of each port's own VL instead of all eight, and
+  ``fc_resync`` and ``quota`` read only the counters that the model holds
+  above zero. The bench checks the FCCL of every valid VL at rest in any case.
+  ``fc_resync`` still reads every credit register, because nothing else reads
+  VL 5 of ports 1 to 3, and a mutant of the valid bit in that register word
+  (port 1, VL 5) went unseen without it.
 * The common final checks no longer read a credit register a port, for the
   same reason.
 * ``arbitration`` moves its quotas with four writes a port instead of eight
@@ -239,11 +248,15 @@ case:
   silent stretch inside a run is from a grant to its first read beat (22
   cycles).
 
-The figures did not move. The sign-off command took the cycles from 64,449
-to 54,398 (16%). Its bench check printed ``rtl_simulation_s`` 36.7 before,
-on a quiet machine, and 37.5 after, at a load near 17, which slowed every run
-by 10 to 30%. At the speed of the quiet machine (1.12 us a second) the new
-runs take about 31 s.
+The figures did not move. The cycles fell from 64,449 to 54,398 (16%), and
+``few_banks +long_bursts``, added for the mutants (below), brings them back to
+60,895 in eleven runs. The bench check of the sign-off command printed
+``rtl_simulation_s`` 36.7 before, on a quiet machine, and 53.0 after, while
+layout jobs of other users held the load near 10. In that hour the binaries
+of both bench checks, run one after the other, took 53.9 s and 46.2 s. Scaled
+by either ratio (cycles or seconds), the new runs take 31 to 35 s on the quiet
+machine, but we could not measure them alone there, so the 36 s aim is not
+yet shown.
 
 ==================================  ==========  ==========
 run                                 cycles      cycles
@@ -253,14 +266,15 @@ run                                 cycles      cycles
 ``latency``, ``one_vl``             1,946,      4,426
                                     4,296
 ``errors``                          9,251       7,946
-``fc_resync``                       4,804       2,569
+``fc_resync``                       4,804       3,800
 ``quota``                           6,816       4,306
 ``arbitration``                     6,556       5,601
 ``resets``                          6,056       5,826
 ``collision``                       7,136       6,876
 ``collision +short_fill``           4,846       4,641
 ``few_banks``                       8,671       8,336
-total                               64,449      54,398
+``few_banks +long_bursts``                      5,266
+total                               64,449      60,895
 ==================================  ==========  ==========
 
 Free blocks in few banks
@@ -291,6 +305,12 @@ rate:
   0, so that FREE_BLOCKS must read 416. Regions 3, 0 and 1 hold 1,536 blocks,
   and region 2 comes last in port 3's search, so at least 96 of its blocks
   lie there.
+
+In ``+long_bursts`` the quotas of VL 0 are 512, 320, 256 and 256 and those of
+VL 1 are 64. Ports 2 and 3 fill only the even banks of their regions and
+port 1 puts its last 64 blocks into banks 5 and 7 by the same rule, so that
+704 blocks are free, all in banks 5, 7, 9, 11, 13 and 15. The fill starts in the same cycle as in
+``few_banks``, since both runs make the same register accesses before it.
 
 The phase alignment of the fill rests on the cycle in which it starts, which
 the register accesses before it fix. We confirmed the fill and the bursts
@@ -349,6 +369,17 @@ printed the same lines in a build with assertions and in one without.
 
   One such packet a port (a VL 0 quota of 64) is enough, and without VL 0
   packets the same burst passes.
+
+A third shape of the same kind came up while we aimed at the third-column
+mutant below, in a scratch copy of ``few_banks``. With VL 0 quotas of 256,
+512, 512 and 256, ports 1 and 2 fill their regions and ports 0 and 3 the even
+banks of theirs, so that the free blocks lie in banks 1, 3, 13 and 15. A
+burst of 32 one-beat packets from every port then lost packets within credit
+on port 0::
+
+    BENCH FAIL port 0 VL 1: packet 3431 (oport 18, 1 blocks) skipped by the requests (cycle 2843, 1819840)
+
+With port 1 alone sending, the same shape passed. It is not in the bench.
 
 Weaknesses that no test covers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -493,14 +524,36 @@ The survivors:
 * A port yielding its next-block write to a port whose head block starts a
   packet, and a write-queue room check that asks for one entry more. Both
   only delay a grant or a push, so they cost only rate.
-* Two ports' chain writes to one bank in one cycle, which needs every port to
-  link packets whose first blocks share banks (see above).
 * The link-read busy flag of the scheduler for one pair of port and bank,
   which needs a prefetch or a refill in the same bank and cycle as that
   walker's link read.
 * The receive FIFO's full flag stuck low. The receive clock gains one beat on
   the core in about 9,100 cycles and the link layer sends an idle every 4,090,
   so the 16-entry FIFO never fills within a run.
+
+The run ``few_banks +long_bursts`` catches two ports' chain writes to one
+bank in one cycle (``rtl/ibuf_bufmgr.sv`` line 536), which fails with::
+
+    BENCH FAIL port 0 VL 1: request (oport 0, 0 blocks) for no packet sent (cycle 2914, 1865280)
+
+A lost chain write leaves a linked packet that the prefetch never finds, and
+its descriptor slot is read as empty. The bursts of 64 blocks a port give
+the chain writes of two ports enough cycles to meet in one bank, where the
+32 of ``few_banks`` did not. With the mutants build of the sign-off command we
+tried other shapes first, and none caught a further control mutant:
+
+* the bursts of ``few_banks`` again with every grant held, so that most
+  packets are linked, and then granted together,
+* VL 0 freed under a burst, with VL 1 held and then granted, or granted at
+  once, four bursts in turn,
+* held bursts of 3-block and one-beat packets in turn, from the same cycle
+  or one cycle apart a port,
+* the free blocks in banks 1, 3, 13 and 15 with port 1 alone sending, aimed
+  at the third-column pop of bank 13 (above).
+
+With ``+long_bursts`` the draw catches 26 of 30 over all modules (86.7%) and
+14 of 20 in control logic (70%), so both bars are met, the second exactly.
+The ten survivors are those listed above.
 
 The points still not covered are the hclk state machine's default branch (no
 state code outside the five is reachable after ``hresetn``), the scan side of
