@@ -190,6 +190,29 @@ if {[info exists ::flat_load_only]} {
   return
 }
 
+# PARTITION EXCEPTIONS
+# The top's constraints leave these to the partitions' views, so they are
+# given here in the top's names, as constraints/ibuf_port.sdc sets them:
+# the receive FIFO's crossings between rx_clk{p} and core_clk, and the
+# resets. A reset's bound is the top's bound to the partition's pin plus the
+# partition's own from its pin, since each level keeps to its share.
+if {$mode eq "func"} {
+  foreach p $ports {
+    set_max_delay 640 -ignore_clock_latency -from [get_clocks rx_clk$p] -to [get_clocks core_clk]
+    set_max_delay 640 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$p]
+    set_false_path -hold -from [get_clocks rx_clk$p] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$p]
+  }
+}
+foreach p $ports {
+  set synchronizers [get_cells -quiet u_port$p/*reset_sync.*]
+  if {[llength $synchronizers] == 0} {
+    flat_fail "no reset synchronizer found in u_port$p"
+  }
+  set_max_delay [expr {1280 + 640}] -ignore_clock_latency -from [get_ports core_rst_n] -to $synchronizers
+  set_max_delay [expr {640 + 640}] -ignore_clock_latency -from [get_ports rx_rst_n$p] -to $synchronizers
+}
+
 # SLACK
 # Setup at the slow corner only, hold at both.
 set checks [dict get {slow {setup max hold min} fast {hold min}} $corner]
