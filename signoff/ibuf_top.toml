@@ -72,17 +72,6 @@ from = ["scan_in"]
 to = ["u_port*.scan_in"]
 reason = "scan inputs of the partitions' chains, idle while scan_en is 0; shift mode clocks every register with scan_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["u_port*.scan_out"]
-to = ["scan_out"]
-reason = "scan outputs of the partitions' chains, idle while scan_en is 0; shift mode clocks every register with scan_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_clk"]
-reason = "scan_clk reaches only the clock muxes, which scan_mode = 0 holds on the functional clocks"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
