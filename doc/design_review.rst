@@ -50,17 +50,20 @@ R10    32 VLs x 65 blocks exceed 2,048, so a       moderate  Quota sum limited a
        4,096-byte MTU cannot be served on every              equal default serves a 2,048-byte MTU         VL 0 of every port and on VLs 1 to 7 spread
        VL                                                                                                  over the ports)
 R11    At x = 380 um the buses need over 90% of    serious   Link SRAMs at the row centre, 25 um write     Cut table in ``doc/floorplan.rst`` (an
-       the tracks                                            channel, a track budget per cut at 60%        estimate), the top's global route (runs
-                                                                                                           r08 to r10, still over capacity)
+       the tracks                                            channel, a track budget per cut at 60%        estimate), the top's routes (run r13: 609
+                                                                                                           router violations after the route stage,
+                                                                                                           none after the ECO stage)
 R12    South inputs miss hold at the top at FF by  serious   Input registers on an early receive branch,   The partition's sign-off hold at FF (run
-       about 73 ps on 1,084 inputs                           remaining hold fixed inside the partition     r09). Missing: the top's, since the top
-                                                                                                           does not route
+       about 73 ps on 1,084 inputs                           remaining hold fixed inside the partition     r09), flat timing of the extracted chip at
+                                                                                                           FF (run r13: the receive clocks' worst hold
+                                                                                                           is +5.8 ps)
 R13    A partition sized at 68% at synthesis       moderate  Sized from the placed area so that the        ``checks/floorplan_check.py``, routed
        lands at 74% to 85% after routing                     routed partition is 68% (core 253.2 x 95.31   utilization 67.2% (run r09)
                                                              um)
-R14    The far trunk and partition tree reach 660  moderate  Top balanced to the partitions' registers     Partition clocks in sign-off (run r09).
-       ps against 650, and balancing to the                  through the timing view, split derived again  Missing: the routed top
-       partition pins gives 280 ps of skew                   with 30 ps margin
+R14    The far trunk and partition tree reach 660  moderate  Top balanced to the partitions' registers     Partition clocks in sign-off (run r09),
+       ps against 650, and balancing to the                  through the timing view, split derived again  ``checks/clocks.tcl`` on the extracted chip
+       partition pins gives 280 ps of skew                   with 30 ps margin                             (run r13: 584.6 ps insertion at SS; chip
+                                                                                                           skew 138.1 ps, over 120, a listed miss)
 R15    The top's register list gives about 87,000  moderate  No separate bank input register, top counted  Cell counts in ``runs/runs.csv`` (r01
        cells against a 72,000 ceiling                        again at first synthesis                      onwards)
 a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``few_banks`` (every port fills region 0 and
@@ -73,7 +76,9 @@ a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 k
                                                                                                            usable bank unpopped. Missing: free blocks
                                                                                                            only in the odd banks of regions 2 and 3, or
                                                                                                            in region 2 alone, still lose packets
-                                                                                                           (``+test=odd_banks``, a known miss)
+                                                                                                           (``+test=odd_banks``, a known miss), and
+                                                                                                           so do free blocks in banks 1, 3, 13 and 15
+                                                                                                           (a scratch run, not in the bench)
 b      A gap between a block's two beats lets      serious   A block is asked for only when both beats or  ``bufmgr.m``, RTL assertion
        another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``, the gap phase of
        between, and the second beat collides                 leave in consecutive cycles                   ``workload`` (an idle rx cycle between the

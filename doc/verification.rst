@@ -381,6 +381,31 @@ on port 0::
 
 With port 1 alone sending, the same shape passed. It is not in the bench.
 
+We traced both misses in the RTL. Neither has a fix yet:
+
+* ``odd_banks``. With exactly four free banks and four ports at line rate,
+  every write edge of every free bank must be used. A far port's write lands
+  up to three edges after a near port's write decided in the same cycle, so
+  it closes the near port's edge a few cycles on, and the allocator, which
+  takes banks column by column rather than by a best assignment, then
+  refuses a port that could have had a bank (port 1 at cycle 5,987 of the
+  second part). The 16 staging blocks of a partition also hold granted
+  blocks through the launch delay, so at line rate only two or three
+  refusals fit before a packet is lost. A second effect adds refusals: a
+  walker whose read keeps waiting for writes asks for the bank's link read
+  port in every retry and gets it, so the free list's refills starve and
+  three of the four banks stop popping for a few cycles. Keeping such a
+  walker off the link port removes most of those cycles, but the packets
+  are still lost, so that change was not taken.
+* ``discard_flood``. Discards share the walker's queue and its budget of 24
+  places with requested packets. While the walker spends 128 cycles on one
+  64-block packet, the requests reach 24 and later discards can only wait in
+  the 16-entry discard queue, which the link cannot stall. A fix needs
+  discards walked apart from granted packets (a second walker context, or a
+  path through the walker's idle free slots) and counted apart from head
+  requests, which takes a new partition pin. Larger queues only move the
+  limit, since the waiting discards are bounded only by the port's credit.
+
 Weaknesses that no test covers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

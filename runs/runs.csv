@@ -40,3 +40,10 @@ r12,ibuf_top,place+repair (density 0.60 high effort),7bb2bdb,-14.5,-187.0,,,,,,r
 r12,ibuf_top,cts,7bb2bdb,-94.8,-21857.1,1.2,,,,,r12_repair_price.rst
 r12,ibuf_top,global route,7bb2bdb,-392.1,-814199.1,-72.1,,,,,r12_repair_price.rst
 r12,ibuf_top,eco (global route estimates),7bb2bdb,-172.9,-118465.6,0.0,,2413,,211088,r12_repair_price.rst
+r13,ibuf_top,place+repair (cluster on the row's bottom; 6 threads),93657ed,-36.8,,,,,,,r13_cluster_strip.rst
+r13,ibuf_top,route (cluster on the row's bottom; 6 threads),93657ed,,,,,2028,,,r13_cluster_strip.rst
+r13,ibuf_top,place+repair,93657ed,-49.0,-4426.0,,,,,205672,r13_cluster_strip.rst
+r13,ibuf_top,cts,93657ed,-104.0,-17782.0,1.9,,,,,r13_cluster_strip.rst
+r13,ibuf_top,global route,93657ed,-282.8,-407637.4,-0.3,,,,,r13_cluster_strip.rst
+r13,ibuf_top,route,93657ed,-286.4,-291784.2,5.6,,609,,,r13_cluster_strip.rst
+r13,ibuf_top,eco (repaired on global route estimates),93657ed,-123.6,-44560.7,-1.3,,0,,210248,r13_cluster_strip.rst
