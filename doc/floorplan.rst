@@ -228,7 +228,10 @@ tracks (M3, M5 and M7) in 7 um, and the budget has no term for that. With a
 40 um write channel and 12 um pin channels (a die of 1,166 x 291.5 um) 12% of
 the die was still over capacity, by up to 155%. The die has since grown with
 the partition to its present size, and its own global route decides whether
-the bands are now wide enough.
+the bands are now wide enough. On the present die it still overflows
+(5% of the die over capacity, up to 139%, run r13), but detailed routing
+closes: the route stage leaves 609 violations, all around the link SRAM
+cluster, and the ECO stage's router clears them.
 
 The budget also under-counts. The router counted 4,644 nets across the die
 centre, against the 2,960 above, which would be 70% of the 6,618 tracks.
