@@ -11,10 +11,12 @@ port partitions (`ibuf_port`) under a top (`ibuf_top`).
 
 ![Placed top level](doc/layout.png)
 
-*The placed top level of commit 7bb2bdb (run r12), drawn by `make picture`
+*The placed top level of commit e8712cb (run r13), drawn by `make picture`
 (cells and macros, no nets): the partitions along the south edge, the write
 channel above them, the data banks in the macro row with the link SRAM
-cluster at the centre, and the buffer manager and north registers above.*
+cluster at the centre, standing on the write channel with the buffer
+manager's cells above it, and the buffer manager and north registers in
+the north band.*
 
 ## Status
 
@@ -23,83 +25,108 @@ from here on an RTL change needs a reason from a report, a review or a
 failing test. The die outline that the partitions at 68% and the top's
 track budgets call for is 1,198.48 x 299.62 um (359,089 um2), 4:1 with its
 long edges east and west (derived in `doc/floorplan.rst`). Both levels go
-through routing and the ECO stage to GDS in every build. The top meets its
-clock after placement but not after routing, and its detailed route leaves
-violations above the link SRAM cluster. Every open item stands in
+through routing and the ECO stage to GDS in every build, and both now route
+with no violation that the layout tool's router reports and are extracted.
+The sign-off command's own routing check still finds markers at the top.
+Neither level meets 640 ps at SS after routing. Every open item stands in
 `signoff/pending` with its reason.
 
 Closed in this state:
 
-- The top is placed within 5% of the 640 ps period at SS (-14.5 ps against a
-  bound of -32 ps; -322.0 ps in run r11). The layout tool's
-  setup repair may now rebuild logic and spend area, which the top's empty
-  core has to spare, each station and north register group takes its own
-  copy of the reset, and placement runs at a density of 0.60
-  (`runs/r12_repair_price.rst`).
-- The sign-off command's RTL check passes on the routed top. Its synthesis
-  read took over 38 GB and was killed, since each rotating priority's signed
-  remainder became a divider (1,120 of them), and now takes 2.2 GB; the
-  scheduler's slot registers, whose bits synthesis and the check number
-  differently, are listed without partners, and 50 of 87,249 compare points
-  rest on random cycles.
-- The sign-off command on the routed top (run r12, all checks but DRC, LVS
-  and the mutants): size, design, structure, bench, equivalence, coverage,
-  gate-level simulation, RTL, crossings, placement, grid, parasitics and
-  corners pass.
+- The router closes the top's route. The link SRAM cluster now stands on
+  the bottom of the macro row, so that the buffer manager's link read muxes
+  have a strip with every layer above the cluster instead of crossing
+  between pin channels on M6. The route stage leaves 609 violations (2,342 in run
+  r12) and the ECO stage's router none, so the top is extracted
+  (`runs/r13_cluster_strip.rst`).
+- With the top's SPEF, flat timing of the whole chip and the clock targets
+  across the hierarchy ran for the first time (run r13). Insertion is
+  584.6 ps at SS against 650, the partitions' skew 29.3 ps against 60 and
+  the receive trees pass. Their misses are listed under Open.
+- Shift mode at the top: the top's clock muxes lost their consensus term
+  and `scan_clk` enters beside `core_clk`, so that the top's registers
+  arrive in shift within about 20 ps of their functional arrival. The
+  sign-off timer had found hold missed in shift on about 1,900 endpoints
+  (run r12).
+- Functional mode bounds the scan ports like asynchronous ports, since no
+  scan input is captured there. The 1.757 ns setup miss on the wire from
+  the west edge to the far partition is gone.
+- Mutants: 26 of 30 over all modules and 14 of 20 in control logic, both
+  bars met, with the bench of commit 2f2b534 on the frozen RTL
+  (`few_banks +long_bursts` catches two ports' chain writes into one bank).
+- The bench has eleven default runs in 60,895 cycles (64,449 before), with
+  every case, check and figure kept.
+- Equivalence with the RTL proved for the top's last netlist of run r13,
+  and for the partition's, unchanged since run r11, in CI. Scan shift
+  through every chain and the four-state reset check pass at both levels
+  on the build of run r13.
 - Packets within credit are not lost when the free blocks lie in six banks
-  of one column pair, with all four ports filling and sending at once
-  (`+test=few_banks`).
-- The eleven bench runs pass at both levels, in 43 to 45 s in the sign-off
-  command (51 s before), with every check and directed phase kept.
-- The partition's inputs from the top meet hold at FF and miss setup at SS
-  on one endpoint by 0.27 ps (run r11).
-- Equivalence with the RTL proved for both levels' last netlists, scan shift
-  through every chain and the four-state reset check at both levels, on the
-  builds of CI.
+  of one column pair (`+test=few_banks`).
 - Coverage over all runs: 99.8% of lines and 97.9% of branches (run r09).
 
 Open:
 
 - Two directed runs fail on the frozen RTL and stay in the bench as known
   misses, outside the default runs (`doc/verification.rst`, Known misses):
-  `+test=odd_banks` (free blocks only in the odd banks of regions 2 and 3,
-  or in region 2 alone, lose packets within credit in bursts from all four
-  ports) and `+test=discard_flood` (bad-VCRC bursts while slow grants hold
-  requests overflow a port's discard queue).
-- The top's detailed route leaves 2,413 violations after the ECO stage,
-  where more nets than tracks meet just above the link SRAM cluster (x = 600
-  to 610 um), and shorts among them stop extraction. Without the top's
-  SPEF, flat timing, the clock targets across the hierarchy and the IR share
-  have not run, and the top's sign-off fails DRC, LVS and the checks that
-  need parasitics.
-- Timing at the top after the tree and routes: -94.8 ps after the clock
-  tree and -172.9 ps after the ECO stage on global route estimates. The
-  misses lie in the buffer manager, where clock skew takes up to 158 ps from
-  paths into the bank registers. The sign-off timer, on its own extraction
-  of the routed top, finds setup at SS missed on 2,976 endpoints (worst
-  -1.757 ns on the scan inputs' paths to the partitions, which functional
-  mode times), hold in shift mode missed on about 1,900 endpoints by up to
-  0.165 ns (the flow repairs hold in functional mode only), and 8 pins over
-  the slew limit in the buffer manager.
-- The partition misses setup by 0.27 ps on one input in the sign-off run,
-  and by 6.5 ps on an arbiter path by the layout tool's estimate.
+  `+test=odd_banks` (free blocks only in four banks lose packets within
+  credit in bursts from all four ports; a third shape of the kind, banks 1,
+  3, 13 and 15, does too) and `+test=discard_flood` (bad-VCRC bursts while
+  slow grants hold requests overflow a port's discard queue). Both causes
+  are traced, and neither has a fix.
+- Timing at the top: -49.0 ps after placement, outside the 5% bound that
+  run r12 met (-14.5 ps) with the cluster at the top of the row,
+  -104.0 ps after the clock tree and -123.6 ps after the ECO stage by the
+  layout tool's estimate. The SRAMs' clocks arrive 79 to 104 ps before the
+  mean register arrival at SS, where the plan asks for 60 +/- 15, and the
+  chip's core_clk skew is 138.1 ps against 120.
+- Flat timing of the chip misses functional setup by 105.5 ps and hold by
+  up to 34.2 ps, and shift hold by 555.4 ps, since in shift the partitions'
+  registers come about 650 ps after the top's through their own scan clock
+  trees. Taking the partition's core clock mux off its scan tree, as at the
+  top, was tried and left 457 router violations at the top (run r13), so
+  it is not in.
+- The sign-off command's routing check found 26 and 42 markers (mostly
+  end-of-line keep-out on M3 and M6) in the first strips of the top that it
+  had checked, where the router reports none. The check had not finished.
+- The top's route closes in this build, but it follows small changes
+  loosely: two trials that differed from it only in one hold bound or in
+  the partition's clock left 457 and 1,164 violations after the ECO stage.
+- The partition misses setup by 0.27 ps on one input in its last sign-off
+  run (r11), and by 6.5 ps on an arbiter path by the layout tool's
+  estimate.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
-- Mutants: 26 of 30 over all modules pass the 85% bar, and 13 of 20 in
-  control logic miss the 70% bar by one (the bench before commit 4b3884c
-  gave 25 and 14, its longer few_banks bursts catching two ports' chain
-  writes to one bank). Survivors are listed in `signoff/pending`.
-- The bench takes 43 to 45 s in the sign-off command, over the 40 s budget.
+- The bench's eleven runs took 57 s in the sign-off command during a CI
+  trial with other runs on the machine, against the 40 s budget. The runs
+  before the cuts took 36.7 s on a quiet machine, and the present ones have
+  not been timed on one.
 - The top's own cells (99,881 synthesized) are over the plan's 72,000
-  ceiling.
-- The top's hold buffers took 8.5% of its cell area in run r09, over 7%.
-- Weaknesses found by probes and reading, which no run shows, are listed in
-  `doc/verification.rst`.
-- The sign-off command's bench check runs the RTL's assertions (the
-  simulator enables them), while its mutants check reads the RTL without
-  them.
+  ceiling, and its hold buffers take 8.45% of its cell area, over 7%.
+- The top's DRC has not run: a whole run takes about 13 hours at four
+  cores. Weaknesses found by probes and reading, which no run shows, are
+  listed in `doc/verification.rst`.
 
-Figures below come from run r12: the build of both levels at commit 7bb2bdb
-(eight threads, as in CI) and the bench of commit 4b3884c, except where a
+The sign-off command on the routed top of run r13, every check but DRC and
+the mutants (which CI runs), excerpt (`runs/r13_cluster_strip.rst` has
+more):
+
+```
+PASS  size, design, structure, bench, equiv, coverage, gatesim, rtl,
+      placement, power, grid, parasitics, corners
+FAIL  crossings    8 of 10 (two entries that now match nothing; removed
+                   in commit c785068)
+FAIL  lvs          7 of 8 (only the stale pending row; removed)
+OPEN  slack        39 of 42: setup/func/SS -109 ps, 1546 of 59941
+                   endpoints; hold/shift/FF -4.5 ps, 2 endpoints;
+                   output_hold/shift/FF -21 ps on scan_out[0]
+OPEN  electrical   7 of 13: 21 pins over the 0.32 ns slew limit at SS
+```
+
+LVS traced the GDS's metal to every pin and port on its net (the kit has
+no device deck). The run's other checks had not reported when this state
+was written; see the run record.
+
+Figures below come from run r13: the build of both levels at commit e8712cb
+(eight threads, as in CI) and the bench of commit 2f2b534, except where a
 run record is named.
 
 | target | specification | measured | state |
@@ -111,20 +138,20 @@ run record is named.
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
 | core clock at SS, partition routed | 640 ps | -0.27 ps on one input in the sign-off run, hold at FF met by 4.7 ps (r11); -6.5 ps by the layout tool after the ECO stage | open |
-| core clock at SS, top | 640 ps; placed within 32 ps | -14.5 ps placed, -94.8 ps after the tree, -392.1 ps globally routed (setup not repaired), -172.9 ps after the ECO stage on global route estimates (no extraction) | placed: met; routed: open |
+| core clock at SS, top | 640 ps; placed within 32 ps | -49.0 ps placed, -104.0 ps after the tree, -282.8 ps globally routed (setup not repaired), -123.6 ps after the ECO stage by the layout tool; sign-off timer on the extracted top: -109 ps at SS on 1,546 of 59,941 endpoints, TT and FF met | open |
 | partition cells | about 62,000 | 87,458 synthesized, 107,077 routed (r09) | over the plan, under the 124,000 ceiling |
 | top's own cells | about 36,000, ceiling 72,000 | 99,881 synthesized | open: over the ceiling, under the size check's 108,000 |
 | partition utilization | 68% routed | 66.4% (19,885 um2 in a 29,942 um2 core) | met |
 | channels between partitions | at most 12 um | 10 um | met |
 | outline | 4:1, long edges east-west | 1,198.48 x 299.62 um, 359,089 um2 | met, frozen |
-| SLVT share | at most 32% | 7.3% partition and 19.8% top, placed (r11) | met |
-| hold buffers | under 7% of cell area | 2.9% partition, 8.5% top (r09, global route) | open at the top |
+| SLVT share | at most 32% | 7.3% partition and 29.5% top, placed | met |
+| hold buffers | under 7% of cell area | 2.65% partition, 8.45% top, routed | open at the top |
 | scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one on the routed netlists | met |
-| top's detailed route | no violation | 2,342 router violations after the route stage, 2,413 after the ECO stage | open |
-| SRAM clock plan | -60 ps at SS, within 15 ps | -4.9 to +8.0 ps off plan at the tree stage (r11) | open: not yet extracted |
-| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | partition latency 285 ps, skew 28.0 ps (r11 sign-off); top not extracted | open at the top |
-| static IR drop | 0.8% partition, 1.2% top | 0.44% partition; top not run | open at the top |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 13 of 20 with the bench of 56e6315; 25 and 14 with the bench before 4b3884c (CI trial of 7bb2bdb) | open: control |
+| top's detailed route | no violation | 609 router violations after the route stage, none after the ECO stage | met |
+| SRAM clock plan | -60 ps at SS, within 15 ps | -79.3 to -104.3 ps (data SRAMs), -97.7 to -102.2 ps (link SRAMs), flat at SS | open |
+| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 584.6 ps, chip skew 138.1 ps, partition skew 29.3 ps, flat at SS | open: chip skew |
+| static IR drop | 0.8% partition, 1.2% top | 0.47% partition (VSS, run r13); top not reported | open at the top |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 14 of 20 with the bench of 2f2b534 | met |
 | coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (r09 partition run) | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
