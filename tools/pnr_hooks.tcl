@@ -32,3 +32,27 @@ proc route_options {} {
   }
   return {}
 }
+
+# SLEW ON ROUTED WIRES
+# Design repair on a routed database, for the limits that the constraints
+# and libraries set. The layout tool's own cures of nets that neighbours
+# may throw (buffers on most nets into and over blocks, over 14,000 at the
+# top) are left out, since no limit of the sign-off asks for them; with them
+# out, the routed top of run r13 took 23 buffers and 22 resized cells for
+# its 26 slew violations.
+proc repair_slew_on_wires {} {
+  set_signoff_parts -noise_cures 0
+  repair_design
+  set_signoff_parts -reset
+}
+
+# REPAIR ON ROUTED WIRES
+# Rounds of setup, hold and limit repair on a closed route: each round is
+# routed and extracted again, and undone if it does worse. The cures of
+# nets that neighbours may throw stay aside here too.
+proc repair_on_routed_wires {rounds hold_margin extract_args route_args} {
+  set_signoff_parts -noise_cures 0
+  repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+    -extract_args $extract_args -route_args $route_args
+  set_signoff_parts -reset
+}
