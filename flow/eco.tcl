@@ -37,6 +37,108 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}[route_options]
 check_antennas -report_file $build/reports/eco_antenna.txt
 
+# SECOND ROUND, ON THE CLOSED ROUTE
+# The repair above works on global route estimates while the routed database
+# has shorts, and the extracted wires of the closed route then showed slew
+# over the limit on 21 pins (run r13). The IR drop check also found its four
+# worst cells at the drivers of SRAM clock pins: an SRAM's clock pin lies on
+# its edge, so the tree builder puts the leaf buffer at the end of a row
+# beside the macro, which its rail feeds from one side only (1.32% on VDD and
+# 1.40% on VSS against 1.2%, run r13). A level with the setting
+# sram_clock_edge_gap moves each such driver that far from the macro's halo,
+# under the straps over the channel, and repairs slew on the extracted wires.
+# Only the nets of moved, resized and new cells are routed again.
+proc keep_sram_clock_drivers_off_edges {} {
+  global block macro_masters macro_halo sram_clock_edge_gap
+  set dbu [$block getDbUnitsPerMicron]
+  set keep [expr {round(($macro_halo + $sram_clock_edge_gap) * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set box [$cell getBBox]
+        lassign [$cell getLocation] x y
+        set width [expr {[$box xMax] - [$box xMin]}]
+        foreach macro $macros {
+          if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} {
+            continue
+          }
+          if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $keep} {
+            set x [expr {[$macro xMax] + $keep}]
+          } elseif {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $keep} {
+            set x [expr {[$macro xMin] - $keep - $width}]
+          }
+        }
+        if {$x != [lindex [$cell getLocation] 0]} {
+          $cell setLocation $x $y
+          incr moved
+        }
+      }
+    }
+  }
+  puts "eco: $moved SRAM clock drivers moved off macro edges"
+}
+
+if {[info exists sram_clock_edge_gap] && [extract_or_estimate]} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  keep_sram_clock_drivers_off_edges
+  repair_slew_on_wires
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets of moved, resized and new cells routed again"
+  global_route -end_incremental -allow_congestion
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}[route_options]
+  check_antennas -report_file $build/reports/eco_antenna.txt
+}
+
+# The closed route then gets rounds of setup and hold repair on its
+# extracted wires, each routed and extracted again and undone if it does
+# worse. On the routed top of run r13 one round took setup from -123.6 to
+# -105.9 ps and hold from -1.3 to +4.9 ps, for 947 changed cells.
+if {[info exists routed_repair_rounds] && [extract_or_estimate]} {
+  repair_on_routed_wires $routed_repair_rounds $hold_margin \
+    [list -ext_model_file $platform/rcx_patterns.rules] \
+    [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}[route_options]]
+  detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
+}
+
 # FILL
 set fill_cells {}
 foreach vt {R L SL} {
