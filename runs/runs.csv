@@ -47,3 +47,4 @@ r13,ibuf_top,cts,93657ed,-104.0,-17782.0,1.9,,,,,r13_cluster_strip.rst
 r13,ibuf_top,global route,93657ed,-282.8,-407637.4,-0.3,,,,,r13_cluster_strip.rst
 r13,ibuf_top,route,93657ed,-286.4,-291784.2,5.6,,609,,,r13_cluster_strip.rst
 r13,ibuf_top,eco (repaired on global route estimates),93657ed,-123.6,-44560.7,-1.3,,0,,210248,r13_cluster_strip.rst
+r14,ibuf_top,eco (second round on the extracted wires of the closed route),6265b56,-97.0,-47177.9,4.7,,0,,210255,r14_routed_repair.rst
