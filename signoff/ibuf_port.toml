@@ -104,11 +104,6 @@ from = ["u_ingress.u_fifo.g_entry[*].entry_q"]
 to = ["scan_out"]
 reason = "the scan chain through the FIFO words, idle while scan_en is 0; shift mode clocks every register with scan_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_clk"]
-reason = "scan_clk reaches only the clock muxes, which scan_mode = 0 holds on the functional clocks"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
