@@ -419,8 +419,13 @@ The partition's M6 straps are its supply pins. The M6 to M7 vias use a cut
 pitch of 78 nm, because the default array puts the V6 cuts 34 nm apart and the
 rules ask for 45 nm.
 
-The strap widths are the starting point. We widen the top's M7 straps if
-the first IR-drop run misses its 1.2%, and that run rests on the macro powers
-above, not on the SRAM views. ``checks/ir_share.py`` adds the two levels'
-drops on each rail. No IR-drop run is recorded yet, so the shares are a
-budget, not a result.
+The first IR-drop run of the routed top (run r13) read 1.32% on VDD and
+1.40% on VSS, against 1.2%, and it rests on the macro powers above, not on
+the SRAM views. Only a few cells were over the limit, and they were leaf
+buffers of the SRAM clock tree at the ends of rows in the cluster's pin
+channels, right against a macro's halo, with their neighbours. There the
+rail is fed from one side only, 3.4 um from the nearest M5 strap. The ECO
+stage now moves each driver of an SRAM clock pin 3 um clear of the halo,
+under the straps, and the top reads 1.10% on VDD and 1.17% on VSS (run
+r14). The partition reads 0.47%. ``checks/ir_share.py`` adds the two
+levels' drops on each rail.
