@@ -151,14 +151,15 @@ later the partition's run. Excerpt::
             error run: openroad exited with -15: no output; see .../timing/func/SS/audit.log
     ERROR exceptions, clocks, constrained (the same)
 
-We stopped the run's other checks after 3 h 10 min. The exceptions audit of
+The run's other checks were stopped after 3 h 10 min. The exceptions audit of
 shift mode at SS had run for an hour and written 66,430 lines, about 84 a
 minute, and the functional audit at SS waited behind it, with the SDC,
 constraint and clock checks, which read the same sessions. The stop ended
 these and the macros check's model of the partition as errors. The top's
-SDC, constraint, exception and clock checks have never reported in any
-run; the layout tool's own count of constraints that match nothing is 0
-at every stage, and the project's clock check (above) measures the trees.
+SDC, constraint, exception and clock checks have not reported on a routed
+top in any run. CI's early check passes the SDC and constraint checks on
+the placed top, the layout tool counts no constraint that matches nothing
+at any stage, and the project's clock check (above) measures the trees.
 
 The IR check's worst cell is now ``clkbuf_4_0_0_sram_clock_tree`` at
 (237.8, 161.2) um, 7.70 mV on VDD (1.10%) and 8.17 mV on VSS (1.17%). The

@@ -43,9 +43,10 @@ Closed in this state:
 - On the routed top of run r14 the sign-off command's checks that have
   reported pass but slack (excerpt below). The electrical check failed
   only on its pending row, which no longer matched a miss and is gone.
-  The SDC, constraint, exception and clock checks of the top have still
-  never reported: their audit sessions take about an hour each at the
-  top, and the run was stopped.
+  The SDC, constraint, exception and clock checks have not reported on a
+  routed top in any run: their audit sessions take about an hour each at
+  the top, and the run was stopped. CI's early check passes the first two
+  on the placed top.
 - The partition passes the sign-off command's routing check on its present
   layout: the second tiling of the check drops the markers of the first.
 - The router closes the top's route: 609 violations after the route stage,
@@ -119,7 +120,7 @@ FAIL  electrical   13 of 14: every slew and capacitance item passes; the
 OPEN  slack        39 of 42: setup/func/SS -101.8 ps, 1495 of 59941
                    endpoints; hold/shift/FF -4.5 ps, 2 endpoints;
                    output_hold/shift/FF -21.2 ps on scan_out[0]
-ERROR sdc, constrained, exceptions, clocks, macros: stopped by us after
+ERROR sdc, constrained, exceptions, clocks, macros: stopped after
       3 h 10 min, while the exceptions audit of shift mode at SS had run
       for an hour and the functional one waited; the macros check's model
       of the partition was being built
