@@ -176,25 +176,67 @@ because shift clocks both sides of the crossing with ``scan_clk``, the core
 side about 500 ps later than the ``hclk`` side.
 
 The routing check traces the wires and then checks the die in strips on
-two tilings, leaving out the false markers at the tiles' edges. It had checked
-the first strip (no marker) 60 minutes after it started and had not
-finished when this record was written. On the partition it passes (below).
-DRC was left out: a whole run of it takes about 13 hours at four cores.
+two tilings, leaving out the false markers at the tiles' edges. Its strips
+waited behind the audit sessions, and once those were stopped the check
+ended in 45 minutes::
+
+    FAIL  routing      6 of 7 items passed, 12991 s
+            fail pending/*: nothing fails under the pending row ibuf_top:routing: remove the row
+
+Every item of the check passes: the first tiling reported 665 markers and
+the second 308, and none of them stands. The pending row is gone. DRC was
+left out: a whole run of it takes about 13 hours at four cores.
+
+The run ended with::
+
+    FAIL  levels       0 of 1 items passed
+            fail ibuf_port: no run of its own has judged this GDS
+    OPEN  goals        2 of 3 items passed
+            fail bench_out_gbps: 1561.4 (at least 1600)
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL ibuf_top (not signed off): 18 passed; failed: macros, routing, clocks,
+      electrical, sdc, constrained, exceptions, levels; open: slack, goals; not run: drc
 
 Partition
 ---------
 
-The partition is unchanged since run r11. The sign-off command's routing
-check, run alone on it, passes (10 minutes at three cores)::
+The partition is unchanged since run r11. Its routing check, run alone
+first, passed in 10 minutes at three cores: the first tiling reported 275
+markers in four strips (end-of-line keep-out and spacing on M3 and M4,
+most), the second six, and none stands. The top's routing check of run
+r13 had been stopped during its first tiling, after four strips (103
+markers of the same kinds), so those markers were never judged.
 
-    PASS  routing      6 of 6 items passed, 590 s
-            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+The partition's whole run (``signoff run signoff/ibuf_port.toml -j 3``,
+81 minutes, after the crossing entry for ``scan_clk`` went in commit
+dae4259), excerpt::
 
-Its first tiling reported 275 markers in four strips (end-of-line keep-out
-and spacing on M3 and M4, most), its second tiling six, and the check
-passed. The top's routing check of run r13 had been stopped during its
-first tiling, after four strips (103 markers of the same kinds), so those
-markers were never judged.
+    PASS  lock, size, placement, structure, design, grid, equiv, lvs, crossings,
+          parasitics, corners, coverage, rtl, power, bench, routing, ir, gatesim,
+          drc, exceptions, clocks, constrained, sdc
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: chain_credit
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.000274 ns (at least 0), reg_budget[6] to reg_budget_q[6]$_DFF_P_/D
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    FAIL  record       12 of 13 items passed
+            fail listed: 7 figures are not in runs/signoff.csv (--record writes them)
+    SIGNOFF FAIL ibuf_port (not signed off): 23 passed; failed: electrical, record;
+      open: mutants, slack
+
+DRC ran on 65 of the die's 324 windows, the sign-off command's sample.
+``chain_credit`` goes straight into the AND of its register's synchronous
+reset. The record lacks the bench figures, which were added to the
+sign-off command's figures after run r09, and the run was made without
+``--record``. Hold is met by 4.7 ps, and the IR drop is 0.39% on VDD and
+0.47% on VSS.
+
+With both reports, ``checks/ir_share.py`` passes::
+
+    rail      partition %    top %    sum %  limit %  status
+    VDD             0.387    1.100    1.487      2.0  pass
+    VSS             0.469    1.167    1.637      2.0  pass
 
 CI
 --

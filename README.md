@@ -26,8 +26,8 @@ from here on an RTL change needs a reason from a report, a review or a
 failing test. The die outline that the partitions at 68% and the top's
 track budgets call for is 1,198.48 x 299.62 um (359,089 um2), 4:1 with its
 long edges east and west (derived in `doc/floorplan.rst`). Both levels go
-through routing and the ECO stage to GDS in every build, route with no
-violation that the router reports, and are extracted. Neither level meets
+through routing and the ECO stage to GDS in every build, pass the sign-off
+command's routing check, and are extracted. Neither level meets
 640 ps at SS after routing. Every open item stands in `signoff/pending`
 with its reason.
 
@@ -40,15 +40,23 @@ Closed in this state:
   VDD and 1.17% on VSS against 1.2%, where run r13 read 1.32% and 1.40%),
   its slew check passes in every mode and corner (21 pins over in run r13),
   and setup at SS went from -109 to -101.8 ps by the sign-off timer.
-- On the routed top of run r14 the sign-off command's checks that have
-  reported pass but slack (excerpt below). The electrical check failed
+- On the routed top of run r14 every sign-off check that ran to its end
+  passes but slack (excerpt below). The electrical check failed
   only on its pending row, which no longer matched a miss and is gone.
   The SDC, constraint, exception and clock checks have not reported on a
   routed top in any run: their audit sessions take about an hour each at
   the top, and the run was stopped. CI's early check passes the first two
   on the placed top.
-- The partition passes the sign-off command's routing check on its present
-  layout: the second tiling of the check drops the markers of the first.
+- The sign-off command's routing check passes at both levels (run r14):
+  it checks the die in strips on two tilings, and the markers of the
+  first tiling (665 at the top, 275 in the partition) do not stand.
+- The partition's whole sign-off run on its present layout (run r14)
+  passes 23 checks in both modes, DRC on its sampled windows, routing, IR,
+  clocks, SDC, constraints and exceptions among them. It fails on one
+  port without a buffer (`chain_credit`) and on its record, and misses
+  setup by 0.27 ps and the mutants bar by one (25 of 30).
+- The IR drops of both levels add up to 1.49% on VDD and 1.64% on VSS
+  against 2.0% (`checks/ir_share.py` on the two runs' reports).
 - The router closes the top's route: 609 violations after the route stage,
   none after the ECO stage's first round, and none after its second.
 - Flat timing of the whole chip and the clock targets across the hierarchy
@@ -93,12 +101,12 @@ Open:
   shift the partitions' registers come about 650 ps after the top's
   through their own scan clock trees, which the partitions' views do not
   show to the top's sign-off.
-- The sign-off command's routing check at the top had not finished when
-  this state was written (it checks the die in strips, and a whole run
-  takes several hours), and the top's DRC has not run: a whole run takes
-  about 13 hours at four cores.
-- The partition misses setup by 0.27 ps on one input in its last sign-off
-  timing run (r11), and by 6.5 ps on an arbiter path by the layout tool.
+- The top's DRC has not run: a whole run takes about 13 hours at four
+  cores.
+- The partition misses setup by 0.27 ps on one input in its whole sign-off
+  run (r14), and by 6.5 ps on an arbiter path by the layout tool. Its input
+  `chain_credit` meets a gate with no buffer, its mutants reach 25 of 30
+  against 26 needed, and runs/signoff.csv lacks its bench figures.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
 - The bench's eleven runs took 47 s in the sign-off command on a machine
   busy with other runs, against the 40 s budget; they have not been timed
@@ -126,7 +134,10 @@ ERROR sdc, constrained, exceptions, clocks, macros: stopped after
       of the partition was being built
 ```
 
-The routing check of that run went on after the stop (below).
+The routing check of that run went on after the stop and passed on its
+items (it failed only on the pending row, which is gone). `levels` fails,
+since the partition has not passed a whole run of its own, and `goals` is
+open on the output rate.
 
 Figures below come from run r14: the build of both levels at commit 6265b56
 (eight threads, as in CI; the partition and the top up to its route are
@@ -141,7 +152,7 @@ where a run record is named.
 | 60 two-beat packets queued on one VL, one port | line rate, 400 Gb/s | 400.0 Gb/s | met |
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
-| core clock at SS, partition routed | 640 ps | -0.27 ps on one input in the sign-off run, hold at FF met by 4.7 ps (r11); -6.5 ps by the layout tool after the ECO stage | open |
+| core clock at SS, partition routed | 640 ps | -0.27 ps on one input in the sign-off run, hold met by 4.7 ps (whole run, r14); -6.5 ps by the layout tool after the ECO stage | open |
 | core clock at SS, top | 640 ps; placed within 32 ps | -49.0 ps placed, -104.0 ps after the tree, -282.8 ps globally routed (setup not repaired), -97.0 ps after the ECO stage by the layout tool; sign-off timer on the extracted top: -101.8 ps at SS on 1,495 of 59,941 endpoints, TT and FF met | open |
 | partition cells | about 62,000 | 87,458 synthesized, 107,077 routed (r09) | over the plan, under the 124,000 ceiling |
 | top's own cells | about 36,000, ceiling 72,000 | 99,881 synthesized | open: over the ceiling, under the size check's 108,000 |
@@ -151,10 +162,10 @@ where a run record is named.
 | SLVT share | at most 32% | 7.3% partition and 29.5% top, placed | met |
 | hold buffers | under 7% of cell area | 2.65% partition, 8.45% top, routed | open at the top |
 | scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one on the routed netlists | met |
-| top's detailed route | no violation | 609 router violations after the route stage, none after the ECO stage's two rounds; the sign-off command's routing check had not finished | met by the router |
+| top's detailed route | no violation | 609 router violations after the route stage, none after the ECO stage's two rounds; the sign-off command's routing check passes | met |
 | SRAM clock plan | -60 ps at SS, within 15 ps | -73.1 to -100.6 ps (data SRAMs), -84.1 to -101.5 ps (link SRAMs) against the chip's mean, flat at SS | open |
 | clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 584.6 ps, chip skew 134.7 ps (101.0 ps at FF), partition skew 29.3 ps, flat at SS | open: chip skew |
-| static IR drop | 0.8% partition, 1.2% top | 0.47% partition (VSS, run r13); top 1.10% VDD and 1.17% VSS (run r14) | met |
+| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.39% VDD and 0.47% VSS, top 1.10% VDD and 1.17% VSS, together 1.64% at most (run r14) | met |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 14 of 20 in the sign-off run of r14, with the bench of 2f2b534 | met |
 | coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (r09 partition run) | met |
 
