@@ -41,12 +41,13 @@ Closed in this state:
   its slew check passes in every mode and corner (21 pins over in run r13),
   and setup at SS went from -109 to -101.8 ps by the sign-off timer.
 - On the routed top of run r14 every sign-off check that ran to its end
-  passes but slack (excerpt below). The electrical check failed
-  only on its pending row, which no longer matched a miss and is gone.
-  The SDC, constraint, exception and clock checks have not reported on a
-  routed top in any run: their audit sessions take about an hour each at
-  the top, and the run was stopped. CI's early check passes the first two
-  on the placed top.
+  passes but slack, the output rate goal and the levels check, which
+  waits for the partition's own pass (excerpt below). The electrical check
+  failed only on its pending row, which no longer matched a miss and is
+  gone. The SDC, constraint, exception and clock checks have not reported
+  on a routed top in any run: their audit sessions take about an hour
+  each at the top, and they were stopped. CI's early check passes the
+  first two on the placed top.
 - The sign-off command's routing check passes at both levels (run r14):
   it checks the die in strips on two tilings, and the markers of the
   first tiling (665 at the top, 275 in the partition) do not stand.
@@ -128,10 +129,10 @@ FAIL  electrical   13 of 14: every slew and capacitance item passes; the
 OPEN  slack        39 of 42: setup/func/SS -101.8 ps, 1495 of 59941
                    endpoints; hold/shift/FF -4.5 ps, 2 endpoints;
                    output_hold/shift/FF -21.2 ps on scan_out[0]
-ERROR sdc, constrained, exceptions, clocks, macros: stopped after
-      3 h 10 min, while the exceptions audit of shift mode at SS had run
-      for an hour and the functional one waited; the macros check's model
-      of the partition was being built
+ERROR sdc, constrained, exceptions, clocks, macros: their sessions were
+      stopped after 3 h 10 min, when the exceptions audit of shift mode at
+      SS had run for an hour and the functional one waited, and the macros
+      check's model of the partition was being built
 ```
 
 The routing check of that run went on after the stop and passed on its
