@@ -238,6 +238,14 @@ With both reports, ``checks/ir_share.py`` passes::
     VDD             0.387    1.100    1.487      2.0  pass
     VSS             0.469    1.167    1.637      2.0  pass
 
+Bench time
+----------
+
+With nothing else on the machine (load under 2), ``signoff run
+signoff/ibuf_top.toml --only bench`` passed 20 of 20 items, and its figure
+``rtl_simulation_s`` gives 33.5 s for the eleven runs, against the 40 s
+budget. Inside the whole run above, with the machine busy, they took 47 s.
+
 CI
 --
 

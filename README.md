@@ -72,6 +72,8 @@ Closed in this state:
   of one column pair (`+test=few_banks`).
 - Coverage over all runs: 99.8% of lines and 97.9% of branches (run r09),
   and the coverage check passes on the top.
+- The bench's eleven runs take 33.5 s together in the sign-off command on
+  a quiet machine, against the 40 s budget (47 s with the machine busy).
 - CI passed all 12 steps on commit 91ba5b8 in a trial from a fresh clone
   with an empty HOME (about 75 minutes).
 
@@ -109,9 +111,6 @@ Open:
   `chain_credit` meets a gate with no buffer, its mutants reach 25 of 30
   against 26 needed, and runs/signoff.csv lacks its bench figures.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
-- The bench's eleven runs took 47 s in the sign-off command on a machine
-  busy with other runs, against the 40 s budget; they have not been timed
-  on a quiet machine since the cuts of run r13 (36.7 s before them).
 - The top's own cells (99,881 synthesized) are over the plan's 72,000
   ceiling.
 - Weaknesses found by probes and reading, which no run shows, are listed
