@@ -259,7 +259,13 @@ Next
 * Delay the top's register tree by about 28 ps against the trunk to the
   partitions, which would bring the chip's skew under 120 ps, the SRAMs to
   their planned offset, and some of the hold buffers on the partitions'
-  inputs back. It changes every stage from the tree on, and the top's
-  route has followed such changes loosely.
+  inputs back. A trial put two delay buffers (BUFx2, about 15 ps each)
+  between the top's clock mux and its tree, with the SRAM tree following
+  as before. It reached -102.0 ps after the tree stage (-104.0 here) and
+  -342.7 ps on global routes (-282.8), and its route did not close: 1,167
+  violations after the route stage and 876 after the ECO stage, so it
+  was not extracted and is not in. The top's route follows changes from
+  the tree stage on loosely, and the congestion at the cluster's pin
+  channels has to come down first.
 * Repair hold in shift mode at the top in the ECO stage (two AHB
   registers, ``scan_out[0]``).
