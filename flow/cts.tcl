@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source tools/pnr_hooks.tcl
+source flow/port_buffers.tcl
 read_corner_libraries
 read_db $build/5_place.odb
 read_timing
@@ -179,8 +180,10 @@ report_clock_latency -digits 1 >> $build/reports/cts_tree.txt
 # Setup first at the slow corner, then hold at both, with a margin for the
 # flat timing of the whole chip.
 set_repair_price cts
+hold_port_buffers 1
 repair_timing -setup -max_utilization $repair_utilization {*}[setup_moves]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+hold_port_buffers 0
 detailed_placement
 check_placement
 global_connect

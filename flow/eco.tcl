@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source tools/pnr_hooks.tcl
+source flow/port_buffers.tcl
 open_stage_corners 8_route
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,8 +28,10 @@ extract_or_estimate
 remove_fillers
 global_route -start_incremental
 set_repair_price eco
+hold_port_buffers 1
 repair_timing -setup -max_utilization $repair_utilization -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+hold_port_buffers 0
 detailed_placement
 global_route -end_incremental -allow_congestion
 set bottom_layer [lindex [split $signal_layers -] 0]
@@ -102,7 +105,9 @@ if {[info exists sram_clock_edge_gap] && [extract_or_estimate]} {
   }
   global_route -start_incremental
   keep_sram_clock_drivers_off_edges
+  hold_port_buffers 1
   repair_slew_on_wires
+  hold_port_buffers 0
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
@@ -133,9 +138,11 @@ if {[info exists sram_clock_edge_gap] && [extract_or_estimate]} {
 # worse. On the routed top of run r13 one round took setup from -123.6 to
 # -105.9 ps and hold from -1.3 to +4.9 ps, for 947 changed cells.
 if {[info exists routed_repair_rounds] && [extract_or_estimate]} {
+  hold_port_buffers 1
   repair_on_routed_wires $routed_repair_rounds $hold_margin \
     [list -ext_model_file $platform/rcx_patterns.rules] \
     [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer {*}[route_options]]
+  hold_port_buffers 0
   detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
 }
 

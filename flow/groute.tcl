@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source tools/pnr_hooks.tcl
+source flow/port_buffers.tcl
 open_stage_corners 6_cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,12 +23,14 @@ estimate_parasitics -global_routing
 # congestion skips design-rule and setup repair here: at the top they drew
 # 205,618 buffers from repair_design.
 global_route -start_incremental
+hold_port_buffers 1
 if {![info exists groute_setup_repair] || $groute_setup_repair} {
   repair_design
   set_repair_price groute
   repair_timing -setup -max_utilization $repair_utilization {*}[setup_moves]
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+hold_port_buffers 0
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/groute_congestion_final.rpt
 check_placement
