@@ -19,7 +19,64 @@ proc extract_or_estimate {} {
   }
   return 1
 }
-extract_or_estimate
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+
+# CLOSING THE ROUTE
+# Where the router stops with violations, most of them stand in the link
+# SRAM cluster, and shorts among them stop extraction. The nets named in the
+# router's report are routed again from global route, which took the top of
+# run r15 from 680 violations to none in one call, where the same router
+# left with all of them had stopped after four rounds.
+proc nets_in_violations {report} {
+  set names {}
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach word [lrange $line 1 end] {
+      if {[regexp {^net:(.*)$} $word -> name] && $name ni {VDD VSS}} {
+        dict set names [string map {\\ {}} $name] 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+
+proc close_route {report attempts} {
+  global block bottom_layer top_layer
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set nets {}
+    foreach name [nets_in_violations $report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+    if {[llength $nets] == 0} {
+      return
+    }
+    puts "eco: $attempt. [llength $nets] nets in violations routed again"
+    global_route -start_incremental
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $report -droute_end_iter 64 -verbose 1 {*}[route_options]
+  }
+}
+
+if {![extract_or_estimate]} {
+  file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
+  close_route $build/reports/eco_drc.rpt 3
+  extract_or_estimate
+}
 
 # REPAIR ON EXTRACTED WIRES
 # The last setup and hold misses are mended on the routed database. Fill
@@ -34,10 +91,9 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilizati
 hold_port_buffers 0
 detailed_placement
 global_route -end_incremental -allow_congestion
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}[route_options]
+close_route $build/reports/eco_drc.rpt 3
 check_antennas -report_file $build/reports/eco_antenna.txt
 
 # SECOND ROUND, ON THE CLOSED ROUTE
@@ -130,6 +186,7 @@ if {[info exists sram_clock_edge_gap] && [extract_or_estimate]} {
   global_route -end_incremental -allow_congestion
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}[route_options]
+  close_route $build/reports/eco_drc.rpt 3
   check_antennas -report_file $build/reports/eco_antenna.txt
 }
 
