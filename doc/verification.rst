@@ -81,11 +81,16 @@ run                                 what it covers
                                     lowered below use in mid-traffic, a quota moved between VLs
                                     while the first still holds credit, and a quota moved off a
                                     VL after its link restart with its blocks still in use
-                                    (``tests/cases/quota.hex``)
+                                    (``tests/cases/quota.hex``). Last, a flow-control packet
+                                    behind ABR on VL 2 of port 0 lifts QUOTA_CHARGE above
+                                    QUOTA_LIMIT, where a lower quota must still be accepted and
+                                    a higher one refused
 ``+test=arbitration``               both VLArbitration tables, weight 0 entries, a weight above
                                     64, VLs at or above DATA_VLS and the high-priority limit,
-                                    checked as the order of head requests. A table entry is the
-                                    last register written before the traffic
+                                    checked as the order of head requests. Each table has its
+                                    last entry in entries 40 to 47, so that a move past an
+                                    entry crosses empty groups. A table entry is the last
+                                    register written before the traffic
 ``+test=resets +seed=1``            from a random start state, every reset at its minimum
 ``+verilator+rand+reset+2``         length: each receive reset alone in each of the six rx
                                     cycles from a start beat onwards, ``hresetn`` in each of
@@ -587,6 +592,73 @@ of packets over 255 beats (the bench's packet table holds 8 bits of beats),
 a cut with no block folded into a waiting flow-control record, and rare
 steps of the arbiter's high-priority count, the prefetch counts and the
 walker's hold queue.
+
+Partition draw
+^^^^^^^^^^^^^^
+
+The mutants check of ``ibuf_port`` applies its draw to ``dut.u_port0``. In
+run r14 it caught 25 of 30 over all modules, one short of the bar, and 16 of
+20 in control logic. Two of the five survivors needed only a sharper case:
+
+* The lower-quota flag of the register page stuck at 0
+  (``rtl/ibuf_port_regs.sv`` line 210). A lower quota then goes through the
+  refusal check, which can refuse it only while the charges stand above
+  QUOTA_LIMIT. A flow-control packet behind ABR brings them there, because
+  it raises its VL's commitment by the difference. ``quota`` now ends with
+  such a packet on VL 2 of port 0, after VL 3 has lost blocks so that the
+  credit the transmitters hold stays within the limit. A lower quota on VL 4
+  must then complete OKAY and a higher one ERROR.
+* Bit 5 of the high table's mask of groups after the candidate stuck at 0
+  (``rtl/ibuf_vl_arbiter.sv`` line 260). A move past an entry in entries 0
+  to 39 then skips entries 40 to 47, and no table of ``arbitration`` had an
+  entry there. The high table's third entry moved from 3 to 43 with VL 0 in
+  place of VL 5, and the low table's entry 7 to 45 with VL 1 in place of
+  VL 0. Each now names a VL other than the one the table serves after
+  wrapping, since with the same VL the order of requests does not change.
+
+Scratch copies of the RTL with each fault in all four ports fail in the new
+cases and pass in the old ones:
+
+==============================================  ===========================================
+fault in a scratch copy                         first failure
+==============================================  ===========================================
+lower-quota flag stuck at 0                     ``quota``: ``write 1210 = 00000030:
+                                                response ERROR, expected OKAY``
+group 5 dropped from the high table's mask of   ``arbitration``: ``port 0: request 10 of
+groups after the candidate                      the arbitration sequence on VL 5, expected
+                                                VL 0``
+==============================================  ===========================================
+
+The arbiter fault was run in the four-state simulator with assertions
+dropped, because the mutants check reads the RTL without them. With
+assertions on, the RTL's own check of the entry mask
+(``rtl/ibuf_vl_arbiter.sv`` line 316) stops the run first, in the old
+cases too. The mutants check itself caught both mutants with the same
+lines.
+
+The other three survivors cannot be seen at the ports:
+
+* ``blocks_of`` adding 62 instead of 63 (``rtl/ibuf_pkg.sv`` line 70) differs
+  only for a byte count of 1 modulo 64. A committed packet has
+  ``4*PktLen + 2`` bytes and a discard is counted in whole blocks, so no
+  descriptor holds such a count.
+* The clock of the fc bad counter's gate inverted. The counter then steps
+  half a cycle early, which a read could show only in the cycle of a count,
+  where either value is correct.
+* Bit 5 of VL 1's clamped room for a second free in consecutive cycles
+  (``rtl/ibuf_credit.sv`` line 43). It lowers FCCL by 32 for the one cycle
+  after the second free. Reading the credit pipeline, we found no case that
+  sends it, because that value is behind the last update sent and the next
+  cycle has the right one. Only the first update after the VL turns valid
+  could carry it, and no run was aimed at that cycle.
+
+With both cases the draw catches 27 of 30 over all modules (90%) and still
+16 of 20 in control logic (80%). The four control survivors are those of
+run r14. The new accesses add about 0.1 s to each of ``quota`` and
+``arbitration``, measured with one bench binary on the old and new cases.
+The bench check of the sign-off command then gave ``rtl_simulation_s`` 38.8
+for the eleven runs, with the machine's load near 9, where the quiet
+measurement of run r14 gave 33.5.
 
 Checks on the layout
 --------------------

@@ -447,6 +447,7 @@ def quota_script(pool, rng):
     s.read(m.REG_QUOTA_CHARGE)
 
     quota_moves(s, rng)
+    lowered_over_limit(s)
 
     # every port and VL at the end
     for port in range(m.PORTS):
@@ -501,6 +502,47 @@ def quota_moves(s, rng):
     s.read(m.REG_QUOTA_CHARGE)
 
 
+def lowered_over_limit(s):
+    # CHARGES ABOVE THE LIMIT
+    # A flow-control packet behind ABR raises its VL's commitment by the difference,
+    # so the charges pass QUOTA_LIMIT without a quota write. A lower quota must still
+    # be accepted there. VL 3 loses blocks first, so that the credit the transmitters
+    # hold together stays within the limit.
+    block = s.block
+    port = block.ports[0]
+    stale = m.QUOTA_LIMIT - block.quota_charge() + 4
+    lost = transmitter_credit(block) + stale - m.QUOTA_LIMIT + 4
+    count = port.tx_blocks[2]
+    s.skip(0, 3, lost)
+    s.flow_control(0, 2, fctbs=(count - stale) % 4096)
+    s.quiet()
+    assert block.quota_charge() > m.QUOTA_LIMIT
+    assert transmitter_credit(block) <= m.QUOTA_LIMIT
+    s.read(m.REG_QUOTA_CHARGE)
+    low = port.vls[4].quota - 4
+    assert s.write(m.reg_quota(0, 4), low)
+    assert not s.write(m.reg_quota(0, 4), low + 1)
+
+    # back in step
+    s.flow_control(0, 2, fctbs=count)
+    s.flow_control(0, 3)
+    s.quiet()
+    assert s.write(m.reg_quota(0, 4), low + 4)
+    s.check_credit(0, 3)
+    s.read(m.REG_QUOTA_CHARGE)
+
+
+def transmitter_credit(block):
+    """Credit that the transmitters of all valid VLs hold together."""
+    total = 0
+    for port in block.ports:
+        for vl, lane in enumerate(port.vls):
+            credit = (lane.last - port.tx_blocks[vl]) % 4096
+            if lane.valid and credit <= 2048:
+                total += credit
+    return total
+
+
 def read_only_writes(s):
     """Writes to read-only registers, which complete OKAY and change nothing."""
     for addr in (m.REG_ID, m.REG_FREE_BLOCKS, m.reg_credit(0, 0), m.reg_in_use(1, 2),
@@ -512,9 +554,10 @@ def read_only_writes(s):
 # ARBITRATION
 
 ARB_LIMIT = 1
-ARB_HIGH = {1: (5, 20), 2: (3, 12), 3: (5, 4)}
+# Each table ends in entries 40 to 47, so that a move past an entry crosses empty groups.
+ARB_HIGH = {1: (5, 20), 2: (3, 12), 43: (0, 4)}
 ARB_LOW = {0: (0, 3), 1: (1, 5), 2: (9, 10), 3: (3, 2), 4: (7, 64), 5: (4, 0),
-           6: (6, 6), 7: (0, 1), 9: (2, 70)}
+           6: (6, 6), 9: (2, 70), 45: (1, 1)}
 ARB_QUOTAS = {0: 44, 1: 52, 2: 100, 3: 52, 4: 0, 5: 64, 6: 52, 7: 52}
 ARB_FIRST = m.WALK_QUEUE + 4  # one-block packets on VL 7 that fill the request window
 ARB_SECOND = {2: (12, 8), 5: (10, 6), 0: (10, 1), 1: (8, 2), 3: (6, 1), 6: (6, 3)}
