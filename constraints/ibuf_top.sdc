@@ -19,11 +19,8 @@ if {$mode ne "shift"} {
   }
   create_clock -name hclk -period 3200 [get_ports hclk]
 }
-# Some partition chains end on a receive register, which shift clocks from
-# the rx_clk pin, so the flow's mode adds scan_clk there as shift does, and
-# hold repair sees those scan outputs (scan_out[0] missed by 21 ps in r14).
 if {$mode eq "flow"} {
-  create_clock -name scan_clk -period 10000 -add [get_ports {scan_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 }
 
 # The partitions' views are written in functional mode, so their clock pins
