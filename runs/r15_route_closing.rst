@@ -1,0 +1,140 @@
+Run r15: port buffers held through repair, the route closed by rerouting
+=========================================================================
+
+The partition's whole sign-off run of run r14 failed on one port without a
+buffer (``chain_credit``), missed setup by 0.27 ps and the mutants bar by
+one mutant, and the top missed output hold in shift mode by 21 ps on
+``scan_out[0]``. We read the databases of every stage before changing
+anything.
+
+Causes
+------
+
+``chain_credit`` had a port buffer after placement and a hold buffer in
+front of it after the clock tree. Setup repair at global route took both out
+with its unbuffer move, since the path from the pin to the register's reset
+AND had slack to lose. No later stage puts a buffer back.
+
+The path to ``scan_out[0]`` starts at ``u_port0``'s ``rx_clk`` pin: the
+partition's chain 0 ends on a receive register, which shift clocks from the
+rx_clk pins. The flow's mode had ``scan_clk`` only on its own port, so the
+flow never timed that output in shift and did not repair its hold.
+
+The top's FF hold on two AHB read data registers in shift (-4.5 ps at
+sign-off) was +5.0 ps in the flow's own report of run r14. The capture clock
+runs through 28 buffers of the scan clock tree and reaches the register
+10 ps later in the sign-off timer than in the flow. We first suspected the
+vias, which the technology LEF gives no resistance, but the platform's RC
+script, which the flow sources with its constraints, already sets every cut
+layer (17.2 ohm on V1 to V3), and a flow extraction with and without a
+second setting gave the same SPEF byte for byte. The difference was not
+found.
+
+Fixes
+-----
+
+* The flow holds the buffers that input ports drive untouched while the
+  tree, global route and ECO stages repair, and releases them after
+  (``flow/port_buffers.tcl``). The partition now keeps a buffer on
+  ``chain_credit``, and its 384 port buffers stay in every stage.
+* The flow's mode puts ``scan_clk`` on the four rx_clk pins as well, as
+  shift does (``constraints/ibuf_top.sdc``), so that hold repair sees the
+  scan outputs of chains that end on receive registers.
+* The ECO stage routes again, from global route, the nets that the
+  router's report names, up to three times, where the route stage or the
+  first repair leaves violations (``flow/eco.tcl``).
+* The bench's quota and arbitration scripts catch two more mutants of the
+  partition's draw (``doc/verification.rst``, Partition draw).
+
+Closing the top's route
+-----------------------
+
+With the partition's new views the top changed from the tree on, as any
+change there does. Three trials of the tree and global route stages at four
+threads, from the same placement, showed that none of the three changes
+alone moved the top back to the figures of run r14:
+
+=================================================  ======  =======
+trial (four threads)                               tree    global
+                                                           route
+=================================================  ======  =======
+run r14 (eight threads, old partition views)       -104.0  -282.8
+this build (eight threads)                         -111.1  -340.4
+port buffers free at the top                       -109.6  -386.3
+flow mode's constraints of run r14                 -107.3  -356.2
+both                                               -113.9  -435.7
+=================================================  ======  =======
+
+The route stage then stopped with 680 violations after four rounds, most
+of them in the link SRAM cluster between x = 540 and 660 um, and shorts
+among them stopped extraction. The ECO stage's first repair, on global
+route estimates, changed 23,717 nets, and the router left 823 violations
+after it. Two trials from the routed database:
+
+* Routing again the 470 nets that the route stage's report names took the
+  route to no violations in one call (ten passes of the router).
+* Routing again every signal net with a pin in the 50 um squares that held
+  20 violations or more (58,282 nets) left 1,269.
+
+The first is now a step of the ECO stage, before extraction and after each
+reroute of the stage. In this build it ran three times: 467 nets after the
+route stage (none left), 596 after the first repair (837 violations, none
+left), and not at all after the second round, which closed by itself.
+The rounds of repair on the extracted wires then kept one round and undid
+the second for too little gain.
+
+=========================================  ========  ========
+top, layout tool at SS                     run r14   run r15
+=========================================  ========  ========
+placed WNS, ps                             -49.0     +0.9
+after the tree, ps                         -104.0    -111.1
+global route, ps                           -282.8    -340.4
+router violations after the route stage    609       680
+router violations after the ECO stage      0         0
+WNS after the ECO stage, ps                -97.0     -98.9
+hold after the ECO stage, ps               +4.7      +5.0
+cell area after the ECO stage, um2         210,255   212,776
+=========================================  ========  ========
+
+The placed top now meets 640 ps at SS by the layout tool (+0.9 ps): the
+flow mode's extra clock on the rx_clk pins changed what the placer's timing
+weights saw. Synthesis and the scan stage are byte for byte those of run
+r14.
+
+Scan outputs in the flow's mode
+-------------------------------
+
+Flat timing of that build missed the functional mode's 3,200 ps bound on
+``scan_out[24]`` by 458 ps. Its path starts at a receive register at the
+end of ``u_port3``'s first chain, on the east edge, and crosses the die to
+the pin on the west edge through 48 repeaters. Placement had sized them
+BUFx8, and the tree stage's repair shrank them to BUFx2 (3,658 ps at SS),
+since the flow's mode now asked for hold on that output and had no bound
+on its setup. The flow's mode now also takes the functional mode's bounds
+on the scan ports (``set_max_delay 3200 -ignore_clock_latency``), and the
+top was built again from placement.
+
+Partition
+---------
+
+The partition changed from its tree stage on. The layout tool reads -8.1 ps
+after the ECO stage on arbiter paths (-6.5 ps in run r11) and hold +4.2 ps.
+Its whole sign-off run (``signoff run signoff/ibuf_port.toml --record -j
+5``, 51 minutes, on the build of commit 3c2214e with the bench of commit
+f0e2fa5) passes every check::
+
+    PASS  lock, size, placement, structure, design, grid, crossings, lvs,
+          equiv, bench, electrical, parasitics, corners, rtl, coverage,
+          routing, power, exceptions, constrained, clocks, sdc, ir,
+          gatesim, drc
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+            all 90 % (at least 85), 27 of 30 caught
+            control 80 % (at least 70), 16 of 20 caught
+    N/A   rebuilt, frozen, antenna, macros, levels, goals, faults
+    N/A   record       18 figures were written to runs/signoff.csv
+    figures: setup_slack_ns=0.003378 hold_slack_ns=0.005743 power_mw=38.137
+    SIGNOFF PASS ibuf_port: 26 passed
+
+DRC ran on 65 of the die's 324 windows, the sign-off command's sample. The
+IR drop is 0.39% on VDD and 0.47% on VSS against 0.8%.
