@@ -48,3 +48,11 @@ r13,ibuf_top,global route,93657ed,-282.8,-407637.4,-0.3,,,,,r13_cluster_strip.rs
 r13,ibuf_top,route,93657ed,-286.4,-291784.2,5.6,,609,,,r13_cluster_strip.rst
 r13,ibuf_top,eco (repaired on global route estimates),93657ed,-123.6,-44560.7,-1.3,,0,,210248,r13_cluster_strip.rst
 r14,ibuf_top,eco (second round on the extracted wires of the closed route),6265b56,-97.0,-47177.9,4.7,,0,,210255,r14_routed_repair.rst
+r15,ibuf_port,eco (input-port buffers held through repair),3c2214e,-8.1,-20.3,4.2,,0,87458,19880,r15_route_closing.rst
+r15,ibuf_top,eco (flow mode with scan_clk on the rx_clk pins; nets in violations routed again),3c2214e,-98.9,-41232.9,5.0,,0,,212776,r15_route_closing.rst
+r15,ibuf_top,eco (as above with the scan ports bounded in the flow mode; not committed),3c2214e,-227.5,-48189.0,4.2,,0,,209608,r15_route_closing.rst
+r15,ibuf_top,place+repair (flow mode of run r14),e846642,-49.0,-4426.0,,,,,,r15_route_closing.rst
+r15,ibuf_top,tree,e846642,-110.3,-21803.8,3.9,,,,207337,r15_route_closing.rst
+r15,ibuf_top,global route,e846642,-391.2,-429359.2,-5.6,,,,208311,r15_route_closing.rst
+r15,ibuf_top,route,e846642,-402.1,-328066.8,0.2,,506,,208311,r15_route_closing.rst
+r15,ibuf_top,eco (nets in violations routed again),e846642,-154.2,-92002.5,-7.4,,0,,211685,r15_route_closing.rst
