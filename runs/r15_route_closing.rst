@@ -50,7 +50,8 @@ Closing the top's route
 -----------------------
 
 With the partition's new views the top changed from the tree on, as any
-change there does. Three trials of the tree and global route stages at four
+change there does. The first build of the top also had the flow's mode
+change above. Three trials of the tree and global route stages at four
 threads, from the same placement, showed that none of the three changes
 alone moved the top back to the figures of run r14:
 
@@ -77,15 +78,15 @@ after it. Two trials from the routed database:
   20 violations or more (58,282 nets) left 1,269.
 
 The first is now a step of the ECO stage, before extraction and after each
-reroute of the stage. In this build it ran three times: 467 nets after the
+reroute of the stage. In that build it ran three times: 467 nets after the
 route stage (none left), 596 after the first repair (837 violations, none
 left), and not at all after the second round, which closed by itself.
 The rounds of repair on the extracted wires then kept one round and undid
 the second for too little gain.
 
-=========================================  ========  ========
-top, layout tool at SS                     run r14   run r15
-=========================================  ========  ========
+=========================================  ========  ==========
+top, layout tool at SS                     run r14   first build
+=========================================  ========  ==========
 placed WNS, ps                             -49.0     +0.9
 after the tree, ps                         -104.0    -111.1
 global route, ps                           -282.8    -340.4
@@ -94,11 +95,11 @@ router violations after the ECO stage      0         0
 WNS after the ECO stage, ps                -97.0     -98.9
 hold after the ECO stage, ps               +4.7      +5.0
 cell area after the ECO stage, um2         210,255   212,776
-=========================================  ========  ========
+=========================================  ========  ==========
 
-The placed top now meets 640 ps at SS by the layout tool (+0.9 ps): the
-flow mode's extra clock on the rx_clk pins changed what the placer's timing
-weights saw. Synthesis and the scan stage are byte for byte those of run
+That first build placed at +0.9 ps by the layout tool: the flow mode's
+extra clock on the rx_clk pins changed what the placer's timing weights
+saw. Synthesis and the scan stage are byte for byte those of run
 r14.
 
 Scan outputs in the flow's mode
@@ -112,7 +113,42 @@ BUFx8, and the tree stage's repair shrank them to BUFx2 (3,658 ps at SS),
 since the flow's mode now asked for hold on that output and had no bound
 on its setup. The flow's mode now also takes the functional mode's bounds
 on the scan ports (``set_max_delay 3200 -ignore_clock_latency``), and the
-top was built again from placement.
+top was built again from placement. It placed at -81.8 ps, closed its route
+in the ECO stage, and ended at -227.5 ps, on a path from bank 0's link
+write queue into its free list and on ``scan_out[30]`` against the new
+bound (-111.3 ps).
+
+Both changes to the flow's mode came out again, so the top places exactly
+as in run r14 (-49.0 ps). Its scan_out[0] output hold in shift stays open.
+
+The build taken
+---------------
+
+==================================================  ========  ==========
+top, layout tool at SS                              run r14   this build
+==================================================  ========  ==========
+placed WNS, ps                                      -49.0     -49.0
+after the tree, ps                                  -104.0    -110.3
+global route, ps                                    -282.8    -391.2
+router violations after the route stage             609       506
+router violations after the ECO stage               0         0
+WNS after the ECO stage, ps                         -97.0     -154.2
+hold after the ECO stage, ps                        +4.7      -7.4
+cell area after the ECO stage, um2                  210,255   211,685
+==================================================  ========  ==========
+
+Here the reroutes did not converge at first. After the route stage they
+went from 506 violations to 891, 1,019 and 2,912, so the first repair again
+worked on global route estimates and left 1,712. The next three reroutes
+took those to 4,771, 386 and none. The second round and three rounds of
+repair on the extracted wires followed, all kept, and hold ended at
+-7.4 ps on two outputs of ``u_port2`` into the write stations' check bits.
+The worst setup paths are the read crossbar's valid-to-data hop (-154.2 ps)
+and the walkers into the link SRAMs' read addresses (-146 ps).
+
+The stage's result follows small changes closely: the same stage on the
+three builds above ended at -98.9, -227.5 and -154.2 ps. A reroute of the
+named nets is no cure for the cluster's congestion, which stays the cause.
 
 Partition
 ---------
