@@ -427,5 +427,6 @@ channels, right against a macro's halo, with their neighbours. There the
 rail is fed from one side only, 3.4 um from the nearest M5 strap. The ECO
 stage now moves each driver of an SRAM clock pin 3 um clear of the halo,
 under the straps, and the top reads 1.10% on VDD and 1.17% on VSS (run
-r14). The partition reads 0.47%. ``checks/ir_share.py`` adds the two
-levels' drops on each rail.
+r14), and 1.07% and 1.13% on the build of run r15. The partition reads
+0.39% and 0.47%. ``checks/ir_share.py`` adds the two levels' drops on each
+rail.
