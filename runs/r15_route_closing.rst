@@ -174,3 +174,91 @@ f0e2fa5) passes every check::
 
 DRC ran on 65 of the die's 324 windows, the sign-off command's sample. The
 IR drop is 0.39% on VDD and 0.47% on VSS against 0.8%.
+
+Sign-off command on the routed top
+----------------------------------
+
+``signoff run signoff/ibuf_top.toml --record -j 10 --only`` with every
+check but DRC and the SDC, constraint, exception and clock audits, on the
+build of commit e846642 (2 h 35 min, beside a CI trial). Excerpt::
+
+    PASS  lock, size, design, structure, bench, equiv, coverage, gatesim,
+          mutants, rtl, grid, parasitics, corners, crossings, placement,
+          power, lvs, ir, macros, routing, levels
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst hold356926/A 0.4045 ns (at most 0.32)
+            (and slew/func/TT, slew/shift/SS, slew/shift/TT on the same pin)
+    OPEN  slack        36 of 42 items passed
+            fail setup/func/SS: -0.15493 ns, u_rxbar.g_port[1].g_region[2].valid_q
+              to u_rxbar.g_port[1].g_region[1].data_q[126]; 2016 of 59941 endpoints miss
+            fail setup/func/TT: -0.003642 ns, the same path; 2 endpoints
+            fail hold/func/FF: -0.001694 ns, u_port2/wr_check[11]
+              to u_wxbar.g_region[2].g_port[2].check_q[11]; 2 endpoints
+            fail output_hold/shift/TT: -0.013797 ns, u_port0/scan_out[0] to scan_out[0]
+            fail output_hold/shift/FF: -0.041504 ns, the same
+            fail hold/shift/FF: -0.006231 ns, u_ahb.core_rdata[13]
+              to u_ahb.ahb_rdata[13]; 6 endpoints
+    OPEN  goals        2 of 3 items passed
+            fail bench_out_gbps: 1561.4 (at least 1600)
+    N/A   record       14 figures were written to runs/signoff.csv
+    SIGNOFF FAIL ibuf_top (not signed off): 21 passed; failed: electrical;
+      open: slack, goals; not run: drc, clocks, sdc, constrained, exceptions
+
+The slew miss is new. ``hold356926`` is driven over a long wire by
+``load_slew426308``, a BUFx2 that the ECO stage's rounds on the extracted
+wires added, and its row went into ``signoff/pending`` after the run. The
+levels check passes, since the partition's own run above passes. The
+mutants check caught 26 of 30 over all modules and 14 of 20 in control
+logic. The power figure rose from 654.7 to 811.0 mW because each
+partition now counts with the 38.1 mW of its own run, which run r14's
+record lacked. The IR check reads 1.07% on VDD and 1.13% on VSS, and
+``checks/ir_share.py`` on the two reports::
+
+    rail      partition %    top %    sum %  limit %  status
+    VDD             0.387    1.074    1.461      2.0  pass
+    VSS             0.470    1.133    1.604      2.0  pass
+
+The bench's runs took 42 s in this run's bench check, with the machine
+busy, against the 40 s budget that the check notes but does not fail.
+
+The project's checks on this build
+----------------------------------
+
+Scan shift through every chain and the four-state reset check pass at both
+levels, and the equivalence checker proves both last netlists equal to the
+RTL. Flat timing and the clock targets::
+
+    func   slow   setup      -154.2  fail
+    func   slow   hold        -26.9  fail
+    func   fast   hold        -37.6  fail
+    shift  slow   setup       370.7  pass
+    shift  slow   hold       -552.2  fail
+    shift  fast   hold       -381.6  fail
+
+    core_clk insertion             600.6 ps     650 ps       pass
+    core_clk skew, chip            151.1 ps     120 ps       fail
+    core_clk skew, u_port0         25.6 ps      60 ps        pass
+    data SRAMs offset (48 pins)    -103.4 to -49.4 ps        fail
+    link SRAMs offset (32 pins)    -85.5 to -66.7 ps         fail
+    hold buffers, ibuf_top         8.95 %       under 7 %    fail
+
+The functional hold misses are the north outputs against the chip's mean
+register arrival, as in run r14, and the shift hold misses come from the
+partitions' scan clock trees, which their views do not show.
+
+CI
+--
+
+A trial of commit 29462d3 from a fresh clone, with an empty HOME, passed
+all 12 steps in about 75 minutes, with the top's sign-off run on the
+machine. It built the same layouts at eight threads, so its flow gate read
+the same figures.
+
+Not run
+-------
+
+* DRC of the top (about 13 hours at four cores).
+* The top's SDC, constraint, exception and clock checks, whose audit
+  sessions would take over four hours at the top.
+* The trials of the tree and global route stages ran at four threads and
+  are not comparable figure for figure with builds at eight.

@@ -11,8 +11,8 @@ port partitions (`ibuf_port`) under a top (`ibuf_top`).
 
 ![Placed top level](doc/layout.png)
 
-*The placed top level of commit e8712cb (run r13; run r14 places the same
-cells in the same places), drawn by `make picture`
+*The placed top level of commit e8712cb (run r13; runs r14 and r15 place
+the same cells in the same places), drawn by `make picture`
 (cells and macros, no nets): the partitions along the south edge, the write
 channel above them, the data banks in the macro row with the link SRAM
 cluster at the centre, standing on the write channel with the buffer
@@ -21,61 +21,52 @@ the north band.*
 
 ## Status
 
-The design is **not signed off**. The RTL is **frozen** at commit 3967c03:
-from here on an RTL change needs a reason from a report, a review or a
-failing test. The die outline that the partitions at 68% and the top's
-track budgets call for is 1,198.48 x 299.62 um (359,089 um2), 4:1 with its
-long edges east and west (derived in `doc/floorplan.rst`). Both levels go
-through routing and the ECO stage to GDS in every build, pass the sign-off
-command's routing check, and are extracted. Neither level meets
-640 ps at SS after routing. Every open item stands in `signoff/pending`
-with its reason.
+The design is **not signed off**. The partition `ibuf_port` passes its
+whole sign-off run (**SIGNOFF PASS**, run r15); the top does not. The RTL
+is **frozen** at commit 3967c03: from here on an RTL change needs a reason
+from a report, a review or a failing test. The die outline that the
+partitions at 68% and the top's track budgets call for is 1,198.48 x
+299.62 um (359,089 um2), 4:1 with its long edges east and west (derived in
+`doc/floorplan.rst`). Both levels go through routing and the ECO stage to
+GDS in every build, with no router violation left, and are extracted. The
+top does not meet 640 ps at SS after routing. Every open item stands in
+`signoff/pending` with its reason.
 
 Closed in this state:
 
-- The top's ECO stage makes a second round once its route has closed
-  (run r14): drivers of SRAM clock pins move off the macros' edges, slew is
-  repaired on the extracted wires, and rounds of repair on those wires
-  follow. The sign-off command's IR check now passes at the top (1.10% on
-  VDD and 1.17% on VSS against 1.2%, where run r13 read 1.32% and 1.40%),
-  its slew check passes in every mode and corner (21 pins over in run r13),
-  and setup at SS went from -109 to -101.8 ps by the sign-off timer.
-- On the routed top of run r14 every sign-off check that ran to its end
-  passes but slack, the output rate goal and the levels check, which
-  waits for the partition's own pass (excerpt below). The electrical check
-  failed only on its pending row, which no longer matched a miss and is
-  gone. The SDC, constraint, exception and clock checks have not reported
-  on a routed top in any run: their audit sessions take about an hour
-  each at the top, and they were stopped. CI's early check passes the
-  first two on the placed top.
-- The sign-off command's routing check passes at both levels (run r14):
-  it checks the die in strips on two tilings, and the markers of the
-  first tiling (665 at the top, 275 in the partition) do not stand.
-- The partition's whole sign-off run on its present layout (run r14)
-  passes 23 checks in both modes, DRC on its sampled windows, routing, IR,
-  clocks, SDC, constraints and exceptions among them. It fails on one
-  port without a buffer (`chain_credit`) and on its record, and misses
-  setup by 0.27 ps and the mutants bar by one (25 of 30).
-- The IR drops of both levels add up to 1.49% on VDD and 1.64% on VSS
+- The partition's whole sign-off run on the build of run r15 passes every
+  check in both modes: setup +3.4 ps and hold +5.7 ps by the sign-off
+  timer, every input port on a buffer, DRC on its sampled windows, routing,
+  IR (0.39% on VDD, 0.47% on VSS), the SDC, constraint, exception and clock
+  audits, and mutants at 27 of 30 and 16 of 20 in control logic. Its
+  figures, the bench's among them, are in `runs/signoff.csv`.
+- The flow holds the buffers on input ports through every repair, since
+  setup repair at global route had taken out both buffers of the
+  partition's `chain_credit`.
+- The ECO stage closes the route where the route stage leaves violations,
+  by routing again the nets that the router names (run r15).
+- The bench's quota and arbitration scripts catch two more mutants of the
+  partition's draw; the three left cannot be seen at the ports
+  (`doc/verification.rst`, Partition draw).
+- At the top, every sign-off check that ran passes but slack, the output
+  rate goal and one slew item (excerpt below). `levels` passes now that
+  the partition has its own passing run, and the routing, IR, LVS and
+  macro checks pass on this build.
+- The IR drops of both levels add up to 1.46% on VDD and 1.60% on VSS
   against 2.0% (`checks/ir_share.py` on the two runs' reports).
-- The router closes the top's route: 609 violations after the route stage,
-  none after the ECO stage's first round, and none after its second.
-- Flat timing of the whole chip and the clock targets across the hierarchy
-  run on every build (run r14 below). Insertion is 584.6 ps at SS against
-  650, the partitions' skew 29.3 ps against 60 and the receive trees pass.
-- Mutants: 26 of 30 over all modules and 14 of 20 in control logic, both
-  bars met, with the bench of commit 2f2b534 on the frozen RTL.
+- CI passed all 12 steps on commit 29462d3 in a trial from a fresh clone
+  with an empty HOME (about 75 minutes, beside the top's sign-off run).
 - Equivalence with the RTL proved for both levels' last netlists; scan
   shift through every chain and the four-state reset check pass at both
-  levels on the build of run r14.
-- Packets within credit are not lost when the free blocks lie in six banks
-  of one column pair (`+test=few_banks`).
+  levels on the build of run r15.
+- Mutants at the top: 26 of 30 over all modules and 14 of 20 in control
+  logic, both bars met.
 - Coverage over all runs: 99.8% of lines and 97.9% of branches (run r09),
-  and the coverage check passes on the top.
-- The bench's eleven runs take 33.5 s together in the sign-off command on
-  a quiet machine, against the 40 s budget (47 s with the machine busy).
-- CI passed all 12 steps on commit 91ba5b8 in a trial from a fresh clone
-  with an empty HOME (about 75 minutes).
+  and the coverage check passes at both levels.
+- The bench's eleven runs take 33.5 s together in the sign-off command on a
+  quiet machine (run r14; the two longer scripts of run r15 add about
+  0.2 s), against the 40 s budget. On the busy machine of run r15 the
+  top's bench check took 42 s.
 
 Open:
 
@@ -85,64 +76,71 @@ Open:
   credit in bursts from all four ports) and `+test=discard_flood` (bad-VCRC
   bursts while slow grants hold requests overflow a port's discard queue).
 - Timing at the top: -49.0 ps after placement, outside the 5% bound that
-  run r12 met (-14.5 ps), -104.0 ps after the clock tree and -97.0 ps after
-  the ECO stage by the layout tool. The sign-off timer reads -101.8 ps at SS
-  on 1,495 of 59,941 endpoints: hops of the read crossbar, the write
-  stations into the data SRAMs, the chain queues and walkers into the link
-  SRAMs, and the AHB crossing's one-period bound (-12.8 ps), whose path
-  carries hold buffers for shift mode. TT and FF meet setup.
-- Shift mode at the top misses hold at FF by 4.5 ps on two AHB read data
-  registers and by 21 ps on the output `scan_out[0]`.
-- Clocks: the top's registers arrive about 28 ps before the partitions',
-  so the chip's core_clk skew is 134.7 ps at SS against 120, and the SRAMs,
-  placed 46 to 72 ps before the top's own registers, read 73 to 102 ps
-  before the chip's mean against the plan's 60 +/- 15. Hold buffers take
-  8.45% of the top's cell area against 7%, on the write stations, the
-  partitions' inputs and the scan inputs alike.
-- Flat timing of the chip misses functional setup by 96.8 ps and hold by
-  up to 34.0 ps on the north outputs, and shift hold by 555.4 ps, since in
+  run r12 met (-14.5 ps), -110.3 ps after the clock tree and -154.2 ps
+  after the ECO stage by the layout tool, with hold -7.4 ps at FF. The
+  sign-off timer reads -154.9 ps at SS on 2,016 of 59,941 endpoints (the
+  read crossbar's valid-to-data hop, then the walkers into the link SRAMs),
+  -3.6 ps at TT on two, and functional hold at FF -1.7 ps on two outputs
+  of `u_port2`. One hold buffer's input is over the slew limit (0.405 ns
+  against 0.32 at SS), behind a small slew buffer that the ECO stage's
+  last rounds added. The ECO stage's result follows small changes
+  closely: on the three top builds of run r15 it ended at -98.9,
+  -227.5 and -154.2 ps, against -97.0 ps in run r14.
+- Shift mode at the top misses output hold by 41.5 ps at FF on
+  `scan_out[0]`, and hold by 6.2 ps on six AHB read data registers. The
+  chain of `scan_out[0]` ends on a receive register of `u_port0` that the
+  flow's mode does not clock with scan_clk. Putting scan_clk on the rx_clk pins in the flow's
+  mode let hold repair slow another scan output past its functional
+  bound, and is not in (run r15).
+- Clocks: the chip's core_clk skew is 151.1 ps at SS against 120, the SRAM
+  clock pins arrive 49 to 103 ps before the chip's mean against the plan's
+  60 +/- 15, and hold buffers take 8.95% of the top's cell area against 7%.
+- Flat timing of the chip misses functional setup by 154.2 ps and hold by
+  up to 37.6 ps on the north outputs, and shift hold by 552.2 ps, since in
   shift the partitions' registers come about 650 ps after the top's
   through their own scan clock trees, which the partitions' views do not
   show to the top's sign-off.
 - The top's DRC has not run: a whole run takes about 13 hours at four
-  cores.
-- The partition misses setup by 0.27 ps on one input in its whole sign-off
-  run (r14), and by 6.5 ps on an arbiter path by the layout tool. Its input
-  `chain_credit` meets a gate with no buffer, its mutants reach 25 of 30
-  against 26 needed, and runs/signoff.csv lacks its bench figures.
+  cores. Its SDC, constraint, exception and clock checks have not run on
+  the routed top either: their audit sessions would take over four hours
+  there. CI's early check passes the SDC, constraint and exception checks
+  on the placed top, and the project's clock check runs on every build.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
 - The top's own cells (99,881 synthesized) are over the plan's 72,000
   ceiling.
+- The partition's ECO stage ends at -8.1 ps by the layout tool, which the
+  sign-off timer passes.
 - Weaknesses found by probes and reading, which no run shows, are listed
   in `doc/verification.rst`.
 
-The sign-off command on the routed top of run r14 (every check but DRC),
-excerpt (`runs/r14_routed_repair.rst` has more):
+The sign-off command on the routed top of run r15 (every check but DRC and
+the SDC, constraint, exception and clock audits), excerpt
+(`runs/r15_route_closing.rst` has more):
 
 ```
-PASS  lock, size, design, structure, bench, equiv, coverage, placement,
-      gatesim, mutants, rtl, grid, lvs, crossings, power, parasitics,
-      corners, ir
-FAIL  electrical   13 of 14: every slew and capacitance item passes; the
-                   pending row no longer matched a miss (removed)
-OPEN  slack        39 of 42: setup/func/SS -101.8 ps, 1495 of 59941
-                   endpoints; hold/shift/FF -4.5 ps, 2 endpoints;
-                   output_hold/shift/FF -21.2 ps on scan_out[0]
-ERROR sdc, constrained, exceptions, clocks, macros: their sessions were
-      stopped after 3 h 10 min, when the exceptions audit of shift mode at
-      SS had run for an hour and the functional one waited, and the macros
-      check's model of the partition was being built
+PASS  lock, size, design, structure, bench, equiv, coverage, gatesim,
+      mutants, rtl, grid, parasitics, corners, crossings, placement, power,
+      lvs, ir, macros
+FAIL  electrical   9 of 13: slew/func/SS and three more, 1 pin over;
+                   worst hold356926/A 0.4045 ns (at most 0.32)
+OPEN  slack        36 of 42: setup/func/SS -154.9 ps, 2016 of 59941
+                   endpoints; setup/func/TT -3.6 ps, 2 endpoints;
+                   hold/func/FF -1.7 ps, 2 endpoints; hold/shift/FF
+                   -6.2 ps, 6 endpoints; output_hold/shift/FF -41.5 ps
+                   and TT -13.8 ps on scan_out[0]
+PASS  routing, levels
+OPEN  goals        2 of 3: bench_out_gbps 1561.4 (at least 1600)
+SIGNOFF FAIL ibuf_top (not signed off): 21 passed; failed: electrical;
+  open: slack, goals; not run: drc, clocks, sdc, constrained, exceptions
 ```
 
-The routing check of that run went on after the stop and passed on its
-items (it failed only on the pending row, which is gone). `levels` fails,
-since the partition has not passed a whole run of its own, and `goals` is
-open on the output rate.
+The electrical miss was not in `signoff/pending` when the run judged it,
+and its row has been added since.
 
-Figures below come from run r14: the build of both levels at commit 6265b56
-(eight threads, as in CI; the partition and the top up to its route are
-byte for byte those of run r13) and the bench of commit 2f2b534, except
-where a run record is named.
+Figures below come from run r15: the build of both levels at commit
+e846642 (eight threads, as in CI; the top's placement is byte for byte that
+of runs r13 and r14) and the bench of commit f0e2fa5, except where a run
+record is named.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -152,22 +150,22 @@ where a run record is named.
 | 60 two-beat packets queued on one VL, one port | line rate, 400 Gb/s | 400.0 Gb/s | met |
 | credit latency (freed block to south pins) | at most 6 cycles | 6 | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
-| core clock at SS, partition routed | 640 ps | -0.27 ps on one input in the sign-off run, hold met by 4.7 ps (whole run, r14); -6.5 ps by the layout tool after the ECO stage | open |
-| core clock at SS, top | 640 ps; placed within 32 ps | -49.0 ps placed, -104.0 ps after the tree, -282.8 ps globally routed (setup not repaired), -97.0 ps after the ECO stage by the layout tool; sign-off timer on the extracted top: -101.8 ps at SS on 1,495 of 59,941 endpoints, TT and FF met | open |
+| core clock at SS, partition routed | 640 ps | +3.4 ps setup and +5.7 ps hold in the whole sign-off run; -8.1 ps by the layout tool after the ECO stage | met |
+| core clock at SS, top | 640 ps; placed within 32 ps | -49.0 ps placed, -110.3 ps after the tree, -391.2 ps globally routed (setup not repaired), -154.2 ps after the ECO stage by the layout tool; sign-off timer on the extracted top: -154.9 ps at SS on 2,016 of 59,941 endpoints, -3.6 ps at TT on 2, FF met | open |
 | partition cells | about 62,000 | 87,458 synthesized, 107,077 routed (r09) | over the plan, under the 124,000 ceiling |
 | top's own cells | about 36,000, ceiling 72,000 | 99,881 synthesized | open: over the ceiling, under the size check's 108,000 |
-| partition utilization | 68% routed | 66.4% (19,885 um2 in a 29,942 um2 core) | met |
+| partition utilization | 68% routed | 66.0% (19,775 um2 in a 29,942 um2 core) | met |
 | channels between partitions | at most 12 um | 10 um | met |
 | outline | 4:1, long edges east-west | 1,198.48 x 299.62 um, 359,089 um2 | met, frozen |
 | SLVT share | at most 32% | 7.3% partition and 29.5% top, placed | met |
-| hold buffers | under 7% of cell area | 2.65% partition, 8.45% top, routed | open at the top |
+| hold buffers | under 7% of cell area | 2.66% partition, 8.95% top, routed | open at the top |
 | scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one on the routed netlists | met |
-| top's detailed route | no violation | 609 router violations after the route stage, none after the ECO stage's two rounds; the sign-off command's routing check passes | met |
-| SRAM clock plan | -60 ps at SS, within 15 ps | -73.1 to -100.6 ps (data SRAMs), -84.1 to -101.5 ps (link SRAMs) against the chip's mean, flat at SS | open |
-| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 584.6 ps, chip skew 134.7 ps (101.0 ps at FF), partition skew 29.3 ps, flat at SS | open: chip skew |
-| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.39% VDD and 0.47% VSS, top 1.10% VDD and 1.17% VSS, together 1.64% at most (run r14) | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 14 of 20 in the sign-off run of r14, with the bench of 2f2b534 | met |
-| coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (r09 partition run) | met |
+| top's detailed route | no violation | 506 router violations after the route stage, none after the ECO stage's reroutes and rounds | met |
+| SRAM clock plan | -60 ps at SS, within 15 ps | -49.4 to -103.4 ps (data SRAMs), -66.7 to -85.5 ps (link SRAMs) against the chip's mean, flat at SS | open |
+| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 600.6 ps, chip skew 151.1 ps (119.3 ps at FF), partition skew 25.6 ps, flat at SS | open: chip skew |
+| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.39% VDD and 0.47% VSS, top 1.07% VDD and 1.13% VSS, together 1.60% at most | met |
+| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 14 of 20, partition 27 of 30 and 16 of 20, in the sign-off runs of r15 | met |
+| coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (r09 partition run); the coverage check passes at both levels in r15 | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
 views are typical only.
