@@ -48,6 +48,9 @@ Closed in this state:
 - The bench's quota and arbitration scripts catch two more mutants of the
   partition's draw; the three left cannot be seen at the ports
   (`doc/verification.rst`, Partition draw).
+- The top's DRC passes on the build of run r15: no marker outside the
+  rules that stock blocks break, on 720 of the die's 3,600 windows (the
+  sign-off command's sample), in 65 minutes at 12 cores (run r16).
 - At the top, every sign-off check that ran passes but slack, the output
   rate goal and one slew item (excerpt below). `levels` passes now that
   the partition has its own passing run, and the routing, IR, LVS and
@@ -100,11 +103,10 @@ Open:
   shift the partitions' registers come about 650 ps after the top's
   through their own scan clock trees, which the partitions' views do not
   show to the top's sign-off.
-- The top's DRC has not run: a whole run takes about 13 hours at four
-  cores. Its SDC, constraint, exception and clock checks have not run on
-  the routed top either: their audit sessions would take over four hours
-  there. CI's early check passes the SDC, constraint and exception checks
-  on the placed top, and the project's clock check runs on every build.
+- The top's SDC, constraint, exception and clock checks have not run on
+  the routed top: their audit sessions take over four hours there. CI's
+  early check passes the SDC, constraint and exception checks on the placed
+  top, and the project's clock check runs on every build.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
 - The top's own cells (99,881 synthesized) are over the plan's 72,000
   ceiling.
