@@ -56,3 +56,12 @@ r15,ibuf_top,tree,e846642,-110.3,-21803.8,3.9,,,,207337,r15_route_closing.rst
 r15,ibuf_top,global route,e846642,-391.2,-429359.2,-5.6,,,,208311,r15_route_closing.rst
 r15,ibuf_top,route,e846642,-402.1,-328066.8,0.2,,506,,208311,r15_route_closing.rst
 r15,ibuf_top,eco (nets in violations routed again),e846642,-154.2,-92002.5,-7.4,,0,,211685,r15_route_closing.rst
+r16,ibuf_top,eco + slew repair on the read-back extraction (trial; not committed),e846642,-154.2,,-11.3,,0,,,r16_top_checks.rst
+r16,ibuf_top,eco + slew and hold repair on the read-back extraction (trial; not committed),e846642,-154.1,,-10.6,,0,,,r16_top_checks.rst
+r16,ibuf_top,eco with the extraction read back and a last slew and hold repair (trial; not committed),e846642,-154.5,-92117.3,-21.9,,0,,211819,r16_top_checks.rst
+r16,ibuf_top,synthesis (read crossbar unmasked; branch),fd8cf06,-72,,,,,98607,,r16_top_checks.rst
+r16,ibuf_top,place (read crossbar unmasked; branch),fd8cf06,3.2,0.0,,,,,205810,r16_top_checks.rst
+r16,ibuf_top,tree (read crossbar unmasked; branch),fd8cf06,-89.5,-22332.5,2.0,,,,206597,r16_top_checks.rst
+r16,ibuf_top,global route (read crossbar unmasked; branch),fd8cf06,-492.2,-590745.3,0.8,,,,207344,r16_top_checks.rst
+r16,ibuf_top,route (read crossbar unmasked; branch),fd8cf06,-488.0,-455640.4,3.1,,2983,,207344,r16_top_checks.rst
+r16,ibuf_top,eco (read crossbar unmasked; branch; route not closed),fd8cf06,-124.8,-70415.2,5.8,,37,,210964,r16_top_checks.rst

@@ -57,8 +57,11 @@ Closed in this state:
   macro checks pass on this build.
 - The IR drops of both levels add up to 1.46% on VDD and 1.60% on VSS
   against 2.0% (`checks/ir_share.py` on the two runs' reports).
-- CI passed all 12 steps on commit 29462d3 in a trial from a fresh clone
-  with an empty HOME (about 75 minutes, beside the top's sign-off run).
+- CI passed all 12 steps on commit 5950443 in a trial from a fresh clone
+  with an empty HOME (about 90 minutes, beside the top's DRC run). The CI
+  run before it had stopped at a database write, on a disk with 4.5 GB
+  free, and `.ci/run` now stops at once, with the figure, when `build/`
+  has less than 16 GB free (run r16).
 - Equivalence with the RTL proved for both levels' last netlists; scan
   shift through every chain and the four-state reset check pass at both
   levels on the build of run r15.
@@ -112,6 +115,18 @@ Open:
   ceiling.
 - The partition's ECO stage ends at -8.1 ps by the layout tool, which the
   sign-off timer passes.
+- In the ECO stage the first repair and the slew repair work on estimates,
+  since the layout tool keeps timing on its estimates after an extraction
+  until the SPEF is read back. Its rounds on the routed wires extract by
+  themselves. This is why the stage left the slew miss above. In trials
+  that read the extraction back, slew repair alone mended it at a cost in
+  hold (-11.3 ps against -7.4 ps at FF by the layout tool), and with hold
+  repair added hold ended at -10.6 and -21.9 ps (run r16). The stage is unchanged, since both levels' sign-off figures
+  come from it.
+- A read crossbar with no valid mask on the data bus (branch
+  `rxbar-unmasked`, not merged) places the top at +3.2 ps and removes the
+  worst sign-off path, but its route does not close and the write
+  crossbar gets worse on global routes (run r16).
 - Weaknesses found by probes and reading, which no run shows, are listed
   in `doc/verification.rst`.
 
