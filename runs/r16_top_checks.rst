@@ -46,6 +46,39 @@ The GDS holds every wire, via, pin and cell of the database, the deck ran
 258 rules with no marker outside the stock rules, and the only failure was
 the pending row, which has been removed.
 
+Audits of the top
+-----------------
+
+``signoff run signoff/ibuf_top.toml --only sdc,constrained,exceptions,clocks
+-j 3``, on the same build, took 3 h 43 min. Its timing sessions ran first
+(one a corner and mode), then one audit session a mode, 85 minutes each::
+
+    PASS  exceptions   3 of 3 items passed, 13367 s
+    PASS  constrained  19 of 19 items passed, 13368 s
+            note: timed by set_max_delay alone, with no port budget: core_rst_n,
+                  rx_rst_n0, rx_rst_n1, rx_rst_n2, rx_rst_n3
+    OPEN  clocks       10 of 13 items passed, 13368 s
+            fail port_skew/func/SS/core_clk: 0.043837 ns (at most 0.032),
+              u_north.xbar_req_vl[4]$_DFF_P_/CLK at 0.4533, mean 0.4971;
+              443 of 1280 port registers over
+            fail port_skew/func/TT/core_clk: 0.038429 ns (at most 0.032); 274 over
+            fail port_skew/func/FF/core_clk: 0.036848 ns (at most 0.032); 220 over
+    PASS  sdc          26 of 26 items passed, 13371 s
+    figures: timed_endpoints=1.2268e+05 exceptions=17 excepted_endpoints=432
+             max_delays_ns=5.12
+
+The port registers that spread are the north output registers. The flow
+bounds the top's tree at 60 ps of skew (``cts_max_skew``) and gives the
+port registers no tighter bound, so the tree builder leaves them up to
+44 ps from their mean. The ``ibuf_top:clocks`` row now carries these
+figures in place of "not run".
+
+With this run, the DRC run above and the top's run of run r15, every check
+of the sign-off command has run on the routed top of one build, in three
+runs rather than one. The top is not signed off: electrical fails on one
+pin, and slack, goals and clocks are open, each on its row in
+``signoff/pending``.
+
 Extraction in the ECO stage
 ---------------------------
 
@@ -112,3 +145,13 @@ read crossbar's next limit (-135.6 ps at global route). Synthesis reads
 -72 ps against -35 ps for the frozen RTL, on buffer manager paths that the
 change does not touch. The branch is not merged: it needs a closed route
 and the whole sign-off before it can replace the frozen RTL.
+
+Not run
+-------
+
+* One whole sign-off run of the top. Its checks ran in the three runs
+  above, none of them with ``--record``, so ``runs/signoff.csv`` keeps the
+  top's figures of run r15.
+* The branch ``rxbar-unmasked`` has had no ECO stage with a closed route,
+  no sign-off run, no equivalence check and no mutants.
+* The trials on the routed databases ran no sign-off check.

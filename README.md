@@ -51,8 +51,12 @@ Closed in this state:
 - The top's DRC passes on the build of run r15: no marker outside the
   rules that stock blocks break, on 720 of the die's 3,600 windows (the
   sign-off command's sample), in 65 minutes at 12 cores (run r16).
-- At the top, every sign-off check that ran passes but slack, the output
-  rate goal and one slew item (excerpt below). `levels` passes now that
+- The top's SDC, constraint and exception audits pass on the routed top
+  of run r15, in both modes (3 h 43 min with the clock check, run r16).
+  Every check of the sign-off command has now run on that build of the
+  top, in three runs.
+- At the top, every sign-off check passes but slack, the output rate goal,
+  port-register skew and one slew item (excerpt below). `levels` passes now that
   the partition has its own passing run, and the routing, IR, LVS and
   macro checks pass on this build.
 - The IR drops of both levels add up to 1.46% on VDD and 1.60% on VSS
@@ -106,10 +110,10 @@ Open:
   shift the partitions' registers come about 650 ps after the top's
   through their own scan clock trees, which the partitions' views do not
   show to the top's sign-off.
-- The top's SDC, constraint, exception and clock checks have not run on
-  the routed top: their audit sessions take over four hours there. CI's
-  early check passes the SDC, constraint and exception checks on the placed
-  top, and the project's clock check runs on every build.
+- Port registers at the top spread up to 43.8 ps from their mean clock
+  arrival at SS (38.4 at TT, 36.8 at FF) against 32, on the north output
+  registers, in the sign-off command's clock check (run r16). The flow
+  bounds the top's tree at 60 ps of skew and gives them no tighter bound.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
 - The top's own cells (99,881 synthesized) are over the plan's 72,000
   ceiling.
@@ -130,9 +134,10 @@ Open:
 - Weaknesses found by probes and reading, which no run shows, are listed
   in `doc/verification.rst`.
 
-The sign-off command on the routed top of run r15 (every check but DRC and
-the SDC, constraint, exception and clock audits), excerpt
-(`runs/r15_route_closing.rst` has more):
+The sign-off command on the routed top of run r15, in three runs: every
+check but DRC and the SDC, constraint, exception and clock audits in run
+r15, and those in run r16. Excerpt (`runs/r15_route_closing.rst` and
+`runs/r16_top_checks.rst` have more):
 
 ```
 PASS  lock, size, design, structure, bench, equiv, coverage, gatesim,
@@ -149,15 +154,30 @@ PASS  routing, levels
 OPEN  goals        2 of 3: bench_out_gbps 1561.4 (at least 1600)
 SIGNOFF FAIL ibuf_top (not signed off): 21 passed; failed: electrical;
   open: slack, goals; not run: drc, clocks, sdc, constrained, exceptions
+
+run r16, --only drc -j 12:
+FAIL  drc          3 of 4 items passed, 3890 s
+        fail pending/*: nothing fails under the pending row ibuf_top:drc
+        note: the deck ran on 720 of the die's 3600 windows
+        note: 619998 markers lie in 16 rules that stock blocks break too
+
+run r16, --only sdc,constrained,exceptions,clocks -j 3:
+PASS  exceptions, constrained, sdc
+OPEN  clocks       10 of 13: port_skew/func/SS/core_clk 0.0438 ns
+                   (at most 0.032), 443 of 1280 port registers over;
+                   TT 0.0384 ns, FF 0.0368 ns
+SIGNOFF PARTIAL ibuf_top (not signed off): 3 passed; open: clocks
 ```
 
 The electrical miss was not in `signoff/pending` when the run judged it,
-and its row has been added since.
+and its row has been added since. The DRC run's one failure was the
+pending row of the DRC itself, which has been removed.
 
 Figures below come from run r15: the build of both levels at commit
 e846642 (eight threads, as in CI; the top's placement is byte for byte that
 of runs r13 and r14) and the bench of commit f0e2fa5, except where a run
-record is named.
+record is named. Run r16 checked the same build, and no commit since has
+changed the RTL, constraints or flow.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -180,6 +200,8 @@ record is named.
 | top's detailed route | no violation | 506 router violations after the route stage, none after the ECO stage's reroutes and rounds | met |
 | SRAM clock plan | -60 ps at SS, within 15 ps | -49.4 to -103.4 ps (data SRAMs), -66.7 to -85.5 ps (link SRAMs) against the chip's mean, flat at SS | open |
 | clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 600.6 ps, chip skew 151.1 ps (119.3 ps at FF), partition skew 25.6 ps, flat at SS | open: chip skew |
+| port registers' clock arrival | within 30 ps of the mean (sign-off limit 32 ps) | top 43.8 ps at SS, 38.4 at TT, 36.8 at FF, sign-off clock check (run r16); partition passes | open at the top |
+| DRC | no marker beyond a stock block's | none at either level, on the sign-off command's sample of windows (top: run r16) | met |
 | static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.39% VDD and 0.47% VSS, top 1.07% VDD and 1.13% VSS, together 1.60% at most | met |
 | mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 14 of 20, partition 27 of 30 and 16 of 20, in the sign-off runs of r15 | met |
 | coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (r09 partition run); the coverage check passes at both levels in r15 | met |
