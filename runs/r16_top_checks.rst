@@ -89,9 +89,10 @@ after the SRAM clock drivers are moved therefore work on estimates, and on
 the partition the first repair found no estimates at all and made them from
 the placement. The rounds of repair on the routed wires extract by
 themselves, and the stage's last figures (-154.2 ps setup, -7.4 ps hold
-at the top) are those of its SPEF read back into timing. This is
-why the stage's slew repair did not see the slew of ``hold356926/A``, which
-the sign-off command fails (0.405 ns at SS). The stage is unchanged in this
+at the top) are those of its SPEF read back into timing. The stage
+runs no slew repair after the last round, so the slew of
+``hold356926/A``, behind a buffer that the rounds added, is left for the
+sign-off command to fail (0.405 ns at SS). The stage is unchanged in this
 run, since both levels' sign-off figures come from it.
 
 Trials

@@ -55,10 +55,10 @@ Closed in this state:
   of run r15, in both modes (3 h 43 min with the clock check, run r16).
   Every check of the sign-off command has now run on that build of the
   top, in three runs.
-- At the top, every sign-off check passes but slack, the output rate goal,
-  port-register skew and one slew item (excerpt below). `levels` passes now that
-  the partition has its own passing run, and the routing, IR, LVS and
-  macro checks pass on this build.
+- At the top, every sign-off check passes but slack, the output rate
+  goal, port-register skew and one slew item (excerpt below). `levels`
+  passes now that the partition has its own passing run, and the
+  routing, IR, LVS and macro checks pass on this build.
 - The IR drops of both levels add up to 1.46% on VDD and 1.60% on VSS
   against 2.0% (`checks/ir_share.py` on the two runs' reports).
 - CI passed all 12 steps on commit 5950443 in a trial from a fresh clone
@@ -122,11 +122,12 @@ Open:
 - In the ECO stage the first repair and the slew repair work on estimates,
   since the layout tool keeps timing on its estimates after an extraction
   until the SPEF is read back. Its rounds on the routed wires extract by
-  themselves. This is why the stage left the slew miss above. In trials
-  that read the extraction back, slew repair alone mended it at a cost in
-  hold (-11.3 ps against -7.4 ps at FF by the layout tool), and with hold
-  repair added hold ended at -10.6 and -21.9 ps (run r16). The stage is unchanged, since both levels' sign-off figures
-  come from it.
+  themselves, and the stage runs no slew repair after the last round, so
+  the slew miss above, behind a buffer that the rounds added, is left. In trials that read the
+  extraction back, slew repair alone mended it at a cost in hold (-11.3 ps
+  against -7.4 ps at FF by the layout tool), and with hold repair added
+  hold ended at -10.6 and -21.9 ps (run r16). The stage is unchanged,
+  since both levels' sign-off figures come from it.
 - A read crossbar with no valid mask on the data bus (branch
   `rxbar-unmasked`, not merged) places the top at +3.2 ps and removes the
   worst sign-off path, but its route does not close and the write
