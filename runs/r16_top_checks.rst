@@ -26,7 +26,8 @@ than 16 GB free. Given ``CI_MIN_FREE_GB=500`` it stopped with
 ``disk space: 89 GB free for build/, the run needs 500 GB``.
 
 A trial of commit 5950443 from a fresh clone with an empty HOME passed all
-12 steps (about 90 minutes, beside the DRC run below).
+12 steps (about 90 minutes, beside the DRC run below), and one of commit
+908e0f2 passed them in 74 minutes on a quiet machine.
 
 DRC of the top
 --------------

@@ -61,8 +61,9 @@ Closed in this state:
   routing, IR, LVS and macro checks pass on this build.
 - The IR drops of both levels add up to 1.46% on VDD and 1.60% on VSS
   against 2.0% (`checks/ir_share.py` on the two runs' reports).
-- CI passed all 12 steps on commit 5950443 in a trial from a fresh clone
-  with an empty HOME (about 90 minutes, beside the top's DRC run). The CI
+- CI passed all 12 steps on commits 5950443 and 908e0f2 in trials from a
+  fresh clone with an empty HOME (about 90 minutes beside the top's DRC
+  run, and 74 minutes on a quiet machine). The CI
   run before it had stopped at a database write, on a disk with 4.5 GB
   free, and `.ci/run` now stops at once, with the figure, when `build/`
   has less than 16 GB free (run r16).
