@@ -169,9 +169,10 @@ each packet is requested exactly once.
 the oldest requested and not yet granted packet of that VL. Grants of
 different VLs may come in any order. A port holds at most WALK_QUEUE (24)
 packets that are requested and not yet read out, so the crossbar sees at most
-24 outstanding requests a port. A grant naming a VL that has no outstanding
-request, or a VL at or above DATA_VLS, is ignored. Grants and credit returns
-are ignored while ``core_rst_n`` is low.
+24 outstanding requests a port. A grant counts as outstanding every request
+that leaves in its own cycle or in the three cycles after it. A grant naming a
+VL that has no outstanding request, or a VL at or above DATA_VLS, is ignored.
+Grants and credit returns are ignored while ``core_rst_n`` is low.
 
 The streaming latency from ``xbar{p}_grant_valid`` to the packet's first beat
 has no fixed figure. The latency run measures it and reports it.
@@ -292,8 +293,8 @@ free list push and pop in one cycle   the returned block may be given out in the
 a freed block and its next write      the block returns to its free list FREE_DELAY cycles after
                                       its last read is decided, so its next write lands after
                                       that read
-grant and request in one cycle        a grant refers only to requests that the crossbar has
-                                      already seen, so it takes the oldest earlier request
+grant and request in one cycle        the request counts as outstanding for the grant, as do the
+                                      requests of the next three cycles
 grant for a VL with nothing           ignored
 outstanding
 credit return and block start in      both count (the counter is unchanged)
