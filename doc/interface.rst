@@ -168,8 +168,8 @@ each packet is requested exactly once.
 ``xbar{p}_grant_valid`` with ``grant_vl`` gives the crossbar's permission for
 the oldest requested and not yet granted packet of that VL. Grants of
 different VLs may come in any order. A port holds at most WALK_QUEUE (24)
-packets that are requested and not yet read out, so the crossbar sees at most
-24 outstanding requests a port. A grant counts as outstanding every request
+packets that are requested and not yet started by the walker, so at most 24
+requests wait for a grant. A grant counts as outstanding every request
 that leaves in its own cycle or in the three cycles after it. A grant naming a
 VL that has no outstanding request, or a VL at or above DATA_VLS, is ignored.
 Grants and credit returns are ignored while ``core_rst_n`` is low.
