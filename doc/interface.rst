@@ -240,8 +240,9 @@ offset          access  name            content
                                         wrap, cleared by ``core_rst_n``)
 ==============  ======  ==============  ==============================================
 
-Index ``i`` runs from 0 to 63 and ``v`` from 0 to DATA_VLS - 1. ABR and last
-FCCL in CREDIT read as zero while the VL is invalid.
+Index ``i`` runs from 0 to 63 and ``v`` from 0 to DATA_VLS - 1. While the VL
+is invalid, last FCCL in CREDIT reads zero and ABR counts the blocks received
+since the reset that made it invalid.
 
 Quota writes
 ^^^^^^^^^^^^
