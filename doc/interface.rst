@@ -88,7 +88,9 @@ port                width  dir  clock     budget
 ==================  =====  ===  ========  =========================
 
 Once ``core_rst_n`` has been low for its minimum length, every ``core_clk``
-output is driven from a reset register and is never X. ``ahb_readyout`` is
+output is known, except ``xbar{p}_data`` and the request fields
+``xbar{p}_req_vl``, ``_req_oport`` and ``_req_blocks``, which are unknown
+after reset until their first transfer. ``ahb_readyout`` is
 high and ``ahb_resp`` low from the first ``hclk`` edge with ``hresetn`` low.
 
 Receive beats
