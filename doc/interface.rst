@@ -316,8 +316,9 @@ quota write and a credit update       the update of that cycle uses the old quot
 two register accesses                 never happens, the AHB slave serves one transfer at a
                                       time
 counter read and count in one cycle   the read returns the value before or after. Order free
-``rx_rst_n{p}`` during a packet       the open packet is discarded and counted as cut. Beats are
-                                      dropped until the next start beat, accepted from the
+``rx_rst_n{p}`` during a packet       the open packet is discarded and counted as cut. Beats in
+                                      the receive FIFO are dropped without a count. Later beats
+                                      are dropped until the next start beat, accepted from the
                                       fourth ``rx_clk`` edge after both resets are high. The
                                       port's VLs turn invalid and send no update until a good
                                       flow-control packet arrives
