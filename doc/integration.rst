@@ -22,8 +22,9 @@ level          instances  content
 The partition is one block placed four times, so the four instances share one
 set of views. ``DATA_VLS`` is a package constant (built with 8) and no
 instance overrides it. The top routes on M1 to M7 and the partition on M1 to
-M6. The outline is 4:1 with its long edges east and west (1,064.4 x 266.1 um),
-and the partition is 255.36 x 98.01 um. The floorplan note derives both.
+M6. The outline is 4:1 with its long edges east and west (1,198.48 x
+299.62 um), and the partition is 265.57 x 116.37 um. Both are derived in
+Floorplan and clocking, section Partition outline.
 
 Pin sides
 ---------
@@ -31,11 +32,12 @@ Pin sides
 =======  ==========================================================================
 edge     pins
 =======  ==========================================================================
-south    ``link{p}_*`` and ``link{p}_credit_*`` under partition p, ``rx_clk{p}``
-         under partition p's receive front end, port 0 at the west
-north    ``xbar{p}_*`` above partition p, ``core_clk`` at the centre
-west     ``ahb_*``, ``hclk``, ``hresetn``, ``core_rst_n``, ``rx_rst_n0..3``,
-         ``scan_*``
+south    ``link{p}_*``, ``link{p}_credit_*`` and ``rx_rst_n{p}`` under partition p,
+         ``rx_clk{p}`` at the middle of partition p, port 0 at the west
+north    ``xbar{p}_*`` above partition p, ``core_clk`` at the centre with
+         ``scan_clk`` and ``core_rst_n`` beside it
+west     ``ahb_*``, ``hclk``, ``hresetn``, ``scan_mode``, ``scan_en``, ``scan_in``,
+         ``scan_out``
 east     none
 =======  ==========================================================================
 
