@@ -114,7 +114,8 @@ For each data VL the partition keeps:
 
 * ABR, blocks received modulo 4096. It is loaded from FCTBS by every good
   flow-control packet and grows by a packet's blocks (``ceil(bytes/64)``) at
-  the end beat of every data packet on that VL, good or not.
+  the end beat of every data packet on that VL, good or not. A cut packet adds
+  the blocks received before the cut.
 * In use, the blocks that the VL holds. It grows with ABR at the end beat by
   the blocks actually allocated to the packet, and falls by one for every
   freed block.
