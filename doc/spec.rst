@@ -103,6 +103,9 @@ fc good       flow-control packet with good LPCRC and VL below DATA_VLS
 fc bad        any other flow-control beat
 ============  ===============================================================
 
+A packet that meets several conditions takes the first of VL drop, cut,
+length error, crc error and overflow.
+
 Beats outside a packet (no start beat since the last end beat) are dropped
 without a count. Every packet starts a new block, so a block holds two beats
 and the second beat of a packet's last block may be unused.
