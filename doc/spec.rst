@@ -33,6 +33,8 @@ byte    content
 6, 7    SLID
 ======  =========================================================
 
+LVer, SL, DLID, SLID and the reserved bits are not checked.
+
 A data packet has ``4*PktLen + 2`` bytes: PktLen counts from the LRH to the
 end of the ICRC (or of the payload when there is no ICRC), and the 2-byte VCRC
 follows. LNH 2 (IBA local) puts a BTH at byte 8, LNH 3 (IBA global) a 40-byte
