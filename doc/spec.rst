@@ -156,8 +156,10 @@ descriptor in the FIFO, following the InfiniBand VLArbitrationTable:
   VL has no descriptor is passed over in the same cycle.
 * The high table is served when it has a VL to serve and the high-priority
   blocks sent since a low-priority packet was last served (or passed up for
-  lack of a candidate) are under ``64 * limit``. Limit 255 means no limit.
-  Otherwise the low table is served, and the count restarts.
+  lack of a candidate) are zero or under ``64 * limit``. Limit 255 means no
+  limit, and limit 0 lets one high-priority packet go before the low table
+  gets its opportunity. Otherwise the low table is served, and the count
+  restarts.
 * One head request leaves per cycle at most. A port has at most WALK_QUEUE
   (24) packets that are requested and not yet taken by its walker.
 

@@ -457,7 +457,7 @@ class Arbiter:
         available = {vl: len(q) for vl, q in queues.items()}
         high = self.high.candidate(available)
         low = self.low.candidate(available)
-        under = self.limit == 255 or self.high_blocks < 64 * self.limit
+        under = self.limit == 255 or self.high_blocks == 0 or self.high_blocks < 64 * self.limit
         if high is not None and under:
             vl = self.high.entries[high][1]
             blocks = queues[vl].pop(0)

@@ -164,7 +164,9 @@ module ibuf_vl_arbiter
   // choice only picks one of them.
   assign high_sum = high_blocks + 14'(candidate_blocks[HIGH]);
 
-  assign high_open = high_limit == 8'hFF || high_blocks < {high_limit, 6'd0};
+  // A count of zero opens the high table whatever the limit, so that limit 0 still
+  // lets one high packet go between low opportunities.
+  assign high_open = high_limit == 8'hFF || high_blocks == '0 || high_blocks < {high_limit, 6'd0};
 
   // A candidate whose VL lost its head since it was found makes the whole choice
   // wait one cycle, to avoid passing over an entry on stale information.
