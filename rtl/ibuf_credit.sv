@@ -195,6 +195,10 @@ module ibuf_credit
   end
 
   // PENDING UPDATES
+  // In the cycle of a VL's update its FCCL is measured against the value being sent,
+  // which last_fccl holds only from the next cycle, so that a block freed right after
+  // the last one gets its own update at once. Both differences are formed ahead and
+  // send only picks one, to keep the rotation off the subtracter.
   logic [DATA_VLS-1:0]       pending;
   logic [DATA_VLS-1:0][11:0] fccl_held;
   logic [DATA_VLS-1:0]       sent;
@@ -206,9 +210,12 @@ module ibuf_credit
     end else begin
       for (int v = 0; v < DATA_VLS; v++) begin
         logic [11:0] ahead;
+        logic [11:0] ahead_sending;
         ahead = fccl[v] - last_fccl[v];
-        pending[v] <= valid[v] && valid_seen[v] && !link_restart && !send[v]
-                      && (!sent[v] || (ahead != 12'd0 && !ahead[11]));
+        ahead_sending = fccl[v] - fccl_held[v];
+        pending[v] <= valid[v] && valid_seen[v] && !link_restart
+                      && (send[v] ? (ahead_sending != 12'd0 && !ahead_sending[11])
+                                  : (!sent[v] || (ahead != 12'd0 && !ahead[11])));
       end
     end
     fccl_held <= fccl;
