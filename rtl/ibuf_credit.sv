@@ -31,7 +31,7 @@ module ibuf_credit
   output logic [DATA_VLS-1:0][11:0]     last_fccl,
   output logic [DATA_VLS-1:0][11:0]     in_use,
   output logic [DATA_VLS-1:0][12:0]     commitment,
-  output logic [DATA_VLS-1:0][12:0]     charge,
+  output logic [DATA_VLS-1:0][12:0]     charge,         // in step with charge_total
   output logic [15:0]                   charge_total,
   output logic [11:0]                   quota_charge
 );
@@ -277,26 +277,43 @@ module ibuf_credit
 
   // CHARGES
   // A VL that is invalid, or has not sent an update yet, has promised nothing beyond
-  // its blocks in use, so its commitment is in use alone.
+  // its blocks in use, so its commitment is in use alone. In use is taken a cycle
+  // late to meet the ABR that promised was formed from. Both grow at the end beat,
+  // and a sum of the two from different cycles counts the packet twice.
   logic [DATA_VLS-1:0][11:0] promised;
+  logic [DATA_VLS-1:0][11:0] in_use_seen;     // in step with promised
+  logic [DATA_VLS-1:0][12:0] vl_charge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       promised <= '0;
+      in_use_seen <= '0;
       commitment <= '0;
-      charge <= '0;
+      vl_charge <= '0;
     end else begin
       for (int v = 0; v < DATA_VLS; v++) begin
         promised[v] <= (valid[v] && sent[v]) ? last_fccl[v] - abr[v] : 12'd0;
-        commitment[v] <= 13'(in_use[v]) + 13'(promised[v]);
-        charge[v] <= (13'(quota[v]) > commitment[v]) ? 13'(quota[v]) : commitment[v];
+        in_use_seen[v] <= in_use[v];
+        commitment[v] <= 13'(in_use_seen[v]) + 13'(promised[v]);
+        vl_charge[v] <= (13'(quota[v]) > commitment[v]) ? 13'(quota[v]) : commitment[v];
       end
     end
   end
 
   // CHARGE SUM
+  // Each VL's charge is delayed beside the sum, to let the refusal check take a VL's
+  // own charge out of a total of the same cycle. The copies have no reset because
+  // vl_charge is held at zero during a reset for longer than the pipeline.
   logic [3:0][13:0] pair_sum;
   logic [1:0][14:0] quad_sum;
+  logic [DATA_VLS-1:0][12:0] pair_charge;     // in step with pair_sum
+  logic [DATA_VLS-1:0][12:0] quad_charge;     // in step with quad_sum
+
+  always_ff @(posedge clk) begin
+    pair_charge <= vl_charge;
+    quad_charge <= pair_charge;
+    charge <= quad_charge;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -306,8 +323,8 @@ module ibuf_credit
       quota_charge <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        pair_sum[p] <= 14'(charge_sum(((2*p) < DATA_VLS ? 16'(charge[(2*p) % DATA_VLS]) : 16'd0),
-                                      ((2*p+1) < DATA_VLS ? 16'(charge[(2*p+1) % DATA_VLS]) : 16'd0)));
+        pair_sum[p] <= 14'(charge_sum(((2*p) < DATA_VLS ? 16'(vl_charge[(2*p) % DATA_VLS]) : 16'd0),
+                                      ((2*p+1) < DATA_VLS ? 16'(vl_charge[(2*p+1) % DATA_VLS]) : 16'd0)));
       end
       quad_sum[0] <= 15'(charge_sum(16'(pair_sum[0]), 16'(pair_sum[1])));
       quad_sum[1] <= 15'(charge_sum(16'(pair_sum[2]), 16'(pair_sum[3])));
