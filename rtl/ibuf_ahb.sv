@@ -34,10 +34,9 @@ module ibuf_ahb
 );
 
   // RESET REGISTER
-  // The synchronized reset is registered again inside each top unit, so the long net
-  // from the synchronizer has one load here and a whole cycle. The top adds one more
-  // stage on the way here, so this slave leaves reset two cycles after the
-  // synchronizer and the other top units one cycle after it.
+  // The core reset is registered again here, so the long net to the slave has one load
+  // and a whole cycle. With the top's stage before it, this side leaves reset on the
+  // same edge as the partitions' core logic.
   logic rst_n_q;
 
   always_ff @(posedge clk) begin

@@ -52,8 +52,9 @@ module ibuf_bufmgr
   output logic [PORTS-1:0]          frame_eop,
   output logic [PORTS-1:0][4:0]     frame_end,
 
-  // REGISTERS
-  output logic [11:0]               free_blocks
+  // REGISTERS AND RESET
+  output logic [11:0]               free_blocks,
+  output logic                      init_done       // free lists built
 );
 
   // RESET REGISTER
@@ -73,7 +74,6 @@ module ibuf_bufmgr
   // CYCLE PHASE AND LIST BUILD
   logic [1:0]       turn;
   logic [7:0]       init_count;
-  logic             init_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin

@@ -161,6 +161,25 @@ module ibuf_top
     .rst_n (rst_n)
   );
 
+  // PARTITION RESET
+  // The partitions and the slave's core side stay in reset until the buffer manager has
+  // built its free lists, so that no port takes a beat or gives credit before it can be
+  // given blocks. The register clears with core_rst_n and is not on a chain. In test
+  // modes the partitions' reset pins take core_rst_n itself.
+  logic lists_built;
+  logic ports_ready;
+  logic port_rst_n;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ports_ready <= 1'b0;
+    end else begin
+      ports_ready <= lists_built;
+    end
+  end
+
+  assign port_rst_n = scan_mode ? core_rst_n : ports_ready;
+
   // The top's own chains are stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0] scan_unused;
@@ -223,7 +242,7 @@ module ibuf_top
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (port_rst_n),
     .rx_rst_n         (rx_rst_n0),
     .scan_in          (scan_in[7:0]),
     .scan_out         (scan_out[7:0]),
@@ -290,7 +309,7 @@ module ibuf_top
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (port_rst_n),
     .rx_rst_n         (rx_rst_n1),
     .scan_in          (scan_in[15:8]),
     .scan_out         (scan_out[15:8]),
@@ -357,7 +376,7 @@ module ibuf_top
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (port_rst_n),
     .rx_rst_n         (rx_rst_n2),
     .scan_in          (scan_in[23:16]),
     .scan_out         (scan_out[23:16]),
@@ -424,7 +443,7 @@ module ibuf_top
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (port_rst_n),
     .rx_rst_n         (rx_rst_n3),
     .scan_in          (scan_in[31:24]),
     .scan_out         (scan_out[31:24]),
@@ -609,7 +628,8 @@ module ibuf_top
     .frame_sop    (mgr_frame_sop),
     .frame_eop    (mgr_frame_eop),
     .frame_end    (mgr_frame_end),
-    .free_blocks  (mgr_free_blocks)
+    .free_blocks  (mgr_free_blocks),
+    .init_done    (lists_built)
   );
 
   // FRAMING TRANSIT
@@ -809,13 +829,13 @@ module ibuf_top
 
   assign ahb_unused = {ahb_burst, ahb_prot};
 
-  // The reset synchronizer is placed at the north pins, far from the slave, so its
-  // core-side reset takes one more stage and leaves reset a cycle after the other units.
+  // The slave's core side leaves reset with the partitions, so that it refuses every
+  // transfer until they can answer. Its reset comes a long way and takes one more stage.
   logic ahb_rst_n;
 
   ibuf_pipe #(.WIDTH(1), .STAGES(1)) u_ahb_reset_stage (
     .clk(clk),
-    .d  (rst_n),
+    .d  (ports_ready),
     .q  (ahb_rst_n)
   );
 
