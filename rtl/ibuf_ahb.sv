@@ -207,8 +207,10 @@ module ibuf_ahb
   logic [4:0]  settle;
   logic [3:0]  request_page;
   logic [31:0] top_rdata;
+  logic        take;
 
   assign request_page = request_addr[13:10];
+  assign take = rst_n_q && core_state == CORE_IDLE && armed && core_request && settle == 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -228,7 +230,7 @@ module ibuf_ahb
       end
       case (core_state)
         CORE_IDLE: begin
-          if (armed && core_request && settle == 5'd0) begin
+          if (take) begin
             core_busy <= 1'b1;
             if (request_page == 4'd0) begin
               core_ack <= 1'b1;
@@ -279,15 +281,20 @@ module ibuf_ahb
     endcase
   end
 
+  // The answer changes only when a request is taken or answered, never in reset. The hclk
+  // side can take an acknowledge that it sampled before a core reset, and must then find
+  // the answer to its own request there.
   always_ff @(posedge clk) begin
     if (core_state == CORE_IDLE) begin
-      core_err <= 1'b0;
-      core_rdata <= top_rdata;
       reg_write <= request_write;
       reg_addr <= request_addr[9:0];
       reg_wdata <= request_wdata;
     end
-    if (core_state == CORE_BUS && reg_ack) begin
+    if (take) begin
+      core_err <= 1'b0;
+      core_rdata <= top_rdata;
+    end
+    if (rst_n_q && core_state == CORE_BUS && reg_ack) begin
       core_err <= reg_err;
       core_rdata <= reg_rdata;
     end

@@ -52,7 +52,7 @@ reason = "request fields, held while the request is high and read in the core do
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.core_rdata", "u_ahb.core_err"]
-reason = "the core's answer, held while the acknowledge is high and read in the hclk domain only after the synchronized acknowledge"
+reason = "the core's answer, written only when a request is taken or answered and never in reset, so held from before the acknowledge rises until the next request, across a core reset too, and read in the hclk domain only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
