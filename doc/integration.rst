@@ -92,10 +92,18 @@ Sequencing:
   software writes no quota until the VLs read valid again. In any other case
   the link layer must restart every link (``rx_rst_n{p}``) together with the
   core reset, because the transmitters keep the credit they held before it.
-* Beats are accepted from the fourth ``rx_clk`` edge after both resets are
-  high. No AHB access succeeds while ``core_rst_n`` is low (each completes
-  with ERROR), and software must wait 128 ``core_clk`` cycles after its
-  release, while the free lists are rebuilt, before relying on FREE_BLOCKS.
+  Packets that a link sends before the ports take beats again are dropped
+  without a count, and its next flow-control packet brings ABR back in step.
+* The ports stay in reset while the free lists are rebuilt, and leave it on
+  the 132nd ``core_clk`` edge after ``core_rst_n`` rises. A beat on the
+  seventh ``rx_clk{p}`` edge after ``rx_rst_n{p}`` is high and the ports have
+  left reset, or later, is accepted, and a start beat before the sixth is
+  dropped with its packet. The block sends no flow-control update before
+  the first good flow-control packet accepted after that.
+* No AHB access succeeds from the fall of ``core_rst_n`` until the AHB
+  slave's core side, two ``core_clk`` edges behind the ports, has left reset
+  and that has crossed to ``hclk`` (each completes with ERROR). FREE_BLOCKS
+  is valid from the first access that succeeds.
 * ``hresetn`` resets only the AHB slave. The first transfer after it rises is
   accepted.
 
@@ -133,9 +141,11 @@ Scan is mux-D with a single ``scan_en`` and ``scan_mode``. The block stitches
 invert, because the scan flops have only an inverted output, so the pattern
 generator must use the netlist to predict the shifted values. In shift mode
 (``scan_mode`` and ``scan_en`` high) every clock of the block is muxed to
-``scan_clk``. The reset synchronizer flops are not on any chain. The
-integrator connects ``scan_in`` and ``scan_out`` to its test controller at the
-west edge and holds ``scan_mode`` low in functional mode.
+``scan_clk``. The reset synchronizer flops and the register that holds the
+ports in reset are not on any chain, and with ``scan_mode`` high the ports
+take ``core_rst_n`` directly. The integrator connects ``scan_in`` and
+``scan_out`` to its test controller at the west edge and holds ``scan_mode``
+low in functional mode.
 
 Hand-off views
 --------------

@@ -196,8 +196,11 @@ These complete with the two-cycle AHB ERROR response (``ahb_resp`` high with
 * An address that is not in the register map below, including a port page
   above 0x4FFF and a per-VL register of a VL at or above DATA_VLS.
 * A refused quota write (see below).
-* Any transfer while the core is in reset, including transfers that were
-  waiting for the core side when ``core_rst_n`` fell.
+* Any transfer that starts while the core is in reset, from the fall of
+  ``core_rst_n`` until the AHB slave's core side has left reset after it
+  (specification, Resets).
+* A transfer that ``core_rst_n`` meets before its answer has crossed to
+  ``hclk`` (see Where requests meet).
 
 A write to a read-only register completes OKAY and changes nothing. Bits not
 named in a register read as zero and ignore writes.
@@ -313,15 +316,27 @@ two register accesses                 never happens, the AHB slave serves one tr
                                       time
 counter read and count in one cycle   the read returns the value before or after. Order free
 ``rx_rst_n{p}`` during a packet       the open packet is discarded and counted as cut. Beats are
-                                      dropped until the next start beat, accepted from the
-                                      fourth ``rx_clk`` edge after both resets are high. The
+                                      dropped until the next start beat. A beat on the seventh
+                                      ``rx_clk{p}`` edge after ``rx_rst_n{p}`` is high and the
+                                      ports have left reset (on the 132nd ``core_clk`` edge
+                                      after ``core_rst_n`` rises), or later, is accepted, and a
+                                      start beat before the sixth is dropped with its packet. The
                                       port's VLs turn invalid and send no update until a good
                                       flow-control packet arrives
 ``core_rst_n`` during traffic         all ports and the top return to reset state. A packet in
                                       flight on ``xbar{p}_*`` stops without its end beat, which
                                       is why the crossbar is reset with the core. Packets in
-                                      the receive FIFOs are cut
-``core_rst_n`` during an AHB          the transfer completes with ERROR
-transfer
+                                      the receive FIFOs are cut. Beats sent before the ports
+                                      take them again (see the row above) are dropped without
+                                      a count, and no update leaves before that
+``core_rst_n`` during an AHB          the transfer ends with its own answer if that crosses to
+transfer                              ``hclk`` ahead of the reset, and with ERROR otherwise. The
+                                      answer is ahead when the slave's core side had it two
+                                      ``hclk`` cycles or more before ``core_rst_n`` fell, and
+                                      never when it had it only after the first ``core_clk`` edge
+                                      after the fall. Order free in between. Its own answer is
+                                      OKAY with the register's content for a read, OKAY for a
+                                      write (the reset then undoes it) and ERROR for a refused
+                                      quota write
 ``hresetn`` during an AHB transfer    abandoned on the bus, the core may still complete it
 ====================================  ==========================================================

@@ -349,8 +349,9 @@ releases each reset cleanly. Minimum lengths:
 reset              minimum    what it clears
 =================  =========  ====================================================
 ``core_rst_n``     16 cycles  core logic of all ports and the top, free lists
-                   of core    (rebuilt in 128 cycles), queues, credit state,
-                   and rx     read-link credits, both receive FIFO pointers
+                   of core    (rebuilt in 128 cycles, with the ports held in
+                   and rx     reset), queues, credit state, read-link credits,
+                              both receive FIFO pointers
 ``rx_rst_n{p}``    16 cycles  port p's receive capture, both FIFO pointers,
                    of core    port p's ABR and last FCCL (the VLs turn invalid)
                    and rx
@@ -366,13 +367,23 @@ reset              minimum    what it clears
 * ``rx_rst_n{p}`` alone also turns port p's VLs invalid (the case of a
   link restart, where the peer restarts its block count at link
   initialization).
-* Beats are accepted from the fourth ``rx_clk`` edge after both resets are
-  high in the receive domain. A start beat before that is dropped with its
-  packet.
+* The ports stay in reset while the free lists are rebuilt. They leave it on
+  the 132nd ``core_clk`` edge after ``core_rst_n`` rises, or the 133rd when
+  it rises within a setup time of an edge. The AHB slave's core side leaves
+  reset two edges later, with the ports' own core logic.
+* A beat of port p on the seventh ``rx_clk{p}`` edge after ``rx_rst_n{p}``
+  is high and the ports have left reset, or later, is accepted. A start beat
+  before the sixth such edge is dropped with its packet and no count, so a
+  link that sends before the ports leave reset loses those packets. No
+  flow-control update is sent before the first good flow-control packet
+  accepted after that point.
 * ``core_rst_n`` must be asserted together with the crossbar's own reset,
   since the read-link credit counter returns to XBAR_CREDITS.
-* While ``core_rst_n`` is low, grants and credit returns are ignored, and
-  AHB accesses complete with an ERROR response.
+* While ``core_rst_n`` is low, grants and credit returns are ignored.
+* AHB transfers complete with an ERROR response from the fall of
+  ``core_rst_n`` until the slave's core side has left reset and that has
+  crossed to ``hclk``. A transfer accepted on the fourth ``hclk`` edge after
+  the slave's core side has left reset, or later, is served.
 * ``hresetn`` resets only the slave's ``hclk`` logic, released directly (AMBA
   makes its deassertion synchronous to ``hclk``). A transfer in the first
   cycle after ``hresetn`` rises is accepted, with wait states if a crossing
@@ -384,8 +395,17 @@ Registers
 AHB-Lite, 32-bit word accesses only (``ahb_size`` 2, address bits 1:0 zero),
 single transfers or bursts treated as singles. Other sizes, unmapped
 addresses, a refused quota write, and any access while the core is in reset
-complete with a two-cycle ERROR response. Top registers at 0x0000; port p's
-at ``0x1000 * (p + 1)``.
+(see Resets) complete with a two-cycle ERROR response. Top registers at
+0x0000; port p's at ``0x1000 * (p + 1)``.
+
+A transfer that ``core_rst_n`` meets completes with its own answer when that
+answer crosses to ``hclk`` ahead of the reset, and with ERROR otherwise. The
+answer is ahead when the slave's core side had it two ``hclk`` cycles or more
+before ``core_rst_n`` fell, and never when it had it only after the first
+``core_clk`` edge after the fall. In between either outcome can occur. Its
+own answer is OKAY with the register's content for a read, OKAY for a write
+(which the reset then undoes) and ERROR for a refused quota write, so an OKAY
+read never returns another register's content.
 
 ======  ======  ==============  ==================================================
 offset  access  name            content

@@ -428,9 +428,8 @@ No run makes them happen, so they stand as risks, not as results:
 * A descriptor prefetch that meets the freeing of the same block is not
   guarded in the RTL. No run makes the two meet.
 * The constraints bound the assertion of ``core_rst_n`` to the partitions'
-  synchronizers by two core periods, so the partitions may leave reset up
-  to three cycles after the top. The bench releases every level in the
-  same cycle.
+  synchronizers by two core periods and their release by one. The bench
+  runs without wire delays and sees neither.
 * A core reset alone is safe only if every VL's quota charge was at most
   QUOTA_DEFAULT when it was asserted (doc/integration.rst). The bench
   keeps to that rule and does not break it.
