@@ -38,6 +38,9 @@ module ibuf_request
   localparam int DROP_DEPTH = 16;
   localparam int DROP_PTR_W = $clog2(DROP_DEPTH);
   localparam int DROP_W = VL_W + BLK_W + 7;
+  localparam int SENT_DEPTH = WALK_QUEUE + WALK_DISCARDS;
+  localparam int SENT_W = $clog2(SENT_DEPTH + 1);
+  localparam int PLACES_W = $clog2(WALK_DISCARDS + 1);
 
   // REQUESTED PACKETS
   // Requested packets are kept in request order in a collapsing queue. A grant takes
@@ -118,17 +121,27 @@ module ibuf_request
   end
 
   // DISCARD QUEUE
+  // Discards have WALK_DISCARDS walker queue places of their own, so requests that wait
+  // for grants never hold them back. The walker takes its queue in order, and the kind of
+  // each sent descriptor is kept in the same order to tell which count a take returns to.
   logic [DROP_DEPTH-1:0][DROP_W-1:0] drop_queue;
   logic [DROP_PTR_W-1:0]             drop_write;
   logic [DROP_PTR_W-1:0]             drop_read;
   logic [DROP_PTR_W:0]               drop_used;
   logic                              drop_send;
-  logic [COUNT_W-1:0]                total;        // requested, queued or sent, not taken
+  logic [COUNT_W-1:0]                total;        // requested, or sent and not taken
   logic [COUNT_W-1:0]                total_ahead;
+  logic [PLACES_W-1:0]               drops_sent;   // sent and not taken
+  logic [SENT_DEPTH-1:0]             sent_drop;    // kind of each sent descriptor, oldest first
+  logic [SENT_W-1:0]                 sent_count;
+  logic                              taken_drop;
+  logic                              taken_packet;
 
   assign total_ahead = total + COUNT_W'(hreq_valid);
   assign allow = total_ahead < COUNT_W'(WALK_QUEUE) && drop_used == '0;
-  assign drop_send = drop_used != '0 && !granted && total_ahead < COUNT_W'(WALK_QUEUE);
+  assign drop_send = drop_used != '0 && !granted && drops_sent < PLACES_W'(WALK_DISCARDS);
+  assign taken_drop = wk_taken && sent_drop[0];
+  assign taken_packet = wk_taken && !sent_drop[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,6 +149,7 @@ module ibuf_request
       drop_read <= '0;
       drop_used <= '0;
       total <= '0;
+      drops_sent <= '0;
     end else begin
       if (drop_valid) begin
         drop_write <= drop_write + DROP_PTR_W'(1);
@@ -144,7 +158,28 @@ module ibuf_request
         drop_read <= drop_read + DROP_PTR_W'(1);
       end
       drop_used <= drop_used + (DROP_PTR_W+1)'(drop_valid) - (DROP_PTR_W+1)'(drop_send);
-      total <= total + COUNT_W'(hreq_valid) + COUNT_W'(drop_send) - COUNT_W'(wk_taken);
+      total <= total + COUNT_W'(hreq_valid) - COUNT_W'(taken_packet);
+      drops_sent <= drops_sent + PLACES_W'(drop_send) - PLACES_W'(taken_drop);
+    end
+  end
+
+  // SENT DESCRIPTOR KINDS
+  always_ff @(posedge clk) begin
+    logic [SENT_DEPTH-1:0] kept;
+    logic [SENT_W-1:0]     kept_count;
+    if (!rst_n) begin
+      sent_drop <= '0;
+      sent_count <= '0;
+    end else begin
+      kept = wk_taken ? sent_drop >> 1 : sent_drop;
+      kept_count = sent_count - SENT_W'(wk_taken);
+      for (int i = 0; i < SENT_DEPTH; i++) begin
+        if ((granted || drop_send) && kept_count == SENT_W'(i)) begin
+          kept[i] = !granted;
+        end
+      end
+      sent_drop <= kept;
+      sent_count <= kept_count + SENT_W'(granted || drop_send);
     end
   end
 
@@ -204,5 +239,8 @@ module ibuf_request
   assert property (@(posedge clk) disable iff (!rst_n)
                    !drop_valid || drop_used < (DROP_PTR_W+1)'(DROP_DEPTH) || drop_send);
   assert property (@(posedge clk) disable iff (!rst_n) total <= COUNT_W'(WALK_QUEUE));
+  assert property (@(posedge clk) disable iff (!rst_n) drops_sent <= PLACES_W'(WALK_DISCARDS));
+  assert property (@(posedge clk) disable iff (!rst_n) !wk_taken || sent_count != '0);
+  assert property (@(posedge clk) disable iff (!rst_n) sent_count <= SENT_W'(SENT_DEPTH));
 
 endmodule

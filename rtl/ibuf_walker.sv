@@ -46,11 +46,12 @@ module ibuf_walker
   localparam int FRAME_STAGES = READ_LEAD - 2;
   localparam int ENTRY_W = BLK_W + 7 + 1 + 5 + VL_W + 1;
   localparam int HOLD_SLOTS = HOLD_DEPTH - 1;
-  localparam int QUEUE_PTR_W = $clog2(WALK_QUEUE);
-  localparam int QUEUE_COUNT_W = $clog2(WALK_QUEUE + 2);
+  localparam int QUEUE_DEPTH = WALK_QUEUE + WALK_DISCARDS;  // packets and discards
+  localparam int QUEUE_PTR_W = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_COUNT_W = $clog2(QUEUE_DEPTH + 2);
 
   // DESCRIPTOR QUEUE
-  logic [ENTRY_W-1:0] queue_entry [WALK_QUEUE];
+  logic [ENTRY_W-1:0] queue_entry [QUEUE_DEPTH];
   logic [QUEUE_PTR_W-1:0]   queue_read;
   logic [QUEUE_PTR_W-1:0]   read_after;    // queue_read plus one, wrapped
   logic [QUEUE_PTR_W-1:0]   queue_write;
@@ -230,11 +231,11 @@ module ibuf_walker
       wk_taken <= 1'b0;
     end else begin
       if (wk_valid) begin
-        queue_write <= (queue_write == QUEUE_PTR_W'(WALK_QUEUE - 1)) ? '0 : queue_write + QUEUE_PTR_W'(1);
+        queue_write <= (queue_write == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : queue_write + QUEUE_PTR_W'(1);
       end
       if (fresh) begin
         queue_read <= read_after;
-        read_after <= (read_after == QUEUE_PTR_W'(WALK_QUEUE - 1)) ? '0 : read_after + QUEUE_PTR_W'(1);
+        read_after <= (read_after == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : read_after + QUEUE_PTR_W'(1);
       end
       if (wk_valid && !fresh) begin
         queue_count <= queue_count + QUEUE_COUNT_W'(1);
@@ -253,7 +254,7 @@ module ibuf_walker
   end
 
   // Each queue entry is written once per descriptor, so it sits behind its own clock gate.
-  for (genvar k = 0; k < WALK_QUEUE; k++) begin : gen_entry
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : gen_entry
     logic               entry_clock;
     logic [ENTRY_W-1:0] stored;
 
@@ -443,8 +444,8 @@ module ibuf_walker
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == QUEUE_COUNT_W'(WALK_QUEUE) && !fresh && !load));
-  assert property (@(posedge clk) disable iff (!rst_n) queue_count <= QUEUE_COUNT_W'(WALK_QUEUE + 1));
+  assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH) && !fresh && !load));
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count <= QUEUE_COUNT_W'(QUEUE_DEPTH + 1));
   assert property (@(posedge clk) disable iff (!rst_n) hold_count + {3'd0, offer_held} <= 4'(HOLD_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) !(go && !now_packet_drop && second_pending));
   assert property (@(posedge clk) disable iff (!rst_n) !read_win || can_issue);
