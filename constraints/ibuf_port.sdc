@@ -63,7 +63,7 @@ source /opt/signoff/sdc.tcl
 # PORT GROUPS
 set south_in [get_ports {link_valid link_sop link_eop link_end* link_flow link_oport* link_data*}]
 set south_out [get_ports {link_credit_valid link_credit_vl* link_credit_limit*}]
-set top_in [get_ports {alloc_gnt alloc_block* chain_credit pf_credit pf_rsp_* wk_taken fr_valid fr_vl* grant_valid grant_vl* reg_valid reg_write reg_addr* reg_wdata* reg_budget*}]
+set top_in [get_ports {alloc_gnt alloc_block* chain_credit pf_credit pf_rsp_* wk_taken wk_drop_taken fr_valid fr_vl* grant_valid grant_vl* reg_valid reg_write reg_addr* reg_wdata* reg_budget*}]
 set top_out [get_ports {alloc_req alloc_two alloc_first wr_* chain_valid chain_block* chain_vl* chain_desc* pf_valid pf_block* pf_tag* wk_valid wk_first* wk_bytes* wk_vl* wk_drop hreq_* reg_ack reg_err reg_rdata* quota_charge*}]
 set resets [get_ports {core_rst_n rx_rst_n}]
 

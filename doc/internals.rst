@@ -35,11 +35,13 @@ pf_block, pf_tag     out    entry to read; tag {VL, FIFO slot}, returned
 pf_credit            in     pulse: the top took one prefetch read; the
                             partition starts with PF_CREDITS
 pf_rsp_valid         in     pulse: pf_rsp_desc answers the read with pf_rsp_tag
-wk_valid             out    pulse: a descriptor for the walker queue
+wk_valid             out    pulse: a descriptor for the walker
 wk_first, wk_bytes   out    first block and bytes (for a discard, 64 times the
                             blocks allocated)
 wk_vl, wk_drop       out    VL; drop set for a discard
-wk_taken             in     pulse: the walker took one descriptor off its queue
+wk_taken             in     pulse: the walker took one granted packet off its
+                            queue
+wk_drop_taken        in     pulse: the walker took one discard off its queue
 fr_valid, fr_vl      in     pulse: one block of that VL was freed
 hreq_*               out    head request, registered again at the north edge
 grant_valid, _vl     in     grant from the north pins
@@ -60,8 +62,9 @@ Rules:
 * The allocator never grants a port in the cycle after a two-beat grant to
   that port, since the beats of the two blocks would meet on the port's bus.
 * At most one chain write and one prefetch read leave per cycle.
-* The partition sends a descriptor to the walker only while its requested
-  packets plus the walker queue's entries stay at or below WALK_QUEUE.
+* The partition's requested packets plus the granted packets sent and not
+  yet taken stay at or below WALK_QUEUE, and its discards sent and not yet
+  taken at or below WALK_DISCARDS. The walker has a queue of each size.
 
 Packet pipeline and queues (inside the partition)
 -------------------------------------------------

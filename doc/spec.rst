@@ -288,17 +288,50 @@ accepted only while the queue keeps one entry free for the next cycle's
 next-block write, so a next-block write never waits and the allocator does
 not check the queue. A refused push waits in its walker.
 
-Walkers. One per port. A walker keeps a queue of WALK_QUEUE descriptors
-(granted packets and discards). For each block it places the read of one or
-two beats, needs one read-link credit for a granted packet's block, and
-follows the next-block field through the link read loop: the walker's
-next-pointer register addresses the link SRAM and the read data returns
-through at most five gates of bank select into the same register at the
-next edge, so a walker moves to the next block of a packet every two cycles.
-It stops at the packet's length, frees each block after deciding its last
-beat's read, and starts the next packet's first block in the cycle after the
-previous packet's last block. A discard walks and frees the blocks with no
-bank read and no credit.
+Walkers. One per port. A walker keeps a queue of WALK_QUEUE (24) granted
+packets and a separate queue of WALK_DISCARDS (8) discards. For each block
+it places the read of one or two beats, needs one read-link credit for a
+granted packet's block, and follows the next-block field through the link
+read loop: the walker's next-pointer register addresses the link SRAM and
+the read data returns through at most five gates of bank select into the
+same register at the next edge, so a walker moves to the next block of a
+packet every two cycles. It stops at the packet's length, frees each block
+after deciding its last beat's read, and starts the next packet's first
+block in the cycle after the previous packet's last block.
+
+A discard has a walk of its own, which follows the next-block fields in the
+same way and frees each block with no bank read and no credit. The two walks
+share the walker's read request, the link read data and the free pushes.
+The discard walk goes first, and the granted walk places nothing while a
+discard is queued or walked. A granted walk can wait without bound for
+read-link credit, and the receive side cannot wait, so a discard never
+queues behind a granted packet.
+
+Discard queues. Bad packets can arrive at the full line rate, and we size
+the discard path for that case. A discard of ``k`` blocks takes at least
+``2k - 1`` beats on the link, one beat a cycle, so at most one discard ends
+per cycle. The discard walk frees its ``k`` blocks in ``2k - 1`` cycles and
+starts the next discard in the following cycle. It keeps pace with the link
+exactly, so a backlog does not shrink while bad packets keep coming. The
+backlog in the partition's discard queue has three sources:
+
+* Grants. The partition sends one descriptor a cycle to its walker, and a
+  grant goes before a discard. The arbiter requests nothing while a discard
+  waits, so at most WALK_QUEUE (24) grants pass a waiting discard.
+* The walker's places. Discards are counted apart from head requests, so
+  requests waiting for grants never hold a discard back. A place is free
+  again seven cycles after its descriptor is sent (the partition's output
+  register, the transit register, the walker queue, the take register, the
+  transit register back, the partition's input register and its count), so
+  eight places keep one discard a cycle moving.
+* Lost cycles. A cycle in which the discard walk loses the link read port to
+  another walker, or stops for a refused push, is not made up while the bad
+  packets continue.
+
+The partition's discard queue has 32 entries, which covers the discard being
+sent, the 24 grants and seven lost cycles. A line-rate flood that loses more
+than seven cycles in one busy period would still overflow it, since such a
+flood is bounded only by the port's credit.
 
 Bank crossbars (top)
 --------------------

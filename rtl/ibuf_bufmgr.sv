@@ -35,6 +35,7 @@ module ibuf_bufmgr
   input  logic [PORTS-1:0][VL_W-1:0] wk_vl,
   input  logic [PORTS-1:0]          wk_drop,
   output logic [PORTS-1:0]          wk_taken,
+  output logic [PORTS-1:0]          wk_drop_taken,
   output logic [PORTS-1:0]          fr_valid,       // edge d+1 for a last read decided at d
   output logic [PORTS-1:0][VL_W-1:0] fr_vl,
 
@@ -169,6 +170,7 @@ module ibuf_bufmgr
       .wk_vl(wk_vl[p]),
       .wk_drop(wk_drop[p]),
       .wk_taken(wk_taken[p]),
+      .wk_drop_taken(wk_drop_taken[p]),
       .fr_valid(fr_valid[p]),
       .fr_vl(fr_vl[p]),
       .xbar_credit(xbar_credit[p]),

@@ -21,7 +21,7 @@ package ibuf_pkg;
   localparam int DESC_SLOTS = 16;         // descriptor FIFO per VL, also the number of chains
   localparam int PF_TAG_W = VL_W + $clog2(DESC_SLOTS);  // prefetch tag {vl, slot}
   localparam int WALK_QUEUE = 24;         // packets requested and not yet taken by the walker
-  localparam int WALK_DISCARDS = 8;       // walker queue places kept for discards
+  localparam int WALK_DISCARDS = 8;       // walker discard queue per port
   localparam int CHAIN_CREDITS = 8;       // chain writes in flight per port
   localparam int PF_CREDITS = 8;          // prefetch reads in flight per port
   localparam int XBAR_CREDITS = 32;       // read-link blocks after core reset

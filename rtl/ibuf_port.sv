@@ -62,6 +62,7 @@ module ibuf_port
   output logic [VL_W-1:0]      wk_vl,
   output logic                 wk_drop,
   input  logic                 wk_taken,
+  input  logic                 wk_drop_taken,
   input  logic                 fr_valid,
   input  logic [VL_W-1:0]      fr_vl,
 
@@ -121,6 +122,7 @@ module ibuf_port
   logic [PF_TAG_W-1:0]  pf_rsp_tag_q;
   logic [DESC_W-1:0]    pf_rsp_desc_q;
   logic                 wk_taken_q;
+  logic                 wk_drop_taken_q;
   logic                 fr_valid_q;
   logic [VL_W-1:0]      fr_vl_q;
   logic                 grant_valid_q;
@@ -138,6 +140,7 @@ module ibuf_port
       pf_credit_q <= 1'b0;
       pf_rsp_valid_q <= 1'b0;
       wk_taken_q <= 1'b0;
+      wk_drop_taken_q <= 1'b0;
       fr_valid_q <= 1'b0;
       grant_valid_q <= 1'b0;
       reg_valid_q <= 1'b0;
@@ -147,6 +150,7 @@ module ibuf_port
       pf_credit_q <= pf_credit;
       pf_rsp_valid_q <= pf_rsp_valid;
       wk_taken_q <= wk_taken;
+      wk_drop_taken_q <= wk_drop_taken;
       fr_valid_q <= fr_valid;
       grant_valid_q <= grant_valid;
       reg_valid_q <= reg_valid;
@@ -255,6 +259,7 @@ module ibuf_port
     .wk_vl            (wk_vl),
     .wk_drop          (wk_drop),
     .wk_taken         (wk_taken_q),
+    .wk_drop_taken    (wk_drop_taken_q),
     .fr_valid         (fr_valid_q),
     .fr_vl            (fr_vl_q),
     .hreq_valid       (hreq_valid),

@@ -47,6 +47,7 @@ module ibuf_queues
   output logic [VL_W-1:0]      wk_vl,
   output logic                 wk_drop,
   input  logic                 wk_taken,
+  input  logic                 wk_drop_taken,
   input  logic                 fr_valid,
   input  logic [VL_W-1:0]      fr_vl,
 
@@ -223,7 +224,8 @@ module ibuf_queues
     .wk_bytes   (wk_bytes),
     .wk_vl      (wk_vl),
     .wk_drop    (wk_drop),
-    .wk_taken   (wk_taken)
+    .wk_taken   (wk_taken),
+    .wk_drop_taken(wk_drop_taken)
   );
 
 endmodule

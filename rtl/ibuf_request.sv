@@ -29,17 +29,16 @@ module ibuf_request
   output logic [BYTES_W-1:0]    wk_bytes,
   output logic [VL_W-1:0]       wk_vl,
   output logic                  wk_drop,
-  input  logic                  wk_taken
+  input  logic                  wk_taken,
+  input  logic                  wk_drop_taken
 );
 
   localparam int SLOTS = WALK_QUEUE;
   localparam int ENTRY_W = VL_W + BLK_W + BYTES_W;
   localparam int COUNT_W = $clog2(WALK_QUEUE + 1) + 1;
-  localparam int DROP_DEPTH = 16;
+  localparam int DROP_DEPTH = 32;
   localparam int DROP_PTR_W = $clog2(DROP_DEPTH);
   localparam int DROP_W = VL_W + BLK_W + 7;
-  localparam int SENT_DEPTH = WALK_QUEUE + WALK_DISCARDS;
-  localparam int SENT_W = $clog2(SENT_DEPTH + 1);
   localparam int PLACES_W = $clog2(WALK_DISCARDS + 1);
 
   // REQUESTED PACKETS
@@ -121,9 +120,10 @@ module ibuf_request
   end
 
   // DISCARD QUEUE
-  // Discards have WALK_DISCARDS walker queue places of their own, so requests that wait
-  // for grants never hold them back. The walker takes its queue in order, and the kind of
-  // each sent descriptor is kept in the same order to tell which count a take returns to.
+  // Discards have WALK_DISCARDS walker places of their own, so requests waiting for grants
+  // never hold one back. No packet is requested while a discard waits, so at most
+  // WALK_QUEUE grants pass it, and 32 entries hold the discards of those cycles with
+  // seven to spare for cycles that the walker loses.
   logic [DROP_DEPTH-1:0][DROP_W-1:0] drop_queue;
   logic [DROP_PTR_W-1:0]             drop_write;
   logic [DROP_PTR_W-1:0]             drop_read;
@@ -132,16 +132,10 @@ module ibuf_request
   logic [COUNT_W-1:0]                total;        // requested, or sent and not taken
   logic [COUNT_W-1:0]                total_ahead;
   logic [PLACES_W-1:0]               drops_sent;   // sent and not taken
-  logic [SENT_DEPTH-1:0]             sent_drop;    // kind of each sent descriptor, oldest first
-  logic [SENT_W-1:0]                 sent_count;
-  logic                              taken_drop;
-  logic                              taken_packet;
 
   assign total_ahead = total + COUNT_W'(hreq_valid);
   assign allow = total_ahead < COUNT_W'(WALK_QUEUE) && drop_used == '0;
   assign drop_send = drop_used != '0 && !granted && drops_sent < PLACES_W'(WALK_DISCARDS);
-  assign taken_drop = wk_taken && sent_drop[0];
-  assign taken_packet = wk_taken && !sent_drop[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,28 +152,8 @@ module ibuf_request
         drop_read <= drop_read + DROP_PTR_W'(1);
       end
       drop_used <= drop_used + (DROP_PTR_W+1)'(drop_valid) - (DROP_PTR_W+1)'(drop_send);
-      total <= total + COUNT_W'(hreq_valid) - COUNT_W'(taken_packet);
-      drops_sent <= drops_sent + PLACES_W'(drop_send) - PLACES_W'(taken_drop);
-    end
-  end
-
-  // SENT DESCRIPTOR KINDS
-  always_ff @(posedge clk) begin
-    logic [SENT_DEPTH-1:0] kept;
-    logic [SENT_W-1:0]     kept_count;
-    if (!rst_n) begin
-      sent_drop <= '0;
-      sent_count <= '0;
-    end else begin
-      kept = wk_taken ? sent_drop >> 1 : sent_drop;
-      kept_count = sent_count - SENT_W'(wk_taken);
-      for (int i = 0; i < SENT_DEPTH; i++) begin
-        if ((granted || drop_send) && kept_count == SENT_W'(i)) begin
-          kept[i] = !granted;
-        end
-      end
-      sent_drop <= kept;
-      sent_count <= kept_count + SENT_W'(granted || drop_send);
+      total <= total + COUNT_W'(hreq_valid) - COUNT_W'(wk_taken);
+      drops_sent <= drops_sent + PLACES_W'(drop_send) - PLACES_W'(wk_drop_taken);
     end
   end
 
@@ -240,7 +214,5 @@ module ibuf_request
                    !drop_valid || drop_used < (DROP_PTR_W+1)'(DROP_DEPTH) || drop_send);
   assert property (@(posedge clk) disable iff (!rst_n) total <= COUNT_W'(WALK_QUEUE));
   assert property (@(posedge clk) disable iff (!rst_n) drops_sent <= PLACES_W'(WALK_DISCARDS));
-  assert property (@(posedge clk) disable iff (!rst_n) !wk_taken || sent_count != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) sent_count <= SENT_W'(SENT_DEPTH));
 
 endmodule

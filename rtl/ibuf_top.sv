@@ -198,6 +198,7 @@ module ibuf_top
   logic [PORTS-1:0][VL_W-1:0]       port_wk_vl;
   logic [PORTS-1:0]                 port_wk_drop;
   logic [PORTS-1:0]                 port_wk_taken;
+  logic [PORTS-1:0]                 port_wk_drop_taken;
   logic [PORTS-1:0]                 port_fr_valid;
   logic [PORTS-1:0][VL_W-1:0]       port_fr_vl;
   logic [PORTS-1:0]                 port_hreq_valid;
@@ -265,6 +266,7 @@ module ibuf_top
     .wk_vl            (port_wk_vl[0]),
     .wk_drop          (port_wk_drop[0]),
     .wk_taken         (port_wk_taken[0]),
+    .wk_drop_taken    (port_wk_drop_taken[0]),
     .fr_valid         (port_fr_valid[0]),
     .fr_vl            (port_fr_vl[0]),
     .hreq_valid       (port_hreq_valid[0]),
@@ -332,6 +334,7 @@ module ibuf_top
     .wk_vl            (port_wk_vl[1]),
     .wk_drop          (port_wk_drop[1]),
     .wk_taken         (port_wk_taken[1]),
+    .wk_drop_taken    (port_wk_drop_taken[1]),
     .fr_valid         (port_fr_valid[1]),
     .fr_vl            (port_fr_vl[1]),
     .hreq_valid       (port_hreq_valid[1]),
@@ -399,6 +402,7 @@ module ibuf_top
     .wk_vl            (port_wk_vl[2]),
     .wk_drop          (port_wk_drop[2]),
     .wk_taken         (port_wk_taken[2]),
+    .wk_drop_taken    (port_wk_drop_taken[2]),
     .fr_valid         (port_fr_valid[2]),
     .fr_vl            (port_fr_vl[2]),
     .hreq_valid       (port_hreq_valid[2]),
@@ -466,6 +470,7 @@ module ibuf_top
     .wk_vl            (port_wk_vl[3]),
     .wk_drop          (port_wk_drop[3]),
     .wk_taken         (port_wk_taken[3]),
+    .wk_drop_taken    (port_wk_drop_taken[3]),
     .fr_valid         (port_fr_valid[3]),
     .fr_vl            (port_fr_vl[3]),
     .hreq_valid       (port_hreq_valid[3]),
@@ -509,6 +514,7 @@ module ibuf_top
   logic [PORTS-1:0][VL_W-1:0]       mgr_wk_vl;
   logic [PORTS-1:0]                 mgr_wk_drop;
   logic [PORTS-1:0]                 mgr_wk_taken;
+  logic [PORTS-1:0]                 mgr_wk_drop_taken;
   logic [PORTS-1:0]                 mgr_fr_valid;
   logic [PORTS-1:0][VL_W-1:0]       mgr_fr_vl;
   logic [PORTS-1:0]                 mgr_xbar_credit;
@@ -565,10 +571,10 @@ module ibuf_top
     .q  ({port_chain_credit, port_pf_credit, port_pf_rsp_valid, port_pf_rsp_tag, port_pf_rsp_desc})
   );
 
-  ibuf_pipe #(.WIDTH(PORTS * (2 + VL_W))) u_wk_taken_transit (
+  ibuf_pipe #(.WIDTH(PORTS * (3 + VL_W))) u_wk_taken_transit (
     .clk(clk),
-    .d  ({mgr_wk_taken, mgr_fr_valid, mgr_fr_vl}),
-    .q  ({port_wk_taken, port_fr_valid, port_fr_vl})
+    .d  ({mgr_wk_taken, mgr_wk_drop_taken, mgr_fr_valid, mgr_fr_vl}),
+    .q  ({port_wk_taken, port_wk_drop_taken, port_fr_valid, port_fr_vl})
   );
 
   // BUFFER MANAGER
@@ -599,6 +605,7 @@ module ibuf_top
     .wk_vl        (mgr_wk_vl),
     .wk_drop      (mgr_wk_drop),
     .wk_taken     (mgr_wk_taken),
+    .wk_drop_taken(mgr_wk_drop_taken),
     .fr_valid     (mgr_fr_valid),
     .fr_vl        (mgr_fr_vl),
     .xbar_credit  (mgr_xbar_credit),

@@ -15,6 +15,7 @@ module ibuf_walker
   input  logic [VL_W-1:0]             wk_vl,
   input  logic                        wk_drop,
   output logic                        wk_taken,
+  output logic                        wk_drop_taken,
   output logic                        fr_valid,
   output logic [VL_W-1:0]             fr_vl,
   input  logic                        xbar_credit,
@@ -44,14 +45,16 @@ module ibuf_walker
 );
 
   localparam int FRAME_STAGES = READ_LEAD - 2;
-  localparam int ENTRY_W = BLK_W + 7 + 1 + 5 + VL_W + 1;
+  localparam int ENTRY_W = BLK_W + 7 + 1 + 5 + VL_W;
+  localparam int DROP_ENTRY_W = BLK_W + 7 + VL_W;
   localparam int HOLD_SLOTS = HOLD_DEPTH - 1;
-  localparam int QUEUE_DEPTH = WALK_QUEUE + WALK_DISCARDS;  // packets and discards
-  localparam int QUEUE_PTR_W = $clog2(QUEUE_DEPTH);
-  localparam int QUEUE_COUNT_W = $clog2(QUEUE_DEPTH + 2);
+  localparam int QUEUE_PTR_W = $clog2(WALK_QUEUE);
+  localparam int QUEUE_COUNT_W = $clog2(WALK_QUEUE + 2);
+  localparam int DROP_PTR_W = $clog2(WALK_DISCARDS);
+  localparam int DROP_COUNT_W = $clog2(WALK_DISCARDS + 2);
 
   // DESCRIPTOR QUEUE
-  logic [ENTRY_W-1:0] queue_entry [QUEUE_DEPTH];
+  logic [ENTRY_W-1:0] queue_entry [WALK_QUEUE];
   logic [QUEUE_PTR_W-1:0]   queue_read;
   logic [QUEUE_PTR_W-1:0]   read_after;    // queue_read plus one, wrapped
   logic [QUEUE_PTR_W-1:0]   queue_write;
@@ -59,6 +62,7 @@ module ibuf_walker
   logic [ENTRY_W-1:0] incoming;
   logic [ENTRY_W-1:0] head;
   logic [BYTES_W-1:0] bytes_less_one;
+  logic               packet_in;
 
   // HEAD OF THE QUEUE, COPIED EVERY CYCLE
   logic               fresh;         // the packet was loaded at the last edge
@@ -84,8 +88,41 @@ module ibuf_walker
   logic               last_two;
   logic [4:0]         packet_end;
   logic [VL_W-1:0]    packet_vl;
-  logic               packet_drop;
   logic [5:0]         credit;
+
+  // DISCARD QUEUE
+  logic [DROP_ENTRY_W-1:0] drop_entry [WALK_DISCARDS];
+  logic [DROP_PTR_W-1:0]   drop_read;
+  logic [DROP_PTR_W-1:0]   drop_after;    // drop_read plus one, wrapped
+  logic [DROP_PTR_W-1:0]   drop_write;
+  logic [DROP_COUNT_W-1:0] drop_count;
+  logic                    drop_any;
+  logic                    drop_many;
+  logic                    drop_in;
+  logic [DROP_ENTRY_W-1:0] drop_head;
+  logic [DROP_ENTRY_W-1:0] drop_copy;
+  logic                    drop_copy_last;
+
+  // DISCARD IN PROGRESS
+  logic                    drop_fresh;    // the discard was loaded at the last edge
+  logic                    drop_active;
+  logic                    drop_wait;     // its link read is in flight
+  logic                    drop_from_link;
+  logic [BLK_W-1:0]        drop_held;
+  logic [BLK_W-1:0]        drop_pointer;
+  logic [6:0]              drop_remaining;
+  logic                    drop_last;
+  logic [VL_W-1:0]         drop_vl;
+  logic                    drop_now_last;
+  logic [VL_W-1:0]         drop_now_vl;
+  logic                    drop_ready;
+  logic                    drop_busy;     // a discard is queued or walked
+  logic                    drop_turn;     // the discard walk asks the scheduler
+  logic                    drop_go;
+  logic                    drop_finish;
+  logic                    drop_load;
+  logic                    issue_from_link; // the asking walk takes the link data
+  logic [BLK_W-1:0]        issue_held;
 
   // SECOND BEAT OF THE LAST PLACED BLOCK
   logic               second_pending;
@@ -128,8 +165,6 @@ module ibuf_walker
   logic               now_last_two;
   logic [4:0]         now_packet_end;
   logic [VL_W-1:0]    now_packet_vl;
-  logic               now_packet_drop;
-  logic               issue_drop;
   logic [5:0]         credit_up;
   logic [5:0]         credit_down;
   logic [BLK_W-1:0]   link_pointer_next;
@@ -147,7 +182,9 @@ module ibuf_walker
   logic               credit_left;   // credit is not zero
 
   assign bytes_less_one = wk_bytes - 13'd1;
-  assign incoming = {wk_drop, wk_vl, bytes_less_one[4:0], bytes_less_one[5], bytes_less_one[12:6] + 7'd1, wk_first};
+  assign packet_in = wk_valid && !wk_drop;
+  assign drop_in = wk_valid && wk_drop;
+  assign incoming = {wk_vl, bytes_less_one[4:0], bytes_less_one[5], bytes_less_one[12:6] + 7'd1, wk_first};
   // The entry loaded at the last edge leaves the queue in the cycle after, so the
   // head then lies one entry further on.
   assign head = queue_entry[fresh ? read_after : queue_read];
@@ -162,7 +199,7 @@ module ibuf_walker
     for (int b = 0; b < BANKS; b++) begin
       link_pointer_next = link_pointer_next | ({BLK_W{link_select[b]}} & link_next[b]);
     end
-    link_forwarded_next = link_wait && (link_select & link_hit) != '0;
+    link_forwarded_next = (link_wait || drop_wait) && (link_select & link_hit) != '0;
     link_forward_next = '0;
     for (int b = 0; b < BANKS; b++) begin
       link_forward_next = link_forward_next | ({BLK_W{link_select[b]}} & link_hit_value[b]);
@@ -185,36 +222,66 @@ module ibuf_walker
     now_last_two = fresh ? head_copy[BLK_W + 7] : last_two;
     now_packet_end = fresh ? head_copy[BLK_W + 8 +: 5] : packet_end;
     now_packet_vl = fresh ? head_copy[BLK_W + 13 +: VL_W] : packet_vl;
-    now_packet_drop = fresh ? head_copy[ENTRY_W-1] : packet_drop;
+  end
+
+  // DISCARD FIELDS OF THIS CYCLE
+  always_comb begin
+    drop_pointer = drop_held;
+    if (drop_fresh) begin
+      drop_pointer = drop_copy[BLK_W-1:0];
+    end else if (drop_from_link) begin
+      drop_pointer = link_forwarded ? link_forward : link_pointer;
+    end
+    drop_now_last = drop_fresh ? drop_copy_last : drop_last;
+    drop_now_vl = drop_fresh ? drop_copy[BLK_W + 7 +: VL_W] : drop_vl;
+  end
+
+  // ASKED BLOCK
+  // Both walks take the link data through the same select, so the link read loop
+  // passes no more selects than with one walk.
+  always_comb begin
+    issue_from_link = drop_turn ? drop_from_link : (!fresh_pointer && from_link);
+    if (drop_turn) begin
+      issue_held = drop_fresh ? drop_copy[BLK_W-1:0] : drop_held;
+    end else begin
+      issue_held = fresh_pointer ? head_copy[BLK_W-1:0] : held_pointer;
+    end
   end
 
   // ISSUE
-  // The scheduler only lets a walker win that asks, so its grant is the issue.
+  // The scheduler only lets a walker win that asks, so its grant is the issue. The granted
+  // walk places nothing while a discard is queued or walked, because it can wait without
+  // bound for read-link credit and the receive side cannot wait. A discard places no bank
+  // read and needs no credit.
   assign credit_up = credit + 6'd1;
   assign credit_down = credit - 6'd1;
-  assign issue_drop = fresh_issue ? head_copy[ENTRY_W-1] : packet_drop;
-  assign can_issue = active && !link_wait && !second_pending && hold_empty && (issue_drop || credit_left);
-  assign read_request = can_issue;
-  assign read_block = pointer;
-  assign read_two = fresh_issue ? head_copy_two : (!last || last_two);
-  assign read_slot = !issue_drop;
-  assign read_link = fresh_issue ? !head_copy_last : !last;
-  assign go = read_win;
+  assign drop_busy = drop_active || drop_any;
+  assign drop_turn = drop_active && !drop_wait && !second_pending && hold_empty;
+  assign can_issue = active && !link_wait && !second_pending && hold_empty && credit_left && !drop_busy;
+  assign read_request = can_issue || drop_turn;
+  assign read_block = issue_from_link ? (link_forwarded ? link_forward : link_pointer) : issue_held;
+  assign read_two = !drop_turn && (fresh_issue ? head_copy_two : (!last || last_two));
+  assign read_slot = !drop_turn;
+  assign read_link = drop_turn ? !drop_now_last : (fresh_issue ? !head_copy_last : !last);
+  assign go = read_win && !drop_turn;
   assign finish = go && now_last;
-  assign spend = go && !now_packet_drop;
+  assign spend = go;
   assign load = queue_ready && (!active || finish);
+  assign drop_go = read_win && drop_turn;
+  assign drop_finish = drop_go && drop_now_last;
+  assign drop_load = drop_ready && (!drop_active || drop_finish);
 
   // FREES AND FRAMES OF THIS CYCLE
   // A second beat never waits beside an issue, so it can be selected first.
   always_comb begin
-    free_now = go && (now_packet_drop || !read_two);
+    free_now = (go && !read_two) || drop_go;
     free_any = free_now || second_pending;
-    free_which = second_pending ? second_block : pointer;
-    free_which_vl = second_pending ? second_vl : now_packet_vl;
+    free_which = second_pending ? second_block : read_block;
+    free_which_vl = second_pending ? second_vl : (drop_turn ? drop_now_vl : now_packet_vl);
     frame_now = '0;
     if (second_pending) begin
       frame_now = {1'b1, 1'b0, second_eop, second_eop ? second_end : 5'd0};
-    end else if (go && !now_packet_drop) begin
+    end else if (go) begin
       frame_now = {1'b1, now_first_block, now_last && !now_last_two, (now_last && !now_last_two) ? now_packet_end : 5'd0};
     end
   end
@@ -230,18 +297,18 @@ module ibuf_walker
       queue_many <= 1'b0;
       wk_taken <= 1'b0;
     end else begin
-      if (wk_valid) begin
-        queue_write <= (queue_write == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : queue_write + QUEUE_PTR_W'(1);
+      if (packet_in) begin
+        queue_write <= (queue_write == QUEUE_PTR_W'(WALK_QUEUE - 1)) ? '0 : queue_write + QUEUE_PTR_W'(1);
       end
       if (fresh) begin
         queue_read <= read_after;
-        read_after <= (read_after == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : read_after + QUEUE_PTR_W'(1);
+        read_after <= (read_after == QUEUE_PTR_W'(WALK_QUEUE - 1)) ? '0 : read_after + QUEUE_PTR_W'(1);
       end
-      if (wk_valid && !fresh) begin
+      if (packet_in && !fresh) begin
         queue_count <= queue_count + QUEUE_COUNT_W'(1);
         queue_any <= 1'b1;
         queue_many <= (queue_count != '0);
-      end else if (!wk_valid && fresh) begin
+      end else if (!packet_in && fresh) begin
         queue_count <= queue_count - QUEUE_COUNT_W'(1);
         queue_any <= (queue_count != QUEUE_COUNT_W'(1));
         queue_many <= (queue_count > QUEUE_COUNT_W'(2));
@@ -254,13 +321,13 @@ module ibuf_walker
   end
 
   // Each queue entry is written once per descriptor, so it sits behind its own clock gate.
-  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : gen_entry
+  for (genvar k = 0; k < WALK_QUEUE; k++) begin : gen_entry
     logic               entry_clock;
     logic [ENTRY_W-1:0] stored;
 
     ibuf_clock_gate u_gate (
       .clk(clk),
-      .enable(wk_valid && queue_write == QUEUE_PTR_W'(k)),
+      .enable(packet_in && queue_write == QUEUE_PTR_W'(k)),
       .test_enable(test_enable),
       .gclk(entry_clock)
     );
@@ -270,6 +337,89 @@ module ibuf_walker
     end
 
     assign queue_entry[k] = stored;
+  end
+
+  // DISCARD QUEUE
+  // Loaded like the granted queue, from a copy of the head in the cycle after the load.
+  assign drop_head = drop_entry[drop_fresh ? drop_after : drop_read];
+  assign drop_ready = drop_fresh ? drop_many : drop_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_read <= '0;
+      drop_after <= DROP_PTR_W'(1);
+      drop_write <= '0;
+      drop_count <= '0;
+      drop_any <= 1'b0;
+      drop_many <= 1'b0;
+      wk_drop_taken <= 1'b0;
+    end else begin
+      if (drop_in) begin
+        drop_write <= (drop_write == DROP_PTR_W'(WALK_DISCARDS - 1)) ? '0 : drop_write + DROP_PTR_W'(1);
+      end
+      if (drop_fresh) begin
+        drop_read <= drop_after;
+        drop_after <= (drop_after == DROP_PTR_W'(WALK_DISCARDS - 1)) ? '0 : drop_after + DROP_PTR_W'(1);
+      end
+      if (drop_in && !drop_fresh) begin
+        drop_count <= drop_count + DROP_COUNT_W'(1);
+        drop_any <= 1'b1;
+        drop_many <= (drop_count != '0);
+      end else if (!drop_in && drop_fresh) begin
+        drop_count <= drop_count - DROP_COUNT_W'(1);
+        drop_any <= (drop_count != DROP_COUNT_W'(1));
+        drop_many <= (drop_count > DROP_COUNT_W'(2));
+      end
+      wk_drop_taken <= drop_load;
+    end
+    drop_copy <= drop_head;
+    drop_copy_last <= (drop_head[BLK_W +: 7] == 7'd1);
+  end
+
+  for (genvar k = 0; k < WALK_DISCARDS; k++) begin : gen_drop_entry
+    logic                    entry_clock;
+    logic [DROP_ENTRY_W-1:0] stored;
+
+    ibuf_clock_gate u_gate (
+      .clk(clk),
+      .enable(drop_in && drop_write == DROP_PTR_W'(k)),
+      .test_enable(test_enable),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= {wk_vl, wk_bytes[12:6], wk_first};
+    end
+
+    assign drop_entry[k] = stored;
+  end
+
+  // DISCARD WALK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_fresh <= 1'b0;
+      drop_active <= 1'b0;
+      drop_wait <= 1'b0;
+      drop_from_link <= 1'b0;
+      drop_held <= '0;
+      drop_remaining <= '0;
+      drop_last <= 1'b0;
+      drop_vl <= '0;
+    end else begin
+      drop_fresh <= drop_load;
+      drop_active <= drop_ready || (drop_active && !drop_finish);
+      drop_wait <= drop_go && !drop_now_last;
+      drop_from_link <= drop_wait;
+      drop_held <= drop_pointer;
+      drop_vl <= drop_now_vl;
+      if (drop_wait) begin
+        drop_remaining <= drop_remaining - 7'd1;
+        drop_last <= (drop_remaining == 7'd2);
+      end else begin
+        drop_remaining <= drop_fresh ? drop_copy[BLK_W +: 7] : drop_remaining;
+        drop_last <= drop_now_last;
+      end
+    end
   end
 
   // WALK
@@ -292,7 +442,6 @@ module ibuf_walker
       last_two <= 1'b0;
       packet_end <= '0;
       packet_vl <= '0;
-      packet_drop <= 1'b0;
       credit <= 6'(XBAR_CREDITS);
       credit_left <= 1'b1;
       second_pending <= 1'b0;
@@ -311,7 +460,7 @@ module ibuf_walker
       end
 
       // The second beat's fields are copied in every cycle and used only after an issue.
-      second_pending <= go && !now_packet_drop && read_two;
+      second_pending <= go && read_two;
       second_block <= pointer;
       second_eop <= now_last;
       second_end <= now_packet_end;
@@ -324,7 +473,7 @@ module ibuf_walker
       link_forwarded <= link_forwarded_next;
       from_link <= link_wait;
       held_pointer <= pointer;
-      link_select <= BANKS'(1) << pointer[BLK_W-1:IDX_W];
+      link_select <= BANKS'(1) << read_block[BLK_W-1:IDX_W];
       link_wait <= go && !now_last;
 
       // The block count moves on in the link-wait cycle after the issue, where nothing
@@ -332,7 +481,6 @@ module ibuf_walker
       last_two <= now_last_two;
       packet_end <= now_packet_end;
       packet_vl <= now_packet_vl;
-      packet_drop <= now_packet_drop;
       if (link_wait) begin
         remaining <= remaining - 7'd1;
         last <= (remaining == 7'd2);
@@ -444,15 +592,23 @@ module ibuf_walker
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) !(wk_valid && queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH) && !fresh && !load));
-  assert property (@(posedge clk) disable iff (!rst_n) queue_count <= QUEUE_COUNT_W'(QUEUE_DEPTH + 1));
+  assert property (@(posedge clk) disable iff (!rst_n) !(packet_in && queue_count == QUEUE_COUNT_W'(WALK_QUEUE) && !fresh && !load));
+  assert property (@(posedge clk) disable iff (!rst_n) !(drop_in && drop_count == DROP_COUNT_W'(WALK_DISCARDS) && !drop_fresh && !drop_load));
+  assert property (@(posedge clk) disable iff (!rst_n) drop_count <= DROP_COUNT_W'(WALK_DISCARDS + 1));
+  assert property (@(posedge clk) disable iff (!rst_n) drop_any == (drop_count != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) drop_many == (drop_count > DROP_COUNT_W'(1)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(can_issue && drop_turn));
+  assert property (@(posedge clk) disable iff (!rst_n) !(link_wait && drop_wait));
+  assert property (@(posedge clk) disable iff (!rst_n) !(drop_fresh && (drop_from_link || drop_wait)));
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count <= QUEUE_COUNT_W'(WALK_QUEUE + 1));
   assert property (@(posedge clk) disable iff (!rst_n) hold_count + {3'd0, offer_held} <= 4'(HOLD_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !(go && !now_packet_drop && second_pending));
-  assert property (@(posedge clk) disable iff (!rst_n) !read_win || can_issue);
+  assert property (@(posedge clk) disable iff (!rst_n) !((go || drop_go) && second_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) !read_win || can_issue || drop_turn);
   assert property (@(posedge clk) disable iff (!rst_n) !(fresh && (from_link || link_wait)));
   assert property (@(posedge clk) disable iff (!rst_n) fresh_pointer == fresh && fresh_issue == fresh);
-  assert property (@(posedge clk) disable iff (!rst_n) read_two == (!now_last || now_last_two));
-  assert property (@(posedge clk) disable iff (!rst_n) link_select == BANKS'(1) << held_pointer[BLK_W-1:IDX_W]);
+  assert property (@(posedge clk) disable iff (!rst_n) drop_turn || read_two == (!now_last || now_last_two));
+  assert property (@(posedge clk) disable iff (!rst_n) link_select == BANKS'(1) << $past(read_block[BLK_W-1:IDX_W]));
+  assert property (@(posedge clk) disable iff (!rst_n) read_block == (drop_turn ? drop_pointer : pointer));
   assert property (@(posedge clk) disable iff (!rst_n) queue_any == (queue_count != '0));
   assert property (@(posedge clk) disable iff (!rst_n) queue_many == (queue_count > QUEUE_COUNT_W'(1)));
   assert property (@(posedge clk) disable iff (!rst_n) !fresh || queue_any);
