@@ -29,15 +29,17 @@ module ibuf_request
   output logic [BYTES_W-1:0]    wk_bytes,
   output logic [VL_W-1:0]       wk_vl,
   output logic                  wk_drop,
-  input  logic                  wk_taken
+  input  logic                  wk_taken,
+  input  logic                  wk_drop_taken
 );
 
   localparam int SLOTS = WALK_QUEUE;
   localparam int ENTRY_W = VL_W + BLK_W + BYTES_W;
   localparam int COUNT_W = $clog2(WALK_QUEUE + 1) + 1;
-  localparam int DROP_DEPTH = 16;
+  localparam int DROP_DEPTH = 32;
   localparam int DROP_PTR_W = $clog2(DROP_DEPTH);
   localparam int DROP_W = VL_W + BLK_W + 7;
+  localparam int PLACES_W = $clog2(WALK_DISCARDS + 1);
 
   // REQUESTED PACKETS
   // Requested packets are kept in request order in a collapsing queue. A grant takes
@@ -118,17 +120,22 @@ module ibuf_request
   end
 
   // DISCARD QUEUE
+  // Discards have WALK_DISCARDS walker places of their own, so requests waiting for grants
+  // never hold one back. No packet is requested while a discard waits, so at most
+  // WALK_QUEUE grants pass it, and 32 entries hold the discards of those cycles with
+  // seven to spare for cycles that the walker loses.
   logic [DROP_DEPTH-1:0][DROP_W-1:0] drop_queue;
   logic [DROP_PTR_W-1:0]             drop_write;
   logic [DROP_PTR_W-1:0]             drop_read;
   logic [DROP_PTR_W:0]               drop_used;
   logic                              drop_send;
-  logic [COUNT_W-1:0]                total;        // requested, queued or sent, not taken
+  logic [COUNT_W-1:0]                total;        // requested, or sent and not taken
   logic [COUNT_W-1:0]                total_ahead;
+  logic [PLACES_W-1:0]               drops_sent;   // sent and not taken
 
   assign total_ahead = total + COUNT_W'(hreq_valid);
   assign allow = total_ahead < COUNT_W'(WALK_QUEUE) && drop_used == '0;
-  assign drop_send = drop_used != '0 && !granted && total_ahead < COUNT_W'(WALK_QUEUE);
+  assign drop_send = drop_used != '0 && !granted && drops_sent < PLACES_W'(WALK_DISCARDS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,6 +143,7 @@ module ibuf_request
       drop_read <= '0;
       drop_used <= '0;
       total <= '0;
+      drops_sent <= '0;
     end else begin
       if (drop_valid) begin
         drop_write <= drop_write + DROP_PTR_W'(1);
@@ -144,7 +152,8 @@ module ibuf_request
         drop_read <= drop_read + DROP_PTR_W'(1);
       end
       drop_used <= drop_used + (DROP_PTR_W+1)'(drop_valid) - (DROP_PTR_W+1)'(drop_send);
-      total <= total + COUNT_W'(hreq_valid) + COUNT_W'(drop_send) - COUNT_W'(wk_taken);
+      total <= total + COUNT_W'(hreq_valid) - COUNT_W'(wk_taken);
+      drops_sent <= drops_sent + PLACES_W'(drop_send) - PLACES_W'(wk_drop_taken);
     end
   end
 
@@ -204,5 +213,6 @@ module ibuf_request
   assert property (@(posedge clk) disable iff (!rst_n)
                    !drop_valid || drop_used < (DROP_PTR_W+1)'(DROP_DEPTH) || drop_send);
   assert property (@(posedge clk) disable iff (!rst_n) total <= COUNT_W'(WALK_QUEUE));
+  assert property (@(posedge clk) disable iff (!rst_n) drops_sent <= PLACES_W'(WALK_DISCARDS));
 
 endmodule
