@@ -132,7 +132,8 @@
       "+test=collision",
       "+test=collision +short_fill",
       "+test=few_banks",
-      "+test=few_banks +long_bursts"
+      "+test=few_banks +long_bursts",
+      "+test=odd_banks +discard_flood"
     ],
     "timescale": "1ns/1ps"
   },

@@ -52,9 +52,15 @@ run                                 what it covers
                                     packet's last grant to its first read. Before the packets,
                                     VL 0 of port 0 is lowered to 22 while its credit is
                                     outstanding, so that raising VL 1 to 82 must answer ERROR
-                                    with QUOTA_CHARGE left at 1,664. Every link then restarts,
-                                    and the ``one_vl`` part follows (below). Each part also
-                                    runs alone, as ``+test=latency`` and ``+test=one_vl``
+                                    with QUOTA_CHARGE left at 1,664. After the rounds, port 1
+                                    receives a good packet of 274 bytes on VL 0 (five blocks,
+                                    the last of one beat), so that two blocks of one VL are
+                                    freed in consecutive cycles. The update of every block
+                                    must leave within 6 cycles of the decision to read its
+                                    last beat, which comes READ_LEAD (14) cycles before the
+                                    beat shows. Every link then restarts, and the ``one_vl``
+                                    part follows (below). Each part also runs alone, as
+                                    ``+test=latency`` and ``+test=one_vl``
 ``one_vl`` part                     every port on VL 0 alone (quota 300, VLs 1 to 5 at 2),
                                     first with 5-beat packets and then with 1-beat packets,
                                     each measured over 400 cycles. Fails below 1590 Gb/s in or
@@ -76,7 +82,12 @@ run                                 what it covers
                                     Then VL 3 of port 0, empty with ABR 1,000, has its link
                                     restarted. No update may leave before the first
                                     flow-control packet, which must bring FCCL back to the
-                                    quota with ABR 0 in CREDIT
+                                    quota with ABR 0 in CREDIT. Last, every port sends 30
+                                    one-block packets on VLs 0 to 3 with its grants held (24
+                                    are requested) and then 40 one-beat packets with a bad
+                                    VCRC on VLs 4 to 7. The grants stay held for 2,000 cycles
+                                    and are then given at once. At rest each valid VL's FCCL
+                                    must again equal the blocks sent plus its quota
 ``+test=quota``                     quota writes accepted and refused at the limit, a quota
                                     lowered below use in mid-traffic, a quota moved between VLs
                                     while the first still holds credit, and a quota moved off a
@@ -84,23 +95,46 @@ run                                 what it covers
                                     (``tests/cases/quota.hex``). Last, a flow-control packet
                                     behind ABR on VL 2 of port 0 lifts QUOTA_CHARGE above
                                     QUOTA_LIMIT, where a lower quota must still be accepted and
-                                    a higher one refused
+                                    a higher one refused. Then port 0 stores a 66-block packet
+                                    on VL 6 (quota 178) with its grants held, while ports 1 to 3
+                                    send one-block packets with grants, and QUOTA_CHARGE is read
+                                    back to back from eight beats before the end beat for 90
+                                    cycles. A commit moves blocks from credit to in use, so
+                                    every read must give the sum of the quotas (1,624). The
+                                    other ports' traffic puts a commit in most cycles, since a
+                                    read samples the charge in one cycle
 ``+test=arbitration``               both VLArbitration tables, weight 0 entries, a weight above
                                     64, VLs at or above DATA_VLS and the high-priority limit,
                                     checked as the order of head requests. Each table has its
                                     last entry in entries 40 to 47, so that a move past an
                                     entry crosses empty groups. A table entry is the last
-                                    register written before the traffic
+                                    register written before the traffic. Last, port 0 sets
+                                    HIGH_LIMIT back to 0 and serves VLs 0 and 1 from the high
+                                    table and VLs 2 and 3 from the low one, each entry at
+                                    weight 255 and every other entry at 0. With packets of 1
+                                    to 4 blocks waiting on all four VLs and one grant every 30
+                                    cycles, 12 head requests must alternate between the
+                                    tables, one high packet and then one low (InfiniBand
+                                    Architecture Specification, Volume 1, section 7.6.9)
 ``+test=resets +seed=1``            from a random start state, every reset at its minimum
 ``+verilator+rand+reset+2``         length: each receive reset alone in each of the six rx
                                     cycles from a start beat onwards, ``hresetn`` in each of
                                     the first four ``hclk`` cycles of a transfer and a transfer
                                     in its first cycle, the core reset alone in each of five rx
-                                    cycles from a start beat with a read of ID in flight, a
-                                    longer core reset with an access inside it and a beat in
-                                    its first cycle, all resets together, then a link restart
-                                    on every port. A packet that starts while ``core_rst_n`` is
-                                    low must be neither counted nor delivered
+                                    cycles from a start beat with a read of ID in flight, and
+                                    at seven points of a read of VLARB_LOW entry 8 of port 1
+                                    holding 0x00005C0C (below). Then a core reset alone with
+                                    every transmitter at full credit, after which every port
+                                    sends a 50-block packet on VL 0 and one packet of 1 to 5
+                                    blocks on each of VLs 1 to 6 from the twelfth rx edge, and
+                                    the same again after a flow-control round. None may be
+                                    counted as overflow, which the run reads at once. A longer
+                                    core reset follows with an access inside it and a beat in
+                                    its first cycle, then all resets together with flow
+                                    control from every link 12 cycles after the release and
+                                    packets on every VL within the credit that comes back, and
+                                    a link restart on every port. Every core reset is checked
+                                    as in Leaving reset (below)
 ``+test=collision``                 every port with its grants held sends its whole credit in
                                     one-block packets, so that each VL links packets and every
                                     port writes and reads banks of other regions. Port 1
@@ -129,6 +163,17 @@ run                                 what it covers
                                     64 blocks a port. Every port then sends the 32 one-beat
                                     packets twice and the ten three-block packets twice, and
                                     VL 0 is freed. No packet within credit may be lost
+``+test=odd_banks``                 three fills of VL 0 with the grants held, each leaving the
+``+discard_flood``                  free blocks in a few banks, and bursts on VL 1 from every
+                                    port from the same cycle after each (Free blocks in few
+                                    banks, below). No packet within credit may be lost. Then
+                                    VL 0 of every port stores one 64-block packet with its
+                                    grants held, and the crossbar grants one request every
+                                    eight cycles, oldest first, while every port sends 64
+                                    one-block packets on VL 1, every second one with a bad
+                                    VCRC. ``+test=odd_banks`` alone leaves out the discards,
+                                    and ``+test=discard_flood`` runs the discards of this run
+                                    and of ``fc_resync`` alone
 ==================================  ============================================================
 
 The register part of ``errors`` runs before any flow-control packet, so that
@@ -143,6 +188,33 @@ RW registers must complete OKAY at once and change nothing, and reads with
 ``HTRANS`` SEQ are served like single transfers. Last, a write to each kind of
 read-only register (ID, FREE_BLOCKS, CREDIT, IN_USE and a counter) must complete
 OKAY and leave the value that is read back unchanged.
+
+Leaving reset
+^^^^^^^^^^^^^
+
+A port leaves a core reset PORT_READY_CYCLES core cycles after ``core_rst_n``
+rises (136 in the bench, which must match the reset table of the
+specification). A beat is accepted from the seventh ``rx_clk`` edge after
+both that point and the rise of the port's ``rx_rst_n``, and a start beat
+before it is dropped with its packet and counts nothing. The bench checks
+every core reset against this rule:
+
+* a credit update that leaves a port between the release and the point where
+  the port leaves reset fails the run,
+* a packet whose start beat is sampled before the seventh edge may be lost,
+  but it may not be counted as overflow or cut,
+* every packet whose start beat comes on that edge or later must be stored,
+  requested and delivered, as in normal operation.
+
+After a receive reset alone, a packet may be cut or lost if it starts within
+16 core cycles of the release or ends within 40 cycles of the reset.
+
+In ``resets`` a read of VLARB_LOW entry 8 of port 1 (0x2120, written with
+0x00005C0C before each read) is met by ``core_rst_n`` 23, 25 and so on up to
+35 core cycles after its address phase, for 18 cycles each time. The points
+span the cycles in which the port has answered and the ``hclk`` side has not
+yet taken the answer (26 to 33 on the RTL of commit c15f718). The read must
+end with ERROR, or OKAY with 0x00005C0C.
 
 The ``collision`` run has no checks beyond the common ones, so we confirmed
 its cases once by counting them inside the design. Port 0 took 342 blocks
@@ -282,6 +354,36 @@ run                                 cycles      cycles
 total                               64,449      60,895
 ==================================  ==========  ==========
 
+The runs for the faults of the RTL of commit c15f718 bring the list to
+twelve runs, as many as the sign-off command takes, so their cases join
+existing runs where they can. The discards behind held grants need the
+default quotas and join ``fc_resync``, and the discards behind slow grants
+follow the placements in ``odd_banks``. The cycles below come from the
+four-state simulator on that RTL, which counts the unchanged runs within a
+cycle of the sign-off command's simulator:
+
+==================================  ==========  ==========
+run                                 cycles      cycles
+                                    before      after
+==================================  ==========  ==========
+``latency``, ``one_vl``             4,426       4,527
+``fc_resync``                       3,800       5,893
+``quota``                           4,306       5,046
+``arbitration``                     5,601       7,342
+``resets``                          5,826       6,902
+``odd_banks +discard_flood``                    10,352
+the six others                      36,936      36,942
+total                               60,895      77,004
+==================================  ==========  ==========
+
+The register accesses and the 2,000 cycles of held grants cost less a cycle
+than full-rate traffic. Run one after the other at a load near 10, the
+twelve runs took 58.5 s, of which the six unchanged runs took 29.4 s. Scaled
+by those six, the twelve take about 40 s on a quiet machine, and scaled by
+cycles from the 33.5 s of run r14, about 42 s, so the 40 s budget is not met
+with any margin. Runs that fail stop early, so the bench check on that RTL
+reported less (47 s at a load near 11).
+
 Free blocks in few banks
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -333,58 +435,94 @@ packets within credit on ports 0, 1 and 3::
     BENCH FAIL port 3 VL 1: packet 3531 (oport 54, 1 blocks) skipped by the requests (cycle 6497, 4158400)
 
 Since the free lists give a block in every cycle and the allocator searches
-all four columns, that shape passes. Two sharper shapes lose packets on the
-present RTL, so ``few_banks`` keeps six banks and the sharper shapes form
-``odd_banks`` (below).
+all four columns, that shape passes. Sharper shapes, with the free blocks in
+four banks, lose packets on the RTL of commit c15f718, so ``few_banks`` keeps
+six banks and the sharper shapes form ``odd_banks``. It makes the same
+register accesses before its first fill, which therefore starts in the same
+cycle, and it places the free blocks three times:
+
+=====================  ==============================  ==============================
+VL 0 quotas            how the placement is reached    free banks, then bursts on VL 1
+=====================  ==============================  ==============================
+256, 512, 512, 256     fill from every port            1, 3, 13 and 15, then 32
+                                                       one-beat packets
+512, 512, 256, 256     port 2 frees four packets,      8, 10, 13 and 15, then 32
+                       port 0 sends four more          one-beat and ten three-block
+                                                       packets
+512, 512, 0, 512       every VL 0 packet freed, fill   4, 6, 8 and 10, then 32
+                       from every port                 two-beat and 32 one-beat
+                                                       packets
+=====================  ==============================  ==============================
+
+VL 1 has 32 blocks a port. Port 2 lowers its quota before its packets are
+freed, so that no credit of VL 0 is outstanding when port 0 or port 3 takes
+the blocks. We confirmed the free banks once with a probe of the free-list
+pops and pushes of every bank in a scratch copy of the bench.
 
 Known misses
 ^^^^^^^^^^^^
 
-Two directed runs fail on the present RTL. They stay in the bench but out of
-the ``plusargs`` lists, so that the default runs still pass. They make the same
-checks as every other run, with the RTL's assertions on. Each is run alone with
-its plusarg and ``+period_ns=0.64``, as ``make sim`` runs the listed ones. The
-lines below come from the simulator that the sign-off command uses, which
-printed the same lines in a build with assertions and in one without.
+Six of the twelve runs fail on the RTL of commit c15f718, each on a fault
+that the RTL has yet to be mended for. They are in the ``plusargs`` lists, so
+the bench check fails until the mends are in, and they make the same checks
+as every other run, with the RTL's assertions on. The lines below come from
+the simulator that the sign-off command uses, and each is the first failure
+of its check.
 
-* ``+test=odd_banks``. VL 0 of ports 0 and 1 fills regions 0 and 1, and VL 0
-  of ports 2 and 3 fills the even banks of regions 2 and 3, so that the free
-  blocks lie in banks 9, 11, 13 and 15 alone. All four ports then send 32
-  one-beat and then ten three-block packets on VL 1 from the same cycle, and
-  port 3 loses two packets within credit. In a second part ports 0, 1 and 3
-  fill their own regions, so that region 2 alone is free, and 32 two-beat and
-  then 32 one-beat packets a port lose three packets on port 0. The
-  specification promises that a port finds a bank while free blocks lie in
-  four banks. The run takes about 8,100 cycles, and the first failure of
-  each part is::
+* ``resets``. The port accepts beats and sends credit before its buffer can
+  give out blocks, and a read that ``core_rst_n`` meets after the port's
+  answer ends OKAY with ID. The first failure of each check, in the order of
+  the run (core resets alone, the read, full credit, all resets together)::
 
-      BENCH FAIL port 3 VL 1: 2 packets never requested, 0 never granted (cycle 3399, 2175360)
-      BENCH FAIL port 0 VL 1: packet 3433 (oport 30, 1 blocks) skipped by the requests (cycle 6029, 3858880)
+      BENCH FAIL port 3 VL 0: credit update 99 before the port left reset (cycle 2297, 1470400)
+      BENCH FAIL read of 2120 across a core reset 27 cycles into it: 1bf00100 with an OKAY response (cycle 3594, 2300160)
+      BENCH FAIL port 0: 6 packets counted as overflow after a core reset alone, expected 0 (cycle 4832, 3092384)
+      BENCH FAIL port 3 VL 0: credit update 52 before the port left reset (cycle 5355, 3427520)
+      BENCH FAIL port 2 VL 7: packet 730 (oport 31, 1 blocks) skipped by the requests (cycle 5615, 3593920)
 
-* ``+test=discard_flood``. VL 0 of every port stores five packets of 64
-  blocks with the grants held, and they are requested. The crossbar then
-  grants one request every eight cycles, oldest first, while every port sends
-  64 one-block packets on VL 1, every second one with a bad VCRC. The walker
-  spends 128 cycles on each VL 0 packet, the discards wait for walker queue
-  places, and the discard queue of a request unit overflows. A discard lost
-  there would leave its blocks allocated for good. The run stops after about
-  2,500 cycles at the assertion at ``rtl/ibuf_request.sv`` line 204::
+  At rest every port has counted 9 to 13 packets as overflow, and three VLs
+  end with FCCL above the blocks sent plus the quota (``port 1 VL 7: FCCL 63
+  at rest, expected blocks sent 8 + quota 52``).
 
-      [1607000] %Error: ibuf_request.sv:204: Assertion failed in ibuf_tb.dut.u_port1.u_queues.u_request: 'assert' failed.
+* ``latency +one_vl``. The second of two blocks of one VL freed in
+  consecutive cycles gets its update a cycle late::
 
-  One such packet a port (a VL 0 quota of 64) is enough, and without VL 0
-  packets the same burst passes.
+      BENCH FAIL port 1 VL 0: update for block 5 of 5 sent 7 cycles after the read of its last beat was decided, expected at most 6 (cycle 1036, 663040)
 
-A third shape of the same kind came up while we aimed at the third-column
-mutant below, in a scratch copy of ``few_banks``. With VL 0 quotas of 256,
-512, 512 and 256, ports 1 and 2 fill their regions and ports 0 and 3 the even
-banks of theirs, so that the free blocks lie in banks 1, 3, 13 and 15. A
-burst of 32 one-beat packets from every port then lost packets within credit
-on port 0::
+* ``fc_resync``. The discards behind held grants overflow the 16-entry
+  discard queue of every port, and the run stops at the assertion at
+  ``rtl/ibuf_request.sv`` line 204. Past the assertion, 8 blocks of each of
+  VLs 4 to 7 of every port never return::
 
-    BENCH FAIL port 0 VL 1: packet 3431 (oport 18, 1 blocks) skipped by the requests (cycle 2843, 1819840)
+      [2468000] %Error: ibuf_request.sv:204: Assertion failed in ibuf_tb.dut.u_port2.u_queues.u_request: 'assert' failed.
+      BENCH FAIL port 0 VL 4: FCCL 54 at rest after the discards, expected blocks sent 10 + quota 52 (cycle 5892, 3770880)
 
-With port 1 alone sending, the same shape passed. It is not in the bench.
+* ``quota``. A commit counts the packet's blocks twice in QUOTA_CHARGE for
+  one cycle::
+
+      BENCH FAIL QUOTA_CHARGE read 1626 while packets commit, expected 1624 (cycle 4792, 3066784)
+
+* ``arbitration``. At HIGH_LIMIT 0 the high table is never served while the
+  low table has a packet::
+
+      BENCH FAIL port 0: head requests 0 and 1 at HIGH_LIMIT 0 both from the low table (VLs 3 and 3) (cycle 6320, 4044800)
+
+* ``odd_banks +discard_flood``. The run holds the shapes of the two misses
+  traced below and a third placement of the same kind. Each of the three placements
+  (Free blocks in few banks) loses packets within credit, and the discards
+  behind slow grants overflow the discard queue. The first failure of each
+  part::
+
+      BENCH FAIL port 0 VL 1: packet 3431 (oport 18, 1 blocks) skipped by the requests (cycle 2823, 1807040)
+      BENCH FAIL port 3 VL 1: packet 3435 (oport 54, 1 blocks) skipped by the requests (cycle 4243, 2715840)
+      BENCH FAIL port 2 VL 1: packet 3432 (oport 61, 1 blocks) skipped by the requests (cycle 7235, 4630720)
+      [5950000] %Error: ibuf_request.sv:204: Assertion failed in ibuf_tb.dut.u_port0.u_queues.u_request: 'assert' failed.
+
+  The specification promises that a port finds a bank while free blocks lie
+  in four banks. In the discard part the walker spends 128 cycles on each
+  VL 0 packet, the discards wait for walker queue places, and a discard lost
+  there would leave its blocks allocated for good. One 64-block packet a port
+  is enough, and without VL 0 packets the same burst passes.
 
 We traced both misses in the RTL. Neither has a fix yet:
 
@@ -434,12 +572,6 @@ No run makes them happen, so they stand as risks, not as results:
 * A core reset alone is safe only if every VL's quota charge was at most
   QUOTA_DEFAULT when it was asserted (doc/integration.rst). The bench
   keeps to that rule and does not break it.
-* With the power-on wait of ``resets`` cut to 150 cycles, one trial lost a
-  packet (``port 2 VL 7: packet 1294 (oport 46, 2 blocks) skipped by the
-  requests``) about 350 cycles after a core reset alone, before that VL's
-  first flow-control packet. The bench allows losses only in the first 320
-  cycles after a core reset. Whether the window or the RTL is wrong was not
-  settled, and the committed run keeps the longer wait.
 * No run reads region 0 on port 1, or banks 1, 3, 4 and 6 on port 2, so a
   fault in those paths of the read crossbar would go unseen (found with a
   probe of the blocks freed by each port in each bank, in a scratch build).

@@ -21,15 +21,26 @@ module ibuf_tb;
   localparam int SET_TRIPLE_BURST = 12;
   localparam int SET_PAIR_BURST = 13;
   localparam int SET_DISCARD_BURST = 14;
+  localparam int SET_RESET_ALONE = 15;
+  localparam int SET_BRING_UP = 16;
+  localparam int SET_SPLIT_END = 17;
+  localparam int SET_FLOOD_GOOD = 18;
+  localparam int SET_FLOOD_BAD = 19;
+  localparam int SET_HIGH_LIMIT = 20;
+  localparam int SET_LARGEST_VL6 = 21;
   localparam int ARB_LAST_ENTRY = 9;      // low table entry with a weight above 64
+  localparam int LIMIT_GRANT_CYCLES = 30; // crossbar pace while HIGH_LIMIT is 0
+  localparam int LIMIT_REQUESTS = 12;     // head requests checked while HIGH_LIMIT is 0
   localparam int COLLISION_QUOTA = 364;   // VL 0 of port 0, taken from VLs 6 and 7 of the others
   localparam int BURST_QUOTA = 32;        // VL 1 of every port in few_banks
   localparam int FILL_QUOTA [PORTS] = '{512, 384, 320, 320};   // VL 0 in few_banks
   localparam int LONG_FILL_QUOTA [PORTS] = '{512, 320, 256, 256};   // with long_bursts
-  localparam int ODD_FILL_QUOTA [PORTS] = '{512, 512, 256, 256};   // VL 0 in odd_banks
-  localparam int REGION_FILL_QUOTA [PORTS] = '{512, 512, 0, 512};  // then with region 2 free
+  localparam int EDGE_FILL_QUOTA [PORTS] = '{256, 512, 512, 256};   // VL 0 in odd_banks
+  localparam int ODD_FILL_QUOTA [PORTS] = '{512, 512, 256, 256};    // then
+  localparam int REGION_FILL_QUOTA [PORTS] = '{512, 512, 0, 512};   // last
   localparam int FLOOD_QUOTA = 64;        // VL 1 of every port in discard_flood
-  localparam int FLOOD_FILL_QUOTA [PORTS] = '{320, 320, 320, 320};   // VL 0 in discard_flood
+  localparam int FLOOD_HOLD_CYCLES = 2000; // grants held over the discards in fc_resync
+  localparam int FLOOD_FILL_QUOTA [PORTS] = '{64, 64, 64, 64};   // VL 0 in discard_flood
   // Port 1 fills ahead of the others in collision. The exact lead decides which banks the ports
   // meet in, and at 311 cycles port 1 prefetches from region 2 and takes blocks next to port
   // 2's there, and port 3 reads bank 10.
@@ -52,10 +63,16 @@ module ibuf_tb;
   localparam int QUIET_CYCLES = 40;
   localparam int RESET_GRACE = 12;        // core cycles for updates already in flight at a reset
   localparam int UNCERTAIN_CYCLES = 40;   // packets ending this close to an rx reset may be cut
-  localparam int REBUILD_CYCLES = 320;    // after core_rst_n: free lists, then a flow-control round
+  localparam int PORT_READY_CYCLES = 136; // core_rst_n high to the port leaving reset
+  localparam int READY_EDGES = 7;         // rx_clk edges from then to the first accepted beat
   localparam int HIGH_FCTBS = 1000;       // ABR before the link restart from a high count
   localparam int CHAIN_PACKETS = 60;      // two-beat packets of the serial prefetch check
+  localparam int CREDIT_CYCLES = 6;       // read decision of a freed block to its update
   localparam logic [31:0] ID_VALUE = 32'h1BF0_0100;
+  localparam int ENTRY_ADDR = 32'h2120;   // VLARB_LOW entry 8 of port 1
+  localparam logic [31:0] ENTRY_VALUE = 32'h0000_5C0C;
+  localparam int SWEEP_FIRST = 23;        // core cycles from a read's address phase to core_rst_n
+  localparam int SWEEP_LAST = 35;
 
   typedef struct packed {
     logic [15:0] first;
@@ -162,7 +179,7 @@ module ibuf_tb;
   // TEST DATA
   logic [287:0] beat_mem [MAX_BEATS];
   logic [63:0]  packet_mem [MAX_PACKETS];
-  logic [31:0]  set_mem [32];
+  logic [31:0]  set_mem [64];
   logic [63:0]  secded_mask [8];
   logic [31:0]  arb_mem [512];
   logic [127:0] op_mem [MAX_OPS];
@@ -189,6 +206,8 @@ module ibuf_tb;
   int           fc_round [PORTS];
   int           oport_seq [PORTS][DATA_VLS];
   longint       uncertain_until [PORTS];
+  realtime      ready_time [PORTS];     // the port leaves the last core reset
+  bit           early_update [PORTS];   // one failure a port and reset
   bit           tx_record_open [PORTS];
   int           tx_record_vl [PORTS];
   int           tx_beats_sent [PORTS];
@@ -221,13 +240,16 @@ module ibuf_tb;
   bit           return_last [PORTS];
   longint       return_due [PORTS][$];
   int           grant_mode [PORTS];
+  int           grant_interval [PORTS]; // cycles between grants in GRANT_SLOW
   bit           hold [PORTS];
   logic [DATA_VLS-1:0] hold_vl [PORTS];
+  int           release_count [PORTS];  // packets of a held VL 0 still to be granted
   bit           credit_hold [PORTS];
   bit           grant_now [PORTS];
   longint       last_grant [PORTS];
   int           delivered_good [PORTS];
   int           request_log [PORTS][$];
+  logic [31:0]  table_now [PORTS][128]; // arbitration entries as last written, high table first
   bit           request_log_on = 1'b0;
   longint       xbar_reset_until = 0;
 
@@ -249,6 +271,10 @@ module ibuf_tb;
   longint       probe_update [PORTS];
   int           probe_stream [PORTS];
   bit           probe_done [PORTS];
+  bit           split_on = 1'b0;        // port 1 records its VL 0 updates and read beats
+  longint       split_update [$];
+  logic [11:0]  split_limit [$];
+  longint       split_beat [$];
   bit           chain_on = 1'b0;
   int           chain_beats = 0;
   longint       chain_first = 0;
@@ -509,6 +535,12 @@ module ibuf_tb;
 
   // TRANSMITTERS
 
+  // A beat that this rx_clk edge computes is sampled on the next one, which must be at least the
+  // seventh edge after the port left reset.
+  function automatic bit beat_accepted(input int port);
+    return $realtime + rx_period > ready_time[port] + (READY_EDGES - 1) * rx_period;
+  endfunction
+
   function automatic bit credit_ok(input int port, input int vl, input int blocks);
     logic [11:0] room;
     if (vl >= DATA_VLS) begin
@@ -526,8 +558,10 @@ module ibuf_tb;
                                        input int beats);
     record_t record;
     bit certain;
+    bit ready;
     certain = cycle >= uncertain_until[port];
-    tx_certain[port] = certain;
+    ready = beat_accepted(port);
+    tx_certain[port] = certain && ready;
     tx_record_open[port] = 1'b0;
     if (packet.vl < DATA_VLS) begin
       tx_count[port][packet.vl] += blocks_of_beats(beats);
@@ -542,11 +576,12 @@ module ibuf_tb;
       return;
     end
 
+    // A start beat before the port takes beats is dropped with its packet and counts nothing.
     if (item.kind == ITEM_CUT) begin
-      expect_count(port, COUNT_CUT, certain);
+      expect_count(port, COUNT_CUT, certain && ready);
       return;
     end
-    expect_count(port, int'(packet.code), certain);
+    expect_count(port, int'(packet.code), certain && ready);
     if (!certain) begin
       count_max[port][COUNT_CUT]++;
       count_max[port][COUNT_OVERFLOW]++;
@@ -559,14 +594,14 @@ module ibuf_tb;
     record.oport = oport_seq[port][packet.vl][5:0];
     record.vl = packet.vl;
     record.blocks = packet.blocks;
-    record.uncertain = !certain;
+    record.uncertain = !(certain && ready);
     record.started = cycle;
     record.ended = '1;
     oport_seq[port][packet.vl]++;
     expect_q[port][packet.vl].push_back(record);
     if (trace) begin
       $display("%0d: port %0d send VL %0d oport %0d blocks %0d packet %0d, may be lost %0b", cycle,
-               port, packet.vl, record.oport, packet.blocks, item.packet, !certain);
+               port, packet.vl, record.oport, packet.blocks, item.packet, record.uncertain);
     end
     tx_record_open[port] = 1'b1;
     tx_record_vl[port] = packet.vl;
@@ -630,7 +665,7 @@ module ibuf_tb;
     beat.last_end = 5'd5;
     beat.data[47:0] = {lpcrc[15:8], lpcrc[7:0], body};
     good = !item.corrupt && item.op < 2 && item.vl < DATA_VLS;
-    certain = cycle >= uncertain_until[port];
+    certain = cycle >= uncertain_until[port] && beat_accepted(port);
     restart_watch[port] = 1'b0;
     if (trace) begin
       $display("%0d: port %0d flow control VL %0d FCTBS %0d op %0d good %0b first cycle %0b", cycle,
@@ -788,6 +823,10 @@ module ibuf_tb;
       fail($sformatf("port %0d VL %0d: credit update %0d after the link restart, before any flow-control packet",
                      port, vl, limit));
     end
+    if (checks_on && core_rst_n && $realtime < ready_time[port] && !early_update[port]) begin
+      fail($sformatf("port %0d VL %0d: credit update %0d before the port left reset", port, vl, limit));
+      early_update[port] = 1'b1;
+    end
     if (!checks_on || !core_rst_n || cycle < grace_until[port]) begin
       return;
     end
@@ -814,6 +853,10 @@ module ibuf_tb;
     if (credit <= 12'd2048 && int'(credit) > quota_bound[port][vl]) begin
       fail($sformatf("port %0d VL %0d: FCCL %0d gives %0d blocks of credit over quota %0d",
                      port, vl, limit, credit, quota_bound[port][vl]));
+    end
+    if (split_on && port == 1 && vl == 0) begin
+      split_update.push_back(cycle);
+      split_limit.push_back(limit);
     end
     seen_last[port][vl] = limit;
     seen_valid[port][vl] = 1'b1;
@@ -933,6 +976,9 @@ module ibuf_tb;
     if (window_on) begin
       window_out_beats++;
     end
+    if (split_on && port == 1) begin
+      split_beat.push_back(cycle);
+    end
     if (chain_on && port == 0) begin
       if (chain_beats == 0) begin
         chain_first = cycle;
@@ -1015,7 +1061,7 @@ module ibuf_tb;
     int vl;
     vl = -1;
     if (grant_mode[port] == GRANT_SLOW) begin
-      if (cycle - last_grant[port] < 8) begin
+      if (cycle - last_grant[port] < grant_interval[port]) begin
         return -1;
       end
       oldest = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1028,7 +1074,7 @@ module ibuf_tb;
       return vl;
     end
     for (int v = 0; v < DATA_VLS; v++) begin
-      if (request_q[port][v].size() > 0 && !hold_vl[port][v]) begin
+      if (request_q[port][v].size() > 0 && (!hold_vl[port][v] || (v == 0 && release_count[port] > 0))) begin
         if (grant_mode[port] == GRANT_NOW || grant_now[port] || request_q[port][v][0].ripe <= cycle) begin
           choices.push_back(v);
         end
@@ -1078,6 +1124,9 @@ module ibuf_tb;
       vl = pick_grant(port);
       if (vl >= 0) begin
         grant = 1'b1;
+        if (hold_vl[port][vl]) begin
+          release_count[port]--;
+        end
         deliver_q[port].push_back(request_q[port][vl].pop_front());
         if (trace) begin
           $display("%0d: port %0d grant VL %0d", cycle, port, vl);
@@ -1414,7 +1463,8 @@ module ibuf_tb;
         return 1'b0;
       end
       for (int v = 0; v < DATA_VLS; v++) begin
-        if (!hold[p] && !hold_vl[p][v] && (request_q[p][v].size() > 0 || expect_q[p][v].size() > 0)) begin
+        if (!hold[p] && (!hold_vl[p][v] || (v == 0 && release_count[p] > 0))
+            && (request_q[p][v].size() > 0 || expect_q[p][v].size() > 0)) begin
           return 1'b0;
         end
       end
@@ -1462,6 +1512,12 @@ module ibuf_tb;
         fail($sformatf("port %0d: %0d read-link credits not returned", p,
                        blocks_started[p] - returns_driven[p]));
       end
+    end
+  endtask
+
+  task automatic push_set(input int port, input int set);
+    for (int i = 0; i < set_mem[3 + 2 * set]; i++) begin
+      push_item(port, data_item(set_mem[2 + 2 * set] + i));
     end
   endtask
 
@@ -1519,19 +1575,22 @@ module ibuf_tb;
       end
       grace_until[p] = cycle + RESET_GRACE;
       uncertain_until[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+      ready_time[p] = 1.0e18;
       if (tx_busy[p] && tx_cur[p].kind != ITEM_FC) begin
         count_max[p][COUNT_CUT]++;
       end
     end
     wait_cycles(length);
     core_rst_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_time[p] = $realtime + PORT_READY_CYCLES * core_period;
+      early_update[p] = 1'b0;
+      uncertain_until[p] = cycle;
+    end
     if (first_cycle_port >= 0) begin
       first_cycle_fc(first_cycle_port);
     end
     core_step();
-    for (int p = 0; p < PORTS; p++) begin
-      uncertain_until[p] = cycle + REBUILD_CYCLES;
-    end
   endtask
 
   task automatic link_down(input int port);
@@ -1632,6 +1691,8 @@ module ibuf_tb;
       fc_timer[p] = 0;
       fc_round[p] = 0;
       uncertain_until[p] = 0;
+      ready_time[p] = 0.0;
+      early_update[p] = 1'b0;
       tx_record_open[p] = 1'b0;
       tx_record_vl[p] = 0;
       tx_beats_sent[p] = 0;
@@ -1648,8 +1709,10 @@ module ibuf_tb;
       returns_driven[p] = 0;
       return_last[p] = 1'b0;
       grant_mode[p] = GRANT_RANDOM;
+      grant_interval[p] = 8;
       hold[p] = 1'b0;
       hold_vl[p] = '0;
+      release_count[p] = 0;
       credit_hold[p] = 1'b0;
       grant_now[p] = 1'b0;
       last_grant[p] = 0;
@@ -1701,6 +1764,9 @@ module ibuf_tb;
     end
     core_step();
     core_rst_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_time[p] = $realtime + PORT_READY_CYCLES * core_period;
+    end
     wait_cycles(200);
     for (int p = 0; p < PORTS; p++) begin
       uncertain_until[p] = 0;
@@ -1949,6 +2015,45 @@ module ibuf_tb;
     end
     $display("FIGURE credit_cycles %0d", worst_credit);
     $display("FIGURE stream_cycles %0d", worst_stream);
+    split_end_credit();
+  endtask
+
+  // A packet whose last two blocks are read in consecutive cycles, the last with one beat.
+  // Each block's update must leave within CREDIT_CYCLES of the decision to read its last beat.
+  task automatic split_end_credit();
+    int index;
+    logic [11:0] first_limit;
+    packet_t packet;
+    int last_beat;
+    int delay;
+    index = set_mem[2 + 2 * SET_SPLIT_END];
+    packet = packet_of(index);
+    first_limit = seen_last[1][0];
+    split_update.delete();
+    split_limit.delete();
+    split_beat.delete();
+    split_on = 1'b1;
+    push_item(1, data_item(index));
+    wait_quiet();
+    split_on = 1'b0;
+    if (split_beat.size() != int'(packet.beats)) begin
+      fail($sformatf("port 1: %0d beats of the %0d-beat packet read", split_beat.size(), packet.beats));
+      return;
+    end
+    for (int block = 1; block <= int'(packet.blocks); block++) begin
+      last_beat = 2 * block - 1 < int'(packet.beats) ? 2 * block - 1 : int'(packet.beats) - 1;
+      delay = -1;
+      for (int i = 0; i < split_update.size(); i++) begin
+        if (12'(split_limit[i] - first_limit) >= 12'(block)) begin
+          delay = int'(split_update[i] - split_beat[last_beat]) + READ_LEAD;
+          break;
+        end
+      end
+      if (delay < 0 || delay > CREDIT_CYCLES) begin
+        fail($sformatf("port 1 VL 0: update for block %0d of %0d sent %0d cycles after the read of its last beat was decided, expected at most %0d",
+                       block, packet.blocks, delay, CREDIT_CYCLES));
+      end
+    end
   endtask
 
   task automatic test_arbitration();
@@ -1979,11 +2084,13 @@ module ibuf_tb;
       reg_expect(32'h1000 * (p + 1) + 32'h240, limit, 32'hFF);
       // A table entry is written last, so that an entry that takes every write shows in the order.
       for (int e = 0; e < 64; e++) begin
-        if (arb_mem[1 + e] != 0) begin
-          reg_write(32'h1000 * (p + 1) + 4 * e, arb_mem[1 + e], 1'b0);
+        table_now[p][e] = 0;
+        table_now[p][64 + e] = e < DATA_VLS ? (64 << 8) | e : 0;
+        if (arb_mem[1 + e] != table_now[p][e]) begin
+          table_write(p, e, arb_mem[1 + e]);
         end
-        if (arb_mem[65 + e] != 32'(e < DATA_VLS ? (64 << 8) | e : 0)) begin
-          reg_write(32'h1000 * (p + 1) + 32'h100 + 4 * e, arb_mem[65 + e], 1'b0);
+        if (arb_mem[65 + e] != table_now[p][64 + e]) begin
+          table_write(p, 64 + e, arb_mem[65 + e]);
         end
       end
       set_hold(p, 1'b1);
@@ -2034,6 +2141,84 @@ module ibuf_tb;
         end
       end
     end
+    high_limit_zero();
+  endtask
+
+  function automatic bit high_table(input int vl);
+    return vl < 2;
+  endfunction
+
+  // Entries 0 to 63 are the high table and 64 to 127 the low one.
+  task automatic table_write(input int port, input int entry, input logic [31:0] value);
+    table_now[port][entry] = value;
+    reg_write(32'h1000 * (port + 1) + 4 * entry, value, 1'b0);
+  endtask
+
+  // Port 0 serves VLs 0 and 1 from the high table and VLs 2 and 3 from the low one, every
+  // entry at weight 255, with HIGH_LIMIT back at 0. With every VL backed up and the crossbar
+  // granting a request every LIMIT_GRANT_CYCLES, the head requests must alternate between
+  // one high packet and one low one.
+  task automatic high_limit_zero();
+    int packets [4][$];
+    int start;
+    logic [31:0] target;
+    longint begin_cycle;
+    string table_name;
+
+    // TABLES
+    reg_write(32'h1240, 0, 1'b0);
+    for (int e = 0; e < 128; e++) begin
+      target = 0;
+      if (e == 0 || e == 1) begin
+        target = (255 << 8) | e;
+      end else if (e == 64 || e == 65) begin
+        target = (255 << 8) | (e - 62);
+      end
+      if (table_now[0][e] != target) begin
+        table_write(0, e, target);
+      end
+    end
+
+    // EVERY VL BACKED UP
+    set_hold(0, 1'b1);
+    start = set_mem[2 + 2 * SET_HIGH_LIMIT];
+    for (int i = 0; i < set_mem[3 + 2 * SET_HIGH_LIMIT]; i++) begin
+      packets[packet_of(start + i).vl].push_back(start + i);
+    end
+    while (packets[0].size() + packets[1].size() + packets[2].size() + packets[3].size() > 0) begin
+      for (int v = 0; v < 4; v++) begin
+        if (packets[v].size() > 0) begin
+          push_item(0, data_item(packets[v].pop_front()));
+        end
+      end
+    end
+    wait_quiet();
+
+    // PACED GRANTS
+    grant_mode[0] = GRANT_SLOW;
+    grant_interval[0] = LIMIT_GRANT_CYCLES;
+    request_log[0].delete();
+    request_log_on = 1'b1;
+    set_hold(0, 1'b0);
+    begin_cycle = cycle;
+    while (request_log[0].size() < LIMIT_REQUESTS && cycle - begin_cycle < 40 * LIMIT_GRANT_CYCLES) begin
+      core_step();
+    end
+    request_log_on = 1'b0;
+    grant_mode[0] = GRANT_NOW;
+    if (request_log[0].size() < LIMIT_REQUESTS) begin
+      fail($sformatf("port 0: %0d head requests at HIGH_LIMIT 0, expected %0d", request_log[0].size(),
+                     LIMIT_REQUESTS));
+    end
+    for (int i = 1; i < request_log[0].size(); i++) begin
+      if (high_table(request_log[0][i]) == high_table(request_log[0][i - 1])) begin
+        table_name = high_table(request_log[0][i]) ? "high" : "low";
+        fail($sformatf("port 0: head requests %0d and %0d at HIGH_LIMIT 0 both from the %s table (VLs %0d and %0d)",
+                       i - 1, i, table_name, request_log[0][i - 1], request_log[0][i]));
+        break;
+      end
+    end
+    request_log[0].delete();
   endtask
 
   // Runs a script of the model: accesses, packets and checks at quiet points.
@@ -2152,6 +2337,48 @@ module ibuf_tb;
         end
       endcase
     end
+  endtask
+
+  // QUOTA_CHARGE is read back to back from a few beats before the end beat of a 66-block
+  // packet on VL 6 of port 0 until well after it, with port 0's grants held. A commit moves
+  // blocks from credit to in use, so every read must give the sum of the quotas. A read
+  // samples the charge in one cycle, so ports 1 to 3 send one-block packets meanwhile, and
+  // some port commits a packet in most cycles.
+  task automatic charge_at_commit();
+    int index;
+    int total;
+    int beats;
+    longint stop;
+    logic [31:0] value;
+    bit error;
+    index = set_mem[2 + 2 * SET_LARGEST_VL6];
+    beats = packet_of(index).beats;
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        total += quota[p][v];
+      end
+    end
+    set_hold(0, 1'b1);
+    push_item(0, data_item(index));
+    while (!tx_busy[0] || tx_beat[0] < beats - 40) begin
+      core_step();
+    end
+    for (int p = 1; p < PORTS; p++) begin
+      push_set(p, SET_FLOOD_GOOD);
+    end
+    while (tx_busy[0] && tx_beat[0] < beats - 8) begin
+      core_step();
+    end
+    stop = cycle + 90;
+    while (cycle < stop) begin
+      reg_read(32'h000C, value, error);
+      if (error || int'(value[11:0]) != total) begin
+        fail($sformatf("QUOTA_CHARGE read %0d while packets commit, expected %0d",
+                       value, total));
+      end
+    end
+    set_hold(0, 1'b0);
   endtask
 
   // An empty VL whose ABR stands at HIGH_FCTBS goes through a receive reset alone. No update
@@ -2296,9 +2523,74 @@ module ibuf_tb;
       if (!forked_error && forked_value != ID_VALUE) begin
         fail($sformatf("read of ID across a core reset: %08h with an OKAY response", forked_value));
       end
-      wait_cycles(200);
+      wait_cycles(PORT_READY_CYCLES + 2 * READY_EDGES);
     end
-    wait_cycles(REBUILD_CYCLES);
+
+    // CORE RESET MEETING A PORT READ
+    // With the links quiet, VLARB_LOW entry 8 of port 1 is written and read back, and
+    // core_rst_n falls in a later cycle of each read, over the cycles around the port's
+    // answer. The read may end with ERROR, or OKAY with the entry's own value.
+    for (int p = 0; p < PORTS; p++) begin
+      stream_on[p] = 1'b0;
+    end
+    while (!tx_idle()) begin
+      core_step();
+    end
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset += 2) begin
+      reg_write(ENTRY_ADDR, ENTRY_VALUE, 1'b0);
+      fork
+        begin
+          ahb_access(1'b0, ENTRY_ADDR, 32'h0, 2, 1'b0, forked_value, forked_error, forked_aborted);
+        end
+      join_none
+      while (!ahb_sel) begin
+        core_step();
+      end
+      repeat (offset) core_step();
+      assert_core_reset(18, -1);
+      while (ahb_busy) begin
+        core_step();
+      end
+      wait_cycles(16);
+      if (!forked_error && forked_value != ENTRY_VALUE) begin
+        fail($sformatf("read of %04h across a core reset %0d cycles into it: %08h with an OKAY response",
+                       ENTRY_ADDR, offset, forked_value));
+      end
+    end
+    wait_cycles(PORT_READY_CYCLES + 2 * READY_EDGES);
+
+    // CORE RESET ALONE AT FULL CREDIT
+    // Every transmitter holds its whole quota on every VL. Twelve rx edges after core_rst_n
+    // rises, each port sends a 50-block packet on VL 0 and then a short packet on each of VLs
+    // 1 to 6, within that credit. These may be dropped but never counted as overflow. After a
+    // flow-control round the same packets follow, and every one must be delivered.
+    for (int p = 0; p < PORTS; p++) begin
+      fc_round_now(p);
+    end
+    wait_quiet();
+    assert_core_reset(16, -1);
+    repeat (12) rx_step(0);
+    for (int p = 0; p < PORTS; p++) begin
+      push_set(p, SET_RESET_ALONE);
+    end
+    while (!tx_idle() || $realtime < ready_time[0] + (READY_EDGES + 1) * rx_period) begin
+      core_step();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      fc_round_now(p);
+      push_set(p, SET_RESET_ALONE);
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(counter_addr(p, COUNT_OVERFLOW), value, error);
+      if (error || int'(value) > count_max[p][COUNT_OVERFLOW]) begin
+        fail($sformatf("port %0d: %0d packets counted as overflow after a core reset alone, expected %0d",
+                       p, value, count_max[p][COUNT_OVERFLOW]));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      stream_on[p] = 1'b1;
+    end
 
     // LONGER CORE RESET
     // An access inside it, and a beat in its first cycle.
@@ -2324,7 +2616,7 @@ module ibuf_tb;
     end
     wait_cycles(60);
     stream_on[port] = 1'b1;
-    wait_cycles(REBUILD_CYCLES);
+    wait_cycles(PORT_READY_CYCLES + 2 * READY_EDGES);
     reg_expect(32'h0000, ID_VALUE, 32'hFFFF_FFFF);
 
     // ALL TOGETHER, THEN A LINK RESTART ON EVERY PORT
@@ -2346,7 +2638,15 @@ module ibuf_tb;
       first_cycle_fc(p);
       link_release(p);
     end
-    wait_cycles(200);
+
+    // The links send flow control soon after the release, and packets follow within the
+    // credit that comes back. No update may leave before the port leaves reset.
+    wait_cycles(12);
+    for (int p = 0; p < PORTS; p++) begin
+      link_init(p);
+      push_set(p, SET_BRING_UP);
+    end
+    wait_cycles(188);
     for (int p = 0; p < PORTS; p++) begin
       link_init(p);
     end
@@ -2483,6 +2783,27 @@ module ibuf_tb;
     wait_credit_valid();
   endtask
 
+  // The same from any quotas, every lowering written ahead of every raise, and no write where a
+  // quota already has its value.
+  task automatic move_quotas(input int fill_quota [PORTS], input int burst_quota);
+    int target;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < DATA_VLS; v++) begin
+          target = v == 0 ? fill_quota[p] : (v == 1 ? burst_quota : 0);
+          if (target != quota[p][v] && (target < quota[p][v]) == (pass == 0)) begin
+            reg_write(quota_addr(p, v), target, 1'b0);
+          end
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      link_init(p);
+      set_hold(p, 1'b1);
+    end
+    wait_credit_valid();
+  endtask
+
   // VL 0 of each port stores its quota in 64-block packets with the grants held. VL 0 then
   // stays held, and the other VLs are granted again.
   task automatic fill_banks(input int fill_quota [PORTS]);
@@ -2518,20 +2839,43 @@ module ibuf_tb;
     last_activity = cycle;
   endfunction
 
-  // The two runs below fail on the present RTL and stay out of the default list.
-  // In the first shape ports 0 and 1 fill regions 0 and 1, and ports 2 and 3 the even banks
-  // of regions 2 and 3, so that the free blocks lie in banks 9, 11, 13 and 15 alone. In the
-  // second, ports 0, 1 and 3 fill their own regions and region 2 is left free. Every port
-  // then sends its VL 1 quota in bursts from the same cycle.
+  // Three placements of the free blocks in four banks, each followed by bursts from every
+  // port on VL 1 from the same cycle. VL 0 of every port holds its quota in 64-block
+  // packets with the grants held:
+  //   256, 512, 512, 256   ports 1 and 2 fill their regions and ports 0 and 3 the even
+  //                        banks of theirs, so that banks 1, 3, 13 and 15 stay free.
+  //                        32 one-beat packets follow
+  //   512, 512, 256, 256   port 2 frees its first four packets and port 0 fills banks 1
+  //                        and 3. 32 one-beat and ten three-block packets follow
+  //   512, 512, 0, 512     every port refills. 32 two-beat and 32 one-beat packets follow
+  // The first fill starts in the same cycle as in few_banks, which gives its placement.
   task automatic test_odd_banks();
-    set_quotas(ODD_FILL_QUOTA, BURST_QUOTA);
-    fill_banks(ODD_FILL_QUOTA);
+    int start;
+    int blocks;
+    start = set_mem[2 + 2 * SET_BANK_FILL];
+    blocks = packet_of(start).blocks;
+    set_quotas(EDGE_FILL_QUOTA, BURST_QUOTA);
+    fill_banks(EDGE_FILL_QUOTA);
+    burst_all(SET_SINGLE_BURST);
+
+    // SECOND PLACEMENT
+    // Port 2 lowers its quota while its packets hold every block of it, so that no credit
+    // is outstanding when four of them are freed and port 0 can take their blocks.
+    reg_write(quota_addr(2, 0), ODD_FILL_QUOTA[2], 1'b0);
+    release_count[2] = (EDGE_FILL_QUOTA[2] - ODD_FILL_QUOTA[2]) / blocks;
+    last_activity = cycle;
+    wait_quiet();
+    reg_write(quota_addr(0, 0), ODD_FILL_QUOTA[0], 1'b0);
+    for (int i = EDGE_FILL_QUOTA[0] / blocks; i < ODD_FILL_QUOTA[0] / blocks; i++) begin
+      push_item(0, data_item(start + 2 * i));
+    end
+    wait_quiet();
+    reg_expect(32'h0008, BLOCKS - QUOTA_LIMIT + PORTS * BURST_QUOTA, 32'hFFF);
     burst_all(SET_SINGLE_BURST);
     burst_all(SET_TRIPLE_BURST);
 
-    // REGION 2 FREE
-    // Port 2 gives up its VL 0 quota while its packets still hold every block of it, so that
-    // no credit is left outstanding when they are freed and port 3 can take the quota.
+    // THIRD PLACEMENT
+    // Port 2 gives up its VL 0 quota in the same way before every VL 0 packet is freed.
     reg_write(quota_addr(2, 0), 0, 1'b0);
     release_vl0();
     wait_quiet();
@@ -2543,22 +2887,68 @@ module ibuf_tb;
     burst_all(SET_PAIR_BURST);
     burst_all(SET_SINGLE_BURST);
     release_vl0();
+    if ($test$plusargs("discard_flood")) begin
+      restart_links();
+      move_quotas(FLOOD_FILL_QUOTA, FLOOD_QUOTA);
+      fill_banks(FLOOD_FILL_QUOTA);
+      discards_behind_slow_grants();
+      release_vl0();
+    end
   endtask
 
-  // Five 64-block packets of VL 0 a port are requested with the grants held. The crossbar
-  // then grants one request every eight cycles, oldest first, so that the walker spends 128
-  // cycles on each of these packets while every port sends 64 one-block packets on VL 1,
-  // every second one with a bad VCRC. The discards wait for walker queue places.
-  task automatic test_discard_flood();
-    set_quotas(FLOOD_FILL_QUOTA, FLOOD_QUOTA);
-    fill_banks(FLOOD_FILL_QUOTA);
+  // At the default quotas every port sends 30 one-block packets on VLs 0 to 3, of which 24
+  // are requested, and then 40 one-beat packets with a bad VCRC on VLs 4 to 7. The grants
+  // are held for FLOOD_HOLD_CYCLES and then given at once. At rest every VL must have its
+  // whole quota of credit back.
+  task automatic discards_behind_held_grants();
+    wait_credit_valid();
     for (int p = 0; p < PORTS; p++) begin
+      set_hold(p, 1'b1);
+      grant_mode[p] = GRANT_NOW;
+      push_set(p, SET_FLOOD_GOOD);
+      push_set(p, SET_FLOOD_BAD);
+    end
+    wait_cycles(FLOOD_HOLD_CYCLES);
+    for (int p = 0; p < PORTS; p++) begin
+      set_hold(p, 1'b0);
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      grant_mode[p] = GRANT_RANDOM;
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (tx_limit_valid[p][v] && tx_limit[p][v] != 12'(tx_count[p][v] + quota[p][v])) begin
+          fail($sformatf("port %0d VL %0d: FCCL %0d at rest after the discards, expected blocks sent %0d + quota %0d",
+                         p, v, tx_limit[p][v], tx_count[p][v], quota[p][v]));
+        end
+      end
+    end
+  endtask
+
+  // The 64-block packets of VL 0 that fill_banks stored are requested with their grants
+  // held. The crossbar then grants one request every eight cycles, oldest first, so that the
+  // walker spends 128 cycles on each of these packets while every port sends 64 one-block
+  // packets on VL 1, every second one with a bad VCRC. The discards wait for walker queue
+  // places.
+  task automatic discards_behind_slow_grants();
+    for (int p = 0; p < PORTS; p++) begin
+      hold_vl[p][0] = 1'b0;
       grant_mode[p] = GRANT_SLOW;
     end
     burst_all(SET_DISCARD_BURST);
     for (int p = 0; p < PORTS; p++) begin
       grant_mode[p] = GRANT_RANDOM;
     end
+  endtask
+
+  task automatic test_discard_flood();
+    for (int p = 0; p < PORTS; p++) begin
+      link_init(p);
+    end
+    discards_behind_held_grants();
+    restart_links();
+    move_quotas(FLOOD_FILL_QUOTA, FLOOD_QUOTA);
+    fill_banks(FLOOD_FILL_QUOTA);
+    discards_behind_slow_grants();
     release_vl0();
   endtask
 
@@ -2706,8 +3096,12 @@ module ibuf_tb;
       "fc_resync": begin
         run_script("tests/cases/fc_resync.hex");
         restart_from_high_count(0, 3);
+        discards_behind_held_grants();
       end
-      "quota": run_script("tests/cases/quota.hex");
+      "quota": begin
+        run_script("tests/cases/quota.hex");
+        charge_at_commit();
+      end
       "collision": test_collision();
       "few_banks": test_few_banks();
       "odd_banks": test_odd_banks();
