@@ -214,9 +214,9 @@ foreach p $ports {
 # arrival of the release never leaves a flop unknown and only sets the edge
 # on which the partition leaves reset. It is bounded by one core period, which
 # keeps the edges that the specification gives. Hold is not checked: the
-# register rises once after each reset, and a removal miss at a
-# synchronizer's first flop moves the release by one edge at most. In shift
-# the mux passes core_rst_n, which the lines above time.
+# register rises once after each reset (an assertion in ibuf_top holds it),
+# and a removal miss at a synchronizer's first flop moves the release by one
+# edge at most. In shift the mux passes core_rst_n, which the lines above time.
 if {$mode ne "shift"} {
   set_max_delay 640 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_port*/core_rst_n]
   set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_port*/core_rst_n]

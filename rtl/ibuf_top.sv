@@ -180,6 +180,10 @@ module ibuf_top
 
   assign port_rst_n = scan_mode ? core_rst_n : ports_ready;
 
+  // The release is timed without a hold check (constraints, RESETS), which holds only if
+  // it rises once after each reset.
+  assert property (@(posedge clk) disable iff (!core_rst_n) ports_ready |=> ports_ready);
+
   // The top's own chains are stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0] scan_unused;
