@@ -2551,7 +2551,7 @@ module ibuf_tb;
       while (ahb_busy) begin
         core_step();
       end
-      wait_cycles(16);
+      wait_cycles(PORT_READY_CYCLES + 2 * READY_EDGES);
       if (!forked_error && forked_value != ENTRY_VALUE) begin
         fail($sformatf("read of %04h across a core reset %0d cycles into it: %08h with an OKAY response",
                        ENTRY_ADDR, offset, forked_value));
