@@ -193,10 +193,10 @@ if {$mode eq "shift"} {
 
 # RESETS
 # core_rst_n reaches the asynchronous clears of the top's reset synchronizers,
-# of the register that holds the partitions in reset, and, through that
-# register's clear or in test modes through the mux beside it, each
-# partition's pin and the synchronizers behind it. rx_rst_n0-3 go straight to
-# their partitions. Removal is the synchronizers' job, so hold is not checked.
+# of the registers that hold the partitions in reset, and, through their
+# clears or in test modes through the mux beside them, each partition's pin
+# and the synchronizers behind it. rx_rst_n0-3 go straight to their
+# partitions. Removal is the synchronizers' job, so hold is not checked.
 # Assertion is bounded by one core period to the top's own flops and by two to
 # the partitions, which lie up to 560 um from the pin. The reset lasts at
 # least 16 cycles, so every domain is still cleared for 14.
@@ -208,15 +208,15 @@ foreach p $ports {
   set_false_path -hold -from [get_ports rx_rst_n$p]
 }
 
-# In functional mode that register releases the partitions on a core_clk edge
-# once the free lists are built. Behind each partition's pin lie only the
-# clears of its reset synchronizers, one in each of its domains, so the
-# arrival of the release never leaves a flop unknown and only sets the edge
-# on which the partition leaves reset. It is bounded by one core period, which
-# keeps the edges that the specification gives. Hold is not checked: the
-# register rises once after each reset (an assertion in ibuf_top holds it),
-# and a removal miss at a synchronizer's first flop moves the release by one
-# edge at most. In shift the mux passes core_rst_n, which the lines above time.
+# In functional mode each partition's release register lets it go on a
+# core_clk edge once the free lists are built. Behind each partition's pin lie
+# only the clears of its reset synchronizers, one in each of its domains, so
+# the arrival of the release never leaves a flop unknown and only sets the
+# edge on which the partition leaves reset. It is bounded by one core period,
+# which keeps the edges that the specification gives. Hold is not checked: the
+# registers rise once after each reset (assertions in ibuf_top hold it), and a
+# removal miss at a synchronizer's first flop moves the release by one edge at
+# most. In shift the mux passes core_rst_n, which the lines above time.
 if {$mode ne "shift"} {
   set_max_delay 640 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_port*/core_rst_n]
   set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_port*/core_rst_n]

@@ -97,7 +97,7 @@ Sequencing:
   Packets that a link sends before the ports take beats again are dropped
   without a count, and its next flow-control packet brings ABR back in step.
 * The ports stay in reset while the free lists are rebuilt, and leave it on
-  the 132nd ``core_clk`` edge after ``core_rst_n`` rises. A beat on the
+  the 133rd ``core_clk`` edge after ``core_rst_n`` rises. A beat on the
   seventh ``rx_clk{p}`` edge after ``rx_rst_n{p}`` is high and the ports have
   left reset, or later, is accepted, and a start beat before the sixth is
   dropped with its packet. The block sends no flow-control update before

@@ -323,7 +323,7 @@ counter read and count in one cycle   the read returns the value before or after
                                       the receive FIFO are dropped without a count. Later beats
                                       are dropped until the next start beat. A beat on the seventh
                                       ``rx_clk{p}`` edge after ``rx_rst_n{p}`` is high and the
-                                      ports have left reset (on the 132nd ``core_clk`` edge
+                                      ports have left reset (on the 133rd ``core_clk`` edge
                                       after ``core_rst_n`` rises), or later, is accepted, and a
                                       start beat before the sixth is dropped with its packet. The
                                       port's VLs turn invalid and send no update until a good

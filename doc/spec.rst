@@ -409,7 +409,7 @@ reset              minimum    what it clears
   link restart, where the peer restarts its block count at link
   initialization).
 * The ports stay in reset while the free lists are rebuilt. They leave it on
-  the 132nd ``core_clk`` edge after ``core_rst_n`` rises, or the 133rd when
+  the 133rd ``core_clk`` edge after ``core_rst_n`` rises, or the 134th when
   it rises within a setup time of an edge. The AHB slave's core side leaves
   reset two edges later, with the ports' own core logic.
 * A beat of port p on the seventh ``rx_clk{p}`` edge after ``rx_rst_n{p}``

@@ -164,25 +164,31 @@ module ibuf_top
   // PARTITION RESET
   // The partitions and the slave's core side stay in reset until the buffer manager has
   // built its free lists, so that no port takes a beat or gives credit before it can be
-  // given blocks. The register clears with core_rst_n and is not on a chain. In test
-  // modes the partitions' reset pins take core_rst_n itself.
-  logic lists_built;
-  logic ports_ready;
-  logic port_rst_n;
+  // given blocks. These registers clear with core_rst_n and are not on a chain. Each
+  // partition has a release register of its own on the way, since the far ones lie up to
+  // 720 um from the buffer manager. In test modes the partitions' reset pins take
+  // core_rst_n itself.
+  logic             lists_built;
+  logic             ports_ready;
+  logic [PORTS-1:0] port_release;
+  logic [PORTS-1:0] port_rst_n;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ports_ready <= 1'b0;
+      port_release <= '0;
     end else begin
       ports_ready <= lists_built;
+      port_release <= {PORTS{ports_ready}};
     end
   end
 
-  assign port_rst_n = scan_mode ? core_rst_n : ports_ready;
+  assign port_rst_n = scan_mode ? {PORTS{core_rst_n}} : port_release;
 
   // The release is timed without a hold check (constraints, RESETS), which holds only if
   // it rises once after each reset.
   assert property (@(posedge clk) disable iff (!core_rst_n) ports_ready |=> ports_ready);
+  assert property (@(posedge clk) disable iff (!core_rst_n) &port_release |=> &port_release);
 
   // The top's own chains are stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -247,7 +253,7 @@ module ibuf_top
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
-    .core_rst_n       (port_rst_n),
+    .core_rst_n       (port_rst_n[0]),
     .rx_rst_n         (rx_rst_n0),
     .scan_in          (scan_in[7:0]),
     .scan_out         (scan_out[7:0]),
@@ -315,7 +321,7 @@ module ibuf_top
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
-    .core_rst_n       (port_rst_n),
+    .core_rst_n       (port_rst_n[1]),
     .rx_rst_n         (rx_rst_n1),
     .scan_in          (scan_in[15:8]),
     .scan_out         (scan_out[15:8]),
@@ -383,7 +389,7 @@ module ibuf_top
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
-    .core_rst_n       (port_rst_n),
+    .core_rst_n       (port_rst_n[2]),
     .rx_rst_n         (rx_rst_n2),
     .scan_in          (scan_in[23:16]),
     .scan_out         (scan_out[23:16]),
@@ -451,7 +457,7 @@ module ibuf_top
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
-    .core_rst_n       (port_rst_n),
+    .core_rst_n       (port_rst_n[3]),
     .rx_rst_n         (rx_rst_n3),
     .scan_in          (scan_in[31:24]),
     .scan_out         (scan_out[31:24]),
@@ -840,11 +846,12 @@ module ibuf_top
 
   assign ahb_unused = {ahb_burst, ahb_prot};
 
-  // The slave's core side leaves reset with the partitions, so that it refuses every
-  // transfer until they can answer. Its reset comes a long way and takes one more stage.
+  // The slave's core side leaves reset with the partitions' core logic, so that it refuses
+  // every transfer until they can answer. Its reset comes a long way and takes two stages,
+  // as the partitions' does through the release register and their synchronizers.
   logic ahb_rst_n;
 
-  ibuf_pipe #(.WIDTH(1), .STAGES(1)) u_ahb_reset_stage (
+  ibuf_pipe #(.WIDTH(1), .STAGES(2)) u_ahb_reset_stage (
     .clk(clk),
     .d  (ports_ready),
     .q  (ahb_rst_n)

@@ -63,14 +63,14 @@ reason = "the core reset, released at the top by its reset synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["ports_ready*"]
-reason = "the core reset clears the register that holds the partitions in reset; its input, the buffer manager's build flag, is cleared by the synchronized reset and stays low until the 131st core_clk edge after core_rst_n rises, so the clear is always removed while the register would load zero"
+to = ["ports_ready*", "port_release*"]
+reason = "the core reset clears the registers that hold the partitions in reset; the first one's input, the buffer manager's build flag, is cleared by the synchronized reset and stays low until the 131st core_clk edge after core_rst_n rises, and each partition's release register loads the first one, so every clear is removed while its register would load zero"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "rx_rst_n*", "ports_ready*"]
+from = ["core_rst_n", "rx_rst_n*", "port_release*"]
 to = ["u_port*.core_rst_n", "u_port*.rx_rst_n"]
-reason = "each partition releases its resets through its own reset synchronizers, one in each domain, which the partition's own sign-off checks; its core reset pin takes the register that holds it until the free lists are built, and core_rst_n in test modes"
+reason = "each partition releases its resets through its own reset synchronizers, one in each domain, which the partition's own sign-off checks; its core reset pin takes its own release register, which holds it until the free lists are built, and core_rst_n in test modes"
 
 [[crossing]]
 scheme = "other"

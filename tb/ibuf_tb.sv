@@ -63,7 +63,7 @@ module ibuf_tb;
   localparam int QUIET_CYCLES = 40;
   localparam int RESET_GRACE = 12;        // core cycles for updates already in flight at a reset
   localparam int UNCERTAIN_CYCLES = 40;   // packets ending this close to an rx reset may be cut
-  localparam int PORT_READY_CYCLES = 132; // core_rst_n high to the port leaving reset
+  localparam int PORT_READY_CYCLES = 133; // core_rst_n high to the port leaving reset
   localparam int READY_EDGES = 7;         // rx_clk edges from then to the first accepted beat
   localparam int HIGH_FCTBS = 1000;       // ABR before the link restart from a high count
   localparam int CHAIN_PACKETS = 60;      // two-beat packets of the serial prefetch check
