@@ -277,7 +277,10 @@ The last block of a free list has a free link that points at itself, and
 bit 56 marks it as well, so that a refill needs no compare behind the
 macro. Each field is written alone under the macro's bit mask. Read-port
 priority: walkers first (rotating among walkers), then prefetch reads, then
-free-list refills. Each link SRAM has a write queue of six entries, and a
+free-list refills. A walker takes the port only while the edges of its bank
+reads hold no access already placed, so that a walker whose read waits for
+writes leaves the port to the refills of a bank that is written in every
+cycle. Each link SRAM has a write queue of six entries, and a
 read compares its address against the queue and takes the newest queued
 value of the field. A block is pushed again only long after its free link
 has left the queue, so at most one queued free link matches a read. A

@@ -156,9 +156,7 @@ module ibuf_scheduler
 
     // The link port goes to the first walker in rotating order that asks for it on its
     // bank, whether or not its bank reads find room, so the link read address depends
-    // only on walker registers. A walker that gets the port but loses on the bank reads
-    // wastes that link read. Prefetch and refill lose nothing, since they yield to any
-    // asking walker.
+    // only on walker registers. Prefetch and refill yield to a walker that takes the port.
     for (int q = 0; q < PORTS; q++) begin
       link_ask[q] = read_request[q] && read_link[q];
     end
@@ -198,22 +196,29 @@ module ibuf_scheduler
   end
 
   // LINK READS OF THE WALKERS
+  // The first walker takes the port only while its bank reads find room on the registered
+  // timeline. A walker whose read waits for writes would otherwise hold the port in every
+  // retry, and the bank's free-list refills would starve while its edges are all written.
+  // The near-write flag is left out, so a walker can still take the port and then lose
+  // its read.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       link_valid[b] = 1'b0;
       link_index[b] = '0;
-      link_busy[b] = 1'b0;
       for (int q = 0; q < PORTS; q++) begin
         logic here;
+        logic room;
         logic taken;
         here = (read_bank[q] == 4'(b));
+        room = !read_slot[q] || (read_two[q] ? two_free_at[q][b] : one_free_at[q][b]);
         taken = here && link_first[q];
-        link_busy[b] = link_busy[b] || (here && link_ask[q]);
-        link_valid[b] = link_valid[b] || taken;
+        link_valid[b] = link_valid[b] || (taken && room);
         link_index[b] = link_index[b] | ({IDX_W{taken}} & read_block[q][IDX_W-1:0]);
       end
     end
   end
+
+  assign link_busy = link_valid;
 
   // WRITE SLOTS FOR THE ALLOCATOR
   // Writes land at slots 13 to 17, beyond any read, so only writes are checked.
