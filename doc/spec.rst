@@ -185,12 +185,13 @@ that registers a decision.
 * Order. Beat 0 of a write lands 13 to 16 edges after its decision and beat 1
   one edge later, while the beats of a read land 9 to 13 edges after its
   decision. Writes are therefore decided first. In each cycle the allocator
-  gives each port that needs a block a bank whose one or two edges hold no
-  write and that has a free block, and it never looks at reads, since none
-  is placed that far ahead. The scheduler then places the walkers' reads on
-  edges that hold no access. A read waits for a write or for another read
-  and tries again in the next cycle, and two walkers on one bank and edge
-  are resolved by rotating priority. Note that beat 1 of a read from a bank
+  gives each port that needs a block a bank that has a free block and in
+  which no write lands on or after the new write's first edge, so the writes
+  of a bank land in the order in which they are decided. It never looks at
+  reads, since none is placed that far ahead. The scheduler then places the
+  walkers' reads on edges that hold no access. A read waits for a write or
+  for another read and tries again in the next cycle, and two walkers on one
+  bank and edge are resolved by rotating priority. Note that beat 1 of a read from a bank
   one hop away lands at ``d + 13``, where a write of the region's own port
   granted in the same cycle can land, so that read also waits while the
   port may take the bank in this cycle. A read that slips only delays the
@@ -215,16 +216,40 @@ that registers a decision.
   primary pick of port ``p+3``, the secondary pick of port ``p+1`` and the
   third pick of port ``p+2``. The primary columns are disjoint, so each bank
   is popped at most once a cycle.
-* Every port therefore reaches every bank in every cycle, and a port that
-  asks is refused only when each bank that it could use is popped by
-  another port in the same cycle, or is skipped for a port that a
-  next-block write holds back. This matters when the free blocks lie in few
-  banks and the ports stream one-beat packets, which need a block in every
-  cycle. A far port's write lands up to three edges later than a near
-  port's write decided in the same cycle, so a bank that a far port took in
-  one of the last three cycles is often closed to the near port, and with
-  three columns a port could find every bank that it reached closed in
-  every other cycle.
+* Held banks. A port that takes a bank outside its own region holds it for
+  as long as it has a request queued, and through the cycle that it skips
+  after a two-beat grant. No other port may take a held bank. While the held
+  bank has a free block ready, the holder takes that bank and no other, and
+  the other ports search as if the holder were not there. Banks of a port's
+  own region are never held, so that a port that writes its own region still
+  moves over its four columns and leaves edges there for reads.
+* Every port reaches every bank in every cycle, and a port that asks is
+  refused only when each bank that it could use is popped by another port in
+  the same cycle, is held, or is skipped for a port that a next-block write
+  holds back. With four ports at line rate and the free blocks in exactly four
+  banks, every write edge of every free bank must be used. A refusal is then
+  never made up while the bursts last, and the 16 staging blocks of a
+  partition, which also hold the granted blocks through the launch delay,
+  leave room for very few. The rules above keep every port granted:
+
+  - A holder's last write is the latest in its bank, and no other port
+    writes there, so its next edge is free and it is granted whenever its bank
+    has a block ready.
+  - A write to a bank of the port's own region lands at the first write edge
+    of the cycle (13), so in the next cycle it closes that bank to no port. A
+    port that writes a bank outside its own region while more requests wait
+    holds that bank. So every bank that is neither held nor left by a far
+    port in the last three cycles is usable by every port.
+  - QUOTA_LIMIT keeps at least four banks with free blocks while any block
+    sent within credit waits. The ports that hold none therefore find at
+    least as many such banks as there are of them, every one usable by each,
+    and the search, which refuses a port only when every bank that it could
+    use is popped by another, gives each of them one.
+
+  The exceptions are a far port's last write before a pause in its requests,
+  which closes that bank to nearer ports for up to three cycles, a held bank
+  whose free list has no entry ready, and two ports whose next-block writes
+  meet in one bank.
 * A port is not granted in the cycle after a two-beat grant, because the
   partition sends that block's beat 1 then. Only one next-block write may
   enter a bank's link write queue per cycle, so of the ports whose previous

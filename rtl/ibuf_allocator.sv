@@ -108,15 +108,62 @@ module ibuf_allocator
     end
   end
 
+  // HELD BANKS
+  // A port that takes a bank outside its own region holds it for as long as it keeps a
+  // request queued or skips the cycle after a two-beat grant. While the bank has a free
+  // block the port stays on it, and every other port finds it closed. Writes land in each
+  // bank in the order in which they are decided, so the holder's next edge is always
+  // free. Banks of a port's own region are never held, so that a port writing its own
+  // region still moves over its four columns and leaves edges there for reads. The
+  // closures are registered, so that the search still starts from flops.
+  logic [PORTS-1:0][BANKS-1:0]   holds;        // one-hot or zero
+  logic [PORTS-1:0][BANKS-1:0]   holds_next;
+  logic [PORTS-1:0][BANKS-1:0]   closed;       // held by another port
+  logic [PORTS-1:0][BANKS-1:0]   taking;       // bank popped for the port, one-hot or zero
+  logic [PORTS-1:0]              stays;        // holds a bank with a free block ready
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic again;      // after a grant, a request stays queued or the next cycle is skipped
+      logic kept;       // no grant, and a request is queued after this cycle
+      stays[p] = (holds[p] & pop_ready) != '0;
+      again = alloc_req[p] || queue_count[p] > COUNT_W'(1) || head_two[p];
+      kept = (alloc_req[p] || queue_any[p]) && !grant[p];
+      for (int b = 0; b < BANKS; b++) begin
+        holds_next[p][b] = b / 4 != p && ((again && taking[p][b]) || (kept && holds[p][b]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic other;
+        other = 1'b0;
+        for (int q = 0; q < PORTS; q++) begin
+          if (q != p && q != b / 4) begin
+            other = other || holds_next[q][b];
+          end
+        end
+        if (!rst_n) begin
+          holds[p][b] <= 1'b0;
+          closed[p][b] <= 1'b0;
+        end else begin
+          holds[p][b] <= holds_next[p][b];
+          closed[p][b] <= other;
+        end
+      end
+    end
+  end
+
   // SEARCH
   // Port p looks first at its primary column of each region, its own region first, then
   // at the primary column of port p + 2, then at the primary column of port p + 1, and
   // last at the primary column of port p + 3. A bank of a later column is skipped when a
   // port ahead in that column picks it, so each bank is still popped at most once. The
   // skips ignore whether the other ports are held back by a link write, to keep their
-  // asks off this path. A port reaches every bank in every cycle, since with the free
-  // blocks in a few banks the write edges of earlier far writes often close the banks of
-  // one column to it.
+  // asks off this path, and they leave out a port that stays on its held bank. A port
+  // reaches every bank in every cycle.
   logic [PORTS-1:0][BANKS-1:0]   usable;
   logic [PORTS-1:0][REGIONS-1:0] own_usable;
   logic [PORTS-1:0][REGIONS-1:0] other_usable;
@@ -130,11 +177,13 @@ module ibuf_allocator
   logic [PORTS-1:0]              other_any;
   logic [PORTS-1:0]              third_any;
   logic [PORTS-1:0]              present;         // may ask, before the link-write checks
+  logic [PORTS-1:0]              searching;       // present and not staying on a held bank
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
-        usable[p][b] = pop_ready[b] && (head_two[p] ? write_two_ok[p][b] : write_one_ok[p][b]);
+        usable[p][b] = pop_ready[b] && !closed[p][b]
+                    && (head_two[p] ? write_two_ok[p][b] : write_one_ok[p][b]);
       end
       for (int r = 0; r < REGIONS; r++) begin
         own_usable[p][r] = 1'b0;
@@ -153,6 +202,7 @@ module ibuf_allocator
     for (int p = 0; p < PORTS; p++) begin
       logic taken;
       present[p] = init_done && queue_any[p] && !after_two[p];
+      searching[p] = present[p] && !stays[p];
       taken = 1'b0;
       own_pick[p] = '0;
       for (int k = 0; k < REGIONS; k++) begin
@@ -166,7 +216,7 @@ module ibuf_allocator
     for (int p = 0; p < PORTS; p++) begin
       logic [REGIONS-1:0] spare;
       logic               taken;
-      spare = other_usable[p] & ~({REGIONS{present[(p + 2) % PORTS]}} & own_pick[(p + 2) % PORTS]);
+      spare = other_usable[p] & ~({REGIONS{searching[(p + 2) % PORTS]}} & own_pick[(p + 2) % PORTS]);
       own_any[p] = own_usable[p] != '0;
       taken = 1'b0;
       other_pick[p] = '0;
@@ -183,8 +233,8 @@ module ibuf_allocator
       logic [REGIONS-1:0] spare;
       logic               taken;
       spare = third_usable[p]
-            & ~({REGIONS{present[(p + 1) % PORTS]}} & own_pick[(p + 1) % PORTS])
-            & ~({REGIONS{present[(p + 3) % PORTS] && !own_any[(p + 3) % PORTS]}} & other_pick[(p + 3) % PORTS]);
+            & ~({REGIONS{searching[(p + 1) % PORTS]}} & own_pick[(p + 1) % PORTS])
+            & ~({REGIONS{searching[(p + 3) % PORTS] && !own_any[(p + 3) % PORTS]}} & other_pick[(p + 3) % PORTS]);
       taken = 1'b0;
       third_pick[p] = '0;
       for (int k = 0; k < REGIONS; k++) begin
@@ -200,9 +250,9 @@ module ibuf_allocator
       logic [REGIONS-1:0] spare;
       logic               taken;
       spare = fourth_usable[p]
-            & ~({REGIONS{present[(p + 3) % PORTS]}} & own_pick[(p + 3) % PORTS])
-            & ~({REGIONS{present[(p + 1) % PORTS] && !own_any[(p + 1) % PORTS]}} & other_pick[(p + 1) % PORTS])
-            & ~({REGIONS{present[(p + 2) % PORTS] && !own_any[(p + 2) % PORTS] && !other_any[(p + 2) % PORTS]}}
+            & ~({REGIONS{searching[(p + 3) % PORTS]}} & own_pick[(p + 3) % PORTS])
+            & ~({REGIONS{searching[(p + 1) % PORTS] && !own_any[(p + 1) % PORTS]}} & other_pick[(p + 1) % PORTS])
+            & ~({REGIONS{searching[(p + 2) % PORTS] && !own_any[(p + 2) % PORTS] && !other_any[(p + 2) % PORTS]}}
                 & third_pick[(p + 2) % PORTS]);
       taken = 1'b0;
       fourth_pick[p] = '0;
@@ -236,35 +286,51 @@ module ibuf_allocator
     end
   end
 
+  // A port that stays takes its held bank. Its number and head index come from registers,
+  // and they join the search results as one more term of the same AND-OR selects.
+  logic [PORTS-1:0][3:0]       held_bank;
+  logic [PORTS-1:0][IDX_W-1:0] held_index;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      held_bank[p] = '0;
+      held_index[p] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        held_bank[p] = held_bank[p] | ({4{holds[p][b]}} & 4'(b));
+        held_index[p] = held_index[p] | ({IDX_W{holds[p][b]}} & head_index[b]);
+      end
+    end
+  end
+
   always_comb begin
     pop = '0;
+    taking = '0;
     for (int p = 0; p < PORTS; p++) begin
       logic [IDX_W-1:0] early_index;
       logic [IDX_W-1:0] fourth_index;
+      logic use_own;
       logic use_other;
       logic use_third;
       logic use_fourth;
-      use_other = !own_any[p] && other_any[p];
-      use_third = !own_any[p] && !other_any[p] && third_any[p];
-      use_fourth = !own_any[p] && !other_any[p] && !third_any[p];
-      grant[p] = asking[p] && (own_any[p] || other_any[p] || third_any[p] || fourth_pick[p] != '0);
-      grant_bank[p][3:2] = '0;
-      grant_bank[p][1:0] = primary[p] + 2'd3;
-      if (own_any[p]) begin
-        grant_bank[p][1:0] = primary[p];
-      end else if (other_any[p]) begin
-        grant_bank[p][1:0] = primary[p] + 2'd2;
-      end else if (third_any[p]) begin
-        grant_bank[p][1:0] = primary[p] + 2'd1;
-      end
-      early_index = '0;
+      use_own = own_any[p] && !stays[p];
+      use_other = !own_any[p] && other_any[p] && !stays[p];
+      use_third = !own_any[p] && !other_any[p] && third_any[p] && !stays[p];
+      use_fourth = !own_any[p] && !other_any[p] && !third_any[p] && !stays[p];
+      grant[p] = asking[p] && (stays[p] || own_any[p] || other_any[p] || third_any[p] || fourth_pick[p] != '0);
+      grant_bank[p][1:0] = ({2{use_own}} & primary[p])
+                         | ({2{use_other}} & (primary[p] + 2'd2))
+                         | ({2{use_third}} & (primary[p] + 2'd1))
+                         | ({2{use_fourth}} & (primary[p] + 2'd3))
+                         | ({2{stays[p]}} & held_bank[p][1:0]);
+      grant_bank[p][3:2] = {2{stays[p]}} & held_bank[p][3:2];
+      early_index = {IDX_W{stays[p]}} & held_index[p];
       fourth_index = '0;
       for (int r = 0; r < REGIONS; r++) begin
         logic chosen_own;
         logic chosen_other;
         logic chosen_third;
         logic chosen_fourth;
-        chosen_own = own_pick[p][r];
+        chosen_own = own_pick[p][r] && !stays[p];
         chosen_other = other_pick[p][r] && use_other;
         chosen_third = third_pick[p][r] && use_third;
         chosen_fourth = fourth_pick[p][r] && use_fourth;
@@ -276,15 +342,17 @@ module ibuf_allocator
                     | ({IDX_W{chosen_third}} & column_head[p][2][r]);
         fourth_index = fourth_index | ({IDX_W{fourth_pick[p][r]}} & column_head[p][3][r]);
         for (int c = 0; c < 4; c++) begin
-          pop[4 * r + c] = pop[4 * r + c] || (asking[p] && search_column[p][c] && own_pick[p][r]);
-          pop[4 * r + (c + 2) % 4] = pop[4 * r + (c + 2) % 4]
-                                   || (asking[p] && use_other && search_column[p][c] && other_pick[p][r]);
-          pop[4 * r + (c + 1) % 4] = pop[4 * r + (c + 1) % 4]
-                                   || (asking[p] && use_third && search_column[p][c] && third_pick[p][r]);
-          pop[4 * r + (c + 3) % 4] = pop[4 * r + (c + 3) % 4]
-                                   || (asking[p] && use_fourth && search_column[p][c] && fourth_pick[p][r]);
+          taking[p][4 * r + c] = taking[p][4 * r + c] || (asking[p] && !stays[p] && search_column[p][c] && own_pick[p][r]);
+          taking[p][4 * r + (c + 2) % 4] = taking[p][4 * r + (c + 2) % 4]
+                                         || (asking[p] && use_other && search_column[p][c] && other_pick[p][r]);
+          taking[p][4 * r + (c + 1) % 4] = taking[p][4 * r + (c + 1) % 4]
+                                         || (asking[p] && use_third && search_column[p][c] && third_pick[p][r]);
+          taking[p][4 * r + (c + 3) % 4] = taking[p][4 * r + (c + 3) % 4]
+                                         || (asking[p] && use_fourth && search_column[p][c] && fourth_pick[p][r]);
         end
       end
+      taking[p] = taking[p] | ({BANKS{asking[p] && stays[p]}} & holds[p]);
+      pop = pop | taking[p];
       grant_index[p] = use_fourth ? fourth_index : early_index;
       write_valid[p] = grant[p];
       write_bank[p] = grant_bank[p];
@@ -294,8 +362,9 @@ module ibuf_allocator
 
   // NEAR WRITES
   // The near-write flag tells the scheduler which banks of its own region a port may
-  // write at slot 13 in this cycle. It takes the port as asking whenever it has a request,
-  // to keep the link-write checks off the walkers' read path, so a read may wait needlessly.
+  // write at slot 13 in this cycle. It takes the port as asking whenever it has a request
+  // and does not stay on a held bank, to keep the link-write checks off the walkers' read
+  // path, so a read may wait needlessly.
   // The flag of each bank is built for the turn that puts the bank in each of its port's
   // columns, so every bank in the terms is fixed and only the registered turn decode
   // selects. For the first two columns it equals the search above. For the third and
@@ -330,7 +399,7 @@ module ibuf_allocator
       c = b % 4;
       partner = (p + 2) % PORTS;
       // Primary column: the own region comes first in the port's search.
-      own_column = turn_is[(c - p + 4) % 4] && present[p] && usable[p][b];
+      own_column = turn_is[(c - p + 4) % 4] && searching[p] && usable[p][b];
       // Secondary column: no bank of the primary column (c + 2) is usable, and the partner
       // port, whose primary column this is, does not pick this bank. Region p is the
       // third in the partner's search.
@@ -338,21 +407,21 @@ module ibuf_allocator
       for (int r = 0; r < REGIONS; r++) begin
         own_elsewhere = own_elsewhere || usable[p][4 * r + (c + 2) % 4];
       end
-      partner_takes = present[partner] && usable[partner][b]
+      partner_takes = searching[partner] && usable[partner][b]
                    && !usable[partner][4 * partner + c] && !usable[partner][4 * ((partner + 1) % REGIONS) + c];
-      other_column = turn_is[(c - p + 6) % 4] && present[p] && usable[p][b] && !own_elsewhere && !partner_takes;
+      other_column = turn_is[(c - p + 6) % 4] && searching[p] && usable[p][b] && !own_elsewhere && !partner_takes;
       // Third column: no bank of the primary column (c + 3) is usable.
       third_elsewhere = 1'b0;
       for (int r = 0; r < REGIONS; r++) begin
         third_elsewhere = third_elsewhere || usable[p][4 * r + (c + 3) % 4];
       end
-      third_column = turn_is[(c - p + 3) % 4] && present[p] && usable[p][b] && !third_elsewhere;
+      third_column = turn_is[(c - p + 3) % 4] && searching[p] && usable[p][b] && !third_elsewhere;
       // Fourth column: no bank of the primary column (c + 1) is usable.
       fourth_elsewhere = 1'b0;
       for (int r = 0; r < REGIONS; r++) begin
         fourth_elsewhere = fourth_elsewhere || usable[p][4 * r + (c + 1) % 4];
       end
-      fourth_column = turn_is[(c - p + 5) % 4] && present[p] && usable[p][b] && !fourth_elsewhere;
+      fourth_column = turn_is[(c - p + 5) % 4] && searching[p] && usable[p][b] && !fourth_elsewhere;
       write_near_two[b] = own_column || other_column;
       write_near[b] = own_column || other_column || third_column || fourth_column;
     end
@@ -458,6 +527,27 @@ module ibuf_allocator
     assert property (@(posedge clk) disable iff (!rst_n)
       !(asking[p] && !grant[p] && present == asking) || (usable[p] & ~pop) == '0);
   end
+  for (genvar p = 0; p < PORTS; p++) begin : gen_hold
+    logic [BANKS-1:0] held_elsewhere;
+
+    always_comb begin
+      held_elsewhere = '0;
+      for (int q = 0; q < PORTS; q++) begin
+        if (q != p) begin
+          held_elsewhere = held_elsewhere | holds[q];
+        end
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(holds[p]) && closed[p] == held_elsewhere);
+    assert property (@(posedge clk) disable iff (!rst_n) (holds[p] & (BANKS'(4'hF) << (4 * p))) == '0);
+    assert property (@(posedge clk) disable iff (!rst_n) holds[p] == '0 || queue_any[p] || after_two[p]);
+    // A port that stays is granted whenever it asks.
+    assert property (@(posedge clk) disable iff (!rst_n) !(asking[p] && stays[p] && !grant[p]));
+    for (genvar q = p + 1; q < PORTS; q++) begin : gen_pair
+      assert property (@(posedge clk) disable iff (!rst_n) (holds[p] & holds[q]) == '0);
+    end
+  end
   for (genvar b = 0; b < BANKS; b++) begin : gen_link
     logic [PORTS-1:0] column;
     for (genvar p = 0; p < PORTS; p++) begin : gen_port
@@ -472,14 +562,14 @@ module ibuf_allocator
     near_search = '0;
     near_search_two = '0;
     for (int p = 0; p < PORTS; p++) begin
-      near_search_two[{2'(p), 2'(p) + turn}] = present[p] && own_pick[p][p];
-      near_search_two[{2'(p), 2'(p) + turn + 2'd2}] = present[p] && !own_any[p] && other_usable[p][p]
-        && !(present[(p + 2) % PORTS] && own_pick[(p + 2) % PORTS][p]);
+      near_search_two[{2'(p), 2'(p) + turn}] = searching[p] && own_pick[p][p];
+      near_search_two[{2'(p), 2'(p) + turn + 2'd2}] = searching[p] && !own_any[p] && other_usable[p][p]
+        && !(searching[(p + 2) % PORTS] && own_pick[(p + 2) % PORTS][p]);
     end
     near_search = near_search_two;
     for (int p = 0; p < PORTS; p++) begin
-      near_search[{2'(p), 2'(p) + turn + 2'd1}] = present[p] && !own_any[p] && !other_any[p] && third_pick[p][p];
-      near_search[{2'(p), 2'(p) + turn + 2'd3}] = present[p] && !own_any[p] && !other_any[p] && !third_any[p]
+      near_search[{2'(p), 2'(p) + turn + 2'd1}] = searching[p] && !own_any[p] && !other_any[p] && third_pick[p][p];
+      near_search[{2'(p), 2'(p) + turn + 2'd3}] = searching[p] && !own_any[p] && !other_any[p] && !third_any[p]
         && fourth_pick[p][p];
     end
   end

@@ -221,16 +221,39 @@ module ibuf_scheduler
   assign link_busy = link_valid;
 
   // WRITE SLOTS FOR THE ALLOCATOR
-  // Writes land at slots 13 to 17, beyond any read, so only writes are checked.
+  // Writes land at slots 13 to 17, beyond any read, so only writes are checked. A write
+  // must also land after every write already placed in its bank, not in a gap before a
+  // far port's write. The port that popped a bank last can then always write it again in
+  // the next cycle, which the allocator's held banks rely on. Whether a bank holds a write
+  // at or beyond each slot is kept in registers, so the checks start from flops.
+  logic [BANKS-1:0][WRITE_LAST:WRITE_BASE + 1] write_after;   // bit k: a write at slot k or later
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
-        int beat0;
-        int beat1;
-        beat0 = WRITE_BASE + hops(b, p);
-        beat1 = beat0 + 1;
-        write_one_ok[p][b] = !write_busy(slot_write[b], beat0);
-        write_two_ok[p][b] = write_one_ok[p][b] && !write_busy(slot_write[b], beat1);
+        write_one_ok[p][b] = !write_after[b][WRITE_BASE + hops(b, p)];
+        write_two_ok[p][b] = write_one_ok[p][b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = WRITE_BASE + 1; k <= WRITE_LAST; k++) begin
+        logic later;
+        later = (k < WRITE_LAST) ? write_after[b][k + 1] : 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (WRITE_BASE + hops(b, p) - 1 >= k) begin
+            later = later || (write_valid[p] && write_bank[p] == 4'(b));
+          end else if (WRITE_BASE + hops(b, p) >= k) begin
+            later = later || (write_valid[p] && write_bank[p] == 4'(b) && write_two[p]);
+          end
+        end
+        if (!rst_n) begin
+          write_after[b][k] <= 1'b0;
+        end else begin
+          write_after[b][k] <= later;
+        end
       end
     end
   end
@@ -334,6 +357,11 @@ module ibuf_scheduler
 
   // INVARIANTS
   assert property (@(posedge clk) disable iff (!rst_n) !double_booking);
+  for (genvar b = 0; b < BANKS; b++) begin : gen_after
+    for (genvar k = WRITE_BASE + 1; k <= WRITE_LAST; k++) begin : gen_slot
+      assert property (@(posedge clk) disable iff (!rst_n) write_after[b][k] == (slot_write[b][WRITE_LAST:k] != '0));
+    end
+  end
   for (genvar q = 0; q < PORTS; q++) begin : gen_order
     for (genvar v = 0; v < PORTS; v++) begin : gen_other
       assert property (@(posedge clk) disable iff (!rst_n)
