@@ -131,7 +131,8 @@ run                                 what it covers
                                     counted as overflow, which the run reads at once. A longer
                                     core reset follows with an access inside it and a beat in
                                     its first cycle, then all resets together with flow
-                                    control from every link 12 cycles after the release and
+                                    control from every link 12 cycles after the release, which
+                                    the ports drop, and again once they take beats, then
                                     packets on every VL within the credit that comes back, and
                                     a link restart on every port. Every core reset is checked
                                     as in Leaving reset (below)
@@ -193,7 +194,7 @@ Leaving reset
 ^^^^^^^^^^^^^
 
 A port leaves a core reset PORT_READY_CYCLES core cycles after ``core_rst_n``
-rises (136 in the bench, which must match the reset table of the
+rises (132 in the bench, which must match the reset table of the
 specification). A beat is accepted from the seventh ``rx_clk`` edge after
 both that point and the rise of the port's ``rx_rst_n``, and a start beat
 before it is dropped with its packet and counts nothing. The bench checks
@@ -201,6 +202,8 @@ every core reset against this rule:
 
 * a credit update that leaves a port between the release and the point where
   the port leaves reset fails the run,
+* a flow-control packet sampled before the sixth edge is dropped, so an
+  update on its VL before a later flow-control packet fails the run,
 * a packet whose start beat is sampled before the seventh edge may be lost,
   but it may not be counted as overflow or cut,
 * every packet whose start beat comes on that edge or later must be stored,

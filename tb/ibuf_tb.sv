@@ -673,7 +673,9 @@ module ibuf_tb;
     end
     if (!item.first_cycle) begin
       expect_count(port, good ? COUNT_FC_GOOD : COUNT_FC_BAD, certain);
-      if (good) begin
+      // A packet sampled ahead of the sixth rx edge after the ports leave reset is dropped for
+      // certain, so the VL stays invalid.
+      if (good && core_rst_n && $realtime + rx_period > ready_time[port] + (READY_EDGES - 3) * rx_period) begin
         expect_invalid[port][item.vl] = 1'b0;
       end
     end
@@ -2639,16 +2641,20 @@ module ibuf_tb;
       link_release(p);
     end
 
-    // The links send flow control soon after the release, and packets follow within the
-    // credit that comes back. No update may leave before the port leaves reset.
+    // The links send flow control soon after the release. That round reaches the ports while
+    // they are still in reset and is dropped, so no update may leave until the next round,
+    // sent once the ports take beats. The packets queue behind that round, because a packet
+    // waiting for credit holds back every item behind it in the transmitter.
     wait_cycles(12);
     for (int p = 0; p < PORTS; p++) begin
       link_init(p);
-      push_set(p, SET_BRING_UP);
     end
-    wait_cycles(188);
+    while ($realtime < ready_time[0] + (READY_EDGES + 1) * rx_period) begin
+      core_step();
+    end
     for (int p = 0; p < PORTS; p++) begin
       link_init(p);
+      push_set(p, SET_BRING_UP);
     end
     wait_cycles(400);
 
