@@ -217,7 +217,9 @@ In ``resets`` a read of VLARB_LOW entry 8 of port 1 (0x2120, written with
 35 core cycles after its address phase, for 18 cycles each time. The points
 span the cycles in which the port has answered and the ``hclk`` side has not
 yet taken the answer (26 to 33 on the RTL of commit c15f718). The read must
-end with ERROR, or OKAY with 0x00005C0C.
+end with ERROR, or OKAY with 0x00005C0C. Each write of the entry waits for
+the fourth ``hclk`` edge after the slave's core side leaves reset, the first
+at which the specification promises that a transfer is served.
 
 The ``collision`` run has no checks beyond the common ones, so we confirmed
 its cases once by counting them inside the design. Port 0 took 342 blocks

@@ -1595,6 +1595,15 @@ module ibuf_tb;
     core_step();
   endtask
 
+  // The AHB slave's core side leaves reset two core edges after the ports, and a transfer is
+  // served from the fourth hclk edge after that. ahb_access adds one more hclk step of its own.
+  task automatic wait_registers_ready();
+    while ($realtime < ready_time[0] + 2 * core_period) begin
+      core_step();
+    end
+    repeat (3) hclk_step();
+  endtask
+
   task automatic link_down(input int port);
     link_up[port] = 1'b0;
     rx_rst_n[port] = 1'b0;
@@ -2539,6 +2548,7 @@ module ibuf_tb;
       core_step();
     end
     for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset += 2) begin
+      wait_registers_ready();
       reg_write(ENTRY_ADDR, ENTRY_VALUE, 1'b0);
       fork
         begin
@@ -2553,7 +2563,6 @@ module ibuf_tb;
       while (ahb_busy) begin
         core_step();
       end
-      wait_cycles(PORT_READY_CYCLES + 2 * READY_EDGES);
       if (!forked_error && forked_value != ENTRY_VALUE) begin
         fail($sformatf("read of %04h across a core reset %0d cycles into it: %08h with an OKAY response",
                        ENTRY_ADDR, offset, forked_value));
