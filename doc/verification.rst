@@ -85,9 +85,10 @@ run                                 what it covers
                                     quota with ABR 0 in CREDIT. Last, every port sends 30
                                     one-block packets on VLs 0 to 3 with its grants held (24
                                     are requested) and then 40 one-beat packets with a bad
-                                    VCRC on VLs 4 to 7. The grants stay held for 2,000 cycles
-                                    and are then given at once. At rest each valid VL's FCCL
-                                    must again equal the blocks sent plus its quota
+                                    VCRC on VLs 4 to 7. The grants stay held for 300 cycles,
+                                    three times as long as the transmitters take to send
+                                    them, and are then given at once. At rest each valid
+                                    VL's FCCL must again equal the blocks sent plus its quota
 ``+test=quota``                     quota writes accepted and refused at the limit, a quota
                                     lowered below use in mid-traffic, a quota moved between VLs
                                     while the first still holds credit, and a quota moved off a

@@ -39,7 +39,7 @@ module ibuf_tb;
   localparam int ODD_FILL_QUOTA [PORTS] = '{512, 512, 256, 256};    // then
   localparam int REGION_FILL_QUOTA [PORTS] = '{512, 512, 0, 512};   // last
   localparam int FLOOD_QUOTA = 64;        // VL 1 of every port in discard_flood
-  localparam int FLOOD_HOLD_CYCLES = 2000; // grants held over the discards in fc_resync
+  localparam int FLOOD_HOLD_CYCLES = 300;  // grants held over the discards in fc_resync
   localparam int FLOOD_FILL_QUOTA [PORTS] = '{64, 64, 64, 64};   // VL 0 in discard_flood
   // Port 1 fills ahead of the others in collision. The exact lead decides which banks the ports
   // meet in, and at 311 cycles port 1 prefetches from region 2 and takes blocks next to port
