@@ -208,6 +208,7 @@ module ibuf_tb;
   longint       uncertain_until [PORTS];
   realtime      ready_time [PORTS];     // the port leaves the last core reset
   bit           early_update [PORTS];   // one failure a port and reset
+  bit           invalid_update [PORTS]; // the same for an update on an invalid VL
   bit           tx_record_open [PORTS];
   int           tx_record_vl [PORTS];
   int           tx_beats_sent [PORTS];
@@ -840,9 +841,10 @@ module ibuf_tb;
       fail($sformatf("port %0d: credit update for VL %0d", port, vl));
       return;
     end
-    if (expect_invalid[port][vl]) begin
+    if (expect_invalid[port][vl] && !invalid_update[port]) begin
       fail($sformatf("port %0d VL %0d: credit update %0d before a flow-control packet was taken",
                      port, vl, limit));
+      invalid_update[port] = 1'b1;
     end
     if (seen_valid[port][vl]) begin
       ahead = limit - seen_last[port][vl];
@@ -1587,6 +1589,7 @@ module ibuf_tb;
     for (int p = 0; p < PORTS; p++) begin
       ready_time[p] = $realtime + PORT_READY_CYCLES * core_period;
       early_update[p] = 1'b0;
+      invalid_update[p] = 1'b0;
       uncertain_until[p] = cycle;
     end
     if (first_cycle_port >= 0) begin
@@ -1606,6 +1609,7 @@ module ibuf_tb;
 
   task automatic link_down(input int port);
     link_up[port] = 1'b0;
+    invalid_update[port] = 1'b0;
     rx_rst_n[port] = 1'b0;
     grace_until[port] = cycle + RESET_GRACE;
     for (int v = 0; v < DATA_VLS; v++) begin
@@ -1704,6 +1708,7 @@ module ibuf_tb;
       uncertain_until[p] = 0;
       ready_time[p] = 0.0;
       early_update[p] = 1'b0;
+      invalid_update[p] = 1'b0;
       tx_record_open[p] = 1'b0;
       tx_record_vl[p] = 0;
       tx_beats_sent[p] = 0;
