@@ -390,6 +390,17 @@ cycles from the 33.5 s of run r14, about 42 s, so the 40 s budget is not met
 with any margin. Runs that fail stop early, so the bench check on that RTL
 reported less (47 s at a load near 11).
 
+On the merged RTL, with the ports held in reset for 132 cycles, the twelve
+runs took about 77,500 cycles in the sign-off command's simulator, and the
+waits for the ready point brought ``resets`` from 6,902 to about 7,600.
+We then cut the held grants of ``fc_resync`` from 2,000 cycles to 300, which
+still fails the discard check on the RTL of commit c15f718, and the run fell
+from 5,885 to 4,185 cycles. The total is now about 75,700 cycles. The bench
+check printed ``rtl_simulation_s`` 59.2 at a load near 11. Scaled by the
+earlier reading of 53.0 s at a load near 10, the runs take about 37 s on a
+quiet machine, and scaled by cycles from run r14 about 42 s, so the budget
+is still met only on a lightly loaded machine.
+
 Free blocks in few banks
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -481,14 +492,14 @@ of its check.
   the run (core resets alone, the read, full credit, all resets together)::
 
       BENCH FAIL port 3 VL 0: credit update 99 before the port left reset (cycle 2297, 1470400)
-      BENCH FAIL read of 2120 across a core reset 27 cycles into it: 1bf00100 with an OKAY response (cycle 3594, 2300160)
-      BENCH FAIL port 0: 6 packets counted as overflow after a core reset alone, expected 0 (cycle 4832, 3092384)
-      BENCH FAIL port 3 VL 0: credit update 52 before the port left reset (cycle 5355, 3427520)
-      BENCH FAIL port 2 VL 7: packet 730 (oport 31, 1 blocks) skipped by the requests (cycle 5615, 3593920)
+      BENCH FAIL port 3 VL 0: credit update 99 before a flow-control packet was taken (cycle 2297, 1470400)
+      BENCH FAIL read of 2120 across a core reset 27 cycles into it: 1bf00100 with an OKAY response (cycle 3773, 2414720)
+      BENCH FAIL port 0: 6 packets counted as overflow after a core reset alone, expected 0 (cycle 5537, 3543584)
+      BENCH FAIL port 0 VL 0: credit update 52 before the port left reset (cycle 6060, 3878720)
+      BENCH FAIL port 1 VL 4: FCCL 72 gives 72 blocks of credit over quota 52 (cycle 6182, 3956800)
 
-  At rest every port has counted 9 to 13 packets as overflow, and three VLs
-  end with FCCL above the blocks sent plus the quota (``port 1 VL 7: FCCL 63
-  at rest, expected blocks sent 8 + quota 52``).
+  After all resets together the transmitters are given credit over their
+  quotas on most VLs, and the run stops at 40 errors in that phase.
 
 * ``latency +one_vl``. The second of two blocks of one VL freed in
   consecutive cycles gets its update a cycle late::
@@ -497,11 +508,12 @@ of its check.
 
 * ``fc_resync``. The discards behind held grants overflow the 16-entry
   discard queue of every port, and the run stops at the assertion at
-  ``rtl/ibuf_request.sv`` line 204. Past the assertion, 8 blocks of each of
-  VLs 4 to 7 of every port never return::
+  ``rtl/ibuf_request.sv`` line 204. In the four-state simulator, which runs on
+  past the assertion, 8 blocks of each of VLs 4 to 7 of every port never
+  return::
 
       [2468000] %Error: ibuf_request.sv:204: Assertion failed in ibuf_tb.dut.u_port2.u_queues.u_request: 'assert' failed.
-      BENCH FAIL port 0 VL 4: FCCL 54 at rest after the discards, expected blocks sent 10 + quota 52 (cycle 5892, 3770880)
+      BENCH FAIL port 0 VL 4: FCCL 54 at rest after the discards, expected blocks sent 10 + quota 52 (cycle 4192, 2682880)
 
 * ``quota``. A commit counts the packet's blocks twice in QUOTA_CHARGE for
   one cycle::
