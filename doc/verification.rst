@@ -85,9 +85,10 @@ run                                 what it covers
                                     quota with ABR 0 in CREDIT. Last, every port sends 30
                                     one-block packets on VLs 0 to 3 with its grants held (24
                                     are requested) and then 40 one-beat packets with a bad
-                                    VCRC on VLs 4 to 7. The grants stay held for 2,000 cycles
-                                    and are then given at once. At rest each valid VL's FCCL
-                                    must again equal the blocks sent plus its quota
+                                    VCRC on VLs 4 to 7. The grants stay held for 300 cycles,
+                                    three times as long as the transmitters take to send
+                                    them, and are then given at once. At rest each valid
+                                    VL's FCCL must again equal the blocks sent plus its quota
 ``+test=quota``                     quota writes accepted and refused at the limit, a quota
                                     lowered below use in mid-traffic, a quota moved between VLs
                                     while the first still holds credit, and a quota moved off a
@@ -131,7 +132,8 @@ run                                 what it covers
                                     counted as overflow, which the run reads at once. A longer
                                     core reset follows with an access inside it and a beat in
                                     its first cycle, then all resets together with flow
-                                    control from every link 12 cycles after the release and
+                                    control from every link 12 cycles after the release, which
+                                    the ports drop, and again once they take beats, then
                                     packets on every VL within the credit that comes back, and
                                     a link restart on every port. Every core reset is checked
                                     as in Leaving reset (below)
@@ -193,7 +195,7 @@ Leaving reset
 ^^^^^^^^^^^^^
 
 A port leaves a core reset PORT_READY_CYCLES core cycles after ``core_rst_n``
-rises (136 in the bench, which must match the reset table of the
+rises (132 in the bench, which must match the reset table of the
 specification). A beat is accepted from the seventh ``rx_clk`` edge after
 both that point and the rise of the port's ``rx_rst_n``, and a start beat
 before it is dropped with its packet and counts nothing. The bench checks
@@ -201,6 +203,8 @@ every core reset against this rule:
 
 * a credit update that leaves a port between the release and the point where
   the port leaves reset fails the run,
+* a flow-control packet sampled before the sixth edge is dropped, so an
+  update on its VL before a later flow-control packet fails the run,
 * a packet whose start beat is sampled before the seventh edge may be lost,
   but it may not be counted as overflow or cut,
 * every packet whose start beat comes on that edge or later must be stored,
@@ -214,7 +218,9 @@ In ``resets`` a read of VLARB_LOW entry 8 of port 1 (0x2120, written with
 35 core cycles after its address phase, for 18 cycles each time. The points
 span the cycles in which the port has answered and the ``hclk`` side has not
 yet taken the answer (26 to 33 on the RTL of commit c15f718). The read must
-end with ERROR, or OKAY with 0x00005C0C.
+end with ERROR, or OKAY with 0x00005C0C. Each write of the entry waits for
+the fourth ``hclk`` edge after the slave's core side leaves reset, the first
+at which the specification promises that a transfer is served.
 
 The ``collision`` run has no checks beyond the common ones, so we confirmed
 its cases once by counting them inside the design. Port 0 took 342 blocks
@@ -384,6 +390,17 @@ cycles from the 33.5 s of run r14, about 42 s, so the 40 s budget is not met
 with any margin. Runs that fail stop early, so the bench check on that RTL
 reported less (47 s at a load near 11).
 
+On the merged RTL, with the ports held in reset for 132 cycles, the twelve
+runs took about 77,500 cycles in the sign-off command's simulator, and the
+waits for the ready point brought ``resets`` from 6,902 to about 7,600.
+We then cut the held grants of ``fc_resync`` from 2,000 cycles to 300, which
+still fails the discard check on the RTL of commit c15f718, and the run fell
+from 5,885 to 4,185 cycles. The total is now about 75,700 cycles. The bench
+check printed ``rtl_simulation_s`` 59.2 at a load near 11. Scaled by the
+earlier reading of 53.0 s at a load near 10, the runs take about 37 s on a
+quiet machine, and scaled by cycles from run r14 about 42 s, so the budget
+is still met only on a lightly loaded machine.
+
 Free blocks in few banks
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -475,14 +492,14 @@ of its check.
   the run (core resets alone, the read, full credit, all resets together)::
 
       BENCH FAIL port 3 VL 0: credit update 99 before the port left reset (cycle 2297, 1470400)
-      BENCH FAIL read of 2120 across a core reset 27 cycles into it: 1bf00100 with an OKAY response (cycle 3594, 2300160)
-      BENCH FAIL port 0: 6 packets counted as overflow after a core reset alone, expected 0 (cycle 4832, 3092384)
-      BENCH FAIL port 3 VL 0: credit update 52 before the port left reset (cycle 5355, 3427520)
-      BENCH FAIL port 2 VL 7: packet 730 (oport 31, 1 blocks) skipped by the requests (cycle 5615, 3593920)
+      BENCH FAIL port 3 VL 0: credit update 99 before a flow-control packet was taken (cycle 2297, 1470400)
+      BENCH FAIL read of 2120 across a core reset 27 cycles into it: 1bf00100 with an OKAY response (cycle 3773, 2414720)
+      BENCH FAIL port 0: 6 packets counted as overflow after a core reset alone, expected 0 (cycle 5537, 3543584)
+      BENCH FAIL port 0 VL 0: credit update 52 before the port left reset (cycle 6060, 3878720)
+      BENCH FAIL port 1 VL 4: FCCL 72 gives 72 blocks of credit over quota 52 (cycle 6182, 3956800)
 
-  At rest every port has counted 9 to 13 packets as overflow, and three VLs
-  end with FCCL above the blocks sent plus the quota (``port 1 VL 7: FCCL 63
-  at rest, expected blocks sent 8 + quota 52``).
+  After all resets together the transmitters are given credit over their
+  quotas on most VLs, and the run stops at 40 errors in that phase.
 
 * ``latency +one_vl``. The second of two blocks of one VL freed in
   consecutive cycles gets its update a cycle late::
@@ -491,11 +508,12 @@ of its check.
 
 * ``fc_resync``. The discards behind held grants overflow the 16-entry
   discard queue of every port, and the run stops at the assertion at
-  ``rtl/ibuf_request.sv`` line 204. Past the assertion, 8 blocks of each of
-  VLs 4 to 7 of every port never return::
+  ``rtl/ibuf_request.sv`` line 204. In the four-state simulator, which runs on
+  past the assertion, 8 blocks of each of VLs 4 to 7 of every port never
+  return::
 
       [2468000] %Error: ibuf_request.sv:204: Assertion failed in ibuf_tb.dut.u_port2.u_queues.u_request: 'assert' failed.
-      BENCH FAIL port 0 VL 4: FCCL 54 at rest after the discards, expected blocks sent 10 + quota 52 (cycle 5892, 3770880)
+      BENCH FAIL port 0 VL 4: FCCL 54 at rest after the discards, expected blocks sent 10 + quota 52 (cycle 4192, 2682880)
 
 * ``quota``. A commit counts the packet's blocks twice in QUOTA_CHARGE for
   one cycle::

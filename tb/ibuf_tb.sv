@@ -39,7 +39,7 @@ module ibuf_tb;
   localparam int ODD_FILL_QUOTA [PORTS] = '{512, 512, 256, 256};    // then
   localparam int REGION_FILL_QUOTA [PORTS] = '{512, 512, 0, 512};   // last
   localparam int FLOOD_QUOTA = 64;        // VL 1 of every port in discard_flood
-  localparam int FLOOD_HOLD_CYCLES = 2000; // grants held over the discards in fc_resync
+  localparam int FLOOD_HOLD_CYCLES = 300;  // grants held over the discards in fc_resync
   localparam int FLOOD_FILL_QUOTA [PORTS] = '{64, 64, 64, 64};   // VL 0 in discard_flood
   // Port 1 fills ahead of the others in collision. The exact lead decides which banks the ports
   // meet in, and at 311 cycles port 1 prefetches from region 2 and takes blocks next to port
@@ -208,6 +208,7 @@ module ibuf_tb;
   longint       uncertain_until [PORTS];
   realtime      ready_time [PORTS];     // the port leaves the last core reset
   bit           early_update [PORTS];   // one failure a port and reset
+  bit           invalid_update [PORTS]; // the same for an update on an invalid VL
   bit           tx_record_open [PORTS];
   int           tx_record_vl [PORTS];
   int           tx_beats_sent [PORTS];
@@ -673,7 +674,9 @@ module ibuf_tb;
     end
     if (!item.first_cycle) begin
       expect_count(port, good ? COUNT_FC_GOOD : COUNT_FC_BAD, certain);
-      if (good) begin
+      // A packet sampled ahead of the sixth rx edge after the ports leave reset is dropped for
+      // certain, so the VL stays invalid.
+      if (good && core_rst_n && $realtime + rx_period > ready_time[port] + (READY_EDGES - 3) * rx_period) begin
         expect_invalid[port][item.vl] = 1'b0;
       end
     end
@@ -838,9 +841,10 @@ module ibuf_tb;
       fail($sformatf("port %0d: credit update for VL %0d", port, vl));
       return;
     end
-    if (expect_invalid[port][vl]) begin
+    if (expect_invalid[port][vl] && !invalid_update[port]) begin
       fail($sformatf("port %0d VL %0d: credit update %0d before a flow-control packet was taken",
                      port, vl, limit));
+      invalid_update[port] = 1'b1;
     end
     if (seen_valid[port][vl]) begin
       ahead = limit - seen_last[port][vl];
@@ -1585,6 +1589,7 @@ module ibuf_tb;
     for (int p = 0; p < PORTS; p++) begin
       ready_time[p] = $realtime + PORT_READY_CYCLES * core_period;
       early_update[p] = 1'b0;
+      invalid_update[p] = 1'b0;
       uncertain_until[p] = cycle;
     end
     if (first_cycle_port >= 0) begin
@@ -1593,8 +1598,18 @@ module ibuf_tb;
     core_step();
   endtask
 
+  // The AHB slave's core side leaves reset two core edges after the ports, and a transfer is
+  // served from the fourth hclk edge after that. ahb_access adds one more hclk step of its own.
+  task automatic wait_registers_ready();
+    while ($realtime < ready_time[0] + 2 * core_period) begin
+      core_step();
+    end
+    repeat (3) hclk_step();
+  endtask
+
   task automatic link_down(input int port);
     link_up[port] = 1'b0;
+    invalid_update[port] = 1'b0;
     rx_rst_n[port] = 1'b0;
     grace_until[port] = cycle + RESET_GRACE;
     for (int v = 0; v < DATA_VLS; v++) begin
@@ -1693,6 +1708,7 @@ module ibuf_tb;
       uncertain_until[p] = 0;
       ready_time[p] = 0.0;
       early_update[p] = 1'b0;
+      invalid_update[p] = 1'b0;
       tx_record_open[p] = 1'b0;
       tx_record_vl[p] = 0;
       tx_beats_sent[p] = 0;
@@ -2537,6 +2553,7 @@ module ibuf_tb;
       core_step();
     end
     for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset += 2) begin
+      wait_registers_ready();
       reg_write(ENTRY_ADDR, ENTRY_VALUE, 1'b0);
       fork
         begin
@@ -2551,7 +2568,6 @@ module ibuf_tb;
       while (ahb_busy) begin
         core_step();
       end
-      wait_cycles(PORT_READY_CYCLES + 2 * READY_EDGES);
       if (!forked_error && forked_value != ENTRY_VALUE) begin
         fail($sformatf("read of %04h across a core reset %0d cycles into it: %08h with an OKAY response",
                        ENTRY_ADDR, offset, forked_value));
@@ -2639,16 +2655,20 @@ module ibuf_tb;
       link_release(p);
     end
 
-    // The links send flow control soon after the release, and packets follow within the
-    // credit that comes back. No update may leave before the port leaves reset.
+    // The links send flow control soon after the release. That round reaches the ports while
+    // they are still in reset and is dropped, so no update may leave until the next round,
+    // sent once the ports take beats. The packets queue behind that round, because a packet
+    // waiting for credit holds back every item behind it in the transmitter.
     wait_cycles(12);
     for (int p = 0; p < PORTS; p++) begin
       link_init(p);
-      push_set(p, SET_BRING_UP);
     end
-    wait_cycles(188);
+    while ($realtime < ready_time[0] + (READY_EDGES + 1) * rx_period) begin
+      core_step();
+    end
     for (int p = 0; p < PORTS; p++) begin
       link_init(p);
+      push_set(p, SET_BRING_UP);
     end
     wait_cycles(400);
 
