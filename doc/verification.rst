@@ -195,7 +195,7 @@ Leaving reset
 ^^^^^^^^^^^^^
 
 A port leaves a core reset PORT_READY_CYCLES core cycles after ``core_rst_n``
-rises (132 in the bench, which must match the reset table of the
+rises (133 in the bench, which must match the reset table of the
 specification). A beat is accepted from the seventh ``rx_clk`` edge after
 both that point and the rise of the port's ``rx_rst_n``, and a start beat
 before it is dropped with its packet and counts nothing. The bench checks
@@ -390,7 +390,7 @@ cycles from the 33.5 s of run r14, about 42 s, so the 40 s budget is not met
 with any margin. Runs that fail stop early, so the bench check on that RTL
 reported less (47 s at a load near 11).
 
-On the merged RTL, with the ports held in reset for 132 cycles, the twelve
+On the merged RTL, with the ports held in reset for 132 cycles (133 since the release registers), the twelve
 runs took about 77,500 cycles in the sign-off command's simulator, and the
 waits for the ready point brought ``resets`` from 6,902 to about 7,600.
 We then cut the held grants of ``fc_resync`` from 2,000 cycles to 300, which
