@@ -26,8 +26,14 @@ set scan_chains 8
 set scan_in_first 0
 
 # PLACEMENT
+# Setup repair gives each step a price in area. At its own price (1 % of the
+# period worth 2.3 % of area) repair of the placed partition stopped at
+# -43.4 ps with a quarter of the core free, once the RTL for the round after
+# run r16 added logic. At 20, as at the top, the same netlist placed at
+# -16.9 ps for 1 % more area (run r17).
 set repair_utilization 80
 set place_density 0.70
+set repair_price 20
 
 # CLOCK TREE
 # SLVT buffers cut the insertion from 383 to 333 ps against LVT, and the
