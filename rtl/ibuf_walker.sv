@@ -67,7 +67,6 @@ module ibuf_walker
   // HEAD OF THE QUEUE, COPIED EVERY CYCLE
   logic               fresh;         // the packet was loaded at the last edge
   logic               fresh_pointer; // copy of fresh for the pointer select
-  logic               fresh_issue;   // copy of fresh for the scheduler flags
   logic               head_copy_two; // the copied head reads two beats first
   logic [ENTRY_W-1:0] head_copy;
   logic               head_copy_last;
@@ -121,8 +120,25 @@ module ibuf_walker
   logic                    drop_go;
   logic                    drop_finish;
   logic                    drop_load;
-  logic                    issue_from_link; // the asking walk takes the link data
-  logic [BLK_W-1:0]        issue_held;
+
+  // OWNER OF THE SCHEDULER REQUEST
+  logic               drop_own;      // drop_active and not drop_wait
+  logic               walk_ready;    // the owning walk has a block to place
+  logic               issue_fresh;   // granted walk, packet loaded at the last edge
+  logic               issue_later;   // granted walk, later blocks
+  logic               drop_issue_fresh;
+  logic               drop_issue_later;
+  logic               block_link;    // read_block takes the link data
+  logic               block_head;
+  logic               block_held;
+  logic               block_drop_copy;
+  logic               block_drop_held;
+  logic               drop_active_next;
+  logic               drop_wait_next;
+  logic               drop_own_next;
+  logic               active_next;
+  logic               link_wait_next;
+  logic               drop_any_next;
 
   // SECOND BEAT OF THE LAST PLACED BLOCK
   logic               second_pending;
@@ -237,16 +253,14 @@ module ibuf_walker
   end
 
   // ASKED BLOCK
-  // Both walks take the link data through the same select, so the link read loop
-  // passes no more selects than with one walk.
-  always_comb begin
-    issue_from_link = drop_turn ? drop_from_link : (!fresh_pointer && from_link);
-    if (drop_turn) begin
-      issue_held = drop_fresh ? drop_copy[BLK_W-1:0] : drop_held;
-    end else begin
-      issue_held = fresh_pointer ? head_copy[BLK_W-1:0] : held_pointer;
-    end
-  end
+  // Which walk asks, and where its block comes from, is decided a cycle ahead into
+  // one-hot select registers. The scheduler then sees the same mux depth as with one
+  // walk, and the link data still passes a single select.
+  assign read_block = ({BLK_W{block_link}} & (link_forwarded ? link_forward : link_pointer))
+                    | ({BLK_W{block_head}} & head_copy[BLK_W-1:0])
+                    | ({BLK_W{block_held}} & held_pointer)
+                    | ({BLK_W{block_drop_copy}} & drop_copy[BLK_W-1:0])
+                    | ({BLK_W{block_drop_held}} & drop_held);
 
   // ISSUE
   // The scheduler only lets a walker win that asks, so its grant is the issue. The granted
@@ -256,20 +270,56 @@ module ibuf_walker
   assign credit_up = credit + 6'd1;
   assign credit_down = credit - 6'd1;
   assign drop_busy = drop_active || drop_any;
-  assign drop_turn = drop_active && !drop_wait && !second_pending && hold_empty;
-  assign can_issue = active && !link_wait && !second_pending && hold_empty && credit_left && !drop_busy;
-  assign read_request = can_issue || drop_turn;
-  assign read_block = issue_from_link ? (link_forwarded ? link_forward : link_pointer) : issue_held;
-  assign read_two = !drop_turn && (fresh_issue ? head_copy_two : (!last || last_two));
-  assign read_slot = !drop_turn;
-  assign read_link = drop_turn ? !drop_now_last : (fresh_issue ? !head_copy_last : !last);
-  assign go = read_win && !drop_turn;
+  assign drop_turn = drop_own && !second_pending && hold_empty;
+  assign can_issue = walk_ready && !drop_own && !second_pending && hold_empty && credit_left;
+  assign read_request = walk_ready && !second_pending && hold_empty && (drop_own || credit_left);
+  assign read_two = (issue_fresh && head_copy_two) || (issue_later && (!last || last_two));
+  assign read_slot = !drop_own;
+  assign read_link = (issue_fresh && !head_copy_last) || (issue_later && !last)
+                  || (drop_issue_fresh && !drop_copy_last) || (drop_issue_later && !drop_last);
+  assign go = read_win && !drop_own;
   assign finish = go && now_last;
   assign spend = go;
   assign load = queue_ready && (!active || finish);
-  assign drop_go = read_win && drop_turn;
+  assign drop_go = read_win && drop_own;
   assign drop_finish = drop_go && drop_now_last;
   assign drop_load = drop_ready && (!drop_active || drop_finish);
+
+  // OWNER OF THE NEXT CYCLE
+  assign drop_active_next = drop_ready || (drop_active && !drop_finish);
+  assign drop_wait_next = drop_go && !drop_now_last;
+  assign drop_own_next = drop_active_next && !drop_wait_next;
+  assign active_next = queue_ready || (active && !finish);
+  assign link_wait_next = go && !now_last;
+  assign drop_any_next = (drop_in && !drop_fresh) || (drop_any && !(drop_fresh && !drop_in && drop_count == DROP_COUNT_W'(1)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_own <= 1'b0;
+      walk_ready <= 1'b0;
+      issue_fresh <= 1'b0;
+      issue_later <= 1'b1;
+      drop_issue_fresh <= 1'b0;
+      drop_issue_later <= 1'b0;
+      block_link <= 1'b0;
+      block_head <= 1'b0;
+      block_held <= 1'b1;
+      block_drop_copy <= 1'b0;
+      block_drop_held <= 1'b0;
+    end else begin
+      drop_own <= drop_own_next;
+      walk_ready <= drop_own_next || (active_next && !link_wait_next && !drop_active_next && !drop_any_next);
+      issue_fresh <= !drop_own_next && load;
+      issue_later <= !drop_own_next && !load;
+      drop_issue_fresh <= drop_own_next && drop_load;
+      drop_issue_later <= drop_own_next && !drop_load;
+      block_link <= drop_own_next ? drop_wait : link_wait;
+      block_head <= !drop_own_next && load;
+      block_held <= !drop_own_next && !load && !link_wait;
+      block_drop_copy <= drop_own_next && drop_load;
+      block_drop_held <= drop_own_next && !drop_load && !drop_wait;
+    end
+  end
 
   // FREES AND FRAMES OF THIS CYCLE
   // A second beat never waits beside an issue, so it can be selected first.
@@ -277,7 +327,7 @@ module ibuf_walker
     free_now = (go && !read_two) || drop_go;
     free_any = free_now || second_pending;
     free_which = second_pending ? second_block : read_block;
-    free_which_vl = second_pending ? second_vl : (drop_turn ? drop_now_vl : now_packet_vl);
+    free_which_vl = second_pending ? second_vl : (drop_own ? drop_now_vl : now_packet_vl);
     frame_now = '0;
     if (second_pending) begin
       frame_now = {1'b1, 1'b0, second_eop, second_eop ? second_end : 5'd0};
@@ -407,8 +457,8 @@ module ibuf_walker
       drop_vl <= '0;
     end else begin
       drop_fresh <= drop_load;
-      drop_active <= drop_ready || (drop_active && !drop_finish);
-      drop_wait <= drop_go && !drop_now_last;
+      drop_active <= drop_active_next;
+      drop_wait <= drop_wait_next;
       drop_from_link <= drop_wait;
       drop_held <= drop_pointer;
       drop_vl <= drop_now_vl;
@@ -428,7 +478,6 @@ module ibuf_walker
       active <= 1'b0;
       fresh <= 1'b0;
       fresh_pointer <= 1'b0;
-      fresh_issue <= 1'b0;
       link_wait <= 1'b0;
       from_link <= 1'b0;
       link_select <= BANKS'(1);
@@ -474,7 +523,7 @@ module ibuf_walker
       from_link <= link_wait;
       held_pointer <= pointer;
       link_select <= BANKS'(1) << read_block[BLK_W-1:IDX_W];
-      link_wait <= go && !now_last;
+      link_wait <= link_wait_next;
 
       // The block count moves on in the link-wait cycle after the issue, where nothing
       // reads it.
@@ -493,8 +542,7 @@ module ibuf_walker
 
       fresh <= load;
       fresh_pointer <= load;
-      fresh_issue <= load;
-      active <= queue_ready || (active && !finish);
+      active <= active_next;
     end
   end
 
@@ -605,10 +653,16 @@ module ibuf_walker
   assert property (@(posedge clk) disable iff (!rst_n) !((go || drop_go) && second_pending));
   assert property (@(posedge clk) disable iff (!rst_n) !read_win || can_issue || drop_turn);
   assert property (@(posedge clk) disable iff (!rst_n) !(fresh && (from_link || link_wait)));
-  assert property (@(posedge clk) disable iff (!rst_n) fresh_pointer == fresh && fresh_issue == fresh);
-  assert property (@(posedge clk) disable iff (!rst_n) drop_turn || read_two == (!now_last || now_last_two));
+  assert property (@(posedge clk) disable iff (!rst_n) fresh_pointer == fresh);
+  assert property (@(posedge clk) disable iff (!rst_n) drop_own == (drop_active && !drop_wait));
+  assert property (@(posedge clk) disable iff (!rst_n) walk_ready == (drop_own || (active && !link_wait && !drop_busy)));
+  assert property (@(posedge clk) disable iff (!rst_n) {issue_fresh, issue_later} == ({2{!drop_own}} & {fresh, !fresh}));
+  assert property (@(posedge clk) disable iff (!rst_n) {drop_issue_fresh, drop_issue_later} == ({2{drop_own}} & {drop_fresh, !drop_fresh}));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot({block_link, block_head, block_held, block_drop_copy, block_drop_held}));
+  assert property (@(posedge clk) disable iff (!rst_n) drop_own || read_two == (!now_last || now_last_two));
+  assert property (@(posedge clk) disable iff (!rst_n) read_link == (drop_own ? !drop_now_last : !now_last));
   assert property (@(posedge clk) disable iff (!rst_n) link_select == BANKS'(1) << $past(read_block[BLK_W-1:IDX_W]));
-  assert property (@(posedge clk) disable iff (!rst_n) read_block == (drop_turn ? drop_pointer : pointer));
+  assert property (@(posedge clk) disable iff (!rst_n) read_block == (drop_own ? drop_pointer : pointer));
   assert property (@(posedge clk) disable iff (!rst_n) queue_any == (queue_count != '0));
   assert property (@(posedge clk) disable iff (!rst_n) queue_many == (queue_count > QUEUE_COUNT_W'(1)));
   assert property (@(posedge clk) disable iff (!rst_n) !fresh || queue_any);
