@@ -128,11 +128,15 @@ module ibuf_walker
   logic               issue_later;   // granted walk, later blocks
   logic               drop_issue_fresh;
   logic               drop_issue_later;
-  logic               block_link;    // read_block takes the link data
-  logic               block_head;
-  logic               block_held;
-  logic               block_drop_copy;
-  logic               block_drop_held;
+  logic               take_pointer;  // read_block is link_pointer
+  logic               take_forward;  // read_block is link_forward
+  logic               take_asked;    // read_block is ask_block
+  logic               take_link_next;
+  logic [BLK_W-1:0]   ask_block;     // block asked next when it is not the link data
+  logic [BLK_W-1:0]   granted_idle;
+  logic [BLK_W-1:0]   granted_after;
+  logic [BLK_W-1:0]   ask_if_idle;
+  logic [BLK_W-1:0]   ask_if_win;
   logic               drop_active_next;
   logic               drop_wait_next;
   logic               drop_own_next;
@@ -253,14 +257,30 @@ module ibuf_walker
   end
 
   // ASKED BLOCK
-  // Which walk asks, and where its block comes from, is decided a cycle ahead into
-  // one-hot select registers. The scheduler then sees the same mux depth as with one
-  // walk, and the link data still passes a single select.
-  assign read_block = ({BLK_W{block_link}} & (link_forwarded ? link_forward : link_pointer))
-                    | ({BLK_W{block_head}} & head_copy[BLK_W-1:0])
-                    | ({BLK_W{block_held}} & held_pointer)
-                    | ({BLK_W{block_drop_copy}} & drop_copy[BLK_W-1:0])
-                    | ({BLK_W{block_drop_held}} & drop_held);
+  // The walk that asks in the next cycle and its block are decided a cycle ahead, so
+  // read_block is one AND-OR of registers: the two link data registers and ask_block,
+  // which holds the asking walk's block whenever it is not the link data. The grant
+  // only selects between two values of ask_block, each formed from registers.
+  assign read_block = ({BLK_W{take_pointer}} & link_pointer)
+                    | ({BLK_W{take_forward}} & link_forward)
+                    | ({BLK_W{take_asked}} & ask_block);
+
+  always_comb begin
+    granted_idle = (queue_ready && !active) ? head[BLK_W-1:0] : pointer;
+    granted_after = (queue_ready && (!active || now_last)) ? head[BLK_W-1:0] : pointer;
+    ask_if_idle = granted_idle;
+    if (drop_ready || drop_active) begin
+      ask_if_idle = (drop_ready && !drop_active) ? drop_head[BLK_W-1:0] : drop_pointer;
+    end
+    ask_if_win = granted_after;
+    if (drop_own) begin
+      ask_if_win = (drop_ready && drop_now_last) ? drop_head[BLK_W-1:0] : granted_idle;
+    end
+  end
+
+  // A granted walk's link data returns one cycle after its issue, while no discard is
+  // walked, and a discard loaded in that cycle asks first.
+  assign take_link_next = drop_wait || (link_wait && !drop_ready);
 
   // ISSUE
   // The scheduler only lets a walker win that asks, so its grant is the issue. The granted
@@ -301,11 +321,10 @@ module ibuf_walker
       issue_later <= 1'b1;
       drop_issue_fresh <= 1'b0;
       drop_issue_later <= 1'b0;
-      block_link <= 1'b0;
-      block_head <= 1'b0;
-      block_held <= 1'b1;
-      block_drop_copy <= 1'b0;
-      block_drop_held <= 1'b0;
+      take_pointer <= 1'b0;
+      take_forward <= 1'b0;
+      take_asked <= 1'b1;
+      ask_block <= '0;
     end else begin
       drop_own <= drop_own_next;
       walk_ready <= drop_own_next || (active_next && !link_wait_next && !drop_active_next && !drop_any_next);
@@ -313,11 +332,10 @@ module ibuf_walker
       issue_later <= !drop_own_next && !load;
       drop_issue_fresh <= drop_own_next && drop_load;
       drop_issue_later <= drop_own_next && !drop_load;
-      block_link <= drop_own_next ? drop_wait : link_wait;
-      block_head <= !drop_own_next && load;
-      block_held <= !drop_own_next && !load && !link_wait;
-      block_drop_copy <= drop_own_next && drop_load;
-      block_drop_held <= drop_own_next && !drop_load && !drop_wait;
+      take_pointer <= take_link_next && !link_forwarded_next;
+      take_forward <= take_link_next && link_forwarded_next;
+      take_asked <= !take_link_next;
+      ask_block <= read_win ? ask_if_win : ask_if_idle;
     end
   end
 
@@ -658,7 +676,7 @@ module ibuf_walker
   assert property (@(posedge clk) disable iff (!rst_n) walk_ready == (drop_own || (active && !link_wait && !drop_busy)));
   assert property (@(posedge clk) disable iff (!rst_n) {issue_fresh, issue_later} == ({2{!drop_own}} & {fresh, !fresh}));
   assert property (@(posedge clk) disable iff (!rst_n) {drop_issue_fresh, drop_issue_later} == ({2{drop_own}} & {drop_fresh, !drop_fresh}));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot({block_link, block_head, block_held, block_drop_copy, block_drop_held}));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot({take_pointer, take_forward, take_asked}));
   assert property (@(posedge clk) disable iff (!rst_n) drop_own || read_two == (!now_last || now_last_two));
   assert property (@(posedge clk) disable iff (!rst_n) read_link == (drop_own ? !drop_now_last : !now_last));
   assert property (@(posedge clk) disable iff (!rst_n) link_select == BANKS'(1) << $past(read_block[BLK_W-1:IDX_W]));
