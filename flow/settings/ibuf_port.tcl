@@ -26,14 +26,19 @@ set scan_chains 8
 set scan_in_first 0
 
 # PLACEMENT
-# Setup repair gives each step a price in area. At its own price (1 % of the
-# period worth 2.3 % of area) repair of the placed partition stopped at
-# -43.4 ps with a quarter of the core free, once the RTL for the round after
-# run r16 added logic. At 20, as at the top, the same netlist placed at
-# -16.9 ps for 1 % more area (run r17).
 set repair_utilization 80
 set place_density 0.70
+
+# SETUP REPAIR
+# With the logic kept in its form and the repair's own price (1 % of the
+# period worth 2.3 % of area), the placed partition stopped at -43.4 ps with
+# a quarter of the core free, on arbiter, queue and register-budget paths of
+# 450 ps of logic. Priced as at the top it placed at -16.9 ps and ended the
+# ECO stage at -21.4 ps. With cones rebuilt as well, the same netlist placed
+# at +11.7 ps and ended the ECO stage at +4.8 ps, at 68% utilization (run
+# r17).
 set repair_price 20
+set setup_repair_moves ""
 
 # CLOCK TREE
 # SLVT buffers cut the insertion from 383 to 333 ps against LVT, and the
