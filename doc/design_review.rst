@@ -66,19 +66,15 @@ R14    The far trunk and partition tree reach 660  moderate  Top balanced to the
                                                                                                            skew 138.1 ps, over 120, a listed miss)
 R15    The top's register list gives about 87,000  moderate  No separate bank input register, top counted  Cell counts in ``runs/runs.csv`` (r01
        cells against a 72,000 ceiling                        again at first synthesis                      onwards)
-a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``few_banks`` (every port fills region 0 and
-       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      one column pair of the others, then one-beat
-       empty cannot stage, and loses packets that            span at least four banks. Every port          and three-block bursts from all four ports
-       were within credit                                    searches all four columns a cycle, and each   at once), ``collision +short_fill`` (port 0
-                                                             bank's free list gives a block in every       drains one column pair, then streams
-                                                             cycle, since a returning free link is read    one-beat packets), ``quota``, ``workload``,
-                                                             again at once                                 RTL assertion that a refused port leaves no
-                                                                                                           usable bank unpopped. Missing: free blocks
-                                                                                                           only in the odd banks of regions 2 and 3, or
-                                                                                                           in region 2 alone, still lose packets
-                                                                                                           (``+test=odd_banks``, a known miss), and
-                                                                                                           so do free blocks in banks 1, 3, 13 and 15
-                                                                                                           (a scratch run, not in the bench)
+a      Free blocks left in few banks: a port       serious   QUOTA_LIMIT 1,664 keeps three banks of        ``few_banks`` and ``few_banks +long_bursts``
+       whose allowed banks in a cycle are all                blocks unpromised, so free blocks always      (free blocks in six banks), ``odd_banks
+       empty cannot stage, and loses packets that            span at least four banks. Writes land in the  +discard_flood`` (free blocks in banks 1, 3,
+       were within credit                                    order they are decided, a port that takes a   13 and 15, in 8, 10, 13 and 15, and in 4, 6,
+                                                             bank outside its region holds it while it     8 and 10, then bursts from all four ports),
+                                                             has requests, and a walker whose read cannot  ``collision +short_fill``, ``quota``,
+                                                             be placed leaves the link read port to the    ``workload``, RTL assertions that a refused
+                                                             free lists' refills                           port leaves no usable bank unpopped and that
+                                                                                                           a holder with a block ready is granted
 b      A gap between a block's two beats lets      serious   A block is asked for only when both beats or  ``bufmgr.m``, RTL assertion
        another access take the bank edge in                  the end beat are in hand, and its beats       ``a_no_read_under_write``, the gap phase of
        between, and the second beat collides                 leave in consecutive cycles                   ``workload`` (an idle rx cycle between the
@@ -109,13 +105,20 @@ F1     With reads first, the second beat of a      serious   READ_LEAD 14 (reads
 F2     An invalid VL charged 0 lets software give  serious   In use alone counts in the commitment while   ``credit.m``, ``quota`` (quota moved off a
        its blocks still in use to another VL                 the VL is invalid                             VL after its link restart, one block over
        after a link restart                                                                                the limit refused)
-F3     A discard enters the walker queue outside   moderate  A discard takes a walker queue place like a   ``bufmgr.m``, RTL assertions on the walker
-       the WALK_QUEUE count, so a grant in the               head request                                  queue count, ``collision`` (discards meet
-       same cycle overflows the queue                                                                      grants with the walker queue full)
-F4     Core reset alone with the links up: the     serious   Allowed only with every charge at most        ``credit.m``, ``resets``
-       peer keeps credit given under quotas above            QUOTA_DEFAULT, and no quota write until the
-       the default, and the new defaults promise             VLs are valid, otherwise the link layer
-       the same blocks again                                 restarts the links with the core
+F3     A discard enters the walker queue outside   moderate  Discards are counted apart from head          ``fc_resync`` (40 bad packets a port while
+       the WALK_QUEUE count, so a grant in the               requests and walked apart from granted        24 requests wait for held grants),
+       same cycle overflows the queue                        packets, ahead of them, in a queue of         ``odd_banks +discard_flood`` (discards
+                                                             WALK_DISCARDS (8) places a walker, behind a   behind slow grants over 64-block packets),
+                                                             32-entry discard queue a partition            ``collision``, RTL assertions on both
+                                                                                                           counts. ``bufmgr.m`` still models the shared
+                                                                                                           count
+F4     Core reset alone with the links up: the     serious   Allowed only with every charge at most        ``credit.m``, ``resets`` (core reset alone
+       peer keeps credit given under quotas above            QUOTA_DEFAULT, and no quota write until the   at full credit, resets together, no update
+       the default, and the new defaults promise             VLs are valid, otherwise the link layer       or accepted beat before the ports leave
+       the same blocks again                                 restarts the links with the core. The ports   reset)
+                                                             stay in reset until the free lists are
+                                                             built, so no beat is taken and no credit
+                                                             given before a block can be
 F5     With writes first, a packet whose first     serious   The specification requires the first read of  ``bufmgr.m`` (fails with no wait),
        read is decided soon after its last grant             a packet to follow its last grant by at       ``latency`` (immediate grants on an idle
        reads a bank 4 hops away before its own               least 7 cycles (``2 * MAX_HOPS - 1``). The    block, every beat compared). No RTL

@@ -382,24 +382,14 @@ the six others                      36,936      36,942
 total                               60,895      77,004
 ==================================  ==========  ==========
 
-The register accesses and the 2,000 cycles of held grants cost less a cycle
-than full-rate traffic. Run one after the other at a load near 10, the
-twelve runs took 58.5 s, of which the six unchanged runs took 29.4 s. Scaled
-by those six, the twelve take about 40 s on a quiet machine, and scaled by
-cycles from the 33.5 s of run r14, about 42 s, so the 40 s budget is not met
-with any margin. Runs that fail stop early, so the bench check on that RTL
-reported less (47 s at a load near 11).
-
-On the merged RTL, with the ports held in reset for 132 cycles (133 since the release registers), the twelve
-runs took about 77,500 cycles in the sign-off command's simulator, and the
-waits for the ready point brought ``resets`` from 6,902 to about 7,600.
-We then cut the held grants of ``fc_resync`` from 2,000 cycles to 300, which
-still fails the discard check on the RTL of commit c15f718, and the run fell
-from 5,885 to 4,185 cycles. The total is now about 75,700 cycles. The bench
-check printed ``rtl_simulation_s`` 59.2 at a load near 11. Scaled by the
-earlier reading of 53.0 s at a load near 10, the runs take about 37 s on a
-quiet machine, and scaled by cycles from run r14 about 42 s, so the budget
-is still met only on a lightly loaded machine.
+The four-state simulator counted these cycles on that RTL. On the RTL that
+mends the faults the ports wait 133 cycles after each core reset, and
+``fc_resync`` holds its grants for 300 cycles instead of 2,000, which still
+fails the discard check on the RTL of commit c15f718. The twelve runs then
+take about 75,700 cycles. The bench check of the sign-off command printed
+``rtl_simulation_s`` 65 at a load near 8 (run r17). Scaled by cycles from
+the 33.5 s of run r14 on a quiet machine, they take about 42 s, over the
+40 s budget.
 
 Free blocks in few banks
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -476,102 +466,55 @@ freed, so that no credit of VL 0 is outstanding when port 0 or port 3 takes
 the blocks. We confirmed the free banks once with a probe of the free-list
 pops and pushes of every bank in a scratch copy of the bench.
 
-Known misses
+Fault checks
 ^^^^^^^^^^^^
 
-Six of the twelve runs fail on the RTL of commit c15f718, each on a fault
-that the RTL has yet to be mended for. They are in the ``plusargs`` lists, so
-the bench check fails until the mends are in, and they make the same checks
-as every other run, with the RTL's assertions on. The lines below come from
-the simulator that the sign-off command uses, and each is the first failure
-of its check.
+Six of the twelve runs hold checks for faults of the RTL of commit c15f718,
+and each failed there with the lines kept in run record r17. Every default
+run passes on the present RTL.
 
-* ``resets``. The port accepts beats and sends credit before its buffer can
-  give out blocks, and a read that ``core_rst_n`` meets after the port's
-  answer ends OKAY with ID. The first failure of each check, in the order of
-  the run (core resets alone, the read, full credit, all resets together)::
-
-      BENCH FAIL port 3 VL 0: credit update 99 before the port left reset (cycle 2297, 1470400)
-      BENCH FAIL port 3 VL 0: credit update 99 before a flow-control packet was taken (cycle 2297, 1470400)
-      BENCH FAIL read of 2120 across a core reset 27 cycles into it: 1bf00100 with an OKAY response (cycle 3773, 2414720)
-      BENCH FAIL port 0: 6 packets counted as overflow after a core reset alone, expected 0 (cycle 5537, 3543584)
-      BENCH FAIL port 0 VL 0: credit update 52 before the port left reset (cycle 6060, 3878720)
-      BENCH FAIL port 1 VL 4: FCCL 72 gives 72 blocks of credit over quota 52 (cycle 6182, 3956800)
-
-  After all resets together the transmitters are given credit over their
-  quotas on most VLs, and the run stops at 40 errors in that phase.
-
-* ``latency +one_vl``. The second of two blocks of one VL freed in
-  consecutive cycles gets its update a cycle late::
-
-      BENCH FAIL port 1 VL 0: update for block 5 of 5 sent 7 cycles after the read of its last beat was decided, expected at most 6 (cycle 1036, 663040)
-
-* ``fc_resync``. The discards behind held grants overflow the 16-entry
-  discard queue of every port, and the run stops at the assertion at
-  ``rtl/ibuf_request.sv`` line 204. In the four-state simulator, which runs on
-  past the assertion, 8 blocks of each of VLs 4 to 7 of every port never
-  return::
-
-      [2468000] %Error: ibuf_request.sv:204: Assertion failed in ibuf_tb.dut.u_port2.u_queues.u_request: 'assert' failed.
-      BENCH FAIL port 0 VL 4: FCCL 54 at rest after the discards, expected blocks sent 10 + quota 52 (cycle 4192, 2682880)
-
-* ``quota``. A commit counts the packet's blocks twice in QUOTA_CHARGE for
-  one cycle::
-
-      BENCH FAIL QUOTA_CHARGE read 1626 while packets commit, expected 1624 (cycle 4792, 3066784)
-
-* ``arbitration``. At HIGH_LIMIT 0 the high table is never served while the
-  low table has a packet::
-
-      BENCH FAIL port 0: head requests 0 and 1 at HIGH_LIMIT 0 both from the low table (VLs 3 and 3) (cycle 6320, 4044800)
-
-* ``odd_banks +discard_flood``. The run holds the shapes of the two misses
-  traced below and a third placement of the same kind. Each of the three placements
-  (Free blocks in few banks) loses packets within credit, and the discards
-  behind slow grants overflow the discard queue. The first failure of each
-  part::
-
-      BENCH FAIL port 0 VL 1: packet 3431 (oport 18, 1 blocks) skipped by the requests (cycle 2823, 1807040)
-      BENCH FAIL port 3 VL 1: packet 3435 (oport 54, 1 blocks) skipped by the requests (cycle 4243, 2715840)
-      BENCH FAIL port 2 VL 1: packet 3432 (oport 61, 1 blocks) skipped by the requests (cycle 7235, 4630720)
-      [5950000] %Error: ibuf_request.sv:204: Assertion failed in ibuf_tb.dut.u_port0.u_queues.u_request: 'assert' failed.
-
-  The specification promises that a port finds a bank while free blocks lie
-  in four banks. In the discard part the walker spends 128 cycles on each
-  VL 0 packet, the discards wait for walker queue places, and a discard lost
-  there would leave its blocks allocated for good. One 64-block packet a port
-  is enough, and without VL 0 packets the same burst passes.
-
-We traced both misses in the RTL. Neither has a fix yet:
-
-* ``odd_banks``. With exactly four free banks and four ports at line rate,
-  every write edge of every free bank must be used. A far port's write lands
-  up to three edges after a near port's write decided in the same cycle, so
-  it closes the near port's edge a few cycles on, and the allocator, which
-  takes banks column by column rather than by a best assignment, then
-  refuses a port that could have had a bank (port 1 at cycle 5,987 of the
-  second part). The 16 staging blocks of a partition also hold granted
-  blocks through the launch delay, so at line rate only two or three
-  refusals fit before a packet is lost. A second effect adds refusals: a
-  walker whose read keeps waiting for writes asks for the bank's link read
-  port in every retry and gets it, so the free list's refills starve and
-  three of the four banks stop popping for a few cycles. Keeping such a
-  walker off the link port removes most of those cycles, but the packets
-  are still lost, so that change was not taken.
-* ``discard_flood``. Discards share the walker's queue and its budget of 24
-  places with requested packets. While the walker spends 128 cycles on one
-  64-block packet, the requests reach 24 and later discards can only wait in
-  the 16-entry discard queue, which the link cannot stall. A fix needs
-  discards walked apart from granted packets (a second walker context, or a
-  path through the walker's idle free slots) and counted apart from head
-  requests, which takes a new partition pin. Larger queues only move the
-  limit, since the waiting discards are bounded only by the port's credit.
+==================================  ============================================================
+run                                 rule it checks
+==================================  ============================================================
+``resets``                          no credit update and no accepted beat before the ports
+                                    leave reset, no overflow count after a core reset alone
+                                    within credit, every packet after the ready point
+                                    delivered, and a read that ``core_rst_n`` meets ends with
+                                    ERROR or its own value
+``latency +one_vl``                 every freed block's update within 6 cycles, the second of
+                                    two blocks freed in consecutive cycles included
+``fc_resync``                       every discard walked and its blocks freed while 24
+                                    requests wait for held grants
+``quota``                           QUOTA_CHARGE unchanged while packets commit
+``arbitration``                     HIGH_LIMIT 0 serves one high packet between low
+                                    opportunities
+``odd_banks +discard_flood``        no packet within credit lost with the free blocks in four
+                                    banks (three placements), and every discard freed behind
+                                    slow grants over 64-block packets
+==================================  ============================================================
 
 Weaknesses that no test covers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 These were found by reading the design and the constraints, or with probes.
 No run makes them happen, so they stand as risks, not as results:
+
+* The discard queue of a partition holds 32 entries, enough for a line-rate
+  flood of bad packets while the walker loses at most 7 cycles of discard
+  service in one busy period (doc/spec.rst, Walkers). A flood that loses more
+  would overflow it. No run loses that many.
+* Three cases lie outside the allocator's argument for free blocks in four
+  banks (doc/spec.rst, Held banks): a bank left by a far port stays closed to
+  nearer ports for up to 3 cycles, a held bank can have no free-list entry
+  ready while refills yield to prefetch reads, and two ports' next-block
+  writes can meet in one bank. No run makes a port lose a packet that way.
+* The reference model ranks a crc error ahead of a length error, while the
+  RTL and the specification rank the length error first, so a packet with
+  both faults would be predicted wrongly. No case holds both.
+* A packet's block count stops at 127, so ABR grows by at most 127 for a
+  packet of more than 254 beats, where the transmitter counts more. Such a
+  packet is over MAX_PKT_BYTES and counted as a length error, and the next
+  flow-control packet brings ABR back in step. No run sends one.
 
 * The mutants check reads the RTL without its assertions, so a mutant that
   only an RTL assertion would catch survives there. The bench check does run
