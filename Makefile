@@ -37,9 +37,10 @@ ci:
 	test $$failed -eq 0
 
 # FUNCTION
-# The bench runs on the RTL at both levels, with the lock compared.
+# The bench runs on the RTL at both levels, with the lock compared and the
+# coverage of all runs together.
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage --out build/signoff/$*.function
 
 # MUTANTS
 # The sign-off command's draw of mutants against the bench, at the top,

@@ -72,8 +72,10 @@ Closed in this state:
   levels on the build of run r15.
 - Mutants at the top: 26 of 30 over all modules and 14 of 20 in control
   logic, both bars met.
-- Coverage over all runs: 99.8% of lines and 97.9% of branches (run r09),
-  and the coverage check passes at both levels.
+- Coverage over all runs: 99.9% of lines and 98.1% of branches at the
+  partition (CI's function step on commit c15f718), and the coverage check
+  passes at both levels. CI runs it at both levels, which at the partition
+  adds 2.5 minutes at two cores.
 - The bench's eleven runs take 33.5 s together in the sign-off command on a
   quiet machine (run r14; the two longer scripts of run r15 add about
   0.2 s), against the 40 s budget. On the busy machine of run r15 the
@@ -206,7 +208,7 @@ changed the RTL, constraints or flow.
 | DRC | no marker beyond a stock block's | none at either level, on the sign-off command's sample of windows (top: run r16) | met |
 | static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.39% VDD and 0.47% VSS, top 1.07% VDD and 1.13% VSS, together 1.60% at most | met |
 | mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 14 of 20, partition 27 of 30 and 16 of 20, in the sign-off runs of r15 | met |
-| coverage | 90% of lines and branches | 99.8% lines, 97.9% branches (r09 partition run); the coverage check passes at both levels in r15 | met |
+| coverage | 90% of lines and branches | 99.9% lines, 98.1% branches (partition, CI function step on commit c15f718); the coverage check passes at both levels in r15 | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
 views are typical only.
@@ -221,7 +223,7 @@ their versions and the step each one runs are in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: the bench through the sign-off command at both levels, the mutants, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, both levels to GDS, the flow gate against `signoff/pending`, the scan shift and reset checks, flat timing and the clock targets, and the equivalence check of each level's last netlist |
+| `make test` | the CI checks: the bench and its coverage through the sign-off command at both levels, the mutants, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, both levels to GDS, the flow gate against `signoff/pending`, the scan shift and reset checks, flat timing and the clock targets, and the equivalence check of each level's last netlist |
 | `make layout` | both levels to GDS, into `build/` |
 | `make place` | synthesis and placement of both levels |
 | `make sim` | every bench run in the four-state simulator |
