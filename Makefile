@@ -15,7 +15,8 @@ help:
 	@echo "make cases      the bench's inputs from the reference model"
 	@echo "make model      the Murphi models (outside CI)"
 	@echo "make place      both levels through placement"
-	@echo "make layout     both levels to GDS"
+	@echo "make layout     both levels to GDS, with their hand-off views"
+	@echo "make handoff    the hand-off views of both levels"
 	@echo "make signoff    every level from a clean build, then the sign-off command"
 
 test: ci
@@ -53,8 +54,9 @@ early-%: build/%/placed.def
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def --out build/signoff/$*.early
 
 # LAYOUT
-# Both levels through routing and the ECO stage to GDS, partition first.
-layout: build/ibuf_port/final.gds build/ibuf_top/final.gds
+# Both levels through routing and the ECO stage to GDS, partition first,
+# with their hand-off views.
+layout: build/ibuf_port/final.gds build/ibuf_top/final.gds handoff
 
 # PLACED DESIGN AGAINST THE FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(foreach level,$(LEVELS),build/$(level)/placed.def)

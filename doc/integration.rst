@@ -140,28 +140,31 @@ west edge and holds ``scan_mode`` low in functional mode.
 Hand-off views
 --------------
 
-The views below are handed over for both levels once they are routed. The
-partition's views are used inside the top's build and are also handed over,
-since the top's GDS contains the partition cells by reference. The flow now
-runs through placement, and ``make views`` builds the partition's LEF and
-Liberty views from the placed partition for the top's build. The other views
-come with routing.
+Both levels are routed, pass the ECO stage and are streamed to GDS in every
+build. ``make handoff``, which ``make layout`` includes, writes the views
+below for each level from its final database, one layout tool session for
+each corner and for each mode. The partition's views are used inside the
+top's build and are also handed over, since the top's GDS contains the
+partition cell by reference.
 
-==============  =========================================  =====================================
-view            file under ``build/<level>/``              use
-==============  =========================================  =====================================
-GDS             ``final.gds``                              layout, merged with the standard
-                                                           cells and SRAM macros
-LEF             ``views/<level>.lef``                      abstract: outline, pins, blockages
-Liberty         ``views/<level>_slow.lib``,                timing at SS, TT and FF, with the
-                ``views/<level>_typical.lib``,             clock latency to the mean register
-                ``views/<level>_fast.lib``
-netlist         ``views/<level>.v``                        routed netlist with power pins
-SPEF            ``views/<level>_slow.spef``,               extracted parasitics
-                ``views/<level>_fast.spef``
-SDC             ``views/<level>.sdc``                      constraints of the ``func`` and
-                                                           ``shift`` modes for the integrator
-==============  =========================================  =====================================
+=======  ===============================================  ===================================
+view     file under ``build/<level>/``                    use
+=======  ===============================================  ===================================
+GDS      ``final.gds``                                    layout, merged with the standard
+                                                          cells, with the SRAMs as empty cells
+LEF      ``final_views/<level>.lef``                      abstract: outline, pins, blockages
+Liberty  ``final_views/<level>_slow.lib``,                timing at SS, TT and FF in the
+         ``final_views/<level>_typical.lib``,             ``func`` mode, with the clock
+         ``final_views/<level>_fast.lib``                 latency to the mean register
+netlist  ``final_views/<level>.v``                        routed netlist with power pins
+SPEF     ``final_views/<level>_slow.spef``,               extracted parasitics of the
+         ``final_views/<level>_fast.spef``                level's own nets
+SDC      ``final_views/<level>_func.sdc``,                constraints of the ``func`` and
+         ``final_views/<level>_shift.sdc``                ``shift`` modes for the integrator
+=======  ===============================================  ===================================
 
-Figures that rest on the typical-only SRAM views (SRAM timing, SRAM power)
-are estimates.
+The Liberty views are written without the driving cells of the inputs, which
+the model would otherwise count into every arc. The SDC files keep them. The
+kit's extraction rules have one process corner, so the slow and fast SPEF
+files are extracted with the same rules. Figures that rest on the
+typical-only SRAM views (SRAM timing, SRAM power) are estimates.

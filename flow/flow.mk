@@ -16,9 +16,15 @@ PORT_VIEWS := $(addprefix build/ibuf_port/views/,ibuf_port.lef ibuf_port_slow.li
 PORT_FINAL_VIEWS := $(addprefix build/ibuf_port/final_views/,ibuf_port.lef ibuf_port_slow.lib ibuf_port_typical.lib ibuf_port_fast.lib)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# HAND-OFF VIEWS
+# $(call handoff_files,LEVEL)
+handoff_files = build/$(1)/final.gds $(addprefix build/$(1)/final_views/,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib \
+  $(1).v $(1)_slow.spef $(1)_fast.spef $(1)_func.sdc $(1)_shift.sdc)
+HANDOFF := $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(level)))
+
 export PLATFORM_DIR THREADS
 
-.PHONY: flow synth floorplan place cts groute route eco gds views final-views FORCE
+.PHONY: flow synth floorplan place cts groute route eco gds views final-views handoff FORCE
 FORCE:
 
 flow: gds
@@ -32,6 +38,7 @@ eco: $(foreach level,$(FLOW_LEVELS),build/$(level)/9_eco.odb)
 gds: $(foreach level,$(FLOW_LEVELS),build/$(level)/final.gds)
 views: $(PORT_VIEWS)
 final-views: $(PORT_FINAL_VIEWS)
+handoff: $(HANDOFF)
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -130,17 +137,39 @@ build/ibuf_port/views/ibuf_port.lef build/ibuf_port/views/ibuf_port_slow.lib &: 
 build/ibuf_port/views/ibuf_port_%.lib: build/ibuf_port/views.sha
 	VIEW_CORNER=$* VIEW_STAGE=5_place $(call stage_env,ibuf_port) $(call pnr_script,flow/views.tcl,build/ibuf_port/views_$*.log)
 
-# FINAL PARTITION VIEWS
-# From the routed partition with extracted parasitics, for the top's clock
-# tree, routing and sign-off.
-build/ibuf_port/final_views.sha: build/ibuf_port/9_eco.odb FORCE
-	$(call stamp,$@,build/ibuf_port/9_eco.odb flow/views.tcl flow/load.tcl constraints/ibuf_port.sdc)
+# FINAL VIEWS
+# From the routed level with extracted parasitics: the partition's feed the
+# top's clock tree, routing and sign-off, and both levels' are handed over
+# with the GDS. Timing views take one session a corner and the SDC one a
+# mode.
+# $(call final_view_rules,LEVEL,EXTRA_INPUTS)
+define final_view_rules
 
-build/ibuf_port/final_views/ibuf_port.lef build/ibuf_port/final_views/ibuf_port_slow.lib &: build/ibuf_port/final_views.sha
-	VIEW_CORNER=slow VIEW_STAGE=9_eco VIEW_DIR=final_views $(call stage_env,ibuf_port) $(call pnr_script,flow/views.tcl,build/ibuf_port/final_views_slow.log)
+build/$(1)/final_views.sha: build/$(1)/9_eco.odb $(2) FORCE
+	$$(call stamp,$$@,build/$(1)/9_eco.odb $(2) flow/views.tcl flow/load.tcl constraints/$(1).sdc)
 
-build/ibuf_port/final_views/ibuf_port_%.lib: build/ibuf_port/final_views.sha
-	VIEW_CORNER=$* VIEW_STAGE=9_eco VIEW_DIR=final_views $(call stage_env,ibuf_port) $(call pnr_script,flow/views.tcl,build/ibuf_port/final_views_$*.log)
+build/$(1)/final_views/$(1).lef build/$(1)/final_views/$(1)_slow.lib build/$(1)/final_views/$(1)_slow.spef build/$(1)/final_views/$(1).v &: build/$(1)/final_views.sha
+	VIEW_CORNER=slow VIEW_STAGE=9_eco VIEW_DIR=final_views $$(call stage_env,$(1)) $$(call pnr_script,flow/views.tcl,build/$(1)/final_views_slow.log)
+
+build/$(1)/final_views/$(1)_typical.lib: build/$(1)/final_views.sha
+	VIEW_CORNER=typical VIEW_STAGE=9_eco VIEW_DIR=final_views $$(call stage_env,$(1)) $$(call pnr_script,flow/views.tcl,build/$(1)/final_views_typical.log)
+
+build/$(1)/final_views/$(1)_fast.lib build/$(1)/final_views/$(1)_fast.spef &: build/$(1)/final_views.sha
+	VIEW_CORNER=fast VIEW_STAGE=9_eco VIEW_DIR=final_views $$(call stage_env,$(1)) $$(call pnr_script,flow/views.tcl,build/$(1)/final_views_fast.log)
+
+build/$(1)/final_sdc.sha: build/$(1)/final_views/$(1)_slow.spef $(2) FORCE
+	$$(call stamp,$$@,build/$(1)/9_eco.odb build/$(1)/final_views/$(1)_slow.spef $(2) flow/view_sdc.tcl flow/load.tcl constraints/$(1).sdc)
+
+build/$(1)/final_views/$(1)_func.sdc: build/$(1)/final_sdc.sha
+	VIEW_MODE=func $$(call stage_env,$(1)) $$(call pnr_script,flow/view_sdc.tcl,build/$(1)/final_views_func.log)
+
+build/$(1)/final_views/$(1)_shift.sdc: build/$(1)/final_sdc.sha
+	VIEW_MODE=shift $$(call stage_env,$(1)) $$(call pnr_script,flow/view_sdc.tcl,build/$(1)/final_views_shift.log)
+
+endef
+
+$(eval $(call final_view_rules,ibuf_port,))
+$(eval $(call final_view_rules,ibuf_top,$(PORT_FINAL_VIEWS)))
 
 # GDS
 # The cells' layouts are merged in by KLayout. The SRAMs have abstracts only.

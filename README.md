@@ -223,8 +223,9 @@ their versions and the step each one runs are in
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: the bench and its coverage through the sign-off command at both levels, the mutants, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, both levels to GDS, the flow gate against `signoff/pending`, the scan shift and reset checks, flat timing and the clock targets, and the equivalence check of each level's last netlist |
-| `make layout` | both levels to GDS, into `build/` |
+| `make test` | the CI checks: the bench and its coverage through the sign-off command at both levels, the mutants, both levels through placement, early sign-off on the placed designs, the floorplan and scan check, both levels to GDS with their hand-off views, the flow gate against `signoff/pending`, the scan shift and reset checks, flat timing and the clock targets, and the equivalence check of each level's last netlist |
+| `make layout` | both levels to GDS and their hand-off views, into `build/` |
+| `make handoff` | the hand-off views of both levels from their final layouts: GDS, LEF, Liberty at SS, TT and FF, the netlist with power pins, SPEF at the slow and fast corners and the SDC of both modes (Integration notes, Hand-off views) |
 | `make place` | synthesis and placement of both levels |
 | `make sim` | every bench run in the four-state simulator |
 | `make cases` | the bench's inputs, from the reference model |
