@@ -112,5 +112,5 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[retimed]]
-registers = ["u_bufmgr.u_scheduler.slot_read*", "u_bufmgr.u_scheduler.slot_write*", "u_bufmgr.u_scheduler.slot_beat*", "u_bufmgr.u_scheduler.slot_port*"]
-reason = "the scheduler's slot registers are packed ranges that start above 0 (slot_read, slot_beat and slot_port at slot 3, slot_write at slot 9) inside arrays of banks, and synthesis names their bits by the declared index while the check's reading of the RTL does not, so no slot register finds its partner; the equivalence checker proves the routed netlist equal to the RTL (make lec)"
+registers = ["u_bufmgr.u_scheduler.slot_read*", "u_bufmgr.u_scheduler.slot_beat*", "u_bufmgr.u_scheduler.slot_port*"]
+reason = "the scheduler's slot registers slot_read, slot_beat and slot_port are packed ranges that start at slot 3 inside arrays of banks, and synthesis names their bits by the declared index while the check's reading of the RTL does not, so none of them finds its partner; the equivalence checker proves the routed netlist equal to the RTL (make lec)"
