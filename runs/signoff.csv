@@ -4,19 +4,19 @@ ibuf_port,bench_in_gbps,1600.2
 ibuf_port,bench_out_gbps,1561.4
 ibuf_port,bench_short_chain_gbps,400
 ibuf_port,bench_stream_cycles,22
-ibuf_port,cell_area_um2,19775
+ibuf_port,cell_area_um2,20150.6
 ibuf_port,core_area_um2,29942
 ibuf_port,die_area_um2,30904.6
 ibuf_port,excepted_endpoints,600
 ibuf_port,exceptions,10
-ibuf_port,hold_slack_ns,0.005743
+ibuf_port,hold_slack_ns,0.003414
 ibuf_port,max_delays_ns,0.64
 ibuf_port,period_ns,0.64
-ibuf_port,power_mw,38.1369
-ibuf_port,setup_slack_ns,0.003378
-ibuf_port,synth_cells,87458
-ibuf_port,timed_endpoints,126888
-ibuf_port,wire_length_um,745757
+ibuf_port,power_mw,40.3901
+ibuf_port,setup_slack_ns,0.003962
+ibuf_port,synth_cells,88689
+ibuf_port,timed_endpoints,129928
+ibuf_port,wire_length_um,726493
 ibuf_top,bench_credit_cycles,6
 ibuf_top,bench_in_gbps,1600.2
 ibuf_top,bench_out_gbps,1561.4
