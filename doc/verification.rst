@@ -752,6 +752,17 @@ The bench check of the sign-off command then gave ``rtl_simulation_s`` 38.8
 for the eleven runs, with the machine's load near 9, where the quiet
 measurement of run r14 gave 33.5.
 
+In the whole sign-off run of run r17, on the mended RTL, the draw caught
+27 of 30 over all modules, with the same three survivors, and 15 of 20 in
+control logic. Three control survivors lie in the VL queue
+(``rtl/ibuf_vl_queue.sv`` lines 183, 209 and 438), one in the staging
+request of the write control (``rtl/ibuf_write_control.sv`` line 116), and
+one in the 32-entry discard queue, new in this round: the clock gate of
+entry 15 enabled on every discard (``rtl/ibuf_request.sv`` line 166). That
+one corrupts entry 15 only while it holds a discard that waits, and no run
+keeps 16 discards waiting. No sharper case has been written for these five
+yet.
+
 Checks on the layout
 --------------------
 
