@@ -763,6 +763,30 @@ one corrupts entry 15 only while it holds a discard that waits, and no run
 keeps 16 discards waiting. No sharper case has been written for these five
 yet.
 
+Top draw
+^^^^^^^^
+
+On the RTL mended in run r17 the top's draw catches 25 of 30 over all
+modules, under the 85% bar, and passes in control logic (a CI trial of
+commit b3e12fc). The five survivors over all modules:
+
+* a constant of the credit unit's room adder in ``u_port0``
+  (``rtl/ibuf_credit.sv`` line 67),
+* bit 5 of the arbiter's candidate match in ``u_port3``
+  (``rtl/ibuf_vl_arbiter.sv`` line 238),
+* an address bit of a link bank's last free entry
+  (``rtl/ibuf_link_bank.sv`` line 231),
+* a free-list push lane of bank 9 (``rtl/ibuf_bufmgr.sv`` line 437),
+* the receive side's copy of the core reset in ``u_port2`` never reset
+  (``rtl/ibuf_reset_sync.sv`` line 10). With it, port 2 would take beats
+  while its core logic is in reset. The bench lets the packets sent before
+  the ports leave reset be lost or delivered, where the specification
+  drops every start beat before the sixth ``rx_clk`` edge after that point,
+  so a check that such packets are never delivered is the likely cure.
+
+No sharper case has been written yet, and ``signoff/pending`` lists the
+miss.
+
 Checks on the layout
 --------------------
 
