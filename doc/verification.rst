@@ -781,8 +781,14 @@ commit b3e12fc). The five survivors over all modules:
   (``rtl/ibuf_reset_sync.sv`` line 10). With it, port 2 would take beats
   while its core logic is in reset. The bench lets the packets sent before
   the ports leave reset be lost or delivered, where the specification
-  drops every start beat before the sixth ``rx_clk`` edge after that point,
-  so a check that such packets are never delivered is the likely cure.
+  drops every start beat before the sixth ``rx_clk`` edge after that point.
+  A bench that failed any packet sampled on the fifth edge or earlier and
+  then delivered was tried in run r17, and it failed ``resets`` (seeds 1 to
+  3) on the mended RTL itself, with requests for packets sent before that
+  point after a core reset. Either the bench's ready point runs late
+  against the RTL, or the RTL takes beats earlier than the reset table of
+  the specification says. The cause was not found, so the check is not in
+  the bench, and this stands as an open question about the reset rule.
 
 No sharper case has been written yet, and ``signoff/pending`` lists the
 miss.
