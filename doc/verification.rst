@@ -778,20 +778,23 @@ commit b3e12fc). The five survivors over all modules:
   (``rtl/ibuf_link_bank.sv`` line 231),
 * a free-list push lane of bank 9 (``rtl/ibuf_bufmgr.sv`` line 437),
 * the receive side's copy of the core reset in ``u_port2`` never reset
-  (``rtl/ibuf_reset_sync.sv`` line 10). With it, port 2 would take beats
-  while its core logic is in reset. The bench lets the packets sent before
-  the ports leave reset be lost or delivered, where the specification
-  drops every start beat before the sixth ``rx_clk`` edge after that point.
-  A bench that failed any packet sampled on the fifth edge or earlier and
-  then delivered was tried in run r17, and it failed ``resets`` (seeds 1 to
-  3) on the mended RTL itself, with requests for packets sent before that
-  point after a core reset. Either the bench's ready point runs late
-  against the RTL, or the RTL takes beats earlier than the reset table of
-  the specification says. The cause was not found, so the check is not in
-  the bench, and this stands as an open question about the reset rule.
+  (``rtl/ibuf_reset_sync.sv`` line 10). Its input still falls with the
+  reset, so the copy follows one ``rx_clk`` edge late, and only a beat on
+  that edge could show it.
 
-No sharper case has been written yet, and ``signoff/pending`` lists the
-miss.
+The bench lets a packet sent before the ports leave reset be lost or
+delivered, where the specification drops every start beat before the
+sixth ``rx_clk`` edge after that point. A stricter bench, which fails any
+such packet that is delivered, was tried in run r17. Timed from the
+bench's ready point (133 core cycles after ``core_rst_n`` rises) it failed
+``resets`` on the mended RTL, because the 133rd edge comes up to one core
+period sooner when the reset rises just before an edge. With that period
+allowed it passed ``resets`` (seeds 1 to 4), ``fc_resync`` and ``errors``.
+It is not in the bench yet, since the runs of run r17 were signed off
+without it.
+
+No case that catches one of the five has been written yet, and
+``signoff/pending`` lists the miss.
 
 Checks on the layout
 --------------------
