@@ -65,3 +65,17 @@ r16,ibuf_top,tree (read crossbar unmasked; branch),fd8cf06,-89.5,-22332.5,2.0,,,
 r16,ibuf_top,global route (read crossbar unmasked; branch),fd8cf06,-492.2,-590745.3,0.8,,,,207344,r16_top_checks.rst
 r16,ibuf_top,route (read crossbar unmasked; branch),fd8cf06,-488.0,-455640.4,3.1,,2983,,207344,r16_top_checks.rst
 r16,ibuf_top,eco (read crossbar unmasked; branch; route not closed),fd8cf06,-124.8,-70415.2,5.8,,37,,210964,r16_top_checks.rst
+r17,ibuf_port,place (own repair price),402b664,-43.4,-2518.6,,,,88689,18995,r17_fault_round.rst
+r17,ibuf_port,place (price 20; trial),7f02ab7,-16.9,,,,,88689,19227,r17_fault_round.rst
+r17,ibuf_port,eco (price 20; trial),7f02ab7,-21.4,-265.9,4.9,,0,88689,,r17_fault_round.rst
+r17,ibuf_port,place,7c20f39,11.7,0.0,,,,88689,19031,r17_fault_round.rst
+r17,ibuf_port,tree,7c20f39,0.3,0.0,5.4,,,,19929,r17_fault_round.rst
+r17,ibuf_port,global route,7c20f39,-4.0,-4.0,4.7,,,,20253,r17_fault_round.rst
+r17,ibuf_port,route,7c20f39,3.9,0.0,-34.4,,0,,20253,r17_fault_round.rst
+r17,ibuf_port,eco,7c20f39,4.8,0.0,4.9,,0,,20255,r17_fault_round.rst
+r17,ibuf_top,place (one release register; trial),21ec7f6,-144.7,-10586.3,,,,,,r17_fault_round.rst
+r17,ibuf_top,place,7c20f39,-0.6,-0.6,,,,103177,206573,r17_fault_round.rst
+r17,ibuf_top,tree,7c20f39,-104.9,-19681.2,-18.3,,,,208143,r17_fault_round.rst
+r17,ibuf_top,global route,7c20f39,-385.1,-558959.2,-1.6,,,,209266,r17_fault_round.rst
+r17,ibuf_top,route,7c20f39,-379.0,-392824.8,4.1,,1414,,209266,r17_fault_round.rst
+r17,ibuf_top,eco,7c20f39,-191.6,-65779.7,0.8,,0,,212594,r17_fault_round.rst

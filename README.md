@@ -11,7 +11,7 @@ port partitions (`ibuf_port`) under a top (`ibuf_top`).
 
 ![Placed top level](doc/layout.png)
 
-*The placed top level of run r17 (commit FIGCOMMIT), drawn by `make
+*The placed top level of run r17 (commit 7c20f39), drawn by `make
 picture` (cells and macros, no nets): the partitions along the south edge,
 the write channel above them, the data banks in the macro row with the link
 SRAM cluster at the centre, standing on the write channel with the buffer
@@ -57,14 +57,21 @@ Closed in this state:
 - CI runs the coverage check at both levels.
 - The top's RTL-check exception names only the three scheduler registers
   that its reason covers, and the check passes on the rest.
-- The partition's whole sign-off run passes every check in both modes
-  (PORTSUMMARY).
+- The partition's whole sign-off run passes every check in both modes:
+  setup +4.0 ps and hold +3.4 ps by the sign-off timer, DRC on its sampled
+  windows, routing, IR (0.40% on VDD, 0.36% on VSS), the SDC, constraint,
+  exception and clock audits, and mutants at 27 of 30 and 15 of 20 in
+  control logic (run r17). Its figures, the bench's among them, are in
+  `runs/signoff.csv`.
 - The partition's setup repair may rebuild logic from its cones at a price
   of 20, as the top's does: the mended partition placed at -43.4 ps
   without that and at +11.7 ps with it, and ends the ECO stage at +4.8 ps.
 - The top places within its 32 ps bound again (-0.6 ps), and meets hold
   after the ECO stage.
-- TOPCLOSED
+- At the top, the sign-off command's lock, size, design, structure,
+  bench, coverage, equivalence, crossing, RTL and LVS checks pass on the
+  build of run r17, the release registers and the slave's answer among
+  the crossings. TOPCLOSEDMORE
 - Equivalence with the RTL proved for both levels' last netlists; scan
   shift through every chain and the four-state reset check pass at both
   levels on the build of run r17.
@@ -77,7 +84,17 @@ Open:
   ps), which placed with slack. Hold repair in the flow's shift mode
   lengthens two paths of the AHB slave's crossing to hclk by about 400 ps,
   past their 640 ps bound. TOPSLACK
-- TOPOPEN
+- The top's mutant draw catches 25 of 30 over all modules on the mended
+  RTL, under the 85% bar (CI trial of commit b3e12fc); no case that
+  catches one of the five survivors has been written yet.
+- The top's DRC, gate-level simulation and SDC, constraint, exception and
+  clock audits did not run on the build of run r17; their last passes, and
+  the port-register skew miss (43.8 ps at SS against 32), are from the
+  build of run r15 (runs r15 and r16).
+- The partitions' core reset synchronizers miss recovery from their
+  release registers by up to 281.3 ps in flat timing, since the release
+  registers were placed beside the buffer manager rather than beside the
+  partitions. Their own stages take a late release.
 - Flat timing of the chip misses functional setup by 730.1 ps on scan
   ports into and out of `u_port3` against their 3,200 ps bound in
   functional mode, whose routes carry chains of about 50 small buffers,
@@ -132,10 +149,10 @@ commit since has changed the RTL, constraints or flow.
 | SRAM clock plan | -60 ps at SS, within 15 ps | -45.6 to -16.1 ps (data SRAMs), -38.9 to -22.5 ps (link SRAMs) against the chip's mean, flat at SS | open |
 | clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 559.9 ps, chip skew 86.5 ps (76.2 ps at FF), partition skew 24.4 ps, flat at SS | met |
 | port registers' clock arrival | within 30 ps of the mean (sign-off limit 32 ps) | partition 9.7 ps at SS (run r17); top not measured on this build, 43.8 ps at SS on the build of run r15 (run r16) | open at the top |
-| DRC | no marker beyond a stock block's | partition none, on 65 of 324 windows (run r17); TOPDRCROW | TOPDRCSTATE |
+| DRC | no marker beyond a stock block's | partition none, on 65 of 324 windows (run r17); top not run on this build, none on 720 of 3,600 windows of the build of run r15 (run r16) | met at the partition, not run on the top |
 | static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.40% VDD and 0.36% VSS; TOPIRROW | TOPIRSTATE |
-| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 15 of 20 (run r17); TOPMUTROW | TOPMUTSTATE |
-| coverage | 90% of lines and branches | partition 99.8% lines and 98.1% branches (run r17); TOPCOVROW | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 15 of 20 (run r17); top 25 of 30, control passing (CI trial of commit b3e12fc) | open at the top |
+| coverage | 90% of lines and branches | partition 99.8% lines and 98.1% branches (run r17); the top's coverage check passes (run r17) | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
 views are typical only.
