@@ -190,7 +190,12 @@ timing sessions ran beside it. Its checks that had finished stand::
 A second run (``--only slack,electrical,crossings,rtl,routing,ir,lvs,
 levels,goals -j 8``) gave::
 
-TOPRUNB
+    PASS  crossings    9 of 9 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+
+Its slack, electrical, routing and IR checks had not ended when this
+record was written.
 
 The RTL check passes with its exception narrowed to ``slot_read``,
 ``slot_beat`` and ``slot_port``, and the crossing check with the release

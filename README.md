@@ -71,7 +71,7 @@ Closed in this state:
 - At the top, the sign-off command's lock, size, design, structure,
   bench, coverage, equivalence, crossing, RTL and LVS checks pass on the
   build of run r17, the release registers and the slave's answer among
-  the crossings. TOPCLOSEDMORE
+  the crossings.
 - Equivalence with the RTL proved for both levels' last netlists; scan
   shift through every chain and the four-state reset check pass at both
   levels on the build of run r17.
@@ -83,7 +83,8 @@ Open:
   then the walkers' link read addresses and the allocator (-100 to -131
   ps), which placed with slack. Hold repair in the flow's shift mode
   lengthens two paths of the AHB slave's crossing to hclk by about 400 ps,
-  past their 640 ps bound. TOPSLACK
+  past their 640 ps bound. The sign-off timer's slack and electrical
+  checks on this build had not ended when this README was written.
 - The top's mutant draw catches 25 of 30 over all modules on the mended
   RTL, under the 85% bar (CI trial of commit b3e12fc); no case that
   catches one of the five survivors has been written yet.
@@ -121,7 +122,27 @@ Open:
 - Weaknesses found by probes and reading, which no run shows, are listed
   in `doc/verification.rst`.
 
-SIGNOFF_EXCERPT
+The sign-off command on the routed partition of run r17 (whole run) and
+on the routed top of run r17 (the checks that ended), excerpts
+(`runs/r17_fault_round.rst` has more):
+
+```
+ibuf_port, whole run, -j 5:
+PASS  slack        36 of 36 items passed
+PASS  mutants      all 90 % (at least 85), 27 of 30 caught;
+                   control 75 % (at least 70), 15 of 20 caught
+PASS  ir           drop/VDD 0.404 %, drop/VSS 0.360 % (at most 0.8)
+PASS  drc          the deck ran on 65 of the die's 324 windows
+SIGNOFF PASS ibuf_port: 26 passed
+
+ibuf_top, --only runs:
+PASS  lock, size, design, structure, bench, coverage, equiv
+PASS  crossings    9 of 9 items passed
+PASS  rtl          7 of 7 items passed
+PASS  lvs          7 of 7 items passed
+FAIL  mutants      all 83.333 % (at least 85), 25 of 30 caught
+                   (CI trial of commit b3e12fc; listed in signoff/pending)
+```
 
 Figures below come from run r17: the build of both levels at commit
 7c20f39 (eight threads, as in CI), except where a run record is named. No
@@ -136,7 +157,7 @@ commit since has changed the RTL, constraints or flow.
 | credit latency (freed block to south pins) | at most 6 cycles | 6, the second of two blocks freed in consecutive cycles included | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
 | core clock at SS, partition routed | 640 ps | +4.0 ps setup and +3.4 ps hold in the whole sign-off run; +4.8 ps by the layout tool after the ECO stage | met |
-| core clock at SS, top | 640 ps; placed within 32 ps | -0.6 ps placed, -104.9 ps after the tree, -385.1 ps globally routed (setup not repaired), -191.6 ps after the ECO stage by the layout tool; TOPSLACKROW | open |
+| core clock at SS, top | 640 ps; placed within 32 ps | -0.6 ps placed, -104.9 ps after the tree, -385.1 ps globally routed (setup not repaired), -191.6 ps after the ECO stage by the layout tool; the sign-off timer's figures on this build are not in yet | open |
 | partition cells | about 62,000 | 88,689 synthesized | over the plan, under the 124,000 ceiling |
 | top's own cells | about 36,000, ceiling 72,000 | 103,177 synthesized | open: over the ceiling, under the size check's 108,000 |
 | partition utilization | 68% routed | 68% (20,255 um2 in a 29,942 um2 core) | met |
@@ -150,7 +171,7 @@ commit since has changed the RTL, constraints or flow.
 | clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 559.9 ps, chip skew 86.5 ps (76.2 ps at FF), partition skew 24.4 ps, flat at SS | met |
 | port registers' clock arrival | within 30 ps of the mean (sign-off limit 32 ps) | partition 9.7 ps at SS (run r17); top not measured on this build, 43.8 ps at SS on the build of run r15 (run r16) | open at the top |
 | DRC | no marker beyond a stock block's | partition none, on 65 of 324 windows (run r17); top not run on this build, none on 720 of 3,600 windows of the build of run r15 (run r16) | met at the partition, not run on the top |
-| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.40% VDD and 0.36% VSS; TOPIRROW | TOPIRSTATE |
+| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.40% VDD and 0.36% VSS (run r17); top not yet judged on this build, 1.07% VDD and 1.13% VSS on the build of run r15 | met at the partition |
 | mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 15 of 20 (run r17); top 25 of 30, control passing (CI trial of commit b3e12fc) | open at the top |
 | coverage | 90% of lines and branches | partition 99.8% lines and 98.1% branches (run r17); the top's coverage check passes (run r17) | met |
 
