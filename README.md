@@ -92,15 +92,13 @@ Open:
   clock audits did not run on the build of run r17; their last passes, and
   the port-register skew miss (43.8 ps at SS against 32), are from the
   build of run r15 (runs r15 and r16).
-- The partitions' core reset synchronizers miss recovery from their
-  release registers by up to 281.3 ps in flat timing, since the release
-  registers were placed beside the buffer manager rather than beside the
-  partitions. Their own stages take a late release.
 - Flat timing of the chip misses functional setup by 730.1 ps on scan
   ports into and out of `u_port3` against their 3,200 ps bound in
   functional mode, whose routes carry chains of about 50 small buffers,
   and by 281.3 ps on the recovery of the partitions' core reset
-  synchronizers from their release registers, which their own stages take.
+  synchronizers from their release registers, which were placed beside the
+  buffer manager rather than beside the partitions (the synchronizers' own
+  stages take a late release).
   Shift hold misses by 564.3 ps, since in shift the partitions' registers
   come late through their own scan clock trees. Functional hold passes.
 - The SRAM clock pins arrive 16 to 46 ps before the chip's mean register
