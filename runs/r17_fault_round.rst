@@ -200,13 +200,15 @@ record was written.
 The RTL check passes with its exception narrowed to ``slot_read``,
 ``slot_beat`` and ``slot_port``, and the crossing check with the release
 registers and the slave's answer. The top's mutants ran in a CI trial of
-commit b3e12fc, which was stopped after that step to leave the machine to
-the sign-off runs::
+commit b3e12fc (from a fresh clone, with an empty HOME), whose other
+eleven steps passed in 113 minutes beside the sign-off runs, with a top
+DEF byte for byte that of this build::
 
     FAIL  mutants      1 of 2 items passed, 1438 s
             fail all: 83.333 % (at least 85), 25 of 30 caught
 
-``signoff/pending`` lists that miss (``doc/verification.rst``, Top draw).
+``signoff/pending`` has listed that miss since (``doc/verification.rst``,
+Top draw), so the step ends OPEN rather than FAIL.
 The top's DRC was started at six cores and stopped after 73 of its 720
 windows, since at that pace it would not have ended in the session. DRC,
 gate-level simulation and the SDC, constraint, exception and clock audits
@@ -219,4 +221,6 @@ Not done
 * The walker's discard queue repeats the logic of its granted queue. One
   module could serve both, and was not written, to keep the placed
   walkers of this run.
-* A CI trial of the whole list did not run to its end (above).
+* The second top run's slack, electrical, routing and IR checks had not
+  ended when the session closed, so the sign-off timer has not judged the
+  top of this build.

@@ -54,7 +54,11 @@ Closed in this state:
   earlier views carried placement estimates, about 75 ps short of the
   routed tree, and with the new ones the chip's core_clk skew is 86.5 ps
   at SS against 120 (151.1 ps in run r15).
-- CI runs the coverage check at both levels.
+- CI runs the coverage check at both levels. A CI trial of commit b3e12fc
+  from a fresh clone with an empty HOME passed 11 of its 12 steps in 113
+  minutes on a busy machine, and reproduced the top's DEF byte for byte;
+  its mutants step failed on the top's draw, which `signoff/pending` has
+  listed since.
 - The top's RTL-check exception names only the three scheduler registers
   that its reason covers, and the check passes on the rest.
 - The partition's whole sign-off run passes every check in both modes:
@@ -83,8 +87,9 @@ Open:
   then the walkers' link read addresses and the allocator (-100 to -131
   ps), which placed with slack. Hold repair in the flow's shift mode
   lengthens two paths of the AHB slave's crossing to hclk by about 400 ps,
-  past their 640 ps bound. The sign-off timer's slack and electrical
-  checks on this build had not ended when this README was written.
+  past their 640 ps bound. The sign-off timer's slack, electrical, routing
+  and IR checks on this build had not ended when this README was written,
+  so the top's timing here is the layout tool's.
 - The top's mutant draw catches 25 of 30 over all modules on the mended
   RTL, under the 85% bar (CI trial of commit b3e12fc); no case that
   catches one of the five survivors has been written yet.
