@@ -30,10 +30,10 @@ run                    first failure on the RTL of commit c15f718
                        1624``
 ``arbitration``        ``port 0: head requests 0 and 1 at HIGH_LIMIT 0 both from
                        the low table (VLs 3 and 3)``
-``odd_banks            ``port 0 VL 1: packet 3431 (oport 18, 1 blocks) skipped by
-+discard_flood``       the requests`` (and one line for each of the other two
-                       placements), then the assertion at ``ibuf_request.sv``
-                       line 204
+``odd_banks``          ``port 0 VL 1: packet 3431 (oport 18, 1 blocks) skipped by
+                       the requests`` (and one line for each of the other two
+                       placements), then in its ``+discard_flood`` part the
+                       assertion at ``ibuf_request.sv`` line 204
 =====================  ============================================================
 
 The mends:
