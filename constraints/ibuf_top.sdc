@@ -150,18 +150,19 @@ if {$mode eq "shift"} {
 
 # SCAN
 # A fifth of the 10 ns shift period on each side for the tester, which
-# changes inputs no sooner than 500 ps after the scan clock edge.
+# changes inputs no sooner than 500 ps after the scan clock edge. The flow's
+# mode leaves the late scan port delays at 0 ps, for the bound below.
+# It times the scan inputs from 0 ps early too, which leaves the first flop
+# of every chain a margin over shift's 500 ps.
 if {$mode ne "func"} {
-  set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {scan_in* scan_en}]
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 500 [get_ports {scan_in* scan_en}]
-  set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports scan_out*]
+  set scan_late [expr {$mode eq "flow" ? 0 : 2000}]
+  set scan_early [expr {$mode eq "flow" ? 0 : 500}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 500 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max $scan_late [get_ports scan_in*]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min $scan_early [get_ports scan_in*]
+  set_output_delay {*}[at_mean_arrival scan_clk] -max $scan_late [get_ports scan_out*]
   set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
-}
-
-# The functional mode times the idle scan inputs from 0 ps, so the flow's
-# mode does too, and hold repair covers the first flop of every chain.
-if {$mode eq "flow"} {
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_in*]
 }
 
 # IDLE TEST AND CLOCK PORTS
@@ -185,6 +186,18 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_ports scan_in*]
   set_max_delay 3200 -ignore_clock_latency -to [get_ports scan_out*]
   set_false_path -hold -to [get_ports scan_out*]
+}
+# The flow's mode keeps that bound too. Its own clocks leave the partitions'
+# scan ports untimed: their chains' first and last registers are timed
+# against the partitions' functional clock pins, which the scan clock reaches
+# only inside the partitions, and the two clock groups exclude each other.
+# Without the bound, setup repair may buffer these routes with the smallest
+# buffers to any length. The scan inputs therefore also arrive on core_clk,
+# late only, at 0 ps.
+if {$mode eq "flow"} {
+  set_input_delay -clock core_clk -max 0 -add_delay [get_ports scan_in*]
+  set_max_delay 3200 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay 3200 -ignore_clock_latency -to [get_ports scan_out*]
 }
 if {$mode eq "shift"} {
   set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports hclk]

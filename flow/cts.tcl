@@ -66,6 +66,7 @@ foreach bterm [$block getBTerms] {
       if {[$bterm getName] eq "core_clk"} {
         set clock_mux $inst
       }
+      set mux_name([$bterm getName]) [$inst getName]
       lappend scan_muxes $inst
       puts "clock mux [$inst getName] of [$bterm getName] moved to its pin"
     }
@@ -164,6 +165,11 @@ foreach name $mux_scan_pins {
   }
 }
 set_propagated_clock [all_clocks]
+
+if {$level eq "ibuf_top" && [info exists mux_name(hclk)]} {
+  set hclk_mux [$block findInst $mux_name(hclk)]
+  source flow/scan_clock.tcl
+}
 
 if {[llength $sram_pins] > 0} {
   source flow/sram_clock.tcl

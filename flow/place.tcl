@@ -28,6 +28,73 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# RELEASE REGISTERS
+# Each partition's release register lets it leave reset, and its path to the
+# partition's core_rst_n pin is bounded by one core period, which the
+# partition's earlier clock shortens. Global placement draws the registers
+# towards the buffer manager, whose ready flag feeds them, up to 830 um from
+# the far partition's pin. Each register, and the cells between it and the
+# pin (the test mode's mux), therefore stand at the pin, and repair buffers
+# the register's input, which has the whole period.
+proc release_path {net register depth} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    return {0}
+  }
+  if {$driver eq $register} {
+    return {1}
+  }
+  if {$depth == 0 || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} {
+    return {0}
+  }
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set found [release_path [$iterm getNet] $register [expr {$depth - 1}]]
+    if {[lindex $found 0]} {
+      return [concat 1 [lrange $found 1 end] [list $driver]]
+    }
+  }
+  return {0}
+}
+
+if {$level eq "ibuf_top"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^port_release\\?\[(\d+)\\?\]} [$inst getName] -> port] && [[$inst getMaster] isSequential]} {
+      dict set registers $port $inst
+    }
+  }
+  for {set port 0} {$port < 4} {incr port} {
+    set partition [$block findInst u_port$port]
+    if {![dict exists $registers $port] || $partition eq "NULL"} {
+      error "release register or partition of port $port not found"
+    }
+    set register [dict get $registers $port]
+    set pin [$partition findITerm core_rst_n]
+    set found [release_path [$pin getNet] $register 3]
+    if {![lindex $found 0]} {
+      error "no path from [$register getName] to u_port$port/core_rst_n"
+    }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$partition getBBox] yMax] + round(0.5 * $dbu)}]
+    foreach inst [concat [list $register] [lrange $found 1 end]] {
+      $inst setLocation $x $y
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    puts "release register [$register getName] and [expr {[llength $found] - 1}] cells moved to u_port$port/core_rst_n"
+  }
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
