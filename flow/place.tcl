@@ -15,27 +15,15 @@ if {$level eq "ibuf_top" && [llength [[ord::get_db_block] getRegions]] == 0} {
 # PORT BUFFERS
 buffer_ports
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
-
-# The fences shape global placement only. Repair buffers the wires between
-# regions, and these buffers need the room inside the fences, which are
-# therefore lifted before repair.
-foreach region [[ord::get_db_block] getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
-
 # RELEASE REGISTERS
 # Each partition's release register lets it leave reset, and its path to the
 # partition's core_rst_n pin is bounded by one core period, which the
 # partition's earlier clock shortens. Global placement draws the registers
 # towards the buffer manager, whose ready flag feeds them, up to 830 um from
 # the far partition's pin. Each register, and the cells between it and the
-# pin (the test mode's mux), therefore stand at the pin, and repair buffers
-# the register's input, which has the whole period.
+# pin (the test mode's mux), therefore stand fixed at the pin through global
+# placement, and repair buffers the register's input, which has the whole
+# period.
 proc release_path {net register depth} {
   set driver NULL
   foreach iterm [$net getITerms] {
@@ -68,6 +56,7 @@ if {$level eq "ibuf_top"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set registers {}
+  set release_cells {}
   foreach inst [$block getInsts] {
     if {[regexp {^port_release\\?\[(\d+)\\?\]} [$inst getName] -> port] && [[$inst getMaster] isSequential]} {
       dict set registers $port $inst
@@ -89,10 +78,31 @@ if {$level eq "ibuf_top"} {
     set y [expr {[[$partition getBBox] yMax] + round(0.5 * $dbu)}]
     foreach inst [concat [list $register] [lrange $found 1 end]] {
       $inst setLocation $x $y
+      $inst setPlacementStatus FIXED
+      lappend release_cells $inst
       set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
     puts "release register [$register getName] and [expr {[llength $found] - 1}] cells moved to u_port$port/core_rst_n"
   }
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+if {$level eq "ibuf_top"} {
+  foreach inst $release_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The fences shape global placement only. Repair buffers the wires between
+# regions, and these buffers need the room inside the fences, which are
+# therefore lifted before repair.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
 }
 
 # REPAIR
