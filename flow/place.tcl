@@ -78,7 +78,7 @@ if {$level eq "ibuf_top"} {
     set y [expr {[[$partition getBBox] yMax] + round(0.5 * $dbu)}]
     foreach inst [concat [list $register] [lrange $found 1 end]] {
       $inst setLocation $x $y
-      $inst setPlacementStatus FIXED
+      $inst setPlacementStatus FIRM
       lappend release_cells $inst
       set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
