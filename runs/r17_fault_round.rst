@@ -36,6 +36,16 @@ run                    first failure on the RTL of commit c15f718
                        assertion at ``ibuf_request.sv`` line 204
 =====================  ============================================================
 
+``odd_banks`` and ``discard_flood`` had stood outside the default list as
+known misses, and both join it with this round. That makes twelve runs,
+as many as the sign-off command takes, so the other new cases went into
+existing runs: the discards behind held grants into ``fc_resync``, which
+keeps the default quotas, and those behind slow grants into ``odd_banks``.
+The points at which ``resets`` meets a read of port 1 with ``core_rst_n``
+(23 to 35 core cycles after the address phase) span the window in which,
+on the RTL of commit c15f718, the port had answered and the ``hclk`` side
+had not yet taken the answer (26 to 33).
+
 The mends:
 
 * Core reset. The ports stay in reset until the buffer manager has built
@@ -66,9 +76,31 @@ The mends:
   walker whose read cannot be placed leaves the link read port to the free
   lists' refills.
 
-The bench runs together took 65 s in the sign-off command's bench check at
-a load near 8, against the 40 s budget. Scaled by cycles from the quiet run
-of run r14 they take about 42 s.
+The new cases lengthen five runs and add one. The four-state simulator
+counted these cycles on the RTL of commit c15f718, where it counts the
+unchanged runs within a cycle of the sign-off command's simulator:
+
+==================================  ==========  ==========
+run                                 cycles      cycles
+                                    before      after
+==================================  ==========  ==========
+``latency``, ``one_vl``             4,426       4,527
+``fc_resync``                       3,800       5,893
+``quota``                           4,306       5,046
+``arbitration``                     5,601       7,342
+``resets``                          5,826       6,902
+``odd_banks +discard_flood``                    10,352
+the six others                      36,936      36,942
+total                               60,895      77,004
+==================================  ==========  ==========
+
+``fc_resync`` first held its grants for 2,000 cycles over the discards.
+It now holds them for 300, which still fails the discard check on the RTL
+of commit c15f718. With that and the ports' wait of 133 cycles after each
+core reset, the twelve runs take about 75,700 cycles on the mended RTL.
+They took 65 s together in the sign-off command's bench check at a load
+near 8, against the 40 s budget. Scaled by cycles from the quiet run of
+run r14 they take about 42 s.
 
 Partition repair
 ----------------
@@ -124,7 +156,7 @@ The partitions' final timing views are now written from the extracted
 wires. The layout tool times an extraction only once it is read back, and
 the earlier script wrote its models before that, so the views of runs r09
 to r16 carried placement estimates: 159 to 211 ps of ``core_clk`` tree
-latency where the routed partition has 238 to 285 ps.
+latency where the routed partition has 238 to 285 ps, about 75 ps short.
 
 Sign-off of the partition
 -------------------------
@@ -215,9 +247,27 @@ gate-level simulation and the SDC, constraint, exception and clock audits
 of the top did not run on this build; their last passes are those of runs
 r15 and r16 on the build of commit e846642.
 
+Stricter reset check
+--------------------
+
+The bench lets a packet that starts before the ports take beats be lost
+or delivered, while the specification drops every start beat before the
+sixth ``rx_clk`` edge after the ports leave reset. We tried a bench that
+fails any such packet that is delivered.
+
+A first form, failing a packet sampled on the fifth edge or earlier and
+then delivered, failed ``resets`` (seeds 1 to 3) on the mended RTL, with
+requests for packets sent before that point after a core reset. The bench
+times its ready point 133 core periods after ``core_rst_n`` rises, and the
+133rd edge comes up to one core period sooner when the reset rises just
+before an edge. With that period allowed, the check passed ``resets``
+(seeds 1 to 4), ``fc_resync`` and ``errors``.
+
 Not done
 --------
 
+* The stricter reset check is not in the bench, since the runs of this
+  round were signed off without it.
 * The walker's discard queue repeats the logic of its granted queue. One
   module could serve both, and was not written, to keep the placed
   walkers of this run.
