@@ -205,8 +205,8 @@ every core reset against this rule:
   the port leaves reset fails the run,
 * a flow-control packet sampled before the sixth edge is dropped, so an
   update on its VL before a later flow-control packet fails the run,
-* a packet whose start beat is sampled before the seventh edge may be lost,
-  but it may not be counted as overflow or cut,
+* a packet whose start beat is sampled before the seventh edge may be lost
+  or delivered, but it may not be counted as overflow or cut,
 * every packet whose start beat comes on that edge or later must be stored,
   requested and delivered, as in normal operation.
 
@@ -217,10 +217,10 @@ In ``resets`` a read of VLARB_LOW entry 8 of port 1 (0x2120, written with
 0x00005C0C before each read) is met by ``core_rst_n`` 23, 25 and so on up to
 35 core cycles after its address phase, for 18 cycles each time. The points
 span the cycles in which the port has answered and the ``hclk`` side has not
-yet taken the answer (26 to 33 on the RTL of commit c15f718). The read must
-end with ERROR, or OKAY with 0x00005C0C. Each write of the entry waits for
-the fourth ``hclk`` edge after the slave's core side leaves reset, the first
-at which the specification promises that a transfer is served.
+yet taken the answer. The read must end with ERROR, or OKAY with 0x00005C0C.
+Each write of the entry waits for the fourth ``hclk`` edge after the slave's
+core side leaves reset, the first at which the specification promises that a
+transfer is served.
 
 The ``collision`` run has no checks beyond the common ones, so we confirmed
 its cases once by counting them inside the design. Port 0 took 342 blocks
@@ -258,138 +258,43 @@ Bench time
 ^^^^^^^^^^
 
 The runs must stay within 40 s together, since the gate-level run and the
-mutants repeat them. With ``few_banks`` the twelve runs of the earlier bench
-took 74,900 cycles and 51 CPU seconds in the sign-off command. About 45% of
-the cycles are register accesses. An access to a port register takes about
-40 core cycles with ``hclk`` at 3.2 ns and still about 40 at 1.6 ns, since
-most of it is spent on the core side, so a faster bus clock would save almost
-nothing (``arbitration`` went from 6,649 to 6,600 cycles). We shortened the
-phases around the accesses and removed repeated reads instead:
+mutants repeat them. The default list holds twelve runs, as many as the
+sign-off command takes, so a new case joins an existing run where it can.
 
-* ``few_banks`` fills the buffer from all four ports at once instead of from
-  port 0 alone, and its bursts take 32 blocks a port instead of 64 (below).
+A port register access takes about 43 core cycles, most of it the 31-cycle
+settle that the slave keeps after every port access for the quota budgets,
+so a faster ``hclk`` would not shorten the runs. Register accesses took
+about half of the cycles of the bench of run r13. The runs therefore keep
+accesses and idle time short:
+
 * ``ro_writes`` is part of the register phase of ``errors``, which saves a
   power-on, a link start and the final reads of a whole run.
-* ``fc_resync`` and the bursts of ``few_banks`` no longer read again at the
-  end the counters that their scripts or the final checks read anyway.
-* ``workload`` measures over 2,000 cycles after 300 of settling, ``one_vl``
-  over 400 cycles after 150, and a quiet point needs 64 cycles without
-  activity instead of 96.
-
-Every check, FIGURE line and directed phase stays. The figures did not move
-(``out_gbps`` 1561.4 against 1561.7). The seconds of single runs vary by a
-fifth from one reading to the next under load, so the cycle counts are the
-better comparison.
-
-==================================  ==========  ==========  =======  =======
-run                                 cycles      cycles      s        s
-                                    before      after       before   after
-==================================  ==========  ==========  =======  =======
-``workload``                        5,159       4,069       3.2      2.4
-``latency``                         2,069       1,944       1.7      1.3
-``one_vl``                          4,919       4,294       3.0      2.4
-``errors``                          9,009       9,249       5.8      5.2
-``fc_resync``                       5,844       4,741       3.5      2.8
-``quota``                           7,129       6,814       4.1      3.8
-``arbitration``                     6,649       6,554       4.1      3.7
-``resets``                          6,119       6,054       3.4      3.4
-``collision``                       7,229       7,134       4.0      3.9
-``collision +short_fill``           4,874       4,844       2.9      3.5
-``ro_writes``                       1,294       (errors)    0.8
-``few_banks``                       14,559      8,669       8.4      5.4
-total                               74,853      64,366      44.8     37.9
-==================================  ==========  ==========  =======  =======
-
-The seconds of both columns come from the same binaries as the sign-off
-command's, run one after the other in turns, while a mutants run and other
-users held the load near 13. In the sign-off command itself the earlier bench
-took 51 s at a load near 8 and this one 43 to 45 s at loads near 12, so the
-budget is met only on a lightly loaded machine, and the cycles fell by 14%,
-not the third that 34 s would need.
-
-About half of the cycles were register accesses. A port register access takes
-about 43 core cycles, most of it the 31-cycle settle that the slave keeps after
-every port access for the quota budgets, so a faster ``hclk`` would not help.
-In the second pass we removed accesses and idle time, again without dropping a
-case:
-
-* ``latency`` and ``one_vl`` form one run. After the latency rounds every link
-  restarts, so that the quotas of ``one_vl`` can be written while no VL holds
-  credit, and ``one_vl`` lowers five VLs a port to 2 instead of seven to 16.
+* ``latency`` and ``one_vl`` form one run. After the latency rounds every
+  link restarts, so that the quotas of ``one_vl`` can be written while no VL
+  holds credit, and ``one_vl`` lowers five VLs a port to 2.
 * The scripts of ``errors`` and ``quota`` end at rest with the credit and
-  IN_USE registers of each port's own VL instead of all eight, and
-  ``fc_resync`` and ``quota`` read only the counters that the model holds
-  above zero. The bench checks the FCCL of every valid VL at rest in any case.
-  ``fc_resync`` still reads every credit register, because nothing else reads
+  IN_USE registers of each port's own VL, and ``fc_resync`` and ``quota``
+  read only the counters that the model holds above zero. The bursts of
+  ``few_banks`` read no counter that the final checks read, and the common
+  final checks read no credit register, since the bench checks the FCCL of
+  every valid VL at rest in any case.
+* ``fc_resync`` reads every credit register, because nothing else reads
   VL 5 of ports 1 to 3, and a mutant of the valid bit in that register word
-  (port 1, VL 5) went unseen without it.
-* The common final checks no longer read a credit register a port, for the
-  same reason.
-* ``arbitration`` moves its quotas with four writes a port instead of eight
-  (VL 4, which no table names, gives its quota to VLs 2 and 5).
-* A quiet point needs 40 cycles without activity instead of 64. The longest
-  silent stretch inside a run is from a grant to its first read beat (22
-  cycles).
+  (port 1, VL 5) goes unseen without it.
+* ``arbitration`` moves its quotas with four writes a port (VL 4, which no
+  table names, gives its quota to VLs 2 and 5).
+* ``workload`` measures over 2,000 cycles after 300 of settling, and
+  ``one_vl`` over 400 cycles after 150.
+* The quiet point (40 cycles, above) covers the longest silent stretch
+  inside a run, from a grant to its first read beat (22 cycles).
 
-The figures did not move. The cycles fell from 64,449 to 54,398 (16%), and
-``few_banks +long_bursts``, added for the mutants (below), brings them back to
-60,895 in eleven runs. The bench check of the sign-off command printed
-``rtl_simulation_s`` 36.7 before, on a quiet machine, and 53.0 after, while
-layout jobs of other users held the load near 10. In that hour the binaries
-of both bench checks, run one after the other, took 53.9 s and 46.2 s. Scaled
-by either ratio (cycles or seconds), the new runs take 31 to 35 s on the quiet
-machine. Measured alone on a quiet machine (run r14), the bench check gave
-``rtl_simulation_s`` 33.5 for the eleven runs, inside the 36 s aim.
-
-==================================  ==========  ==========
-run                                 cycles      cycles
-                                    before      after
-==================================  ==========  ==========
-``workload``                        4,071       3,871
-``latency``, ``one_vl``             1,946,      4,426
-                                    4,296
-``errors``                          9,251       7,946
-``fc_resync``                       4,804       3,800
-``quota``                           6,816       4,306
-``arbitration``                     6,556       5,601
-``resets``                          6,056       5,826
-``collision``                       7,136       6,876
-``collision +short_fill``           4,846       4,641
-``few_banks``                       8,671       8,336
-``few_banks +long_bursts``                      5,266
-total                               64,449      60,895
-==================================  ==========  ==========
-
-The runs for the faults of the RTL of commit c15f718 bring the list to
-twelve runs, as many as the sign-off command takes, so their cases join
-existing runs where they can. The discards behind held grants need the
-default quotas and join ``fc_resync``, and the discards behind slow grants
-follow the placements in ``odd_banks``. The cycles below come from the
-four-state simulator on that RTL, which counts the unchanged runs within a
-cycle of the sign-off command's simulator:
-
-==================================  ==========  ==========
-run                                 cycles      cycles
-                                    before      after
-==================================  ==========  ==========
-``latency``, ``one_vl``             4,426       4,527
-``fc_resync``                       3,800       5,893
-``quota``                           4,306       5,046
-``arbitration``                     5,601       7,342
-``resets``                          5,826       6,902
-``odd_banks +discard_flood``                    10,352
-the six others                      36,936      36,942
-total                               60,895      77,004
-==================================  ==========  ==========
-
-The four-state simulator counted these cycles on that RTL. On the RTL that
-mends the faults the ports wait 133 cycles after each core reset, and
-``fc_resync`` holds its grants for 300 cycles instead of 2,000, which still
-fails the discard check on the RTL of commit c15f718. The twelve runs then
-take about 75,700 cycles. The bench check of the sign-off command printed
-``rtl_simulation_s`` 65 at a load near 8 (run r17). Scaled by cycles from
-the 33.5 s of run r14 on a quiet machine, they take about 42 s, over the
-40 s budget.
+The twelve runs take about 75,700 cycles. In the sign-off command's bench
+check at a load near 8 they took 65 s (run r17,
+``runs/r17_fault_round.rst``). Scaled by cycles from the 33.5 s that the
+bench check gave for the eleven runs of run r14 on a quiet machine
+(``runs/r14_routed_repair.rst``, Bench time), they take about 42 s, over
+the 40 s budget. The seconds of a run vary by a fifth from one reading to
+the next under load, so cycle counts are the better measure.
 
 Free blocks in few banks
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -433,20 +338,14 @@ scratch copy of the bench. Every port filled its own region as above. Over
 the run port 0 took 31 blocks in regions 1 to 3 through its third column,
 ports 1 to 3 took 20 blocks through their fourth column, and two walkers
 pushed free blocks into one bank of regions 1 and 3 in the same cycle 11
-times, against once in the whole earlier run.
+times.
 
-On the RTL before commit 30bfad4 the earlier shape of this run (free blocks in
-six banks of one column pair, port 0 holding the rest) lost 6, 11 and 11
-packets within credit on ports 0, 1 and 3::
-
-    BENCH FAIL port 3 VL 1: packet 3531 (oport 54, 1 blocks) skipped by the requests (cycle 6497, 4158400)
-
-Since the free lists give a block in every cycle and the allocator searches
-all four columns, that shape passes. Sharper shapes, with the free blocks in
-four banks, lose packets on the RTL of commit c15f718, so ``few_banks`` keeps
-six banks and the sharper shapes form ``odd_banks``. It makes the same
-register accesses before its first fill, which therefore starts in the same
-cycle, and it places the free blocks three times:
+``few_banks`` loses no packet with its free blocks in six banks, since the
+free lists give a block in every cycle and the allocator searches all four
+columns. The sharper shapes, with the free blocks in four banks, form
+``odd_banks``. It makes the same register accesses before its first fill,
+which therefore starts in the same cycle as in ``few_banks``, and it places
+the free blocks three times:
 
 =====================  ==============================  ==============================
 VL 0 quotas            how the placement is reached    free banks, then bursts on VL 1
@@ -469,9 +368,10 @@ pops and pushes of every bank in a scratch copy of the bench.
 Fault checks
 ^^^^^^^^^^^^
 
-Six of the twelve runs hold checks for faults of the RTL of commit c15f718,
-and each failed there with the lines kept in run record r17. Every default
-run passes on the present RTL.
+Six of the twelve runs check the rules below. Each check was seen to fail
+on RTL that breaks its rule, with the first failures given in the record of
+run r17 (``runs/r17_fault_round.rst``, Faults and tests), and every default
+run passes (run r17).
 
 ==================================  ============================================================
 run                                 rule it checks
@@ -515,7 +415,13 @@ No run makes them happen, so they stand as risks, not as results:
   packet of more than 254 beats, where the transmitter counts more. Such a
   packet is over MAX_PKT_BYTES and counted as a length error, and the next
   flow-control packet brings ABR back in step. No run sends one.
-
+* The bench does not fail a packet whose start beat is sampled before the
+  sixth ``rx_clk`` edge after the ports leave reset and that is then
+  delivered, although the specification drops it (doc/spec.rst, Resets).
+  That stricter check is not in the bench, which stays as run r17 signed
+  it off. Such a check must time the ports' release from the 133rd
+  ``core_clk`` edge after ``core_rst_n`` rises, which can come up to one
+  core period before the bench's ready point of 133 core periods.
 * The mutants check reads the RTL without its assertions, so a mutant that
   only an RTL assertion would catch survives there. The bench check does run
   them, since the simulator enables assertions unless told otherwise.
@@ -545,66 +451,54 @@ Strength of the bench
 
 The sign-off command draws mutants of the RTL and measures coverage from the
 same runs (``--only mutants`` and ``--only coverage``). The draw depends only on
-the RTL, so both columns judge the same 50 mutants.
+the RTL.
 
-==================================  ==================  ==================
-figure                              committed bench     this bench
-==================================  ==================  ==================
-mutants caught, all modules (85%)   17 of 30            25 of 30
-mutants caught, control (70%)       12 of 20            15 of 20
-lines covered (90%)                 96.4%               99.7%
-branches covered (90%)              90.2%               98.2%
-runs, CPU seconds together (40)     10, 37.8            9, 39.6
-==================================  ==================  ==================
+==================================  ======================  ======================
+figure (bar)                        ``ibuf_port``           ``ibuf_top``
+==================================  ======================  ======================
+mutants caught, all modules (85%)   27 of 30 (run r17)      25 of 30 (CI trial of
+                                                            commit b3e12fc)
+mutants caught, control (70%)       15 of 20 (run r17)      passes (CI trial of
+                                                            commit b3e12fc)
+lines covered (90%)                 99.8% (run r17)         passes (run r17)
+branches covered (90%)              98.1% (run r17)         passes (run r17)
+==================================  ======================  ======================
 
-Both columns were measured on an earlier RTL. The RTL's timing changes
-(commits d6ac70f and b699d66) move the draw, and on the RTL of commit
-6dac592 CI's run caught 23 of 30 over all modules, against the 85% that
-sign-off asks, while the control-logic draw passed.
-
-On the present RTL the bench of this note catches 26 of 30 over all
-modules and 14 of 20 in control logic, against 23 and 15 for the
-bench before it. The new catches come from where blocks are placed, not from
-new checks, since every beat was already compared:
+Several catches come from where blocks are placed rather than from checks of
+their own, since every beat is compared:
 
 * Port 1 starts the first phase of ``collision`` ahead of the others. It
   spills into region 2 and prefetches descriptors of VL 0 from there, and it
   takes blocks there next to the ones port 2 has taken, so a grant that
   reads the free-list head of the neighbouring bank hands out a block in use.
-* Port 3 reads bank 10 in ``collision``, and port 0 reads bank 13 in
-  ``collision +short_fill``, which the bank's read destination and the read
-  chain's data bits need.
-
-These rest on the exact cycle of each grant, and a change in the timing of
-either run can lose them again. We counted the reads with a probe of the
-design's internals in a scratch copy of the bench, which the committed bench
-does not have. With port 1 ahead by 300 cycles the draw caught 25 (the
-allocator's grant index of port 1 survived), and with 64 quiet cycles in
-place of 96, port 3 no longer read bank 10.
-
-On the RTL of commit 30bfad4 port 3 no longer read bank 10 in ``collision``,
-and the draw caught 24 of 30. The last phase of ``few_banks`` now puts blocks
-of port 3 in region 2 by the buffer's capacity instead of the timing of a
-grant, and with bit 160 of bank 10 stuck at 0 on port 3's read chain it fails
-with::
+  This rests on the exact cycle of each grant, and a change in the timing of
+  the run can lose it. We counted the reads with a probe of the design's
+  internals in a scratch copy of the bench, which the committed bench does
+  not have.
+* Port 0 reads bank 13 in ``collision +short_fill``, which the bank's read
+  destination and the read chain's data bits need. This too rests on the
+  timing of the grants.
+* The last phase of ``few_banks`` puts blocks of port 3 in region 2 by the
+  buffer's capacity rather than by the timing of a grant. With bit 160 of
+  bank 10 stuck at 0 on port 3's read chain it fails with::
 
     BENCH FAIL port 3 VL 0 oport 13: beat 0 of packet 1977, byte 20 is ce, expected cf (cycle 13501, 8640960)
 
-With that phase the draw caught 25 of 30 over all modules and 14 of 20 in
-control logic. With the fill and bursts of ``few_banks`` described above it
-catches 26 of 30, which meets the 85%, and 13 of 20, one short of the 70%.
-The new catch is the allocator's fourth column taken as usable in every
-region (``rtl/ibuf_allocator.sv`` line 148), which needs a port to reach its
-fourth column while the banks of its own region are full. It rests on the
-timing of the bursts: with 96 quiet cycles in place of 64, or with the
-one-beat packets held for their grants, it survived. The catch that was lost
-is the check of two ports' chain writes to one bank in one cycle
-(``rtl/ibuf_bufmgr.sv`` line 536). The earlier ``few_banks`` stored 32
-two-block packets a port with the grants held, so every port linked packets
-in the shared banks, and that is the likely place where it was caught.
+* The bursts of ``few_banks`` catch the allocator's fourth column taken as
+  usable in every region (``rtl/ibuf_allocator.sv`` line 148), which needs a
+  port to reach its fourth column while the banks of its own region are
+  full. The catch rests on the timing of the bursts, and a longer quiet
+  point, or one-beat packets held for their grants, lose it.
+* ``few_banks +long_bursts`` catches two ports' chain writes to one bank in
+  one cycle (``rtl/ibuf_bufmgr.sv`` line 536). A lost chain write leaves a
+  linked packet that the prefetch never finds, and its descriptor slot is
+  read as empty. The bursts of 64 blocks a port give the chain writes of two
+  ports enough cycles to meet in one bank, where the 32 of ``few_banks`` do
+  not. It fails with::
 
-Scratch copies of the RTL with a fault of each class that survived before
-confirm that the bursts reach them:
+    BENCH FAIL port 0 VL 1: request (oport 0, 0 blocks) for no packet sent (cycle 2914, 1865280)
+
+Scratch copies of the RTL with these faults fail in ``few_banks``:
 
 ==========================================  ===========================================================
 fault in a scratch copy                     first failure in ``few_banks``
@@ -622,7 +516,9 @@ walker link read lost in every bank         ``port 3 VL 1 oport 32: beat 2 of pa
 The same faults on port 0 (fourth column) or ports 2 and 3 (third-column
 pop) pass, because those ports do not reach the column in question there.
 
-The survivors:
+The top's draw on the RTL of commit 3967c03 caught 26 of 30 over all modules
+and 14 of 20 in control logic (run r13, ``runs/r13_cluster_strip.rst``).
+Its survivors:
 
 * A match bit of a VL arbiter table of port 3. It leaves a stale candidate
   that the head check drops, so it costs only rate.
@@ -653,31 +549,7 @@ The survivors:
   the core in about 9,100 cycles and the link layer sends an idle every 4,090,
   so the 16-entry FIFO never fills within a run.
 
-The run ``few_banks +long_bursts`` catches two ports' chain writes to one
-bank in one cycle (``rtl/ibuf_bufmgr.sv`` line 536), which fails with::
-
-    BENCH FAIL port 0 VL 1: request (oport 0, 0 blocks) for no packet sent (cycle 2914, 1865280)
-
-A lost chain write leaves a linked packet that the prefetch never finds, and
-its descriptor slot is read as empty. The bursts of 64 blocks a port give
-the chain writes of two ports enough cycles to meet in one bank, where the
-32 of ``few_banks`` did not. With the mutants build of the sign-off command we
-tried other shapes first, and none caught a further control mutant:
-
-* the bursts of ``few_banks`` again with every grant held, so that most
-  packets are linked, and then granted together,
-* VL 0 freed under a burst, with VL 1 held and then granted, or granted at
-  once, four bursts in turn,
-* held bursts of 3-block and one-beat packets in turn, from the same cycle
-  or one cycle apart a port,
-* the free blocks in banks 1, 3, 13 and 15 with port 1 alone sending, aimed
-  at the third-column pop of bank 13 (above).
-
-With ``+long_bursts`` the draw catches 26 of 30 over all modules (86.7%) and
-14 of 20 in control logic (70%), so both bars are met, the second exactly.
-The ten survivors are those listed above.
-
-The points still not covered are the hclk state machine's default branch (no
+The points not covered are the hclk state machine's default branch (no
 state code outside the five is reachable after ``hresetn``), the scan side of
 the clock mux, the saturation of a port's charge sum above 4,095, the counts
 of packets over 255 beats (the bench's packet table holds 8 bits of beats),
@@ -688,28 +560,27 @@ walker's hold queue.
 Partition draw
 ^^^^^^^^^^^^^^
 
-The mutants check of ``ibuf_port`` applies its draw to ``dut.u_port0``. In
-run r14 it caught 25 of 30 over all modules, one short of the bar, and 16 of
-20 in control logic. Two of the five survivors needed only a sharper case:
+The mutants check of ``ibuf_port`` applies its draw to ``dut.u_port0``. Two
+cases of the bench aim at mutants of that draw (run r15,
+``runs/r15_route_closing.rst``):
 
 * The lower-quota flag of the register page stuck at 0
   (``rtl/ibuf_port_regs.sv`` line 210). A lower quota then goes through the
   refusal check, which can refuse it only while the charges stand above
   QUOTA_LIMIT. A flow-control packet behind ABR brings them there, because
-  it raises its VL's commitment by the difference. ``quota`` now ends with
-  such a packet on VL 2 of port 0, after VL 3 has lost blocks so that the
-  credit the transmitters hold stays within the limit. A lower quota on VL 4
-  must then complete OKAY and a higher one ERROR.
+  it raises its VL's commitment by the difference. ``quota`` ends with such
+  a packet on VL 2 of port 0, after VL 3 has lost blocks so that the credit
+  the transmitters hold stays within the limit. A lower quota on VL 4 must
+  then complete OKAY and a higher one ERROR.
 * Bit 5 of the high table's mask of groups after the candidate stuck at 0
   (``rtl/ibuf_vl_arbiter.sv`` line 260). A move past an entry in entries 0
-  to 39 then skips entries 40 to 47, and no table of ``arbitration`` had an
-  entry there. The high table's third entry moved from 3 to 43 with VL 0 in
-  place of VL 5, and the low table's entry 7 to 45 with VL 1 in place of
-  VL 0. Each now names a VL other than the one the table serves after
-  wrapping, since with the same VL the order of requests does not change.
+  to 39 then skips entries 40 to 47. The high table's last entry is entry
+  43 with VL 0, and the low table's is entry 45 with VL 1. Each names a VL
+  other than the one the table serves after wrapping, since with the same
+  VL the order of requests does not change.
 
-Scratch copies of the RTL with each fault in all four ports fail in the new
-cases and pass in the old ones:
+Scratch copies of the RTL with each fault in all four ports fail in these
+cases and pass without them:
 
 ==============================================  ===========================================
 fault in a scratch copy                         first failure
@@ -724,11 +595,12 @@ groups after the candidate                      the arbitration sequence on VL 5
 The arbiter fault was run in the four-state simulator with assertions
 dropped, because the mutants check reads the RTL without them. With
 assertions on, the RTL's own check of the entry mask
-(``rtl/ibuf_vl_arbiter.sv`` line 316) stops the run first, in the old
-cases too. The mutants check itself caught both mutants with the same
-lines.
+(``rtl/ibuf_vl_arbiter.sv`` line 316) stops the run first, even with no
+table entry in 40 to 47. The mutants check itself caught both mutants with
+the same lines.
 
-The other three survivors cannot be seen at the ports:
+The draw of the whole sign-off run of run r17 (``runs/r17_fault_round.rst``)
+leaves three survivors over all modules, which cannot be seen at the ports:
 
 * ``blocks_of`` adding 62 instead of 63 (``rtl/ibuf_pkg.sv`` line 70) differs
   only for a byte count of 1 modulo 64. A committed packet has
@@ -742,33 +614,22 @@ The other three survivors cannot be seen at the ports:
   after the second free. Reading the credit pipeline, we found no case that
   sends it, because that value is behind the last update sent and the next
   cycle has the right one. Only the first update after the VL turns valid
-  could carry it, and no run was aimed at that cycle.
+  could carry it, and no run is aimed at that cycle.
 
-With both cases the draw catches 27 of 30 over all modules (90%) and still
-16 of 20 in control logic (80%). The four control survivors are those of
-run r14. The new accesses add about 0.1 s to each of ``quota`` and
-``arbitration``, measured with one bench binary on the old and new cases.
-The bench check of the sign-off command then gave ``rtl_simulation_s`` 38.8
-for the eleven runs, with the machine's load near 9, where the quiet
-measurement of run r14 gave 33.5.
-
-In the whole sign-off run of run r17, on the mended RTL, the draw caught
-27 of 30 over all modules, with the same three survivors, and 15 of 20 in
-control logic. Three control survivors lie in the VL queue
-(``rtl/ibuf_vl_queue.sv`` lines 183, 209 and 438), one in the staging
-request of the write control (``rtl/ibuf_write_control.sv`` line 116), and
-one in the 32-entry discard queue, new in this round: the clock gate of
-entry 15 enabled on every discard (``rtl/ibuf_request.sv`` line 166). That
-one corrupts entry 15 only while it holds a discard that waits, and no run
-keeps 16 discards waiting. No sharper case has been written for these five
-yet.
+Three control survivors lie in the VL queue (``rtl/ibuf_vl_queue.sv`` lines
+183, 209 and 438), one in the staging request of the write control
+(``rtl/ibuf_write_control.sv`` line 116), and one in the 32-entry discard
+queue: the clock gate of entry 15 enabled on every discard
+(``rtl/ibuf_request.sv`` line 166). That one corrupts entry 15 only while it
+holds a discard that waits, and no run keeps 16 discards waiting. The bench
+holds no sharper case for these five.
 
 Top draw
 ^^^^^^^^
 
-On the RTL mended in run r17 the top's draw catches 25 of 30 over all
-modules, under the 85% bar, and passes in control logic (a CI trial of
-commit b3e12fc). The five survivors over all modules:
+The top's draw in the CI trial of commit b3e12fc
+(``runs/r17_fault_round.rst``) is under the 85% bar over all modules, with
+five survivors:
 
 * a constant of the credit unit's room adder in ``u_port0``
   (``rtl/ibuf_credit.sv`` line 67),
@@ -782,18 +643,7 @@ commit b3e12fc). The five survivors over all modules:
   reset, so the copy follows one ``rx_clk`` edge late, and only a beat on
   that edge could show it.
 
-The bench lets a packet sent before the ports leave reset be lost or
-delivered, where the specification drops every start beat before the
-sixth ``rx_clk`` edge after that point. A stricter bench, which fails any
-such packet that is delivered, was tried in run r17. Timed from the
-bench's ready point (133 core cycles after ``core_rst_n`` rises) it failed
-``resets`` on the mended RTL, because the 133rd edge comes up to one core
-period sooner when the reset rises just before an edge. With that period
-allowed it passed ``resets`` (seeds 1 to 4), ``fc_resync`` and ``errors``.
-It is not in the bench yet, since the runs of run r17 were signed off
-without it.
-
-No case that catches one of the five has been written yet, and
+The bench holds no case that catches one of the five, and
 ``signoff/pending`` lists the miss.
 
 Checks on the layout
@@ -989,16 +839,20 @@ IR share                    made-up reports with 0.93 + 1.15 = 2.08%, and a
 Results on routed netlists
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-===========  =============  ======================================
+===========  =============  ===================================================
 check        level          result
-===========  =============  ======================================
-scan shift   ``ibuf_port``  pass, 8 chains of 3,834 flops, 20 s
-reset check  ``ibuf_port``  pass, 7 s
-===========  =============  ======================================
+===========  =============  ===================================================
+scan shift   both           pass (run r17)
+reset check  both           pass (run r17)
+flat timing  chip           fail, as ``signoff/pending`` lists (run r17)
+clocks       chip           fail at both corners, as ``signoff/pending`` lists
+                            (run r17)
+IR share     both           pass (run r15, ``runs/r15_route_closing.rst``)
+===========  =============  ===================================================
 
-Nothing else has run on routed netlists yet. The scan shift and the reset
-check of the top, flat timing, the clock check and the IR share are still to
-run.
+The figures of run r17 are in its record (``runs/r17_fault_round.rst``, The
+project's own checks). The IR share needs the top's ``ir`` check, which has
+not reported on the build of run r17.
 
 Murphi models
 -------------
@@ -1053,8 +907,7 @@ What it found, each shown by a variant of the model:
   after the restart and the peer sends data it has no credit for (case c).
 * With an invalid VL's commitment taken as 0, a link restart followed by
   lowering that VL's quota lets software give its blocks still in use to
-  another VL (finding F2). The blocks in use now count while the VL is
-  invalid.
+  another VL (finding F2).
 * A core reset alone while a VL's charge is above its default leaves the peer
   with credit that the reset defaults promise again (finding F4). With
   quota writes allowed before the VL is valid again, the same happens even at
@@ -1135,16 +988,16 @@ What the writes-first model shows, each by a variant that fails:
 * With beat 1 of a two-beat write not reserved, a walker reads a beat that
   was never written.
 
-The model of the earlier reads-first schedule found the case of finding F1
-(a read meeting the second beat of a far two-beat write, fixed by
-READ_LEAD 14) and finding F3 (a discard outside the WALK_QUEUE count). Its
+A reads-first form of the model found the case of finding F1 (a read
+meeting the second beat of a far two-beat write, which READ_LEAD 14 avoids)
+and finding F3 (a discard outside the WALK_QUEUE count). Its
 variants showed that the write queue's address compare, the chain target,
 FREE_DELAY and the two consecutive beats of a block are each needed, and
 that a link write queue of two entries was never exceeded. In the
 writes-first model, a variant without the address compare on the
-chained-packet field passes, so the model no longer reaches a prefetch read
-that meets a queued chain write. That case rests on the RTL and the
-``collision`` run, which is missing.
+chained-packet field passes, so the model does not reach a prefetch read
+that meets a queued chain write. That case rests on the RTL and on
+``collision``, which does not count it.
 
 Decisions the model needed:
 

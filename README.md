@@ -22,43 +22,41 @@ the north band.*
 
 The design is **not signed off**. The partition `ibuf_port` passes its
 whole sign-off run (**SIGNOFF PASS**, run r17); the top does not. The RTL
-was frozen at commit 3967c03 and changed since only to mend the seven
-faults of run r17, each with a test that failed before the mend. The die
-outline is 1,198.48 x 299.62 um (359,089 um2), 4:1 with its long edges
-east and west (derived in `doc/floorplan.rst`). Both levels go through
-routing and the ECO stage to GDS in every build, with no router violation
-left, are extracted, and have their hand-off views written. The top does
-not meet 640 ps at SS after routing. Every open item stands in
-`signoff/pending` with its reason.
+is the one frozen at commit 3967c03 with the fixes for the seven faults of
+run r17. The die outline is 1,198.48 x 299.62 um (359,089 um2), 4:1 with
+its long edges east and west (derived in `doc/floorplan.rst`). Both levels
+go through routing and the ECO stage to GDS in every build, with no router
+violation left, are extracted, and have their hand-off views written. The
+top does not meet 640 ps at SS after routing. Every open item stands in
+`signoff/pending` with its reason. The figures of the lists below come from
+run r17 (`runs/r17_fault_round.rst`) unless another run or a trial is
+named.
 
 Closed in this state:
 
-- Seven faults found by driving `ibuf_top` at its pins are mended, each
-  with a check in the bench that failed on the RTL of commit c15f718
-  (`runs/r17_fault_round.rst`): the ports stay in reset until the free
+- The bench holds a check for each of the seven faults of run r17, and
+  the RTL passes all of them: the ports stay in reset until the free
   lists are built, so no beat is taken and no credit given before a block
   can be; a read that `core_rst_n` meets ends with ERROR or its own value;
   HIGH_LIMIT 0 serves one high packet between low opportunities; the
   second of two blocks freed in consecutive cycles gets its credit within
-  6 cycles; QUOTA_CHARGE no longer counts a commit twice; discards are
-  walked apart from granted packets, whatever the crossbar does with its
-  grants; and packets within credit are stored with the free blocks in any
-  four banks. The runs `odd_banks` and `discard_flood`, known misses
-  before, pass in the default list.
+  6 cycles; QUOTA_CHARGE counts each commit once; discards are walked
+  apart from granted packets, whatever the crossbar does with its grants;
+  and packets within credit are stored with the free blocks in any four
+  banks. Every default run passes, `odd_banks` and `discard_flood` among
+  them.
 - The bench forgives no packet after a core reset beyond the documented
   ready point (133 core cycles, then seven `rx_clk` edges).
 - `make handoff`, part of `make layout`, writes both levels' hand-off
   views: GDS, LEF, Liberty at SS, TT and FF, the netlist with power pins,
   SPEF at the slow and fast corners, and the SDC of both modes.
-- The partitions' timing views are written from the extracted wires. The
-  earlier views carried placement estimates, about 75 ps short of the
-  routed tree, and with the new ones the chip's core_clk skew is 86.5 ps
-  at SS against 120 (151.1 ps in run r15).
+- The partitions' timing views are written from the extracted wires, and
+  the chip's core_clk skew is 86.5 ps at SS against 120.
 - CI runs the coverage check at both levels. A CI trial of commit b3e12fc
   from a fresh clone with an empty HOME passed 11 of its 12 steps in 113
   minutes on a busy machine, and reproduced the top's DEF byte for byte;
-  its mutants step failed on the top's draw, which `signoff/pending` has
-  listed since.
+  its mutants step failed on the top's draw, which `signoff/pending`
+  lists.
 - The top's RTL-check exception names only the three scheduler registers
   that its reason covers, and the check passes on the rest.
 - The partition's whole sign-off run passes every check in both modes:
@@ -68,10 +66,10 @@ Closed in this state:
   control logic (run r17). Its figures, the bench's among them, are in
   `runs/signoff.csv`.
 - The partition's setup repair may rebuild logic from its cones at a price
-  of 20, as the top's does: the mended partition placed at -43.4 ps
-  without that and at +11.7 ps with it, and ends the ECO stage at +4.8 ps.
-- The top places within its 32 ps bound again (-0.6 ps), and meets hold
-  after the ECO stage.
+  of 20, as the top's does. The partition places at +11.7 ps and ends the
+  ECO stage at +4.8 ps.
+- The top places within its 32 ps bound (-0.6 ps), and meets hold after
+  the ECO stage.
 - At the top, the sign-off command's lock, size, design, structure,
   bench, coverage, equivalence, crossing, RTL and LVS checks pass on the
   build of run r17, the release registers and the slave's answer among
@@ -87,12 +85,12 @@ Open:
   then the walkers' link read addresses and the allocator (-100 to -131
   ps), which placed with slack. Hold repair in the flow's shift mode
   lengthens two paths of the AHB slave's crossing to hclk by about 400 ps,
-  past their 640 ps bound. The sign-off timer's slack, electrical, routing
-  and IR checks on this build had not ended when this README was written,
-  so the top's timing here is the layout tool's.
-- The top's mutant draw catches 25 of 30 over all modules on the mended
-  RTL, under the 85% bar (CI trial of commit b3e12fc); no case that
-  catches one of the five survivors has been written yet.
+  past their 640 ps bound. The sign-off timer has not judged this build
+  (its slack, electrical, routing and IR checks did not end), so the top's
+  timing here is the layout tool's.
+- The top's mutant draw catches 25 of 30 over all modules, under the 85%
+  bar (CI trial of commit b3e12fc), and the bench holds no case that
+  catches one of the five survivors.
 - The top's DRC, gate-level simulation and SDC, constraint, exception and
   clock audits did not run on the build of run r17; their last passes, and
   the port-register skew miss (43.8 ps at SS against 32), are from the
@@ -101,9 +99,9 @@ Open:
   ports into and out of `u_port3` against their 3,200 ps bound in
   functional mode, whose routes carry chains of about 50 small buffers,
   and by 281.3 ps on the recovery of the partitions' core reset
-  synchronizers from their release registers, which were placed beside the
-  buffer manager rather than beside the partitions (the synchronizers' own
-  stages take a late release).
+  synchronizers from their release registers, which the build of run r17
+  places beside the buffer manager rather than beside the partitions (the
+  synchronizers' own stages take a late release).
   Shift hold misses by 564.3 ps, since in shift the partitions' registers
   come late through their own scan clock trees. Functional hold passes.
 - The SRAM clock pins arrive 16 to 46 ps before the chip's mean register
@@ -120,7 +118,7 @@ Open:
   until the SPEF is read back, and the stage runs no slew repair after its
   last round of repair on the extracted wires (run r16).
 - The walker's discard queue repeats the logic of its granted queue, which
-  one module could serve; it was left as written to keep the placed
+  one module could serve; the two stay apart, which keeps the placed
   walkers of run r17.
 - Weaknesses found by probes and reading, which no run shows, are listed
   in `doc/verification.rst`.
@@ -160,7 +158,7 @@ commit since has changed the RTL, constraints or flow.
 | credit latency (freed block to south pins) | at most 6 cycles | 6, the second of two blocks freed in consecutive cycles included | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
 | core clock at SS, partition routed | 640 ps | +4.0 ps setup and +3.4 ps hold in the whole sign-off run; +4.8 ps by the layout tool after the ECO stage | met |
-| core clock at SS, top | 640 ps; placed within 32 ps | -0.6 ps placed, -104.9 ps after the tree, -385.1 ps globally routed (setup not repaired), -191.6 ps after the ECO stage by the layout tool; the sign-off timer's figures on this build are not in yet | open |
+| core clock at SS, top | 640 ps; placed within 32 ps | -0.6 ps placed, -104.9 ps after the tree, -385.1 ps globally routed (setup not repaired), -191.6 ps after the ECO stage by the layout tool; the sign-off timer has not judged this build | open |
 | partition cells | about 62,000 | 88,689 synthesized | over the plan, under the 124,000 ceiling |
 | top's own cells | about 36,000, ceiling 72,000 | 103,177 synthesized | open: over the ceiling, under the size check's 108,000 |
 | partition utilization | 68% routed | 68% (20,255 um2 in a 29,942 um2 core) | met |
@@ -174,7 +172,7 @@ commit since has changed the RTL, constraints or flow.
 | clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 559.9 ps, chip skew 86.5 ps (76.2 ps at FF), partition skew 24.4 ps, flat at SS | met |
 | port registers' clock arrival | within 30 ps of the mean (sign-off limit 32 ps) | partition 9.7 ps at SS (run r17); top not measured on this build, 43.8 ps at SS on the build of run r15 (run r16) | open at the top |
 | DRC | no marker beyond a stock block's | partition none, on 65 of 324 windows (run r17); top not run on this build, none on 720 of 3,600 windows of the build of run r15 (run r16) | met at the partition, not run on the top |
-| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.40% VDD and 0.36% VSS (run r17); top not yet judged on this build, 1.07% VDD and 1.13% VSS on the build of run r15 | met at the partition |
+| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.40% VDD and 0.36% VSS (run r17); top not judged on this build, 1.07% VDD and 1.13% VSS on the build of run r15 | met at the partition |
 | mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 15 of 20 (run r17); top 25 of 30, control passing (CI trial of commit b3e12fc) | open at the top |
 | coverage | 90% of lines and branches | partition 99.8% lines and 98.1% branches (run r17); the top's coverage check passes (run r17) | met |
 
