@@ -272,10 +272,11 @@ module ibuf_tb;
   longint       probe_update [PORTS];
   int           probe_stream [PORTS];
   bit           probe_done [PORTS];
-  bit           split_on = 1'b0;        // port 1 records its VL 0 updates and read beats
-  longint       split_update [$];
-  logic [11:0]  split_limit [$];
-  longint       split_beat [$];
+  bit           split_on = 1'b0;        // each port records its read beats and the updates of split_vl
+  int           split_vl [PORTS];
+  longint       split_update [PORTS][$];
+  logic [11:0]  split_limit [PORTS][$];
+  longint       split_beat [PORTS][$];
   bit           chain_on = 1'b0;
   int           chain_beats = 0;
   longint       chain_first = 0;
@@ -858,9 +859,9 @@ module ibuf_tb;
       fail($sformatf("port %0d VL %0d: FCCL %0d gives %0d blocks of credit over quota %0d",
                      port, vl, limit, credit, quota_bound[port][vl]));
     end
-    if (split_on && port == 1 && vl == 0) begin
-      split_update.push_back(cycle);
-      split_limit.push_back(limit);
+    if (split_on && vl == split_vl[port]) begin
+      split_update[port].push_back(cycle);
+      split_limit[port].push_back(limit);
     end
     seen_last[port][vl] = limit;
     seen_valid[port][vl] = 1'b1;
@@ -980,8 +981,8 @@ module ibuf_tb;
     if (window_on) begin
       window_out_beats++;
     end
-    if (split_on && port == 1) begin
-      split_beat.push_back(cycle);
+    if (split_on) begin
+      split_beat[port].push_back(cycle);
     end
     if (chain_on && port == 0) begin
       if (chain_beats == 0) begin
@@ -2034,40 +2035,68 @@ module ibuf_tb;
     split_end_credit();
   endtask
 
-  // A packet whose last two blocks are read in consecutive cycles, the last with one beat.
-  // Each block's update must leave within CREDIT_CYCLES of the decision to read its last beat.
+  // A good packet on the VL with an odd number of beats, at least three, so that its last two
+  // blocks are read in consecutive cycles.
+  function automatic int split_packet(input int vl);
+    packet_t packet;
+    for (int i = 0; i < int'(set_mem[1]); i++) begin
+      packet = packet_of(i);
+      if (packet.vl == 4'(vl) && packet.code == 3'(CODE_GOOD) && packet.beats >= 8'd3
+          && packet.beats % 2 == 1 && packet.beats <= 8'd15) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A packet whose last two blocks are read in consecutive cycles, the last with one beat, on
+  // every port at once and each port on a VL of its own. Each block's update must leave within
+  // CREDIT_CYCLES of the decision to read its last beat.
   task automatic split_end_credit();
-    int index;
-    logic [11:0] first_limit;
+    int index [PORTS];
+    logic [11:0] first_limit [PORTS];
     packet_t packet;
     int last_beat;
     int delay;
-    index = set_mem[2 + 2 * SET_SPLIT_END];
-    packet = packet_of(index);
-    first_limit = seen_last[1][0];
-    split_update.delete();
-    split_limit.delete();
-    split_beat.delete();
+    split_vl = '{6, 0, 3, 5};
+    for (int p = 0; p < PORTS; p++) begin
+      index[p] = p == 1 ? int'(set_mem[2 + 2 * SET_SPLIT_END]) : split_packet(split_vl[p]);
+      if (index[p] < 0) begin
+        fail($sformatf("no good packet of three or more beats, odd, on VL %0d in the test data",
+                       split_vl[p]));
+        return;
+      end
+      first_limit[p] = seen_last[p][split_vl[p]];
+      split_update[p].delete();
+      split_limit[p].delete();
+      split_beat[p].delete();
+    end
     split_on = 1'b1;
-    push_item(1, data_item(index));
+    for (int p = 0; p < PORTS; p++) begin
+      push_item(p, data_item(index[p]));
+    end
     wait_quiet();
     split_on = 1'b0;
-    if (split_beat.size() != int'(packet.beats)) begin
-      fail($sformatf("port 1: %0d beats of the %0d-beat packet read", split_beat.size(), packet.beats));
-      return;
-    end
-    for (int block = 1; block <= int'(packet.blocks); block++) begin
-      last_beat = 2 * block - 1 < int'(packet.beats) ? 2 * block - 1 : int'(packet.beats) - 1;
-      delay = -1;
-      for (int i = 0; i < split_update.size(); i++) begin
-        if (12'(split_limit[i] - first_limit) >= 12'(block)) begin
-          delay = int'(split_update[i] - split_beat[last_beat]) + READ_LEAD;
-          break;
-        end
+    for (int p = 0; p < PORTS; p++) begin
+      packet = packet_of(index[p]);
+      if (split_beat[p].size() != int'(packet.beats)) begin
+        fail($sformatf("port %0d: %0d beats of the %0d-beat packet read", p, split_beat[p].size(),
+                       packet.beats));
+        continue;
       end
-      if (delay < 0 || delay > CREDIT_CYCLES) begin
-        fail($sformatf("port 1 VL 0: update for block %0d of %0d sent %0d cycles after the read of its last beat was decided, expected at most %0d",
-                       block, packet.blocks, delay, CREDIT_CYCLES));
+      for (int block = 1; block <= int'(packet.blocks); block++) begin
+        last_beat = 2 * block - 1 < int'(packet.beats) ? 2 * block - 1 : int'(packet.beats) - 1;
+        delay = -1;
+        for (int i = 0; i < split_update[p].size(); i++) begin
+          if (12'(split_limit[p][i] - first_limit[p]) >= 12'(block)) begin
+            delay = int'(split_update[p][i] - split_beat[p][last_beat]) + READ_LEAD;
+            break;
+          end
+        end
+        if (delay < 0 || delay > CREDIT_CYCLES) begin
+          fail($sformatf("port %0d VL %0d: update for block %0d of %0d sent %0d cycles after the read of its last beat was decided, expected at most %0d",
+                         p, split_vl[p], block, packet.blocks, delay, CREDIT_CYCLES));
+        end
       end
     end
   endtask
