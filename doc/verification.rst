@@ -52,13 +52,16 @@ run                                 what it covers
                                     packet's last grant to its first read. Before the packets,
                                     VL 0 of port 0 is lowered to 22 while its credit is
                                     outstanding, so that raising VL 1 to 82 must answer ERROR
-                                    with QUOTA_CHARGE left at 1,664. After the rounds, port 1
-                                    receives a good packet of 274 bytes on VL 0 (five blocks,
-                                    the last of one beat), so that two blocks of one VL are
-                                    freed in consecutive cycles. The update of every block
-                                    must leave within 6 cycles of the decision to read its
-                                    last beat, which comes READ_LEAD (14) cycles before the
-                                    beat shows. Every link then restarts, and the ``one_vl``
+                                    with QUOTA_CHARGE left at 1,664. After the rounds, every
+                                    port at once receives a good packet whose last block has
+                                    one beat, so that two blocks of one VL are freed in
+                                    consecutive cycles: port 1 one of 274 bytes on VL 0 (five
+                                    blocks), and ports 0, 2 and 3 the first packet of 3 to 15
+                                    beats in the test data on VLs 6, 3 and 5 (six, two and
+                                    two blocks). The update of every block must leave within
+                                    6 cycles of the decision to read its last beat, which
+                                    comes READ_LEAD (14) cycles before the beat shows. Every
+                                    link then restarts, and the ``one_vl``
                                     part follows (below). Each part also runs alone, as
                                     ``+test=latency`` and ``+test=one_vl``
 ``one_vl`` part                     every port on VL 0 alone (quota 300, VLs 1 to 5 at 2),
