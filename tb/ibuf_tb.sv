@@ -41,6 +41,12 @@ module ibuf_tb;
   localparam int FLOOD_QUOTA = 64;        // VL 1 of every port in discard_flood
   localparam int FLOOD_HOLD_CYCLES = 300;  // grants held over the discards in fc_resync
   localparam int FLOOD_FILL_QUOTA [PORTS] = '{64, 64, 64, 64};   // VL 0 in discard_flood
+  localparam int PAIR_FILL_QUOTA = 256;   // VL 0 of ports 0 and 1 in paired_frees
+  localparam int PAIR_LOWERED = 4;        // VLs 4 to 7 of ports 0 and 1 give up their quota
+  localparam int PAIR_PACKETS = 4;        // one-beat packets of ports 0 and 1 in bank 9
+  // Port 1 sends its packets PAIR_LEAD cycles after port 0. At this lead both ports take their
+  // first block in cycles in which bank 9 is in their primary column.
+  localparam int PAIR_LEAD = 100;
   // Port 1 fills ahead of the others in collision. The exact lead decides which banks the ports
   // meet in, and at 311 cycles port 1 prefetches from region 2 and takes blocks next to port
   // 2's there, and port 3 reads bank 10.
@@ -3073,6 +3079,99 @@ module ibuf_tb;
     last_activity = cycle;
   endtask
 
+  // Ports 0 and 1 fill the odd banks of their own regions with VL 0, so that both take blocks
+  // of the odd columns in region 2. Port 2 first stores four one-beat packets with its grants
+  // held, and one of them takes the head of bank 9's list, block 0. Ports 0 and 1 then store
+  // PAIR_PACKETS one-beat packets each in bank 9 and are granted together, so that their
+  // walkers push two blocks of that bank in one cycle. Last, port 2 stores its other packets,
+  // which take the newest blocks of bank 9 again, and is granted. A block pushed twice or
+  // pushed in place of another would be handed out while port 2 still holds it.
+  task automatic paired_frees();
+    int start;
+
+    // QUOTAS
+    for (int p = 0; p < 2; p++) begin
+      for (int v = DATA_VLS - PAIR_LOWERED; v < DATA_VLS; v++) begin
+        reg_write(quota_addr(p, v), 0, 1'b0);
+      end
+      reg_write(quota_addr(p, 0), PAIR_FILL_QUOTA, 1'b0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      link_init(p);
+      set_hold(p, 1'b1);
+    end
+    wait_credit_valid();
+
+    // ODD BANKS OF REGIONS 0 AND 1
+    // Port 0 starts one cycle after the link start and port 1 one cycle after port 0. At the
+    // phases of the receive clocks in these cycles both are granted in the odd columns.
+    start = set_mem[2 + 2 * SET_BANK_FILL];
+    for (int p = 0; p < 2; p++) begin
+      core_step();
+      for (int i = 0; i < PAIR_FILL_QUOTA / int'(packet_of(start).blocks); i++) begin
+        push_item(p, data_item(start + 2 * i + p % 2));
+      end
+      idle_gap[p] = 0;
+    end
+    wait_quiet();
+    reg_expect(32'h0008, BLOCKS - 2 * PAIR_FILL_QUOTA, 32'hFFF);
+    hold_vl[0][0] = 1'b1;
+    hold_vl[1][0] = 1'b1;
+
+    // HEAD OF BANK 9 HELD BY PORT 2
+    start = set_mem[2 + 2 * SET_SINGLE_BURST];
+    for (int i = 0; i < PORTS; i++) begin
+      push_item(2, data_item(start + i));
+    end
+    wait_cycles(100);
+
+    // PORTS 0 AND 1 IN BANK 9, FREED TOGETHER
+    for (int i = 0; i < PAIR_PACKETS; i++) begin
+      push_item(0, data_item(start + i));
+    end
+    wait_cycles(PAIR_LEAD);
+    for (int i = 0; i < PAIR_PACKETS; i++) begin
+      push_item(1, data_item(start + i));
+    end
+    while (!tx_idle()) begin
+      core_step();
+    end
+    wait_cycles(QUIET_CYCLES);
+    set_hold(0, 1'b0);
+    set_hold(1, 1'b0);
+    wait_quiet();
+
+    // PORT 2 BACK IN BANK 9
+    for (int i = PORTS; i < BURST_QUOTA; i++) begin
+      push_item(2, data_item(start + i));
+    end
+    while (!tx_idle()) begin
+      core_step();
+    end
+    wait_cycles(QUIET_CYCLES);
+    set_hold(2, 1'b0);
+    set_hold(3, 1'b0);
+    wait_quiet();
+    release_vl0();
+
+    // DEFAULT QUOTAS AGAIN
+    // VL 0 still holds its credit with the peer, so the other VLs get their quota back only
+    // after a link restart.
+    for (int p = 0; p < 2; p++) begin
+      reg_write(quota_addr(p, 0), QUOTA_DEFAULT, 1'b0);
+    end
+    restart_links();
+    for (int p = 0; p < 2; p++) begin
+      for (int v = DATA_VLS - PAIR_LOWERED; v < DATA_VLS; v++) begin
+        reg_write(quota_addr(p, v), QUOTA_DEFAULT, 1'b0);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      link_init(p);
+    end
+    wait_credit_valid();
+  endtask
+
   // Every port sends the same packets on VL 1 from the same core cycle on.
   task automatic burst_all(input int set, input int repeats = 1);
     int start;
@@ -3120,7 +3219,7 @@ module ibuf_tb;
     join_none
     power_on(test_name == "resets" ? 16 : 20);
     $asserton;
-    if (test_name != "one_vl" && test_name != "arbitration"
+    if (test_name != "one_vl" && test_name != "latency" && test_name != "arbitration"
         && test_name != "errors" && test_name != "fc_resync" && test_name != "quota"
         && test_name != "collision" && test_name != "few_banks" && test_name != "odd_banks"
         && test_name != "discard_flood") begin
@@ -3133,6 +3232,7 @@ module ibuf_tb;
     case (test_name)
       "workload": test_workload();
       "latency": begin
+        paired_frees();
         test_latency();
         if ($test$plusargs("one_vl")) begin
           restart_links();
