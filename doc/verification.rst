@@ -45,7 +45,19 @@ run                                 what it covers
                                     short packets with an idle rx cycle between the two beats
                                     of every block while grants flow, and each port must have
                                     sent at least 50 such gaps
-``+test=latency +one_vl``           one packet at a time on each port on an idle block, four
+``+test=latency +one_vl``           first two pushes to one free list in one cycle. VL 0 of
+                                    ports 0 and 1 (quota 256, VLs 4 to 7 at 0) fills the odd
+                                    banks of their regions, and port 2 stores four one-beat
+                                    packets with its grants held, one of them in block 0 of
+                                    bank 9. Ports 0 and 1 then store four one-beat packets
+                                    each in bank 9, port 1 100 cycles after port 0, and are
+                                    granted together, so that their walkers push two blocks
+                                    of bank 9 in one cycle. Port 2 stores 28 more packets,
+                                    which take the newest blocks of bank 9, and is granted
+                                    last. A block returned twice or in place of another is
+                                    handed out while port 2 still holds it, and shows in port
+                                    2's data. After a link restart at the default quotas, one
+                                    packet at a time on each port on an idle block, four
                                     rounds over the VLs, each grant given at once. Prints
                                     ``FIGURE credit_cycles`` (target at most 6) and ``FIGURE
                                     stream_cycles``. It also takes the shortest path from a
