@@ -303,11 +303,11 @@ accesses and idle time short:
 * The quiet point (40 cycles, above) covers the longest silent stretch
   inside a run, from a grant to its first read beat (22 cycles).
 
-The twelve runs take about 75,700 cycles. In the sign-off command's bench
-check at a load near 8 they took 65 s (run r17,
-``runs/r17_fault_round.rst``). Scaled by cycles from the 33.5 s that the
+The twelve runs take about 78,200 cycles. In the sign-off command's bench
+check, beside the top's other checks, they took 76 s (run r18,
+``runs/r18_layout_round.rst``). Scaled by cycles from the 33.5 s that the
 bench check gave for the eleven runs of run r14 on a quiet machine
-(``runs/r14_routed_repair.rst``, Bench time), they take about 42 s, over
+(``runs/r14_routed_repair.rst``, Bench time), they take about 43 s, over
 the 40 s budget. The seconds of a run vary by a fifth from one reading to
 the next under load, so cycle counts are the better measure.
 
@@ -433,8 +433,7 @@ No run makes them happen, so they stand as risks, not as results:
 * The bench does not fail a packet whose start beat is sampled before the
   sixth ``rx_clk`` edge after the ports leave reset and that is then
   delivered, although the specification drops it (doc/spec.rst, Resets).
-  That stricter check is not in the bench, which stays as run r17 signed
-  it off. Such a check must time the ports' release from the 133rd
+  That stricter check is not in the bench. Such a check must time the ports' release from the 133rd
   ``core_clk`` edge after ``core_rst_n`` rises, which can come up to one
   core period before the bench's ready point of 133 core periods.
 * The mutants check reads the RTL without its assertions, so a mutant that
@@ -471,12 +470,10 @@ the RTL.
 ==================================  ======================  ======================
 figure (bar)                        ``ibuf_port``           ``ibuf_top``
 ==================================  ======================  ======================
-mutants caught, all modules (85%)   27 of 30 (run r17)      25 of 30 (CI trial of
-                                                            commit b3e12fc)
-mutants caught, control (70%)       15 of 20 (run r17)      passes (CI trial of
-                                                            commit b3e12fc)
-lines covered (90%)                 99.8% (run r17)         passes (run r17)
-branches covered (90%)              98.1% (run r17)         passes (run r17)
+mutants caught, all modules (85%)   27 of 30 (run r17)      27 of 30 (run r18)
+mutants caught, control (70%)       15 of 20 (run r17)      15 of 20 (run r18)
+lines covered (90%)                 99.8% (run r17)         passes (run r18)
+branches covered (90%)              98.1% (run r17)         passes (run r18)
 ==================================  ======================  ======================
 
 Several catches come from where blocks are placed rather than from checks of
@@ -642,24 +639,22 @@ holds no sharper case for these five.
 Top draw
 ^^^^^^^^
 
-The top's draw in the CI trial of commit b3e12fc
-(``runs/r17_fault_round.rst``) is under the 85% bar over all modules, with
-five survivors:
+The top's draw catches 27 of 30 over all modules and 15 of 20 in control
+logic (run r18). Three survive:
 
-* a constant of the credit unit's room adder in ``u_port0``
-  (``rtl/ibuf_credit.sv`` line 67),
 * bit 5 of the arbiter's candidate match in ``u_port3``
-  (``rtl/ibuf_vl_arbiter.sv`` line 238),
-* an address bit of a link bank's last free entry
-  (``rtl/ibuf_link_bank.sv`` line 231),
-* a free-list push lane of bank 9 (``rtl/ibuf_bufmgr.sv`` line 437),
+  (``rtl/ibuf_vl_arbiter.sv`` line 238). It only acts when high-table entry
+  4 holds VL 5 while the low table serves VL 5's last descriptor, and then
+  adds one idle cycle to the head requests without changing their order.
+  The specification sets no minimum request rate.
+* an address bit of bank 11's last free entry (``rtl/ibuf_link_bank.sv``
+  line 231). It picks the wrong write-queue slot only when a link read
+  lands on the edge of the write, which the whole list reaches once, in
+  bank 4.
 * the receive side's copy of the core reset in ``u_port2`` never reset
   (``rtl/ibuf_reset_sync.sv`` line 10). Its input still falls with the
-  reset, so the copy follows one ``rx_clk`` edge late, and only a beat on
-  that edge could show it.
-
-The bench holds no case that catches one of the five, and
-``signoff/pending`` lists the miss.
+  reset, so the copy follows one ``rx_clk`` edge late, and everything it
+  clears is cleared again on the later edges of the 16-cycle reset.
 
 Checks on the layout
 --------------------
@@ -857,17 +852,16 @@ Results on routed netlists
 ===========  =============  ===================================================
 check        level          result
 ===========  =============  ===================================================
-scan shift   both           pass (run r17)
-reset check  both           pass (run r17)
-flat timing  chip           fail, as ``signoff/pending`` lists (run r17)
+scan shift   both           pass (run r18)
+reset check  both           pass (run r18)
+flat timing  chip           fail, as ``signoff/pending`` lists (run r18)
 clocks       chip           fail at both corners, as ``signoff/pending`` lists
-                            (run r17)
+                            (run r18)
 IR share     both           pass (run r15, ``runs/r15_route_closing.rst``)
 ===========  =============  ===================================================
 
-The figures of run r17 are in its record (``runs/r17_fault_round.rst``, The
-project's own checks). The IR share needs the top's ``ir`` check, which has
-not reported on the build of run r17.
+The figures of run r18 are in its record (``runs/r18_layout_round.rst``,
+Flat timing).
 
 Murphi models
 -------------

@@ -79,3 +79,8 @@ r17,ibuf_top,tree,7c20f39,-104.9,-19681.2,-18.3,,,,208143,r17_fault_round.rst
 r17,ibuf_top,global route,7c20f39,-385.1,-558959.2,-1.6,,,,209266,r17_fault_round.rst
 r17,ibuf_top,route,7c20f39,-379.0,-392824.8,4.1,,1414,,209266,r17_fault_round.rst
 r17,ibuf_top,eco,7c20f39,-191.6,-65779.7,0.8,,0,,212594,r17_fault_round.rst
+r18,ibuf_top,place,22866ff,-23.8,-1696.4,,,,103013,206301,r18_layout_round.rst
+r18,ibuf_top,tree,22866ff,-96.7,-19976.2,3.4,,,,207825,r18_layout_round.rst
+r18,ibuf_top,global route,22866ff,-430.3,-490025.4,-3.4,,,,208882,r18_layout_round.rst
+r18,ibuf_top,route,22866ff,-402.5,-402553.6,3.2,,1831,,208882,r18_layout_round.rst
+r18,ibuf_top,eco,22866ff,-105.3,-78756.7,4.1,,0,,213236,r18_layout_round.rst
