@@ -36,7 +36,11 @@ and a 10 um strip under the north edge are left out of the placement fences.
 The fences shape global placement only and are lifted before repair. Region
 ``r`` is the part of the write channel, macro row and north band above
 partition ``r``, and it holds banks ``4r`` to ``4r+3``. The AHB slave takes
-the west end of all three bands, up to region 0.
+the west end of all three bands, up to region 0. Each partition's release
+register and the test mode's mux behind it stand in the 4 um strip at the
+partition's ``core_rst_n`` pin, held there through global placement, since
+their path to the partition is bounded by one core period and the ready
+flag that feeds them has the whole period to cross from the centre.
 
 Partition outline
 -----------------
@@ -291,6 +295,16 @@ builder balances with the partitions' ``scan_clk`` pins about 150 ps out,
 and put straight on the pin's net. In shift the top's registers then arrive
 within about 20 ps of their functional arrival, where they came 120 ps
 after the partitions' and missed hold on the write buses (run r13).
+
+The ``hclk`` mux stands at the ``hclk`` pin on the west edge, and the tree
+builder balances its scan input with the partitions' ``scan_clk`` pins by a
+chain of buffers, which in shift would bring the AHB slave's ``hclk``
+registers a quarter period or more after its ``core_clk`` registers. Hold
+repair would then pad the slave's crossings, which functional mode bounds
+at 640 ps. The tree stage therefore taps the mux's scan input from the net
+of that chain that brings the ``hclk`` registers nearest the slave's other
+registers, and removes the rest of the chain (``flow/scan_clock.tcl``; 517
+ps against 526 ps at SS after the tree, run r18).
 
 The trees are built from SLVT buffers:
 
