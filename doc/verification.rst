@@ -857,7 +857,8 @@ reset check  both           pass (run r18)
 flat timing  chip           fail, as ``signoff/pending`` lists (run r18)
 clocks       chip           fail at both corners, as ``signoff/pending`` lists
                             (run r18)
-IR share     both           pass (run r15, ``runs/r15_route_closing.rst``)
+IR share     both           pass (run r15, ``runs/r15_route_closing.rst``); not
+                            run on the build of run r18
 ===========  =============  ===================================================
 
 The figures of run r18 are in its record (``runs/r18_layout_round.rst``,

@@ -11,7 +11,7 @@ port partitions (`ibuf_port`) under a top (`ibuf_top`).
 
 ![Placed top level](doc/layout.png)
 
-*The placed top level of run r17 (commit 7c20f39), drawn by `make
+*The placed top level of run r18 (commit 22866ff), drawn by `make
 picture` (cells and macros, no nets): the partitions along the south edge,
 the write channel above them, the data banks in the macro row with the link
 SRAM cluster at the centre, standing on the write channel with the buffer
@@ -21,133 +21,131 @@ the north band.*
 ## Status
 
 The design is **not signed off**. The partition `ibuf_port` passes its
-whole sign-off run (**SIGNOFF PASS**, run r17); the top does not. The RTL
-is the one frozen at commit 3967c03 with the fixes for the seven faults of
-run r17. The die outline is 1,198.48 x 299.62 um (359,089 um2), 4:1 with
-its long edges east and west (derived in `doc/floorplan.rst`). Both levels
-go through routing and the ECO stage to GDS in every build, with no router
+whole sign-off run (**SIGNOFF PASS**); the top does not. The RTL is the
+one frozen at commit 3967c03 with the fixes for the seven faults of run
+r17. The die outline is 1,198.48 x 299.62 um (359,089 um2), 4:1 with its
+long edges east and west (derived in `doc/floorplan.rst`). Both levels go
+through routing and the ECO stage to GDS in every build, with no router
 violation left, are extracted, and have their hand-off views written. The
 top does not meet 640 ps at SS after routing. Every open item stands in
-`signoff/pending` with its reason. The figures of the lists below come from
-run r17 (`runs/r17_fault_round.rst`) unless another run or a trial is
-named.
+`signoff/pending` with its reason. The figures below come from run r18
+(`runs/r18_layout_round.rst`): the layout of commit 22866ff at eight
+threads, signed off at commit b9a2867, which changes only the bench,
+documents and the pending list. The partition of that build is byte for
+byte that of run r17 (`runs/r17_fault_round.rst`).
 
 Closed in this state:
 
-- The bench holds a check for each of the seven faults of run r17, and
-  the RTL passes all of them: the ports stay in reset until the free
-  lists are built, so no beat is taken and no credit given before a block
-  can be; a read that `core_rst_n` meets ends with ERROR or its own value;
-  HIGH_LIMIT 0 serves one high packet between low opportunities; the
-  second of two blocks freed in consecutive cycles gets its credit within
-  6 cycles; QUOTA_CHARGE counts each commit once; discards are walked
-  apart from granted packets, whatever the crossbar does with its grants;
-  and packets within credit are stored with the free blocks in any four
-  banks. Every default run passes, `odd_banks` and `discard_flood` among
-  them.
+- Each partition's release register stands beside its `core_rst_n` pin,
+  and its path to the partition's core reset synchronizers meets the
+  one-period bound in flat timing (+20.6 ps at SS).
+- The AHB slave's crossings between `hclk` and `core_clk` meet their
+  640 ps bound in flat timing (+92.6 ps from `hclk`, +289.5 ps from
+  `core_clk`). In shift the slave's `hclk` registers are clocked within
+  9 ps of its `core_clk` registers (after the tree, at SS), so hold
+  repair no longer pads the crossings.
+- The scan ports meet their 3,200 ps functional bound in flat timing
+  (+1,010.6 ps on `scan_in`, +442.3 ps on `scan_out`), which the flow's
+  own mode now applies too.
+- The bench holds a check for each of the seven faults of run r17, and the
+  RTL passes all of them. Every default run passes.
+- The top's mutant draw catches 27 of 30 over all modules and 15 of 20 in
+  control logic, with the split-end credit check on all four ports and two
+  pushes to one free list in a cycle in the `latency` run.
 - The bench forgives no packet after a core reset beyond the documented
   ready point (133 core cycles, then seven `rx_clk` edges).
 - `make handoff`, part of `make layout`, writes both levels' hand-off
   views: GDS, LEF, Liberty at SS, TT and FF, the netlist with power pins,
-  SPEF at the slow and fast corners, and the SDC of both modes.
-- The partitions' timing views are written from the extracted wires, and
-  the chip's core_clk skew is 86.5 ps at SS against 120.
-- CI runs the coverage check at both levels. A CI trial of commit b3e12fc
-  from a fresh clone with an empty HOME passed 11 of its 12 steps in 113
-  minutes on a busy machine, and reproduced the top's DEF byte for byte;
-  its mutants step failed on the top's draw, which `signoff/pending`
-  lists.
-- The top's RTL-check exception names only the three scheduler registers
-  that its reason covers, and the check passes on the rest.
+  SPEF at the slow and fast corners, and the SDC of both modes. The
+  partitions' timing views come from the extracted wires, one session a
+  corner.
 - The partition's whole sign-off run passes every check in both modes:
   setup +4.0 ps and hold +3.4 ps by the sign-off timer, DRC on its sampled
   windows, routing, IR (0.40% on VDD, 0.36% on VSS), the SDC, constraint,
   exception and clock audits, and mutants at 27 of 30 and 15 of 20 in
-  control logic (run r17). Its figures, the bench's among them, are in
-  `runs/signoff.csv`.
-- The partition's setup repair may rebuild logic from its cones at a price
-  of 20, as the top's does. The partition places at +11.7 ps and ends the
-  ECO stage at +4.8 ps.
-- The top places within its 32 ps bound (-0.6 ps), and meets hold after
+  control logic. Its figures are in `runs/signoff.csv`.
+- The top places within its 32 ps bound (-23.8 ps) and meets hold after
   the ECO stage.
-- At the top, the sign-off command's lock, size, design, structure,
-  bench, coverage, equivalence, crossing, RTL and LVS checks pass on the
-  build of run r17, the release registers and the slave's answer among
-  the crossings.
+- At the top, the sign-off command's lock, size, design, structure, bench,
+  coverage, equivalence, gate-level simulation, mutant, RTL, LVS, power,
+  crossing and DRC checks pass (DRC on 720 of the die's 3,600 windows).
 - Equivalence with the RTL proved for both levels' last netlists; scan
   shift through every chain and the four-state reset check pass at both
-  levels on the build of run r17.
+  levels.
+- A CI trial of commit b3e12fc from a fresh clone with an empty HOME
+  reproduced the top's DEF byte for byte (run r17).
 
 Open:
 
-- Timing at the top: -191.6 ps after the ECO stage by the layout tool, on
-  the read crossbar's valid-to-data hop (424 ps of buffers over 452 um),
-  then the walkers' link read addresses and the allocator (-100 to -131
-  ps), which placed with slack. Hold repair in the flow's shift mode
-  lengthens two paths of the AHB slave's crossing to hclk by about 400 ps,
-  past their 640 ps bound. The sign-off timer has not judged this build
-  (its slack, electrical, routing and IR checks did not end), so the top's
-  timing here is the layout tool's.
-- The top's mutant draw catches 25 of 30 over all modules, under the 85%
-  bar (CI trial of commit b3e12fc), and the bench holds no case that
-  catches one of the five survivors.
-- The top's DRC, gate-level simulation and SDC, constraint, exception and
-  clock audits did not run on the build of run r17; their last passes, and
-  the port-register skew miss (43.8 ps at SS against 32), are from the
-  build of run r15 (runs r15 and r16).
-- Flat timing of the chip misses functional setup by 730.1 ps on scan
-  ports into and out of `u_port3` against their 3,200 ps bound in
-  functional mode, whose routes carry chains of about 50 small buffers,
-  and by 281.3 ps on the recovery of the partitions' core reset
-  synchronizers from their release registers, which the build of run r17
-  places beside the buffer manager rather than beside the partitions (the
-  synchronizers' own stages take a late release).
-  Shift hold misses by 564.3 ps, since in shift the partitions' registers
-  come late through their own scan clock trees. Functional hold passes.
-- The SRAM clock pins arrive 16 to 46 ps before the chip's mean register
-  arrival against the plan's 60 +/- 15 ps, and hold buffers take 8.06% of
+- Timing at the top: -96.6 ps at SS by the sign-off timer, on 1,964 of
+  62,156 setup endpoints (-105.3 ps after the ECO stage by the layout
+  tool). The worst paths run from bank 8's free-list refill and the
+  walkers' block requests to other banks' free lists and the link SRAMs'
+  read addresses, and through the read crossbar's valid-to-data hop. At TT
+  setup passes (+56.0 ps), and hold passes at every corner in both modes.
+- Static IR drop at the top: 1.58% on VSS against 1.2%, at a clock buffer
+  in the first row above the macro row (x = 433 um); VDD reads 1.07%.
+- The top's SDC, constraint, exception and clock audits did not end on
+  this build. The sign-off command runs them after its six timing
+  sessions, one mode at a time for about 85 minutes each, and the session
+  closed during the shift audit. Their last results are from the build of
+  run r15 (run r16): each passed but the port registers' clock spread
+  (43.8 ps at SS against 32).
+- Flat timing misses functional setup on the link inputs by up to 194.6 ps
+  (all four ports). Each input crosses about 450 ps of hold buffers at the
+  top, which the top's own timing asks for because the partitions' views
+  hide the receive registers and the constraints count the 30 ps hold
+  budget from the `rx_clk` pin. Flat timing counts the budgets from the
+  mean register arrival and finds the buffers too long. Shift hold misses
+  by 572.7 ps, since in shift the partitions' registers come late through
+  their own scan clock trees. Functional hold passes.
+- The SRAM clock pins arrive 9 to 45 ps before the chip's mean register
+  arrival against the plan's 60 +/- 15 ps, and hold buffers take 8.30% of
   the top's cell area against 7%.
-- The bench's twelve runs took 65 to 70 s in the sign-off command's bench
-  check on the busy machine of run r17, against the 40 s budget; scaled by
-  cycles from the quiet run r14 they take about 42 s.
+- The bench's twelve runs took 76 s in the sign-off command's bench check,
+  against the 40 s budget.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
-- The top's own cells (103,177 synthesized) are over the plan's 72,000
+- The top's own cells (103,013 synthesized) are over the plan's 72,000
   ceiling, under the size check's 108,000.
 - In the ECO stage the first repair and the slew repair work on estimates,
   since the layout tool keeps timing on its estimates after an extraction
   until the SPEF is read back, and the stage runs no slew repair after its
-  last round of repair on the extracted wires (run r16).
+  last round of repair on the extracted wires.
 - The walker's discard queue repeats the logic of its granted queue, which
-  one module could serve; the two stay apart, which keeps the placed
-  walkers of run r17.
+  one module could serve.
 - Weaknesses found by probes and reading, which no run shows, are listed
   in `doc/verification.rst`.
 
-The sign-off command on the routed partition of run r17 (whole run) and
-on the routed top of run r17 (the checks that ended), excerpts
-(`runs/r17_fault_round.rst` has more):
+The sign-off command on the routed partition and top of run r18, excerpts
+(`runs/r18_layout_round.rst` has more):
 
 ```
-ibuf_port, whole run, -j 5:
+ibuf_port, whole run, -j 6:
 PASS  slack        36 of 36 items passed
-PASS  mutants      all 90 % (at least 85), 27 of 30 caught;
-                   control 75 % (at least 70), 15 of 20 caught
 PASS  ir           drop/VDD 0.404 %, drop/VSS 0.360 % (at most 0.8)
 PASS  drc          the deck ran on 65 of the die's 324 windows
-SIGNOFF PASS ibuf_port: 26 passed
+SIGNOFF PASS ibuf_port: 27 passed
+ibuf_port, --only bench,coverage,gatesim,mutants, commit b9a2867:
+PASS  mutants      all 90 % (at least 85), 27 of 30 caught;
+                   control 75 % (at least 70), 15 of 20 caught
 
-ibuf_top, --only runs:
-PASS  lock, size, design, structure, bench, coverage, equiv
-PASS  crossings    9 of 9 items passed
-PASS  rtl          7 of 7 items passed
-PASS  lvs          7 of 7 items passed
-FAIL  mutants      all 83.333 % (at least 85), 25 of 30 caught
-                   (CI trial of commit b3e12fc; listed in signoff/pending)
+ibuf_top, whole run, -j 10 (the four audits did not end):
+PASS  lock, size, design, structure, bench, coverage, equiv, gatesim
+PASS  mutants      all 90 % (at least 85), 27 of 30 caught;
+                   control 75 % (at least 70), 15 of 20 caught
+PASS  rtl, lvs, power, crossings, placement, grid, parasitics, corners
+PASS  drc          the deck ran on 720 of the die's 3600 windows
+FAIL  electrical   13 of 14 items passed: the one failure is the stale
+                   pending row ibuf_top:electrical, since removed
+OPEN  slack        fail setup/func/SS: -0.096635 ns, 1964 of 62156
+                   endpoints miss
+FAIL  ir           fail drop/VSS: 1.5791 % (at most 1.2) at
+                   clkbuf_9_5__f__14218_ (432.918, 246.78)
 ```
 
-Figures below come from run r17: the build of both levels at commit
-7c20f39 (eight threads, as in CI), except where a run record is named. No
-commit since has changed the RTL, constraints or flow.
+Figures below come from run r18 (`runs/r18_layout_round.rst`) unless
+another run is named. The partition's figures are those of its build,
+byte for byte that of run r17.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -155,26 +153,26 @@ commit since has changed the RTL, constraints or flow.
 | output rate, workload run | 1,600 Gb/s | 1,561.4 Gb/s | open |
 | one VL of one-block packets | line rate | 1,600.0 Gb/s | met |
 | 60 two-beat packets queued on one VL, one port | line rate, 400 Gb/s | 400.0 Gb/s | met |
-| credit latency (freed block to south pins) | at most 6 cycles | 6, the second of two blocks freed in consecutive cycles included | met |
+| credit latency (freed block to south pins) | at most 6 cycles | 6, the second of two blocks freed in consecutive cycles included, on all four ports | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
 | core clock at SS, partition routed | 640 ps | +4.0 ps setup and +3.4 ps hold in the whole sign-off run; +4.8 ps by the layout tool after the ECO stage | met |
-| core clock at SS, top | 640 ps; placed within 32 ps | -0.6 ps placed, -104.9 ps after the tree, -385.1 ps globally routed (setup not repaired), -191.6 ps after the ECO stage by the layout tool; the sign-off timer has not judged this build | open |
+| core clock at SS, top | 640 ps; placed within 32 ps | -23.8 ps placed, -96.7 ps after the tree, -430.3 ps globally routed (setup not repaired), -105.3 ps after the ECO stage by the layout tool; the sign-off timer reads -96.6 ps at SS on 1,964 of 62,156 endpoints, and +56.0 ps at TT | open |
 | partition cells | about 62,000 | 88,689 synthesized | over the plan, under the 124,000 ceiling |
-| top's own cells | about 36,000, ceiling 72,000 | 103,177 synthesized | open: over the ceiling, under the size check's 108,000 |
+| top's own cells | about 36,000, ceiling 72,000 | 103,013 synthesized | open: over the ceiling, under the size check's 108,000 |
 | partition utilization | 68% routed | 68% (20,255 um2 in a 29,942 um2 core) | met |
 | channels between partitions | at most 12 um | 10 um | met |
 | outline | 4:1, long edges east-west | 1,198.48 x 299.62 um, 359,089 um2 | met, frozen |
-| SLVT share | at most 32% | 14.1% partition and 28.1% top, placed | met |
-| hold buffers | under 7% of cell area | 1.70% partition, 8.06% top, routed | open at the top |
+| SLVT share | at most 32% | 14.1% partition and 26.8% top, placed | met |
+| hold buffers | under 7% of cell area | 1.70% partition, 8.30% top, routed | open at the top |
 | scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one on the routed netlists | met |
-| top's detailed route | no violation | 1,414 router violations after the route stage, none after the ECO stage's reroutes and rounds | met |
-| SRAM clock plan | -60 ps at SS, within 15 ps | -45.6 to -16.1 ps (data SRAMs), -38.9 to -22.5 ps (link SRAMs) against the chip's mean, flat at SS | open |
-| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 559.9 ps, chip skew 86.5 ps (76.2 ps at FF), partition skew 24.4 ps, flat at SS | met |
-| port registers' clock arrival | within 30 ps of the mean (sign-off limit 32 ps) | partition 9.7 ps at SS (run r17); top not measured on this build, 43.8 ps at SS on the build of run r15 (run r16) | open at the top |
-| DRC | no marker beyond a stock block's | partition none, on 65 of 324 windows (run r17); top not run on this build, none on 720 of 3,600 windows of the build of run r15 (run r16) | met at the partition, not run on the top |
-| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.40% VDD and 0.36% VSS (run r17); top not judged on this build, 1.07% VDD and 1.13% VSS on the build of run r15 | met at the partition |
-| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 15 of 20 (run r17); top 25 of 30, control passing (CI trial of commit b3e12fc) | open at the top |
-| coverage | 90% of lines and branches | partition 99.8% lines and 98.1% branches (run r17); the top's coverage check passes (run r17) | met |
+| top's detailed route | no violation | 1,831 router violations after the route stage, none after the ECO stage's reroutes and rounds | met |
+| SRAM clock plan | -60 ps at SS, within 15 ps | -44.9 to -17.8 ps (data SRAMs), -30.9 to -8.9 ps (link SRAMs) against the chip's mean, flat at SS | open |
+| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 590.7 ps, chip skew 112.8 ps (94.5 ps at FF), partition skew 24.4 ps, flat at SS | met |
+| port registers' clock arrival | within 30 ps of the mean (sign-off limit 32 ps) | partition 9.7 ps at SS; top not measured on this build (its clock audit did not end), 43.8 ps at SS on the build of run r15 (run r16) | open at the top |
+| DRC | no marker beyond a stock block's | none at either level, on 65 of 324 windows of the partition and 720 of 3,600 of the top | met |
+| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.40% VDD and 0.36% VSS; top 1.07% VDD and 1.58% VSS | open at the top |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 15 of 20 at each level | met |
+| coverage | 90% of lines and branches | partition 99.8% lines and 98.1% branches; the top's coverage check passes | met |
 
 Figures that rest on the SRAMs' timing are estimates, since their Liberty
 views are typical only.
