@@ -209,7 +209,10 @@ about 85 minutes, after them. The shift audit started 3 h 28 min into the
 run, so the two would have ended about 6 h 20 min in, and the run was
 stopped during the shift audit to close the session. The SDC, constraint,
 exception and clock audits therefore did not end on this build; their last
-results are those of run r16 on the build of run r15. The project's IR
+results are those of run r16 on the build of run r15. The routing, levels
+and goals checks had not reported by then either. A separate run of those
+three (``--only routing,levels,goals -j 3``) was still in its routing check
+after 30 minutes, with 16 GB in use, and was stopped too. The project's IR
 share check, which reads the top's IR result, was not run on this build.
 
 Not done

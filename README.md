@@ -87,8 +87,10 @@ Open:
   in the first row above the macro row (x = 433 um); VDD reads 1.07%.
 - The top's SDC, constraint, exception and clock audits did not end on
   this build. The sign-off command runs them after its six timing
-  sessions, one mode at a time for about 85 minutes each, and the session
-  closed during the shift audit. Their last results are from the build of
+  sessions, one mode at a time for about 85 minutes each, and the run was
+  stopped during the shift audit to close the session. Its routing, levels
+  and goals checks had not reported by then either, and a separate run of
+  those three was stopped in its routing check. Their last results are from the build of
   run r15 (run r16): each passed but the port registers' clock spread
   (43.8 ps at SS against 32).
 - Flat timing misses functional setup on the link inputs by up to 194.6 ps
@@ -129,7 +131,8 @@ ibuf_port, --only bench,coverage,gatesim,mutants, commit b9a2867:
 PASS  mutants      all 90 % (at least 85), 27 of 30 caught;
                    control 75 % (at least 70), 15 of 20 caught
 
-ibuf_top, whole run, -j 10 (the four audits did not end):
+ibuf_top, whole run, -j 10 (stopped in its audits; routing, levels
+and goals had not reported):
 PASS  lock, size, design, structure, bench, coverage, equiv, gatesim
 PASS  mutants      all 90 % (at least 85), 27 of 30 caught;
                    control 75 % (at least 70), 15 of 20 caught
