@@ -87,7 +87,7 @@ build/$(1)/4_scan.odb: build/$(1)/scan.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/scan.tcl,build/$(1)/scan.log)
 
 build/$(1)/place.sha: build/$(1)/4_scan.odb FORCE
-	$$(call stamp,$$@,build/$(1)/4_scan.odb flow/place.tcl flow/regions.tcl $(call flow_common,$(1)))
+	$$(call stamp,$$@,build/$(1)/4_scan.odb flow/place.tcl flow/regions.tcl flow/scan_mux.tcl $(call flow_common,$(1)))
 
 build/$(1)/5_place.odb: build/$(1)/place.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/place.tcl,build/$(1)/place.log)
@@ -95,7 +95,7 @@ build/$(1)/5_place.odb: build/$(1)/place.sha
 build/$(1)/placed.def build/$(1)/placed.v: build/$(1)/5_place.odb
 
 build/$(1)/cts.sha: build/$(1)/5_place.odb $(4) FORCE
-	$$(call stamp,$$@,build/$(1)/5_place.odb $(4) flow/cts.tcl flow/sram_clock.tcl flow/scan_clock.tcl flow/port_buffers.tcl flow/corners.tcl tools/pnr_hooks.tcl $(call flow_common,$(1)))
+	$$(call stamp,$$@,build/$(1)/5_place.odb $(4) flow/cts.tcl flow/scan_mux.tcl flow/sram_clock.tcl flow/scan_clock.tcl flow/port_buffers.tcl flow/corners.tcl tools/pnr_hooks.tcl $(call flow_common,$(1)))
 
 build/$(1)/6_cts.odb: build/$(1)/cts.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/cts.tcl,build/$(1)/cts.log)
