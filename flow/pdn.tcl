@@ -95,11 +95,52 @@ proc unfed_row_stretches {max_gap} {
   return $stretches
 }
 
+# A blockage stops short of the taps and end caps that already stand in it,
+# which placement checks would otherwise fail.
+proc without_fixed_cells {stretches} {
+  global block
+  set rows {}
+  foreach stretch $stretches {
+    dict set rows [lindex $stretch 1] 1
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [dict exists $rows [$box yMin]]} {
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set pieces {}
+  foreach stretch $stretches {
+    lassign $stretch x0 y0 x1 y1
+    set cuts {}
+    if {[dict exists $fixed $y0]} {
+      set cuts [lsort -integer -index 0 [dict get $fixed $y0]]
+    }
+    set from $x0
+    foreach cut $cuts {
+      lassign $cut left right
+      if {$right <= $from || $left >= $x1} {
+        continue
+      }
+      if {$left > $from} {
+        lappend pieces [list $from $y0 $left $y1]
+      }
+      set from [expr {max($from, $right)}]
+    }
+    if {$from < $x1} {
+      lappend pieces [list $from $y0 $x1 $y1]
+    }
+  }
+  return $pieces
+}
+
 set block [ord::get_db_block]
 set stretches [unfed_row_stretches [expr {2 * $strap_pitch_m5}]]
-foreach stretch $stretches {
-  odb::dbBlockage_create $block {*}$stretch
+set pieces [without_fixed_cells $stretches]
+foreach piece $pieces {
+  odb::dbBlockage_create $block {*}$piece
 }
-puts "pdn: placement blocked on [llength $stretches] row stretches whose rail no strap feeds"
+puts "pdn: placement blocked on [llength $stretches] row stretches whose rail no strap feeds, in [llength $pieces] pieces between taps"
 
 write_db $build/3_pdn.odb
