@@ -383,11 +383,7 @@ otherwise give them a separate macro tree. They then get a tree of their own
   planned, since the tree's steps are 30 to 40 ps apart.
 * ``BUFx2`` delay cells in front of the root, about 16 ps each and at most
   eight, are then added until the SRAMs' mean arrival is within 5 ps of the
-  stage's aim. A cell that takes them further away comes out again.
-* The stage times placed wires, and the routed, extracted SRAMs came about
-  30 ps later against the mean register arrival than it had placed them
-  (runs r17 and r18). It therefore aims 30 ps earlier than the plan
-  (``sram_clock_routed_drift``).
+  plan. A cell that takes them further away comes out again.
 * The tree is built with clusters of 12 and a 30 ps skew bound, and repair
   leaves the root and delay cells alone.
 

@@ -71,7 +71,7 @@ proc sram_arrivals {} {
   return [lsort -real $arrivals]
 }
 
-set target [expr {[mean_register_arrival] + $sram_clock_offset - $sram_clock_routed_drift}]
+set target [expr {[mean_register_arrival] + $sram_clock_offset}]
 puts "sram clock: target arrival [format %.1f $target] ps"
 
 # ROOT AND TREE

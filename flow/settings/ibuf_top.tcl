@@ -95,11 +95,6 @@ set hold_margin 4
 # tree behind the scan mux, and takes about 220 ps across the macro row.
 set sram_clock_offset -60.0
 set sram_clock_tolerance 10.0
-# The tree stage times placed wires. Routed and extracted, the SRAMs came
-# about 30 ps later against the mean register arrival than the stage had
-# placed them (runs r17 and r18: 9 to 46 ps before the mean at SS, against
-# 60), so the stage aims that much earlier.
-set sram_clock_routed_drift 30.0
 set sram_root_y 258.0
 set sram_root_reach 300.0
 set sram_tree_delay 220.0
