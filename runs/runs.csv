@@ -84,3 +84,12 @@ r18,ibuf_top,tree,22866ff,-96.7,-19976.2,3.4,,,,207825,r18_layout_round.rst
 r18,ibuf_top,global route,22866ff,-430.3,-490025.4,-3.4,,,,208882,r18_layout_round.rst
 r18,ibuf_top,route,22866ff,-402.5,-402553.6,3.2,,1831,,208882,r18_layout_round.rst
 r18,ibuf_top,eco,22866ff,-105.3,-78756.7,4.1,,0,,213236,r18_layout_round.rst
+r19a,ibuf_top,place,7e7cbe7,-22.6,-692.7,,,,103013,206725,r19_layout_round.rst
+r19a,ibuf_top,tree (SRAM tree aimed at -90 ps),7e7cbe7,-147.7,-31683.6,2.3,,,,207865,r19_layout_round.rst
+r19a,ibuf_top,global route,7e7cbe7,-289.3,-473163.5,2.4,18770,,,208959,r19_layout_round.rst
+r19a,ibuf_top,route,7e7cbe7,-274.4,-329990.5,5.7,,8562,,208959,r19_layout_round.rst
+r19b,ibuf_top,tree (SRAM tree aimed at -60 ps),665c2cc,-114.4,-25379.0,2.6,,,,206459,r19_layout_round.rst
+r19b,ibuf_top,global route,665c2cc,-497.1,-990117.7,-11.1,,,,207746,r19_layout_round.rst
+r19c,ibuf_top,tree (SRAM tree aimed at -50 ps),e88eb53,-108.7,-25823.3,2.6,,,,206617,r19_layout_round.rst
+r19c,ibuf_top,global route,e88eb53,-476.8,-733322.7,-2.1,,,,207807,r19_layout_round.rst
+r19c,ibuf_top,route,e88eb53,-501.5,-531184.9,0.9,,2904,,207807,r19_layout_round.rst

@@ -21,90 +21,102 @@ the north band.*
 ## Status
 
 The design is **not signed off**. The partition `ibuf_port` passes its
-whole sign-off run (**SIGNOFF PASS**); the top does not. The RTL is the
-one frozen at commit 3967c03 with the fixes for the seven faults of run
-r17. The die outline is 1,198.48 x 299.62 um (359,089 um2), 4:1 with its
-long edges east and west (derived in `doc/floorplan.rst`). Both levels go
-through routing and the ECO stage to GDS in every build, with no router
-violation left, are extracted, and have their hand-off views written. The
-top does not meet 640 ps at SS after routing. Every open item stands in
-`signoff/pending` with its reason. The figures below come from run r18
-(`runs/r18_layout_round.rst`): the layout of commit 22866ff at eight
-threads, signed off at commit b9a2867, which changes only the bench,
-documents and the pending list. The partition of that build is byte for
-byte that of run r17 (`runs/r17_fault_round.rst`).
+whole sign-off run (**SIGNOFF PASS**, run r19); the top does not. The RTL
+is the one frozen at commit 3967c03 with the fixes for the seven faults of
+run r17. The die outline is 1,198.48 x 299.62 um (359,089 um2), 4:1 with
+its long edges east and west (derived in `doc/floorplan.rst`).
+
+The flow and constraints of this commit are those of run r18
+(`runs/r18_layout_round.rst`), whose top routes: the layout of commit
+22866ff, and the figures of the top below are of that build. Run r19
+(`runs/r19_layout_round.rst`) mended three of its misses in the flow and
+the constraints and laid out the top three times (r19a to r19c); each left
+thousands of router violations in the buffer manager's strip above the
+link SRAM cluster (2,904 after the route stage of r19c, and 1,520 after
+the ECO stage's calls that route the nets in violations again), where run
+r18's layout had left 1,831 and closed them. Without a closed route the
+top is not extracted and the build stops, so those mends stand on branch
+`r19-mends` (commit 2d333cd) for the next layout round, and this commit
+returns to run r18's flow. The partition's build is byte for byte that of
+runs r17 to r19. Every open item stands in `signoff/pending` with its
+reason.
 
 Closed in this state:
 
-- Each partition's release register stands beside its `core_rst_n` pin,
-  and its path to the partition's core reset synchronizers meets the
-  one-period bound in flat timing (+20.6 ps at SS).
-- The AHB slave's crossings between `hclk` and `core_clk` meet their
-  640 ps bound in flat timing (+92.6 ps from `hclk`, +289.5 ps from
-  `core_clk`). In shift the slave's `hclk` registers are clocked within
-  9 ps of its `core_clk` registers (after the tree, at SS), so hold
-  repair no longer pads the crossings.
-- The scan ports meet their 3,200 ps functional bound in flat timing
-  (+1,010.6 ps on `scan_in`, +442.3 ps on `scan_out`), which the flow's
-  own mode now applies too.
+- The partition's whole sign-off run passes every check in both modes on
+  its build (run r19): setup and hold by the sign-off timer, DRC on its
+  sampled windows, routing, IR, the SDC, constraint, exception and clock
+  audits, and mutants.
+- At the top, the bench, coverage and mutant checks pass (run r19, on the
+  RTL and bench of this commit): 27 of 30 mutants over all modules and 15
+  of 20 in control logic.
 - The bench holds a check for each of the seven faults of run r17, and the
   RTL passes all of them. Every default run passes.
-- The top's mutant draw catches 27 of 30 over all modules and 15 of 20 in
-  control logic, with the split-end credit check on all four ports and two
-  pushes to one free list in a cycle in the `latency` run.
-- The bench forgives no packet after a core reset beyond the documented
-  ready point (133 core cycles, then seven `rx_clk` edges).
+- On the build of run r18, the release registers' recovery (+20.6 ps), the
+  AHB slave's crossings (+92.6 and +289.5 ps) and the scan ports' bound
+  (+1,010.6 and +442.3 ps) meet their bounds in flat timing, and the top
+  places within its 32 ps bound (-23.8 ps) and meets hold after the ECO
+  stage.
+- On the build of run r18, the sign-off command's lock, size, design,
+  structure, bench, coverage, equivalence, gate-level simulation, mutant,
+  RTL, LVS, power, crossing, DRC (720 of the die's 3,600 windows),
+  placement, grid, parasitics and corner checks pass at the top.
+- Equivalence with the RTL proved for both levels' last netlists; scan
+  shift through every chain and the four-state reset check pass at both
+  levels (run r18).
 - `make handoff`, part of `make layout`, writes both levels' hand-off
   views: GDS, LEF, Liberty at SS, TT and FF, the netlist with power pins,
   SPEF at the slow and fast corners, and the SDC of both modes. The
   partitions' timing views come from the extracted wires, one session a
   corner.
-- The partition's whole sign-off run passes every check in both modes:
-  setup +4.0 ps and hold +3.4 ps by the sign-off timer, DRC on its sampled
-  windows, routing, IR (0.40% on VDD, 0.36% on VSS), the SDC, constraint,
-  exception and clock audits, and mutants at 27 of 30 and 15 of 20 in
-  control logic. Its figures are in `runs/signoff.csv`.
-- The top places within its 32 ps bound (-23.8 ps) and meets hold after
-  the ECO stage.
-- At the top, the sign-off command's lock, size, design, structure, bench,
-  coverage, equivalence, gate-level simulation, mutant, RTL, LVS, power,
-  crossing and DRC checks pass (DRC on 720 of the die's 3,600 windows).
-- Equivalence with the RTL proved for both levels' last netlists; scan
-  shift through every chain and the four-state reset check pass at both
-  levels.
 - A CI trial of commit b3e12fc from a fresh clone with an empty HOME
   reproduced the top's DEF byte for byte (run r17).
 
+Mended on branch `r19-mends` (commit 2d333cd), and not yet shown on a
+routed top:
+
+- The link inputs: the top counts their budgets from the partition's mean
+  receive-register arrival, as flat timing does, so that its hold repair
+  no longer adds about 450 ps of buffers to each (which missed flat setup
+  by 194.6 ps at SS on run r18). Re-timed with those constraints, run r18's
+  routed top keeps +166 ps of hold at FF on a link input with its old
+  buffers.
+- The top's VSS drop (1.58% against 1.2% on run r18): the power grid stage
+  blocks placement on the rails that no strap feeds, 24 stretches of the
+  first row above the macro row, where that drop was.
+- Flat shift hold of the release registers into the partitions' reset
+  synchronizers (-572.7 ps at SS on run r18): the reset test muxes lose the
+  consensus term that kept that unused path timed in shift.
+
 Open:
 
-- Timing at the top: -96.6 ps at SS by the sign-off timer, on 1,964 of
-  62,156 setup endpoints (-105.3 ps after the ECO stage by the layout
-  tool). The worst paths run from bank 8's free-list refill and the
-  walkers' block requests to other banks' free lists and the link SRAMs'
-  read addresses, and through the read crossbar's valid-to-data hop. At TT
-  setup passes (+56.0 ps), and hold passes at every corner in both modes.
-- Static IR drop at the top: 1.58% on VSS against 1.2%, at a clock buffer
-  in the first row above the macro row (x = 433 um); VDD reads 1.07%.
-- The top's SDC, constraint, exception and clock audits did not end on
-  this build. The sign-off command runs them after its six timing
-  sessions, one mode at a time for about 85 minutes each, and the run was
-  stopped during the shift audit to close the session. Its routing, levels
-  and goals checks had not reported by then either, and a separate run of
-  those three was stopped in its routing check. Their last results are from the build of
-  run r15 (run r16): each passed but the port registers' clock spread
-  (43.8 ps at SS against 32).
-- Flat timing misses functional setup on the link inputs by up to 194.6 ps
-  (all four ports). Each input crosses about 450 ps of hold buffers at the
-  top, which the top's own timing asks for because the partitions' views
-  hide the receive registers and the constraints count the 30 ps hold
-  budget from the `rx_clk` pin. Flat timing counts the budgets from the
-  mean register arrival and finds the buffers too long. Shift hold misses
-  by 572.7 ps, since in shift the partitions' registers come late through
-  their own scan clock trees. Functional hold passes.
+- The mends above, until a layout with them closes its route; why run
+  r19's layouts crowd the buffer manager's strip more than run r18's is not
+  settled, and run r19 lists what was measured.
+- The top's SDC, constraint, exception and clock audits, which take about
+  3 h 45 min after a layout on this machine, have not ended on any build
+  since run r15 (run r16), and its routing and levels checks have not
+  reported on the build of run r18.
+- Timing at the top: on run r18, -96.6 ps at SS by the sign-off timer, on
+  1,964 of 62,156 setup endpoints, on the buffer manager's free lists and
+  link SRAM read addresses and the read crossbar's valid-to-data hop.
+- Flat timing on run r18: link inputs -194.6 ps at SS (mended on the
+  branch), `core_clk` paths -105.3 ps, shift hold -572.7 ps at SS and
+  -429.2 ps at FF on the release path (mended on the branch); the north
+  outputs and the top's registers into the partitions' registers then read
+  -540.1 ps at SS and -382.6 ps at FF, since in shift the partitions'
+  registers come late through their own scan clock trees, which their views
+  do not show.
+- The top's static IR drop: 1.58% on VSS against 1.2% (run r18; mended on
+  the branch); VDD 1.07%.
 - The SRAM clock pins arrive 9 to 45 ps before the chip's mean register
-  arrival against the plan's 60 +/- 15 ps, and hold buffers take 8.30% of
-  the top's cell area against 7%.
-- The bench's twelve runs took 76 s in the sign-off command's bench check,
+  arrival against the plan's 60 +/- 15 ps (run r18). An earlier SRAM clock
+  costs the link SRAMs' read addresses, the top's critical paths, their
+  setup (run r19).
+- Hold buffers take 8.30% of the top's cell area against 7% (run r18).
+- The port registers' clock spread at the top, last measured on the build
+  of run r15 (43.8 ps at SS against 32, run r16).
+- The bench's twelve runs took 79 s in the sign-off command's bench check,
   against the 40 s budget.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
 - The top's own cells (103,013 synthesized) are over the plan's 72,000
@@ -118,25 +130,27 @@ Open:
 - Weaknesses found by probes and reading, which no run shows, are listed
   in `doc/verification.rst`.
 
-The sign-off command on the routed partition and top of run r18, excerpts
-(`runs/r18_layout_round.rst` has more):
+The sign-off command's runs of run r19, excerpts (`runs/r19_layout_round.rst`
+has more):
 
 ```
-ibuf_port, whole run, -j 6:
-PASS  slack        36 of 36 items passed
-PASS  ir           drop/VDD 0.404 %, drop/VSS 0.360 % (at most 0.8)
-PASS  drc          the deck ran on 65 of the die's 324 windows
+ibuf_port, whole run, -j 6, on the partition of runs r17 to r19:
+PASS  slack, ir, drc, routing, sdc, constrained, exceptions, clocks
+PASS  mutants      2 of 2 items passed
 SIGNOFF PASS ibuf_port: 27 passed
-ibuf_port, --only bench,coverage,gatesim,mutants, commit b9a2867:
-PASS  mutants      all 90 % (at least 85), 27 of 30 caught;
-                   control 75 % (at least 70), 15 of 20 caught
 
-ibuf_top, whole run, -j 10 (stopped in its audits; routing, levels
-and goals had not reported):
-PASS  lock, size, design, structure, bench, coverage, equiv, gatesim
-PASS  mutants      all 90 % (at least 85), 27 of 30 caught;
-                   control 75 % (at least 70), 15 of 20 caught
-PASS  rtl, lvs, power, crossings, placement, grid, parasitics, corners
+ibuf_top, --only bench,coverage,mutants,goals -j 4:
+PASS  coverage, bench (the runs took 79 s), mutants
+OPEN  goals        fail bench_out_gbps: 1561.4 (at least 1600)
+```
+
+The top's whole run on the build of run r18 (`-j 10`, stopped in its
+audits; routing, levels and goals had not reported), excerpt:
+
+```
+PASS  lock, size, design, structure, bench, coverage, equiv, gatesim,
+      mutants, rtl, lvs, power, crossings, placement, grid, parasitics,
+      corners
 PASS  drc          the deck ran on 720 of the die's 3600 windows
 FAIL  electrical   13 of 14 items passed: the one failure is the stale
                    pending row ibuf_top:electrical, since removed
@@ -146,9 +160,9 @@ FAIL  ir           fail drop/VSS: 1.5791 % (at most 1.2) at
                    clkbuf_9_5__f__14218_ (432.918, 246.78)
 ```
 
-Figures below come from run r18 (`runs/r18_layout_round.rst`) unless
-another run is named. The partition's figures are those of its build,
-byte for byte that of run r17.
+Figures below come from run r18 (`runs/r18_layout_round.rst`), the last
+routed top, unless another run is named. The partition's figures are those
+of its build, byte for byte that of runs r17 to r19.
 
 | target | specification | measured | state |
 |---|---|---|---|
