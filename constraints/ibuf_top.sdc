@@ -19,6 +19,58 @@ if {$mode ne "shift"} {
   }
   create_clock -name hclk -period 3200 [get_ports hclk]
 }
+
+# LINK CLOCKS AT THE RECEIVE REGISTERS
+# The link beats count from the mean arrival of rx_clk{p} at the partition's
+# receive registers, as every port budget counts from its registers. Timed
+# flat, the chip shows those registers and at_mean_arrival finds them. Where
+# the partitions are timing views, which hide them, a virtual clock
+# rx_clk{p}_regs of the same period stands for that arrival: its source
+# latency is the partition's mean receive-register arrival, which the
+# partition's views stage writes for each corner. A session with one corner
+# takes that corner's figure; the layout tool's sessions with the slow and
+# fast corners take the fast one early and the slow one late. Before the
+# tree the top reads the placed partition's views, whose clocks are ideal,
+# and the latency is 0.
+set link_clocks {}
+if {$mode ne "shift" && [llength [get_lib_cells -quiet */ibuf_port]] > 0} {
+  set early 0.0
+  set late 0.0
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set role ""
+    foreach name {SIGNOFF_ROLE VIEW_CORNER} {
+      if {[info exists ::env($name)]} {
+        set role $::env($name)
+        break
+      }
+    }
+    if {$role eq "" && [llength [sta::corners]] == 1} {
+      set role slow
+    }
+    set arrival {}
+    foreach corner [expr {$role eq "" ? {slow fast} : [list $role]}] {
+      set file build/ibuf_port/final_views/ibuf_port_${corner}_arrivals.txt
+      if {![file exists $file]} {
+        error "constraints: $file is missing, so the link inputs have no reference"
+      }
+      set channel [open $file]
+      set figures [read $channel]
+      close $channel
+      if {![dict exists $figures rx_clk] || ![string is double -strict [dict get $figures rx_clk]]} {
+        error "constraints: $file gives no rx_clk arrival"
+      }
+      dict set arrival $corner [dict get $figures rx_clk]
+    }
+    set early [expr {$role eq "" ? [dict get $arrival fast] : [dict get $arrival $role]}]
+    set late [expr {$role eq "" ? [dict get $arrival slow] : [dict get $arrival $role]}]
+  }
+  foreach p $ports {
+    create_clock -name rx_clk${p}_regs -period 639.93
+    set_clock_latency -source -early $early [get_clocks rx_clk${p}_regs]
+    set_clock_latency -source -late $late [get_clocks rx_clk${p}_regs]
+    lappend link_clocks rx_clk${p}_regs
+  }
+}
 if {$mode eq "flow"} {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 }
@@ -39,7 +91,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # and a register sees exactly one of them at a time.
 if {$mode eq "flow"} {
   set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
-    -group [get_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}]
+    -group [get_clocks [concat {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} $link_clocks]]
 }
 
 # TEST MODE
@@ -97,10 +149,12 @@ lappend functional_out {*}$ahb_out
 if {$mode ne "shift"} {
 
   # SOUTH: BEATS IN ON RX_CLK0-3
-  # The receive registers are inside the partition, which the mean arrival
-  # leaves out, so these count from the rx_clk pin.
+  # From the receive registers' mean arrival (LINK CLOCKS above).
   foreach p $ports {
     set rx [at_mean_arrival rx_clk$p]
+    if {[llength $link_clocks] > 0} {
+      set rx [list -clock rx_clk${p}_regs]
+    }
     set_input_delay {*}$rx -max 250 $south_in($p)
     set_input_delay {*}$rx -min 30 $south_in($p)
   }

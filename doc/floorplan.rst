@@ -386,6 +386,12 @@ otherwise give them a separate macro tree. They then get a tree of their own
   plan. A cell that takes them further away comes out again.
 * The tree is built with clusters of 12 and a 30 ps skew bound, and repair
   leaves the root and delay cells alone.
+* The stage aims 10 ps after the plan (``sram_clock_offset`` -50 ps). The
+  link SRAMs' read addresses are the top's critical paths, and every ps by
+  which their clock comes earlier is lost there: an SRAM tree on the plan
+  or earlier left the buffer manager's strip above the link SRAM cluster
+  too crowded to route (run r19). The routed offsets therefore miss the
+  plan's window, as ``signoff/pending`` lists.
 
 In a trial the SRAMs landed -8.7 to +1.1 ps from the plan, and hold at the
 sampled SRAM data inputs was met at FF (+32.9 and +113.4 ps). An earlier root
@@ -400,7 +406,9 @@ only the receive front end (input registers and the 16-entry FIFO), with
 insertion at most 380 ps and skew at most 60 ps. The flow builds the receive
 tree like the core tree, with no early branch for the input registers. The
 partition's hold repair at both corners fixes the fast-corner hold of the
-``link_*`` inputs itself, so that the top adds no buffers on them. ``hclk``
+``link_*`` inputs itself. The top counts their budgets from the partition's
+mean receive-register arrival, as flat timing does, so that its own hold
+repair adds only what those registers need. ``hclk``
 enters at the west edge and ``scan_clk`` at the north edge centre, and each
 is muxed with ``core_clk`` and the receive clocks behind each level's
 clock-mux wrapper.
@@ -433,14 +441,22 @@ The partition's M6 straps are its supply pins. The M6 to M7 vias use a cut
 pitch of 78 nm, because the default array puts the V6 cuts 34 nm apart and the
 rules ask for 45 nm.
 
-The first IR-drop run of the routed top (run r13) read 1.32% on VDD and
-1.40% on VSS, against 1.2%, and it rests on the macro powers above, not on
-the SRAM views. Only a few cells were over the limit, and they were leaf
-buffers of the SRAM clock tree at the ends of rows in the cluster's pin
-channels, right against a macro's halo, with their neighbours. There the
-rail is fed from one side only, 3.4 um from the nearest M5 strap. The ECO
-stage now moves each driver of an SRAM clock pin 3 um clear of the halo,
-under the straps, and the top reads 1.10% on VDD and 1.17% on VSS (run
-r14), and 1.07% and 1.13% on the build of run r15. The partition reads
-0.39% and 0.47%. ``checks/ir_share.py`` adds the two levels' drops on each
-rail.
+Two kinds of rail are fed from one side only, and the flow keeps current off
+both:
+
+* A row that ends against a macro's side halo in a pin channel has its
+  nearest M5 strap up to 3.4 um away. The tree builder puts the leaf buffers
+  of SRAM clock pins there, and with their neighbours they read up to 1.40%
+  on the routed top. The ECO stage moves each driver of an SRAM clock pin
+  3 um clear of the halo (``sram_clock_edge_gap``), under the straps.
+* The core grid's M5 straps stop short of each macro's halo, and the first
+  row above the macro row has its lower rail below the straps' ends. Along
+  each macro column that rail meets no strap and is fed from the channels,
+  up to 43 um away; a clock buffer there read 1.58% on VSS (run r18). The
+  power grid stage blocks placement on every stretch of a row's rail that
+  runs more than two strap pitches (10.8 um) without a strap: 24 stretches
+  along the macro row at the top, none in the partition. Only taps and fill
+  stand there.
+
+``checks/ir_share.py`` adds the two levels' drops on each rail. The figures
+of each build are in its run record.

@@ -60,7 +60,9 @@ handshake). The integrator adds no synchronizer and declares the clocks
 asynchronous to each other. ``core_clk`` reaches the latest register within
 650 ps of the pin, and the block's timing views carry that latency. The
 integrator balances the north and south link registers outside the block to
-the mean arrival given in the views.
+the mean arrival given in the views' arrival files (Hand-off views below).
+The top's own constraints count the link inputs from the partition's mean
+receive-register arrival in the same way.
 
 Resets
 ------
@@ -173,6 +175,10 @@ SPEF     ``final_views/<level>_slow.spef``,               extracted parasitics o
          ``final_views/<level>_fast.spef``                level's own nets
 SDC      ``final_views/<level>_func.sdc``,                constraints of the ``func`` and
          ``final_views/<level>_shift.sdc``                ``shift`` modes for the integrator
+arrivals ``final_views/<level>_slow_arrivals.txt``,       mean arrival of each clock at the
+         ``final_views/<level>_typical_arrivals.txt``,    level's registers, in ps from its
+         ``final_views/<level>_fast_arrivals.txt``        pin: the reference of the port
+                                                          budgets, which the Liberty hides
 =======  ===============================================  ===================================
 
 The Liberty views are written without the driving cells of the inputs, which

@@ -73,60 +73,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# SCAN MUX CONSENSUS TERM
-# Synthesis maps each scan mux to an OA222 whose third term ORs the two clocks,
-# so a clock enters the mux on two pins. The timer then takes the fast pin for
-# early arrivals and the slow one for late arrivals, 15 ps at SS and 10 ps at
-# FF. Port paths, whose reference pin shares no clock path with the register,
-# pay it on setup and hold (run r10). At the top, shift mode also took the
-# functional pin's early arrival, although scan_mode at 1 selects the scan
-# clock, and missed hold by 152 ps on the AHB slave (run r12). The term is
-# redundant and is dropped, which leaves an OA22 with one arc for each clock.
-set oa22 [[ord::get_db] findMaster OA22x2_ASAP7_75t_SL]
+# SCAN MUX CONSENSUS TERM (flow/scan_mux.tcl)
+source flow/scan_mux.tcl
 foreach mux [lsort -unique $scan_muxes] {
-  if {![string match OA222* [[$mux getMaster] getName]]} {
-    continue
-  }
-  set groups {}
-  foreach term {A B C} {
-    lappend groups [list [[$mux findITerm ${term}1] getNet] [[$mux findITerm ${term}2] getNet]]
-  }
-  set kept {}
-  foreach group $groups {
-    set elsewhere 0
-    foreach net $group {
-      foreach other $groups {
-        if {$other ne $group && $net in $other} {
-          incr elsewhere
-        }
-      }
-    }
-    if {$elsewhere < 2} {
-      lappend kept $group
-    }
-  }
-  if {[llength $kept] != 2} {
-    continue
-  }
-  set name [$mux getName]
-  set output [[$mux findITerm Y] getNet]
   set on_core_clk [expr {$mux eq $clock_mux}]
-  lassign [$mux getLocation] x y
-  set orient [$mux getOrient]
-  odb::dbInst_destroy $mux
-  set mux [odb::dbInst_create $block $oa22 $name]
-  foreach term {A B} group $kept {
-    [$mux findITerm ${term}1] connect [lindex $group 0]
-    [$mux findITerm ${term}2] connect [lindex $group 1]
-  }
-  [$mux findITerm Y] connect $output
-  $mux setOrient $orient
-  $mux setLocation $x $y
-  $mux setPlacementStatus PLACED
+  set mux [drop_consensus_term $mux]
   if {$on_core_clk} {
     set clock_mux $mux
   }
-  puts "clock mux $name reduced to OA22x2"
 }
 detailed_placement
 

@@ -13,13 +13,14 @@ PORT_UNITS := pkg crc_pkg port ingress rx_capture rx_fifo parse crc_check secded
   queues vl_queue vl_arbiter request credit port_regs sync2 reset_sync clock_mux clock_gate
 PORT_RTL := $(sort $(foreach unit,$(PORT_UNITS),rtl/ibuf_$(unit).sv))
 PORT_VIEWS := $(addprefix build/ibuf_port/views/,ibuf_port.lef ibuf_port_slow.lib ibuf_port_typical.lib ibuf_port_fast.lib)
-PORT_FINAL_VIEWS := $(addprefix build/ibuf_port/final_views/,ibuf_port.lef ibuf_port_slow.lib ibuf_port_typical.lib ibuf_port_fast.lib)
+PORT_FINAL_VIEWS := $(addprefix build/ibuf_port/final_views/,ibuf_port.lef ibuf_port_slow.lib ibuf_port_typical.lib ibuf_port_fast.lib \
+  ibuf_port_slow_arrivals.txt ibuf_port_typical_arrivals.txt ibuf_port_fast_arrivals.txt)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # HAND-OFF VIEWS
 # $(call handoff_files,LEVEL)
 handoff_files = build/$(1)/final.gds $(addprefix build/$(1)/final_views/,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib \
-  $(1).v $(1)_slow.spef $(1)_fast.spef $(1)_func.sdc $(1)_shift.sdc)
+  $(1).v $(1)_slow.spef $(1)_fast.spef $(1)_func.sdc $(1)_shift.sdc $(1)_slow_arrivals.txt $(1)_typical_arrivals.txt $(1)_fast_arrivals.txt)
 HANDOFF := $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(level)))
 
 export PLATFORM_DIR THREADS
@@ -87,7 +88,7 @@ build/$(1)/4_scan.odb: build/$(1)/scan.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/scan.tcl,build/$(1)/scan.log)
 
 build/$(1)/place.sha: build/$(1)/4_scan.odb FORCE
-	$$(call stamp,$$@,build/$(1)/4_scan.odb flow/place.tcl flow/regions.tcl $(call flow_common,$(1)))
+	$$(call stamp,$$@,build/$(1)/4_scan.odb flow/place.tcl flow/regions.tcl flow/scan_mux.tcl $(call flow_common,$(1)))
 
 build/$(1)/5_place.odb: build/$(1)/place.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/place.tcl,build/$(1)/place.log)
@@ -95,7 +96,7 @@ build/$(1)/5_place.odb: build/$(1)/place.sha
 build/$(1)/placed.def build/$(1)/placed.v: build/$(1)/5_place.odb
 
 build/$(1)/cts.sha: build/$(1)/5_place.odb $(4) FORCE
-	$$(call stamp,$$@,build/$(1)/5_place.odb $(4) flow/cts.tcl flow/sram_clock.tcl flow/scan_clock.tcl flow/port_buffers.tcl flow/corners.tcl tools/pnr_hooks.tcl $(call flow_common,$(1)))
+	$$(call stamp,$$@,build/$(1)/5_place.odb $(4) flow/cts.tcl flow/scan_mux.tcl flow/sram_clock.tcl flow/scan_clock.tcl flow/port_buffers.tcl flow/corners.tcl tools/pnr_hooks.tcl $(call flow_common,$(1)))
 
 build/$(1)/6_cts.odb: build/$(1)/cts.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/cts.tcl,build/$(1)/cts.log)
@@ -148,13 +149,14 @@ define final_view_rules
 build/$(1)/final_views.sha: build/$(1)/9_eco.odb $(2) FORCE
 	$$(call stamp,$$@,build/$(1)/9_eco.odb $(2) flow/views.tcl flow/load.tcl constraints/$(1).sdc)
 
-build/$(1)/final_views/$(1).lef build/$(1)/final_views/$(1)_slow.lib build/$(1)/final_views/$(1)_slow.spef build/$(1)/final_views/$(1).v &: build/$(1)/final_views.sha
+build/$(1)/final_views/$(1).lef build/$(1)/final_views/$(1)_slow.lib build/$(1)/final_views/$(1)_slow.spef build/$(1)/final_views/$(1).v \
+  build/$(1)/final_views/$(1)_slow_arrivals.txt &: build/$(1)/final_views.sha
 	VIEW_CORNER=slow VIEW_STAGE=9_eco VIEW_DIR=final_views $$(call stage_env,$(1)) $$(call pnr_script,flow/views.tcl,build/$(1)/final_views_slow.log)
 
-build/$(1)/final_views/$(1)_typical.lib: build/$(1)/final_views.sha
+build/$(1)/final_views/$(1)_typical.lib build/$(1)/final_views/$(1)_typical_arrivals.txt &: build/$(1)/final_views.sha
 	VIEW_CORNER=typical VIEW_STAGE=9_eco VIEW_DIR=final_views $$(call stage_env,$(1)) $$(call pnr_script,flow/views.tcl,build/$(1)/final_views_typical.log)
 
-build/$(1)/final_views/$(1)_fast.lib build/$(1)/final_views/$(1)_fast.spef &: build/$(1)/final_views.sha
+build/$(1)/final_views/$(1)_fast.lib build/$(1)/final_views/$(1)_fast.spef build/$(1)/final_views/$(1)_fast_arrivals.txt &: build/$(1)/final_views.sha
 	VIEW_CORNER=fast VIEW_STAGE=9_eco VIEW_DIR=final_views $$(call stage_env,$(1)) $$(call pnr_script,flow/views.tcl,build/$(1)/final_views_fast.log)
 
 build/$(1)/final_sdc.sha: build/$(1)/final_views/$(1)_slow.spef $(2) FORCE

@@ -23,7 +23,7 @@ buffer_ports
 # the far partition's pin. Each register, and the cells between it and the
 # pin (the test mode's mux), therefore stand fixed at the pin through global
 # placement, and repair buffers the register's input, which has the whole
-# period.
+# period. The mux loses its consensus term (flow/scan_mux.tcl).
 proc release_path {net register depth} {
   set driver NULL
   foreach iterm [$net getITerms] {
@@ -53,6 +53,7 @@ proc release_path {net register depth} {
 }
 
 if {$level eq "ibuf_top"} {
+  source flow/scan_mux.tcl
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set registers {}
@@ -73,10 +74,14 @@ if {$level eq "ibuf_top"} {
     if {![lindex $found 0]} {
       error "no path from [$register getName] to u_port$port/core_rst_n"
     }
+    set cells {}
+    foreach inst [lrange $found 1 end] {
+      lappend cells [drop_consensus_term $inst]
+    }
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {[[$partition getBBox] yMax] + round(0.5 * $dbu)}]
-    foreach inst [concat [list $register] [lrange $found 1 end]] {
+    foreach inst [concat [list $register] $cells] {
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
       lappend release_cells $inst

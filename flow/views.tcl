@@ -63,6 +63,17 @@ if {$routed} {
 # VIEWS
 lappend written $views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+
+# CLOCK ARRIVALS
+# The mean arrival of each clock at the level's registers, in ps from its
+# pin, from which the level above counts port budgets that the timing model
+# hides (constraints/ibuf_top.sdc, LINK CLOCKS). Ideal clocks give 0.
+lappend written $views/${level}_${corner}_arrivals.txt
+set channel [open $views/${level}_${corner}_arrivals.txt w]
+foreach clock [lsort [lmap one [all_clocks] {get_name $one}]] {
+  puts $channel [format "%s %.2f" $clock [mean_clock_arrival $clock]]
+}
+close $channel
 if {$corner eq "slow"} {
   lappend written $views/$level.lef
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
