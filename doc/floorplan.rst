@@ -441,22 +441,19 @@ The partition's M6 straps are its supply pins. The M6 to M7 vias use a cut
 pitch of 78 nm, because the default array puts the V6 cuts 34 nm apart and the
 rules ask for 45 nm.
 
-Two kinds of rail are fed from one side only, and the flow keeps current off
-both:
+A row that ends against a macro's side halo in a pin channel has its
+nearest M5 strap up to 3.4 um away. The tree builder puts the leaf buffers
+of SRAM clock pins there, and with their neighbours they read up to 1.40%
+on the routed top. The ECO stage moves each driver of an SRAM clock pin
+3 um clear of the halo (``sram_clock_edge_gap``), under the straps.
 
-* A row that ends against a macro's side halo in a pin channel has its
-  nearest M5 strap up to 3.4 um away. The tree builder puts the leaf buffers
-  of SRAM clock pins there, and with their neighbours they read up to 1.40%
-  on the routed top. The ECO stage moves each driver of an SRAM clock pin
-  3 um clear of the halo (``sram_clock_edge_gap``), under the straps.
-* The core grid's M5 straps stop short of each macro's halo, and the first
-  row above the macro row has its lower rail below the straps' ends. Along
-  each macro column that rail meets no strap and is fed from the channels,
-  up to 43 um away; a clock buffer there read 1.58% on VSS (run r18). The
-  power grid stage blocks placement on every stretch of a row's rail that
-  runs more than two strap pitches (10.8 um) without a strap: 24 stretches
-  along the macro row at the top, none in the partition. Only taps and fill
-  stand there.
+The core grid's M5 straps also stop short of each macro's halo, and the
+first row above the macro row has its lower rail below the straps' ends
+(y = 246.78 um against 247.03 um). Along each macro column that rail meets
+no strap and is fed from the channels, up to 43 um away, and a clock
+buffer there read 1.58% on VSS (run r18). No step keeps current off that
+rail: blocking placement on it crowded the buffer manager's strip above the
+link SRAM cluster past routing (run r19).
 
 ``checks/ir_share.py`` adds the two levels' drops on each rail. The figures
 of each build are in its run record.
