@@ -93,3 +93,11 @@ r19b,ibuf_top,global route,665c2cc,-497.1,-990117.7,-11.1,,,,207746,r19_layout_r
 r19c,ibuf_top,tree (SRAM tree aimed at -50 ps),e88eb53,-108.7,-25823.3,2.6,,,,206617,r19_layout_round.rst
 r19c,ibuf_top,global route,e88eb53,-476.8,-733322.7,-2.1,,,,207807,r19_layout_round.rst
 r19c,ibuf_top,route,e88eb53,-501.5,-531184.9,0.9,,2904,,207807,r19_layout_round.rst
+r19 trial,ibuf_top,global route (flow of run r18 again; commit 22866ff),22866ff,-430.3,,-3.4,17684,,,,r19_layout_round.rst
+r19 trial,ibuf_top,route (flow of run r18 again),22866ff,,,,,1831,,,r19_layout_round.rst
+r19 trial,ibuf_top,global route (r19c with half density over the buffer manager's strip),e88eb53,-466.6,,0.2,9290,,,,r19_layout_round.rst
+r19d,ibuf_top,place,471ac0f,-10.0,-91.1,,,,103013,206531,r19_layout_round.rst
+r19d,ibuf_top,tree,471ac0f,-118.2,-14281.8,1.0,,,,206426,r19_layout_round.rst
+r19d,ibuf_top,global route,471ac0f,-827.2,-640551.0,-0.8,14027,,,207191,r19_layout_round.rst
+r19d,ibuf_top,route,471ac0f,-741.2,-500827.7,4.7,,1513,,207191,r19_layout_round.rst
+r19d,ibuf_top,eco,471ac0f,-135.8,-50844.2,5.5,,0,,210018,r19_layout_round.rst
