@@ -93,13 +93,11 @@ set hold_margin 4
 # at the slow corner, and how close it must land. The SRAMs' own tree has
 # its root in the north band near the core_clk pin, within reach of the
 # tree behind the scan mux, and takes about 220 ps across the macro row.
-# The stage aims 10 ps later than the plan's -60 ps. The link SRAMs' read
-# addresses are the top's critical paths, and each ps by which their clock
-# comes earlier is a ps of setup lost there: the tree landed about 10 ps after
-# its aim on run r18 and routed with 1,831 router violations, while landing on
-# the aim (r19b) and 20 ps before it (r19a) took setup after the tree from
-# -96.7 ps to -114.4 ps and -147.7 ps, and the buffer manager's repair then
-# crowded the strip above the link SRAM cluster to 7,000 and more violations.
+# The stage aims 10 ps later than the plan's -60 ps, about where the tree
+# landed on run r18. The link SRAMs' read addresses are the top's critical
+# paths, and each ps by which their clock comes earlier is a ps of setup lost
+# there: landing on the plan and 30 ps before it took setup after the tree
+# from -96.7 ps to -114.4 ps and -147.7 ps (run r19).
 set sram_clock_offset -50.0
 set sram_clock_tolerance 10.0
 set sram_root_y 258.0
