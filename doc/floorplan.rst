@@ -388,10 +388,10 @@ otherwise give them a separate macro tree. They then get a tree of their own
   leaves the root and delay cells alone.
 * The stage aims 10 ps after the plan (``sram_clock_offset`` -50 ps). The
   link SRAMs' read addresses are the top's critical paths, and every ps by
-  which their clock comes earlier is lost there: an SRAM tree on the plan
-  or earlier left the buffer manager's strip above the link SRAM cluster
-  too crowded to route (run r19). The routed offsets therefore miss the
-  plan's window, as ``signoff/pending`` lists.
+  which their clock comes earlier is lost there: setup after the tree read
+  -147.7 ps aiming 30 ps before the plan and -114.4 ps at the plan (run
+  r19). The routed offsets therefore miss the plan's window, as
+  ``signoff/pending`` lists.
 
 In a trial the SRAMs landed -8.7 to +1.1 ps from the plan, and hold at the
 sampled SRAM data inputs was met at FF (+32.9 and +113.4 ps). An earlier root

@@ -852,17 +852,17 @@ Results on routed netlists
 ===========  =============  ===================================================
 check        level          result
 ===========  =============  ===================================================
-scan shift   both           pass (run r18)
-reset check  both           pass (run r18)
-flat timing  chip           fail, as ``signoff/pending`` lists (run r18)
-clocks       chip           fail at both corners, as ``signoff/pending`` lists
-                            (run r18)
-IR share     both           pass (run r15, ``runs/r15_route_closing.rst``); not
-                            run on the build of run r18
+scan shift   both           pass (run r19)
+reset check  both           pass (run r19)
+flat timing  chip           fail, as ``signoff/pending`` lists (run r19)
+clocks       chip           fail at SS on the SRAM offsets, as
+                            ``signoff/pending`` lists; pass at FF (run r19)
+IR share     both           pass (run r19): 1.55% on VDD and 1.63% on VSS
+                            together; the top is over its 1.2% share on
+                            VSS
 ===========  =============  ===================================================
 
-The figures of run r18 are in its record (``runs/r18_layout_round.rst``,
-Flat timing).
+The figures of run r19 are in its record (``runs/r19_layout_round.rst``).
 
 Murphi models
 -------------
