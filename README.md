@@ -37,11 +37,11 @@ documents, the pending list and a comment in the top's settings. The
 partition's build is byte for byte that of runs r17 and r18. The top's sign-off did not run to its end on this build:
 its checks ran as pieces with `--only`, side by side, and these did not
 run or end in the session: routing and DRC, LVS, the SDC, constraint,
-exception and clock audits, and the timer's sessions at SS in functional
-mode and at FF in shift, so the slack, electrical and corner checks had not
-reported. The timer's finished sessions read setup +36.3 ps and hold
-+11.6 ps at TT and hold +5.4 ps at FF in functional mode, and hold
-+24.4 ps at SS and +15.1 ps at TT in shift; at SS the layout tool reads
+exception and clock audits, and the timer's session at SS in functional
+mode, so the slack, electrical and corner checks had not reported. The
+timer's finished sessions read setup +36.3 ps and hold +11.6 ps at TT and
+hold +5.4 ps at FF in functional mode, and hold +24.4 ps at SS, +15.1 ps
+at TT and +5.4 ps at FF in shift; at SS the layout tool reads
 -135.8 ps and flat timing -135.3 ps.
 
 Closed in this state:
