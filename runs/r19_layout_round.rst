@@ -188,11 +188,11 @@ The piece that held LVS was stopped after its gate-level simulation check,
 when its process had grown to 30 GB and memory ran short beside the
 others; its RTL check then ran alone and passed, and LVS did not run. The
 timer's piece (slack, electrical, corners, parasitics) runs its sessions
-one after another, about 14 minutes each, and had finished five when the
-session closed: functional TT (setup +36.3 ps, hold +11.6 ps), functional
-FF (hold +5.4 ps), shift SS (hold +24.4 ps), shift TT (hold +15.1 ps) and
-shift FF (hold +5.4 ps). Its session at SS in
-functional mode, and so the slack check, did not report. Routing, DRC and
+one after another, about 14 minutes each, and all six had ended when the
+session closed, though the checks had not reported: functional SS (setup
+-131.9 ps, on the walkers' block requests into the link SRAMs' read
+addresses, hold +24.4 ps), TT (setup +36.3 ps, hold +11.6 ps) and FF (hold
++5.4 ps), and shift hold +24.4, +15.1 and +5.4 ps at SS, TT and FF. Routing, DRC and
 the SDC, constraint, exception and clock audits did not run on r19d.
 
 Not done

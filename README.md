@@ -37,12 +37,12 @@ documents, the pending list and a comment in the top's settings. The
 partition's build is byte for byte that of runs r17 and r18. The top's sign-off did not run to its end on this build:
 its checks ran as pieces with `--only`, side by side, and these did not
 run or end in the session: routing and DRC, LVS, the SDC, constraint,
-exception and clock audits, and the timer's session at SS in functional
-mode, so the slack, electrical and corner checks had not reported. The
-timer's finished sessions read setup +36.3 ps and hold +11.6 ps at TT and
-hold +5.4 ps at FF in functional mode, and hold +24.4 ps at SS, +15.1 ps
-at TT and +5.4 ps at FF in shift; at SS the layout tool reads
--135.8 ps and flat timing -135.3 ps.
+exception and clock audits; the slack, electrical and corner checks had
+not reported when the session closed, although the timer's six sessions had
+ended. They read setup -131.9 ps at SS (the walkers' block requests into
+the link SRAMs' read addresses) and +36.3 ps at TT, and hold +24.4 ps at
+SS, +11.6 ps at TT and +5.4 ps at FF in functional mode, and +24.4,
++15.1 and +5.4 ps in shift.
 
 Closed in this state:
 
@@ -159,7 +159,7 @@ build, byte for byte that of runs r17 to r19.
 | credit latency (freed block to south pins) | at most 6 cycles | 6, the second of two blocks freed in consecutive cycles included, on all four ports | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
 | core clock at SS, partition routed | 640 ps | +4.0 ps setup and +3.4 ps hold in the whole sign-off run; +4.8 ps by the layout tool after the ECO stage | met |
-| core clock at SS, top | 640 ps; placed within 32 ps | -10.0 ps placed, -118.2 ps after the tree, -827.2 ps globally routed (setup not repaired), -135.8 ps after the ECO stage by the layout tool; the sign-off timer reads +36.3 ps at TT, and its session at SS had not ended (run r19); flat timing reads -135.3 ps at SS | open |
+| core clock at SS, top | 640 ps; placed within 32 ps | -10.0 ps placed, -118.2 ps after the tree, -827.2 ps globally routed (setup not repaired), -135.8 ps after the ECO stage by the layout tool; the sign-off timer reads -131.9 ps at SS and +36.3 ps at TT (run r19); flat timing reads -135.3 ps at SS | open |
 | partition cells | about 62,000 | 88,689 synthesized | over the plan, under the 124,000 ceiling |
 | top's own cells | about 36,000, ceiling 72,000 | 103,013 synthesized | open: over the ceiling, under the size check's 108,000 |
 | partition utilization | 68% routed | 68% (20,255 um2 in a 29,942 um2 core) | met |
