@@ -31,12 +31,19 @@ if {$mode ne "shift"} {
 # takes that corner's figure; the layout tool's sessions with the slow and
 # fast corners take the fast one early and the slow one late. Before the
 # tree the top reads the placed partition's views, whose clocks are ideal,
-# and the latency is 0.
+# and the latency is 0. So it is where the partition has no timing arcs yet
+# (a run before its views are built), since no path then reaches the
+# registers.
 set link_clocks {}
-if {$mode ne "shift" && [llength [get_lib_cells -quiet */ibuf_port]] > 0} {
+set port_views [get_lib_cells -quiet */ibuf_port]
+if {$mode ne "shift" && [llength $port_views] > 0} {
   set early 0.0
   set late 0.0
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set port_arcs 0
+  foreach view $port_views {
+    incr port_arcs [llength [$view timing_arc_sets]]
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && $port_arcs > 0} {
     set role ""
     foreach name {SIGNOFF_ROLE VIEW_CORNER} {
       if {[info exists ::env($name)]} {
