@@ -443,9 +443,10 @@ rules ask for 45 nm.
 
 A row that ends against a macro's side halo in a pin channel has its
 nearest M5 strap up to 3.4 um away. The tree builder puts the leaf buffers
-of SRAM clock pins there, and with their neighbours they read up to 1.40%
-on the routed top. The ECO stage moves each driver of an SRAM clock pin
-3 um clear of the halo (``sram_clock_edge_gap``), under the straps.
+of SRAM clock pins there, and inner buffers of the trees too, and these are
+the worst cells of the static IR check. The ECO stage moves each cell that
+drives a clock net or an SRAM clock pin 3 um clear of the halo
+(``clock_edge_gap``), under the straps.
 
 The core grid's M5 straps also stop short of each macro's halo, and the
 first row above the macro row has its lower rail below the straps' ends

@@ -99,25 +99,37 @@ check_antennas -report_file $build/reports/eco_antenna.txt
 # SECOND ROUND, ON THE CLOSED ROUTE
 # The repair above works on global route estimates while the routed database
 # has shorts, and the extracted wires of the closed route then showed slew
-# over the limit on 21 pins (run r13). The IR drop check also found its four
-# worst cells at the drivers of SRAM clock pins: an SRAM's clock pin lies on
-# its edge, so the tree builder puts the leaf buffer at the end of a row
-# beside the macro, which its rail feeds from one side only (1.32% on VDD and
-# 1.40% on VSS against 1.2%, run r13). A level with the setting
-# sram_clock_edge_gap moves each such driver that far from the macro's halo,
-# under the straps over the channel, and repairs slew on the extracted wires.
-# Only the nets of moved, resized and new cells are routed again.
-proc keep_sram_clock_drivers_off_edges {} {
-  global block macro_masters macro_halo sram_clock_edge_gap
+# over the limit on 21 pins (run r13). The static IR check finds its worst
+# cells at clock buffers at the end of a row beside a macro, whose rails are
+# fed from one side only: the drivers of SRAM clock pins, which lie on the
+# macros' edges (1.32% on VDD and 1.40% on VSS against 1.2%, run r13), and
+# the tree's inner buffers placed there (1.27% on VSS at a buffer of the
+# SRAM tree 1.1 um from a macro, run r19). A level with the setting
+# clock_edge_gap moves each cell that drives a clock net, or an SRAM's clock
+# pin, that far from the macro's halo, under the straps over the channel,
+# and repairs slew on the extracted wires. Only the nets of moved, resized
+# and new cells are routed again.
+proc keep_clock_drivers_off_edges {} {
+  global block macro_masters macro_halo clock_edge_gap
   set dbu [$block getDbUnitsPerMicron]
-  set keep [expr {round(($macro_halo + $sram_clock_edge_gap) * $dbu)}]
+  set keep [expr {round(($macro_halo + $clock_edge_gap) * $dbu)}]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
       lappend macros [$inst getBBox]
     }
   }
-  set moved 0
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} {
       continue
@@ -127,40 +139,42 @@ proc keep_sram_clock_drivers_off_edges {} {
         continue
       }
       foreach driver [[$iterm getNet] getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        set cell [$driver getInst]
-        set box [$cell getBBox]
-        lassign [$cell getLocation] x y
-        set width [expr {[$box xMax] - [$box xMin]}]
-        foreach macro $macros {
-          if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} {
-            continue
-          }
-          if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $keep} {
-            set x [expr {[$macro xMax] + $keep}]
-          } elseif {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $keep} {
-            set x [expr {[$macro xMin] - $keep - $width}]
-          }
-        }
-        if {$x != [lindex [$cell getLocation] 0]} {
-          $cell setLocation $x $y
-          incr moved
+        if {[$driver isOutputSignal]} {
+          dict set drivers [[$driver getInst] getName] [$driver getInst]
         }
       }
     }
   }
-  puts "eco: $moved SRAM clock drivers moved off macro edges"
+  set moved 0
+  foreach cell [dict values $drivers] {
+    set box [$cell getBBox]
+    lassign [$cell getLocation] x y
+    set width [expr {[$box xMax] - [$box xMin]}]
+    foreach macro $macros {
+      if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} {
+        continue
+      }
+      if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $keep} {
+        set x [expr {[$macro xMax] + $keep}]
+      } elseif {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $keep} {
+        set x [expr {[$macro xMin] - $keep - $width}]
+      }
+    }
+    if {$x != [lindex [$cell getLocation] 0]} {
+      $cell setLocation $x $y
+      incr moved
+    }
+  }
+  puts "eco: $moved of [dict size $drivers] clock drivers moved off macro edges"
 }
 
-if {[info exists sram_clock_edge_gap] && [extract_or_estimate]} {
+if {[info exists clock_edge_gap] && [extract_or_estimate]} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
-  keep_sram_clock_drivers_off_edges
+  keep_clock_drivers_off_edges
   hold_port_buffers 1
   repair_slew_on_wires
   hold_port_buffers 0
