@@ -442,11 +442,13 @@ pitch of 78 nm, because the default array puts the V6 cuts 34 nm apart and the
 rules ask for 45 nm.
 
 A row that ends against a macro's side halo in a pin channel has its
-nearest M5 strap up to 3.4 um away. The tree builder puts the leaf buffers
-of SRAM clock pins there, and inner buffers of the trees too, and these are
-the worst cells of the static IR check. The ECO stage moves each cell that
-drives a clock net or an SRAM clock pin 3 um clear of the halo
-(``clock_edge_gap``), under the straps.
+nearest M5 strap up to 3.4 um away. The tree builder puts clock buffers
+there, the leaf buffers of SRAM clock pins and inner buffers of the trees
+alike, and these are the worst cells of the static IR check. The tree stage
+moves each cell that drives a clock net or an SRAM clock pin 3 um clear of
+the halo (``clock_edge_gap``, ``flow/clock_edges.tcl``), under the straps,
+before its cells are legalized and routed; the ECO stage applies the same
+rule to the routed layout.
 
 The core grid's M5 straps also stop short of each macro's halo, and the
 first row above the macro row has its lower rail below the straps' ends

@@ -129,6 +129,12 @@ if {[llength $sram_pins] > 0} {
   source flow/sram_clock.tcl
 }
 
+# CLOCK DRIVERS OFF MACRO SIDES (flow/clock_edges.tcl)
+if {[info exists clock_edge_gap]} {
+  source flow/clock_edges.tcl
+  keep_clock_drivers_off_edges
+}
+
 detailed_placement
 set ::clock_tree_built 1
 read_timing

@@ -99,74 +99,11 @@ check_antennas -report_file $build/reports/eco_antenna.txt
 # SECOND ROUND, ON THE CLOSED ROUTE
 # The repair above works on global route estimates while the routed database
 # has shorts, and the extracted wires of the closed route then showed slew
-# over the limit on 21 pins (run r13). The static IR check finds its worst
-# cells at clock buffers at the end of a row beside a macro, whose rails are
-# fed from one side only: the drivers of SRAM clock pins, which lie on the
-# macros' edges (1.32% on VDD and 1.40% on VSS against 1.2%, run r13), and
-# the tree's inner buffers placed there (1.27% on VSS at a buffer of the
-# SRAM tree 1.1 um from a macro, run r19). A level with the setting
-# clock_edge_gap moves each cell that drives a clock net, or an SRAM's clock
-# pin, that far from the macro's halo, under the straps over the channel,
-# and repairs slew on the extracted wires. Only the nets of moved, resized
-# and new cells are routed again.
-proc keep_clock_drivers_off_edges {} {
-  global block macro_masters macro_halo clock_edge_gap
-  set dbu [$block getDbUnitsPerMicron]
-  set keep [expr {round(($macro_halo + $clock_edge_gap) * $dbu)}]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      lappend macros [$inst getBBox]
-    }
-  }
-  set drivers {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        dict set drivers [$inst getName] $inst
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $macro_masters} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal]} {
-          dict set drivers [[$driver getInst] getName] [$driver getInst]
-        }
-      }
-    }
-  }
-  set moved 0
-  foreach cell [dict values $drivers] {
-    set box [$cell getBBox]
-    lassign [$cell getLocation] x y
-    set width [expr {[$box xMax] - [$box xMin]}]
-    foreach macro $macros {
-      if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} {
-        continue
-      }
-      if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $keep} {
-        set x [expr {[$macro xMax] + $keep}]
-      } elseif {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $keep} {
-        set x [expr {[$macro xMin] - $keep - $width}]
-      }
-    }
-    if {$x != [lindex [$cell getLocation] 0]} {
-      $cell setLocation $x $y
-      incr moved
-    }
-  }
-  puts "eco: $moved of [dict size $drivers] clock drivers moved off macro edges"
-}
+# over the limit on 21 pins (run r13). A level with the setting
+# clock_edge_gap keeps clock drivers off the macros' sides
+# (flow/clock_edges.tcl) and repairs slew on the extracted wires. Only the
+# nets of moved, resized and new cells are routed again.
+source flow/clock_edges.tcl
 
 if {[info exists clock_edge_gap] && [extract_or_estimate]} {
   set before {}

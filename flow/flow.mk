@@ -96,7 +96,7 @@ build/$(1)/5_place.odb: build/$(1)/place.sha
 build/$(1)/placed.def build/$(1)/placed.v: build/$(1)/5_place.odb
 
 build/$(1)/cts.sha: build/$(1)/5_place.odb $(4) FORCE
-	$$(call stamp,$$@,build/$(1)/5_place.odb $(4) flow/cts.tcl flow/scan_mux.tcl flow/sram_clock.tcl flow/scan_clock.tcl flow/port_buffers.tcl flow/corners.tcl tools/pnr_hooks.tcl $(call flow_common,$(1)))
+	$$(call stamp,$$@,build/$(1)/5_place.odb $(4) flow/cts.tcl flow/scan_mux.tcl flow/sram_clock.tcl flow/scan_clock.tcl flow/clock_edges.tcl flow/port_buffers.tcl flow/corners.tcl tools/pnr_hooks.tcl $(call flow_common,$(1)))
 
 build/$(1)/6_cts.odb: build/$(1)/cts.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/cts.tcl,build/$(1)/cts.log)
@@ -114,7 +114,7 @@ build/$(1)/8_route.odb: build/$(1)/route.sha
 	$$(call stage_env,$(1)) $$(call pnr_script,flow/route.tcl,build/$(1)/route.log)
 
 build/$(1)/eco.sha: build/$(1)/8_route.odb FORCE
-	$$(call stamp,$$@,build/$(1)/8_route.odb flow/eco.tcl flow/port_buffers.tcl flow/corners.tcl tools/pnr_hooks.tcl $(call flow_common,$(1)))
+	$$(call stamp,$$@,build/$(1)/8_route.odb flow/eco.tcl flow/clock_edges.tcl flow/port_buffers.tcl flow/corners.tcl tools/pnr_hooks.tcl $(call flow_common,$(1)))
 
 # The SPEF is left out of the stage's targets, since a layout with shorts
 # gets none, and the flat timing check fails on its absence.

@@ -116,12 +116,14 @@ set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 # where it stopped after one round that did not close the route.
 set route_time_limit 1800
 
+# CLOCK DRIVERS OFF MACRO SIDES
+# The tree stage, and the ECO stage again, move every clock driver this far
+# (um) from a macro's halo, so that a strap over the channel feeds its rails
+# (flow/clock_edges.tcl).
+set clock_edge_gap 3.0
+
 # ECO
-# Once the route has closed, clock drivers (of clock nets and of SRAM clock
-# pins) move this far (um) from a macro's halo, so that a strap over the
-# channel feeds their rails,
-# and slew is repaired on the extracted wires; the closed route then gets up
+# Slew is repaired on the extracted wires, and the closed route then gets up
 # to routed_repair_rounds rounds of repair on its extracted wires
 # (flow/eco.tcl).
-set clock_edge_gap 3.0
 set routed_repair_rounds 3
