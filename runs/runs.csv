@@ -101,3 +101,12 @@ r19d,ibuf_top,tree,471ac0f,-118.2,-14281.8,1.0,,,,206426,r19_layout_round.rst
 r19d,ibuf_top,global route,471ac0f,-827.2,-640551.0,-0.8,14027,,,207191,r19_layout_round.rst
 r19d,ibuf_top,route,471ac0f,-741.2,-500827.7,4.7,,1513,,207191,r19_layout_round.rst
 r19d,ibuf_top,eco,471ac0f,-135.8,-50844.2,5.5,,0,,210018,r19_layout_round.rst
+r20,ibuf_top,eco (every clock driver moved off macro sides; on r19d's route),f558e0c,-133.2,-53839.3,2.4,,0,,210021,r20_layout_round.rst
+r21,ibuf_top,eco (r19d's and one buffer by name; on r19d's route; not committed),e538bcd,-136.2,-48700.3,4.8,,0,,210018,r20_layout_round.rst
+r22,ibuf_top,tree,4b4f88e,-116.7,-16311.3,1.0,,,,206333,r20_layout_round.rst
+r22,ibuf_top,global route,4b4f88e,-667.7,-621435.4,0.3,13671,,,207190,r20_layout_round.rst
+r22,ibuf_top,route,4b4f88e,-577.5,-510816.5,4.3,,888,,207190,r20_layout_round.rst
+r22,ibuf_top,eco,4b4f88e,-156.0,-55658.1,4.1,,0,,209675,r20_layout_round.rst
+r23,ibuf_top,tree (moved cells held in legalization; not committed),4b4f88e,-124.1,-22637.5,0.9,,,,,r20_layout_round.rst
+r23,ibuf_top,global route,4b4f88e,-724.2,,,14827,,,,r20_layout_round.rst
+r23,ibuf_top,route,4b4f88e,-655.9,,,,2951,,,r20_layout_round.rst
