@@ -22,12 +22,12 @@ ibuf_top,bench_in_gbps,1600.2
 ibuf_top,bench_out_gbps,1561.4
 ibuf_top,bench_short_chain_gbps,400
 ibuf_top,bench_stream_cycles,22
-ibuf_top,cell_area_um2,31961.5
+ibuf_top,cell_area_um2,29951.9
 ibuf_top,core_area_um2,355629
 ibuf_top,die_area_um2,359089
 ibuf_top,hold_slack_ns,-0.041504
 ibuf_top,period_ns,0.64
 ibuf_top,power_mw,810.992
 ibuf_top,setup_slack_ns,-0.154932
-ibuf_top,synth_cells,99813
+ibuf_top,synth_cells,102945
 ibuf_top,wire_length_um,5.05815e+06
