@@ -852,17 +852,16 @@ Results on routed netlists
 ===========  =============  ===================================================
 check        level          result
 ===========  =============  ===================================================
-scan shift   both           pass (run r19)
-reset check  both           pass (run r19)
-flat timing  chip           fail, as ``signoff/pending`` lists (run r19)
+scan shift   both           pass (run r20)
+reset check  both           pass (run r20)
+flat timing  chip           fail, as ``signoff/pending`` lists (run r20)
 clocks       chip           fail at SS on the SRAM offsets, as
-                            ``signoff/pending`` lists; pass at FF (run r19)
-IR share     both           pass (run r19): 1.55% on VDD and 1.63% on VSS
-                            together; the top is over its 1.2% share on
-                            VSS
+                            ``signoff/pending`` lists; pass at FF (run r20)
+IR share     both           pass (run r20): 1.48% on VDD and 1.41% on VSS
+                            together, each level within its share
 ===========  =============  ===================================================
 
-The figures of run r19 are in its record (``runs/r19_layout_round.rst``).
+The figures of run r20 are in its record (``runs/r20_layout_round.rst``).
 
 Murphi models
 -------------
