@@ -11,56 +11,50 @@ port partitions (`ibuf_port`) under a top (`ibuf_top`).
 
 ![Placed top level](doc/layout.png)
 
-*The placed top level of run r19 (layout r19d, commit 471ac0f), drawn by
-`make picture` (cells and macros, no nets): the partitions along the south
-edge, the write channel above them, the data banks in the macro row with the
-link SRAM cluster at the centre, standing on the write channel with the
-buffer manager's cells above it, and the buffer manager and north registers
-in the north band.*
+*The placed top level of run r20 (layout r22, commit 4b4f88e), drawn by
+`make picture` (cells and macros, no nets); its placement is that of layout
+r19d byte for byte, since the layouts of this run differ from the clock
+tree on: the partitions along the south edge, the write channel above them,
+the data banks in the macro row with the link SRAM cluster at the centre,
+standing on the write channel with the buffer manager's cells above it, and
+the buffer manager and north registers in the north band.*
 
 ## Status
 
 The design is **not signed off**. The partition `ibuf_port` passes its
-whole sign-off run (**SIGNOFF PASS**, run r19); the top does not. The RTL
-is the one frozen at commit 3967c03 with the fixes for the seven faults of
-run r17. The die outline is 1,198.48 x 299.62 um (359,089 um2), 4:1 with
-its long edges east and west (derived in `doc/floorplan.rst`). Both levels
-go through routing and the ECO stage to GDS, with no router violation left,
-are extracted, and have their hand-off views written. The top does not meet
-640 ps at SS after routing. Every open item stands in `signoff/pending`
-with its reason.
+whole sign-off run (**SIGNOFF PASS**, run r19, on its build of runs r17 to
+r20, which this run's stages made again byte for byte); the top does not.
+The RTL is the one frozen at commit 3967c03 with the fixes for the seven
+faults of run r17. The die outline is 1,198.48 x 299.62 um (359,089 um2),
+4:1 with its long edges east and west (derived in `doc/floorplan.rst`).
+Both levels go through routing and the ECO stage to GDS, with no router
+violation left, are extracted, and have their hand-off views written. The
+top does not meet 640 ps at SS after routing. Every open item stands in
+`signoff/pending` with its reason.
 
-The figures below come from run r19 (`runs/r19_layout_round.rst`): the
-layout of commit 471ac0f at eight threads (layout r19d), and the checks run
-on it at commit 7567d92 and the commits after it, which change only
-documents, the pending list and a comment in the top's settings. The
-partition's build is byte for byte that of runs r17 and r18. The top's sign-off did not run to its end on this build:
-its checks ran as pieces with `--only`, side by side, and these did not
-run or end in the session: routing and DRC, LVS, the SDC, constraint,
-exception and clock audits; the slack, electrical and corner checks had
-not reported when the session closed, although the timer's six sessions had
-ended. They read setup -131.9 ps at SS (the walkers' block requests into
-the link SRAMs' read addresses) and +36.3 ps at TT, and hold +24.4 ps at
-SS, +11.6 ps at TT and +5.4 ps at FF in functional mode, and +24.4,
-+15.1 and +5.4 ps in shift.
+The figures below come from run r20 (`runs/r20_layout_round.rst`): the
+layout of commit 4b4f88e at eight threads (layout r22), and the checks run
+on it at that commit and the commits after it, which change only documents,
+the pending list and the sign-off record. The top's sign-off ran as pieces
+with `--only`, side by side, each with its own folder; the slack, electrical, corner and parasitics
+checks have reported, and the SDC, constraint, exception and clock audits,
+routing, DRC and LVS were still running at this commit.
 
 Closed in this state:
 
-- The link inputs meet setup in flat timing (+115.2 ps at SS, from
-  -194.6 ps on run r18). The top counts their budgets from the partition's
-  mean receive-register arrival, which the partition's views stage now
-  writes for each corner, so its hold repair no longer pays the receive
-  tree in buffers.
-- Hold buffers take 5.13% of the top's cell area (8.30% on run r18), within
-  the 7% target.
-- The release registers no longer reach the partitions' reset
-  synchronizers in flat shift timing: the reset test muxes lose the
-  consensus term that kept that unused path timed. Flat shift hold now
-  misses by 534.5 ps at SS (552.2 ps before the fault round, 572.7 ps on
-  run r18).
-- The release registers' recovery (+81.6 ps), the AHB slave's crossings
+- The top's static IR drop is within its 1.2% share on both rails: 1.05%
+  on VSS (1.27% on run r19) and 1.07% on VDD, by the sign-off IR check.
+  The tree stage now moves every clock driver 3 um clear of a macro's side,
+  where a row's rails are fed from one side, before the clock nets are
+  routed. Both levels together read 1.41% on VSS and 1.48% on VDD.
+- CI's early sign-off of the top passes again: the top's constraints take
+  no link-clock latency where the partition has no timing arcs yet.
+- The link inputs meet setup in flat timing (+115.0 ps at SS), with their
+  budgets counted from the partition's mean receive-register arrival.
+- Hold buffers take 5.57% of the top's cell area, within the 7% target.
+- The release registers' recovery (+78.5 ps), the AHB slave's crossings
   and the scan ports' bounds meet in flat timing, and functional hold
-  passes flat at both corners (+24.5 ps at SS, +4.7 ps at FF).
+  passes flat at both corners (+14.9 ps at SS, +2.4 ps at FF).
 - The top's layout routes with no router violation after the ECO stage.
 - Equivalence with the RTL proved for both levels' last netlists; scan
   shift through every chain and the four-state reset check pass at both
@@ -69,13 +63,11 @@ Closed in this state:
   (run r19): setup and hold by the sign-off timer, DRC on its sampled
   windows, routing, IR, the SDC, constraint, exception and clock audits, and
   mutants at 27 of 30 and 15 of 20 in control logic.
-- At the top, the bench, coverage and mutant checks pass (run r19):
+- At the top, the bench, coverage and mutant checks pass (run r20):
   27 of 30 mutants over all modules and 15 of 20 in control logic.
 - At the top, the sign-off command's lock, size, design, structure,
   equivalence, crossing, gate-level simulation, RTL, power, grid,
-  placement, macro and levels checks pass on this build (run r19).
-- The IR drop of both levels together is within 2% on each rail (1.55%
-  on VDD, 1.63% on VSS), and the top's VDD drop (1.15%) within its share.
+  placement, macro, levels and record checks pass on this build (run r20).
 - The bench holds a check for each of the seven faults of run r17, and the
   RTL passes all of them. Every default run passes.
 - `make handoff`, part of `make layout`, writes both levels' hand-off
@@ -86,32 +78,29 @@ Closed in this state:
 
 Open:
 
-- The top's routing, DRC and LVS checks, its SDC, constraint, exception
-  and clock audits, and its slack, electrical and corner checks did not
-  report on this build (above).
-- Timing at the top: -135.8 ps at SS after the ECO stage by the layout
-  tool, on the walkers' block requests into the link SRAMs' read
-  addresses; flat timing misses by 135.3 ps on the same paths.
-- Flat shift hold: -534.5 ps at SS on the north outputs and -391.6 ps at FF
-  on the top's grant transit registers into `u_port3`'s (-381.6 ps before
-  the fault round), since in shift the partitions' registers come late
-  through their own scan clock trees, which their views do not show.
-- The SRAM clock pins arrive 15 to 44 ps before the chip's mean register
-  arrival against the plan's 60 +/- 15 ps. The tree stage aims 10 ps after
-  the plan, because an earlier SRAM clock costs the link SRAMs' read
-  addresses, the top's critical paths, their setup (run r19).
-- The top's VSS drop: 1.27% against 1.2%, at a leaf buffer of the SRAM
-  clock tree in the channel at the foot of the macro row (x = 238 um); on
-  run r18 it was 1.58%, on the first row above the macro row, whose lower
-  rail no strap feeds. Blocking placement on that rail crowded the buffer
-  manager's strip past routing (run r19), and no other mend has been
-  tried.
-- The top's SDC, constraint, exception and clock audits take about
-  3 h 45 min after a layout on this machine and have not ended on any build
-  since run r15 (run r16), where the port registers' clock spread was
-  43.8 ps at SS against 32.
-- The bench's twelve runs took 79 s in the sign-off command's bench check,
-  against the 40 s budget.
+- The top's SDC, constraint, exception and clock audits, routing, DRC and
+  LVS on layout r22 had not reported at this commit (above). The audits
+  run one mode at a time, about 85 minutes each, after the six timing
+  sessions; on the build of run r15 (audits of run r16) port registers
+  spread 43.8 ps from the mean clock arrival at SS against 32.
+- Timing at the top: the sign-off timer reads -151.5 ps at SS and
+  +18.3 ps at TT on the walkers' block requests into the link SRAMs' read
+  addresses; -156.0 ps after the ECO stage by the layout tool and
+  -155.8 ps in flat timing, on the same paths (-135.8 ps after the ECO
+  stage on layout r19d, whose clock drivers stood by the macros' sides).
+- The SRAM clock pins arrive 7 to 40 ps before the chip's mean register
+  arrival at SS against the plan's 60 +/- 15 ps, up to 38.3 ps outside it
+  (28.4 ps before the fault round, 30.4 ps on layout r19d). The tree stage
+  aims 10 ps after the plan, because an earlier SRAM clock costs the link
+  SRAMs' read addresses, the top's critical paths, their setup, and on
+  layout r22 the SRAM pins came 7 to 14 ps later than on r19d.
+- Flat shift hold: -531.2 ps at SS on the north outputs and -394.3 ps at
+  FF on the top's grant transit registers into `u_port3`'s (-552.2 and
+  -381.6 ps before the fault round), since in shift the partitions'
+  registers come late through their own scan clock trees, which their
+  views do not show.
+- The bench's twelve runs took 48 s in the sign-off command's bench check
+  (run r20), against the 40 s budget.
 - Workload output rate 1,561.4 of 1,600 Gb/s.
 - The top's own cells (103,013 synthesized) are over the plan's 72,000
   ceiling, under the size check's 108,000.
@@ -124,31 +113,40 @@ Open:
 - Weaknesses found by probes and reading, which no run shows, are listed
   in `doc/verification.rst`.
 
-The sign-off command's runs of run r19, excerpts (`runs/r19_layout_round.rst`
-has more):
+The sign-off command's runs, excerpts (`runs/r20_layout_round.rst` has
+more):
 
 ```
-ibuf_port, whole run, -j 6, on the partition of runs r17 to r19:
+ibuf_port, whole run, -j 6, run r19, on the partition of runs r17 to r20:
 PASS  slack, ir, drc, routing, sdc, constrained, exceptions, clocks
 PASS  mutants      2 of 2 items passed
 SIGNOFF PASS ibuf_port: 27 passed
 
-ibuf_top, --only bench,coverage,mutants,goals -j 4:
-PASS  coverage, bench (the runs took 79 s), mutants
+ibuf_top, --only bench,coverage,mutants,goals -j 4, run r20:
+PASS  bench        21 of 21 items passed (the runs took 48 s in all)
+PASS  coverage, mutants
 OPEN  goals        fail bench_out_gbps: 1561.4 (at least 1600)
 
-ibuf_top, on layout r19d, in pieces (--only):
+ibuf_top, on layout r22, in pieces (--only), run r20:
 PASS  lock, size, design, structure, equiv, crossings, gatesim, rtl
-PASS  placement, power, grid, macros, levels
-OPEN  ir           fail drop/VSS: 1.2706 % (at most 1.2), 8.89 mV at
-                   clkbuf_4_0_0_sram_clock_tree (237.762, 162)
-not reported: slack, electrical, corners, parasitics, routing, drc, lvs,
-              sdc, constrained, exceptions, clocks
+PASS  placement, grid, macros, levels, record, power
+PASS  electrical, parasitics, corners
+OPEN  slack        41 of 42 items passed
+        fail setup/func/SS: -0.15153 ns (at least 0), u_bufmgr.gen_walker[1].
+        u_walker.ask_block[7]$_SDFF_PP0_/QN to u_bufmgr.gen_bank[1].
+        u_link_bank.u_sram.u_macro/raddr_in[1]; 1461 of 62156 endpoints miss
+FAIL  ir           2 of 3 items passed
+        drop/VDD pass 1.0739 % (at most 1.2), 7.52 mV
+        drop/VSS pass 1.0477 % (at most 1.2), 7.33 mV
+        fail pending/drop/VSS: nothing fails under the pending row
+        ibuf_top:ir:drop/VSS: remove the row (removed since)
+not reported at this commit: routing, drc, lvs, sdc, constrained,
+        exceptions, clocks
 ```
 
-Figures below come from run r19 (layout r19d, `runs/r19_layout_round.rst`)
+Figures below come from run r20 (layout r22, `runs/r20_layout_round.rst`)
 unless another run is named. The partition's figures are those of its
-build, byte for byte that of runs r17 to r19.
+build, byte for byte that of runs r17 to r20.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -159,21 +157,21 @@ build, byte for byte that of runs r17 to r19.
 | credit latency (freed block to south pins) | at most 6 cycles | 6, the second of two blocks freed in consecutive cycles included, on all four ports | met |
 | streaming latency (grant to first beat) | measured | 22 cycles | recorded |
 | core clock at SS, partition routed | 640 ps | +4.0 ps setup and +3.4 ps hold in the whole sign-off run; +4.8 ps by the layout tool after the ECO stage | met |
-| core clock at SS, top | 640 ps; placed within 32 ps | -10.0 ps placed, -118.2 ps after the tree, -827.2 ps globally routed (setup not repaired), -135.8 ps after the ECO stage by the layout tool; the sign-off timer reads -131.9 ps at SS and +36.3 ps at TT (run r19); flat timing reads -135.3 ps at SS | open |
+| core clock at SS, top | 640 ps; placed within 32 ps | -10.0 ps placed, -116.7 ps after the tree, -667.7 ps globally routed (setup not repaired), -156.0 ps after the ECO stage by the layout tool; the sign-off timer reads -151.5 ps at SS and +18.3 ps at TT; flat timing reads -155.8 ps at SS | open |
 | partition cells | about 62,000 | 88,689 synthesized | over the plan, under the 124,000 ceiling |
 | top's own cells | about 36,000, ceiling 72,000 | 103,013 synthesized | open: over the ceiling, under the size check's 108,000 |
 | partition utilization | 68% routed | 68% (20,255 um2 in a 29,942 um2 core) | met |
 | channels between partitions | at most 12 um | 10 um | met |
 | outline | 4:1, long edges east-west | 1,198.48 x 299.62 um, 359,089 um2 | met, frozen |
 | SLVT share | at most 32% | 14.1% partition and 26.8% top, placed (run r18) | met |
-| hold buffers | under 7% of cell area | 1.70% partition, 5.13% top, routed | met |
+| hold buffers | under 7% of cell area | 1.70% partition, 5.57% top, routed | met |
 | scan | full scan, 8 chains a level | 8 chains a level, shift simulated through every one on the routed netlists | met |
-| top's detailed route | no violation | 1,513 router violations after the route stage, none after the ECO stage's reroutes and rounds | met |
-| SRAM clock plan | -60 ps at SS, within 15 ps | -44.4 to -17.9 ps (data SRAMs), -34.3 to -14.6 ps (link SRAMs) against the chip's mean, flat at SS | open |
-| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 593.0 ps, chip skew 96.0 ps (78.1 ps at FF), partition skew 24.4 ps, flat at SS | met |
+| top's detailed route | no violation | 888 router violations after the route stage, none after the ECO stage's reroutes and rounds | met |
+| SRAM clock plan | -60 ps at SS, within 15 ps | -40.3 to -6.7 ps (data SRAMs), -20.9 to -7.0 ps (link SRAMs) against the chip's mean, flat at SS | open |
+| clock insertion and skew | 650 ps; 120 ps, 60 ps in a partition | insertion 610.9 ps, chip skew 105.7 ps (79.6 ps at FF), partition skew 24.4 ps, flat at SS | met |
 | port registers' clock arrival | within 30 ps of the mean (sign-off limit 32 ps) | partition 9.7 ps at SS; top not measured on this build (its clock audit did not run), 43.8 ps at SS on the build of run r15 (run r16) | open at the top |
 | DRC | no marker beyond a stock block's | none in the partition, on 65 of 324 windows; the top's not run on this build (none on 720 of 3,600 windows on run r18) | open at the top |
-| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.40% VDD and 0.36% VSS; top 1.15% VDD and 1.27% VSS; together 1.55% and 1.63% | open at the top |
+| static IR drop | 0.8% partition, 1.2% top, 2.0% together | partition 0.40% VDD and 0.36% VSS; top 1.07% VDD and 1.05% VSS; together 1.48% and 1.41% | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 15 of 20 at each level | met |
 | coverage | 90% of lines and branches | partition 99.8% lines and 98.1% branches; the top's coverage check passes | met |
 
