@@ -90,3 +90,77 @@ Each of r22 and r23 gives a different route from the same placement, and
 the router closes some and not others (r19a to r19c, run r19); one layout
 each does not tell how much of r22's later SRAM clocks comes from its tree
 and how much from the ECO stage's second moves.
+
+Flat timing and clocks
+----------------------
+
+``make timing-checks`` on r22, worst slack in ps at SS unless noted:
+
+=============================================  =========  =========
+path group                                     r19d       r22
+=============================================  =========  =========
+``rx_clk0`` to ``rx_clk3``, link inputs        +115.2     +115.0
+``core_clk``                                   -135.3     -155.8
+release registers to the core reset synchron.  +81.6      +78.5
+functional hold, SS                            +24.5      +14.9
+functional hold, FF                            +4.7       +2.4
+shift setup                                    +136.6     +113.4
+shift hold, SS                                 -534.5     -531.2
+shift hold, FF                                 -391.6     -394.3
+=============================================  =========  =========
+
+``core_clk`` misses on the walkers' block requests into the link SRAMs'
+read addresses, as at the top alone. Shift hold misses at SS on the north
+outputs and at FF on the top's grant transit registers into ``u_port3``'s
+grant registers (-552.2 and -381.6 ps before the fault round).
+
+Clocks (``checks/clocks.tcl``): insertion 610.9 ps and chip skew 105.7 ps
+at SS (79.6 ps at FF), partition skew 24.4 ps, hold buffers 5.57% of the
+top's cell area, all within their targets. The SRAM offsets at SS are
+-40.3 to -6.7 ps (data) and -20.9 to -7.0 ps (link) against the plan's
+-60 +/- 15 ps, up to 38.3 ps outside it (30.4 ps on r19d, 28.4 ps before
+the fault round). The check passes at FF and fails at SS on the offsets
+alone.
+
+Scan shift, the four-state reset check and equivalence pass at both
+levels. The IR share passes: 1.48% on VDD and 1.41% on VSS together.
+
+Sign-off
+--------
+
+On r22 the top's checks ran in pieces, side by side, each with ``--only``
+and its own folder::
+
+    PASS  lock, size, design, structure, equiv, crossings
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  placement, grid, macros, levels, power
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics, corners
+    PASS  lvs          7 of 7 items passed
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/SS: -0.15153 ns (at least 0), 1461 of 62156
+            endpoints miss, by 41.92 ns in all
+    FAIL  ir           2 of 3 items passed
+            drop/VDD pass 1.0739 % (at most 1.2), 7.52 mV
+            drop/VSS pass 1.0477 % (at most 1.2), 7.33 mV
+            fail pending/drop/VSS: nothing fails under the pending row
+            ibuf_top:ir:drop/VSS: remove the row
+
+The IR row was removed (commit e02c9ad). The record check failed first on
+the top's synthesized cells and cell area, which runs/signoff.csv held
+from an earlier build; a run of size and placement with ``--record``
+renewed them, and the record check then passed. The sign-off timer reads
+setup -151.5 ps at SS, +18.3 ps at TT and +109.1 ps at FF in functional
+mode, and hold +15.0, +10.5 and +3.3 ps at SS, TT and FF in both modes.
+The checks that read only the RTL and the bench ran at commit e538bcd
+(the RTL of this build)::
+
+    PASS  bench        21 of 21 items passed (the runs took 48 s in all)
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  goals        2 of 3 items passed: bench_out_gbps 1561.4 (at
+                       least 1600), as signoff/pending lists
+
+The first piece that held routing and DRC was killed by the kernel for
+memory at its routing check (20 GB), beside LVS; it ran again alone.
