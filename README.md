@@ -36,9 +36,9 @@ The figures below come from run r20 (`runs/r20_layout_round.rst`): the
 layout of commit 4b4f88e at eight threads (layout r22), and the checks run
 on it at that commit and the commits after it, which change only documents,
 the pending list and the sign-off record. The top's sign-off ran as pieces
-with `--only`, side by side, each with its own folder; the slack, electrical, corner and parasitics
-checks have reported, and the SDC, constraint, exception and clock audits,
-routing, DRC and LVS were still running at this commit.
+with `--only`, side by side, each with its own folder; the slack, electrical, corner, parasitics and
+LVS checks have reported, and the SDC, constraint, exception and clock
+audits, routing and DRC were still running at this commit.
 
 Closed in this state:
 
@@ -78,8 +78,8 @@ Closed in this state:
 
 Open:
 
-- The top's SDC, constraint, exception and clock audits, routing, DRC and
-  LVS on layout r22 had not reported at this commit (above). The audits
+- The top's SDC, constraint, exception and clock audits, routing and DRC
+  on layout r22 had not reported at this commit (above). The audits
   run one mode at a time, about 85 minutes each, after the six timing
   sessions; on the build of run r15 (audits of run r16) port registers
   spread 43.8 ps from the mean clock arrival at SS against 32.
@@ -131,6 +131,7 @@ ibuf_top, on layout r22, in pieces (--only), run r20:
 PASS  lock, size, design, structure, equiv, crossings, gatesim, rtl
 PASS  placement, grid, macros, levels, record, power
 PASS  electrical, parasitics, corners
+PASS  lvs          7 of 7 items passed
 OPEN  slack        41 of 42 items passed
         fail setup/func/SS: -0.15153 ns (at least 0), u_bufmgr.gen_walker[1].
         u_walker.ask_block[7]$_SDFF_PP0_/QN to u_bufmgr.gen_bank[1].
@@ -140,8 +141,8 @@ FAIL  ir           2 of 3 items passed
         drop/VSS pass 1.0477 % (at most 1.2), 7.33 mV
         fail pending/drop/VSS: nothing fails under the pending row
         ibuf_top:ir:drop/VSS: remove the row (removed since)
-not reported at this commit: routing, drc, lvs, sdc, constrained,
-        exceptions, clocks
+not reported at this commit: routing, drc, sdc, constrained, exceptions,
+        clocks
 ```
 
 Figures below come from run r20 (layout r22, `runs/r20_layout_round.rst`)
