@@ -164,3 +164,26 @@ The checks that read only the RTL and the bench ran at commit e538bcd
 
 The first piece that held routing and DRC was killed by the kernel for
 memory at its routing check (20 GB), beside LVS; it ran again alone.
+
+At 20:22 the machine's disk filled (the sign-off pieces' folders and four
+copies of the build, 131 GB), and the pieces then running stopped with
+write errors: the SDC, constraint and exception audits and the clock audit
+(both in the functional audit, 108 minutes into their runs, after the six
+timing sessions), and the second piece of routing and DRC (DRC at its
+window 698). Old folders were deleted, and routing, DRC and the IR check
+ran again.
+
+Not done
+--------
+
+* The top's SDC, constraint, exception and clock audits on r22: a run of
+  them takes about four hours after a layout on this machine (the six
+  timing sessions, then one audit a mode of about 85 minutes), and did not
+  fit in what was left of the session after the disk filled. The port
+  registers' clock spread at the top is therefore unmeasured on this
+  build (43.8 ps at SS on the build of run r15).
+* The SRAM clock offsets, flat shift hold at FF and the top's setup, all
+  worse on r22 than on r19d. Whether the tree stage's moves or the ECO
+  stage's second moves of 127 drivers (whose nets were routed again) made
+  the SRAM pins later is not known; r23, which was to tell, did not close
+  its route.

@@ -36,9 +36,8 @@ The figures below come from run r20 (`runs/r20_layout_round.rst`): the
 layout of commit 4b4f88e at eight threads (layout r22), and the checks run
 on it at that commit and the commits after it, which change only documents,
 the pending list and the sign-off record. The top's sign-off ran as pieces
-with `--only`, side by side, each with its own folder; the slack, electrical, corner, parasitics and
-LVS checks have reported, and the SDC, constraint, exception and clock
-audits, routing and DRC were still running at this commit.
+with `--only`, side by side, each with its own folder; the SDC, constraint, exception and clock
+audits did not run to their end (Open, below).
 
 Closed in this state:
 
@@ -78,11 +77,14 @@ Closed in this state:
 
 Open:
 
-- The top's SDC, constraint, exception and clock audits, routing and DRC
-  on layout r22 had not reported at this commit (above). The audits
-  run one mode at a time, about 85 minutes each, after the six timing
-  sessions; on the build of run r15 (audits of run r16) port registers
-  spread 43.8 ps from the mean clock arrival at SS against 32.
+- The top's SDC, constraint, exception and clock audits have not run to
+  their end on layout r22: they stopped with write errors when the
+  machine's disk filled, 108 minutes into their runs, and a run of them
+  takes about four hours after a layout (the six timing sessions, then one
+  audit a mode of about 85 minutes), more than was left of the session.
+  The port registers' clock spread at the top is unmeasured on this build;
+  on the build of run r15 (audits of run r16) it was 43.8 ps at SS
+  against 32.
 - Timing at the top: the sign-off timer reads -151.5 ps at SS and
   +18.3 ps at TT on the walkers' block requests into the link SRAMs' read
   addresses; -156.0 ps after the ECO stage by the layout tool and
@@ -141,8 +143,8 @@ FAIL  ir           2 of 3 items passed
         drop/VSS pass 1.0477 % (at most 1.2), 7.33 mV
         fail pending/drop/VSS: nothing fails under the pending row
         ibuf_top:ir:drop/VSS: remove the row (removed since)
-not reported at this commit: routing, drc, sdc, constrained, exceptions,
-        clocks
+stopped by a full disk: sdc, constrained, exceptions, clocks (not run
+        again)
 ```
 
 Figures below come from run r20 (layout r22, `runs/r20_layout_round.rst`)
