@@ -36,8 +36,9 @@ The figures below come from run r20 (`runs/r20_layout_round.rst`): the
 layout of commit 4b4f88e at eight threads (layout r22), and the checks run
 on it at that commit and the commits after it, which change only documents,
 the pending list and the sign-off record. The top's sign-off ran as pieces
-with `--only`, side by side, each with its own folder; the SDC, constraint, exception and clock
-audits did not run to their end (Open, below).
+with `--only`, side by side, each with its own folder; the SDC,
+constraint, exception and clock audits did not run to their end (Open,
+below).
 
 Closed in this state:
 
@@ -66,7 +67,9 @@ Closed in this state:
   27 of 30 mutants over all modules and 15 of 20 in control logic.
 - At the top, the sign-off command's lock, size, design, structure,
   equivalence, crossing, gate-level simulation, RTL, power, grid,
-  placement, macro, levels and record checks pass on this build (run r20).
+  placement, macro, levels, record, electrical, parasitics, corner and LVS
+  checks pass on this build (run r20), and its timer meets hold at every
+  corner in both modes (worst +3.3 ps at FF).
 - The bench holds a check for each of the seven faults of run r17, and the
   RTL passes all of them. Every default run passes.
 - `make handoff`, part of `make layout`, writes both levels' hand-off
