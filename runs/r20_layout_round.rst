@@ -147,7 +147,12 @@ and its own folder::
             fail pending/drop/VSS: nothing fails under the pending row
             ibuf_top:ir:drop/VSS: remove the row
 
-The IR row was removed (commit e02c9ad). The record check failed first on
+The IR row was removed (commit e02c9ad), and power and IR ran again::
+
+    PASS  power        9 of 9 items passed
+    PASS  ir           2 of 2 items passed
+
+ The record check failed first on
 the top's synthesized cells and cell area, which runs/signoff.csv held
 from an earlier build; a run of size and placement with ``--record``
 renewed them, and the record check then passed. The sign-off timer reads
