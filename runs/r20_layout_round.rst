@@ -152,9 +152,8 @@ The IR row was removed (commit e02c9ad), and power and IR ran again::
     PASS  power        9 of 9 items passed
     PASS  ir           2 of 2 items passed
 
- The record check failed first on
-the top's synthesized cells and cell area, which runs/signoff.csv held
-from an earlier build; a run of size and placement with ``--record``
+The record check failed first on the top's synthesized cells and cell
+area, which runs/signoff.csv held from an earlier build; a run of size and placement with ``--record``
 renewed them, and the record check then passed. The sign-off timer reads
 setup -151.5 ps at SS, +18.3 ps at TT and +109.1 ps at FF in functional
 mode, and hold +15.0, +10.5 and +3.3 ps at SS, TT and FF in both modes.
