@@ -173,9 +173,9 @@ At 20:22 the machine's disk filled (the sign-off pieces' folders and four
 copies of the build, 131 GB), and the pieces then running stopped with
 write errors: the SDC, constraint and exception audits and the clock audit
 (both in the functional audit, 108 minutes into their runs, after the six
-timing sessions), and the second piece of routing and DRC (DRC at its
-window 698). Old folders were deleted, and routing, DRC and the IR check
-ran again.
+timing sessions), and the second piece of routing and DRC (DRC was writing
+its 720 windows' layouts). Old folders were deleted, and routing, DRC and
+the IR check ran again.
 
 Not done
 --------
@@ -186,6 +186,11 @@ Not done
   fit in what was left of the session after the disk filled. The port
   registers' clock spread at the top is therefore unmeasured on this
   build (43.8 ps at SS on the build of run r15).
+* The top's routing and DRC checks on r22. Their third piece (``-j 2``)
+  was stopped when the session's time ran out, in DRC's window 39 of 720, about
+  90 s a window with one core while the routing check's tiles held the
+  other; the whole DRC takes about 18 hours at that rate, or about 90
+  minutes with twelve cores free.
 * The SRAM clock offsets, flat shift hold at FF and the top's setup, all
   worse on r22 than on r19d. Whether the tree stage's moves or the ECO
   stage's second moves of 127 drivers (whose nets were routed again) made

@@ -38,7 +38,7 @@ on it at that commit and the commits after it, which change only documents,
 the pending list and the sign-off record. The top's sign-off ran as pieces
 with `--only`, side by side, each with its own folder; the SDC,
 constraint, exception and clock audits did not run to their end (Open,
-below).
+below), and neither did routing and DRC (Open).
 
 Closed in this state:
 
@@ -88,6 +88,13 @@ Open:
   The port registers' clock spread at the top is unmeasured on this build;
   on the build of run r15 (audits of run r16) it was 43.8 ps at SS
   against 32.
+- The top's routing and DRC checks have not reported on layout r22. Their
+  first piece was killed for memory beside LVS, the second stopped when the
+  disk filled, and the third was stopped when the session's time ran out,
+  in DRC's window 39 of 720 (about 90 s a window with two cores, one of them on the
+  routing check) and in the routing check's tiles. On run r18 the top's DRC
+  found nothing on 720 of 3,600 windows, and layout r22 leaves no router
+  violation after its ECO stage.
 - Timing at the top: the sign-off timer reads -151.5 ps at SS and
   +18.3 ps at TT on the walkers' block requests into the link SRAMs' read
   addresses; -156.0 ps after the ECO stage by the layout tool and
@@ -145,7 +152,7 @@ PASS  ir           2 of 2 items passed (power, ir again after the pending
         row ibuf_top:ir:drop/VSS was removed; drops 1.0739 % on VDD,
         7.52 mV, and 1.0477 % on VSS, 7.33 mV, at most 1.2)
 stopped by a full disk: sdc, constrained, exceptions, clocks (not run
-        again)
+        again); routing and drc (run again, stopped unended)
 ```
 
 Figures below come from run r20 (layout r22, `runs/r20_layout_round.rst`)
